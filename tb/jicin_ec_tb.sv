@@ -1035,12 +1035,65 @@ module jicin_ec_tb;
     recentres_expected++;
   endtask
 
+  // A core_rst_n pulse shorter than a core_clk period, between two rising
+  // edges, must still reset the core domain through the synchronizer. It
+  // is preceded by an overflow, so that it has a sticky bit to clear.
+  task automatic core_reset_pulse();
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      accepted;
+    int          low;
+    int          residual;
+
+    // overflow from sample 400
+    at_sample(400);
+    disturb("res_ready low until RX_OVERFLOW");
+    exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
+    set_ready(READY_LOW);
+    wait_status(RX_OVERFLOW, RX_OVERFLOW, "RX_OVERFLOW before the core reset pulse");
+    set_ready(READY_HIGH);
+
+    // The pulse follows a transfer, so that no residual is due on the
+    // two edges that the synchronizer holds in reset.
+    at_sample(450);
+    residual = got_count;
+    wait (got_count > residual);
+    @(negedge core_clk);
+    disturb("core_rst_n pulse");
+    #(0.1 * core_period_ns);
+    core_rst_n = 1'b0;
+    #(0.3 * core_period_ns);
+    core_rst_n = 1'b1;
+    residual   = got_count;
+    low        = rx_offered;
+
+    axi_read(ADDR_PERIODS, 0, 0, 1'b0, value, response, accepted);
+    if (response !== OKAY || value !== 32'h0)
+      fail($sformatf("PERIODS in the first access after a short core reset pulse: 0x%08h, response %b",
+                     value, response));
+    read_reg(ADDR_STATUS, value);
+    if ((value & (LINK_ACTIVE | COEF_VALID | RX_OVERFLOW | WINDOW_ERROR)) !== 32'h0)
+      fail($sformatf("STATUS right after a short core reset pulse: 0x%08h", value));
+    expect_reg(ADDR_RECENTRES, 32'h0, "RECENTRES after a short core reset pulse");
+
+    wait_status(LINK_ACTIVE | COEF_VALID, LINK_ACTIVE | COEF_VALID,
+                "the link-up that follows a short core reset pulse");
+    if (got_count != residual)
+      fail($sformatf("%0d residuals left between a short core reset pulse and the new link-up",
+                     got_count - residual));
+    note_relink(residual, low, rx_offered + 4, bypass_length());
+  endtask
+
   task automatic events_resets_ctrl();
     logic [31:0] value;
     logic [1:0]  response;
     longint      accepted;
     int          low;
     int          residual;
+
+    // The overflow and the pulse come before the core reset at sample 500,
+    // which clears all that they change, so the RMS bound still holds.
+    core_reset_pulse();
 
     // core reset over samples 500 to 540, then the link comes up by itself
     at_sample(500);

@@ -729,3 +729,10 @@ would place about 35,000 cells and six about 39,000. Both stay below the
 planned 50,000, and six engines come nearest, so ``ENGINES`` is 6. The tap
 span is then 384 taps at the same rate of one receive sample every 33
 cycles, with 13 macros and eight regional gates.
+
+The planned size of the block is 50,000 cells, and the ceiling is 100,000
+cells, twice the plan. The ceiling is that wide because synthesis settings
+alone (the adder mapping, the threshold-voltage order and the logic
+optimization script) move the cell count of one RTL by about half. The
+synthesized netlist must stay below 1.5 times the ceiling, and the placed
+design is sized against the plan.

@@ -1,7 +1,7 @@
 # Jicin-EC sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000
+cells = 100000                     # ceiling: twice the planned 50,000, for the spread of synthesis settings
 
 # Functional clocks
 [[timing.clock]]
@@ -120,3 +120,11 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 33
+
+# Outline at RTL freeze, from 53% starting utilization of the L. The frozen
+# netlist holds about 6,250 um2 of cells and macros, which gives an L of
+# about 11,790 um2 and a box of about 13,710 um2. The bound allows for
+# whole rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 13800

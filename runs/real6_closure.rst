@@ -10,11 +10,13 @@ Shift hold, supply drop and a passing sign-off
 1 Runs
 ======
 
-Every stage was rebuilt from synthesis on commit 0736186, whose RTL keeps
-``res_ready`` inside the output stage and passes each raw reset only through
-the kept gate ``u_*_rst_sync.u_bypass``. The changes of this record (hold
-chain cell, macro grids, functional reset constraints) were in the work tree
-on top of that commit. The whole sign-off then ran once, with ``--record``::
+Every stage was rebuilt from synthesis with the files of commit facf911,
+whose RTL keeps ``res_ready`` inside the output stage and passes each raw
+reset only through the kept gate ``u_*_rst_sync.u_bypass``. That commit
+landed the changes of this record (hold chain cell, macro grids, functional
+reset constraints), which were in the work tree when the layouts were built.
+The run ``real6_hold_buffer_chains`` had the new chain cell but not yet the
+macro grids. The whole sign-off then ran once, with ``--record``::
 
    SIGNOFF PASS jicin_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -32,8 +32,12 @@ foreach inst [$block getInsts] {
 }
 set l_area     [expr {$design_area / ($utilization / 100.0)}]
 set box_height [expr {sqrt($l_area / ($aspect * (1.0 - $notch_x * $notch_y)))}]
-set rows       [expr {8 * int(ceil($box_height / $row_height / 8))}]
-set sites      [expr {8 * int(ceil($aspect * $rows * $row_height / $site_width / 8))}]
+# Rows come in groups of 8 (2.16 um) and sites in groups of 8 (0.432 um), the
+# macro grid, so that macros sit flush with every edge. Each is rounded to
+# the nearest group, not up, so that the L starts as near the set
+# utilization as the grid allows (within about one percent).
+set rows       [expr {8 * int(round($box_height / $row_height / 8))}]
+set sites      [expr {8 * int(round($aspect * $rows * $row_height / $site_width / 8))}]
 set width      [expr {$sites * $site_width}]
 set height     [expr {$rows * $row_height}]
 

@@ -13,13 +13,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The upper straps come in VDD and VSS pairs 4.2 um wide at an 8 um pitch,
+# centred on the die, so that the last pair at the north and east edges
+# fits. A pair that does not fit is dropped, which leaves the macros along
+# that edge without an M8 strap.
+set grid_box [[ord::get_db_block] getDieArea]
+set grid_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc centred_offset {length} {
+  expr {0.8 + fmod($length - 4.2, 8.0) / 2.0}
+}
+set upper_x [centred_offset [expr {double([$grid_box dx]) / $grid_dbu}]]
+set upper_y [centred_offset [expr {double([$grid_box dy]) / $grid_dbu}]]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0   -pitch 8.0  -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 8.0  -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 8.0  -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0   -pitch 8.0  -offset $upper_x
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 8.0  -offset $upper_y
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 8.0  -offset $upper_x
 
 # The M2 rails give the rail vias an M2 end cap, without which signal vias
 # beside them break the V1 corner spacing. M8 reaches M6 through M7 straps,

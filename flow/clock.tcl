@@ -5,7 +5,7 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-load_scenes $::env(BUILD_DIR)/4_place.odb
+load_scenes $::env(BUILD_DIR)/4_place.odb [lindex $flow_corners 0]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -117,8 +117,11 @@ dict for {name tap} $taps {
 puts [format "Neck buffer at (%.1f, %.1f)" [micron $neck_x] [micron $neck_y]]
 detailed_placement
 
-# The trunk runs on M5 and M6 at twice the width and spacing.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# The trunk runs on M5 and M6 at twice the spacing. The kit's width tables
+# allow only the least width or five times it on these layers, and no cut is
+# as wide as the wider metal, so the router would draw a wider rule at the
+# least width without its spacing.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers M5-M6 [get_nets [$net getName]]
@@ -255,8 +258,15 @@ report_clock_latency > $::env(BUILD_DIR)/5_clock.tree.rpt
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again now that it stands.
 set ::clock_tree_built 1
-read_mode_constraints
 estimate_parasitics -placement
+read_mode_constraints
+add_scenes [lrange $flow_corners 1 end]
+estimate_parasitics -placement
+
+# Setup is repaired first, so that the chains below see the slack that the
+# logic will have and not that of the unrepaired netlist.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Hold delay behind the input pins
@@ -280,7 +290,7 @@ foreach port [get_ports -filter "direction == input"] {
   lappend hold_ports $port
 }
 set port_cells {}
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
   set added 0
   foreach port $hold_ports {
     set hold [port_slack $port min]
@@ -291,18 +301,27 @@ for {set round 0} {$round < 12} {incr round} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
     set location [list [micron [$box xMin]] [micron [$box yMin]]]
     set index [llength $port_cells]
-    insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $port]] -location $location \
-      -buffer_name port_hold_$index -net_name port_hold_net_$index
-    lappend port_cells port_hold_$index
+    set buffer [insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $port]] \
+      -location $location -buffer_name port_hold_$index -net_name port_hold_net_$index]
+    lappend port_cells [expr {[string match *dbInst $buffer] ? $buffer : [$block findInst [get_full_name $buffer]]}]
     incr added
   }
   if {$added == 0} break
   estimate_parasitics -placement
 }
 puts "Port hold cells: [llength $port_cells] in $round rounds"
+foreach port $hold_ports {
+  set hold [port_slack $port min]
+  if {$hold ne "" && $hold < $::env(HOLD_MARGIN) + 20} {
+    puts [format "Port %-14s hold %7.2f setup %7.2f" [get_full_name $port] $hold [port_slack $port max]]
+  }
+}
+# The chains keep their cell through every later repair, because a larger
+# or faster cell there gives up hold at FF for little setup at SS. The mark
+# is kept in the database. insert_buffer appends a number to each name.
 if {[llength $port_cells]} {
   detailed_placement
-  set_dont_touch [get_cells $port_cells]
+  set_dont_touch [get_cells [lmap inst $port_cells { $inst getName }]]
   estimate_parasitics -placement
 }
 

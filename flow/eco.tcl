@@ -5,10 +5,11 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-load_scenes $::env(BUILD_DIR)/6_route.odb
+# Port budgets against the extracted tree, as sign-off reads them
+load_scenes $::env(BUILD_DIR)/6_route.odb [lindex $flow_corners 0] $::env(BUILD_DIR)/6_route.spef
 set ::clock_tree_built 1
 read_mode_constraints
-read_spef $::env(BUILD_DIR)/6_route.spef
+add_scenes [lrange $flow_corners 1 end] 1
 
 set report_dir $::env(BUILD_DIR)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -5,9 +5,8 @@
 set flow_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-load_scenes $::env(BUILD_DIR)/5_clock.odb
+load_scenes $::env(BUILD_DIR)/5_clock.odb [lindex $flow_corners 0]
 set ::clock_tree_built 1
-read_mode_constraints
 
 set report_dir $::env(BUILD_DIR)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -22,6 +21,10 @@ set_global_routing_layer_adjustment M4-M7 $::env(ROUTE_ADJUST_HIGH)
 
 global_route -congestion_report_file $report_dir/6_route.congestion.rpt -allow_congestion -verbose
 
+# Port budgets against the routed tree
+estimate_parasitics -global_routing
+read_mode_constraints
+add_scenes [lrange $flow_corners 1 end]
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/6_route.grt_timing.rpt
 report_worst_slack -min >> $report_dir/6_route.grt_timing.rpt

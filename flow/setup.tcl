@@ -71,31 +71,45 @@ proc set_wire_model {} {
   set_wire_rc -clock -layer M5
 }
 
-# Both modes, each at every corner of the stage, as scenes MODE_CORNER.
-proc load_scenes {odb_file} {
+# Both modes, each at the given corners of the stage (all by default), as
+# scenes MODE_CORNER. With a SPEF file, every scene is timed with it.
+proc load_scenes {odb_file {corners ""} {spef_file ""}} {
   global flow_corners
+  if {$corners eq ""} { set corners $flow_corners }
   read_db $odb_file
   read_mode_constraints
   set_wire_model
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal M2-M7 -clock M4-M7
-  foreach mode {func shift} {
-    foreach corner $flow_corners {
-      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty [corner_libraries $corner]
-    }
+  if {$spef_file ne ""} {
+    read_spef -name extracted $spef_file
   }
+  add_scenes $corners [expr {$spef_file ne ""}]
   set_scene [lindex [scene_names] 0]
 }
 
-proc scene_names {} {
-  global flow_corners
-  set names {}
-  foreach mode {func shift} {
-    foreach corner $flow_corners {
-      lappend names ${mode}_[string tolower $corner]
+# Sign-off picks the port budgets' reference pin with one corner loaded, while
+# a pin picked with several loaded is the best compromise between them, up to
+# 20 ps off the slow corner's mean. A stage therefore reads its constraints
+# with the first corner alone and adds the others after.
+proc add_scenes {corners {extracted 0}} {
+  set spef [expr {$extracted ? [list -spef extracted] : {}}]
+  foreach corner $corners {
+    foreach mode {func shift} {
+      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty [corner_libraries $corner] {*}$spef
     }
   }
-  return $names
+}
+
+proc scene_names {} {
+  set names [lmap scene [sta::scenes] { $scene name }]
+  set order {}
+  foreach mode {func shift} {
+    foreach name $names {
+      if {[string match ${mode}_* $name]} { lappend order $name }
+    }
+  }
+  return $order
 }
 
 # Once the tree is built, every clock is propagated in every mode: the shift

@@ -53,12 +53,12 @@ CLOCK_DELAY_STEP := 18
 CLOCK_INSERTION_LIMIT := 330
 
 # Delay cell of the hold chains behind the input pins, and the setup slack
-# that each chain leaves its input. With the derates, the slow-corner fall
-# delay of HB4xp67 is 2.6 times its fast-corner rise delay, and that of BUFx2
-# 2.05 times, so BUFx2 chains buy shift hold at FF for less of the functional
-# setup budget at SS.
-PORT_HOLD_CELL   := BUFx2_ASAP7_75t_L
-PORT_HOLD_SETUP_RESERVE := 30
+# that each chain leaves its input. With the derates, a routed chain cell's
+# late delay at SS is 2.2 times its early delay at FF in LVT and 1.9 times in
+# SLVT, so SLVT chains buy shift hold at FF for the least of the functional
+# setup budget at SS. The reserve is one step of that cell at SS.
+PORT_HOLD_CELL   := BUFx2_ASAP7_75t_SL
+PORT_HOLD_SETUP_RESERVE := 16
 
 SETUP_MARGIN     := 10
 HOLD_MARGIN      := 10
@@ -209,7 +209,7 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 
 LAYOUT_CHECK      = python3 flow/check_layout.py --pin-order $(PIN_ORDER) --setup flow/setup.tcl \
                     --platform $(PLATFORM_DIR) --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
-                    --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --chains "$(SCAN_CHAINS)" \
+                    --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --tolerance 1.0 --chains "$(SCAN_CHAINS)" \
                     --floorplan $(BUILD_DIR)/2_floorplan.def
 
 check: $(BUILD_DIR)/4_place.odb
@@ -229,7 +229,7 @@ test: $(BUILD_DIR)/4_place.odb
 # ----------------------------------------------------------------------------
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
-.PHONY: clock-report enable-slack slvt checks test-checks
+.PHONY: clock-report enable-slack slvt check-final scan-shift-final checks test-checks path-report
 
 CLOCK_INSERTION   := 350
 CLOCK_SKEW        := 80
@@ -265,9 +265,31 @@ enable-slack: $(BUILD_DIR)/7_final.odb
 slvt: $(BUILD_DIR)/7_final.odb
 	$(call SLVT_CHECK,$(BUILD_DIR)/7_final.def)
 
+# The worst paths of the final layout by class: setup at SS and hold at FF,
+# in both modes, with and without the paths from and to the ports
+PATH_COUNT        := 10
+
+path-report: $(BUILD_DIR)/7_final.odb
+	for run in "SS func max 0" "SS func max 1" "FF func min 1" "FF shift min 0"; do \
+	  set -- $$run; name=$(BUILD_DIR)/7_final.paths_$$2_$$1_$$3$$( [ $$4 = 1 ] && echo _logic ).rpt; \
+	  PATH_CORNER=$$1 PATH_MODE=$$2 PATH_DELAY=$$3 PATH_SKIP_PORTS=$$4 PATH_COUNT=$(PATH_COUNT) \
+	    PATH_SPEF=$(BUILD_DIR)/7_final.spef PATH_REPORT=$$name \
+	    $(LAYOUT_RUN) -log $(BUILD_DIR)/path_report.log flow/path_report.tcl > /dev/null \
+	    || { tail -5 $(BUILD_DIR)/path_report.log; exit 2; }; \
+	  echo "== $$name"; cat $$name; \
+	done
+
+check-final: $(BUILD_DIR)/7_final.odb
+	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/7_final.def 2>&1 | tee $(BUILD_DIR)/check_final.log; exit $${PIPESTATUS[0]}
+
+scan-shift-final:
+	$(MAKE) scan-shift SCAN_STAGE=7_final
+
 # Each check runs even when one before it fails, and make then fails.
+FINAL_CHECKS      := clock-report enable-slack slvt check-final scan-shift-final reset-x
+
 checks:
-	status=0; for check in clock-report enable-slack slvt; do $(MAKE) $$check || status=1; done; exit $$status
+	status=0; for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Each bad case must fail its check with exit 1, for the reason it names.
 define expect_failure
@@ -294,6 +316,9 @@ HANDOFF_CORNERS   := SS TT FF
 
 # The timing models are written from the functional constraints with the
 # port drivers taken out, so that the top's own drivers are not counted twice.
+# The constraints handed over are written by mode from the final layout, with
+# the port budgets' reference pin resolved, so that they need no helper. One
+# extraction serves every corner, because the kit has one set of RC rules.
 handoff: $(BUILD_DIR)/7_final.gds
 	mkdir -p $(HANDOFF_DIR)/model_sdc
 	sed '/set_driving_cell/d' constraints/jicin_ec.common.sdc > $(HANDOFF_DIR)/model_sdc/jicin_ec.common.sdc
@@ -304,9 +329,14 @@ handoff: $(BUILD_DIR)/7_final.gds
 	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
 	    || { tail -5 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(DESIGN_TOP).*.sdc
 	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	for corner in ss ff; do cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef; done
-	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	ls -l $(HANDOFF_DIR)
 
 # Every stage is built again from nothing before the sign-off run. The own
@@ -328,6 +358,7 @@ clean:
 # ----------------------------------------------------------------------------
 include bench.mk
 include scan.mk
+include doc.mk
 include tools/eqcheck.mk
 include ci.mk
 

@@ -118,7 +118,8 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", entry)
         if not name:
             continue
-        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry)
+        # The connections come before the first property; route points follow.
+        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry.split(" + ")[0])
         layers = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry)
         nets[name.group(1)] = (connections, layers)
     design["nets"] = nets
@@ -313,14 +314,15 @@ def check_chains(design, directions, args):
                 return owner
         return None
 
-    # Repair may buffer a chain link, so links are followed through buffers.
+    # Repair and the input hold chains buffer links, so links are followed
+    # through buffers and inverters.
     def scan_loads(net, depth=0):
         found = []
         for owner, pin in net_loads[net]:
             master = components[owner][0]
             if pin == "SI":
                 found.append(owner)
-            elif depth < 4 and master.startswith(("BUF", "HB")) and pin == "A":
+            elif depth < 64 and master.startswith(("BUF", "HB", "INV")) and pin == "A":
                 found += scan_loads(pin_nets.get((owner, "Y")), depth + 1)
         return found
 

@@ -101,6 +101,15 @@ proc add_scenes {corners {extracted 0}} {
   }
 }
 
+# The final layout at the loaded corners, its constraints read after its
+# parasitics, as sign-off reads them
+proc load_final {spef_file} {
+  load_scenes $::env(BUILD_DIR)/7_final.odb
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_mode_constraints
+}
+
 proc scene_names {} {
   set names [lmap scene [sta::scenes] { $scene name }]
   set order {}

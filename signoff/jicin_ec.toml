@@ -6,10 +6,14 @@ design = "design.json"
 # it as one system ("Jicin-EC echo canceller", section 2.1)
 related_clocks = [["axi_clk", "core_clk"]]
 
+# The layout under judgement; -D layout=DIR names another build folder
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/7_final.def"
-gds = "build/flow/7_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/7_final.def"
+gds = "$layout/7_final.gds"
 
 # Macros: kit views with typical timing only, and the project's own
 # simulation models with plain writes

@@ -1,0 +1,70 @@
+# ============================================================================
+# doc.mk : generated tables and picture of the final layout
+# ============================================================================
+
+.PHONY: doc-trunk doc-pins doc-pair doc-floorplan-image docs-generated
+
+BUILD_DIR         ?= build/flow
+DOC_CORNERS       := SS TT FF
+DOC_CLOCK_REPORTS := $(foreach corner,$(DOC_CORNERS),$(BUILD_DIR)/7_final.clock_$(corner).rpt)
+DOC_PYTHON        ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+DOC_LEFS           = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                       fakeram7_256x32 fakeram7_64x28 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(lef).lef)
+
+TRUNK_DOC         := doc/generated/trunk.rst
+PINS_DOC          := doc/generated/pins.rst
+PAIR_DOC          := doc/generated/pair.rst
+DOC_PAIR_REPORTS  := $(foreach corner,$(DOC_CORNERS),$(BUILD_DIR)/7_final.pair_$(corner).rpt)
+FLOORPLAN_IMAGE   := doc/images/jicin_ec_floorplan.png
+
+doc-trunk: $(TRUNK_DOC)
+doc-pins: $(PINS_DOC)
+doc-pair: $(PAIR_DOC)
+doc-floorplan-image: $(FLOORPLAN_IMAGE)
+docs-generated: doc-trunk doc-pins doc-pair doc-floorplan-image
+
+# ----------------------------------------------------------------------------
+# Build files
+# ----------------------------------------------------------------------------
+# The eco stage writes the DEF beside the database.
+$(BUILD_DIR)/7_final.def: $(BUILD_DIR)/7_final.odb ;
+
+$(BUILD_DIR)/7_final.clock_%.rpt: $(BUILD_DIR)/7_final.odb flow/clock_report.tcl flow/regions.cfg
+	CLOCK_CORNER=$* CLOCK_REPORT=$@ $(LAYOUT_RUN) -log $(BUILD_DIR)/clock_report_$*.log flow/clock_report.tcl > /dev/null \
+	  || { tail -5 $(BUILD_DIR)/clock_report_$*.log; rm -f $@; exit 1; }
+
+$(BUILD_DIR)/7_final.pair_%.rpt: $(BUILD_DIR)/7_final.odb flow/clock_pair.tcl flow/setup.tcl
+	PAIR_CORNER=$* PAIR_SPEF=$(BUILD_DIR)/7_final.spef PAIR_REPORT=$@.new \
+	  $(LAYOUT_RUN) -log $(BUILD_DIR)/clock_pair_$*.log flow/clock_pair.tcl > /dev/null \
+	  || { tail -5 $(BUILD_DIR)/clock_pair_$*.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Generated documents
+# ----------------------------------------------------------------------------
+$(TRUNK_DOC): $(BUILD_DIR)/7_final.odb $(DOC_CLOCK_REPORTS) flow/trunk_table.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	TRUNK_TABLE=$@.new TRUNK_CORNERS="$(DOC_CORNERS)" $(LAYOUT_RUN) -log $(BUILD_DIR)/trunk_table.log \
+	  flow/trunk_table.tcl > /dev/null || { tail -5 $(BUILD_DIR)/trunk_table.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(PINS_DOC): $(BUILD_DIR)/7_final.def flow/pin_table.py
+	mkdir -p $(@D)
+	python3 flow/pin_table.py $< $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(PAIR_DOC): $(DOC_PAIR_REPORTS) flow/pair_table.py
+	mkdir -p $(@D)
+	python3 flow/pair_table.py $@.new $(foreach corner,$(DOC_CORNERS),$(corner)=$(BUILD_DIR)/7_final.pair_$(corner).rpt) \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The viewer draws highlights and labels only in its GUI, and a script can
+# set no colour, fill or line width there, so regions show without edges and
+# the trunk as 1-pixel lines at this size. The picture is drawn with the
+# klayout module from the DEF instead.
+$(FLOORPLAN_IMAGE): $(BUILD_DIR)/7_final.def flow/floorplan_picture.py flow/regions.cfg
+	mkdir -p $(@D)
+	$(DOC_PYTHON) flow/floorplan_picture.py $< $@.new.png --regions flow/regions.cfg --lef $(DOC_LEFS) \
+	  || { rm -f $@.new.png; exit 1; }
+	mv $@.new.png $@

@@ -13,7 +13,7 @@ Jicin-EC integration notes
 Jicin-EC is delivered as a hard block for one port of the link. The chip has
 four ports and places four instances. Each instance is flat, with its own
 clock trunk, power grid and scan chains. The views handed over are listed in
-section 6.
+section 7.
 
 2 Placement and outline
 =======================
@@ -24,8 +24,12 @@ meant for the AFE calibration block. The receive port lies on the south inner
 edge of the notch and the reference port on its west inner edge, so the
 converter interfaces stay short. The residual port faces west, towards the
 equalizer, and the AXI, clock, reset and scan ports face south. The pin order
-is fixed in the committed pin file and must not be changed without a new
-layout of the block.
+is fixed in the committed pin file (flow/pin_order.cfg), which the floorplan
+reads, and must not be changed without a new layout of the block. The pin
+order as built is listed below, read from the final layout by
+``make doc-pins``.
+
+.. include:: generated/pins.rst
 
 3 Clocks and resets
 ===================
@@ -33,9 +37,10 @@ layout of the block.
 ``core_clk`` and ``axi_clk`` must come from one source with their rising
 edges aligned at the block's pins. Paths between them are timed as a
 synchronous pair, so the chip's clock tree must balance the two pins within
-the skew that the block's timing views assume. ``rx_clk`` and ``tx_clk`` are
-asynchronous to ``core_clk`` and are forwarded with their data. The sample
-ports are timed against these clock pins.
+the skew that the specification derives from the final layout (section 10.5,
+with the latency that the block presents at each corner). ``rx_clk`` and
+``tx_clk`` are asynchronous to ``core_clk`` and are forwarded with their
+data. The sample ports are timed against these clock pins.
 
 Each reset is asynchronous and can be asserted at any time. The block
 synchronizes the release itself. The chip's reset controller should release
@@ -44,7 +49,64 @@ domain alone is allowed and has the outcome given in the specification
 (section 2.2). ``test_mode`` must be 0 in functional mode, because it bypasses
 the reset synchronizers.
 
-4 Software sequence
+4 Timing exceptions
+===================
+
+The constraints hold no multicycle path and no false path for setup. Every
+exception is listed below, in the order of the constraint file that holds
+them for both modes. Each row is one ``set_max_delay`` of one core_clk period
+(941.18 ps), taken without clock latency, and one ``set_false_path -hold``
+with the same ends, 34 commands in all. Every row has a sign-off
+``[[crossing]]`` entry of its scheme and the bench runs named beside it.
+
+.. table:: Timing exceptions of both modes
+
+   ================================  ===========================================  ====================================  ============================================
+   From                              To                                           Reason                                Covered by
+   ================================  ===========================================  ====================================  ============================================
+   ``core_rst_n``                    ``u_core_rst_sync.stage_q*``                 asserted asynchronously, released     crossing entry (reset), test=resets_ctrl
+                                                                                  by the two-stage synchronizer         (long reset, sub-cycle pulse)
+   ``axi_rst_n``                     ``u_axi_rst_sync.stage_q*``                  as core_rst_n                         crossing entry (reset), test=resets_ctrl
+   ``rx_rst_n``                      ``u_rx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), test=resets_data
+   ``tx_rst_n``                      ``u_tx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), test=resets_data
+   ``u_rx_fifo.wgray_q*``            ``u_rx_fifo.u_wptr_sync.meta_q*``            Gray write pointer, one bit           crossing entry (synchroniser), every run
+                                                                                  changes at a time
+   ``u_rx_fifo.rgray_q*``            ``u_rx_fifo.u_rptr_sync.meta_q*``            Gray read pointer                     crossing entry (synchroniser), every run
+   ``u_rx_fifo.mem_q*``              ``u_rx_fifo.rdata_o*``                       a word is read only after its         crossing entry (qualified), every run
+                                                                                  write pointer has passed u_wptr_sync
+   ``u_sequencer.request_q*``        ``u_rx_fifo.u_hold_sync.meta_q*``            hold request, a level until its       crossing entry (synchroniser),
+                                                                                  echo returns                          test=linkdown, test=resets_data
+   ``u_rx_fifo.wr_hold_echo*``       ``u_sequencer.u_rx_echo_sync.meta_q*``       echo of the hold, a level             crossing entry (synchroniser), test=linkdown
+   ``u_rx_fifo.overflow_toggle_q*``  ``u_rx_fifo.u_overflow_sync.meta_q*``        overflow toggle, compared with        crossing entry (synchroniser), test=overflow
+                                                                                  the last value seen
+   ``u_rx_rst_sync.stage_q*``        ``u_sequencer.u_rx_converter_sync.meta_q*``  released rx_clk reset, changes        crossing entry (reset), test=resets_data
+                                                                                  once per reset
+   ``u_tx_fifo.wgray_q*``            ``u_tx_fifo.u_wptr_sync.meta_q*``            Gray write pointer                    crossing entry (synchroniser), every run
+   ``u_tx_fifo.rgray_q*``            ``u_tx_fifo.u_rptr_sync.meta_q*``            Gray read pointer                     crossing entry (synchroniser), every run
+   ``u_tx_fifo.mem_q*``              ``u_tx_fifo.rdata_o*``                       as the receive FIFO words             crossing entry (qualified), every run
+   ``u_sequencer.request_q*``        ``u_tx_fifo.u_hold_sync.meta_q*``            hold request                          crossing entry (synchroniser), test=linkdown
+   ``u_tx_fifo.wr_hold_echo*``       ``u_sequencer.u_tx_echo_sync.meta_q*``       echo of the hold                      crossing entry (synchroniser), test=linkdown
+   ``u_tx_rst_sync.stage_q*``        ``u_sequencer.u_tx_converter_sync.meta_q*``  released tx_clk reset                 crossing entry (reset), test=resets_data
+   ================================  ===========================================  ====================================  ============================================
+
+The four reset rows run inside the clock of their port, because each reset
+port carries an input delay of 0 on its own clock. Their bound covers only
+the wire to the synchronizer's asynchronous pins, and the release is timed by
+the synchronizer itself. Case analysis sets the mode, as listed below.
+
+.. table:: Case analysis
+
+   =====  =================  =========================================  ============================
+   Mode   Setting            Reason                                     Covered by
+   =====  =================  =========================================  ============================
+   func   ``scan_en`` = 0    every clock gate follows its enable flop   every bench run, equivalence
+   func   ``test_mode`` = 0  the reset synchronizers drive the logic    every bench run, equivalence
+   shift  ``scan_en`` = 1    every scan flop shifts and every           scan shift simulation
+                             clock gate is held open
+   shift  ``test_mode`` = 1  the reset pins bypass their synchronizers  scan shift simulation
+   =====  =================  =========================================  ============================
+
+5 Software sequence
 ===================
 
 After reset, software writes SPAN, BULK_DELAY, STEP, LOOP_GAIN and MU_SHIFT,
@@ -59,7 +121,7 @@ adaptation starts there.
 RX_OVERFLOW and WINDOW_ERROR are sticky. Each re-centres the canceller
 without losing its coefficients, and software clears them by writing 1.
 
-5 Residual port
+6 Residual port
 ===============
 
 The equalizer takes residuals on a valid/ready handshake. ``res_ready`` may
@@ -68,26 +130,44 @@ output stage has filled. Beyond that the receive FIFO overflows, samples are
 lost, and the canceller re-centres. A link-down completes only when every
 started residual has been taken.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
-The table lists the views that ``make handoff`` builds from a clean checkout.
+The table lists the views that ``make handoff`` builds from the signed-off
+layout. Every figure that rests on the SRAM views is an estimate, because
+those views have typical timing and power only.
 
 .. table:: Hand-off views
 
-   ==========  ======================================  ==================================================
-   View        File                                    Note
-   ==========  ======================================  ==================================================
-   GDS         build/handoff/jicin_ec.gds              macros without GDS are left as empty cells
-   LEF         build/handoff/jicin_ec.lef              notch free, supply pins on M9
-   Liberty     build/handoff/jicin_ec_{ss,tt,ff}.lib   one corner per session, SDC without driving cells
-   Netlist     build/handoff/jicin_ec.v                final netlist with scan chains
-   SPEF        build/handoff/jicin_ec_{ss,ff}.spef     extracted from the final layout
-   SDC         constraints/jicin_ec.{func,shift}.sdc   one file per mode
-   Pin order   flow/pin_order.cfg                      read by the floorplan
-   ==========  ======================================  ==================================================
+   ==========  =======================================  =========================================================
+   View        File                                     Content and what it rests on
+   ==========  =======================================  =========================================================
+   GDS         build/handoff/jicin_ec.gds               cells from the kit's GDS; the SRAM macros have no layout
+                                                        in the kit and stay empty cells of their LEF size
+   LEF         build/handoff/jicin_ec.lef               abstract of the final layout, notch free, supply pins
+                                                        on M9, signal pins on M4 and M5
+   Liberty     build/handoff/jicin_ec_{ss,tt,ff}.lib    timing model of one corner each, written in a session of
+                                                        its own from the functional constraints without driving
+                                                        cells; arcs through the SRAMs are estimates
+   Netlist     build/handoff/jicin_ec.v                 final netlist with the scan chains, the trunk and the
+                                                        hold chains
+   SPEF        build/handoff/jicin_ec.spef              extracted from the final layout; the kit has one set of
+                                                        RC rules, so it serves every corner
+   SDC         build/handoff/jicin_ec.{func,shift}.sdc  one file per mode, written from the final layout with the
+                                                        port budgets' reference pin resolved at SS, so it sources
+                                                        no other file
+   Pin order   flow/pin_order.cfg, section 2            the file that the floorplan reads, and the table of the
+                                                        pins as built
+   Trunk plan  specification, sections 10.3 to 10.5     the trunk as built, insertion delay and skew by region
+                                                        and corner, and the skew and latency at the clock pins
+   ==========  =======================================  =========================================================
 
-7 Power
+The constraints under constraints/ are the source of the handed-over SDC.
+They source the sign-off command's helper for the port budgets, which picks
+the register clock pin nearest the tree's mean arrival at each corner. The
+handed-over files carry the pin that it picks at SS by name instead.
+
+8 Power
 =======
 
 Supply pins are on M9. The block's static drop limit of 3% per rail is its

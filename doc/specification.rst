@@ -600,6 +600,14 @@ width and 40% of the height and holds the AFE calibration block. It is sized
 for 53% utilization of the L-shaped core. The notch is a placement and
 routing blockage on every layer.
 
+The box is sized from the synthesized area of cells and macros (6,246 um2),
+with its height rounded to the nearest group of 8 rows (2.16 um) and its
+width to the nearest group of 8 sites (0.432 um), the grid on which the
+macros keep their M4 pins on track and sit flush with every edge. The box is
+then 142.560 x 95.040 um (13,549 um2), the notch starts at (92.664, 56.970)
+and the L covers 11,649 um2, so the L starts at 53.6%. Rounding up instead
+would have given 146.016 x 97.200 um and 51.2%.
+
 ::
 
     y=H  +---------------------------+
@@ -633,47 +641,63 @@ that the floorplan reads.
 
 One trunk runs from the ``core_clk`` port, on the south edge under the
 centroid of the L, to eight taps. Each tap carries one regional gate. The
-trunk buffers are placed by script on M5 and M6 with double width and
-spacing, and each regional tree is built below its gate only. The gates are
-never cloned into their regions. The ungated sinks hang on a branch balanced
-to the leaf latency of the gated regions. Each enable flop is placed next to
-its gate. It is launched at leaf latency and captured at the gate, near the
-root, so the check loses the tap-to-leaf latency (about 150 ps) and keeps
-about 500 ps of setup slack at SS. The ``axi_clk`` tree is balanced to the
-latency of the interface region.
+trunk buffers are placed by script, the trunk nets run on M5 and M6 at twice
+the spacing, and each regional tree is built below its gate only. The gates
+are never cloned into their regions. The ungated sinks hang on a branch
+balanced to the leaf latency of the gated regions. Each enable flop is
+placed next to its gate. It is launched at leaf latency and captured at the
+gate, near the root, so the check loses the tap-to-leaf latency (about
+150 ps) and keeps about 500 ps of setup slack at SS. The ``axi_clk`` tree is
+balanced to the latency of the interface region.
 
-The trunk as built has a root buffer at the port, one buffer in the neck
-of the L at the centre of the taps' bounding box, and one tap buffer beside
-each gate and beside the centre of the ungated registers. Its nets run on
-M5 and M6 at twice the width and spacing. Below each gate the tree is built
-for that region alone, with a skew bound of 30 ps and a slew bound of 45 ps.
-Delay buffers at the root of each early branch then bring its mean latency
-within half a buffer (9 ps) of the latest branch, and ``axi_clk`` is brought
-to the interface branch. The table lists the trunk's cells.
+A trunk at twice the width cannot be drawn. The kit's width tables on M5
+and M6 allow only the least width (0.024 and 0.032 um) or five times it and
+more, and no via cut is as wide as the wider metal, so the router draws any
+wider rule at the least width and without its spacing. The trunk's rule
+therefore doubles the spacing alone. The short hops between a tap buffer,
+its delay buffer and its gate are reached through M2 to M4, because those
+cells stand side by side.
 
-.. table:: Clock trunk
-
-   ===================  ======================  ==========================================
-   Element              Cell                    Place
-   ===================  ======================  ==========================================
-   root buffer          BUFx16f_ASAP7_75t_L     at the core_clk port, south edge
-   neck buffer          BUFx16f_ASAP7_75t_L     centre of the taps, inner corner of the L
-   tap buffers (9)      BUFx8_ASAP7_75t_L       beside each of the eight gates, and the
-                                                centre of the ungated registers
-   regional trees       BUFx4, BUFx8, BUFx12f   below each gate only
-   branch delay         BUFx2_ASAP7_75t_L       root of each early branch
-   ===================  ======================  ==========================================
-
-The target arrival of every branch is the latest regional latency as built
-(about 265 ps at SS, in the interface region), which stays below the
-insertion limit, so the trunk buffers stay LVT. The flow swaps them to SLVT
-only when the latest branch passes 330 ps.
+The trunk has a root buffer at the port, one buffer in the neck of the L at
+the centre of the taps' bounding box, and one tap buffer beside each gate
+and beside the centre of the ungated registers. Below each gate the tree is
+built for that region alone, with a skew bound of 30 ps and a slew bound of
+45 ps. Delay buffers at the root of each early branch then bring its mean
+latency within half a buffer (9 ps) of the latest branch, and ``axi_clk`` is
+brought to the interface branch by a chain of the same delay buffers at its
+port. The target arrival of every branch is the latest regional latency as
+placed, which stays below the insertion limit of 330 ps, so the trunk
+buffers stay LVT. The flow swaps them to SLVT only when the latest branch
+passes that limit.
 
 The targets are an insertion delay of at most 350 ps and a skew of at most
 80 ps on core_clk, SRAM clock pins included, in every region and over the
 whole block. Flops, gates and clock buffers are LVT. Trunk buffers may be
 swapped to SLVT by script for insertion margin, within the cap of 25% SLVT
 cells.
+
+10.4 Trunk as built
+-------------------
+
+The tables of this section are read from the final database and its clock
+reports by ``make docs-generated`` and are not edited by hand. Positions are
+in um from the die's south-west corner.
+
+.. include:: generated/trunk.rst
+
+10.5 Clock pins at the chip level
+---------------------------------
+
+``core_clk`` and ``axi_clk`` are timed as one system with aligned rising
+edges at the block's pins, so the chip's clock tree must deliver both pins
+from one source and within the skew that the block's crossing paths allow.
+That skew is derived below from the worst slack of the functional paths
+between the two clocks at each corner. The slack already holds the block's
+own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
+pins must fit inside the figure. The latency that the block presents to the
+chip's balancing is the mean latency of each clock at its registers.
+
+.. include:: generated/pair.rst
 
 11 Power grid and timing budget
 ===============================
@@ -689,7 +713,9 @@ macro views already carry, about 2.9 mW per clock pin at 1.0625 GHz on 19
 pins, so the grid is sized for about 68 mW of macro power. Every macro gets
 at least two VDD and two VSS straps on M5 across its pins, and M7 straps at
 2.7 um above them. The macros on the west and east sides also get M6 straps at
-1.08 um, and the M8 and M9 straps run at an 8 um pitch. In a chip the
+1.08 um, and the M7, M8 and M9 straps run at an 8 um pitch in VDD and VSS
+pairs centred on the die, so that the last pair along the north and east
+edges fits inside it. In a chip the
 drop of this block adds to the drop of the levels above it, so the 3% is
 this block's share.
 
@@ -705,6 +731,18 @@ stages, every macro input and output is registered, and a transfer between
 regions more than about 60 um apart gets a transport register. The timing
 loop's phase add and slip decision are the longest intended single-cycle
 path.
+
+The inputs that are timed in both modes have the narrowest window. In the
+functional mode ``res_ready`` may arrive 420 ps and a scan input 471 ps after
+the tree's mean arrival, which leaves about 420 ps at SS from the pin to the
+first register. In the shift mode the same pin is timed against the clock at
+the pin with a minimum delay of 0, so at FF the path must be longer than the
+tree's latency there, about 155 ps, plus the hold time and 8 ps of
+uncertainty. A chain of delay cells right behind each such pin gives that
+delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay at SS (late) is
+about 1.9 times its delay at FF (early), against 2.2 for the LVT cell, so a
+chain that meets hold at FF leaves about 100 ps of the 420 ps at SS for the
+logic behind it.
 
 12 Sizing
 =========

@@ -15,3 +15,6 @@ real6_grid_m7_pins,77fbdad,eco,16.02,0.00,-20.31,0,0,,
 real6_hold_buffer_chains,facf911,eco,10.17,0.00,10.77,0,0,,
 real6_macro_straps,facf911,eco,12.72,0.00,10.41,0,0,,
 real6_signoff_pass,facf911,signoff,6.72,0.00,10.19,0,0,5749.4,51.5
+outline53_eco,7f4a14d,eco,13.05,0.00,10.19,0,0,,
+outline53_signoff,7f4a14d,signoff,13.13,0.00,10.16,0,0,5793.5,
+release_1_0,7f4a14d,signoff,13.13,0.00,10.16,0,0,5793.5,

@@ -1,15 +1,15 @@
 name,figure,value
 jicin_ec,bench_cycles_per_sample,33
-jicin_ec,cell_area_um2,5749.39
-jicin_ec,core_area_um2,14192.8
-jicin_ec,die_area_um2,14192.8
+jicin_ec,cell_area_um2,5793.45
+jicin_ec,core_area_um2,13548.9
+jicin_ec,die_area_um2,13548.9
 jicin_ec,excepted_endpoints,240
 jicin_ec,exceptions,38
-jicin_ec,hold_slack_ns,0.010186
+jicin_ec,hold_slack_ns,0.010159
 jicin_ec,max_delays_ns,10.9412
 jicin_ec,period_ns,0.94118
-jicin_ec,power_mw,90.2854
-jicin_ec,setup_slack_ns,0.006718
+jicin_ec,power_mw,90.0029
+jicin_ec,setup_slack_ns,0.013128
 jicin_ec,synth_cells,33347
 jicin_ec,timed_endpoints,26896
-jicin_ec,wire_length_um,189743
+jicin_ec,wire_length_um,193109

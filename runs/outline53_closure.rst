@@ -209,7 +209,29 @@ next flop's scan input, timed in both modes, which hold repair brings to its
 margin of 10 ps and no further. The input rows are the other side of the
 window of the setup list.
 
-6 Next run
+6 Mutant survivors
+==================
+
+The run ``resets_ctrl`` now pulses ``core_rst_n`` low for 0.3 of a core_clk
+period between two rising edges, with the link up and an overflow pending,
+and checks PERIODS, STATUS and RECENTRES right after it and the link-up that
+follows. Built against a copy of the RTL with pin A of
+``u_core_rst_sync.u_bypass`` tied to 1 (mutant 13), it failed::
+
+   ERROR PERIODS in the first access after a short core reset pulse: 0x000001b3, response 00
+   ERROR STATUS right after a short core reset pulse: 0x0000010b
+   ERROR RECENTRES after a short core reset pulse: register 0x028 reads 0x00000002, expected 0x00000000
+   ERROR residuals from 434 on are no run of 16 bypass values of consecutive samples in 450 to 455
+   BENCH FAIL: 4 errors in test resets_ctrl
+
+The sign-off's mutants check of the closing run caught it too (30 of 30 in
+the default draw). Mutant 92, the lost reset of engine 2's clear-write
+register, differs from the design only on the address and data pins of
+that engine's coefficient macro for one cycle of a core reset inside a
+clear pass, while the write enable is held low, so no port shows it. It
+stays in signoff/pending with that reason (19 of 20 in the control draw).
+
+7 Next run
 ==========
 
 The input window is the one place where margin is short. A next run would
@@ -218,7 +240,7 @@ scan inputs (a clock earlier by about 10 ps at FF buys hold at 1.45 times
 its cost at SS, against 1.9 for a chain cell), and a hold margin of its own
 for the scan links, whose setup slack is large. Neither was tried here.
 
-7 Not checked
+8 Not checked
 =============
 
 The drc deck ran on 36 of the die's 150 windows, as the sign-off command

@@ -87,8 +87,8 @@ accepts one write and one read at a time: ``s_axi_awready`` and
 ``s_axi_wready`` stay low from the acceptance of a write until its response
 is taken, and ``s_axi_arready`` stays low from the acceptance of a read
 until its data is taken. The response is OKAY for a mapped address and
-SLVERR for an unmapped one, which reads as 0 and ignores writes. Address bits
-[1:0] are ignored. Byte strobes apply to every writable register. No channel
+SLVERR for an unmapped one (above 0x030), which reads as 0 and ignores
+writes. Address bits [1:0] are ignored. Byte strobes apply to every writable register. No channel
 accepts a transfer while axi_rst_n is asserted, and a transfer in progress
 when axi_rst_n asserts is lost. After axi_rst_n rises, the readies stay low
 until the reset synchronizer releases, two to three axi_clk edges later. A
@@ -102,14 +102,15 @@ accepted.
 5 Registers
 ===========
 
-The table lists the registers. Reserved bits read as 0 and ignore writes.
+The table lists the registers of release 1.1. Reserved bits read as 0 and
+ignore writes. Writes to a read-only register are ignored and get OKAY.
 
 .. table:: Register map
 
    =======  ===========  ======  ============  ============================================================
    Offset   Name         Access  Default       Fields
    =======  ===========  ======  ============  ============================================================
-   0x000    ID           RO      0x4A45_0601   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] 0x01
+   0x000    ID           RO      0x4A45_0602   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x02)
    0x004    CTRL         RW      0             [0] LINK_UP, [1] CLEAR, [2] ADAPT, [3] LOOP
    0x008    SPAN         RW      6             [2:0] engines in use, 1 to ENGINES (6)
    0x00C    BULK_DELAY   RW      64            [8:0] reference samples, 8 to 488
@@ -122,6 +123,7 @@ The table lists the registers. Reserved bits read as 0 and ignore writes.
    0x024    BASE         RO      0             [8:0] base index b of the latest period, [24:16] write index w
    0x028    RECENTRES    RO      0             [15:0] re-centres since core reset, wrapping
    0x02C    PERIODS      RO      0             [31:0] periods started since core reset, wrapping
+   0x030    RES_POWER    RO      0             [30:0] running mean of the squared residual
    =======  ===========  ======  ============  ============================================================
 
 CTRL
@@ -152,9 +154,36 @@ STATUS
    sticky bit in the same cycle as a write of 1 clears it, the bit stays 1.
    Both are cleared by a core reset.
 
-PHASE, BASE, RECENTRES, PERIODS
+ID
+   ID[7:0] gives the release: 0x01 for release 1.0 and 0x02 for release 1.1.
+
+PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
    taken in the cycle of the read.
+
+RES_POWER
+   A running mean of the squared residual, updated once for each residual
+   transferred on the residual port. With e(n) the transferred ``res_data``
+   taken as a signed 16-bit value, the register holds::
+
+      P(n) = P(n-1) + ((e(n)^2 - P(n-1)) >>> 8)
+
+   The difference is formed exactly, in at least 32 bits, and the shift is
+   arithmetic, so it rounds toward minus infinity. P stays between 0 and
+   2^30, so no saturation is needed, and bit 31 reads 0. A constant residual
+   e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
+   (about 8.2 us at the nominal rate).
+
+   For a residual transferred at core_clk edge k (the edge that samples
+   ``res_valid`` and ``res_ready`` both 1), RES_POWER takes the new value at
+   edge k + 1. A read whose address is accepted at an axi_clk edge at or
+   after core_clk edge k + 2 returns it, and one accepted at edge k + 1
+   returns the value before it. A core reset clears RES_POWER within two
+   core_clk edges of the assertion of core_rst_n, and it reads 0 until the
+   update of the first transfer after the reset. An AXI reset
+   leaves RES_POWER as it is, and the first read after it returns the
+   running value. While the link is down no residual is transferred, so
+   RES_POWER holds its last value, and a link-up does not clear it.
 
 6 Requests that meet
 ====================
@@ -172,8 +201,10 @@ PHASE, BASE, RECENTRES, PERIODS
    CLEAR written while the link is up                              a clear pass runs at the next link-up
    LINK_UP written 0 during FLUSH                                  FLUSH finishes, then DRAIN and DOWN
    LINK_UP written 1 during DRAIN                                  DRAIN finishes, then DOWN and a new link-up
-   core_rst_n alone, link up                                       core state cleared; a new link-up follows
-   axi_rst_n alone, link up                                        registers to defaults; the link goes down
+   core_rst_n alone, link up                                       core state and RES_POWER cleared; a new link-up follows
+   axi_rst_n alone, link up                                        registers to defaults; the link goes down; RES_POWER holds
+   RES_POWER read at the edge of its update (k + 1)                the read returns the value before the update
+   residuals transferred in consecutive cycles                     RES_POWER takes each in order, one per cycle
    rx_rst_n alone in mid-traffic                                   receive samples lost; next period is a re-centre
    tx_rst_n alone in mid-traffic                                   bypass until fresh samples fill; re-centre
    receive FIFO overflow                                           sample dropped; RX_OVERFLOW; next sample taken re-centres

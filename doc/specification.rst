@@ -293,6 +293,25 @@ Engines at or above the span captured at link-up are masked out of the sum.
 The tree's three registered levels sit along the floorplan (section 10), so
 that each level is also the transport register of its hop.
 
+4.7 Residual power
+------------------
+
+Release 1.1 adds RES_POWER, a running mean of the squared residual that
+software reads to judge the cancellation without tapping the residual
+stream. It is updated once for each residual transferred on the residual
+port::
+
+   s(n) = e(n)^2                                        (31 bits, at most 2^30)
+   P(n) = P(n-1) + ((s(n) - P(n-1)) >>> 8)              (31 bits)
+
+The difference is taken in 32 bits and shifted arithmetically, so the step
+rounds toward minus infinity. P then stays within 0 and 2^30 and needs no
+saturation. The square is registered every cycle from ``res_data``, and the
+output stage's transfer flag, registered in the same cycle, enables the
+update one cycle later. Both registers run on the ``iface`` branch, whose
+gate is open whenever a residual can leave, and a core reset clears P. The
+register file samples P in the cycle of a read, as it samples PHASE.
+
 5 Sample schedule
 =================
 
@@ -774,3 +793,51 @@ alone (the adder mapping, the threshold-voltage order and the logic
 optimization script) move the cell count of one RTL by about half. The
 synthesized netlist must stay below 1.5 times the ceiling, and the placed
 design is sized against the plan.
+
+13 Release 1.1
+==============
+
+13.1 Change
+-----------
+
+Release 1.1 adds the RES_POWER register (section 4.7) and sets ID[7:0] to
+0x02. Every other behaviour of release 1.0 is unchanged. The change is made
+as a functional ECO on the routed release 1.0 layout, whose placement,
+ports, pins, outline and clock tree are frozen. The release 1.0 sources stay
+as they are, so that make still rebuilds that layout, and the changes of the
+RTL, model, testbench and cases stand as one patch that make applies to a
+copy.
+
+13.2 ECO
+--------
+
+The patched RTL is synthesized with the release's script and settings. The
+fan-in cones of the changed registers are taken from that netlist: the new
+square and power registers, and the register file's read data, read response
+and write response, which see the new address and ID. A cone ends at
+registers, macros, instantiated cells and input ports, which keep their names
+in the layout, so each cone is joined to the nets that these drive there. A
+port's cone is joined behind its input buffer and hold chain. The old cones
+of the changed registers are then dead and are removed.
+
+The estimate before the first run was 1,100 added cells: 938 gates and 62
+registers from the cones, and a tenth more for repair. The new cells are
+placed near their logic with every cell of release 1.0 locked. A new register
+starts at the mean place of the registers that start its cone, so the square
+and power registers sit beside the output register, and a gate starts at
+the mean place of its neighbours. The new registers take their clocks from
+the nearest leaves of the ``iface`` tree, at most six on a leaf, and join the
+core_clk scan chain whose flop lies nearest to them. Repair then sizes and
+buffers only the new logic and the nets that reach it, with the cells and
+nets of release 1.0 held, and only the nets whose pins changed are routed
+again.
+
+13.3 Spare cells
+----------------
+
+The release 1.0 base carries no spare cells, so this ECO changes the base
+layers. A later base meant for metal-only changes should carry spares
+spread over the core at about 1% of the cells: mostly NAND2, NOR2, AOI22 and
+inverters, a few BUFx4 and full adders, and about 20 scan flops, with inputs
+tied and set dont_touch. Spare flops are placed free of dont_touch, so that
+the tree builder can reach them, and are left off the chains until used.

@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence of the placed netlist with the RTL
+# equivalence.mk : equivalence of the placed netlist with the RTL
 # ============================================================================
 
 EQCHECK          ?= eqcheck

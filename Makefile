@@ -9,6 +9,7 @@ SHELL            := /bin/bash
 DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
+ECO_DIR          := build/eco
 
 # Empty: synthesis reads the file list of design.json
 RTL_FILES        ?=
@@ -165,9 +166,12 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
 
+# The ECO layout of release 1.1 comes from eco.mk and is taken as built here.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+endif
 
 # Macros have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes.
@@ -344,11 +348,13 @@ handoff: $(BUILD_DIR)/7_final.gds
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS     ?=
 
+# Release 1.1 follows on the same release 1.0 layout.
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR)
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks || status=1; exit $$status
+	  $(MAKE) checks test-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -359,7 +365,8 @@ clean:
 include bench.mk
 include scan.mk
 include doc.mk
-include tools/eqcheck.mk
+include eco.mk
+include tools/equivalence.mk
 include ci.mk
 
 .DEFAULT_GOAL := final

@@ -9,8 +9,8 @@ CI_JOBS         ?= 8
 
 # Each step is a make target of its own. A step passes on exit 0; the
 # summary line counts passed and failed steps.
-CI_STEPS        := ci-model ci-function ci-place ci-layout-check ci-equivalence \
-                   ci-early ci-reset-x ci-scan-shift ci-check-cases
+CI_STEPS        := ci-model ci-function ci-release-1-1 ci-place ci-layout-check \
+                   ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -43,6 +43,14 @@ ci-model:
 ci-function:
 	signoff run signoff/jicin_ec.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the patch applies to a clean copy, whose bench passes
+# ----------------------------------------------------------------------------
+ci-release-1-1:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/jicin_ec_1_1.toml --only lock,design,bench \
+	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_release_1_1
 
 # ----------------------------------------------------------------------------
 # Flow through placement, with its own checks

@@ -24,7 +24,8 @@ ifneq ($(BUILD_DIR),$(ECO_DIR))
 # Patched copy
 # ----------------------------------------------------------------------------
 # The copy holds every committed source of the release with the patch on
-# top. Its design description names the copy's files from the root.
+# top, and the patched model writes the cases' expected RES_POWER there. Its
+# design description names the copy's files from the root.
 ECO_COPIED        := design.json Makefile $(wildcard *.mk) rtl tb model tests dft tools flow constraints
 
 $(ECO_DIR)/source.stamp: FORCE
@@ -35,6 +36,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.stamp
 	mkdir -p $(ECO_SRC)
 	tar -c $(ECO_COPIED) | tar -x -C $(ECO_SRC)
 	patch -p1 --quiet -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && python3 model/make_cases.py --quiet
 	python3 flow/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
 
 eco-source: $(ECO_SRC)/design.json

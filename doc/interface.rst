@@ -87,7 +87,7 @@ accepts one write and one read at a time: ``s_axi_awready`` and
 ``s_axi_wready`` stay low from the acceptance of a write until its response
 is taken, and ``s_axi_arready`` stays low from the acceptance of a read
 until its data is taken. The response is OKAY for a mapped address and
-SLVERR for an unmapped one (above 0x030), which reads as 0 and ignores
+SLVERR for an unmapped one (0x034 and above), which reads as 0 and ignores
 writes. Address bits [1:0] are ignored. Byte strobes apply to every writable register. No channel
 accepts a transfer while axi_rst_n is asserted, and a transfer in progress
 when axi_rst_n asserts is lost. After axi_rst_n rises, the readies stay low
@@ -123,7 +123,7 @@ ignore writes. Writes to a read-only register are ignored and get OKAY.
    0x024    BASE         RO      0             [8:0] base index b of the latest period, [24:16] write index w
    0x028    RECENTRES    RO      0             [15:0] re-centres since core reset, wrapping
    0x02C    PERIODS      RO      0             [31:0] periods started since core reset, wrapping
-   0x030    RES_POWER    RO      0             [30:0] running mean of the squared residual
+   0x030    RES_POWER    RO      0             [29:0] running mean of the squared residual
    =======  ===========  ======  ============  ============================================================
 
 CTRL
@@ -169,9 +169,10 @@ RES_POWER
       P(n) = P(n-1) + ((e(n)^2 - P(n-1)) >>> 8)
 
    The difference is formed exactly, in at least 32 bits, and the shift is
-   arithmetic, so it rounds toward minus infinity. P stays between 0 and
-   2^30, so no saturation is needed, and bit 31 reads 0. A constant residual
-   e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
+   arithmetic, so it rounds toward minus infinity. Each step closes at most
+   1/256 of the distance to a square of at most 2^30, so P stays at or above
+   0 and below 2^30. No saturation is needed, and bits [31:30] read 0. A
+   constant residual e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
    (about 8.2 us at the nominal rate).
 
    For a residual transferred at core_clk edge k (the edge that samples

@@ -302,11 +302,11 @@ stream. It is updated once for each residual transferred on the residual
 port::
 
    s(n) = e(n)^2                                        (31 bits, at most 2^30)
-   P(n) = P(n-1) + ((s(n) - P(n-1)) >>> 8)              (31 bits)
+   P(n) = P(n-1) + ((s(n) - P(n-1)) >>> 8)              (30 bits)
 
 The difference is taken in 32 bits and shifted arithmetically, so the step
-rounds toward minus infinity. P then stays within 0 and 2^30 and needs no
-saturation. The square is registered every cycle from ``res_data``, and the
+rounds toward minus infinity. A step closes at most 1/256 of the distance to
+s(n), so P stays at or above 0 and below 2^30 and needs no saturation. The square is registered every cycle from ``res_data``, and the
 output stage's transfer flag, registered in the same cycle, enables the
 update one cycle later. Both registers run on the ``iface`` branch, whose
 gate is open whenever a residual can leave, and a core reset clears P. The
@@ -821,7 +821,8 @@ port's cone is joined behind its input buffer and hold chain. The old cones
 of the changed registers are then dead and are removed.
 
 The estimate before the first run was 1,100 added cells: 938 gates and 62
-registers from the cones, and a tenth more for repair. The new cells are
+registers from the cones, and a tenth more for repair. The power register
+was then cut from 31 to 30 bits, because its top bit can never be set. The new cells are
 placed near their logic with every cell of release 1.0 locked. A new register
 starts at the mean place of the registers that start its cone, so the square
 and power registers sit beside the output register, and a gate starts at

@@ -2,7 +2,7 @@
 # eco.mk : release 1.1, a functional ECO on the routed release 1.0 layout
 # ============================================================================
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-signoff eco-handoff
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-checks eco-signoff eco-handoff eco-image
 
 ECO_SRC           := $(ECO_DIR)/src
 ECO_PATCH         := eco/res_power.patch
@@ -98,5 +98,15 @@ eco-signoff: eco-gds
 
 eco-handoff: eco-gds
 	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff
+
+# The floorplan picture of release 1.1, with the cells that the ECO added
+ECO_IMAGE         := doc/images/jicin_ec_1_1_floorplan.png
+
+.PHONY: eco-image
+eco-image: eco-layout
+	mkdir -p $(dir $(ECO_IMAGE))
+	$(DOC_PYTHON) flow/floorplan_picture.py $(ECO_DIR)/7_final.def $(ECO_IMAGE).new.png --regions flow/regions.cfg \
+	  --lef $(DOC_LEFS) --added $(ECO_DIR)/7_eco.cells.rpt || { rm -f $(ECO_IMAGE).new.png; exit 1; }
+	mv $(ECO_IMAGE).new.png $(ECO_IMAGE)
 
 endif

@@ -250,6 +250,7 @@ STYLES = {
     "gates":   dict(fill=0xd00000, frame=0x000000, dither=0, width=1),
     "labels":  dict(fill=0x1c4fb4, frame=0x1c4fb4, dither=1, width=0),
     "legend":  dict(fill=0x000000, frame=0x000000, dither=1, width=0),
+    "added":   dict(fill=0x00a050, frame=0x00a050, dither=0, width=0),
 }
 
 
@@ -260,6 +261,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--regions", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--added", help="cell report of an ECO, whose added cells are drawn apart")
     args = parser.parse_args()
 
     sizes, blocks = read_lef_sizes(args.lef)
@@ -275,8 +277,14 @@ def main():
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(STYLES)}
     box = lambda values: db.Box(*values)
 
-    for _, values in design["cells"]:
-        top.shapes(layers["cells"]).insert(box(values))
+    added = set()
+    if args.added:
+        with open(args.added) as report:
+            added = {line.split()[1].replace("\\", "") for line in report if line.startswith("+ ")}
+        if not added:
+            raise InputError(f"{args.added}: no added cell")
+    for name, values in design["cells"]:
+        top.shapes(layers["added" if name.replace("\\", "") in added else "cells"]).insert(box(values))
     for _, values in design["macros"]:
         top.shapes(layers["macros"]).insert(box(values))
     die, notch = design["die"], design["notch"]
@@ -318,9 +326,14 @@ def main():
     entries = (("gates", "regional clock gate"), ("buffers", "trunk buffer"), ("trunk", "trunk wire"),
                ("regions", "placement region"), ("macros", "SRAM macro"), ("cells", "standard cells"),
                ("notch", "notch, blocked"))
+    if added:
+        entries = entries[:-1] + (("added", "ECO cells"),) + entries[-1:]
     legend_x = notch[0] + um(2.5)
     legend_y = notch[3] - um(5.0)
-    panel = (notch[0] + um(1.5), legend_y - um(4.8) * (len(entries) - 1) - um(1.2), notch[2] - um(1.5), notch[3] - um(1.5))
+    step = um(4.8)
+    if step * len(entries) > notch[3] - notch[1] - um(4.0):
+        step = (notch[3] - notch[1] - um(6.0)) // len(entries)
+    panel = (notch[0] + um(1.5), legend_y - step * (len(entries) - 1) - um(1.2), notch[2] - um(1.5), notch[3] - um(1.5))
     top.shapes(layers["panel"]).insert(box(panel))
     top.shapes(layers["notch"]).insert(db.Region(box(notch)) - db.Region(box(panel)))
     for layer, text in entries:
@@ -328,7 +341,7 @@ def main():
         label = db.Text(text, db.Trans(legend_x + um(4.0), legend_y))
         label.size = text_size
         top.shapes(layers["legend"]).insert(label)
-        legend_y -= um(4.8)
+        legend_y -= step
 
     view = lay.LayoutView()
     view.set_config("drawing-workers", "1")

@@ -18,3 +18,6 @@ real6_signoff_pass,facf911,signoff,6.72,0.00,10.19,0,0,5749.4,51.5
 outline53_eco,7f4a14d,eco,13.05,0.00,10.19,0,0,,
 outline53_signoff,7f4a14d,signoff,13.13,0.00,10.16,0,0,5793.5,
 release_1_0,7f4a14d,signoff,13.13,0.00,10.16,0,0,5793.5,
+eco_1_1_first,b8b350b,eco,13.12,0.00,10.17,0,,5890.9,
+release_1_0_rebuilt,6db514f,signoff,13.13,0.00,10.16,0,0,5793.5,
+release_1_1,6db514f,signoff,12.73,0.00,10.19,0,0,5892.6,

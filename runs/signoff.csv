@@ -13,3 +13,17 @@ jicin_ec,setup_slack_ns,0.013128
 jicin_ec,synth_cells,33347
 jicin_ec,timed_endpoints,26896
 jicin_ec,wire_length_um,193109
+jicin_ec_1_1,bench_cycles_per_sample,33
+jicin_ec_1_1,cell_area_um2,5892.61
+jicin_ec_1_1,core_area_um2,13548.9
+jicin_ec_1_1,die_area_um2,13548.9
+jicin_ec_1_1,excepted_endpoints,240
+jicin_ec_1_1,exceptions,38
+jicin_ec_1_1,hold_slack_ns,0.010186
+jicin_ec_1_1,max_delays_ns,10.9412
+jicin_ec_1_1,period_ns,0.94118
+jicin_ec_1_1,power_mw,90.1292
+jicin_ec_1_1,setup_slack_ns,0.012732
+jicin_ec_1_1,synth_cells,33851
+jicin_ec_1_1,timed_endpoints,27138
+jicin_ec_1_1,wire_length_um,202299

@@ -106,6 +106,17 @@ the synchronizer itself. Case analysis sets the mode, as listed below.
    shift  ``test_mode`` = 1  the reset pins bypass their synchronizers  scan shift simulation
    =====  =================  =========================================  ============================
 
+Functional timing also covers the scan inputs. In ``func`` the scan input
+pins carry a budget of half a core_clk cycle and are timed into the scan
+flops, although ``scan_en`` at 0 deselects them there. That is the block's
+own conservative choice, not a requirement on the chip, and it sets the
+worst functional setup figures. The ten worst functional setup paths at SS
+all start at input ports, at scan inputs and at ``res_ready``. Without the
+ports, the worst functional setup path of release 1.0 is +28.7 ps, inside
+engine E2. In release 1.1 it is +23.0 ps, from ``res_data`` into the new
+square register of the residual power unit, and the engine E2 path stays
+at +28.7 ps.
+
 5 Software sequence
 ===================
 
@@ -174,3 +185,36 @@ Supply pins are on M9. The block's static drop limit of 3% per rail is its
 own share of the chip's budget, so the chip's grid above the block must keep
 its own drop within the remainder. The drop figures of the block rest on
 fakeram views with typical timing and power only, so they are estimates.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds one read-only register, RES_POWER at 0x030, and ID[7:0]
+reads 0x02. No port, pin, pin shape, outline, macro place or supply pin
+changes, and the software sequence of section 5 is unchanged. The layout is
+release 1.0's with the new logic placed in free sites beside the output
+stage and the register file.
+The views of release 1.1 are written by ``make eco-handoff`` under
+build/eco/handoff, with the same names and the same content as the views of
+section 7. The LEF's size and pins equal release 1.0's, and its obstructions
+differ where the ECO routed. The handed-over SDC names other reference pins
+for the port budgets, because the mean clock arrival at the registers moved
+by 0.2 ps. The table lists the figures that moved.
+
+.. table:: Figures of release 1.0 and release 1.1
+
+   ===================================  ==================  ==================
+   Figure                               Release 1.0         Release 1.1
+   ===================================  ==================  ==================
+   setup slack, func, SS / TT / FF      +13.1 / +131.6 /    +12.7 / +131.0 /
+                                        +196.0 ps           +195.3 ps
+   hold slack, func and shift           unchanged           unchanged
+   core_clk latency at SS, block        256.5 to 282.3 ps   256.5 to 282.2 ps
+   core_clk skew at SS, iface region    4.0 ps              13.7 ps
+   mean arrival at core_clk registers   244.7 ps            244.9 ps
+   at SS (the port budgets' reference)
+   placed cells                         39,773              40,655
+   cell area                            5,793.5 um2         5,892.6 um2
+   power, workload at TT                90.00 mW            90.13 mW
+   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.57%
+   ===================================  ==================  ==================

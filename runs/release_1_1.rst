@@ -25,8 +25,9 @@ and its own checks on the ECO layout. The make run ended with exit 0 after
    SIGNOFF PASS jicin_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS jicin_ec_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The release 1.0 layout that this run rebuilt is the one of release 1.0 byte
-for byte (its final DEF equals that of the release 1.0 run). The same build
+The release 1.0 database that this run rebuilt equals that of the release
+1.0 run bit for bit (the final .odb and DEF; the GDS differs in its date
+stamp only). The same build
 was then judged with the release bars of release 1.1::
 
    signoff run signoff/jicin_ec_1_1.toml --release --out build/signoff/release_1_1

@@ -26,7 +26,7 @@ targets against the figures of each release's closing run and of the
 project's own checks on the same layout. Release 1.0 is commit `7f4a14d`,
 built and signed off by `make signoff` with `--record` on a clean clone of
 it. Release 1.1 is commit `6db514f`: one `make signoff` with `--record` on
-a clean clone rebuilt release 1.0 byte for byte, signed it off again, built
+a clean clone rebuilt the release 1.0 database bit for bit, signed it off again, built
 the ECO on it and signed off release 1.1, and `--release` of the 1.1
 configuration then judged the same build. The runs and their records are in
 runs/ (runs/release_1_0.rst, runs/release_1_1.rst).

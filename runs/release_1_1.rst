@@ -69,8 +69,9 @@ for the port budgets, because the mean arrival at the registers moved.
 2 ECO
 =====
 
-The patched RTL was synthesized with the release's script: 33,851 cells
-against 33,347. The cones of the changed registers hold 61 registers and 942
+The release 1.0 base carries no spare cells, so the ECO adds and removes
+cells and changes the base layers, not only the metal. The patched RTL was
+synthesized with the release's script: 33,851 cells against 33,347. The cones of the changed registers hold 61 registers and 942
 gates, which end on 323 nets of the release layout (296 registers, two reset
 bypass cells and 24 input ports). The estimate before the first layout was
 1,100 added cells, so the goal is at most 2,200. The table gives the frozen

@@ -16,6 +16,7 @@
     "rtl/ec_tap_engine.sv",
     "rtl/ec_adder_tree.sv",
     "rtl/ec_residual.sv",
+    "rtl/ec_res_power.sv",
     "rtl/jicin_ec.sv"
   ],
   "inc": [],

@@ -22,6 +22,16 @@ WINDOW_LOW   = 4
 WINDOW_HIGH  = 508
 CORE_PS      = 1e6 / 1062.5
 
+# ID register: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release (0x01 for
+# release 1.0, 0x02 for release 1.1, 0x03 for release 2.0).
+ID_TAG       = 0x4A45
+RELEASE      = 0x03
+ID_VALUE     = (ID_TAG << 16) | (ENGINES << 8) | RELEASE
+
+# RES_POWER: running mean of the squared residual (release 1.1).
+POWER_SHIFT  = 8
+POWER_MAX    = 1 << 30        # (-32768)^2, the largest square of a residual
+
 CTRL_LINK_UP = 1 << 0
 CTRL_CLEAR   = 1 << 1
 CTRL_ADAPT   = 1 << 2
@@ -367,6 +377,31 @@ class EchoCanceller:
 
 
 # ----------------------------------------------------------------------------
+# RES_POWER
+# ----------------------------------------------------------------------------
+def res_power_step(power, residual):
+    """One update of RES_POWER for a residual transferred on the residual
+    port: P(n) = P(n-1) + ((e(n)^2 - P(n-1)) >>> 8).  The difference is
+    exact and the shift is arithmetic, so it rounds toward minus infinity
+    (Python's >> on int does exactly that)."""
+    if not -(1 << 15) <= residual < (1 << 15):
+        raise ValueError(f"residual {residual} is not a signed 16-bit value")
+    if not 0 <= power <= POWER_MAX:
+        raise ValueError(f"RES_POWER {power} outside 0 to 2^30")
+    return power + ((residual * residual - power) >> POWER_SHIFT)
+
+
+def res_power(residuals, power=0):
+    """RES_POWER after each residual of a sequence, starting from power
+    (0 after a core reset).  Returns one value per residual."""
+    values = []
+    for residual in residuals:
+        power = res_power_step(power, residual)
+        values.append(power)
+    return values
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 PARAM_TAG = 0x4A454331
@@ -445,6 +480,11 @@ def main():
               f"(first at {mismatch})")
         return 1
     print(f"{args.case}: {len(produced)} residuals replayed")
+    power = read_hex(args.case + ".power.hex")
+    if power != res_power(produced):
+        print(f"{args.case}: RES_POWER of the replay differs from {args.case}.power.hex")
+        return 1
+    print(f"{args.case}: RES_POWER {power[-1]} after the last residual")
     return 0
 
 

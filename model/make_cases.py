@@ -3,7 +3,8 @@
 # make_cases.py : generates the vector files in tests/cases
 # ============================================================================
 """Generates every vector file in tests/cases/ (NAME.param.hex, NAME.rx.hex,
-NAME.tx.hex and NAME.exp.hex) from the echo channel and the reference model.
+NAME.tx.hex, NAME.exp.hex and NAME.power.hex) from the echo channel and the
+reference model.
 The files are generated, so edit this script and run it again rather than
 editing them."""
 
@@ -21,7 +22,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
                             PARAM_TAG, EchoCanceller, Registers,
-                            stamps_at, stream_stamps)
+                            res_power, stamps_at, stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -285,6 +286,8 @@ def generate(case):
     param = [0] * 64
     param[0:5] = [len(case.plans), RX_PERIOD_PS, case.tx_period, TX_LEAD_PS, PARAM_TAG]
     rx_lines, tx_lines, exp_lines, notes = [], [], [], []
+    power_lines = []
+    power = 0                 # RES_POWER after the reset that starts the case
 
     for index, plan, streams, ref, stamps in session_inputs(case):
         n_tx = len(ref)
@@ -319,6 +322,11 @@ def generate(case):
         rx_lines += [hex_word(v, 4) for v in streams.rx]
         tx_lines += [hex_word(v, 4) for v in ref]
         exp_lines += [hex_word(v, 4) for v in residuals]
+        # RES_POWER runs on over the sessions: a link-down holds it and a
+        # link-up does not clear it.
+        powers = res_power(residuals, power)
+        power = powers[-1] if powers else power
+        power_lines += [hex_word(v, 8) for v in powers]
         notes.append(dict(n_rx=plan.n_rx, n_tx=n_tx, final_rms=final_rms, bound=bound,
                           event_rms=event_rms,
                           forward=forward, back=back, margin=margin,
@@ -330,6 +338,7 @@ def generate(case):
         case.name + ".rx.hex": "\n".join(rx_lines) + "\n",
         case.name + ".tx.hex": "\n".join(tx_lines) + "\n",
         case.name + ".exp.hex": "\n".join(exp_lines) + "\n",
+        case.name + ".power.hex": "\n".join(power_lines) + "\n",
     }
     return files, notes
 

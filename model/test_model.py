@@ -14,9 +14,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 import make_cases                                                # noqa: E402
-from jicin_ec_model import (CTRL_ADAPT, PHASE_WRAP, EchoCanceller,  # noqa: E402
-                            Registers, farrow, farrow_raw, read_hex, replay,
-                            signed16, stream_stamps)
+from jicin_ec_model import (CTRL_ADAPT, ID_VALUE, PHASE_WRAP,      # noqa: E402
+                            POWER_MAX, EchoCanceller, Registers, farrow,
+                            farrow_raw, read_hex, replay, res_power,
+                            res_power_step, signed16, stream_stamps)
 
 
 def case_named(name):
@@ -246,6 +247,100 @@ def test_window_margin_check_rejects_a_backlog_at_delay_488():
         assert "window margin" in str(error)
     else:
         raise AssertionError("margin check passed a backlog at a bulk delay of 488")
+
+
+# ----------------------------------------------------------------------------
+# Release 1.1: ID and RES_POWER
+# ----------------------------------------------------------------------------
+def test_id_value_of_release_1_1():
+    assert ID_VALUE == 0x4A45_0603
+
+
+def test_res_power_first_steps_by_hand():
+    # e = 100, e^2 = 10000: 10000 >> 8 = 39, 9961 >> 8 = 38, 9923 >> 8 = 38
+    assert res_power([100, 100, 100]) == [39, 77, 115]
+    # the sign of the residual does not matter
+    assert res_power([-100, 100, -100]) == [39, 77, 115]
+    # e = -32768, e^2 = 2^30: 2^30 >> 8 = 2^22, then (2^30 - 2^22) >> 8 = 2^22 - 2^14
+    assert res_power([-32768, -32768]) == [1 << 22, (1 << 23) - (1 << 14)]
+    # e = 32767: 1073676289 >> 8 = 4194048
+    assert res_power([32767]) == [4194048]
+
+
+def test_res_power_constant_residual_settles_from_below():
+    # From below the last steps are +1, so P stops exactly at e^2 - 255
+    # once e^2 >= 255, and at 0 below that (e = 15: 225 >> 8 = 0).
+    for e, final in ((100, 9745), (-100, 9745), (16, 1), (15, 0), (1, 0),
+                     (0, 0), (-32768, (1 << 30) - 255), (32767, 32767 ** 2 - 255)):
+        values = res_power([e] * 6000)
+        assert values[-1] == final, (e, values[-1])
+        assert e * e - 255 <= values[-1] <= e * e
+        assert all(a <= b <= e * e for a, b in zip(values, values[1:]))
+    # e = 100 reaches 9745 and stays: the step (10000 - 9745) >> 8 is 0
+    values = res_power([100] * 6000)
+    first = values.index(9745)
+    assert values[first - 1] == 9744 and set(values[first:]) == {9745}
+
+
+def test_res_power_constant_residual_settles_from_above():
+    # From above the last steps are -1, so P stops exactly at e^2.
+    assert res_power([100] * 3, power=10500) == [10498, 10496, 10494]  # -500 >> 8 = -2
+    assert res_power([100] * 6000, power=10500)[-1] == 10000
+    assert res_power([0] * 6000, power=POWER_MAX)[-1] == 0
+
+
+def test_res_power_rounds_toward_minus_infinity():
+    # (0 - 1) >> 8 = -1: P = 1 falls to 0 (truncation toward zero would keep 1)
+    assert res_power_step(1, 0) == 0
+    assert res_power_step(255, 0) == 254
+    assert res_power_step(256, 0) == 255
+    assert res_power_step(257, 0) == 255          # -257 >> 8 = -2
+    assert res_power_step(512, 0) == 510
+    assert res_power_step(0, 0) == 0
+    assert res_power_step(10001, 100) == 10000     # -1 >> 8 = -1
+    assert res_power_step(9999, 100) == 9999       # 1 >> 8 = 0
+    # from 2^30 with e = 0: 2^30 - 2^22
+    assert res_power_step(POWER_MAX, 0) == (1 << 30) - (1 << 22)
+
+
+def test_res_power_stays_within_0_and_2_to_the_30():
+    assert POWER_MAX == 1 << 30
+    assert res_power_step(POWER_MAX, -32768) == POWER_MAX
+    rng = np.random.default_rng(17)
+    sequences = [
+        [-32768] * 5000,
+        [-32768, 0] * 3000,
+        [-32768] * 4000 + [0] * 4000,
+        [int(v) for v in rng.integers(-32768, 32768, 8000)],
+        [int(v) for v in rng.choice([-32768, 32767, 0, -1, 1], 8000)],
+    ]
+    for sequence in sequences:
+        for start in (0, POWER_MAX):
+            values = res_power(sequence, power=start)
+            assert min(values) >= 0 and max(values) <= POWER_MAX
+            assert max(values) < (1 << 31)           # bit 31 reads 0
+    try:
+        res_power_step(0, 32768)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a residual outside 16 bits was taken")
+
+
+def test_res_power_takes_residuals_in_order():
+    # The same residuals in another order give another P. 4000^2 >> 8 =
+    # 62500, and -62500 >> 8 = -245 (-244.1 rounded toward minus infinity).
+    assert res_power([4000, 0]) == [62500, 62255]
+    assert res_power([0, 4000]) == [0, 62500]
+
+
+def test_power_vectors_follow_the_residuals():
+    for case in make_cases.build_cases():
+        prefix = os.path.join(make_cases.CASE_DIR, case.name)
+        residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+        power = read_hex(prefix + ".power.hex")
+        assert power == res_power(residuals), case.name
+        assert all(0 <= p <= POWER_MAX for p in power), case.name
 
 
 # ----------------------------------------------------------------------------

@@ -55,7 +55,8 @@ module ec_regs #(
   input  logic [8:0]  base,
   input  logic [8:0]  write_index,
   input  logic [15:0] recentres,
-  input  logic [31:0] periods
+  input  logic [31:0] periods,
+  input  logic [29:0] res_power
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -73,8 +74,9 @@ module ec_regs #(
   localparam logic [9:0] REG_BASE       = 10'h009;
   localparam logic [9:0] REG_RECENTRES  = 10'h00A;
   localparam logic [9:0] REG_PERIODS    = 10'h00B;
+  localparam logic [9:0] REG_RES_POWER  = 10'h00C;
 
-  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h01};
+  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h03};
   localparam logic [2:0]  SPAN_MAX   = 3'(ENGINES);
   localparam logic [8:0]  BULK_MIN   = 9'd8;
   localparam logic [8:0]  BULK_MAX   = 9'd488;
@@ -128,7 +130,7 @@ module ec_regs #(
     end
   end
 
-  assign write_mapped = write_word <= REG_PERIODS;
+  assign write_mapped = write_word <= REG_RES_POWER;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,6 +311,7 @@ module ec_regs #(
       REG_BASE:       read_value = {7'd0, write_index, 7'd0, base};
       REG_RECENTRES:  read_value = {16'd0, recentres};
       REG_PERIODS:    read_value = periods;
+      REG_RES_POWER:  read_value = {2'b00, res_power};
       default:        read_value = '0;
     endcase
   end
@@ -329,7 +332,7 @@ module ec_regs #(
       r_resp_q <= RESP_OKAY;
     end else if (ar_fire) begin
       r_data_q <= read_value;
-      r_resp_q <= (read_word <= REG_PERIODS) ? RESP_OKAY : RESP_SLVERR;
+      r_resp_q <= (read_word <= REG_RES_POWER) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

@@ -175,6 +175,7 @@ module jicin_ec #(
   logic [15:0] error;
   logic [31:0] phase_status;
   logic [8:0]  base_status;
+  logic [29:0] res_power;
 
   ec_regs #(
     .ENGINES (ENGINES)
@@ -219,7 +220,8 @@ module jicin_ec #(
     .base          (base_status),
     .write_index   (write_index),
     .recentres     (recentres),
-    .periods       (periods)
+    .periods       (periods),
+    .res_power     (res_power)
   );
 
   // ==========================================================================
@@ -610,6 +612,14 @@ module jicin_ec #(
     .error        (residual_error),
     .result_valid (residual_result_valid),
     .lms_sign     (lms_sign)
+  );
+
+  ec_res_power u_res_power (
+    .clk      (iface_clk),
+    .rst_n    (core_rst_sync_n),
+    .res_data (res_data),
+    .taken    (residual_taken),
+    .power    (res_power)
   );
 
   // Results return to the loop through one transport stage

@@ -104,6 +104,10 @@ module ec_sample_source #(
     for (int i = 0; i < length; i++) samples[i] = 16'(signed'(14'($urandom)));
   endtask
 
+  task automatic put(input int position, input logic [13:0] value);
+    samples[position] = 16'(signed'(value));
+  endtask
+
   function automatic logic [13:0] sample(input int position);
     return samples[position][13:0];
   endfunction

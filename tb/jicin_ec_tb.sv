@@ -20,8 +20,10 @@ module jicin_ec_tb;
   localparam logic [11:0] ADDR_BASE       = 12'h024;
   localparam logic [11:0] ADDR_RECENTRES  = 12'h028;
   localparam logic [11:0] ADDR_PERIODS    = 12'h02C;
+  localparam logic [11:0] ADDR_RES_POWER  = 12'h030;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4A45_0601;
+  // Release 2.0: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x03
+  localparam logic [31:0] ID_VALUE        = 32'h4A45_0603;
   localparam int          ENGINES         = 6;
 
   localparam logic [31:0] CTRL_LINK_UP    = 32'h0000_0001;
@@ -204,8 +206,11 @@ module jicin_ec_tb;
   } session_t;
 
   string       test_name = "";
+  string       cases_dir = "tests/cases";
   logic [31:0] param [64];
   logic [15:0] expected [DEPTH];
+  logic [31:0] power_expected [DEPTH];
+  int          power_words = 0;
   int          sessions    = 0;
   int          rx_period   = 32000;
   int          tx_period   = 32000;
@@ -227,6 +232,7 @@ module jicin_ec_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    power_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -316,6 +322,7 @@ module jicin_ec_tb;
   // because the netlist runs start from random states and the residual
   // stage sits behind a clock gate that opens during the reset.
   always @(posedge core_clk) begin
+    power_reset_edge();
     if (core_rst_n !== 1'b1) begin
       core_reset_edges++;
       hold_pending = 1'b0;
@@ -336,6 +343,7 @@ module jicin_ec_tb;
             fail("res_valid is high while the link is down");
           if (res_valid === 1'b1 && res_ready === 1'b1) begin
             if ($isunknown(res_data)) fail("res_data is unknown at a transfer");
+            else power_transfer(res_data);
             record_residual(res_data);
           end
           hold_pending = (res_valid === 1'b1) && (res_ready !== 1'b1);
@@ -346,9 +354,193 @@ module jicin_ec_tb;
   end
 
   // ==========================================================================
+  // RES_POWER tracker (release 1.1)
+  // ==========================================================================
+  // P(n) = P(n-1) + ((e(n)^2 - P(n-1)) >>> 8) for every residual transferred
+  // on the residual port, from 0 after a core reset. The log holds, in edge
+  // order, the core_clk edge at which RES_POWER takes each value: k + 1 for
+  // a transfer at edge k, and the second edge after the assertion of
+  // core_rst_n for a core reset (cleared within two edges). A read whose
+  // address is accepted at edge E returns the value of the last entry at or
+  // before edge E - 1, so a read at k + 1 sees the value before the update
+  // and one at k + 2 the new value. A read accepted on either of the two
+  // edges after a core reset asserts may return that value or 0. Edges are
+  // counted as core_cycle reads at them, as for got_cycle.
+  //
+  // While every residual since the reset at the start of the run matched
+  // the case's expected residuals, the values are those of the model in
+  // NAME.power.hex, and the bench's own sum must agree with them. After an
+  // event, and in the register test, the bench forms P from the residuals
+  // that it saw transferred.
+  longint      power_edge       [DEPTH];
+  longint      power_value      [DEPTH];
+  bit          power_clear      [DEPTH];
+  bit          power_model      [DEPTH];
+  int          power_count      = 0;
+  longint      power_now        = 0;
+  bit          power_reset_seen = 1'b0;
+  int          power_next    = -1;
+
+  int          power_reads       = 0;
+  int          power_reads_model = 0;
+  int          power_reads_reset = 0;
+  int          power_hits_k0     = 0;
+  int          power_hits_k1     = 0;
+  int          power_hits_k2     = 0;
+  int          power_hits_pair   = 0;
+  bit          power_read_pending = 1'b0;
+  longint      power_read_edge    = 0;
+  longint      power_last_edge    = -1;
+  string       power_what      = "RES_POWER read";
+  int          power_what_count [string];
+
+  // Placement of the reads
+  bit          traffic_shaped  = 1'b0;
+  bit          power_reading   = 1'b0;
+  bit          power_released  = 1'b0;
+  bit          power_probed    = 1'b0;
+
+  always @(negedge core_rst_n) power_reset_seen = 1'b1;
+
+  function automatic void power_log(input longint at_edge, input longint value,
+                                    input bit clear, input bit model);
+    if (power_count >= DEPTH) begin
+      if (power_count == DEPTH) fail("RES_POWER log full");
+      power_count = DEPTH + 1;
+      return;
+    end
+    power_edge[power_count]  = at_edge;
+    power_value[power_count] = value;
+    power_clear[power_count] = clear;
+    power_model[power_count] = model;
+    power_count++;
+  endfunction
+
+  // Called on every core_clk edge: the first edge after an assertion of
+  // core_rst_n logs the clear, which takes effect by the next edge.
+  function automatic void power_reset_edge();
+    if (!power_reset_seen) return;
+    power_reset_seen = 1'b0;
+    power_now        = 0;
+    power_next    = -1;
+    power_log(core_cycle + 1, 0, 1'b1, 1'b0);
+  endfunction
+
+  // Called for every residual transferred, before record_residual.
+  function automatic void power_transfer(input logic [15:0] value);
+    longint e;
+    longint next;
+    int     index;
+    bit     model;
+    e     = longint'($signed(value));
+    next  = power_now + ((e * e - power_now) >>> 8);
+    model = 1'b0;
+    if (next < 0 || next > (longint'(1) << 30))
+      fail($sformatf("bench RES_POWER %0d outside 0 to 2^30", next));
+    if (power_next >= 0) begin
+      index = session.exp_first + got_count;
+      if (session_open && got_count < exact_limit && index == power_next &&
+          index < power_words && value === expected[index]) begin
+        if (next != longint'(power_expected[index]))
+          fail($sformatf("RES_POWER after residual %0d (%0d): the bench forms %0d, power.hex holds %0d",
+                         index, $signed(value), next, power_expected[index]));
+        next  = longint'(power_expected[index]);
+        model = 1'b1;
+        power_next++;
+      end else begin
+        power_next = -1;
+      end
+    end
+    power_now = next;
+    power_log(core_cycle + 1, next, 1'b0, model);
+  endfunction
+
+  function automatic bit power_transfer_at(input int from, input int to, input longint at_edge);
+    for (int j = (from < 0) ? 0 : from; j <= to && j < power_count; j++)
+      if (!power_clear[j] && power_edge[j] == at_edge) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void power_check_read(input longint accept_edge, input logic [31:0] data,
+                                           input logic [1:0] response);
+    int     i;
+    longint want;
+    bit     model;
+    bit     zero_too;
+    bit     k0, k1, k2, k3;
+    string  also;
+    string  source;
+    i = power_count - 1;
+    while (i >= 0 && power_edge[i] > accept_edge - 1) i--;
+    want     = (i >= 0) ? power_value[i] : 0;
+    model    = (i >= 0) ? power_model[i] : 1'b0;
+    zero_too = 1'b0;
+    for (int j = i + 1; j < power_count && power_edge[j] <= accept_edge + 1; j++)
+      if (power_clear[j]) zero_too = 1'b1;
+    also = "";
+    if (zero_too) also = " or 0 (core reset)";
+    if (i < 0) source = "nothing logged";
+    else if (power_clear[i]) source = $sformatf("cleared by the core reset, by edge %0d", power_edge[i]);
+    else if (model) source = $sformatf("P after the transfer at edge %0d, model", power_edge[i] - 1);
+    else source = $sformatf("P after the transfer at edge %0d, bench", power_edge[i] - 1);
+
+    // transfers at the accept edge (k), one edge (k + 1), two and three before
+    k0 = power_transfer_at(i - 3, i + 4, accept_edge + 1);
+    k1 = power_transfer_at(i - 3, i + 4, accept_edge);
+    k2 = power_transfer_at(i - 3, i + 4, accept_edge - 1);
+    k3 = power_transfer_at(i - 3, i + 4, accept_edge - 2);
+
+    power_reads++;
+    power_last_edge = accept_edge;
+    if (power_what_count.exists(power_what)) power_what_count[power_what]++;
+    else power_what_count[power_what] = 1;
+    if (power_what.substr(0, 4) == "first" || power_what.substr(0, 5) == "second")
+      $display("%0.3f ns  %s: accepted at core edge %0d, 0x%08h, expected 0x%08h%s", $realtime,
+               power_what, accept_edge, data, 32'(want), also);
+    if (model) power_reads_model++;
+    if (zero_too) power_reads_reset++;
+    if (k0) power_hits_k0++;
+    if (k1) power_hits_k1++;
+    if (k2) power_hits_k2++;
+    if ((k1 && k2) || (k2 && k3)) power_hits_pair++;
+
+    if (response !== OKAY || !(data === 32'(want) || (zero_too && data === 32'h0)))
+      fail($sformatf("%s: RES_POWER read accepted at core edge E = %0d returned 0x%08h (response %b), expected 0x%08h%s (%s; transfers at E, E - 1, E - 2: %b%b%b)",
+                     power_what, accept_edge, data, response, 32'(want), also, source, k0, k1, k2));
+  endfunction
+
+  // Reads of RES_POWER (word 0x00C) are judged when their data is taken.
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      power_read_pending = 1'b0;
+    end else begin
+      if (power_read_pending && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        power_read_pending = 1'b0;
+        power_check_read(power_read_edge, s_axi_rdata, s_axi_rresp);
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+        power_read_pending = (s_axi_araddr[11:2] == ADDR_RES_POWER[11:2]);
+        power_read_edge    = core_cycle;
+        if (core_clk !== 1'b1 || core_cycle != 2 * axi_cycle + 1)
+          fail($sformatf("edge count: axi_clk edge %0d is not core_clk edge %0d", axi_cycle, core_cycle));
+      end
+    end
+  end
+
+  function automatic void power_summary();
+    foreach (power_what_count[what])
+      $display("RES_POWER reads: %5d  %s", power_what_count[what], what);
+    $display("RES_POWER: %0d reads judged, %0d against the model's P; reads accepted at a transfer edge k %0d, at k + 1 %0d, at k + 2 %0d, around transfers in consecutive cycles %0d, within two edges of a core reset %0d; %0d transfers and resets logged, P %0d",
+             power_reads, power_reads_model, power_hits_k0, power_hits_k1, power_hits_k2, power_hits_pair,
+             power_reads_reset, power_count, power_now);
+  endfunction
+
+  // ==========================================================================
   // Residual ready
   // ==========================================================================
-  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  // READY_ONE and READY_TWO raise res_ready for one or two edges and then
+  // hold it low, so that single transfers fall on chosen edges.
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_ONE, READY_TWO} ready_mode_t;
 
   ready_mode_t ready_mode = READY_HIGH;
 
@@ -361,6 +553,8 @@ module jicin_ec_tb;
       READY_HIGH:   res_ready = 1'b1;
       READY_LOW:    res_ready = 1'b0;
       READY_RANDOM: res_ready = (backlog() >= BACKLOG_MAX - 2) || ($urandom_range(3) != 0);
+      READY_ONE:    begin res_ready = 1'b1; ready_mode = READY_LOW; end
+      READY_TWO:    begin res_ready = 1'b1; ready_mode = READY_ONE; end
     endcase
   end
 
@@ -597,7 +791,8 @@ module jicin_ec_tb;
     session_t s;
     real      span_ns;
 
-    prefix = {"tests/cases/", name};
+    void'($value$plusargs("cases=%s", cases_dir));
+    prefix = {cases_dir, "/", name};
     foreach (suffix[i]) begin
       words[i] = count_words({prefix, ".", suffix[i], ".hex"});
       if (words[i] < 0) begin
@@ -612,6 +807,12 @@ module jicin_ec_tb;
 
     $readmemh({prefix, ".param.hex"}, param);
     $readmemh({prefix, ".exp.hex"}, expected);
+    power_words = count_words({prefix, ".power.hex"});
+    if (power_words != words[3]) begin
+      fail($sformatf("%s.power.hex has %0d words, expected %0d (one per residual)", prefix, power_words, words[3]));
+      finish_run();
+    end
+    $readmemh({prefix, ".power.hex"}, power_expected);
     rx_source.load({prefix, ".rx.hex"});
     tx_source.load({prefix, ".tx.hex"});
 
@@ -871,8 +1072,140 @@ module jicin_ec_tb;
       "lag10", "span", "bulk", "slip", "fullscale": traffic_mild();
       default: ;
     endcase
+    traffic_shaped = 1'b1;
     wait (rx_offered >= session.rx_count);
     set_ready(READY_HIGH);
+  endtask
+
+  // ==========================================================================
+  // RES_POWER reads (release 1.1)
+  // ==========================================================================
+  // The tracker judges every read of RES_POWER; these tasks place them.
+  // power_what names the place in an error report.
+
+  task automatic power_read(input string what, input bit at_tick);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      accepted;
+    power_what = what;
+    axi_read(ADDR_RES_POWER, 0, 0, at_tick, value, response, accepted);
+  endtask
+
+  // Reads at varied spacing until receive sample 'sample' is due.
+  task automatic power_reads_until(input int sample, input string what);
+    int i;
+    i = 0;
+    while (rx_offered < sample && rx_offered < session.rx_count) begin
+      power_read(what, 1'b0);
+      repeat ((i * 7) % 11) @(axi_tick);
+      i++;
+    end
+  endtask
+
+  // Reads back to back while power_reading is set (a reset held), then one
+  // read as soon as the port takes it once power_released is set.
+  task automatic power_reads_in_reset(input string what, input bit at_tick);
+    if (power_reading) power_read({"first read while ", what, " is held"}, 1'b0);
+    while (power_reading) power_read({what, " held in mid-traffic"}, 1'b0);
+    wait (power_released);
+    power_read({"first read after ", what, " is released"}, at_tick);
+  endtask
+
+  // Single transfers placed against the axi_clk edges, with a read accepted
+  // at the transfer edge k, at k + 1 (value before the update) and at k + 2
+  // (the new value), and two transfers in consecutive cycles with a read
+  // between their updates (k + 2) and after both (k + 3). From a drive
+  // point N0 the next core_clk edges are P1 (axi_clk falls), P2 (rises), P3
+  // and P4. res_ready is set from a negedge, so a mode written 0.25 periods
+  // after N0 raises it for P2 and one written 1.25 periods after for P3.
+  task automatic power_probe();
+    int     first;
+    int     count;
+    longint k;
+    int     offset;
+    int     want_count [5] = '{1, 1, 1, 2, 2};
+    int     want_offset [5] = '{2, 1, 0, 2, 3};
+    string  what [5] = '{"probe: read accepted at k + 2 of a transfer",
+                         "probe: read accepted at k + 1 of a transfer",
+                         "probe: read accepted at the transfer edge k",
+                         "probe: read at k + 2 of transfers at k and k + 1",
+                         "probe: read at k + 3 of transfers at k and k + 1"};
+
+    $display("%0.3f ns  RES_POWER probe from receive sample %0d", $realtime, rx_offered);
+    for (int trial = 0; trial < 10; trial++) begin
+      if (backlog() >= 8) begin
+        set_ready(READY_HIGH);
+        wait (backlog() <= 2);
+      end
+      set_ready(READY_LOW);
+      do @(negedge core_clk); while (res_valid !== 1'b1);
+      if (want_count[trial % 5] == 2) wait_core(80);
+      first = power_count;
+      @(axi_tick);
+      case (trial % 5)
+        0: fork
+             begin #(0.25 * core_period_ns); ready_mode = READY_ONE; end
+             begin @(axi_tick); power_read(what[0], 1'b1); end
+           join
+        1: fork
+             begin #(1.25 * core_period_ns); ready_mode = READY_ONE; end
+             begin @(axi_tick); power_read(what[1], 1'b1); end
+           join
+        2: fork
+             begin #(0.25 * core_period_ns); ready_mode = READY_ONE; end
+             power_read(what[2], 1'b1);
+           join
+        3: fork
+             begin #(0.25 * core_period_ns); ready_mode = READY_TWO; end
+             begin @(axi_tick); power_read(what[3], 1'b1); end
+           join
+        default: fork
+             begin #(1.25 * core_period_ns); ready_mode = READY_TWO; end
+             begin @(axi_tick); @(axi_tick); power_read(what[4], 1'b1); end
+           join
+      endcase
+      wait_core(4);
+
+      // The placement itself: the transfers of the trial and the read's edge.
+      count = 0;
+      k     = -1;
+      for (int j = first; j < power_count; j++)
+        if (!power_clear[j]) begin
+          if (count == 0) k = power_edge[j] - 1;
+          else if (power_edge[j] - 1 != k + count)
+            fail($sformatf("%s: transfer %0d of the trial at edge %0d, not %0d", what[trial % 5],
+                           count, power_edge[j] - 1, k + count));
+          count++;
+        end
+      offset = int'(power_last_edge - k);
+      if (count != want_count[trial % 5] || offset != want_offset[trial % 5])
+        fail($sformatf("%s: %0d transfers from edge %0d and the read at k + %0d, placed for %0d and k + %0d",
+                       what[trial % 5], count, k, offset, want_count[trial % 5], want_offset[trial % 5]));
+    end
+    set_ready(READY_HIGH);
+    power_probed = 1'b1;
+  endtask
+
+  // Sessions without events: reads throughout the traffic, a write now and
+  // then (read-only: OKAY and ignored), and the probe in workload and lag10
+  // once their own traffic shaping is over.
+  task automatic power_steady();
+    logic [1:0] response;
+    longint     accepted;
+    int         i;
+    i = 0;
+    while (rx_offered + 2 < session.rx_count) begin
+      if ((test_name == "workload" || test_name == "lag10") && !power_probed && traffic_shaped &&
+          rx_offered >= session.rx_count / 2 && rx_offered + 200 < session.rx_count)
+        power_probe();
+      if (i % 64 == 32) begin
+        axi_write(ADDR_RES_POWER, 32'hFFFF_FFFF - i, 4'hF, 0, 0, 0, response, accepted);
+        if (response !== OKAY) fail($sformatf("write of RES_POWER in traffic: response %b, expected OKAY", response));
+      end
+      power_read("steady state", 1'b0);
+      repeat ((i * 7) % 11) @(axi_tick);
+      i++;
+    end
   endtask
 
   // ==========================================================================
@@ -953,17 +1286,22 @@ module jicin_ec_tb;
   endtask
 
   task automatic events_linkdown();
+    power_reads_until(990, "steady state before the link-down");
     at_sample(1000);
     disturb("link-down");
     link_down_in_traffic(1'b0);
+    power_reads_until(1036, "link down: RES_POWER holds");
     at_sample(1040);
     relink(bypass_length());
+    power_reads_until(1390, "after the link-up: not cleared");
 
     at_sample(1400);
     disturb("link-down with res_ready low");
     link_down_in_traffic(1'b1);
+    power_reads_until(1436, "link down after a stall: RES_POWER holds");
     at_sample(1440);
     relink(bypass_length());
+    power_reads_until(session.rx_count, "after the second link-up");
   endtask
 
   // Two residuals fill the output stage and 16 samples the receive FIFO.
@@ -975,13 +1313,21 @@ module jicin_ec_tb;
   task automatic events_overflow();
     logic [31:0] status;
 
+    power_reads_until(1190, "steady state before the overflow");
     at_sample(1200);
     wait (got_count >= 1200);
     disturb("res_ready low");
     set_ready(READY_LOW);
-    wait (rx_offered >= 1218);
-    wait_core(4);
-    set_ready(READY_HIGH);
+    power_reading = 1'b1;
+    fork
+      begin
+        wait (rx_offered >= 1218);
+        wait_core(4);
+        set_ready(READY_HIGH);
+        power_reading = 1'b0;
+      end
+      while (power_reading) power_read("res_ready low until the overflow: RES_POWER holds", 1'b0);
+    join
     recentres_expected++;
 
     at_sample(1230);
@@ -991,6 +1337,7 @@ module jicin_ec_tb;
     read_reg(ADDR_STATUS, status);
     if (status[8] !== 1'b0) fail("RX_OVERFLOW still set after its W1C once the FIFO drained");
     overflow_gap = 1218;
+    power_reads_until(session.rx_count, "after the overflow");
   endtask
 
   // The receive reset covers the edges of samples 1000 to 1003. The write
@@ -1001,14 +1348,25 @@ module jicin_ec_tb;
     int residual;
     int k;
 
+    power_reads_until(990, "steady state before rx_rst_n");
     at_sample(1000);
     disturb("rx_rst_n");
     @(negedge rx_clk);
     rx_rst_n = 1'b0;
-    repeat (4) @(negedge rx_clk);
-    rx_rst_n = 1'b1;
-    released = rx_offered;
-    residual = got_count;
+    power_reading  = 1'b1;
+    power_released = 1'b0;
+    fork
+      begin
+        repeat (3) @(negedge rx_clk);
+        power_reading = 1'b0;
+        @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+        released = rx_offered;
+        residual = got_count;
+        power_released = 1'b1;
+      end
+      power_reads_in_reset("rx_rst_n", 1'b0);
+    join
     recentres_expected++;
 
     wait (got_count > residual);
@@ -1023,16 +1381,28 @@ module jicin_ec_tb;
       sample_offset = k - residual;
     end
 
+    power_reads_until(1391, "between the rx and tx resets");
     at_sample(1401);
     disturb("tx_rst_n");
     @(negedge tx_clk);
     tx_rst_n    = 1'b0;
     bypass_from = rx_offered + 2;
-    wait (rx_offered >= 1403);
-    @(negedge tx_clk);
-    tx_rst_n    = 1'b1;
-    bypass_to   = rx_offered + session.bulk_delay / 2;
+    power_reading  = 1'b1;
+    power_released = 1'b0;
+    fork
+      begin
+        wait (rx_offered >= 1402);
+        power_reading = 1'b0;
+        wait (rx_offered >= 1403);
+        @(negedge tx_clk);
+        tx_rst_n    = 1'b1;
+        bypass_to   = rx_offered + session.bulk_delay / 2;
+        power_released = 1'b1;
+      end
+      power_reads_in_reset("tx_rst_n", 1'b0);
+    join
     recentres_expected++;
+    power_reads_until(session.rx_count, "after the tx reset");
   endtask
 
   // A core_rst_n pulse shorter than a core_clk period, between two rising
@@ -1046,6 +1416,7 @@ module jicin_ec_tb;
     int          residual;
 
     // overflow from sample 400
+    power_reads_until(390, "steady state before the overflow");
     at_sample(400);
     disturb("res_ready low until RX_OVERFLOW");
     exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
@@ -1067,9 +1438,13 @@ module jicin_ec_tb;
     residual   = got_count;
     low        = rx_offered;
 
+    // RES_POWER is cleared within two edges, so the first read may come
+    // early enough to see either value; the second one must see 0.
+    power_read("first read after a short core_rst_n pulse", 1'b0);
+    power_read("second read after a short core_rst_n pulse", 1'b0);
     axi_read(ADDR_PERIODS, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
-      fail($sformatf("PERIODS in the first access after a short core reset pulse: 0x%08h, response %b",
+      fail($sformatf("PERIODS in the first access after the RES_POWER reads after a short core reset pulse: 0x%08h, response %b",
                      value, response));
     read_reg(ADDR_STATUS, value);
     if ((value & (LINK_ACTIVE | COEF_VALID | RX_OVERFLOW | WINDOW_ERROR)) !== 32'h0)
@@ -1096,20 +1471,35 @@ module jicin_ec_tb;
     core_reset_pulse();
 
     // core reset over samples 500 to 540, then the link comes up by itself
+    // Asserted half an axi_clk cycle after a drive point, so that the first
+    // read, accepted at the second core_clk edge after the assertion plus
+    // one, is the first that must see RES_POWER cleared.
+    power_reads_until(490, "after the core_rst_n pulse");
     at_sample(500);
     disturb("core_rst_n");
     @(axi_tick);
+    @(negedge core_clk);
     core_rst_n  = 1'b0;
     residual    = got_count;
     exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
-    wait (rx_offered >= 540);
-    @(axi_tick);
-    core_rst_n = 1'b1;
-    low        = rx_offered;
+    power_reading  = 1'b1;
+    power_released = 1'b0;
+    fork
+      begin
+        wait (rx_offered >= 539);
+        power_reading = 1'b0;
+        wait (rx_offered >= 540);
+        @(axi_tick);
+        core_rst_n = 1'b1;
+        low        = rx_offered;
+        power_released = 1'b1;
+      end
+      power_reads_in_reset("core_rst_n", 1'b1);
+    join
 
-    axi_read(ADDR_PERIODS, 0, 0, 1'b1, value, response, accepted);
+    axi_read(ADDR_PERIODS, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
-      fail($sformatf("PERIODS in the first access after a core reset: 0x%08h, response %b", value, response));
+      fail($sformatf("PERIODS in the access after the first RES_POWER read after a core reset: 0x%08h, response %b", value, response));
     read_reg(ADDR_STATUS, value);
     if ((value & (COEF_VALID | RX_OVERFLOW | WINDOW_ERROR)) !== 32'h0)
       fail($sformatf("STATUS right after a core reset: 0x%08h", value));
@@ -1122,7 +1512,9 @@ module jicin_ec_tb;
     recentres_expected = 1;
     periods_base       = residual;
 
-    // register reset at sample 2000, link-up at 2040
+    // register reset at sample 2000, link-up at 2040. No read is taken in
+    // the axi reset; the first one after it returns the running value.
+    power_reads_until(1990, "steady state after the core reset");
     at_sample(2000);
     disturb("axi_rst_n");
     @(axi_tick);
@@ -1130,9 +1522,10 @@ module jicin_ec_tb;
     repeat (12) @(axi_tick);
     axi_rst_n = 1'b1;
 
-    axi_read(ADDR_CTRL, 0, 0, 1'b1, value, response, accepted);
+    power_read("first read after axi_rst_n is released", 1'b1);
+    axi_read(ADDR_CTRL, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
-      fail($sformatf("CTRL in the first access after an axi reset: 0x%08h, response %b", value, response));
+      fail($sformatf("CTRL in the access after the first RES_POWER read after an axi reset: 0x%08h, response %b", value, response));
     expect_reg(ADDR_SPAN,       ENGINES,       "SPAN after an axi reset");
     expect_reg(ADDR_BULK_DELAY, 32'd64,        "BULK_DELAY after an axi reset");
     expect_reg(ADDR_STEP,       32'h0,         "STEP after an axi reset");
@@ -1142,8 +1535,10 @@ module jicin_ec_tb;
     wait_status(LINK_ACTIVE, 32'h0, "the link-down that follows an axi reset");
     link_down_window = 1'b1;
     program_registers();
+    power_reads_until(2036, "link down after the axi reset: RES_POWER holds");
     at_sample(2040);
     relink(bypass_length());
+    power_reads_until(session.rx_count, "after the axi reset and the link-up");
   endtask
 
   // The schedules are those that the RMS bounds of the cases assume.
@@ -1153,7 +1548,7 @@ module jicin_ec_tb;
       "overflow":    events_overflow();
       "resets_data": events_resets_data();
       "resets_ctrl": events_resets_ctrl();
-      default: ;
+      default:       power_steady();
     endcase
   endtask
 
@@ -1201,6 +1596,9 @@ module jicin_ec_tb;
       if (session.rx_count > session.bulk_delay + 64 * span + 16 && status[2] !== 1'b1)
         fail($sformatf("session %0d: FILLED is 0 at the end", index));
       expect_reg(ADDR_PERIODS,   periods_before + session.rx_count, "PERIODS after an undisturbed session");
+      power_what = "RES_POWER after an undisturbed session";
+      expect_reg(ADDR_RES_POWER, power_expected[session.exp_first + session.rx_count - 1],
+                 "RES_POWER after an undisturbed session, from power.hex");
       expect_reg(ADDR_RECENTRES, recentres_before + 1,              "RECENTRES after an undisturbed session");
 
       // The first period has b = w_first + 1 - BULK_DELAY, and every step
@@ -1223,6 +1621,7 @@ module jicin_ec_tb;
         fail($sformatf("session %0d: PHASE word 0x%08h of the case is not %0d steps", index,
                        session.phase_last, session.rx_count - 1));
     end else begin
+      power_read("end of a session with events", 1'b0);
       // A core reset clears both counters.
       if (periods_base >= 0) begin
         expect_reg(ADDR_PERIODS,   32'(got_count - periods_base), "PERIODS since the core reset");
@@ -1272,6 +1671,7 @@ module jicin_ec_tb;
     program_registers();
     read_reg(ADDR_PERIODS,   periods_before);
     read_reg(ADDR_RECENTRES, recentres_before);
+    power_read("link down before the session", 1'b0);
 
     got_count          = 0;
     rx_offered         = 0;
@@ -1285,6 +1685,7 @@ module jicin_ec_tb;
     overflow_gap       = 0;
     sample_offset      = 0;
     undisturbed        = 1'b1;
+    traffic_shaped     = 1'b0;
     session_open       = 1'b1;
     set_ready(READY_HIGH);
     latency_watch      = 1'b1;
@@ -1314,7 +1715,11 @@ module jicin_ec_tb;
   endtask
 
   task automatic run_sessions();
+    // P runs from 0 after the reset of the run, on the case's power.hex.
+    power_next = 0;
     for (int i = 0; i < sessions; i++) run_session(i);
+    if ((test_name == "workload" || test_name == "lag10") && !power_probed)
+      fail("the RES_POWER probe did not run");
     if (test_name == "workload") begin
       if (drain_residuals == 0) begin
         fail("no backlog drain was measured");
@@ -1343,7 +1748,7 @@ module jicin_ec_tb;
     logic [31:0] value;
     logic [1:0]  response;
     longint      accepted;
-    logic [11:0] unmapped [5] = '{12'h030, 12'h034, 12'h0FC, 12'h404, 12'hFFC};
+    logic [11:0] unmapped [5] = '{12'h034, 12'h038, 12'h0FC, 12'h404, 12'hFFC};
     int          span_in  [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int          span_out [8] = '{1, 1, 2, 3, 4, 5, 6, 6};
     int          bulk_in  [8] = '{0, 7, 8, 9, 300, 488, 489, 511};
@@ -1355,8 +1760,21 @@ module jicin_ec_tb;
     expect_reg(ADDR_BASE,      32'h0, "BASE default");
     expect_reg(ADDR_RECENTRES, 32'h0, "RECENTRES default");
     expect_reg(ADDR_PERIODS,   32'h0, "PERIODS default");
+    power_what = "RES_POWER default";
+    expect_reg(ADDR_RES_POWER, 32'h0, "RES_POWER default");
 
-    // unmapped addresses
+    // RES_POWER (release 1.1): mapped and read-only, OKAY for both
+    axi_write(ADDR_RES_POWER, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response, accepted);
+    if (response !== OKAY)
+      fail($sformatf("write of RES_POWER at 0x030: response %b, expected OKAY", response));
+    power_what = "RES_POWER after a write";
+    axi_read(ADDR_RES_POWER, 0, 0, 1'b0, value, response, accepted);
+    if (response !== OKAY || value !== 32'h0)
+      fail($sformatf("read of RES_POWER at 0x030 after a write: 0x%08h, response %b, expected 0 and OKAY", value, response));
+    power_what = "RES_POWER at offset 0x033";
+    expect_reg(12'h033, 32'h0, "RES_POWER at offset 0x033");
+
+    // unmapped addresses, from 0x034 on
     foreach (unmapped[i]) begin
       axi_read(unmapped[i], 0, 0, 1'b0, value, response, accepted);
       if (response !== SLVERR || value !== 32'h0)
@@ -1403,6 +1821,9 @@ module jicin_ec_tb;
     write_reg(ADDR_BASE,      32'hFFFF_FFFF);
     write_reg(ADDR_RECENTRES, 32'hFFFF_FFFF);
     write_reg(ADDR_PERIODS,   32'hFFFF_FFFF);
+    write_reg(ADDR_RES_POWER, 32'hFFFF_FFFF);
+    power_what = "RES_POWER after a write";
+    expect_reg(ADDR_RES_POWER, 32'h0,    "RES_POWER after a write");
     expect_reg(ADDR_ID,        ID_VALUE, "ID after a write");
     expect_reg(ADDR_PHASE,     32'h0,    "PHASE after a write");
     expect_reg(ADDR_BASE,      32'h0,    "BASE after a write");
@@ -1581,6 +2002,11 @@ module jicin_ec_tb;
 
     rx_source.fill_random(4096);
     tx_source.fill_random(4096);
+    // Full-scale bypass residuals first: -32768 from P = 0 (square 2^30),
+    // then 32764 and -32768 again.
+    rx_source.put(0, 14'h2000);
+    rx_source.put(1, 14'h1FFF);
+    rx_source.put(2, 14'h2000);
     session               = '{default: 0};
     session.rx_count      = 4096;
     session.tx_count      = 4096;
@@ -1615,6 +2041,7 @@ module jicin_ec_tb;
       if (got_value[i] !== bypass_value(i))
         fail($sformatf("residual %0d before the reference is fresh: expected %0d, seen %0d",
                        i, $signed(bypass_value(i)), $signed(got_value[i])));
+    power_read("register test, after full-scale bypass residuals", 1'b0);
     wait (rx_offered >= session.rx_count);
     wait_core(34 * 8);
     read_reg(ADDR_STATUS, value);
@@ -1650,6 +2077,8 @@ module jicin_ec_tb;
     // it have left.
     set_ready(READY_HIGH);
     wait_core(34 * 24);
+    for (int i = 0; i < 24; i++) power_read("register test, random residuals", 1'b0);
+    if (power_now == 0) fail("no residual power built up in the register test");
     write_reg(ADDR_STATUS, RX_OVERFLOW);
     read_reg(ADDR_STATUS, value);
     if (value[8] !== 1'b0) fail("RX_OVERFLOW still set after its W1C once the FIFO drained");
@@ -1661,6 +2090,7 @@ module jicin_ec_tb;
     write_reg(ADDR_CTRL, 32'h0);
     wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after link-down");
     link_down_window = 1'b1;
+    power_read("register test, link down", 1'b0);
     session.rx_count = 0;
     session.tx_count = 0;
     start_streams();
@@ -1718,6 +2148,7 @@ module jicin_ec_tb;
     if (value !== 32'h0 || response !== OKAY)
       fail($sformatf("STEP in the first access after an axi reset: 0x%08h, response %b", value, response));
     regs_defaults("after an axi reset");
+    power_read("register test, after an axi reset", 1'b0);
   endtask
 
   // test_mode hands the reset pin straight to the logic, so the readies
@@ -1741,6 +2172,7 @@ module jicin_ec_tb;
       fail($sformatf("readies one edge after an axi reset: %b without test_mode, %b with it",
                      early[0], early[1]));
     regs_defaults("after an axi reset in test mode");
+    power_read("register test, after an axi reset in test mode", 1'b0);
   endtask
 
   task automatic run_regs();
@@ -1783,6 +2215,7 @@ module jicin_ec_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (power_reads == 0) fail("no read of RES_POWER was judged");
     finish_run();
   end
 

@@ -155,7 +155,8 @@ STATUS
    Both are cleared by a core reset.
 
 ID
-   ID[7:0] gives the release: 0x01 for release 1.0 and 0x02 for release 1.1.
+   ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1 and
+   0x03 for release 2.0.
 
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
@@ -175,16 +176,32 @@ RES_POWER
    constant residual e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
    (about 8.2 us at the nominal rate).
 
-   For a residual transferred at core_clk edge k (the edge that samples
-   ``res_valid`` and ``res_ready`` both 1), RES_POWER takes the new value at
-   edge k + 1. A read whose address is accepted at an axi_clk edge at or
-   after core_clk edge k + 2 returns it, and one accepted at edge k + 1
-   returns the value before it. A core reset clears RES_POWER within two
-   core_clk edges of the assertion of core_rst_n, and it reads 0 until the
-   update of the first transfer after the reset. An AXI reset
-   leaves RES_POWER as it is, and the first read after it returns the
-   running value. While the link is down no residual is transferred, so
-   RES_POWER holds its last value, and a link-up does not clear it.
+   The square is formed by a sequential multiplier, one bit of the residual
+   a cycle, so each update comes 17 core_clk edges after the multiplier
+   takes its residual. The multiplier takes the residual of a transfer at
+   core_clk edge k (the edge that samples ``res_valid`` and ``res_ready``
+   both 1) at edge k if it is idle, and otherwise holds it and takes it at
+   the edge of the update before it. It holds at most one residual, which
+   is enough, because at most two residuals are transferred back to back
+   and a third needs a new period. With u(0) = minus infinity, the update of
+   the n-th transfer after a core reset, at edge k(n), comes at edge::
+
+      u(n) = max(k(n), u(n-1)) + 17
+
+   A single transfer at edge k thus updates at edge k + 17, and two
+   transfers at edges k and k + 1 update at k + 17 and k + 34. RES_POWER
+   takes the new value at edge u(n). A read whose address is accepted at an
+   axi_clk edge at or after core_clk edge u(n) + 1 returns it, and one
+   accepted at edge u(n) returns the value before it.
+
+   A core reset clears RES_POWER within two core_clk edges of the assertion
+   of core_rst_n, and drops a residual whose update has not come yet. It
+   reads 0 until the update of the first transfer after the reset. An AXI
+   reset, a receive or transmit converter reset and a link-down leave
+   RES_POWER as it is: the link goes down only after the update of the last
+   residual transferred (section 8.3 of the specification), so the value
+   read while the link is down includes every residual that left the block.
+   A link-up does not clear it.
 
 6 Requests that meet
 ====================
@@ -204,8 +221,9 @@ RES_POWER
    LINK_UP written 1 during DRAIN                                  DRAIN finishes, then DOWN and a new link-up
    core_rst_n alone, link up                                       core state and RES_POWER cleared; a new link-up follows
    axi_rst_n alone, link up                                        registers to defaults; the link goes down; RES_POWER holds
-   RES_POWER read at the edge of its update (k + 1)                the read returns the value before the update
-   residuals transferred in consecutive cycles                     RES_POWER takes each in order, one per cycle
+   RES_POWER read at the edge of its update u(n)                   the read returns the value before the update
+   residuals transferred in consecutive cycles                     RES_POWER takes each in order, 17 edges apart
+   link-down while an update of RES_POWER is due                   the link goes down after the update
    rx_rst_n alone in mid-traffic                                   receive samples lost; next period is a re-centre
    tx_rst_n alone in mid-traffic                                   bypass until fresh samples fill; re-centre
    receive FIFO overflow                                           sample dropped; RX_OVERFLOW; next sample taken re-centres

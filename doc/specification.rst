@@ -296,8 +296,8 @@ that each level is also the transport register of its hop.
 4.7 Residual power
 ------------------
 
-Release 1.1 adds RES_POWER, a running mean of the squared residual that
-software reads to judge the cancellation without tapping the residual
+RES_POWER, added in release 1.1, is a running mean of the squared residual
+that software reads to judge the cancellation without tapping the residual
 stream. It is updated once for each residual transferred on the residual
 port::
 
@@ -306,10 +306,22 @@ port::
 
 The difference is taken in 32 bits and shifted arithmetically, so the step
 rounds toward minus infinity. A step closes at most 1/256 of the distance to
-s(n), so P stays at or above 0 and below 2^30 and needs no saturation. The square is registered every cycle from ``res_data``, and the
-output stage's transfer flag, registered in the same cycle, enables the
-update one cycle later. Both registers run on the ``iface`` branch, whose
-gate is open whenever a residual can leave, and a core reset clears P. The
+s(n), so P stays at or above 0 and below 2^30 and needs no saturation.
+
+Since release 2.0 the square is formed by a sequential multiplier
+(``ec_res_power``), because one residual leaves per period of 33 cycles and
+a parallel array costs area that the 2.0 outline does not have. The unit
+takes the magnitude of the transferred ``res_data`` at the edge of the
+transfer (the output stage's ``accept``), multiplies it by itself one bit a
+cycle by shift and add over 16 edges into a 32-bit product register, and
+updates P at the 17th edge, as the interface document gives. A residual
+transferred while the unit is busy waits in one holding register and is
+taken at the edge of the update before it; at most two residuals leave back
+to back and the next needs a new period of 47 cycles, so one holding
+register is enough, and an RTL assertion checks that it is never full when
+a transfer comes. The unit runs on the ``iface`` branch; its busy flag goes
+to the sequencer through a transport register, so that a link-down waits
+for the last update (section 8.3). A core reset clears P and the unit. The
 register file samples P in the cycle of a read, as it samples PHASE.
 
 5 Sample schedule
@@ -580,7 +592,8 @@ hold it.
 
 At link-down the sequencer stops starting periods, lets the current periods
 finish, waits until every outstanding residual has been accepted on the
-residual port, and only then closes the gates. If ``res_ready`` stays low,
+residual port and RES_POWER has taken the update of the last one (section
+4.7), and only then closes the gates. If ``res_ready`` stays low,
 the link stays in DRAIN. At link-up it flushes both FIFO pairs before the
 first period, so no sample from before the link-up is used, and the first
 period is a re-centre.

@@ -69,6 +69,7 @@ module ec_sequencer #(
   // Period results
   input  logic               window_error,
   input  logic               accept,
+  input  logic               power_busy,
 
   // Coefficient clear pass
   output logic               clear_we,
@@ -256,6 +257,19 @@ module ec_sequencer #(
 
   logic [1:0] outstanding_q;
   logic       accept_q;
+  logic       power_busy_q;
+
+  // RES_POWER's busy flag comes from the output stage at the west edge
+  // through a transport register. It rises at the edge of a transfer, before
+  // the outstanding count falls two edges later, so a drain never ends
+  // between the last transfer and its update.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power_busy_q <= 1'b0;
+    end else begin
+      power_busy_q <= power_busy;
+    end
+  end
 
   always_comb begin
     link_d = link_q;
@@ -276,7 +290,7 @@ module ec_sequencer #(
         end
       end
       default: begin
-        if (outstanding_q == '0) begin
+        if (outstanding_q == '0 && !power_busy_q) begin
           link_d = LINK_DOWN;
         end
       end

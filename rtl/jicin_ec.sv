@@ -243,6 +243,7 @@ module jicin_ec #(
   logic [3:0]  mu_shift;
   logic        accept;
   logic        residual_taken;
+  logic        res_power_busy;
   logic        clear_we;
   logic [4:0]  clear_addr;
 
@@ -299,6 +300,7 @@ module jicin_ec #(
     .restart            (restart),
     .window_error       (window_error),
     .accept             (residual_taken),
+    .power_busy         (res_power_busy),
     .clear_we           (clear_we),
     .clear_addr         (clear_addr),
     .gate_enable        (gate_enable)
@@ -618,7 +620,8 @@ module jicin_ec #(
     .clk      (iface_clk),
     .rst_n    (core_rst_sync_n),
     .res_data (res_data),
-    .taken    (residual_taken),
+    .accept   (accept),
+    .busy     (res_power_busy),
     .power    (res_power)
   );
 

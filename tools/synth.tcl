@@ -81,7 +81,10 @@ set_dont_touch [get_cells -hierarchical *u_bypass]
 # Synthesize and write
 # ----------------------------------------------------------------------------
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages $out_dir/synth_stages
+# High effort keeps the smaller of two builds at the same period: on the
+# release 2.0 RTL it took 96 um2 (1.6 %) off the medium build, which the
+# spare cells need within the fixed outline.
+synthesize -effort high -stages $out_dir/synth_stages
 
 write_netlist $out_dir/synth.v
 report_design_area                    > $out_dir/synth.area.rpt

@@ -311,15 +311,18 @@ s(n), so P stays at or above 0 and below 2^30 and needs no saturation.
 Since release 2.0 the square is formed by a sequential multiplier
 (``ec_res_power``), because one residual leaves per period of 33 cycles and
 a parallel array costs area that the 2.0 outline does not have. The unit
-takes the magnitude of the transferred ``res_data`` at the edge of the
-transfer (the output stage's ``accept``), multiplies it by itself one bit a
-cycle by shift and add over 16 edges into a 32-bit product register, and
-updates P at the 17th edge, as the interface document gives. A residual
+squares the magnitude of the transferred ``res_data`` by shift and add, one
+bit an edge, into a 32-bit product register, and updates P at the 17th edge
+after the transfer, as the interface document gives. Because ``res_ready``
+arrives late, the unit sees a transfer one edge later, through the output
+stage's registered transfer flag, with ``res_data`` as it was at the
+transfer in a register of its own. An idle unit does the first step as it
+loads, so a single transfer still updates P at edge k + 17. A residual
 transferred while the unit is busy waits in one holding register and is
-taken at the edge of the update before it; at most two residuals leave back
-to back and the next needs a new period of 47 cycles, so one holding
-register is enough, and an RTL assertion checks that it is never full when
-a transfer comes. The unit runs on the ``iface`` branch; its busy flag goes
+loaded at the update before it. At most two residuals leave back to back
+and the next needs a new period of 47 cycles, so one holding register is
+enough, and an RTL assertion checks that it is never full when a transfer
+comes. The unit runs on the ``iface`` branch; its busy flag goes
 to the sequencer through a transport register, so that a link-down waits
 for the last update (section 8.3). A core reset clears P and the unit. The
 register file samples P in the cycle of a read, as it samples PHASE.

@@ -620,7 +620,7 @@ module jicin_ec #(
     .clk      (iface_clk),
     .rst_n    (core_rst_sync_n),
     .res_data (res_data),
-    .accept   (accept),
+    .taken    (residual_taken),
     .busy     (res_power_busy),
     .power    (res_power)
   );

@@ -7,6 +7,7 @@ EQ_DIR            = $(BUILD_DIR)/equivalence
 EQ_WALL          := 300
 EQ_CONSTANTS     := scan_en:0 test_mode:0
 EQ_DROP_PORTS    := scan_out
+EQ_DROP_INSTS    := spare_*
 EQ_COMMA         := ,
 EQ_EMPTY         :=
 EQ_SPACE         := $(EQ_EMPTY) $(EQ_EMPTY)
@@ -56,9 +57,10 @@ equivalence-inputs: place
 	  END { exit found }' $(EQ_DIR)/ref.findings || { echo "equivalence: findings above are not covered by the job"; exit 1; }
 
 	NETLIST_ODB=$(BUILD_DIR)/4_place.odb NETLIST_FILE=$(EQ_DIR)/inputs/place.v \
-	  NETLIST_DROP_PORTS="$(addsuffix *,$(EQ_DROP_PORTS))" \
+	  NETLIST_DROP_PORTS="$(addsuffix *,$(EQ_DROP_PORTS))" NETLIST_DROP_INSTS="$(EQ_DROP_INSTS)" \
 	  $(LAYOUT_RUN) -log $(EQ_DIR)/netlist.log flow/write_netlist.tcl > /dev/null \
 	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	grep '^Dropped' $(EQ_DIR)/netlist.log
 	cp -r $(BUILD_DIR)/synth_stages $(EQ_DIR)/inputs/stages
 
 	{ echo "input_paths:"; \

@@ -9,7 +9,6 @@ SHELL            := /bin/bash
 DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
-ECO_DIR          := build/eco
 
 # Empty: synthesis reads the file list of design.json
 RTL_FILES        ?=
@@ -26,18 +25,29 @@ SDC_FILES        := $(SDC_FUNC) $(SDC_SHIFT) constraints/jicin_ec.common.sdc
 DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* \
                     ICG*_SL DFF*_SL *_ASAP7_75t_R
 
+# Die and notch of release 1.0, kept by value. The layout check holds the
+# start utilization of the L at 53 +- 1 % and the shape at these shares.
+DIE_WIDTH        := 142.560
+DIE_HEIGHT       := 95.040
+NOTCH_X          := 92.664
+NOTCH_Y          := 56.970
 CORE_UTILIZATION := 53
 CORE_ASPECT      := 1.5
 NOTCH_WIDTH      := 0.35
 NOTCH_HEIGHT     := 0.40
 PIN_ORDER        := flow/pin_order.cfg
 
+REGIONS          := flow/regions.cfg
+
+# Spare clusters of 12 cells, about 0.7 % of the placed cells, kept 2 um
+# from the macros
+SPARE_CLUSTERS   := 24
+SPARE_HALO       := 2.0
+
 SCAN_CHAINS      := core_clk:5 axi_clk:1 rx_clk:1 tx_clk:1
 SCAN_EXCLUDE     := u_core_rst_sync.* u_axi_rst_sync.* u_rx_rst_sync.* u_tx_rst_sync.*
 SCAN_BUFFER      := BUFx4_ASAP7_75t_L
 SCAN_FANOUT      := 24
-
-REGIONS          := flow/regions.cfg
 
 PLACE_DENSITY    := 0.62
 
@@ -69,7 +79,7 @@ ROUTE_ADJUST_HIGH := 0.15
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export DESIGN_TOP PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
-       DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT NOTCH_WIDTH NOTCH_HEIGHT PIN_ORDER \
+       DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO \
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
        CLOCK_TREE_SLEW CLOCK_DELAY_STEP CLOCK_INSERTION_LIMIT PORT_HOLD_CELL PORT_HOLD_SETUP_RESERVE \
@@ -99,10 +109,10 @@ $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(PIN_ORDER) $(SDC_FILES),$(CORE_UTILIZATION) $(CORE_ASPECT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),$(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl flow/regions.tcl $(REGIONS),$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
+	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_scan.def flow/setup.tcl flow/place.tcl flow/reports.tcl flow/sdc_check.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_BUFFER))
@@ -166,12 +176,9 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
 
-# The ECO layout of release 1.1 comes from eco.mk and is taken as built here.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
-endif
 
 # Macros have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes.
@@ -283,6 +290,29 @@ path-report: $(BUILD_DIR)/7_final.odb
 	  echo "== $$name"; cat $$name; \
 	done
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The committed map is written from the final DEF. The check compares a DEF
+# with it, so it serves the placed layout as well as the final one.
+SPARE_MAP         := doc/generated/spare_map.csv
+SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --platform $(PLATFORM_DIR)
+
+.PHONY: spare-map spare-check spare-check-placed
+
+spare-map: $(BUILD_DIR)/7_final.odb
+	mkdir -p $(dir $(SPARE_MAP))
+	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP)
+	git diff --stat -- $(SPARE_MAP)
+
+spare-check: $(BUILD_DIR)/7_final.odb
+	$(call SPARE_CHECK,$(BUILD_DIR)/7_final.def) --chains $(BUILD_DIR)/3_scan.chains 2>&1 \
+	  | tee $(BUILD_DIR)/spare_check.log; exit $${PIPESTATUS[0]}
+
+spare-check-placed: $(BUILD_DIR)/4_place.odb
+	$(call SPARE_CHECK,$(BUILD_DIR)/4_place.def) --chains $(BUILD_DIR)/3_scan.chains 2>&1 \
+	  | tee $(BUILD_DIR)/spare_check_placed.log; exit $${PIPESTATUS[0]}
+
 check-final: $(BUILD_DIR)/7_final.odb
 	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/7_final.def 2>&1 | tee $(BUILD_DIR)/check_final.log; exit $${PIPESTATUS[0]}
 
@@ -290,7 +320,7 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_STAGE=7_final
 
 # Each check runs even when one before it fails, and make then fails.
-FINAL_CHECKS      := clock-report enable-slack slvt check-final scan-shift-final reset-x
+FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x
 
 checks:
 	status=0; for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
@@ -309,6 +339,10 @@ test-checks:
 	$(call expect_failure,clock_skew,$(call CLOCK_CHECK,tests/cases/clock_skew/report.txt))
 	$(call expect_failure,enable_negative,$(call ENABLE_CHECK,tests/cases/enable_negative/report.txt))
 	$(call expect_failure,slvt_share,$(call SLVT_CHECK,tests/cases/slvt_share/cells.def))
+	python3 tests/cases/spare_on_chain/chain_spare.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/tests/spare_on_chain.def
+	$(call expect_failure,spare_on_chain,$(call SPARE_CHECK,$(BUILD_DIR)/tests/spare_on_chain.def))
+	python3 tests/cases/spare_untied/untie_pin.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/tests/spare_untied.def
+	$(call expect_failure,spare_untied,$(call SPARE_CHECK,$(BUILD_DIR)/tests/spare_untied.def))
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -348,13 +382,11 @@ handoff: $(BUILD_DIR)/7_final.gds
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS     ?=
 
-# Release 1.1 follows on the same release 1.0 layout.
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	  $(MAKE) checks test-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -365,7 +397,6 @@ clean:
 include bench.mk
 include scan.mk
 include doc.mk
-include eco.mk
 include tools/equivalence.mk
 include ci.mk
 

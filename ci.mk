@@ -9,7 +9,7 @@ CI_JOBS         ?= 8
 
 # Each step is a make target of its own. A step passes on exit 0; the
 # summary line counts passed and failed steps.
-CI_STEPS        := ci-model ci-function ci-release-1-1 ci-place ci-layout-check \
+CI_STEPS        := ci-model ci-function ci-place ci-layout-check ci-spare-check \
                    ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
@@ -45,14 +45,6 @@ ci-function:
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function
 
 # ----------------------------------------------------------------------------
-# Release 1.1: the patch applies to a clean copy, whose bench passes
-# ----------------------------------------------------------------------------
-ci-release-1-1:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/jicin_ec_1_1.toml --only lock,design,bench \
-	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_release_1_1
-
-# ----------------------------------------------------------------------------
 # Flow through placement, with its own checks
 # ----------------------------------------------------------------------------
 ci-place:
@@ -60,6 +52,9 @@ ci-place:
 
 ci-layout-check:
 	$(MAKE) --no-print-directory check test BUILD_DIR=$(CI_BUILD)
+
+ci-spare-check:
+	$(MAKE) --no-print-directory spare-check-placed BUILD_DIR=$(CI_BUILD)
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence equivalence-test BUILD_DIR=$(CI_BUILD)

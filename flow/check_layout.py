@@ -340,7 +340,9 @@ def check_chains(design, directions, args):
             net = pin_nets.get((source, "CLK")) or pin_nets.get((source, "A"))
         return None
 
-    scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")}
+    # Spare flops are on no chain by design; the spare check covers them.
+    scan_flops = {name for name, component in components.items()
+                  if component[0].startswith("SDFH") and not unescape(name).startswith("spare_")}
     seen = set()
     counts = defaultdict(int)
     chain = 0

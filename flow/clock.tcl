@@ -246,9 +246,11 @@ if {$latest > $::env(CLOCK_INSERTION_LIMIT)} {
 }
 
 
-# Repairs leave the trunk and the gates as they are from here on.
+# Repairs leave the trunk and the gates as they are from here on, and the
+# spare flops, which the tree has now reached.
 set_dont_touch [get_cells [lmap inst $trunk_buffers { $inst getName }]]
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
+set_dont_touch [get_cells spare_*_flop]
 
 report_clock_latency > $::env(BUILD_DIR)/5_clock.tree.rpt
 

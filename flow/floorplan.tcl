@@ -14,32 +14,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
-# The notch (northeast corner) takes notch_x of the width and notch_y of the
-# height, so the L keeps 1 - notch_x * notch_y of the box.
-set utilization $::env(CORE_UTILIZATION)
-set aspect      $::env(CORE_ASPECT)
-set notch_x     $::env(NOTCH_WIDTH)
-set notch_y     $::env(NOTCH_HEIGHT)
+# Die and notch are set by value, so that every release of the block keeps
+# the outline and pins of the first. Both lie on the macro grid of 8 rows
+# (2.16 um) and 8 sites (0.432 um), so macros can sit flush with every edge.
 set site_width  0.054
 set row_height  0.270
+set width       $::env(DIE_WIDTH)
+set height      $::env(DIE_HEIGHT)
+set sites       [expr {int(round($width / $site_width))}]
+set rows        [expr {int(round($height / $row_height))}]
+if {$sites % 8 || $rows % 8} {
+  error "outline $width x $height um is off the macro grid"
+}
 
 set design_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set l_area     [expr {$design_area / ($utilization / 100.0)}]
-set box_height [expr {sqrt($l_area / ($aspect * (1.0 - $notch_x * $notch_y)))}]
-# Rows come in groups of 8 (2.16 um) and sites in groups of 8 (0.432 um), the
-# macro grid, so that macros sit flush with every edge. Each is rounded to
-# the nearest group, not up, so that the L starts as near the set
-# utilization as the grid allows (within about one percent).
-set rows       [expr {8 * int(round($box_height / $row_height / 8))}]
-set sites      [expr {8 * int(round($aspect * $rows * $row_height / $site_width / 8))}]
-set width      [expr {$sites * $site_width}]
-set height     [expr {$rows * $row_height}]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
@@ -48,8 +42,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Notch
 # ----------------------------------------------------------------------------
-set notch_x0 [expr {round((1.0 - $notch_x) * $sites) * $site_width}]
-set notch_y0 [expr {round((1.0 - $notch_y) * $rows) * $row_height}]
+set notch_x0 $::env(NOTCH_X)
+set notch_y0 $::env(NOTCH_Y)
 set notch_box [list $notch_x0 $notch_y0 $width $height]
 puts [format "Outline %.3f x %.3f um, notch from (%.3f, %.3f), design area %.1f um2, L area %.1f um2" \
   $width $height $notch_x0 $notch_y0 $design_area \
@@ -260,6 +254,12 @@ put_macro $ref [expr {$notch_x0 - $pin_gap - 2.0 - $ref_w}] [expr {$notch_y0 - 4
 # ----------------------------------------------------------------------------
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
+
+# ----------------------------------------------------------------------------
+# Regions, clock gates and spare cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # ----------------------------------------------------------------------------
 # Power grid

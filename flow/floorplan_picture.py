@@ -251,6 +251,7 @@ STYLES = {
     "labels":  dict(fill=0x1c4fb4, frame=0x1c4fb4, dither=1, width=0),
     "legend":  dict(fill=0x000000, frame=0x000000, dither=1, width=0),
     "added":   dict(fill=0x00a050, frame=0x00a050, dither=0, width=0),
+    "spares":  dict(fill=0x8e24aa, frame=0x8e24aa, dither=0, width=0),
 }
 
 
@@ -283,8 +284,12 @@ def main():
             added = {line.split()[1].replace("\\", "") for line in report if line.startswith("+ ")}
         if not added:
             raise InputError(f"{args.added}: no added cell")
+    spares = 0
     for name, values in design["cells"]:
-        top.shapes(layers["added" if name.replace("\\", "") in added else "cells"]).insert(box(values))
+        name = name.replace("\\", "")
+        layer = "added" if name in added else "spares" if name.startswith("spare_") else "cells"
+        spares += layer == "spares"
+        top.shapes(layers[layer]).insert(box(values))
     for _, values in design["macros"]:
         top.shapes(layers["macros"]).insert(box(values))
     die, notch = design["die"], design["notch"]
@@ -328,6 +333,8 @@ def main():
                ("notch", "notch, blocked"))
     if added:
         entries = entries[:-1] + (("added", "ECO cells"),) + entries[-1:]
+    if spares:
+        entries = entries[:-1] + (("spares", "spare cells"),) + entries[-1:]
     legend_x = notch[0] + um(2.5)
     legend_y = notch[3] - um(5.0)
     step = um(4.8)

@@ -189,6 +189,7 @@ proc box_area {boxes} {
   }
   return $area
 }
+set region_cell_area {}
 foreach group [$block getGroups] {
   set name [$group getName]
   set cells 0.0
@@ -208,6 +209,7 @@ foreach group [$block getGroups] {
       if {$w > 0 && $h > 0} { set room [expr {$room - double($w) * $h}] }
     }
   }
+  dict set region_cell_area $name [expr {$cells / $dbu / $dbu}]
   puts [format "Region %-5s cells %8.1f um2, room %8.1f um2, %5.1f %%" $name \
     [expr {$cells / $dbu / $dbu}] [expr {$room / $dbu / $dbu}] [expr {100.0 * $cells / $room}]]
 }
@@ -256,12 +258,14 @@ foreach inst [$block getInsts] {
                             [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
 }
 
-proc row_at {y} {
+# The taps cut rows at the macros, so one height can hold several rows.
+proc rows_at {y} {
+  set found {}
   foreach row [[ord::get_db_block] getRows] {
     lassign [$row getOrigin] row_x row_y
-    if {$row_y == $y} { return $row }
+    if {$row_y == $y} { lappend found $row }
   }
-  return ""
+  return $found
 }
 
 # Finds free sites for a run of cells, searching rows outwards from the tap.
@@ -269,19 +273,26 @@ proc free_run {x y width} {
   global fixed_boxes site_dbu row_dbu
   for {set step 0} {$step < 200} {incr step} {
     set row_y [expr {$y + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $row_dbu}]
-    set row [row_at $row_y]
-    if {$row eq ""} continue
-    set bbox [$row getBBox]
+    set rows [rows_at $row_y]
+    if {![llength $rows]} continue
     for {set shift 0} {$shift < 400} {incr shift} {
       foreach sign {1 -1} {
         set run_x [expr {$x + $sign * $shift * $site_dbu}]
         set run [list $run_x $row_y [expr {$run_x + $width}] [expr {$row_y + $row_dbu}]]
-        if {$run_x < [$bbox xMin] || $run_x + $width > [$bbox xMax]} continue
+        set orient ""
+        foreach row $rows {
+          set bbox [$row getBBox]
+          if {$run_x >= [$bbox xMin] && $run_x + $width <= [$bbox xMax]} {
+            set orient [$row getOrient]
+            break
+          }
+        }
+        if {$orient eq ""} continue
         set clear 1
         foreach fixed $fixed_boxes {
           if {[box_overlap $run $fixed]} { set clear 0; break }
         }
-        if {$clear} { return [list $run_x $row_y [$row getOrient]] }
+        if {$clear} { return [list $run_x $row_y $orient] }
       }
     }
   }
@@ -319,7 +330,12 @@ dict for {gate_name bit} $clock_gates {
   set tap_y [expr {[$die yMin] + round(($tap_y / $total - [$die yMin]) / $row_dbu) * $row_dbu}]
 
   set gate_w [[$gate getMaster] getWidth]
-  set flop_w [[$flop getMaster] getWidth]
+  # The scan stage swaps the flop for its wider scan twin in place.
+  set flop_master [$flop getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_L$} [$flop_master getName] -> drive]} {
+    set flop_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+  }
+  set flop_w [$flop_master getWidth]
   lassign [free_run $tap_x $tap_y [expr {$gate_w + $flop_w}]] x y orient
   foreach {inst inst_x} [list $gate $x $flop [expr {$x + $gate_w}]] {
     $inst setOrient $orient

@@ -45,21 +45,29 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  # The floorplan put each flop into its region, and the gate enable flops
+  # beside their gates, so the new flop takes over both.
+  set group  [$inst getGroup]
+  set placed [$inst isPlaced]
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
   }
   [$scan findITerm SE] connect $scan_en_net
+  if {$group ne "NULL"} { $group addInst $scan }
+  if {$placed} {
+    $scan setOrient $orient
+    $scan setLocation $x $y
+    $scan setPlacementStatus $status
+  }
   lappend swapped $scan
 }
 global_connect
 puts "Swapped [llength $swapped] flops for SDFH"
-
-# ----------------------------------------------------------------------------
-# Regions and clock gates
-# ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] regions.tcl]
 
 # ----------------------------------------------------------------------------
 # First global placement

@@ -26,6 +26,33 @@ foreach pattern $patterns {
 }
 
 # ----------------------------------------------------------------------------
+# Instances left out
+# ----------------------------------------------------------------------------
+# Spare cells have no function, so they are taken out by name, with the nets
+# that only they use. Every pattern must match.
+set patterns [expr {[info exists ::env(NETLIST_DROP_INSTS)] ? $::env(NETLIST_DROP_INSTS) : ""}]
+foreach pattern $patterns {
+  set dropped 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+  if {$dropped == 0} {
+    error "no instance matches $pattern"
+  }
+  dict for {name net} $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  }
+  puts "Dropped $dropped instances matching $pattern"
+}
+
+# ----------------------------------------------------------------------------
 # Cells without logic
 # ----------------------------------------------------------------------------
 # Taps and end caps have supply pins only and no timing view.

@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py : spare cells of a layout against the spare map
+# ============================================================================
+import argparse
+import csv
+import sys
+from collections import Counter, defaultdict
+
+from check_layout import read_lef, unescape
+from spare_map import CLOCKS, COLUMNS, LIBRARY, REGIONS, ROLES, SPARE_NAME, InputError, Layout, lef_paths
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print(f"FAIL: {text}")
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_map(path):
+    rows = {}
+    with open(path, newline="") as handle:
+        if not handle.readline().startswith("#"):
+            raise InputError(f"{path} does not begin with its comment line")
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != COLUMNS:
+            raise InputError(f"{path} has the columns {reader.fieldnames}, not {COLUMNS}")
+        for row in reader:
+            if row["instance"] in rows:
+                fail(f"map lists {row['instance']} twice")
+            rows[row["instance"]] = row
+    if not rows:
+        raise InputError(f"{path} lists no spare cells")
+    return rows
+
+
+def read_chains(path):
+    members = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 3:
+            members[unescape(words[2])] = words[0]
+    if not members:
+        raise InputError(f"{path} holds no chain")
+    return members
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_map(spares, table):
+    for name, row in table.items():
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) != row["region"]:
+            fail(f"map row {name} is not a spare cell of region {row['region']}")
+    for name in sorted(set(table) - set(spares)):
+        fail(f"{name} of the map is not in the DEF")
+    for name in sorted(set(spares) - set(table)):
+        fail(f"{name} is in the DEF but not in the map")
+    for name in sorted(set(table) & set(spares)):
+        master, x, y, orient, status = spares[name]
+        row = table[name]
+        if master != row["type"]:
+            fail(f"{name} is {master} in the DEF and {row['type']} in the map")
+        if status != "FIXED":
+            fail(f"{name} is {status}, not FIXED")
+        placed = (f"{x:.3f}", f"{y:.3f}", orient) if x is not None else ("-", "-", "-")
+        mapped = (row["x"], row["y"], row["orient"])
+        if placed != mapped:
+            fail(f"{name} is at ({placed[0]}, {placed[1]}) {placed[2]} in the DEF "
+                 f"and at ({mapped[0]}, {mapped[1]}) {mapped[2]} in the map")
+
+
+def check_clusters(spares, sizes, regions):
+    clusters = defaultdict(dict)
+    for name, (master, *_) in spares.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            fail(f"spare cell {name} does not follow spare_<region>_<cluster>_<role>")
+            continue
+        region, cluster, role = match.groups()
+        if region not in regions:
+            fail(f"{name} is in region {region}, which is not planned to hold spares")
+        if master not in sizes:
+            fail(f"{name} is {master}, which no LEF holds")
+        clusters[(region, int(cluster))][role] = (name, master)
+
+    for (region, cluster), cells in sorted(clusters.items()):
+        for role, cell in ROLES:
+            if role not in cells:
+                fail(f"cluster spare_{region}_{cluster} has no {role}")
+                continue
+            name, master = cells[role]
+            if master == cell + LIBRARY:
+                continue
+            if master.startswith(cell + "_"):
+                fail(f"{name} is {master}, not LVT")
+            else:
+                fail(f"{name} is {master}, not {cell}{LIBRARY}")
+
+    for region in regions:
+        numbers = sorted(cluster for key, cluster in clusters if key == region)
+        if len(numbers) < 2:
+            fail(f"region {region} has {len(numbers)} spare clusters, fewer than 2")
+        elif numbers != list(range(len(numbers))):
+            fail(f"region {region} numbers its spare clusters {numbers}, not from 0 without gaps")
+    return clusters
+
+
+def check_ties(layout, clusters):
+    directions = layout.directions
+    for (region, cluster), cells in sorted(clusters.items()):
+        tie_net = f"spare_{region}_{cluster}_low"
+        members = {name: role for role, (name, _) in cells.items()}
+        tie_name, tie_master = cells.get("tie", (None, None))
+        tie_pins = [pin for pin, direction in directions.get(tie_master, {}).items() if direction == "OUTPUT"]
+
+        # Tie net
+        if tie_net not in layout.nets:
+            fail(f"cluster spare_{region}_{cluster} has no net {tie_net}")
+        else:
+            drivers = layout.drivers[tie_net]
+            if tie_name is None or drivers != [(tie_name, pin) for pin in tie_pins]:
+                named = ", ".join(f"{owner} {pin}" for owner, pin in drivers) or "nothing"
+                fail(f"{tie_net} is driven by {named}, not by the tie cell of its cluster alone")
+            for owner, pin in layout.nets[tie_net]:
+                role = members.get(owner)
+                master = cells[role][1] if role else None
+                if owner == tie_name or (role and directions.get(master, {}).get(pin) == "INPUT"
+                                         and (role, pin) != ("flop", "CLK")):
+                    continue
+                fail(f"{tie_net} also connects {owner} {pin}")
+
+        # Pins of every cell
+        for role, (name, master) in sorted(cells.items()):
+            for pin, direction in sorted(directions.get(master, {}).items()):
+                net = layout.pin_nets.get((name, pin))
+                if direction == "INPUT" and (role, pin) != ("flop", "CLK") and net != tie_net:
+                    if (role, pin) == ("flop", "SI") and net:
+                        fail(f"spare flop {name} is on a scan chain: SI is on net {net}")
+                    else:
+                        fail(f"{name} {pin} is on {'net ' + net if net else 'no net'}, not on {tie_net}")
+                elif direction == "OUTPUT" and role != "tie" and net:
+                    others = [f"{owner} {other}" for owner, other in layout.nets[net] if (owner, other) != (name, pin)]
+                    if others:
+                        fail(f"{name} {pin} drives net {net}, which reaches {others[0]}")
+
+
+def check_clocks(layout, spares, table):
+    traced = {}
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3) != "flop":
+            if name in table and table[name]["clock"]:
+                fail(f"map names clock {table[name]['clock']} for {name}, which is no flop")
+            continue
+        label, reached = layout.trace_clock(name)
+        traced[name] = label or "unknown"
+        if name not in table:
+            continue
+        planned = table[name]["clock"]
+        if planned not in CLOCKS:
+            fail(f"map names clock '{planned}' for {name}, which is no clock of the design")
+        elif label != planned:
+            fail(f"spare flop {name} is clocked from {reached} ({label or 'no known clock'}), not from {planned}")
+    return traced
+
+
+def check_chain_file(spares, path):
+    members = read_chains(path)
+    for name in sorted(spares):
+        if name in members:
+            fail(f"spare cell {name} is on chain {members[name]} of the chain file")
+
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+def summary(spares, clusters, traced, sizes, regions):
+    print(f"{'region':<8}{'clusters':>9}{'cells':>7}   flops by clock")
+    for region in regions + sorted({region for region, _ in clusters} - set(regions)):
+        region_clusters = [cells for (name, _), cells in clusters.items() if name == region]
+        cell_count = sum(len(cells) for cells in region_clusters)
+        flops = Counter(traced[cells["flop"][0]] for cells in region_clusters if "flop" in cells)
+        by_clock = ", ".join(f"{clock} {number}" for clock, number in sorted(flops.items()))
+        print(f"{region:<8}{len(region_clusters):>9}{cell_count:>7}   {by_clock or '-'}")
+    area = sum(sizes[master][0] * sizes[master][1] for master, *_ in spares.values() if master in sizes)
+    print(f"total   {len(clusters)} clusters, {len(spares)} cells, {area:.3f} um2")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the spare cells of a layout against the spare map.")
+    parser.add_argument("def_file", help="final DEF")
+    parser.add_argument("--map", required=True, help="spare map written by spare_map.py")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--chains", help="scan chain file, as chain, clock and instance per line")
+    parser.add_argument("--regions", nargs="+", default=REGIONS, help="regions that must hold spare clusters")
+    args = parser.parse_args()
+
+    sizes, directions, _ = read_lef(lef_paths(args.platform))
+    table = read_map(args.map)
+    layout = Layout(args.def_file, directions)
+    spares = {name: component for name, component, _ in layout.spares()}
+
+    check_map(spares, table)
+    clusters = check_clusters(spares, sizes, args.regions)
+    check_ties(layout, clusters)
+    traced = check_clocks(layout, spares, table)
+    if args.chains:
+        check_chain_file(spares, args.chains)
+    summary(spares, clusters, traced, sizes, args.regions)
+
+    if failures:
+        print(f"SPARE CHECK FAILED: {len(failures)} faults")
+        return 1
+    print("SPARE CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"SPARE CHECK ERROR: {error}")
+        sys.exit(2)

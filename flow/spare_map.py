@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_map.py : spare cell map of a layout, with flop clocks
+# ============================================================================
+import argparse
+import csv
+import os
+import re
+import sys
+from collections import defaultdict
+
+from check_layout import LEF_FILES, read_def, read_lef, unescape
+
+REGIONS      = ["E0", "E1", "E2", "E3", "E4", "E5", "HUB", "OUT", "REGS"]
+LIBRARY      = "_ASAP7_75t_L"
+ROLES        = [("inv0", "INVx2"), ("inv1", "INVx2"), ("nand0", "NAND2x1"), ("nand1", "NAND2x1"),
+                ("nor0", "NOR2x1"), ("nor1", "NOR2x1"), ("aoi", "AOI22x1"), ("xor", "XOR2x1"),
+                ("fa", "FAx1"), ("buf", "BUFx4"), ("flop", "SDFHx1"), ("tie", "TIELOx1")]
+ROLE_ORDER   = [role for role, _ in ROLES]
+SPARE_NAME   = re.compile(rf"^spare_({'|'.join(REGIONS)})_(\d+)_({'|'.join(ROLE_ORDER)})$")
+COLUMNS      = ["region", "instance", "type", "clock", "x", "y", "orient"]
+
+# Clock labels by gate and port
+GATE_CLOCKS  = {f"g_engine[{engine}].u_gate.u_icg": f"engine{engine}" for engine in range(6)}
+GATE_CLOCKS.update({"u_gate_iface.u_icg": "iface", "u_gate_hub.u_icg": "hub"})
+PORT_CLOCKS  = {"core_clk": "ungated", "rx_clk": "rx_clk", "tx_clk": "tx_clk", "axi_clk": "axi_clk"}
+CLOCKS       = sorted(GATE_CLOCKS.values()) + sorted(PORT_CLOCKS.values())
+
+
+class InputError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+def lef_paths(platform):
+    return [f"{platform}/{path}" for path in LEF_FILES]
+
+
+class Layout:
+    """Placed cells and nets of a DEF, with names unescaped."""
+
+    def __init__(self, def_path, directions):
+        # The reader passes over a missing section, so a cut file is caught here.
+        with open(def_path, "rb") as handle:
+            handle.seek(max(0, os.path.getsize(def_path) - 100))
+            if b"END DESIGN" not in handle.read():
+                raise InputError(f"{def_path} has no END DESIGN line, so it is incomplete")
+        design = read_def(def_path)
+        if not design["components"] or not design["nets"]:
+            raise InputError(f"{def_path} has no components or no nets")
+        self.components = {unescape(name): value for name, value in design["components"].items()}
+        self.nets = {}
+        self.pin_nets = {}
+        self.ports = defaultdict(list)
+        self.drivers = defaultdict(list)
+        for net, (connections, _) in design["nets"].items():
+            net = unescape(net)
+            pins = [(owner if owner == "PIN" else unescape(owner), pin) for owner, pin in connections]
+            self.nets[net] = pins
+            for owner, pin in pins:
+                if owner == "PIN":
+                    self.ports[net].append(unescape(pin))
+                    continue
+                self.pin_nets[(owner, pin)] = net
+                master = self.components.get(owner, (None,))[0]
+                if directions.get(master, {}).get(pin) == "OUTPUT":
+                    self.drivers[net].append((owner, pin))
+        self.directions = directions
+
+    def spares(self):
+        cells = []
+        for name, component in self.components.items():
+            if name.startswith("spare_"):
+                match = SPARE_NAME.match(name)
+                cells.append((name, component, match.groups() if match else None))
+        return cells
+
+    def trace_clock(self, flop):
+        # Back from the CLK pin through buffers and inverters to a clock
+        # gate's GCLK or a clock port. Returns (label, what was reached).
+        net = self.pin_nets.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None, "an open pin"
+            if self.ports.get(net):
+                port = self.ports[net][0]
+                return PORT_CLOCKS.get(port), f"port {port}"
+            if len(self.drivers[net]) != 1:
+                return None, f"net {net} with {len(self.drivers[net])} drivers"
+            cell, pin = self.drivers[net][0]
+            master = self.components[cell][0]
+            if master.startswith("ICG") and pin == "GCLK":
+                return GATE_CLOCKS.get(cell), f"gate {cell}"
+            if not (master.startswith(("BUF", "INV")) and pin == "Y"):
+                return None, f"{cell} ({master}) pin {pin}"
+            net = self.pin_nets.get((cell, "A"))
+        return None, "a buffer loop"
+
+
+def sort_key(region, cluster, role):
+    return (REGIONS.index(region), int(cluster), ROLE_ORDER.index(role))
+
+
+# ----------------------------------------------------------------------------
+# Map
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Write the spare cell map of a layout.")
+    parser.add_argument("def_file", help="final DEF")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    _, directions, _ = read_lef(lef_paths(args.platform))
+    layout = Layout(args.def_file, directions)
+
+    rows = []
+    for name, (master, x, y, orient, _), parts in layout.spares():
+        if parts is None:
+            raise InputError(f"spare cell {name} does not follow spare_<region>_<cluster>_<role>")
+        region, cluster, role = parts
+        if x is None:
+            raise InputError(f"spare cell {name} is not placed")
+        clock = ""
+        if role == "flop":
+            clock, reached = layout.trace_clock(name)
+            if clock is None:
+                raise InputError(f"the clock of {name} traces to {reached}, which is no known clock")
+        rows.append((sort_key(region, cluster, role),
+                     [region, name, master, clock, f"{x:.3f}", f"{y:.3f}", orient]))
+    if not rows:
+        raise InputError(f"{args.def_file} holds no spare cells")
+    rows.sort()
+
+    with open(args.output, "w", newline="") as handle:
+        handle.write(f"# Generated by flow/spare_map.py from {os.path.basename(args.def_file)}, do not edit\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        writer.writerows(row for _, row in rows)
+    clusters = {(row[0], row[1].rsplit("_", 1)[0]) for _, row in rows}
+    print(f"{len(rows)} spare cells in {len(clusters)} clusters written to {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"SPARE MAP ERROR: {error}")
+        sys.exit(2)

@@ -251,3 +251,20 @@ Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
    scan_in, scan_out (func)         own       half a cycle            half a cycle
    every port (shift)               own       5 / 0 ns (pin)          5 / 0 ns (pin)
    ===============================  ========  ======================  ======================
+
+8 Release history
+=================
+
+The ports and the timing at the ports are the same in every release. The
+table gives what changed at the registers.
+
+.. table:: Register changes by release
+
+   =======  ============  ========================================================
+   Release  ID[7:0]       Change
+   =======  ============  ========================================================
+   1.0      0x01          first release
+   1.1      0x02          RES_POWER at 0x030, updated at edge k + 1 of a transfer
+   2.0      0x03          RES_POWER updated at edge u(n) (section 5), and a
+                          link-down waits for the last update
+   =======  ============  ========================================================

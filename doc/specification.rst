@@ -635,13 +635,15 @@ width and 40% of the height and holds the AFE calibration block. It is sized
 for 53% utilization of the L-shaped core. The notch is a placement and
 routing blockage on every layer.
 
-The box is sized from the synthesized area of cells and macros (6,246 um2),
-with its height rounded to the nearest group of 8 rows (2.16 um) and its
-width to the nearest group of 8 sites (0.432 um), the grid on which the
-macros keep their M4 pins on track and sit flush with every edge. The box is
-then 142.560 x 95.040 um (13,549 um2), the notch starts at (92.664, 56.970)
-and the L covers 11,649 um2, so the L starts at 53.6%. Rounding up instead
-would have given 146.016 x 97.200 um and 51.2%.
+The die and notch are set by value to those of release 1.0, so that every
+release is a drop-in replacement with the same pins. The box is 142.560 x
+95.040 um (13,549 um2), the notch starts at (92.664, 56.970) and the L covers
+11,649 um2. Both lie on the grid of 8 rows (2.16 um) and 8 sites (0.432 um)
+on which the macros keep their M4 pins on track and sit flush with every
+edge. Release 1.0 sized this box from its synthesized area of cells and
+macros (6,246 um2), which started the L at 53.6%. The start utilization,
+spare cells included, must stay within 53 +- 1%, because a larger area would
+step the box up by one grid group (146.0 x 97.2 um) and move every pin.
 
 ::
 
@@ -810,51 +812,124 @@ optimization script) move the cell count of one RTL by about half. The
 synthesized netlist must stay below 1.5 times the ceiling, and the placed
 design is sized against the plan.
 
-13 Release 1.1
+13 Spare cells
 ==============
 
-13.1 Change
------------
+13.1 Clusters
+-------------
 
-Release 1.1 adds the RES_POWER register (section 4.7) and sets ID[7:0] to
-0x02. Every other behaviour of release 1.0 is unchanged. The change is made
-as a functional ECO on the routed release 1.0 layout, whose placement,
-ports, pins, outline and clock tree are frozen. The release 1.0 sources stay
-as they are, so that make still rebuilds that layout, and the changes of the
-RTL, model, testbench and cases stand as one patch that make applies to a
-copy.
+The block carries spare cells so that a later fix can be made in metal only.
+They are placed in identical clusters of 12 LVT cells, listed in the table
+below. The tie cell's output ties every input of the cluster except the
+flop's clock, every output is open, and no spare is on a scan chain.
 
-13.2 ECO
---------
+.. table:: Spare cluster
 
-The patched RTL is synthesized with the release's script and settings. The
-fan-in cones of the changed registers are taken from that netlist: the new
-square and power registers, and the register file's read data, read response
-and write response, which see the new address and ID. A cone ends at
-registers, macros, instantiated cells and input ports, which keep their names
-in the layout, so each cone is joined to the nets that these drive there. A
-port's cone is joined behind its input buffer and hold chain. The old cones
-of the changed registers are then dead and are removed.
+   ============  =====  ===============================================
+   Cell          Count  Role
+   ============  =====  ===============================================
+   INVx2         2      ``inv0``, ``inv1``
+   NAND2x1       2      ``nand0``, ``nand1``
+   NOR2x1        2      ``nor0``, ``nor1``
+   AOI22x1       1      ``aoi``
+   XOR2x1        1      ``xor``
+   FAx1          1      ``fa``
+   BUFx4         1      ``buf``
+   SDFHx1        1      ``flop``, clocked, D, SE and SI tied low
+   TIELOx1       1      ``tie``, drives the 23 tied inputs
+   ============  =====  ===============================================
 
-The estimate before the first run was 1,100 added cells: 938 gates and 62
-registers from the cones, and a tenth more for repair. The power register
-was then cut from 31 to 30 bits, because its top bit can never be set. The new cells are
-placed near their logic with every cell of release 1.0 locked. A new register
-starts at the mean place of the registers that start its cone, so the square
-and power registers sit beside the output register, and a gate starts at
-the mean place of its neighbours. The new registers take their clocks from
-the nearest leaves of the ``iface`` tree, at most six on a leaf, and join the
-core_clk scan chain whose flop lies nearest to them. Repair then sizes and
-buffers only the new logic and the nets that reach it, with the cells and
-nets of release 1.0 held, and only the nets whose pins changed are routed
-again.
+A cluster is 5.562 um wide in one row and takes 1.50 um2. Instances are
+named ``spare_<region>_<cluster>_<role>`` and the tie net
+``spare_<region>_<cluster>_low``.
 
-13.3 Spare cells
-----------------
+13.2 Count and placement
+------------------------
 
-The release 1.0 base carries no spare cells, so this ECO changes the base
-layers. A later base meant for metal-only changes should carry spares
-spread over the core at about 1% of the cells: mostly NAND2, NOR2, AOI22 and
-inverters, a few BUFx4 and full adders, and about 20 scan flops, with inputs
-tied and set dont_touch. Spare flops are placed free of dont_touch, so that
-the tree builder can reach them, and are left off the chains until used.
+The block holds 24 clusters (288 cells, 36.0 um2, about 0.7% of the placed
+cells). Each of the nine placement regions gets at least two, and one for
+each clock that its flops must serve; the rest follow the regions' cell
+area, by the largest remainder. The clusters of a region sit on a square
+lattice over its boxes, at the points where a whole cluster fits in one row
+clear of the macros (2 um), the taps, the gates and the trunk's root rows at
+the ``core_clk`` pin, and the points are spread evenly over the lattice.
+
+.. table:: Spare clusters by region
+
+   ======  ========  ==================================================
+   Region  Clusters  Flop clocks
+   ======  ========  ==================================================
+   E0      2         engine 0 gate
+   E1      3         engine 1 gate, ``iface`` branch
+   E2      2         engine 2 gate, ``iface`` branch
+   E3      2         engine 3 gate, ``iface`` branch
+   E4      2         engine 4 gate, ``iface`` branch
+   E5      2         engine 5 gate
+   HUB     7         ungated branch, ``hub`` gate, rx_clk, tx_clk
+   OUT     2         ``iface`` branch
+   REGS    2         axi_clk
+   ======  ========  ==================================================
+
+Each spare flop is a sink of the clock of the logic that it may have to
+serve, so that a metal-only change never needs a new clock connection. In
+E1 to E4 the adder tree's levels beside the engines run on the ``iface``
+branch, so those regions also hold flops on that branch. The clusters are
+placed FIXED after the macros and before global placement, so that
+placement, repair and legalization flow round them. Spare gates, tie cells
+and tie nets are dont_touch from then on. Spare flops are set dont_touch
+only after clock tree synthesis, together with the trunk buffers, because
+the tree builder must rewire their clock pins.
+
+13.3 Map and checks
+-------------------
+
+A spare map (region, instance, cell, clock, location) is written from the
+final DEF and handed over with the layout. The own spare check compares a
+DEF with the map per region (count, cells, names, FIXED places), and checks
+that every spare input is on its cluster's tie net, every output is open,
+every spare flop is clocked as the map says, and no spare flop is on a scan
+chain. The layout check's chain item leaves ``spare_*`` out of its scan
+flops, and the equivalence of the placed netlist with the RTL removes the
+``spare_*`` instances by name and prints their count. Spares have no timing
+path and no logic function.
+
+13.4 Metal-only changes
+-----------------------
+
+A later change may alter M1 to M7 and their vias only. Cells, their places,
+M8 and M9 stay as built. The changed function is mapped onto spares of the
+nearest cluster on the right clock, the tie of each used input is cut, and
+the sign-off of the change freezes this layout with no cell added or moved.
+The ECO scripts of release 1.1 that copy a netlist's cones into a routed
+database, legalize new cells with every other cell locked and route only the
+touched nets can be reused for the routing part of such a change.
+
+14 Release history
+==================
+
+.. table:: Releases
+
+   =======  =====  ==========================================================
+   Release  ID     Change
+   =======  =====  ==========================================================
+   1.0      0x01   first release, no spare cells
+   1.1      0x02   RES_POWER (parallel square), by an ECO on the 1.0 layout
+                   that changed base layers
+   2.0      0x03   new base: RES_POWER by a sequential square, 24 spare
+                   clusters, same outline, pins, macros, clocks and trunk
+   =======  =====  ==========================================================
+
+Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
+The patched RTL was synthesized with the release's script, and the fan-in
+cones of the changed registers were copied into the routed database, joined
+at registers, instantiated cells and input ports, legalized with every
+release 1.0 cell locked and routed on the touched nets only. It added 1,071
+cells and removed 189. Because release 1.0 had no spare cells, the change
+touched base layers.
+
+Release 2.0 lays the block out again from RTL that holds the 1.1 function.
+Its square is sequential (section 4.7), synthesis runs at high effort, and
+the spare clusters of section 13 are added. The outline, pins and pin order,
+macro places, modes, clocks, trunk and the eight gates are those of release
+1.0, so the block is a drop-in replacement. Releases 1.0 and 1.1 remain
+buildable from their release commits.

@@ -103,7 +103,9 @@ def check_chains(chains, plan, masters):
             chain["pins"].append(pin)
             chain["inversion"].append(parity)
 
-    loose = sorted(name for name, master in masters.items() if scan_cell(master) and name not in seen)
+    # Spare flops are on no chain by design; the spare check covers them.
+    loose = sorted(name for name, master in masters.items()
+                   if scan_cell(master) and name not in seen and not name.startswith("spare_"))
     if loose:
         raise ChainError(f"{len(loose)} scan cells are in no chain, the first is {loose[0]}")
 

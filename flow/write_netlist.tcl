@@ -32,23 +32,34 @@ foreach pattern $patterns {
 # that only they use. Every pattern must match.
 set patterns [expr {[info exists ::env(NETLIST_DROP_INSTS)] ? $::env(NETLIST_DROP_INSTS) : ""}]
 foreach pattern $patterns {
-  set dropped 0
+  set insts {}
   set nets {}
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
+    lappend insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
-    odb::dbInst_destroy $inst
-    incr dropped
   }
-  if {$dropped == 0} {
+  if {![llength $insts]} {
     error "no instance matches $pattern"
   }
+
+  # The layout holds them dont_touch, which the database enforces.
   dict for {name net} $nets {
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    $net setDoNotTouch 0
   }
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  dict for {name net} $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set dropped [llength $insts]
   puts "Dropped $dropped instances matching $pattern"
 }
 

@@ -10,7 +10,7 @@ GATE = re.compile(r"^gate (\S+) branch (\S+) net (\S+) driver (\S+) on_trunk (ye
 MISSING = re.compile(r"^(gate|branch) (\S+) missing$")
 TOTAL = re.compile(r"^gates total (\d+)$")
 DESIGN = re.compile(r"^design gates (\d+) sram_clock_pins (\d+)$")
-LATENCY = re.compile(r"^latency (\S+) (\S+) sinks (\d+) macros (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$")
+LATENCY = re.compile(r"^latency (\S+) (\S+) sinks (\d+) macros (\d+) spares (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$")
 
 
 def main():
@@ -43,13 +43,14 @@ def main():
                 design = tuple(int(value) for value in match.groups())
             elif match := LATENCY.match(line):
                 corner, branch, sinks, macros = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
-                low, high, skew = (float(value) for value in match.groups()[4:])
+                spares = int(match.group(5))
+                low, high, skew = (float(value) for value in match.groups()[5:])
                 latencies[(corner, branch)] = (sinks, macros, low, high, skew)
                 if high > args.insertion:
                     failures.append(f"{branch} at {corner}: insertion {high:.1f} ps over {args.insertion:g} ps")
                 if skew > args.skew:
                     failures.append(f"{branch} at {corner}: skew {skew:.1f} ps over {args.skew:g} ps")
-                print(f"{corner:3s} {branch:6s} sinks {sinks:6d} macros {macros:2d} "
+                print(f"{corner:3s} {branch:6s} sinks {sinks:6d} macros {macros:2d} spares {spares:2d} "
                       f"latency {low:6.1f} to {high:6.1f} ps, skew {skew:5.1f} ps")
             else:
                 print(f"CLOCK CHECK ERROR: line {number} is not understood: {line}")

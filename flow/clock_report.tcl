@@ -118,7 +118,8 @@ proc branch_pins {net} {
   foreach item [clock_sinks $net] {
     lassign $item kind iterm
     if {$kind eq "sink"} {
-      lappend pins [list [iterm_pin $iterm] [[[$iterm getInst] getMaster] isBlock]]
+      set inst [$iterm getInst]
+      lappend pins [list [iterm_pin $iterm] [[$inst getMaster] isBlock] [string match spare_* [$inst getName]]]
     }
   }
   return $pins
@@ -138,24 +139,28 @@ foreach corner $flow_corners {
   set_scene $scene
   set all {}
   set all_macros 0
+  set all_spares 0
   dict for {branch branch_pins} $pins {
     set latencies {}
     set macros 0
+    set spares 0
     foreach item $branch_pins {
-      lassign $item pin is_macro
+      lassign $item pin is_macro is_spare
       lappend latencies [get_property $pin arrival_max_rise]
       incr macros $is_macro
+      incr spares $is_spare
     }
     lappend all {*}$latencies
     incr all_macros $macros
+    incr all_spares $spares
     set low  [tcl::mathfunc::min {*}$latencies]
     set high [tcl::mathfunc::max {*}$latencies]
-    puts $out [format "latency %s %s sinks %d macros %d min %.1f max %.1f skew %.1f" \
-      $corner $branch [llength $latencies] $macros $low $high [expr {$high - $low}]]
+    puts $out [format "latency %s %s sinks %d macros %d spares %d min %.1f max %.1f skew %.1f" \
+      $corner $branch [llength $latencies] $macros $spares $low $high [expr {$high - $low}]]
   }
   set low  [tcl::mathfunc::min {*}$all]
   set high [tcl::mathfunc::max {*}$all]
-  puts $out [format "latency %s block sinks %d macros %d min %.1f max %.1f skew %.1f" \
-    $corner [llength $all] $all_macros $low $high [expr {$high - $low}]]
+  puts $out [format "latency %s block sinks %d macros %d spares %d min %.1f max %.1f skew %.1f" \
+    $corner [llength $all] $all_macros $all_spares $low $high [expr {$high - $low}]]
 }
 close $out

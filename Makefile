@@ -352,6 +352,7 @@ test-checks:
 HANDOFF_DIR       := build/handoff
 HANDOFF_CORNERS   := SS TT FF
 
+# The spare map goes with the views once the final DEF is seen to match it.
 # The timing models are written from the functional constraints with the
 # port drivers taken out, so that the top's own drivers are not counted twice.
 # The constraints handed over are written by mode from the final layout, with
@@ -375,6 +376,9 @@ handoff: $(BUILD_DIR)/7_final.gds
 	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(DESIGN_TOP).*.sdc
 	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	$(call SPARE_CHECK,$(BUILD_DIR)/7_final.def) > $(HANDOFF_DIR)/spare_check.log \
+	  || { tail -5 $(HANDOFF_DIR)/spare_check.log; exit 1; }
+	cp $(SPARE_MAP) $(HANDOFF_DIR)/$(DESIGN_TOP).spares.csv
 	ls -l $(HANDOFF_DIR)
 
 # Every stage is built again from nothing before the sign-off run. The own

@@ -251,7 +251,7 @@ STYLES = {
     "labels":  dict(fill=0x1c4fb4, frame=0x1c4fb4, dither=1, width=0),
     "legend":  dict(fill=0x000000, frame=0x000000, dither=1, width=0),
     "added":   dict(fill=0x00a050, frame=0x00a050, dither=0, width=0),
-    "spares":  dict(fill=0x8e24aa, frame=0x8e24aa, dither=0, width=0),
+    "spares":  dict(fill=0x8e24aa, frame=0x8e24aa, dither=0, width=3),
 }
 
 

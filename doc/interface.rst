@@ -102,7 +102,7 @@ accepted.
 5 Registers
 ===========
 
-The table lists the registers of release 1.1. Reserved bits read as 0 and
+The table lists the registers of release 2.0. Reserved bits read as 0 and
 ignore writes. Writes to a read-only register are ignored and get OKAY.
 
 .. table:: Register map
@@ -110,7 +110,7 @@ ignore writes. Writes to a read-only register are ignored and get OKAY.
    =======  ===========  ======  ============  ============================================================
    Offset   Name         Access  Default       Fields
    =======  ===========  ======  ============  ============================================================
-   0x000    ID           RO      0x4A45_0602   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x02)
+   0x000    ID           RO      0x4A45_0603   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x03)
    0x004    CTRL         RW      0             [0] LINK_UP, [1] CLEAR, [2] ADAPT, [3] LOOP
    0x008    SPAN         RW      6             [2:0] engines in use, 1 to ENGINES (6)
    0x00C    BULK_DELAY   RW      64            [8:0] reference samples, 8 to 488
@@ -177,14 +177,11 @@ RES_POWER
    (about 8.2 us at the nominal rate).
 
    The square is formed by a sequential multiplier, one bit of the residual
-   a cycle, so each update comes 17 core_clk edges after the multiplier
-   takes its residual. The multiplier takes the residual of a transfer at
-   core_clk edge k (the edge that samples ``res_valid`` and ``res_ready``
-   both 1) at edge k if it is idle, and otherwise holds it and takes it at
-   the edge of the update before it. It holds at most one residual, which
-   is enough, because at most two residuals are transferred back to back
-   and a third needs a new period. With u(0) = minus infinity, the update of
-   the n-th transfer after a core reset, at edge k(n), comes at edge::
+   a cycle, so an update comes 17 core_clk edges after a transfer, or 17
+   edges after the update before it, whichever is later. A transfer is at
+   the core_clk edge that samples ``res_valid`` and ``res_ready`` both 1.
+   With u(0) = minus infinity, the update of the n-th transfer after a core
+   reset, at edge k(n), comes at edge::
 
       u(n) = max(k(n), u(n-1)) + 17
 

@@ -319,9 +319,9 @@ stage's registered transfer flag, with ``res_data`` as it was at the
 transfer in a register of its own. An idle unit does the first step as it
 loads, so a single transfer still updates P at edge k + 17. A residual
 transferred while the unit is busy waits in one holding register and is
-loaded at the update before it. At most two residuals leave back to back
-and the next needs a new period of 47 cycles, so one holding register is
-enough, and an RTL assertion checks that it is never full when a transfer
+loaded at the update before it. At most two residuals leave back to back,
+and the next comes only from a new period, 47 cycles after its start, so
+one holding register is enough, and an RTL assertion checks that it is never full when a transfer
 comes. The unit runs on the ``iface`` branch; its busy flag goes
 to the sequencer through a transport register, so that a link-down waits
 for the last update (section 8.3). A core reset clears P and the unit. The

@@ -28,9 +28,11 @@ ID_TAG       = 0x4A45
 RELEASE      = 0x03
 ID_VALUE     = (ID_TAG << 16) | (ENGINES << 8) | RELEASE
 
-# RES_POWER: running mean of the squared residual (release 1.1).
+# RES_POWER: running mean of the squared residual (release 1.1), updated
+# 17 core_clk edges after the sequential square takes its residual (2.0).
 POWER_SHIFT  = 8
 POWER_MAX    = 1 << 30        # (-32768)^2, the largest square of a residual
+POWER_STEPS  = 17
 
 CTRL_LINK_UP = 1 << 0
 CTRL_CLEAR   = 1 << 1
@@ -399,6 +401,69 @@ def res_power(residuals, power=0):
         power = res_power_step(power, residual)
         values.append(power)
     return values
+
+
+class PowerUnit:
+    """RES_POWER against core_clk edges, from the residuals transferred at
+    edges k(n).  The n-th transfer after a core reset updates P at edge
+    u(n) = max(k(n), u(n-1)) + 17, and a read accepted at edge E returns P
+    after the updates at edges up to E - 1.  A core reset whose first
+    core_clk edge after the assertion is E clears P at E or E + 1 and drops
+    every update at E or later.  Every other reset and link event leaves P
+    as it is, and the link may go down only after the last update.  Calls
+    come in the order of their edges."""
+
+    HOLDS = ("axi_rst_n", "rx_rst_n", "tx_rst_n", "link_down", "link_up")
+
+    def __init__(self):
+        self.log = []                 # (edge, P, residual or None for a clear)
+        self.power = 0
+        self.due = None
+
+    def transfer(self, edge, residual):
+        """Returns the update edge of a residual transferred at edge."""
+        if self.log and self.log[-1][2] is None and edge < self.log[-1][0]:
+            raise ValueError(f"transfer at edge {edge} inside the core reset at {self.log[-1][0] - 1}")
+        start = edge if self.due is None else max(edge, self.due)
+        self.due = start + POWER_STEPS
+        self.power = res_power_step(self.power, residual)
+        self.log.append((self.due, self.power, residual))
+        return self.due
+
+    def event(self, kind, edge):
+        """A reset or link event at edge.  Returns the residuals whose update
+        a core reset drops."""
+        if kind in self.HOLDS:
+            return []
+        if kind != "core_rst_n":
+            raise ValueError(f"unknown event {kind}")
+        dropped = []
+        while self.log and self.log[-1][2] is not None and self.log[-1][0] >= edge:
+            dropped.insert(0, self.log.pop()[2])
+        self.log.append((edge + 1, 0, None))
+        self.power = 0
+        self.due = None
+        return dropped
+
+    def read(self, edge):
+        """Values that a read accepted at edge may return: two in the second
+        edge of a core reset, else one."""
+        values = (0,)
+        for at, power, residual in self.log:
+            if at > edge - 1:
+                if residual is None and at == edge:
+                    return values + (0,) if values != (0,) else values
+                break
+            values = (power,)
+        return values
+
+    def earliest_link_down(self):
+        """First edge at which the link may be down: after the last update."""
+        return None if self.due is None else self.due + 1
+
+    def values(self):
+        """P after each update still in the log, in order."""
+        return [power for _, power, residual in self.log if residual is not None]
 
 
 # ----------------------------------------------------------------------------

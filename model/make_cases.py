@@ -22,7 +22,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
                             PARAM_TAG, EchoCanceller, Registers,
-                            res_power, stamps_at, stream_stamps)
+                            PowerUnit, stamps_at, stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -287,7 +287,8 @@ def generate(case):
     param[0:5] = [len(case.plans), RX_PERIOD_PS, case.tx_period, TX_LEAD_PS, PARAM_TAG]
     rx_lines, tx_lines, exp_lines, notes = [], [], [], []
     power_lines = []
-    power = 0                 # RES_POWER after the reset that starts the case
+    power = PowerUnit()       # from the reset that starts the case
+    edge = 0
 
     for index, plan, streams, ref, stamps in session_inputs(case):
         n_tx = len(ref)
@@ -323,10 +324,16 @@ def generate(case):
         tx_lines += [hex_word(v, 4) for v in ref]
         exp_lines += [hex_word(v, 4) for v in residuals]
         # RES_POWER runs on over the sessions: a link-down holds it and a
-        # link-up does not clear it.
-        powers = res_power(residuals, power)
-        power = powers[-1] if powers else power
-        power_lines += [hex_word(v, 8) for v in powers]
+        # link-up does not clear it. Residuals leave one a receive period
+        # (34 core_clk edges) apart.
+        if index > 0:
+            power.event("link_up", edge)
+        for residual in residuals:
+            edge += 34
+            power.transfer(edge, residual)
+            power_lines.append(hex_word(power.read(edge + 18)[0], 8))
+        edge = power.earliest_link_down()
+        power.event("link_down", edge)
         notes.append(dict(n_rx=plan.n_rx, n_tx=n_tx, final_rms=final_rms, bound=bound,
                           event_rms=event_rms,
                           forward=forward, back=back, margin=margin,

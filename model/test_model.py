@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import echo_channel as channel                                   # noqa: E402
 import make_cases                                                # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, ID_VALUE, PHASE_WRAP,      # noqa: E402
-                            POWER_MAX, EchoCanceller, Registers, farrow,
+                            POWER_MAX, POWER_STEPS, EchoCanceller, PowerUnit,
+                            Registers, farrow,
                             farrow_raw, read_hex, replay, res_power,
                             res_power_step, signed16, stream_stamps)
 
@@ -250,9 +251,9 @@ def test_window_margin_check_rejects_a_backlog_at_delay_488():
 
 
 # ----------------------------------------------------------------------------
-# Release 1.1: ID and RES_POWER
+# ID and RES_POWER
 # ----------------------------------------------------------------------------
-def test_id_value_of_release_1_1():
+def test_id_value_of_release_2_0():
     assert ID_VALUE == 0x4A45_0603
 
 
@@ -341,6 +342,104 @@ def test_power_vectors_follow_the_residuals():
         power = read_hex(prefix + ".power.hex")
         assert power == res_power(residuals), case.name
         assert all(0 <= p <= POWER_MAX for p in power), case.name
+
+
+# ----------------------------------------------------------------------------
+# Release 2.0: RES_POWER update edges
+# ----------------------------------------------------------------------------
+# e = 100 gives P = 39, then 77, then 115 (see the hand-worked steps above).
+
+def test_power_update_17_edges_after_a_transfer():
+    assert POWER_STEPS == 17
+    unit = PowerUnit()
+    assert unit.transfer(100, 100) == 117
+    assert unit.read(100) == (0,)
+    assert unit.read(117) == (0,)          # accepted at u: the value before
+    assert unit.read(118) == (39,)         # accepted at u + 1: the new value
+    assert unit.earliest_link_down() == 118
+
+
+def test_power_back_to_back_transfers_update_17_edges_apart():
+    unit = PowerUnit()
+    assert unit.transfer(100, 100) == 117
+    assert unit.transfer(101, 100) == 134   # max(101, 117) + 17
+    reads = {edge: unit.read(edge) for edge in (117, 118, 134, 135)}
+    assert reads == {117: (0,), 118: (39,), 134: (39,), 135: (77,)}
+    assert unit.earliest_link_down() == 135
+
+
+def test_power_transfer_at_an_update_edge_and_after_it():
+    unit = PowerUnit()
+    assert unit.transfer(100, 100) == 117
+    assert unit.transfer(117, 100) == 134   # taken at the update edge
+    assert unit.transfer(135, 100) == 152   # idle again: k + 17
+    assert unit.values() == [39, 77, 115]
+
+
+def test_power_core_reset_between_a_transfer_and_its_update():
+    unit = PowerUnit()
+    unit.transfer(0, 100)                   # update at 17, P = 39
+    unit.transfer(100, 100)                 # update at 117, never comes
+    assert unit.event("core_rst_n", 110) == [100]
+    assert unit.read(110) == (39,)          # first edge of the reset
+    assert unit.read(111) == (39, 0)        # cleared at 110 or 111
+    assert unit.read(112) == (0,)
+    assert unit.read(118) == (0,)           # the dropped update is not taken
+    assert unit.earliest_link_down() is None
+    assert unit.transfer(200, 100) == 217   # u(0) is minus infinity again
+    assert unit.read(218) == (39,)          # from 0, not from 39
+
+
+def test_power_core_reset_at_and_after_the_update_edge():
+    # The first edge of the reset is the update edge: the update is dropped.
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    assert unit.event("core_rst_n", 117) == [100]
+    assert unit.read(118) == (0,)
+    # One edge later the update has come, and the reset clears it.
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    assert unit.event("core_rst_n", 118) == []
+    assert [unit.read(edge) for edge in (118, 119, 120)] == [(39,), (39, 0), (0,)]
+
+
+def test_power_core_reset_drops_both_of_a_back_to_back_pair():
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    unit.transfer(101, -100)
+    assert unit.event("core_rst_n", 117) == [100, -100]
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    unit.transfer(101, -100)
+    assert unit.event("core_rst_n", 120) == [-100]
+    assert unit.read(122) == (0,)
+
+
+def test_power_other_resets_and_link_events_hold():
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    for edge, kind in enumerate(PowerUnit.HOLDS, start=105):
+        assert unit.event(kind, edge) == []
+    assert unit.read(118) == (39,)
+    assert unit.transfer(200, 100) == 217
+    assert unit.read(218) == (77,)          # runs on over the events
+    try:
+        unit.event("scan_en", 300)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown event was taken")
+
+
+def test_power_unit_follows_res_power():
+    rng = np.random.default_rng(23)
+    residuals = [int(v) for v in rng.integers(-32768, 32768, 500)]
+    unit = PowerUnit()
+    edge = 0
+    for index, residual in enumerate(residuals):
+        edge += 1 if index % 7 == 3 else 34
+        unit.transfer(edge, residual)
+    assert unit.values() == res_power(residuals)
 
 
 # ----------------------------------------------------------------------------

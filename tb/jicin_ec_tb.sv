@@ -280,6 +280,7 @@ module jicin_ec_tb;
   bit          core_judged      = 1'b0;
   bit          hold_pending     = 1'b0;
   logic [15:0] held_data        = '0;
+  logic        valid_last_edge  = 1'b0;
 
   always @(posedge rx_clk) begin
     if (rx_valid === 1'b1 && rx_offered < DEPTH) begin
@@ -348,51 +349,52 @@ module jicin_ec_tb;
           end
           hold_pending = (res_valid === 1'b1) && (res_ready !== 1'b1);
           held_data    = res_data;
+          valid_last_edge = res_valid;
         end
       end
     end
   end
 
   // ==========================================================================
-  // RES_POWER tracker (release 1.1)
+  // RES_POWER tracker
   // ==========================================================================
-  // P(n) = P(n-1) + ((e(n)^2 - P(n-1)) >>> 8) for every residual transferred
-  // on the residual port, from 0 after a core reset. The log holds, in edge
-  // order, the core_clk edge at which RES_POWER takes each value: k + 1 for
-  // a transfer at edge k, and the second edge after the assertion of
-  // core_rst_n for a core reset (cleared within two edges). A read whose
-  // address is accepted at edge E returns the value of the last entry at or
-  // before edge E - 1, so a read at k + 1 sees the value before the update
-  // and one at k + 2 the new value. A read accepted on either of the two
-  // edges after a core reset asserts may return that value or 0. Edges are
-  // counted as core_cycle reads at them, as for got_cycle.
+  // The log holds, in edge order, the core_clk edge at which RES_POWER takes
+  // each value. The n-th transfer after a core reset, at edge k(n), updates
+  // at u(n) = max(k(n), u(n-1)) + 17. A read accepted at edge E returns the
+  // last value taken at or before edge E - 1. Edges are counted as
+  // core_cycle reads at them, as for got_cycle.
+  //
+  // A core reset clears P within two edges of its assertion, so the clear
+  // is logged at the second edge E1 + 1, and a read accepted at E1 + 1 may
+  // also return 0. Updates due at E1 or later are dropped.
   //
   // While every residual since the reset at the start of the run matched
   // the case's expected residuals, the values are those of the model in
-  // NAME.power.hex, and the bench's own sum must agree with them. After an
-  // event, and in the register test, the bench forms P from the residuals
-  // that it saw transferred.
+  // NAME.power.hex, and the bench's own sum must agree with them.
+  localparam int POWER_STEPS = 17;
+
   longint      power_edge       [DEPTH];
+  longint      power_k          [DEPTH];
   longint      power_value      [DEPTH];
   bit          power_clear      [DEPTH];
   bit          power_model      [DEPTH];
   int          power_count      = 0;
   longint      power_now        = 0;
+  longint      power_due        = -1;
+  int          power_transfers  = 0;
+  int          power_late_holds = 0;
   bit          power_reset_seen = 1'b0;
-  int          power_next    = -1;
+  int          power_next       = -1;
 
   int          power_reads       = 0;
   int          power_reads_model = 0;
-  int          power_reads_reset = 0;
-  int          power_hits_k0     = 0;
-  int          power_hits_k1     = 0;
-  int          power_hits_k2     = 0;
-  int          power_hits_pair   = 0;
   bit          power_read_pending = 1'b0;
   longint      power_read_edge    = 0;
-  longint      power_last_edge    = -1;
-  string       power_what      = "RES_POWER read";
+  string       power_read_kinds   = "";
+  string       power_what       = "RES_POWER read";
   int          power_what_count [string];
+  int          power_kind_count [string];
+  bit          power_need       [string];
 
   // Placement of the reads
   bit          traffic_shaped  = 1'b0;
@@ -402,7 +404,7 @@ module jicin_ec_tb;
 
   always @(negedge core_rst_n) power_reset_seen = 1'b1;
 
-  function automatic void power_log(input longint at_edge, input longint value,
+  function automatic void power_log(input longint at_edge, input longint k, input longint value,
                                     input bit clear, input bit model);
     if (power_count >= DEPTH) begin
       if (power_count == DEPTH) fail("RES_POWER log full");
@@ -410,26 +412,36 @@ module jicin_ec_tb;
       return;
     end
     power_edge[power_count]  = at_edge;
+    power_k[power_count]     = k;
     power_value[power_count] = value;
     power_clear[power_count] = clear;
     power_model[power_count] = model;
     power_count++;
   endfunction
 
-  // Called on every core_clk edge: the first edge after an assertion of
-  // core_rst_n logs the clear, which takes effect by the next edge.
+  // Called on every core_clk edge before the transfer monitor. The first
+  // edge after an assertion of core_rst_n drops the updates still due and
+  // logs the clear.
   function automatic void power_reset_edge();
     if (!power_reset_seen) return;
     power_reset_seen = 1'b0;
-    power_now        = 0;
-    power_next    = -1;
-    power_log(core_cycle + 1, 0, 1'b1, 1'b0);
+    while (power_count > 0 && power_count <= DEPTH && !power_clear[power_count - 1] &&
+           power_edge[power_count - 1] >= core_cycle) begin
+      power_count--;
+      $display("%0.3f ns  core reset at edge %0d drops the update at edge %0d of the transfer at edge %0d",
+               $realtime, core_cycle, power_edge[power_count], power_k[power_count]);
+    end
+    power_now  = 0;
+    power_due  = -1;
+    power_next = -1;
+    power_log(core_cycle + 1, core_cycle, 0, 1'b1, 1'b0);
   endfunction
 
   // Called for every residual transferred, before record_residual.
   function automatic void power_transfer(input logic [15:0] value);
     longint e;
     longint next;
+    longint update;
     int     index;
     bit     model;
     e     = longint'($signed(value));
@@ -451,96 +463,195 @@ module jicin_ec_tb;
         power_next = -1;
       end
     end
+    if (power_due == core_cycle + 2 && valid_last_edge !== 1'b1) power_late_holds++;
+    update    = ((power_due > core_cycle) ? power_due : core_cycle) + POWER_STEPS;
+    power_due = update;
     power_now = next;
-    power_log(core_cycle + 1, next, 1'b0, model);
+    power_transfers++;
+    power_log(update, core_cycle, next, 1'b0, model);
   endfunction
 
-  function automatic bit power_transfer_at(input int from, input int to, input longint at_edge);
-    for (int j = (from < 0) ? 0 : from; j <= to && j < power_count; j++)
-      if (!power_clear[j] && power_edge[j] == at_edge) return 1'b1;
-    return 1'b0;
+  // Kinds of a read accepted at edge E, from the log: at an update edge, one
+  // edge after it, and whether that update is the second of two transfers in
+  // consecutive cycles.
+  function automatic string power_update_kinds(input int around, input longint at_edge);
+    string kinds;
+    kinds = "";
+    for (int j = (around < 4) ? 0 : around - 4; j < around + 4 && j < power_count; j++) begin
+      if (power_clear[j]) continue;
+      if (power_edge[j] == at_edge) kinds = {kinds, "|at u(n)"};
+      if (power_edge[j] == at_edge - 1) kinds = {kinds, "|at u(n) + 1"};
+      if (j > 0 && !power_clear[j - 1] && power_k[j] == power_k[j - 1] + 1 &&
+          (power_edge[j] == at_edge || power_edge[j] == at_edge - 1))
+        kinds = {kinds, "|at u(n) or u(n) + 1, second of two back-to-back transfers"};
+    end
+    return kinds;
+  endfunction
+
+  function automatic void power_count_kinds(input string kinds);
+    int start;
+    start = 0;
+    for (int c = 1; c <= kinds.len(); c++) begin
+      if (c == kinds.len() || kinds[c] == "|") begin
+        if (c > start + 1) begin
+          if (power_kind_count.exists(kinds.substr(start + 1, c - 1)))
+            power_kind_count[kinds.substr(start + 1, c - 1)]++;
+          else
+            power_kind_count[kinds.substr(start + 1, c - 1)] = 1;
+        end
+        start = c;
+      end
+    end
   endfunction
 
   function automatic void power_check_read(input longint accept_edge, input logic [31:0] data,
-                                           input logic [1:0] response);
+                                           input logic [1:0] response, input string reset_kinds);
     int     i;
     longint want;
     bit     model;
     bit     zero_too;
-    bit     k0, k1, k2, k3;
     string  also;
     string  source;
+    string  kinds;
     i = power_count - 1;
     while (i >= 0 && power_edge[i] > accept_edge - 1) i--;
     want     = (i >= 0) ? power_value[i] : 0;
     model    = (i >= 0) ? power_model[i] : 1'b0;
-    zero_too = 1'b0;
-    for (int j = i + 1; j < power_count && power_edge[j] <= accept_edge + 1; j++)
-      if (power_clear[j]) zero_too = 1'b1;
-    also = "";
-    if (zero_too) also = " or 0 (core reset)";
+    zero_too = (i + 1 < power_count) && power_clear[i + 1] && power_edge[i + 1] == accept_edge;
+    also = zero_too ? " or 0 (core reset)" : "";
     if (i < 0) source = "nothing logged";
-    else if (power_clear[i]) source = $sformatf("cleared by the core reset, by edge %0d", power_edge[i]);
-    else if (model) source = $sformatf("P after the transfer at edge %0d, model", power_edge[i] - 1);
-    else source = $sformatf("P after the transfer at edge %0d, bench", power_edge[i] - 1);
+    else if (power_clear[i]) source = $sformatf("cleared by the core reset at edge %0d", power_k[i]);
+    else source = $sformatf("P after the transfer at edge k = %0d, update at u = %0d, %s",
+                            power_k[i], power_edge[i], model ? "model" : "bench");
 
-    // transfers at the accept edge (k), one edge (k + 1), two and three before
-    k0 = power_transfer_at(i - 3, i + 4, accept_edge + 1);
-    k1 = power_transfer_at(i - 3, i + 4, accept_edge);
-    k2 = power_transfer_at(i - 3, i + 4, accept_edge - 1);
-    k3 = power_transfer_at(i - 3, i + 4, accept_edge - 2);
+    kinds = {reset_kinds, power_update_kinds(i + 1, accept_edge)};
+    if (power_what.substr(0, 11) == "steady state") kinds = {kinds, "|steady state"};
+    power_count_kinds(kinds);
 
     power_reads++;
-    power_last_edge = accept_edge;
     if (power_what_count.exists(power_what)) power_what_count[power_what]++;
     else power_what_count[power_what] = 1;
     if (power_what.substr(0, 4) == "first" || power_what.substr(0, 5) == "second")
       $display("%0.3f ns  %s: accepted at core edge %0d, 0x%08h, expected 0x%08h%s", $realtime,
                power_what, accept_edge, data, 32'(want), also);
     if (model) power_reads_model++;
-    if (zero_too) power_reads_reset++;
-    if (k0) power_hits_k0++;
-    if (k1) power_hits_k1++;
-    if (k2) power_hits_k2++;
-    if ((k1 && k2) || (k2 && k3)) power_hits_pair++;
 
     if (response !== OKAY || !(data === 32'(want) || (zero_too && data === 32'h0)))
-      fail($sformatf("%s: RES_POWER read accepted at core edge E = %0d returned 0x%08h (response %b), expected 0x%08h%s (%s; transfers at E, E - 1, E - 2: %b%b%b)",
-                     power_what, accept_edge, data, response, 32'(want), also, source, k0, k1, k2));
+      fail($sformatf("%s: RES_POWER read accepted at core edge E = %0d returned 0x%08h (response %b), expected 0x%08h%s (%s%s)",
+                     power_what, accept_edge, data, response, 32'(want), also, source,
+                     (kinds == "") ? "" : {"; read ", kinds.substr(1, kinds.len() - 1)}));
   endfunction
 
-  // Reads of RES_POWER (word 0x00C) are judged when their data is taken.
+  // ==========================================================================
+  // Reads against resets and the link
+  // ==========================================================================
+  // A read of RES_POWER is judged when its data is taken. Its accept edge is
+  // classed against the resets: accepted while a reset pin is low, or at the
+  // first axi_clk edge after the pin rose. After axi_rst_n the port takes
+  // nothing for two or three edges, so a read presented during the reset
+  // and held up to its acceptance counts as taken in both.
+  bit     first_edge_core = 1'b0;
+  bit     first_edge_rx   = 1'b0;
+  bit     first_edge_tx   = 1'b0;
+  bit     axi_waiting     = 1'b0;
+  bit     axi_presented   = 1'b0;
+  longint status_edge     = -1;
+  longint status_due      = -1;
+
+  always @(posedge core_rst_n) first_edge_core = 1'b1;
+  always @(posedge rx_rst_n)   first_edge_rx   = 1'b1;
+  always @(posedge tx_rst_n)   first_edge_tx   = 1'b1;
+  always @(posedge axi_rst_n)  axi_waiting     = 1'b1;
+
+  function automatic string power_reset_kinds();
+    string kinds;
+    kinds = "";
+    if (!session_open) return kinds;
+    if (core_rst_n === 1'b0) kinds = {kinds, "|in core_rst_n"};
+    if (rx_rst_n === 1'b0)   kinds = {kinds, "|in rx_rst_n"};
+    if (tx_rst_n === 1'b0)   kinds = {kinds, "|in tx_rst_n"};
+    if (first_edge_core)     kinds = {kinds, "|first cycle after core_rst_n"};
+    if (first_edge_rx)       kinds = {kinds, "|first cycle after rx_rst_n"};
+    if (first_edge_tx)       kinds = {kinds, "|first cycle after tx_rst_n"};
+    if (axi_waiting) begin
+      kinds = {kinds, "|first cycle after axi_rst_n"};
+      if (axi_presented) kinds = {kinds, "|presented in axi_rst_n"};
+    end
+    return kinds;
+  endfunction
+
   always @(posedge axi_clk) begin
     if (axi_rst_n !== 1'b1) begin
       power_read_pending = 1'b0;
+      axi_waiting        = 1'b0;
+      axi_presented      = s_axi_arvalid === 1'b1 && s_axi_araddr[11:2] == ADDR_RES_POWER[11:2];
     end else begin
       if (power_read_pending && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
         power_read_pending = 1'b0;
-        power_check_read(power_read_edge, s_axi_rdata, s_axi_rresp);
+        power_check_read(power_read_edge, s_axi_rdata, s_axi_rresp, power_read_kinds);
       end
       if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
         power_read_pending = (s_axi_araddr[11:2] == ADDR_RES_POWER[11:2]);
         power_read_edge    = core_cycle;
+        power_read_kinds   = power_reset_kinds();
+        if (s_axi_araddr[11:2] == ADDR_STATUS[11:2]) begin
+          status_edge = core_cycle;
+          status_due  = power_due;
+        end
         if (core_clk !== 1'b1 || core_cycle != 2 * axi_cycle + 1)
           fail($sformatf("edge count: axi_clk edge %0d is not core_clk edge %0d", axi_cycle, core_cycle));
       end
+      // the port must take a held request at its first ready edge
+      if (axi_waiting && (s_axi_arready === 1'b1 || s_axi_arvalid !== 1'b1)) begin
+        axi_waiting   = 1'b0;
+        axi_presented = 1'b0;
+      end
+      // The link goes down only after the update of the last residual that
+      // it transferred, so LINK_ACTIVE = 0 read at edge E means u < E - 1.
+      if (status_edge >= 0 && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        if (s_axi_rdata[0] === 1'b0 && status_due >= status_edge - 1)
+          fail($sformatf("LINK_ACTIVE reads 0 at core edge %0d, before the RES_POWER update at edge %0d",
+                         status_edge, status_due));
+        status_edge = -1;
+      end
     end
+    first_edge_core = 1'b0;
+    first_edge_rx   = 1'b0;
+    first_edge_tx   = 1'b0;
   end
+
+  // Every reset asserted in mid-traffic needs a read while it is held (for
+  // axi_rst_n, presented while it is held) and one in the first cycle after
+  // it. Every run with transfers needs reads at an update edge and one edge
+  // later, and every case run a read in steady state.
+  function automatic void power_needs(input string kind);
+    power_need[kind] = 1'b1;
+  endfunction
 
   function automatic void power_summary();
     foreach (power_what_count[what])
       $display("RES_POWER reads: %5d  %s", power_what_count[what], what);
-    $display("RES_POWER: %0d reads judged, %0d against the model's P; reads accepted at a transfer edge k %0d, at k + 1 %0d, at k + 2 %0d, around transfers in consecutive cycles %0d, within two edges of a core reset %0d; %0d transfers and resets logged, P %0d",
-             power_reads, power_reads_model, power_hits_k0, power_hits_k1, power_hits_k2, power_hits_pair,
-             power_reads_reset, power_count, power_now);
+    foreach (power_kind_count[kind])
+      $display("RES_POWER reads by kind: %5d  %s", power_kind_count[kind], kind);
+    $display("RES_POWER: %0d reads judged, %0d against the model's P; %0d transfers, %0d transfers and resets logged, P %0d",
+             power_reads, power_reads_model, power_transfers, power_count, power_now);
+    if (power_transfers > 0) begin
+      power_needs("at u(n)");
+      power_needs("at u(n) + 1");
+    end
+    foreach (power_need[kind])
+      if (!power_kind_count.exists(kind))
+        fail($sformatf("no RES_POWER read %s, which this run needs", kind));
   endfunction
 
   // ==========================================================================
   // Residual ready
   // ==========================================================================
   // READY_ONE and READY_TWO raise res_ready for one or two edges and then
-  // hold it low, so that single transfers fall on chosen edges.
-  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_ONE, READY_TWO} ready_mode_t;
+  // hold it low, so that single transfers fall on chosen edges. READY_SKIP
+  // holds it low for one edge and then high, which moves one transfer by an
+  // edge.
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_ONE, READY_TWO, READY_SKIP} ready_mode_t;
 
   ready_mode_t ready_mode = READY_HIGH;
 
@@ -555,6 +666,7 @@ module jicin_ec_tb;
       READY_RANDOM: res_ready = (backlog() >= BACKLOG_MAX - 2) || ($urandom_range(3) != 0);
       READY_ONE:    begin res_ready = 1'b1; ready_mode = READY_LOW; end
       READY_TWO:    begin res_ready = 1'b1; ready_mode = READY_ONE; end
+      READY_SKIP:   begin res_ready = 1'b0; ready_mode = READY_HIGH; end
     endcase
   end
 
@@ -1078,117 +1190,202 @@ module jicin_ec_tb;
   endtask
 
   // ==========================================================================
-  // RES_POWER reads (release 1.1)
+  // RES_POWER reads
   // ==========================================================================
   // The tracker judges every read of RES_POWER; these tasks place them.
   // power_what names the place in an error report.
 
-  task automatic power_read(input string what, input bit at_tick);
+  // Returns the core_clk edge at which the port took the read.
+  task automatic power_read(input string what, input bit at_tick, output longint accept_edge);
     logic [31:0] value;
     logic [1:0]  response;
     longint      accepted;
     power_what = what;
     axi_read(ADDR_RES_POWER, 0, 0, at_tick, value, response, accepted);
+    accept_edge = 2 * accepted + 1;
   endtask
 
-  // Reads at varied spacing until receive sample 'sample' is due.
+  task automatic power_read_any(input string what);
+    longint accept_edge;
+    power_read(what, 1'b0, accept_edge);
+  endtask
+
+  // A drive point precedes axi_clk edge core_cycle + 1, so a read placed
+  // for edge at_edge goes out at the last drive point before it. Callers
+  // that are not at a drive point call between two core_clk edges.
+  task automatic power_read_at(input longint at_edge, input string what);
+    longint accept_edge;
+    if (at_edge % 2 != 1 || core_cycle > at_edge) begin
+      fail($sformatf("%s: core edge %0d is no axi_clk edge ahead", what, at_edge));
+      return;
+    end
+    while (core_cycle + 1 < at_edge) @(axi_tick);
+    power_read(what, 1'b1, accept_edge);
+    if (accept_edge != at_edge)
+      fail($sformatf("%s: read placed for core edge %0d was accepted at %0d", what, at_edge, accept_edge));
+  endtask
+
+  // Waits for a residual that res_valid offers with res_ready high and
+  // reads RES_POWER at its update edge u, or at u + 1 when after is set.
+  // Reads go out on odd edges only, so a transfer whose update has the
+  // wrong parity is held back by one edge with READY_SKIP.
+  task automatic power_update_read(input bit after, input string what);
+    logic   valid_before;
+    longint k;
+    longint update;
+    int     first;
+    int     waited;
+
+    valid_before = 1'b1;
+    waited       = 0;
+    forever begin
+      @(posedge core_clk);
+      #(0.1 * core_period_ns);
+      if (res_valid === 1'b1 && valid_before !== 1'b1 && ready_mode == READY_HIGH &&
+          res_ready === 1'b1 && core_rst_n === 1'b1) break;
+      valid_before = res_valid;
+      if (++waited > 400) return;
+    end
+
+    k      = core_cycle;
+    update = ((power_due > k) ? power_due : k) + POWER_STEPS;
+    if ((update + after) % 2 == 0) begin
+      ready_mode = READY_SKIP;
+      k++;
+      update = ((power_due > k) ? power_due : k) + POWER_STEPS;
+    end
+    first = power_transfers;
+    power_read_at(update + after, what);
+    if (power_transfers == first || power_k[power_count - 1] > update)
+      fail($sformatf("%s: no transfer at edge %0d for the update at %0d", what, k, update));
+  endtask
+
+  task automatic power_update_reads(input string what);
+    power_update_read(1'b0, {what, ", at u(n)"});
+    power_update_read(1'b1, {what, ", at u(n) + 1"});
+  endtask
+
+  // Reads at varied spacing until receive sample 'sample' is due, and a
+  // pair placed on an update edge once the link carries traffic.
   task automatic power_reads_until(input int sample, input string what);
     int i;
     i = 0;
     while (rx_offered < sample && rx_offered < session.rx_count) begin
-      power_read(what, 1'b0);
+      if (i == 4 && link_down_window == 1'b0) power_update_reads(what);
+      power_read_any(what);
       repeat ((i * 7) % 11) @(axi_tick);
       i++;
     end
   endtask
 
   // Reads back to back while power_reading is set (a reset held), then one
-  // read as soon as the port takes it once power_released is set.
-  task automatic power_reads_in_reset(input string what, input bit at_tick);
-    if (power_reading) power_read({"first read while ", what, " is held"}, 1'b0);
-    while (power_reading) power_read({what, " held in mid-traffic"}, 1'b0);
+  // from the drive point at which power_released is set, so that the port
+  // takes it at the first axi_clk edge after the release.
+  task automatic power_reads_in_reset(input string what);
+    longint accept_edge;
+    if (power_reading) power_read_any({"first read while ", what, " is held"});
+    while (power_reading) power_read_any({what, " held in mid-traffic"});
     wait (power_released);
-    power_read({"first read after ", what, " is released"}, at_tick);
+    power_read({"first read after ", what, " is released"}, 1'b1, accept_edge);
   endtask
 
-  // Single transfers placed against the axi_clk edges, with a read accepted
-  // at the transfer edge k, at k + 1 (value before the update) and at k + 2
-  // (the new value), and two transfers in consecutive cycles with a read
-  // between their updates (k + 2) and after both (k + 3). From a drive
-  // point N0 the next core_clk edges are P1 (axi_clk falls), P2 (rises), P3
-  // and P4. res_ready is set from a negedge, so a mode written 0.25 periods
+  // Transfers placed against the axi_clk edges with READY_ONE and
+  // READY_TWO, and reads accepted at their update edges. From a drive point
+  // N0 the next core_clk edges are P1 (axi_clk falls), P2 (rises), P3 and
+  // P4. res_ready is set from a negedge, so a mode written 0.25 periods
   // after N0 raises it for P2 and one written 1.25 periods after for P3.
+  // With updates 17 edges on, a transfer at P3 updates on an axi_clk edge
+  // and one at P2 an edge before one.
   task automatic power_probe();
     int     first;
-    int     count;
     longint k;
-    int     offset;
-    int     want_count [5] = '{1, 1, 1, 2, 2};
-    int     want_offset [5] = '{2, 1, 0, 2, 3};
-    string  what [5] = '{"probe: read accepted at k + 2 of a transfer",
-                         "probe: read accepted at k + 1 of a transfer",
-                         "probe: read accepted at the transfer edge k",
-                         "probe: read at k + 2 of transfers at k and k + 1",
-                         "probe: read at k + 3 of transfers at k and k + 1"};
+    longint update;
+    bit     pair;
+    bit     late;
+    string  name;
 
     $display("%0.3f ns  RES_POWER probe from receive sample %0d", $realtime, rx_offered);
-    for (int trial = 0; trial < 10; trial++) begin
+    for (int trial = 0; trial < 8; trial++) begin
+      pair = trial % 4 >= 2;
+      late = trial % 2 == 1;
+      name = $sformatf("probe: %s at %s", pair ? "two transfers" : "one transfer", late ? "P3" : "P2");
       if (backlog() >= 8) begin
         set_ready(READY_HIGH);
         wait (backlog() <= 2);
       end
       set_ready(READY_LOW);
       do @(negedge core_clk); while (res_valid !== 1'b1);
-      if (want_count[trial % 5] == 2) wait_core(80);
-      first = power_count;
+      if (pair) wait_core(80);
       @(axi_tick);
-      case (trial % 5)
-        0: fork
-             begin #(0.25 * core_period_ns); ready_mode = READY_ONE; end
-             begin @(axi_tick); power_read(what[0], 1'b1); end
-           join
-        1: fork
-             begin #(1.25 * core_period_ns); ready_mode = READY_ONE; end
-             begin @(axi_tick); power_read(what[1], 1'b1); end
-           join
-        2: fork
-             begin #(0.25 * core_period_ns); ready_mode = READY_ONE; end
-             power_read(what[2], 1'b1);
-           join
-        3: fork
-             begin #(0.25 * core_period_ns); ready_mode = READY_TWO; end
-             begin @(axi_tick); power_read(what[3], 1'b1); end
-           join
-        default: fork
-             begin #(1.25 * core_period_ns); ready_mode = READY_TWO; end
-             begin @(axi_tick); @(axi_tick); power_read(what[4], 1'b1); end
-           join
-      endcase
+      k = core_cycle + (late ? 2 : 1);
+      first = power_count;
+      fork
+        begin
+          #((late ? 1.25 : 0.25) * core_period_ns);
+          ready_mode = pair ? READY_TWO : READY_ONE;
+        end
+        // a read at the transfer edge returns the value before it
+        if (!late) power_read_at(k, {name, ": read at k"});
+      join
       wait_core(4);
 
-      // The placement itself: the transfers of the trial and the read's edge.
-      count = 0;
-      k     = -1;
-      for (int j = first; j < power_count; j++)
-        if (!power_clear[j]) begin
-          if (count == 0) k = power_edge[j] - 1;
-          else if (power_edge[j] - 1 != k + count)
-            fail($sformatf("%s: transfer %0d of the trial at edge %0d, not %0d", what[trial % 5],
-                           count, power_edge[j] - 1, k + count));
-          count++;
+      if (power_count - first != (pair ? 2 : 1) || power_edge[first] != k + POWER_STEPS ||
+          (pair && power_edge[first + 1] != k + 2 * POWER_STEPS)) begin
+        fail($sformatf("%s: %0d updates from the transfer at edge %0d, placed for %0d from edge %0d",
+                       name, power_count - first, power_edge[first] - POWER_STEPS, pair ? 2 : 1, k));
+        continue;
+      end
+      update = power_edge[first];
+      case (trial % 4)
+        0: begin
+          power_read_at(update - 3, {name, ": read at u(n) - 3"});
+          power_read_at(update + 1, {name, ": read at u(n) + 1"});
         end
-      offset = int'(power_last_edge - k);
-      if (count != want_count[trial % 5] || offset != want_offset[trial % 5])
-        fail($sformatf("%s: %0d transfers from edge %0d and the read at k + %0d, placed for %0d and k + %0d",
-                       what[trial % 5], count, k, offset, want_count[trial % 5], want_offset[trial % 5]));
+        1: begin
+          power_read_at(update,     {name, ": read at u(n)"});
+          power_read_at(update + 4, {name, ": read at u(n) + 4"});
+        end
+        2: begin
+          power_read_at(update + 1,               {name, ": read at u(1) + 1"});
+          power_read_at(update + POWER_STEPS,     {name, ": read at u(2)"});
+        end
+        default: begin
+          power_read_at(update,                   {name, ": read at u(1)"});
+          power_read_at(update + POWER_STEPS + 1, {name, ": read at u(2) + 1"});
+        end
+      endcase
     end
+
+    // A residual that appears 14 edges after the transfer before it and
+    // leaves at once is held two edges before that transfer's update, one
+    // edge after res_data took it. The next sample's residual appears about
+    // 34 edges after this one, so the transfer of this one is swept around
+    // 20 edges after it appeared.
+    first = power_late_holds;
+    for (int hold = 15; hold <= 22; hold++) begin
+      if (backlog() >= 8) begin
+        set_ready(READY_HIGH);
+        wait (backlog() <= 2);
+      end
+      set_ready(READY_LOW);
+      do @(negedge core_clk); while (res_valid !== 1'b0);
+      do @(negedge core_clk); while (res_valid !== 1'b1);
+      wait_core(hold - 1);
+      #(0.25 * core_period_ns);
+      ready_mode = READY_HIGH;
+      power_read_any("probe: transfer held two edges before an update");
+      wait_core(60);
+      power_read_any("probe: transfer held two edges before an update");
+    end
+    if (power_late_holds == first)
+      fail("probe: no transfer came two edges before the update of the one before it");
     set_ready(READY_HIGH);
     power_probed = 1'b1;
   endtask
 
   // Sessions without events: reads throughout the traffic, a write now and
-  // then (read-only: OKAY and ignored), and the probe in workload and lag10
-  // once their own traffic shaping is over.
+  // then (read-only: OKAY and ignored), reads placed on update edges, and
+  // the probe in workload and lag10 once their own traffic shaping is over.
   task automatic power_steady();
     logic [1:0] response;
     longint     accepted;
@@ -1202,7 +1399,8 @@ module jicin_ec_tb;
         axi_write(ADDR_RES_POWER, 32'hFFFF_FFFF - i, 4'hF, 0, 0, 0, response, accepted);
         if (response !== OKAY) fail($sformatf("write of RES_POWER in traffic: response %b, expected OKAY", response));
       end
-      power_read("steady state", 1'b0);
+      if (i % 64 == 8 && traffic_shaped && ready_mode == READY_HIGH) power_update_reads("steady state");
+      power_read_any("steady state");
       repeat ((i * 7) % 11) @(axi_tick);
       i++;
     end
@@ -1326,7 +1524,7 @@ module jicin_ec_tb;
         set_ready(READY_HIGH);
         power_reading = 1'b0;
       end
-      while (power_reading) power_read("res_ready low until the overflow: RES_POWER holds", 1'b0);
+      while (power_reading) power_read_any("res_ready low until the overflow: RES_POWER holds");
     join
     recentres_expected++;
 
@@ -1351,6 +1549,8 @@ module jicin_ec_tb;
     power_reads_until(990, "steady state before rx_rst_n");
     at_sample(1000);
     disturb("rx_rst_n");
+    power_needs("in rx_rst_n");
+    power_needs("first cycle after rx_rst_n");
     @(negedge rx_clk);
     rx_rst_n = 1'b0;
     power_reading  = 1'b1;
@@ -1359,13 +1559,15 @@ module jicin_ec_tb;
       begin
         repeat (3) @(negedge rx_clk);
         power_reading = 1'b0;
+        // released at a drive point, clear of both clocks' edges
         @(negedge rx_clk);
+        @(axi_tick);
         rx_rst_n = 1'b1;
         released = rx_offered;
         residual = got_count;
         power_released = 1'b1;
       end
-      power_reads_in_reset("rx_rst_n", 1'b0);
+      power_reads_in_reset("rx_rst_n");
     join
     recentres_expected++;
 
@@ -1384,6 +1586,8 @@ module jicin_ec_tb;
     power_reads_until(1391, "between the rx and tx resets");
     at_sample(1401);
     disturb("tx_rst_n");
+    power_needs("in tx_rst_n");
+    power_needs("first cycle after tx_rst_n");
     @(negedge tx_clk);
     tx_rst_n    = 1'b0;
     bypass_from = rx_offered + 2;
@@ -1395,11 +1599,12 @@ module jicin_ec_tb;
         power_reading = 1'b0;
         wait (rx_offered >= 1403);
         @(negedge tx_clk);
+        @(axi_tick);
         tx_rst_n    = 1'b1;
         bypass_to   = rx_offered + session.bulk_delay / 2;
         power_released = 1'b1;
       end
-      power_reads_in_reset("tx_rst_n", 1'b0);
+      power_reads_in_reset("tx_rst_n");
     join
     recentres_expected++;
     power_reads_until(session.rx_count, "after the tx reset");
@@ -1412,6 +1617,8 @@ module jicin_ec_tb;
     logic [31:0] value;
     logic [1:0]  response;
     longint      accepted;
+    longint      accept_edge;
+    longint      dropped;
     int          low;
     int          residual;
 
@@ -1425,12 +1632,15 @@ module jicin_ec_tb;
     set_ready(READY_HIGH);
 
     // The pulse follows a transfer, so that no residual is due on the
-    // two edges that the synchronizer holds in reset.
+    // two edges that the synchronizer holds in reset, and it comes between
+    // that transfer and its update, which it must drop.
     at_sample(450);
     residual = got_count;
     wait (got_count > residual);
+    dropped = power_due;
     @(negedge core_clk);
     disturb("core_rst_n pulse");
+    power_needs("first cycle after core_rst_n");
     #(0.1 * core_period_ns);
     core_rst_n = 1'b0;
     #(0.3 * core_period_ns);
@@ -1439,9 +1649,14 @@ module jicin_ec_tb;
     low        = rx_offered;
 
     // RES_POWER is cleared within two edges, so the first read may come
-    // early enough to see either value; the second one must see 0.
-    power_read("first read after a short core_rst_n pulse", 1'b0);
-    power_read("second read after a short core_rst_n pulse", 1'b0);
+    // early enough to see either value; the second one must see 0, and so
+    // must one after the edge of the dropped update.
+    power_read("first read after a short core_rst_n pulse", 1'b1, accept_edge);
+    power_read_any("second read after a short core_rst_n pulse");
+    if (dropped < 0 || power_due >= 0 || power_count < 1 || !power_clear[power_count - 1])
+      fail($sformatf("the short core_rst_n pulse dropped no update (due %0d)", dropped));
+    else
+      power_read_at(dropped + 1 + (dropped % 2), "read after the update edge that the short core_rst_n pulse dropped");
     axi_read(ADDR_PERIODS, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
       fail($sformatf("PERIODS in the first access after the RES_POWER reads after a short core reset pulse: 0x%08h, response %b",
@@ -1463,6 +1678,7 @@ module jicin_ec_tb;
     logic [31:0] value;
     logic [1:0]  response;
     longint      accepted;
+    longint      accept_edge;
     int          low;
     int          residual;
 
@@ -1480,6 +1696,8 @@ module jicin_ec_tb;
     @(axi_tick);
     @(negedge core_clk);
     core_rst_n  = 1'b0;
+    power_needs("in core_rst_n");
+    power_needs("first cycle after core_rst_n");
     residual    = got_count;
     exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
     power_reading  = 1'b1;
@@ -1494,7 +1712,7 @@ module jicin_ec_tb;
         low        = rx_offered;
         power_released = 1'b1;
       end
-      power_reads_in_reset("core_rst_n", 1'b1);
+      power_reads_in_reset("core_rst_n");
     join
 
     axi_read(ADDR_PERIODS, 0, 0, 1'b0, value, response, accepted);
@@ -1512,17 +1730,25 @@ module jicin_ec_tb;
     recentres_expected = 1;
     periods_base       = residual;
 
-    // register reset at sample 2000, link-up at 2040. No read is taken in
-    // the axi reset; the first one after it returns the running value.
+    // register reset at sample 2000, link-up at 2040. The port takes no
+    // read in the axi reset, so a read presented in it waits and is taken
+    // at the first ready edge after the release, with the running value.
     power_reads_until(1990, "steady state after the core reset");
     at_sample(2000);
     disturb("axi_rst_n");
+    power_needs("presented in axi_rst_n");
+    power_needs("first cycle after axi_rst_n");
     @(axi_tick);
     axi_rst_n = 1'b0;
-    repeat (12) @(axi_tick);
-    axi_rst_n = 1'b1;
+    repeat (4) @(axi_tick);
+    fork
+      power_read("first read after axi_rst_n is released, presented in the reset", 1'b1, accept_edge);
+      begin
+        repeat (8) @(axi_tick);
+        axi_rst_n = 1'b1;
+      end
+    join
 
-    power_read("first read after axi_rst_n is released", 1'b1);
     axi_read(ADDR_CTRL, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
       fail($sformatf("CTRL in the access after the first RES_POWER read after an axi reset: 0x%08h, response %b", value, response));
@@ -1621,7 +1847,7 @@ module jicin_ec_tb;
         fail($sformatf("session %0d: PHASE word 0x%08h of the case is not %0d steps", index,
                        session.phase_last, session.rx_count - 1));
     end else begin
-      power_read("end of a session with events", 1'b0);
+      power_read_any("end of a session with events");
       // A core reset clears both counters.
       if (periods_base >= 0) begin
         expect_reg(ADDR_PERIODS,   32'(got_count - periods_base), "PERIODS since the core reset");
@@ -1671,7 +1897,7 @@ module jicin_ec_tb;
     program_registers();
     read_reg(ADDR_PERIODS,   periods_before);
     read_reg(ADDR_RECENTRES, recentres_before);
-    power_read("link down before the session", 1'b0);
+    power_read_any("link down before the session");
 
     got_count          = 0;
     rx_offered         = 0;
@@ -1717,6 +1943,7 @@ module jicin_ec_tb;
   task automatic run_sessions();
     // P runs from 0 after the reset of the run, on the case's power.hex.
     power_next = 0;
+    power_needs("steady state");
     for (int i = 0; i < sessions; i++) run_session(i);
     if ((test_name == "workload" || test_name == "lag10") && !power_probed)
       fail("the RES_POWER probe did not run");
@@ -2041,7 +2268,7 @@ module jicin_ec_tb;
       if (got_value[i] !== bypass_value(i))
         fail($sformatf("residual %0d before the reference is fresh: expected %0d, seen %0d",
                        i, $signed(bypass_value(i)), $signed(got_value[i])));
-    power_read("register test, after full-scale bypass residuals", 1'b0);
+    power_read_any("register test, after full-scale bypass residuals");
     wait (rx_offered >= session.rx_count);
     wait_core(34 * 8);
     read_reg(ADDR_STATUS, value);
@@ -2077,7 +2304,8 @@ module jicin_ec_tb;
     // it have left.
     set_ready(READY_HIGH);
     wait_core(34 * 24);
-    for (int i = 0; i < 24; i++) power_read("register test, random residuals", 1'b0);
+    power_update_reads("register test");
+    for (int i = 0; i < 24; i++) power_read_any("register test, random residuals");
     if (power_now == 0) fail("no residual power built up in the register test");
     write_reg(ADDR_STATUS, RX_OVERFLOW);
     read_reg(ADDR_STATUS, value);
@@ -2090,7 +2318,7 @@ module jicin_ec_tb;
     write_reg(ADDR_CTRL, 32'h0);
     wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after link-down");
     link_down_window = 1'b1;
-    power_read("register test, link down", 1'b0);
+    power_read_any("register test, link down");
     session.rx_count = 0;
     session.tx_count = 0;
     start_streams();
@@ -2148,7 +2376,7 @@ module jicin_ec_tb;
     if (value !== 32'h0 || response !== OKAY)
       fail($sformatf("STEP in the first access after an axi reset: 0x%08h, response %b", value, response));
     regs_defaults("after an axi reset");
-    power_read("register test, after an axi reset", 1'b0);
+    power_read_any("register test, after an axi reset");
   endtask
 
   // test_mode hands the reset pin straight to the logic, so the readies
@@ -2172,7 +2400,7 @@ module jicin_ec_tb;
       fail($sformatf("readies one edge after an axi reset: %b without test_mode, %b with it",
                      early[0], early[1]));
     regs_defaults("after an axi reset in test mode");
-    power_read("register test, after an axi reset in test mode", 1'b0);
+    power_read_any("register test, after an axi reset in test mode");
   endtask
 
   task automatic run_regs();

@@ -83,3 +83,31 @@ plan as it then stood.
    SR-5   medium    A converter held in reset while the link is down        A converter reset opens only the gates behind that      sequencer assertions on the engine and
                     keeps all seven regions clocked.                        FIFO's core side, for 4 cycles at each edge.            hub enables while down, test=resets_data
    =====  ========  ======================================================  ======================================================  ==========================================
+
+The third table lists the findings on the plan of release 2.0, the base with
+spare cells. Run release_2_0 is the closing ``make signoff`` of that release.
+
+.. table:: Release 2.0 review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-15  high      The outline cannot stay and also start at 53%: the      Die and notch set by value to release 1.0's. The        layout check's utilization item on the
+                    box worked out from the synthesized area steps up to    start utilization is held in the band by synthesis      2.0 floorplan (53.84%), sign-off goal
+                    146.0 x 97.2 um with the 1.1 logic and the spares,      at high effort (96 um2 less than medium) and 24         die_area, run release_2_0
+                    or starts the L at about 54.6%.                         clusters (0.7% of cells). The sequential square
+                                                                            saved no area (12 um2 more than the parallel one
+                                                                            at high effort), see the record of release 2.0.
+   DR-16  high      Spare flops set dont_touch before clock tree            Spare flops FIXED but not dont_touch until the tree     spare check (each flop clocked as the
+                    synthesis cannot become clock sinks.                    has connected them, then dont_touch with the trunk      map says), clock report with the spare
+                                                                            buffers.                                                sinks (19 on core_clk), run release_2_0
+   DR-17  medium    The chain check counts every SDFH cell as a scan        The chain check and the scan shift check leave          layout check on the placed and final
+                    flop and fails on spare flops that are on no chain      ``spare_*`` out; the spare check asserts that spare     DEF, test case spare_on_chain (the spare
+                    by design.                                              flops are on no chain.                                  check fails), CI step ci-spare-check
+   DR-18  medium    Spare regions and flop clocks did not match the logic   Clusters by the nine placement regions, each flop on    spare check against the map (24 flops
+                    they must serve (an iface region without rows, an E1    the clock of the logic it serves, recorded in the       on 10 clocks), run release_2_0
+                    flop on an engine gate that is closed at SPAN 1).       spare map.
+   DR-19  medium    A count of cells that drive nothing cannot equal the    Equivalence leaves out ``spare_*`` by name and prints   equivalence of the placed 2.0 netlist
+                    spare count (ties drive 23 inputs, scan_out buffers     the count. The spare check counts spares by name and    (288 left out, EQUIVALENT), spare check,
+                    drive nothing in the equivalence netlist).              cell against the map.                                   CI step ci-equivalence
+   =====  ========  ======================================================  ======================================================  ==========================================

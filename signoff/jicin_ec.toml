@@ -1,5 +1,5 @@
 # ============================================================================
-# jicin_ec.toml : sign-off of release 1.0
+# jicin_ec.toml : sign-off of the block
 # ============================================================================
 include = ["signoff/jicin_ec.limits.toml", "signoff/jicin_ec.common.toml"]
 design = "design.json"

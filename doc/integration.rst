@@ -167,6 +167,8 @@ those views have typical timing and power only.
    SDC         build/handoff/jicin_ec.{func,shift}.sdc  one file per mode, written from the final layout with the
                                                         port budgets' reference pin resolved at SS, so it sources
                                                         no other file
+   Spare map   build/handoff/jicin_ec.spares.csv        region, instance, cell, clock and place of every spare
+                                                        cell (section 10), copied once the final DEF matches it
    Pin order   flow/pin_order.cfg, section 2            the file that the floorplan reads, and the table of the
                                                         pins as built
    Trunk plan  specification, sections 10.3 to 10.5     the trunk as built, insertion delay and skew by region
@@ -218,3 +220,61 @@ by 0.2 ps. The table lists the figures that moved.
    power, workload at TT                90.00 mW            90.13 mW
    static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.57%
    ===================================  ==================  ==================
+
+10 Release 2.0
+==============
+
+Release 2.0 is a new base of the same block and replaces releases 1.0 and
+1.1 in place. Its outline, pins, pin order and pin shapes, supply pins,
+macro places, modes, clocks, trunk and the eight regional gates are those of
+release 1.0: the LEF of release 2.0 has the same size (142.56 x 95.04 um)
+and the same 180 signal pins and supply pins, shape for shape, as that of
+release 1.0. The software sequence of section 5 is unchanged. What changes
+for the chip is listed below.
+
+* ID[7:0] reads 0x03.
+* RES_POWER (0x030) holds the same running mean as in release 1.1, but each
+  update comes 17 core_clk edges after its transfer, or 17 edges after the
+  update before it (interface document, RES_POWER). A link-down ends only
+  after the update of the last residual, up to 35 cycles later than before.
+* The block carries 24 spare clusters of 12 cells (288 cells, 36.0 um2), in
+  every placement region, with inputs tied low, outputs open, and each
+  spare flop clocked by the clock of the logic that it may serve. The spare
+  map lists them. A later fix can then be made in metal only: M1 to M7 and
+  their vias change, while cells, their places, M8 and M9 stay. The chip's
+  own layers above the block are not touched by such a fix, and the LEF's
+  pins do not change. The spare flops are clock sinks and are on no scan
+  chain. The chains hold 6,496 flops, as the specification gives by chain
+  (section 2.4).
+* The netlist holds the spare cells. An equivalence check at the chip level
+  must leave out the ``spare_*`` instances, which have no function.
+
+The table lists the figures that moved, from the closing runs of each
+release.
+
+.. table:: Figures of release 1.1 and release 2.0
+
+   ===================================  ==================  ==================
+   Figure                               Release 1.1         Release 2.0
+   ===================================  ==================  ==================
+   setup slack, func, SS / TT / FF      +12.7 / +131.0 /    +9.6 / +131.4 /
+                                        +195.3 ps           +196.1 ps
+   hold slack, func, SS / TT / FF       +33.4 / +19.4 /     +32.0 / +18.5 /
+                                        +11.2 ps            +9.7 ps
+   hold slack, shift, FF                +10.2 ps            +4.7 ps
+   core_clk latency at SS, block        256.5 to 282.2 ps   256.1 to 288.7 ps
+   core_clk skew at SS, block           25.8 ps             32.6 ps
+   mean arrival at core_clk registers   244.9 ps            251.8 ps
+   at SS (the port budgets' reference)
+   placed cells                         40,655              38,741
+   cell area                            5,892.6 um2         5,809.2 um2
+   power, workload at TT                90.13 mW            90.21 mW
+   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.57%
+   ===================================  ==================  ==================
+
+The mean clock arrival at the registers moved by 6.9 ps, so the port budgets
+of the handed-over SDC count from a later reference than in release 1.1. The
+narrowest margins are on the scan inputs, timed in both modes: +9.6 ps of
+setup at SS on ``scan_in[1]`` and +4.7 ps of hold at FF in shift mode on
+``scan_in[0]``. A chip that times the block flat should allow for that hold
+figure on the scan inputs.

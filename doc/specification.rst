@@ -132,7 +132,8 @@ all eight regional clock gates are open through their test enable
 (``scan_en``), and each reset synchronizer output is replaced by its reset pin
 (``test_mode``). Scan chains never mix clocks, so no lockup latch is needed.
 There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
-6 on rx_clk and chain 7 on tx_clk.
+6 on rx_clk and chain 7 on tx_clk. In release 2.0 they hold 1,193, 1,193,
+1,193, 1,193, 1,194, 151, 248 and 131 flops. Spare flops are on no chain.
 
 3 Units
 =======

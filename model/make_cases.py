@@ -22,7 +22,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
                             PARAM_TAG, EchoCanceller, Registers,
-                            PowerUnit, stamps_at, stream_stamps)
+                            PowerUnit, res_power, stamps_at, stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -40,9 +40,8 @@ NOISE_RMS    = 3.0
 RMS_WINDOW   = 256
 MARGIN       = 2
 FIFO_BACKLOG = 17             # full receive FIFO and the period in flight
-LINK_GAP     = 40             # receive samples lost across a link-down or reset
 EXACT_SLACK  = 1.25           # RMS bound over the model's own final RMS
-EVENT_SLACK  = 1.5            # same where the bench places the events
+EVENT_SLACK  = 1.5            # over the model where it does not follow the events
 
 ADAPT_LOOP = CTRL_ADAPT | CTRL_LOOP
 
@@ -56,7 +55,6 @@ class Plan:
     n_rx:      int
     response:  np.ndarray
     reference: str = "random"
-    n_exact:   int = None
     backlog:   int = FIFO_BACKLOG
     bound:     bool = True
 
@@ -68,7 +66,6 @@ class Case:
     tx_period: int
     plans:     list
     summary:   str
-    events:    str = None
 
 
 def regs(ctrl, span, delay, step, gain, mu):
@@ -128,39 +125,133 @@ def build_cases():
              full, reference="fullscale", bound=False),
     ], "alternating full-scale reference, mu through 0.5 (DR-04), then steps at both limits"))
 
+    # Events sit where no reference edge falls in the stamp's open window
+    # of -8 to +4 ns around the receive edge that they re-centre on.
     cases.append(Case("linkdown", 108, TX_SLOW_PS, [
-        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near, n_exact=1000),
-    ], "link-down and link-up in mid-traffic (DR-05)", events="linkdown"))
+        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
+    ], "link-down and link-up in mid-traffic (DR-05)"))
 
     cases.append(Case("overflow", 109, TX_FAST_PS, [
-        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 2000, near, n_exact=1200),
-    ], "receive FIFO overflow and re-centre (DR-07)", events="overflow"))
+        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 2000, near),
+    ], "receive FIFO overflow and re-centre (DR-07)"))
 
     cases.append(Case("resets_data", 110, TX_SLOW_PS, [
-        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 2500, near, n_exact=1000),
-    ], "receive reset, then reference reset (DR-06, DR-08)", events="resets_data"))
+        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
+    ], "receive reset, then reference reset (DR-06, DR-08)"))
 
     cases.append(Case("resets_ctrl", 111, TX_FAST_PS, [
-        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 3000, near, n_exact=500),
-    ], "core reset, then register reset", events="resets_ctrl"))
+        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 3000, near),
+    ], "core reset, then register reset"))
 
     return cases
 
 
 # ----------------------------------------------------------------------------
-# Event schedules of the cases that are exact only up to their first event
+# Events modelled to the residual
 # ----------------------------------------------------------------------------
-def event_schedule(kind, first):
-    """Receive sample indices of the events that the bound assumes."""
-    if kind == "linkdown":
-        return {"down": (first, first + 400), "up": (first + LINK_GAP, first + 400 + LINK_GAP)}
-    if kind == "overflow":
-        return {"dropped": (first + 18, first + 19), "recentre": first + 20}
-    if kind == "resets_data":
-        return {"rx_reset": (first, first + 3), "tx_reset": (first + 400, first + 403)}
-    if kind == "resets_ctrl":
-        return {"core_reset": (first, first + LINK_GAP), "axi_reset": (first + 1500, first + 1500 + LINK_GAP)}
-    raise ValueError(kind)
+# Each event names the receive sample where it takes effect, as the bench
+# places it and checks it:
+#   ("down", s)           the link goes down after the residual of sample s - 1
+#   ("up", s)             a link-up whose first period takes sample s
+#   ("gap", s, n, extra)  receive samples s to s + n - 1 are lost and the next
+#                         period re-centres, its stamp counting extra cycles
+#   ("core", s, t)        a core reset after the residual of sample s - 1, and
+#                         the link-up that follows it takes sample t
+# A link-up keeps the reference samples whose edges come less than
+# FLUSH_LEAD_PS before the edge of receive sample s.
+# The receive stamp of a re-centre after link-up counts one core cycle more
+# than the time between the edges gives, because the stamp at link-up
+# (16 ns, exactly 17 cycles) falls on a cycle boundary.
+EXACT_EVENTS = {
+    "linkdown": [("down", 500), ("up", 545), ("down", 2200), ("up", 2245)],
+    "overflow": [("gap", 918, 2, 1)],
+    "resets_data": [("gap", 500, 6, 1)],
+    "resets_ctrl": [("gap", 416, 3, 1), ("core", 437, 455), ("core", 498, 548),
+                    ("down", 900), ("up", 945)],
+}
+
+# The reference reset is not modelled to the residual, so that case is exact
+# up to the receive sample given here and is judged by its RMS bound after it.
+EXACT_UNTIL = {"resets_data": 2200}
+MARKS_MAX = 5
+FLUSH_LEAD_PS = 23500
+
+
+def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
+    """Residuals at the port through the events, and the marks that the
+    bench checks: (residual index, receive sample, bypass residuals).  The
+    index of the first residual after each core reset goes to restarts."""
+    rx_times = np.arange(len(rx), dtype=np.int64) * RX_PERIOD_PS
+    tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - TX_LEAD_PS
+    canceller = EchoCanceller()
+    residuals, marks = [], []
+    start, first_ref, gaps = 0, 0, []
+
+    def session(stop):
+        keep = np.zeros(len(rx), dtype=bool)
+        keep[start:stop] = True
+        for sample, count, _ in gaps:
+            keep[sample: sample + count] = False
+        kept = np.flatnonzero(keep)
+        session_stamps = stamps_at(rx_times[kept], tx_times[first_ref:])
+        if start == 0:
+            session_stamps = [stamps[i] for i in kept]
+        recentre = set()
+        for sample, count, extra in gaps:
+            index = int(np.searchsorted(kept, sample + count))
+            count_now, cycles = session_stamps[index]
+            session_stamps[index] = (count_now, min(33, cycles + extra))
+            recentre.add(index)
+        values, _ = canceller.run_session(plan.regs, [rx[i] for i in kept], ref[first_ref:],
+                                          session_stamps, recentre_at=recentre)
+        for sample, count, _ in gaps:
+            add_mark(len(residuals) + int(np.searchsorted(kept, sample + count)), sample + count,
+                     values, kept)
+        residuals.extend(values)
+
+    def add_mark(index, sample, values, kept):
+        local = index - len(residuals)
+        length = 0
+        while (local + length < len(values) and
+               values[local + length] == 4 * rx[kept[local + length]]):
+            length += 1
+        marks.append((index, sample, length))
+
+    for event in events:
+        if event[0] in ("down", "core"):
+            session(event[1])
+            gaps = []
+        if event[0] == "core":
+            canceller = EchoCanceller()
+            if restarts is not None:
+                restarts.append(len(residuals))
+        if event[0] in ("up", "core"):
+            start = event[-1]
+            first_ref = int(np.searchsorted(tx_times, rx_times[start] - FLUSH_LEAD_PS, side="right"))
+            marks.append((len(residuals), start, 0))
+        if event[0] == "gap":
+            gaps.append(event[1:])
+    session(len(rx))
+    for position, mark in enumerate(marks):
+        if mark[2] == 0:
+            local = 0
+            while (mark[0] + local < len(residuals) and
+                   residuals[mark[0] + local] == 4 * rx[mark[1] + local]):
+                local += 1
+            marks[position] = (mark[0], mark[1], local)
+    marks.sort()
+    if len(marks) > MARKS_MAX:
+        raise CaseError(f"{len(marks)} event marks, at most {MARKS_MAX}")
+    return residuals, marks
+
+
+# ----------------------------------------------------------------------------
+# Reference reset of the resets_data case
+# ----------------------------------------------------------------------------
+# The bound after the reference reset comes from a model run with receive
+# samples 500 to 505 lost and the reference edges of receive samples 2200 to
+# 2203 lost, which the bench places the same way.
+TX_RESET = (2200, 2203)
 
 
 def rms(values):
@@ -168,59 +259,21 @@ def rms(values):
     return float(np.sqrt(np.mean(values ** 2)))
 
 
-def run_from(canceller, plan, rx, ref, rx_times, tx_times, start, stop):
-    """Link-up at receive sample start with the streams running: reference
-    samples that arrive before the flush are lost."""
-    flush = rx_times[start] - 8000
-    first_ref = int(np.searchsorted(tx_times, flush, side="right"))
-    stamps = stamps_at(rx_times[start:stop], tx_times[first_ref:])
-    residuals, _ = canceller.run_session(plan.regs, rx[start:stop], ref[first_ref:], stamps)
-    return residuals
-
-
-def disturbed_tail(kind, plan, rx, ref, tx_period):
-    """Residuals of the last receive samples after the events of the case."""
+def reference_reset_tail(plan, rx, ref, tx_period):
+    """Residuals after the receive gap and the reference reset of resets_data."""
     rx_times = np.arange(len(rx), dtype=np.int64) * RX_PERIOD_PS
     tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - TX_LEAD_PS
-    events = event_schedule(kind, plan.n_exact)
-    canceller = EchoCanceller()
-    n_rx = len(rx)
-
-    if kind == "linkdown":
-        (down1, down2), (up1, up2) = events["down"], events["up"]
-        run_from(canceller, plan, rx, ref, rx_times, tx_times, 0, down1)
-        run_from(canceller, plan, rx, ref, rx_times, tx_times, up1, down2)
-        return run_from(canceller, plan, rx, ref, rx_times, tx_times, up2, n_rx)
-
-    if kind == "resets_ctrl":
-        (core_on, core_off), (axi_on, axi_off) = events["core_reset"], events["axi_reset"]
-        run_from(canceller, plan, rx, ref, rx_times, tx_times, 0, core_on)
-        canceller = EchoCanceller()
-        run_from(canceller, plan, rx, ref, rx_times, tx_times, core_off, axi_on)
-        return run_from(canceller, plan, rx, ref, rx_times, tx_times, axi_off, n_rx)
-
-    keep_rx = np.ones(n_rx, dtype=bool)
-    keep_tx = np.ones(len(ref), dtype=bool)
-    recentre, fresh = set(), set()
-    if kind == "overflow":
-        keep_rx[events["dropped"][0]: events["dropped"][1] + 1] = False
-        recentre_sample = events["recentre"]
-    else:
-        rx_on, rx_off = events["rx_reset"]
-        keep_rx[rx_on: rx_off + 1] = False
-        recentre_sample = rx_off + 1
-        tx_on, tx_off = events["tx_reset"]
-        lost = (tx_times >= rx_times[tx_on]) & (tx_times < rx_times[tx_off])
-        keep_tx &= ~lost
+    _, sample, count, _ = EXACT_EVENTS["resets_data"][0]
+    keep_rx = np.ones(len(rx), dtype=bool)
+    keep_rx[sample: sample + count] = False
     kept = np.flatnonzero(keep_rx)
-    recentre.add(int(np.searchsorted(kept, recentre_sample)))
-    if kind == "resets_data":
-        fresh.add(int(np.searchsorted(kept, tx_on)))
-        release = int(np.searchsorted(kept, tx_off))
-        fresh.add(release)
-        recentre.add(release)
+    tx_on, tx_off = TX_RESET
+    keep_tx = ~((tx_times >= rx_times[tx_on]) & (tx_times < rx_times[tx_off]))
+    release = int(np.searchsorted(kept, tx_off))
+    recentre = {int(np.searchsorted(kept, sample + count)), release}
+    fresh = {int(np.searchsorted(kept, tx_on)), release}
     stamps = stamps_at(rx_times[kept], tx_times[keep_tx])
-    residuals, _ = canceller.run_session(
+    residuals, _ = EchoCanceller().run_session(
         plan.regs, [rx[i] for i in kept], [s for s, k in zip(ref, keep_tx) if k],
         stamps, recentre_at=recentre, fresh_at=fresh)
     return residuals
@@ -304,15 +357,30 @@ def generate(case):
 
         final_rms = rms(residuals[-RMS_WINDOW:])
         event_rms = 0.0
-        n_exact = plan.n_rx if plan.n_exact is None else plan.n_exact
+        n_exact = plan.n_rx
+        restarts = []
+        bound = math.ceil(EXACT_SLACK * final_rms)
+        if case.name in EXACT_EVENTS:
+            if len(case.plans) != 1:
+                raise CaseError(f"{case.name}: events need a case of one session")
+            residuals, marks = event_run(EXACT_EVENTS[case.name], plan, streams.rx, ref,
+                                         stamps, case.tx_period, restarts)
+            n_exact = len(residuals)
+            event_rms = rms(residuals[-RMS_WINDOW:])
+            bound = math.ceil(EXACT_SLACK * event_rms)
+            if case.name in EXACT_UNTIL:
+                lost = sum(event[2] for event in EXACT_EVENTS[case.name] if event[0] == "gap")
+                n_exact = EXACT_UNTIL[case.name] - lost
+                event_rms = rms(reference_reset_tail(plan, streams.rx, ref,
+                                                     case.tx_period)[-RMS_WINDOW:])
+                bound = math.ceil(EVENT_SLACK * max(final_rms, event_rms))
+            else:
+                param[46] = 1
+            param[47] = len(marks)
+            for position, mark in enumerate(marks):
+                param[48 + 3 * position: 51 + 3 * position] = mark
         if not plan.bound:
             bound = 0
-        elif case.events:
-            tail = disturbed_tail(case.events, plan, streams.rx, ref, case.tx_period)
-            event_rms = rms(tail[-RMS_WINDOW:])
-            bound = math.ceil(EVENT_SLACK * max(final_rms, event_rms))
-        else:
-            bound = math.ceil(EXACT_SLACK * final_rms)
 
         base = 16 + 16 * index
         param[base: base + 16] = [
@@ -328,8 +396,10 @@ def generate(case):
         # (34 core_clk edges) apart.
         if index > 0:
             power.event("link_up", edge)
-        for residual in residuals:
+        for position, residual in enumerate(residuals):
             edge += 34
+            if position in restarts:
+                power.event("core_rst_n", edge - 10)
             power.transfer(edge, residual)
             power_lines.append(hex_word(power.read(edge + 18)[0], 8))
         edge = power.earliest_link_down()
@@ -350,8 +420,34 @@ def generate(case):
     return files, notes
 
 
+# ----------------------------------------------------------------------------
+# Register test
+# ----------------------------------------------------------------------------
+# The register test runs with ADAPT off after a clear pass, so every residual
+# is the bypass value 4 r(n). A first stream of 42 samples leaves whole, and a
+# second one from sample 0 meets a full receive FIFO, so the port takes it
+# up again at REGS_RESUME and carries REGS_SECOND residuals before link-down.
+REGS_SEED    = 112
+REGS_SAMPLES = 4096
+REGS_FIRST   = 42
+REGS_RESUME  = 23
+REGS_SECOND  = 17
+
+
+def generate_regs():
+    rng = np.random.default_rng(REGS_SEED)
+    rx = [-8192, 8191, -8192] + [int(v) for v in rng.integers(-8192, 8192, REGS_SAMPLES - 3)]
+    taken = rx[:REGS_FIRST] + rx[REGS_RESUME: REGS_RESUME + REGS_SECOND]
+    residuals = [4 * r for r in taken]
+    return {
+        "regs.rx.hex": "\n".join(hex_word(v, 4) for v in rx) + "\n",
+        "regs.exp.hex": "\n".join(hex_word(v, 4) for v in residuals) + "\n",
+        "regs.power.hex": "\n".join(hex_word(v, 8) for v in res_power(residuals)) + "\n",
+    }
+
+
 def generate_all():
-    outputs = {}
+    outputs = generate_regs()
     summaries = {}
     for case in build_cases():
         files, notes = generate(case)

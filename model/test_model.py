@@ -195,7 +195,92 @@ def test_replay_from_files_matches_expected():
         prefix = os.path.join(make_cases.CASE_DIR, case.name)
         expected = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
         produced = [e for residuals, _ in replay(prefix) for e in residuals]
-        assert produced == expected, case.name
+        if case.name in make_cases.EXACT_EVENTS:
+            first = min(event[1] for event in make_cases.EXACT_EVENTS[case.name])
+            assert produced[:first] == expected[:first], case.name
+        else:
+            assert produced == expected, case.name
+
+
+# ----------------------------------------------------------------------------
+# Event model
+# ----------------------------------------------------------------------------
+def short_stream(n_rx=400, seed=5):
+    rng = np.random.default_rng(seed)
+    n_tx = channel.tx_count(n_rx, make_cases.RX_PERIOD_PS, make_cases.TX_SLOW_PS,
+                            make_cases.TX_LEAD_PS)
+    rx = [int(v) for v in rng.integers(-2000, 2000, n_rx)]
+    ref = [int(v) for v in rng.integers(-2000, 2000, n_tx)]
+    stamps = stream_stamps(n_rx, n_tx, make_cases.RX_PERIOD_PS, make_cases.TX_SLOW_PS,
+                           make_cases.TX_LEAD_PS)
+    plan = make_cases.Plan(make_cases.regs(CTRL_ADAPT, 1, 64, 0, 0x0801, 2), n_rx, None)
+    return plan, rx, ref, stamps
+
+
+def test_event_model_without_events_is_the_session():
+    plan, rx, ref, stamps = short_stream()
+    residuals, marks = make_cases.event_run([], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
+    alone, _ = EchoCanceller().run_session(plan.regs, rx, ref, stamps)
+    assert residuals == alone and marks == []
+
+
+def test_event_model_link_down_and_up_by_hand():
+    # Samples 0 to 199 leave, 200 to 239 are flushed, and the link-up takes
+    # 240 with a re-centre and bypass values until the reference is fresh.
+    plan, rx, ref, stamps = short_stream()
+    residuals, marks = make_cases.event_run([("down", 200), ("up", 240)], plan, rx, ref,
+                                            stamps, make_cases.TX_SLOW_PS)
+    # The reference edge of sample 240 comes 13.6 ns ahead, so it is kept
+    # and counted: b - 1 = w_first - 64, and 64 bypass residuals follow.
+    assert len(residuals) == 200 + 160
+    assert marks == [(200, 240, 64)]
+    assert residuals[200:264] == [4 * r for r in rx[240:304]]
+    alone, _ = EchoCanceller().run_session(plan.regs, rx[:200], ref, stamps[:200])
+    assert residuals[:200] == alone
+
+
+def test_event_model_receive_gap_by_hand():
+    # Samples 150 and 151 are lost, so residual 150 is the re-centre of
+    # sample 152, a bypass value, and one residual less per lost sample.
+    plan, rx, ref, stamps = short_stream()
+    residuals, marks = make_cases.event_run([("gap", 150, 2, 1)], plan, rx, ref, stamps,
+                                            make_cases.TX_SLOW_PS)
+    assert len(residuals) == len(rx) - 2
+    assert residuals[150] == 4 * rx[152]
+    assert marks[0][:2] == (150, 152) and marks[0][2] >= 1
+    alone, _ = EchoCanceller().run_session(plan.regs, rx, ref, stamps)
+    assert residuals[:150] == alone[:150]
+
+
+def test_event_model_gap_stamp_cycles_move_the_phase():
+    # One more stamp cycle at the re-centre moves its phase by K, which
+    # changes the residuals once the reference is fresh again.
+    plan, rx, ref, stamps = short_stream()
+    one, _ = make_cases.event_run([("gap", 150, 2, 1)], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
+    none, _ = make_cases.event_run([("gap", 150, 2, 0)], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
+    assert one[:151] == none[:151] and one != none
+
+
+def test_regs_vectors_by_hand():
+    # Full-scale bypass residuals from P = 0: 2^30 >> 8 = 4194304, then
+    # 4194304 + ((32764^2 - 4194304) >> 8) = 8371200.
+    rx = [signed16(v) for v in read_hex(os.path.join(make_cases.CASE_DIR, "regs.rx.hex"))]
+    residuals = [signed16(v) for v in read_hex(os.path.join(make_cases.CASE_DIR, "regs.exp.hex"))]
+    power = read_hex(os.path.join(make_cases.CASE_DIR, "regs.power.hex"))
+    assert residuals[:3] == [-32768, 32764, -32768]
+    assert power[:2] == [4194304, 8371200]
+    first, resume, second = make_cases.REGS_FIRST, make_cases.REGS_RESUME, make_cases.REGS_SECOND
+    assert residuals == [4 * r for r in rx[:first] + rx[resume: resume + second]]
+
+
+def test_event_cases_carry_their_marks():
+    for name, events in make_cases.EXACT_EVENTS.items():
+        param = read_hex(os.path.join(make_cases.CASE_DIR, name + ".param.hex"))
+        assert param[0] == 1, name
+        assert param[46] == (0 if name in make_cases.EXACT_UNTIL else 1), name
+        ups = [event[-1] for event in events if event[0] in ("up", "core")]
+        after_gaps = [event[1] + event[2] for event in events if event[0] == "gap"]
+        assert sorted(param[49: 49 + 3 * param[47]: 3]) == sorted(ups + after_gaps), name
 
 
 def test_param_layout():
@@ -210,6 +295,10 @@ def test_param_layout():
             assert fields[9:12] == offsets
             offsets = [offsets[0] + fields[0], offsets[1] + fields[1], offsets[2] + fields[0]]
             assert 0 < fields[8] <= fields[0]
+        if case.name in make_cases.EXACT_EVENTS:
+            # one session whose residuals at the port lose the dropped samples
+            assert param[0] == 1 and param[24] <= lengths[2] < param[16]
+            offsets[2] = lengths[2]
         assert offsets == lengths
 
 
@@ -335,12 +424,23 @@ def test_res_power_takes_residuals_in_order():
     assert res_power([0, 4000]) == [0, 62500]
 
 
+def core_restarts(name, param):
+    """Residual indices at which a core reset of the case starts P again."""
+    samples = [event[2] for event in make_cases.EXACT_EVENTS.get(name, ()) if event[0] == "core"]
+    marks = [param[48 + 3 * i: 51 + 3 * i] for i in range(param[47])] if param[0] == 1 else []
+    return sorted(mark[0] for mark in marks if mark[1] in samples)
+
+
 def test_power_vectors_follow_the_residuals():
     for case in make_cases.build_cases():
         prefix = os.path.join(make_cases.CASE_DIR, case.name)
         residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
         power = read_hex(prefix + ".power.hex")
-        assert power == res_power(residuals), case.name
+        restarts = core_restarts(case.name, read_hex(prefix + ".param.hex"))
+        expected = []
+        for start, stop in zip([0] + restarts, restarts + [len(residuals)]):
+            expected += res_power(residuals[start:stop])
+        assert power == expected, case.name
         assert all(0 <= p <= POWER_MAX for p in power), case.name
 
 

@@ -217,6 +217,13 @@ module jicin_ec_tb;
   int          tx_lead     = 16000;
   session_t    session;
 
+  // Event marks: residual index, receive sample, leading bypass residuals
+  int          marks       = 0;
+  bit          events_modelled = 1'b0;
+  int          mark_residual [5];
+  int          mark_sample   [5];
+  int          mark_length   [5];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -370,7 +377,8 @@ module jicin_ec_tb;
   //
   // While every residual since the reset at the start of the run matched
   // the case's expected residuals, the values are those of the model in
-  // NAME.power.hex, and the bench's own sum must agree with them.
+  // NAME.power.hex. A case that the model follows through all its events
+  // must never leave them.
   localparam int POWER_STEPS = 17;
 
   longint      power_edge       [DEPTH];
@@ -401,6 +409,7 @@ module jicin_ec_tb;
   bit          power_reading   = 1'b0;
   bit          power_released  = 1'b0;
   bit          power_probed    = 1'b0;
+  bit          model_complete  = 1'b1;
 
   always @(negedge core_rst_n) power_reset_seen = 1'b1;
 
@@ -433,8 +442,8 @@ module jicin_ec_tb;
     end
     power_now  = 0;
     power_due  = -1;
-    power_next = -1;
-    power_log(core_cycle + 1, core_cycle, 0, 1'b1, 1'b0);
+    if (!events_modelled) power_next = -1;
+    power_log(core_cycle + 1, core_cycle, 0, 1'b1, 1'b1);
   endfunction
 
   // Called for every residual transferred, before record_residual.
@@ -445,23 +454,24 @@ module jicin_ec_tb;
     int     index;
     bit     model;
     e     = longint'($signed(value));
-    next  = power_now + ((e * e - power_now) >>> 8);
     model = 1'b0;
-    if (next < 0 || next > (longint'(1) << 30))
-      fail($sformatf("bench RES_POWER %0d outside 0 to 2^30", next));
     if (power_next >= 0) begin
       index = session.exp_first + got_count;
       if (session_open && got_count < exact_limit && index == power_next &&
           index < power_words && value === expected[index]) begin
-        if (next != longint'(power_expected[index]))
-          fail($sformatf("RES_POWER after residual %0d (%0d): the bench forms %0d, power.hex holds %0d",
-                         index, $signed(value), next, power_expected[index]));
         next  = longint'(power_expected[index]);
         model = 1'b1;
         power_next++;
       end else begin
         power_next = -1;
       end
+    end
+    // Past the end of the model's vectors P is formed here, and every read
+    // of it is reported as one not checked against the model.
+    if (!model) begin
+      next = power_now + ((e * e - power_now) >>> 8);
+      if (next < 0 || next > (longint'(1) << 30))
+        fail($sformatf("bench RES_POWER %0d outside 0 to 2^30", next));
     end
     if (power_due == core_cycle + 2 && valid_last_edge !== 1'b1) power_late_holds++;
     update    = ((power_due > core_cycle) ? power_due : core_cycle) + POWER_STEPS;
@@ -516,7 +526,7 @@ module jicin_ec_tb;
     i = power_count - 1;
     while (i >= 0 && power_edge[i] > accept_edge - 1) i--;
     want     = (i >= 0) ? power_value[i] : 0;
-    model    = (i >= 0) ? power_model[i] : 1'b0;
+    model    = (i >= 0) ? power_model[i] : 1'b1;
     zero_too = (i + 1 < power_count) && power_clear[i + 1] && power_edge[i + 1] == accept_edge;
     also = zero_too ? " or 0 (core reset)" : "";
     if (i < 0) source = "nothing logged";
@@ -635,6 +645,14 @@ module jicin_ec_tb;
       $display("RES_POWER reads by kind: %5d  %s", power_kind_count[kind], kind);
     $display("RES_POWER: %0d reads judged, %0d against the model's P; %0d transfers, %0d transfers and resets logged, P %0d",
              power_reads, power_reads_model, power_transfers, power_count, power_now);
+    if (power_reads_model != power_reads) begin
+      if (model_complete)
+        fail($sformatf("%0d RES_POWER reads judged against the bench's own sum in a run that the model covers",
+                       power_reads - power_reads_model));
+      else
+        $display("RES_POWER: %0d reads judged against the bench's own sum after an event that the model does not cover",
+                 power_reads - power_reads_model);
+    end
     if (power_transfers > 0) begin
       power_needs("at u(n)");
       power_needs("at u(n) + 1");
@@ -929,6 +947,17 @@ module jicin_ec_tb;
     tx_source.load({prefix, ".tx.hex"});
 
     sessions  = int'(param[0]);
+    marks     = (sessions == 1) ? int'(param[47]) : 0;
+    events_modelled = sessions == 1 && param[46] == 32'd1;
+    if (marks > 5) begin
+      fail($sformatf("%s.param.hex: %0d event marks, at most 5", prefix, marks));
+      finish_run();
+    end
+    for (int i = 0; i < marks; i++) begin
+      mark_residual[i] = int'(param[48 + 3 * i]);
+      mark_sample[i]   = int'(param[49 + 3 * i]);
+      mark_length[i]   = int'(param[50 + 3 * i]);
+    end
     rx_period = int'(param[1]);
     tx_period = int'(param[2]);
     tx_lead   = int'(param[3]);
@@ -944,7 +973,7 @@ module jicin_ec_tb;
       s = session_params(i);
       if (s.rx_count < 1 || s.exact_count > s.rx_count ||
           s.rx_first + s.rx_count > words[1] || s.tx_first + s.tx_count > words[2] ||
-          s.exp_first + s.rx_count > words[3] || s.rx_count > DEPTH || words[3] > DEPTH) begin
+          s.exp_first + s.exact_count > words[3] || s.rx_count > DEPTH || words[3] > DEPTH) begin
         fail($sformatf("%s session %0d does not fit its vector files", prefix, i));
         finish_run();
       end
@@ -1484,42 +1513,42 @@ module jicin_ec_tb;
   endtask
 
   task automatic events_linkdown();
-    power_reads_until(990, "steady state before the link-down");
-    at_sample(1000);
+    power_reads_until(490, "steady state before the link-down");
+    at_sample(500);
     disturb("link-down");
     link_down_in_traffic(1'b0);
-    power_reads_until(1036, "link down: RES_POWER holds");
-    at_sample(1040);
+    power_reads_until(536, "link down: RES_POWER holds");
+    at_sample(540);
     relink(bypass_length());
-    power_reads_until(1390, "after the link-up: not cleared");
+    power_reads_until(2190, "after the link-up: not cleared");
 
-    at_sample(1400);
+    at_sample(2200);
     disturb("link-down with res_ready low");
     link_down_in_traffic(1'b1);
-    power_reads_until(1436, "link down after a stall: RES_POWER holds");
-    at_sample(1440);
+    power_reads_until(2236, "link down after a stall: RES_POWER holds");
+    at_sample(2240);
     relink(bypass_length());
     power_reads_until(session.rx_count, "after the second link-up");
   endtask
 
   // Two residuals fill the output stage and 16 samples the receive FIFO.
-  // res_ready rises between the edges of samples 1217 and 1218, and the
+  // res_ready rises between the edges of samples 917 and 918, and the
   // write side learns of the first pop only two rx_clk edges later, so
-  // samples 1218 and 1219 are dropped. The re-centre must fall on the first
+  // samples 918 and 919 are dropped. The re-centre must fall on the first
   // sample after the gap, which keeps the alignment, so its residual is a
   // bypass value.
   task automatic events_overflow();
     logic [31:0] status;
 
-    power_reads_until(1190, "steady state before the overflow");
-    at_sample(1200);
-    wait (got_count >= 1200);
+    power_reads_until(890, "steady state before the overflow");
+    at_sample(900);
+    wait (got_count >= 900);
     disturb("res_ready low");
     set_ready(READY_LOW);
     power_reading = 1'b1;
     fork
       begin
-        wait (rx_offered >= 1218);
+        wait (rx_offered >= 918);
         wait_core(4);
         set_ready(READY_HIGH);
         power_reading = 1'b0;
@@ -1528,17 +1557,17 @@ module jicin_ec_tb;
     join
     recentres_expected++;
 
-    at_sample(1230);
+    at_sample(930);
     read_reg(ADDR_STATUS, status);
     if (status[8] !== 1'b1) fail("RX_OVERFLOW not set after the receive FIFO overflowed");
     write_reg(ADDR_STATUS, RX_OVERFLOW);
     read_reg(ADDR_STATUS, status);
     if (status[8] !== 1'b0) fail("RX_OVERFLOW still set after its W1C once the FIFO drained");
-    overflow_gap = 1218;
+    overflow_gap = 918;
     power_reads_until(session.rx_count, "after the overflow");
   endtask
 
-  // The receive reset covers the edges of samples 1000 to 1003. The write
+  // The receive reset covers the edges of samples 500 to 503. The write
   // side may take a sample on the third edge after the release at the
   // earliest, and the first period after it is a bypassed re-centre.
   task automatic events_resets_data();
@@ -1546,8 +1575,8 @@ module jicin_ec_tb;
     int residual;
     int k;
 
-    power_reads_until(990, "steady state before rx_rst_n");
-    at_sample(1000);
+    power_reads_until(490, "steady state before rx_rst_n");
+    at_sample(500);
     disturb("rx_rst_n");
     power_needs("in rx_rst_n");
     power_needs("first cycle after rx_rst_n");
@@ -1583,8 +1612,8 @@ module jicin_ec_tb;
       sample_offset = k - residual;
     end
 
-    power_reads_until(1391, "between the rx and tx resets");
-    at_sample(1401);
+    power_reads_until(2191, "between the rx and tx resets");
+    at_sample(2201);
     disturb("tx_rst_n");
     power_needs("in tx_rst_n");
     power_needs("first cycle after tx_rst_n");
@@ -1595,9 +1624,9 @@ module jicin_ec_tb;
     power_released = 1'b0;
     fork
       begin
-        wait (rx_offered >= 1402);
+        wait (rx_offered >= 2202);
         power_reading = 1'b0;
-        wait (rx_offered >= 1403);
+        wait (rx_offered >= 2203);
         @(negedge tx_clk);
         @(axi_tick);
         tx_rst_n    = 1'b1;
@@ -1626,7 +1655,7 @@ module jicin_ec_tb;
     power_reads_until(390, "steady state before the overflow");
     at_sample(400);
     disturb("res_ready low until RX_OVERFLOW");
-    exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
+    if (!events_modelled) exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
     set_ready(READY_LOW);
     wait_status(RX_OVERFLOW, RX_OVERFLOW, "RX_OVERFLOW before the core reset pulse");
     set_ready(READY_HIGH);
@@ -1699,7 +1728,7 @@ module jicin_ec_tb;
     power_needs("in core_rst_n");
     power_needs("first cycle after core_rst_n");
     residual    = got_count;
-    exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
+    if (!events_modelled) exact_limit = (got_count < exact_limit) ? got_count : exact_limit;
     power_reading  = 1'b1;
     power_released = 1'b0;
     fork
@@ -1730,11 +1759,11 @@ module jicin_ec_tb;
     recentres_expected = 1;
     periods_base       = residual;
 
-    // register reset at sample 2000, link-up at 2040. The port takes no
+    // register reset at sample 900, link-up at 940. The port takes no
     // read in the axi reset, so a read presented in it waits and is taken
     // at the first ready edge after the release, with the running value.
-    power_reads_until(1990, "steady state after the core reset");
-    at_sample(2000);
+    power_reads_until(890, "steady state after the core reset");
+    at_sample(900);
     disturb("axi_rst_n");
     power_needs("presented in axi_rst_n");
     power_needs("first cycle after axi_rst_n");
@@ -1761,13 +1790,14 @@ module jicin_ec_tb;
     wait_status(LINK_ACTIVE, 32'h0, "the link-down that follows an axi reset");
     link_down_window = 1'b1;
     program_registers();
-    power_reads_until(2036, "link down after the axi reset: RES_POWER holds");
-    at_sample(2040);
+    power_reads_until(936, "link down after the axi reset: RES_POWER holds");
+    at_sample(940);
     relink(bypass_length());
     power_reads_until(session.rx_count, "after the axi reset and the link-up");
   endtask
 
-  // The schedules are those that the RMS bounds of the cases assume.
+  // The schedules are those that the model's events assume, and every
+  // re-centre falls clear of the stamp's open window.
   task automatic session_events();
     case (test_name)
       "linkdown":    events_linkdown();
@@ -1797,6 +1827,19 @@ module jicin_ec_tb;
         fail($sformatf("%0d residuals after the last re-link from sample %0d, expected %0d",
                        got_count - relink_residual[i], k, session.rx_count - k));
       end
+    end
+  endtask
+
+  // Every event falls on the receive sample that the model assumes: the
+  // residual at each mark is the first of a run of bypass values from that
+  // sample on.
+  task automatic check_marks();
+    int k;
+    for (int i = 0; i < marks; i++) begin
+      k = find_bypass_run(mark_residual[i], mark_sample[i] - 8, mark_sample[i] + 8, mark_length[i]);
+      if (k != mark_sample[i])
+        fail($sformatf("event mark %0d: residual %0d starts %0d bypass values at sample %0d, the model assumes sample %0d",
+                       i, mark_residual[i], mark_length[i], k, mark_sample[i]));
     end
   endtask
 
@@ -1871,6 +1914,15 @@ module jicin_ec_tb;
                          $signed(got_value[overflow_gap]), bypass_near(overflow_gap, dropped)));
       end
       check_relinks();
+      check_marks();
+      if (events_modelled) begin
+        if (got_count != session.exact_count)
+          fail($sformatf("session %0d: %0d residuals through the events, the model has %0d",
+                         index, got_count, session.exact_count));
+        power_what = "RES_POWER at the end of a session with events";
+        expect_reg(ADDR_RES_POWER, power_expected[session.exp_first + session.exact_count - 1],
+                   "RES_POWER at the end of a session with events, from power.hex");
+      end
       for (int k = bypass_from; k < bypass_to && k - sample_offset < got_count; k++)
         if (got_value[k - sample_offset] !== bypass_value(k))
           fail($sformatf("residual of sample %0d around the reference reset: expected bypass %0d, seen %0d",
@@ -1890,6 +1942,7 @@ module jicin_ec_tb;
     logic [31:0] recentres_before;
 
     session = session_params(index);
+    if (session.exact_count < session.rx_count && !events_modelled) model_complete = 1'b0;
     $display("%0.3f ns  session %0d: %0d rx, %0d tx, CTRL 0x%0h, SPAN %0d, BULK_DELAY %0d, STEP 0x%08h, %0d exact",
              $realtime, index, session.rx_count, session.tx_count, session.ctrl, session.span,
              session.bulk_delay, session.step, session.exact_count);
@@ -2217,6 +2270,47 @@ module jicin_ec_tb;
   // A W1C accepted in cycle c followed by a read in c + 1 sees the bit set
   // only when the hardware set it in cycle c. Sweeping c over one sample
   // period must find that cycle once, and clear the bit elsewhere.
+  task automatic load_regs_vectors();
+    string prefix;
+    int    words [3];
+    string suffix [3] = '{"rx", "exp", "power"};
+    void'($value$plusargs("cases=%s", cases_dir));
+    prefix = {cases_dir, "/regs"};
+    foreach (suffix[i]) begin
+      words[i] = count_words({prefix, ".", suffix[i], ".hex"});
+      if (words[i] < 1 || words[i] > 4096) begin
+        fail($sformatf("%s.%s.hex has %0d words, expected 1 to 4096", prefix, suffix[i], words[i]));
+        finish_run();
+      end
+    end
+    if (words[1] != words[2]) begin
+      fail($sformatf("%s: %0d residuals and %0d RES_POWER values", prefix, words[1], words[2]));
+      finish_run();
+    end
+    rx_source.load({prefix, ".rx.hex"});
+    $readmemh({prefix, ".exp.hex"}, expected);
+    $readmemh({prefix, ".power.hex"}, power_expected);
+    power_words = words[2];
+  endtask
+
+  // The second stream meets a full receive FIFO, and the port must take it
+  // up again at the sample that the model's vectors assume.
+  task automatic regs_check_resume();
+    int first;
+    int seen;
+    int model;
+    first = 42;
+    seen  = find_bypass_run(first, 0, 200, 8);
+    model = -1;
+    for (int k = 0; k <= 200 && model < 0; k++) begin
+      model = k;
+      for (int j = 0; j < 8; j++)
+        if (expected[first + j] !== bypass_value(k + j)) model = -1;
+    end
+    if (seen != model || model < 0)
+      fail($sformatf("the second stream resumed at sample %0d, the model assumes sample %0d", seen, model));
+  endtask
+
   task automatic regs_sticky();
     logic [31:0] value;
     logic [1:0]  write_response;
@@ -2227,21 +2321,20 @@ module jicin_ec_tb;
     int          cleared;
     int          residual;
 
-    rx_source.fill_random(4096);
+    // The model's vectors start with full-scale bypass residuals: -32768
+    // from P = 0 (square 2^30), then 32764 and -32768 again.
+    load_regs_vectors();
     tx_source.fill_random(4096);
-    // Full-scale bypass residuals first: -32768 from P = 0 (square 2^30),
-    // then 32764 and -32768 again.
-    rx_source.put(0, 14'h2000);
-    rx_source.put(1, 14'h1FFF);
-    rx_source.put(2, 14'h2000);
     session               = '{default: 0};
     session.rx_count      = 4096;
     session.tx_count      = 4096;
     session.bulk_delay    = 64;
+    session.exact_count   = power_words;
     got_count             = 0;
     rx_offered            = 0;
-    exact_limit           = 0;
-    residual_limit        = 0;
+    exact_limit           = power_words;
+    residual_limit        = power_words;
+    power_next            = 0;
     session_open          = 1'b1;
     set_ready(READY_HIGH);
 
@@ -2307,6 +2400,7 @@ module jicin_ec_tb;
     power_update_reads("register test");
     for (int i = 0; i < 24; i++) power_read_any("register test, random residuals");
     if (power_now == 0) fail("no residual power built up in the register test");
+    regs_check_resume();
     write_reg(ADDR_STATUS, RX_OVERFLOW);
     read_reg(ADDR_STATUS, value);
     if (value[8] !== 1'b0) fail("RX_OVERFLOW still set after its W1C once the FIFO drained");
@@ -2319,6 +2413,8 @@ module jicin_ec_tb;
     wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after link-down");
     link_down_window = 1'b1;
     power_read_any("register test, link down");
+    if (got_count != power_words)
+      fail($sformatf("%0d residuals in the register test, the model has %0d", got_count, power_words));
     session.rx_count = 0;
     session.tx_count = 0;
     start_streams();

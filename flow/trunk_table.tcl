@@ -246,15 +246,15 @@ foreach corner $corners {
       {^design gates (\d+) sram_clock_pins \d+$} {
         set design_gates [lindex $match 1]
       }
-      {^latency (\S+) (\S+) sinks (\d+) macros (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$} {
-        lassign $match -> line_corner branch sinks macros low high skew
+      {^latency (\S+) (\S+) sinks (\d+) macros (\d+) spares (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$} {
+        lassign $match -> line_corner branch sinks macros spares low high skew
         if {$line_corner ne $corner} { error "$path:$number: latency of corner $line_corner in the $corner report" }
         if {[dict exists $latency $corner $branch]} { error "$path:$number: second latency line for $branch" }
         dict set latency $corner $branch [list $low $high $skew]
-        if {[dict exists $sink_counts $branch] && [dict get $sink_counts $branch] ne [list $sinks $macros]} {
-          error "$path:$number: $branch has $sinks sinks and $macros SRAM clock pins, other corners differ"
+        if {[dict exists $sink_counts $branch] && [dict get $sink_counts $branch] ne [list $sinks $macros $spares]} {
+          error "$path:$number: $branch has $sinks sinks, $macros SRAM clock pins and $spares spare flops, other corners differ"
         }
-        dict set sink_counts $branch [list $sinks $macros]
+        dict set sink_counts $branch [list $sinks $macros $spares]
       }
       default {
         error "$path:$number: line not understood: $line"
@@ -319,8 +319,9 @@ puts $out [rst_table "Trunk wire rule" {Rule Layer {Layer width (um)} {Rule widt
 puts $out "Each trunk net is routed with the length below on each layer, a blank cell meaning none.\n"
 puts $out [rst_table "Trunk wire length (um)" [list Net Rule {*}$used_layers Total] $net_rows]
 
-puts $out "Each branch ends at the register and SRAM clock pins counted below, and the block line counts them all.\n"
-puts $out [rst_table "Clock sinks by branch" {Branch Sinks {SRAM clock pins}} $sink_rows]
+puts $out "Each branch ends at the register and SRAM clock pins counted below, and the block line counts them all.\
+  The spare flops are counted among the sinks and again on their own.\n"
+puts $out [rst_table "Clock sinks by branch" {Branch Sinks {SRAM clock pins} {Spare flops}} $sink_rows]
 
 set header [list Branch]
 foreach corner $corners {

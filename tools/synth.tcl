@@ -82,8 +82,9 @@ set_dont_touch [get_cells -hierarchical *u_bypass]
 # ----------------------------------------------------------------------------
 # The inner stages guide the equivalence check and leave the netlist as it is.
 # High effort keeps the smaller of two builds at the same period: on the
-# release 2.0 RTL it took 96 um2 (1.6 %) off the medium build, which the
-# spare cells need within the fixed outline.
+# release 2.0 RTL it took 101 um2 (1.6 %, 6,034.7 against 6,135.6) and
+# 1,740 cells off the medium build, which the spare cells need within the
+# fixed outline.
 synthesize -effort high -stages $out_dir/synth_stages
 
 write_netlist $out_dir/synth.v

@@ -94,7 +94,7 @@ spare cells. Run release_2_0 is the closing ``make signoff`` of that release.
    =====  ========  ======================================================  ======================================================  ==========================================
    DR-15  high      The outline cannot stay and also start at 53%: the      Die and notch set by value to release 1.0's. The        layout check's utilization item on the
                     box worked out from the synthesized area steps up to    start utilization is held in the band by synthesis      2.0 floorplan (53.84%), sign-off goal
-                    146.0 x 97.2 um with the 1.1 logic and the spares,      at high effort (96 um2 less than medium) and 24         die_area, run release_2_0
+                    146.0 x 97.2 um with the 1.1 logic and the spares,      at high effort (101 um2 less than medium) and 24        die_area, run release_2_0
                     or starts the L at about 54.6%.                         clusters (0.7% of cells). The sequential square
                                                                             saved no area (12 um2 more than the parallel one
                                                                             at high effort), see the record of release 2.0.

@@ -196,9 +196,10 @@ reads 0x02. No port, pin, pin shape, outline, macro place or supply pin
 changes, and the software sequence of section 5 is unchanged. The layout is
 release 1.0's with the new logic placed in free sites beside the output
 stage and the register file.
-The views of release 1.1 are written by ``make eco-handoff`` under
-build/eco/handoff, with the same names and the same content as the views of
-section 7. The LEF's size and pins equal release 1.0's, and its obstructions
+The views of release 1.1 are written by ``make eco-handoff`` at the
+release 1.1 commit (6db514f) under build/eco/handoff, with the same names
+and the same content as the views of section 7; that rule is not in the
+release 2.0 sources. The LEF's size and pins equal release 1.0's, and its obstructions
 differ where the ECO routed. The handed-over SDC names other reference pins
 for the port budgets, because the mean clock arrival at the registers moved
 by 0.2 ps. The table lists the figures that moved.

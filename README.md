@@ -10,113 +10,130 @@ residual leaves on a 16-bit valid/ready port at 1.0625 GHz. The block is flat,
 with an L-shaped outline and a planned core_clk trunk that feeds one clock
 gate per region.
 
-![Floorplan of jicin_ec release 1.1 as built: the L with its notch, the SRAM macros, the placement regions, the eight regional gates, the core_clk trunk and, in green, the cells that the ECO added](doc/images/jicin_ec_1_1_floorplan.png)
+![Floorplan of jicin_ec release 2.0 as built: the L with its notch, the SRAM macros, the placement regions, the eight regional gates, the core_clk trunk and, in purple, the 24 spare clusters](doc/images/jicin_ec_floorplan.png)
 
-The picture is drawn from the release 1.1 layout by `make eco-image`, with
-the cells of the ECO in green. The release 1.0 floorplan
-(doc/images/jicin_ec_floorplan.png, `make doc-floorplan-image`) and its
-routed layout (doc/images/jicin_ec_layout.png) are in doc/images.
+The picture is drawn from the release 2.0 layout by `make
+doc-floorplan-image`, with the spare cells in their own colour. The routed
+layout is doc/images/jicin_ec_layout.png (`make layout-image`).
 
 ## Targets and results
 
-Release 1.1 adds one register, RES_POWER, a running mean of the squared
-residual, as a functional ECO on the routed release 1.0 layout with its
-placement frozen (runs/release_1_1.rst). The table holds the specification's
-targets against the figures of each release's closing run and of the
-project's own checks on the same layout. Release 1.0 is commit `7f4a14d`,
-built and signed off by `make signoff` with `--record` on a clean clone of
-it. Release 1.1 is commit `6db514f`: one `make signoff` with `--record` on
-a clean clone rebuilt the release 1.0 database bit for bit, signed it off again, built
-the ECO on it and signed off release 1.1, and `--release` of the 1.1
-configuration then judged the same build. The runs and their records are in
-runs/ (runs/release_1_0.rst, runs/release_1_1.rst).
+Release 1.0 is the first layout. Release 1.1 added one register, RES_POWER,
+a running mean of the squared residual, as a functional ECO on the routed
+release 1.0 layout with its placement frozen. Release 2.0 is the next base:
+the 1.1 function in the sources with a sequential square, laid out again in
+the same outline with the same pins, pin order, macros, modes, clocks, trunk
+and eight gates, and carrying 24 spare clusters for metal-only fixes. The
+table holds the specification's targets against the figures of each
+release's closing run and of the project's own checks on the same layout.
+Each release was built and signed off by `make signoff` with `--record` on
+a clean clone of its commit, and `--release` then judged the same build
+(runs/release_1_0.rst, runs/release_1_1.rst, runs/release_2_0.rst).
 
-| Target | Specification | Release 1.0 (`7f4a14d`) | Release 1.1 (`6db514f`) | Check |
-|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +13.1 / +131.6 / +196.0 ps | +12.7 / +131.0 / +195.3 ps | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 ps | +33.4 / +19.4 / +11.2 ps | +33.4 / +19.4 / +11.2 ps | sign-off slack |
-| Setup and hold, shift | >= 0 ps | +3507 ps setup (SS), +10.2 ps hold (FF) | +3507 ps setup (SS), +10.2 ps hold (FF) | sign-off slack |
-| core_clk insertion delay | <= 350 ps | 256.5 to 282.3 ps at SS | 256.5 to 282.2 ps at SS | own clock report |
-| core_clk skew | <= 80 ps | 25.7 ps over the block, 8.8 ps in a region | 25.8 ps over the block, 13.7 ps in a region | own clock report |
-| Gates on the trunk | all, none cloned | 8 of 8, no copies | 8 of 8, no copies | own clock report |
-| Enable slack, 8 gates, both modes, SS and FF | >= 0 ps | setup >= +621 ps, hold >= +81.8 ps | setup >= +619 ps, hold >= +81.9 ps | own enable check |
-| SLVT share | <= 25% | 11.9% | 12.2% | own SLVT check |
-| Die area | <= 13,800 um2 | 13,549 um2 | 13,549 um2 (frozen) | sign-off goals |
-| Utilization of the L | 53% at the start | 53.6% at the floorplan, 62.5% routed | the floorplan of 1.0 | own layout check |
-| Static IR drop | <= 3% per rail | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.57% VSS | sign-off ir |
-| Throughput | <= 33 cycles per sample | 33.0 | 33.0 | bench, sign-off goals |
-| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | RTL assertion |
-| Cells | 50,000 planned, ceiling 100,000 | 33,347 synthesized, 39,773 placed | 33,851 synthesized, 40,655 placed | sign-off size, placement |
-| Macros | 9 to 13 | 13 | 13 | sign-off macros |
-| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Power (workload, TT) | | 90.0 mW, 69.1 mW in the macros | 90.1 mW, 69.1 mW in the macros | sign-off power |
-| ECO: cells moved | 0 | | 0 | sign-off frozen, goals |
-| ECO: cells added | at most twice the estimate (2,200) | | 1,071 (189 removed, 0 resized) | sign-off frozen, goals |
+| Target | Specification | Release 1.0 (`7f4a14d`) | Release 1.1 (`6db514f`) | Release 2.0 (`feb3673`) | Check |
+|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | >= 0 ps | +13.1 / +131.6 / +196.0 ps | +12.7 / +131.0 / +195.3 ps | +9.6 / +131.4 / +196.1 ps | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 ps | +33.4 / +19.4 / +11.2 ps | +33.4 / +19.4 / +11.2 ps | +32.0 / +18.5 / +9.7 ps | sign-off slack |
+| Setup and hold, shift | >= 0 ps | +3507 ps setup (SS), +10.2 ps hold (FF) | +3507 ps setup (SS), +10.2 ps hold (FF) | +3456 ps setup (SS), +4.7 ps hold (FF) | sign-off slack |
+| core_clk insertion delay | <= 350 ps | 256.5 to 282.3 ps at SS | 256.5 to 282.2 ps at SS | 256.1 to 288.7 ps at SS | own clock report |
+| core_clk skew | <= 80 ps | 25.7 ps over the block, 8.8 ps in a region | 25.8 ps over the block, 13.7 ps in a region | 32.6 ps over the block, 8.3 ps in a region | own clock report |
+| Gates on the trunk | all, none cloned | 8 of 8, no copies | 8 of 8, no copies | 8 of 8, no copies | own clock report |
+| Enable slack, 8 gates, both modes, SS and FF | >= 0 ps | setup >= +621 ps, hold >= +81.8 ps | setup >= +619 ps, hold >= +81.9 ps | setup >= +610.2 ps, hold >= +77.9 ps | own enable check |
+| SLVT share | <= 25% | 11.9% | 12.2% | 14.9% | own SLVT check |
+| Die area | <= 13,800 um2 | 13,549 um2 | 13,549 um2 (frozen) | 13,549 um2 (same die and notch) | sign-off goals |
+| Utilization of the L | 53 +- 1% at the start | 53.6% at the floorplan | the floorplan of 1.0 | 53.84% at the floorplan, spares included | own layout check |
+| Static IR drop | <= 3% per rail | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.57% VSS | sign-off ir |
+| Throughput | <= 33 cycles per sample | 33.0 | 33.0 | 33.0 | bench, sign-off goals |
+| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 | RTL assertion |
+| Cells | 50,000 planned, ceiling 100,000 | 33,347 synthesized, 39,773 placed | 33,851 synthesized, 40,655 placed | 32,159 synthesized, 38,741 placed (288 of them spares) | sign-off size, placement |
+| Macros | 9 to 13 | 13 | 13 | 13, at the places of 1.0 | sign-off macros |
+| Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | none | none | 24 clusters, 288 cells (0.74% of the placed cells), 2 to 7 a region | own spare check |
+| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| Power (workload, TT) | | 90.0 mW, 69.1 mW in the macros | 90.1 mW, 69.1 mW in the macros | 90.2 mW, 69.1 mW in the macros | sign-off power |
+| ECO: cells moved | 0 | | 0 | | sign-off frozen, goals |
+| ECO: cells added | at most twice the estimate (2,200) | | 1,071 (189 removed, 0 resized) | | sign-off frozen, goals |
 
 ## Status
 
-Both releases are signed off. In the release 1.1 run on a clean clone of
-`6db514f`, `make signoff SIGNOFF_FLAGS=--record` ended with exit 0 after
-`SIGNOFF PASS jicin_ec: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record` and `SIGNOFF PASS jicin_ec_1_1: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record`, with the own scripts
-passing on both layouts. The same build then passed the release bars of 1.1: `SIGNOFF PASS
-jicin_ec_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
-its record check within the recorded figures. `make eco-handoff` writes the 1.1
-views from that build under build/eco/handoff, and `make handoff` those of
-1.0 under build/handoff.
+All three releases are signed off; release 2.0 (`feb3673`) is the current
+base. Its closing run on a clean clone, `make signoff
+SIGNOFF_FLAGS=--record`, ended with exit 0 after `SIGNOFF PASS jicin_ec: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with every own check passing on the 2.0 layout and each of their failing
+cases failing as expected. `signoff run --release` on the same build then
+gave `SIGNOFF PASS jicin_ec: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, its record check within the recorded figures.
+`make handoff` writes the 2.0 views and the spare map under build/handoff;
+the LEF's size and its 182 pins equal release 1.0's
+(runs/release_2_0.rst). The figures of 1.0 and 1.1 are those of their own
+release runs (runs/release_1_0.rst, runs/release_1_1.rst), whose status is
+as follows.
 
-The own scripts are the clock report per region, the enable slack at every
-gate, the SLVT share, the layout check of the floorplan, outline and scan
-targets on the routed DEF, the scan shift simulation through every chain of
-the final netlist and the four-state reset simulation. They ran on both
-layouts in the same run, on the patched RTL for release 1.1.
+- Release 1.0: closed; open only the common items below. It has no spare
+  cells, so any change needs base layers.
+- Release 1.1: closed; its bench checked RES_POWER against its own sum after
+  the first event of a run, and its layout changed base layers. Release 2.0
+  replaces it in place.
+- Release 2.0: closed against every target of the table; open are the
+  common items below and the one bench exception of test resets_data.
 
-RTL freeze is declared at commit `a33553b`, and rtl/ has not changed since.
-The release 1.1 change stands as a patch in eco/, which make applies to a
-copy.
+The own scripts are the clock report per region (with the spare flops among
+the sinks), the enable slack at every gate, the SLVT share, the layout check
+of the floorplan, outline and scan targets on the routed DEF, the spare
+check of the routed DEF against the committed spare map, the scan shift
+simulation through every chain of the final netlist and the four-state reset
+simulation. Each ran on the layout of its release in the closing run.
 
-Open items and weaknesses, in both releases unless named:
+RTL freeze for release 2.0 is declared at commit `e939ca9`: the layout
+called for no RTL change after it, and rtl/ and design.json have not changed
+since.
 
-- One mutant survives (the reset of engine 2's clear-write register): it
-  moves only a macro's address and data pins while its write enable is low,
-  so no port or register shows it. It is listed in signoff/pending with the
-  reason. The mutant bars are met with it.
+Open items and weaknesses, in every release unless named:
+
+- One mutant survives (the reset of engine 2's clear-write register, number
+  93 in the 2.0 draw): it moves only a macro's address and data pins while
+  its write enable is low, so no port or register shows it. It is listed in
+  signoff/pending with the reason. The mutant bars are met with it.
 - The SRAM macros are fakeram views with typical timing and power only and no
   layout, so every figure that rests on them (macro paths, macro power and
   the drop) is an estimate. The DRC deck ran on 36 of the die's 150 windows
   in each closing run, as the sign-off command draws them.
-- The margin is narrowest on the inputs timed in both modes: 12.7 ps (1.1)
-  or 13.1 ps (1.0) of setup at SS on `scan_in[0]` and 10.2 ps of hold at FF
-  in shift on `scan_in[4]`. The trunk runs at twice the spacing but not
-  twice the width, which the kit's M5 and M6 width tables do not allow.
-- Release 1.1 changes base layers, because the release 1.0 base has no spare
-  cells; the specification (section 13.3) says what a later base should
-  carry. The new square path is the tightest path of 1.1 without the ports,
-  and its cells lie up to 12 um from their first choice, since the output
-  region had little free room.
-- The 1.1 bench checks RES_POWER against the model's values up to the first
-  reset or link event of a run, and against its own sum of the transferred
-  residuals after that.
+- The margin is narrowest on the inputs timed in both modes. In release 2.0
+  that is +9.6 ps of setup at SS on `scan_in[1]` and +4.7 ps of
+  hold at FF in shift on `scan_in[0]` (release 1.1: +12.7 ps on `scan_in[0]`
+  and +10.2 ps on `scan_in[4]`); the rebuilt tree's later mean arrival, from
+  which the port budgets count, took 5.5 ps of that hold. The trunk runs at twice the spacing but not twice the
+  width, which the kit's M5 and M6 width tables do not allow.
+- Release 2.0's bench compares RES_POWER and the residuals with the model
+  over whole runs, through link events, receive gaps and core, axi and rx
+  resets, with one exception: the model does not follow the reference
+  (tx_rst_n) reset of test resets_data to the residual, so after it the
+  bench checks the residuals by an RMS bound and judges RES_POWER against its
+  own running mean of the residuals that it sees (1,691 of 6,326 reads of
+  that run). The 1.1 bench did so after the first event of every run.
+- Release 1.1 changed base layers, because release 1.0 carries no spare
+  cells. Release 2.0 carries them, but no metal-only change has yet been
+  made with them: the ECO scripts that copy a netlist's cones
+  (flow/eco_cones.py, flow/eco_function.tcl, flow/eco_frozen.py) are kept
+  for such a change and were last run for release 1.1.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
 | doc/ | specification (with the trunk as built), interface, integration notes (pins, exceptions, views), design review |
-| doc/generated/ | tables written from the final layout by `make docs-generated` |
+| doc/generated/ | tables written from the final layout by `make docs-generated`, and the spare map by `make spare-map` |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |
 | model/ | bit-exact reference model, echo scenario generator and vector generator |
 | tests/cases/ | vectors and the failing cases of the project's own checks |
 | constraints/ | SDC by mode (func, shift) |
-| flow/, Makefile, doc.mk | floorplan, grid, scan, placement, clock, routing, timing ECO, functional ECO, GDS, own checks and reports |
+| flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports, and the cone-copy scripts kept for a later functional ECO |
 | tools/ | tool commands, the synthesis script and notes on the tools and their versions |
-| eco/, eco.mk | release 1.1: the patch of RTL, model, bench and cases, and the rules that apply it and run the ECO |
-| signoff/ | sign-off configurations of both releases, the shared settings, the locked limits and the pending list |
+| signoff/ | sign-off configuration of release 2.0, the shared settings, the locked limits and the pending list |
 | runs/ | run table, sign-off figures and records |
 
 ## Building and testing
@@ -130,14 +147,31 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, lock, design, bench, coverage and mutants, the 1.1 patch on a clean copy with its lock, design and bench, the flow through placement with its checks, equivalence, early sign-off, reset and scan simulations, failing cases of the own checks |
-| `make -f bench.mk bench` | the twelve bench runs in Verilator |
+| `make ci` | model tests, lock, design, bench, coverage and mutants, the flow through placement with the layout check and the spare check, equivalence without the spares, early sign-off, reset and scan simulations, failing cases of the own checks (the spare check's two among them) |
+| `make bench` | the twelve bench runs in Verilator (`make bench-sim` in the simulator) |
 | `make final` | every stage to GDS under build/flow |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off and the own checks, for release 1.0 and then release 1.1 |
-| `make eco-layout` | release 1.1: the patched copy, its synthesis and the ECO on build/flow, under build/eco |
-| `make eco-signoff` | the whole sign-off of release 1.1 and its own checks |
-| `make eco-handoff` | the hand-off views of release 1.1 under build/eco/handoff |
-| `make checks` | the own checks of the final layout |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off, the own checks and their failing cases |
+| `make checks` | the own checks of the final layout, the spare check among them |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC by mode under build/handoff |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode and the spare map under build/handoff |
 | `make docs-generated` | the trunk, pin and clock tables and the floorplan picture from the final layout |
+| `make spare-map` | the spare map from the final DEF |
+
+The release bars are judged on the same build after the closing run:
+
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/jicin_ec.toml --release --out build/signoff/release
+
+Releases 1.0 and 1.1 are built from their release commits with the same
+locked limits (signoff/jicin_ec.limits.toml has not changed since 1.0), each
+on a clean clone with an empty build folder:
+
+    git checkout 7f4a14d     # release 1.0
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+    git checkout 6db514f     # release 1.1: rebuilds 1.0, then its ECO
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/jicin_ec_1_1.toml --release --out build/signoff/release_1_1
+    make eco-handoff
+

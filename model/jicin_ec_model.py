@@ -4,6 +4,8 @@
 
 import argparse
 import dataclasses
+import fractions
+import math
 import sys
 
 import numpy as np
@@ -20,7 +22,7 @@ PHASE_WRAP   = 1 << 32
 RECENTRE_K   = 126322568
 WINDOW_LOW   = 4
 WINDOW_HIGH  = 508
-CORE_PS      = 1e6 / 1062.5
+CORE_PS      = fractions.Fraction(16000, 17)     # 1.0625 GHz, exactly
 
 # ID register: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release (0x01 for
 # release 1.0, 0x02 for release 1.1, 0x03 for release 2.0).
@@ -129,16 +131,19 @@ class Registers:
 def stamps_at(rx_times_ps, tx_times_ps):
     """Stamp of every receive sample: the number of reference samples counted
     at its arrival, and the core cycles since the last of them (saturated at
-    33).  Times are those of the clock edges, in ps."""
-    rx_times = np.asarray(rx_times_ps, dtype=np.float64)
-    tx_times = np.asarray(tx_times_ps, dtype=np.float64)
+    33).  Times are those of the clock edges, in ps.  A reference edge that
+    comes exactly a whole number of cycles before the receive edge counts one
+    cycle less, as the link-up stamp at 16 ns (17 cycles) counts 16."""
+    rx_times = np.asarray(rx_times_ps, dtype=np.int64)
+    tx_times = np.asarray(tx_times_ps, dtype=np.int64)
     counts = np.searchsorted(tx_times, rx_times + STAMP_SPLIT_PS, side="right")
     stamps = []
     for t_rx, count in zip(rx_times, counts):
         if count == 0:
             cycles = 33
         else:
-            cycles = min(33, max(0, int((t_rx - tx_times[count - 1]) // CORE_PS)))
+            elapsed = int(t_rx - tx_times[count - 1])
+            cycles = min(33, max(0, math.ceil(elapsed / CORE_PS) - 1))
         stamps.append((int(count), cycles))
     return stamps
 

@@ -41,7 +41,6 @@ RMS_WINDOW   = 256
 MARGIN       = 2
 FIFO_BACKLOG = 17             # full receive FIFO and the period in flight
 EXACT_SLACK  = 1.25           # RMS bound over the model's own final RMS
-EVENT_SLACK  = 1.5            # over the model where it does not follow the events
 
 ADAPT_LOOP = CTRL_ADAPT | CTRL_LOOP
 
@@ -157,22 +156,21 @@ def build_cases():
 #                         period re-centres, its stamp counting extra cycles
 #   ("core", s, t)        a core reset after the residual of sample s - 1, and
 #                         the link-up that follows it takes sample t
+#   ("ref", s, t, i, n)   a reference reset: the fresh count is held at zero
+#                         from the period of sample s, the period of sample t
+#                         is the first after the pair leaves reset and
+#                         re-centres, and reference samples i to i + n - 1
+#                         are lost
 # A link-up keeps the reference samples whose edges come less than
 # FLUSH_LEAD_PS before the edge of receive sample s.
-# The receive stamp of a re-centre after link-up counts one core cycle more
-# than the time between the edges gives, because the stamp at link-up
-# (16 ns, exactly 17 cycles) falls on a cycle boundary.
 EXACT_EVENTS = {
     "linkdown": [("down", 500), ("up", 545), ("down", 2200), ("up", 2245)],
-    "overflow": [("gap", 918, 2, 1)],
-    "resets_data": [("gap", 500, 6, 1)],
-    "resets_ctrl": [("gap", 416, 3, 1), ("core", 437, 455), ("core", 498, 548),
+    "overflow": [("gap", 918, 2, 0)],
+    "resets_data": [("gap", 500, 6, 0), ("ref", 2202, 2205, 2201, 4)],
+    "resets_ctrl": [("gap", 416, 3, 0), ("core", 437, 455), ("core", 498, 548),
                     ("down", 900), ("up", 945)],
 }
 
-# The reference reset is not modelled to the residual, so that case is exact
-# up to the receive sample given here and is judged by its RMS bound after it.
-EXACT_UNTIL = {"resets_data": 2200}
 MARKS_MAX = 5
 FLUSH_LEAD_PS = 23500
 
@@ -185,7 +183,7 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
     tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - TX_LEAD_PS
     canceller = EchoCanceller()
     residuals, marks = [], []
-    start, first_ref, gaps = 0, 0, []
+    start, first_ref, gaps, resets = 0, 0, [], []
 
     def session(stop):
         keep = np.zeros(len(rx), dtype=bool)
@@ -193,20 +191,30 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
         for sample, count, _ in gaps:
             keep[sample: sample + count] = False
         kept = np.flatnonzero(keep)
-        session_stamps = stamps_at(rx_times[kept], tx_times[first_ref:])
-        if start == 0:
+        keep_ref = np.zeros(len(ref), dtype=bool)
+        keep_ref[first_ref:] = True
+        for *_, lost, count in resets:
+            keep_ref[lost: lost + count] = False
+        session_stamps = stamps_at(rx_times[kept], tx_times[keep_ref])
+        if start == 0 and not resets:
             session_stamps = [stamps[i] for i in kept]
-        recentre = set()
+        recentre, fresh = set(), set()
         for sample, count, extra in gaps:
             index = int(np.searchsorted(kept, sample + count))
             count_now, cycles = session_stamps[index]
             session_stamps[index] = (count_now, min(33, cycles + extra))
             recentre.add(index)
-        values, _ = canceller.run_session(plan.regs, [rx[i] for i in kept], ref[first_ref:],
-                                          session_stamps, recentre_at=recentre)
+        for held, release, *_ in resets:
+            fresh.add(int(np.searchsorted(kept, held)))
+            recentre.add(int(np.searchsorted(kept, release)))
+        values, _ = canceller.run_session(plan.regs, [rx[i] for i in kept],
+                                          [ref[i] for i in np.flatnonzero(keep_ref)],
+                                          session_stamps, recentre_at=recentre, fresh_at=fresh)
         for sample, count, _ in gaps:
             add_mark(len(residuals) + int(np.searchsorted(kept, sample + count)), sample + count,
                      values, kept)
+        for held, *_ in resets:
+            add_mark(len(residuals) + int(np.searchsorted(kept, held)), held, values, kept)
         residuals.extend(values)
 
     def add_mark(index, sample, values, kept):
@@ -220,7 +228,7 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
     for event in events:
         if event[0] in ("down", "core"):
             session(event[1])
-            gaps = []
+            gaps, resets = [], []
         if event[0] == "core":
             canceller = EchoCanceller()
             if restarts is not None:
@@ -231,6 +239,8 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
             marks.append((len(residuals), start, 0))
         if event[0] == "gap":
             gaps.append(event[1:])
+        if event[0] == "ref":
+            resets.append(event[1:])
     session(len(rx))
     for position, mark in enumerate(marks):
         if mark[2] == 0:
@@ -246,44 +256,15 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
 
 
 # ----------------------------------------------------------------------------
-# Reference reset of the resets_data case
+# Checks
 # ----------------------------------------------------------------------------
-# The bound after the reference reset comes from a model run with receive
-# samples 500 to 505 lost and the reference edges of receive samples 2200 to
-# 2203 lost, which the bench places the same way.
-TX_RESET = (2200, 2203)
+class CaseError(Exception):
+    pass
 
 
 def rms(values):
     values = np.asarray(values, dtype=np.float64)
     return float(np.sqrt(np.mean(values ** 2)))
-
-
-def reference_reset_tail(plan, rx, ref, tx_period):
-    """Residuals after the receive gap and the reference reset of resets_data."""
-    rx_times = np.arange(len(rx), dtype=np.int64) * RX_PERIOD_PS
-    tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - TX_LEAD_PS
-    _, sample, count, _ = EXACT_EVENTS["resets_data"][0]
-    keep_rx = np.ones(len(rx), dtype=bool)
-    keep_rx[sample: sample + count] = False
-    kept = np.flatnonzero(keep_rx)
-    tx_on, tx_off = TX_RESET
-    keep_tx = ~((tx_times >= rx_times[tx_on]) & (tx_times < rx_times[tx_off]))
-    release = int(np.searchsorted(kept, tx_off))
-    recentre = {int(np.searchsorted(kept, sample + count)), release}
-    fresh = {int(np.searchsorted(kept, tx_on)), release}
-    stamps = stamps_at(rx_times[kept], tx_times[keep_tx])
-    residuals, _ = EchoCanceller().run_session(
-        plan.regs, [rx[i] for i in kept], [s for s, k in zip(ref, keep_tx) if k],
-        stamps, recentre_at=recentre, fresh_at=fresh)
-    return residuals
-
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-class CaseError(Exception):
-    pass
 
 
 def check_window(case, index, plan, trace, next_base, n_tx):
@@ -368,14 +349,7 @@ def generate(case):
             n_exact = len(residuals)
             event_rms = rms(residuals[-RMS_WINDOW:])
             bound = math.ceil(EXACT_SLACK * event_rms)
-            if case.name in EXACT_UNTIL:
-                lost = sum(event[2] for event in EXACT_EVENTS[case.name] if event[0] == "gap")
-                n_exact = EXACT_UNTIL[case.name] - lost
-                event_rms = rms(reference_reset_tail(plan, streams.rx, ref,
-                                                     case.tx_period)[-RMS_WINDOW:])
-                bound = math.ceil(EVENT_SLACK * max(final_rms, event_rms))
-            else:
-                param[46] = 1
+            param[46] = 1
             param[47] = len(marks)
             for position, mark in enumerate(marks):
                 param[48 + 3 * position: 51 + 3 * position] = mark

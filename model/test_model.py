@@ -18,7 +18,8 @@ from jicin_ec_model import (CTRL_ADAPT, ID_VALUE, PHASE_WRAP,      # noqa: E402
                             POWER_MAX, POWER_STEPS, EchoCanceller, PowerUnit,
                             Registers, farrow,
                             farrow_raw, read_hex, replay, res_power,
-                            res_power_step, signed16, stream_stamps)
+                            res_power_step, signed16, stamps_at,
+                            stream_stamps)
 
 
 def case_named(name):
@@ -261,6 +262,26 @@ def test_event_model_gap_stamp_cycles_move_the_phase():
     assert one[:151] == none[:151] and one != none
 
 
+def test_stamp_edge_on_a_cycle_boundary_counts_one_less():
+    # 16 ns is exactly 17 core cycles, and the link-up stamp counts 16 there.
+    assert stamps_at([15990, 16000, 16010], [0]) == [(1, 16), (1, 16), (1, 17)]
+
+
+def test_event_model_reference_reset_by_hand():
+    # Reference samples 200 to 203 are lost, the read for sample 201 finds
+    # the fresh count at zero and sample 204 re-centres on w = 200, so that
+    # b - 1 reaches the first fresh sample 65 periods later, at sample 269.
+    plan, rx, ref, stamps = short_stream()
+    residuals, marks = make_cases.event_run([("ref", 201, 204, 200, 4)], plan, rx, ref,
+                                            stamps, make_cases.TX_SLOW_PS)
+    alone, _ = EchoCanceller().run_session(plan.regs, rx, ref, stamps)
+    assert len(residuals) == len(rx)
+    assert residuals[:201] == alone[:201]
+    assert residuals[201:269] == [4 * r for r in rx[201:269]]
+    assert residuals[269] != 4 * rx[269]
+    assert marks == [(201, 201, 68)]
+
+
 def test_regs_vectors_by_hand():
     # Full-scale bypass residuals from P = 0: 2^30 >> 8 = 4194304, then
     # 4194304 + ((32764^2 - 4194304) >> 8) = 8371200.
@@ -277,10 +298,11 @@ def test_event_cases_carry_their_marks():
     for name, events in make_cases.EXACT_EVENTS.items():
         param = read_hex(os.path.join(make_cases.CASE_DIR, name + ".param.hex"))
         assert param[0] == 1, name
-        assert param[46] == (0 if name in make_cases.EXACT_UNTIL else 1), name
+        assert param[46] == 1, name
         ups = [event[-1] for event in events if event[0] in ("up", "core")]
         after_gaps = [event[1] + event[2] for event in events if event[0] == "gap"]
-        assert sorted(param[49: 49 + 3 * param[47]: 3]) == sorted(ups + after_gaps), name
+        held = [event[1] for event in events if event[0] == "ref"]
+        assert sorted(param[49: 49 + 3 * param[47]: 3]) == sorted(ups + after_gaps + held), name
 
 
 def test_param_layout():

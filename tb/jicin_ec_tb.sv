@@ -377,8 +377,8 @@ module jicin_ec_tb;
   //
   // While every residual since the reset at the start of the run matched
   // the case's expected residuals, the values are those of the model in
-  // NAME.power.hex. A case that the model follows through all its events
-  // must never leave them.
+  // NAME.power.hex. The model follows every case through all its events,
+  // so no read may be judged against the bench's own sum.
   localparam int POWER_STEPS = 17;
 
   longint      power_edge       [DEPTH];
@@ -409,7 +409,6 @@ module jicin_ec_tb;
   bit          power_reading   = 1'b0;
   bit          power_released  = 1'b0;
   bit          power_probed    = 1'b0;
-  bit          model_complete  = 1'b1;
 
   always @(negedge core_rst_n) power_reset_seen = 1'b1;
 
@@ -645,14 +644,9 @@ module jicin_ec_tb;
       $display("RES_POWER reads by kind: %5d  %s", power_kind_count[kind], kind);
     $display("RES_POWER: %0d reads judged, %0d against the model's P; %0d transfers, %0d transfers and resets logged, P %0d",
              power_reads, power_reads_model, power_transfers, power_count, power_now);
-    if (power_reads_model != power_reads) begin
-      if (model_complete)
-        fail($sformatf("%0d RES_POWER reads judged against the bench's own sum in a run that the model covers",
-                       power_reads - power_reads_model));
-      else
-        $display("RES_POWER: %0d reads judged against the bench's own sum after an event that the model does not cover",
-                 power_reads - power_reads_model);
-    end
+    if (power_reads_model != power_reads)
+      fail($sformatf("%0d RES_POWER reads judged against the bench's own sum, not the model's P",
+                     power_reads - power_reads_model));
     if (power_transfers > 0) begin
       power_needs("at u(n)");
       power_needs("at u(n) + 1");
@@ -1942,7 +1936,6 @@ module jicin_ec_tb;
     logic [31:0] recentres_before;
 
     session = session_params(index);
-    if (session.exact_count < session.rx_count && !events_modelled) model_complete = 1'b0;
     $display("%0.3f ns  session %0d: %0d rx, %0d tx, CTRL 0x%0h, SPAN %0d, BULK_DELAY %0d, STEP 0x%08h, %0d exact",
              $realtime, index, session.rx_count, session.tx_count, session.ctrl, session.span,
              session.bulk_delay, session.step, session.exact_count);

@@ -258,47 +258,16 @@ Each trial below was made on a work tree; only the figures named were kept.
 - The scan shift check counted the spare flops as loose scan cells; it now
   leaves ``spare_*`` out (DR-17).
 - The first 2.0 bench checked RES_POWER against the model only up to the
-  first event of a run. The model now follows link events, receive gaps and
-  core resets, and every run but one is compared with it throughout;
-  resets_data after its reference reset is the exception (README).
-
-6 Hand-off
-==========
-
-``make handoff`` wrote the views below from the work tree's build of the
-same layout (the same final DEF). They are not committed.
-
-.. table:: Hand-off views of release 2.0
-
-   ============================  ==========  ==============================================
-   File                          Size        Content
-   ============================  ==========  ==============================================
-   jicin_ec.gds                  55.7 MB     layout, SRAM macros as empty cells
-   jicin_ec.lef                  1.03 MB     abstract; size and pins equal to release 1.0's
-   jicin_ec_ss.lib               0.49 MB     timing model at SS
-   jicin_ec_tt.lib               0.48 MB     timing model at TT
-   jicin_ec_ff.lib               0.49 MB     timing model at FF
-   jicin_ec.v                    9.5 MB      final netlist, spare cells included
-   jicin_ec.spef                 37.7 MB     parasitics of the final layout
-   jicin_ec.func.sdc             0.13 MB     functional constraints, port budgets resolved
-   jicin_ec.shift.sdc            0.11 MB     shift constraints, port budgets resolved
-   jicin_ec.spares.csv           16 kB       spare map, copied once the spare check passed
-   ============================  ==========  ==============================================
-
-The LEF was compared with the LEF that ``make handoff`` wrote from a
-rebuild of release 1.0 (section 7) by a short script that reads the SIZE
-line and each PIN's direction, use, layers and rectangles: both are 142.56
-x 95.04 um, and all 182 pins (180 signal pins, VDD and VSS) are equal shape
-for shape. The obstructions differ, because the layout is new.
-
-7 Releases 1.0 and 1.1 built again
-==================================
-
-In the same session a clean clone of 7f4a14d was built to GDS with ``make
-final`` (4 threads), and ``make eco-layout`` of 6db514f then ran release
-1.1's ECO on that build. The ECO added 1,071 cells and removed 189, as in
-its release run, and the flow's closing timing of the 1.0 layout (+13.05 ps
-setup at SS, +10.19 ps shift hold at FF) agrees with that release's
-sign-off figures (+13.1 and +10.2 ps). No sign-off run was made of these
-rebuilds, and the DEFs were not compared with the release runs' files,
-which were not kept.
+  first event of a run. The model was then made to follow link events,
+  receive gaps and core resets, but the reference reset of resets_data
+  stayed off by one sample in 34 from sample 2278 on. The link-up stamp,
+  taken when a reference edge comes exactly 17 core cycles before the
+  receive edge, counts 16 cycles in the RTL and counted 17 in the model,
+  which made up for it with one extra cycle on each re-centre stamp. After
+  the reference reset the stamp is saturated at 33, so the extra cycle could
+  not be added and the phase came out one K short. The model now counts the
+  link-up stamp as the RTL does and takes the reference reset as an event,
+  and every run is compared with the model throughout (resets_data: 6,327
+  of 6,327 RES_POWER reads, 2,994 residuals). The bench fails a run with any
+  read judged against its own sum, and the earlier resets_data vectors are
+  seen to fail it.

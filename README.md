@@ -77,7 +77,7 @@ as follows.
   the first event of a run, and its layout changed base layers. Release 2.0
   replaces it in place.
 - Release 2.0: closed against every target of the table; open are the
-  common items below and the one bench exception of test resets_data.
+  common items below.
 
 The own scripts are the clock report per region (with the spare flops among
 the sinks), the enable slack at every gate, the SLVT share, the layout check
@@ -106,13 +106,12 @@ Open items and weaknesses, in every release unless named:
   and +10.2 ps on `scan_in[4]`); the rebuilt tree's later mean arrival, from
   which the port budgets count, took 5.5 ps of that hold. The trunk runs at twice the spacing but not twice the
   width, which the kit's M5 and M6 width tables do not allow.
-- Release 2.0's bench compares RES_POWER and the residuals with the model
-  over whole runs, through link events, receive gaps and core, axi and rx
-  resets, with one exception: the model does not follow the reference
-  (tx_rst_n) reset of test resets_data to the residual, so after it the
-  bench checks the residuals by an RMS bound and judges RES_POWER against its
-  own running mean of the residuals that it sees (1,691 of 6,326 reads of
-  that run). The 1.1 bench did so after the first event of every run.
+- The bench compares the residuals and RES_POWER with the model over whole
+  runs, through link events, receive gaps and every reset alone, and fails a
+  run in which any RES_POWER read is judged against anything else. The model
+  takes each event at the receive sample where the bench places it, so an
+  event moved in the bench fails the run until the model is given the new
+  sample (tests/cases/README.rst, section 3).
 - Release 1.1 changed base layers, because release 1.0 carries no spare
   cells. Release 2.0 carries them, but no metal-only change has yet been
   made with them: the ECO scripts that copy a netlist's cones

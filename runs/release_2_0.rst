@@ -10,7 +10,7 @@ Release 2.0
 1 Run
 =====
 
-Release 2.0 is commit feb3673; the commits after it add documents, records
+Release 2.0 is commit 2f74cab; the commits after it add documents, records
 and the run table only. It was cloned into an empty folder, beside nothing
 but the locked limits, and built once::
 
@@ -18,7 +18,7 @@ but the locked limits, and built once::
 
 That rebuilt every stage from synthesis to GDS, ran the whole sign-off
 command, then the project's own checks and their failing cases. The make run
-ended with exit 0 after 18.6 minutes. The verdict was::
+ended with exit 0 after 21.8 minutes. The verdict was::
 
    SIGNOFF PASS jicin_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -26,7 +26,7 @@ The same build was then judged with the release bars::
 
    signoff run signoff/jicin_ec.toml --release --out build/signoff/release_2_0
 
-The release run took 10.4 minutes and ended with::
+The release run took 13.8 minutes and ended with::
 
    SIGNOFF PASS jicin_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -34,6 +34,15 @@ Its record check compared 16 figures with those that the first run had
 written into runs/signoff.csv, and all were within their bounds. The pending
 list holds one row of the project's own, the surviving mutant, which the
 mutant bars allow, and the release bars raised no open item.
+
+An earlier closing run of the same kind, on a clean clone of feb3673, gave
+the same verdicts (18.6 minutes, then 10.4 for the release bars), the same
+final DEF and the same recorded figures (row release_2_0_first of the run
+table). The sources between the two commits differ only in the bench, the
+model and its vectors (section 5, last item), the two spare check cases'
+scripts, which share one helper now and write the same bad DEFs, and
+documents. The second run's --record wrote the same figures into
+runs/signoff.csv as the first.
 
 The final DEF of this build is the same file, byte for byte, as that of the
 work tree's build of the same sources (sha256 8815db62...), from which the
@@ -45,8 +54,9 @@ the spare sinks, the enable slack at all eight gates in both modes at SS and
 FF, the SLVT share, the layout check of the routed DEF, the spare check of
 the routed DEF against the map, the scan shift through all eight chains of
 the final netlist, and the four-state reset simulation. The failing cases
-of the clock, enable, SLVT and layout checks and the two of the spare check
-(a spare flop put on a chain, a spare input untied) each failed as expected.
+of the clock, enable and SLVT checks and the two of the spare check (a spare
+flop put on a chain, a spare input untied) each failed as expected. The
+layout check's own failing case (a pin on the wrong edge) runs in CI.
 
 2 Estimate and area recovered
 =============================

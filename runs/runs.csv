@@ -21,4 +21,5 @@ release_1_0,7f4a14d,signoff,13.13,0.00,10.16,0,0,5793.5,
 eco_1_1_first,b8b350b,eco,13.12,0.00,10.17,0,,5890.9,
 release_1_0_rebuilt,6db514f,signoff,13.13,0.00,10.16,0,0,5793.5,
 release_1_1,6db514f,signoff,12.73,0.00,10.19,0,0,5892.6,
-release_2_0,feb3673,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
+release_2_0_first,feb3673,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
+release_2_0,2f74cab,signoff,9.58,0.00,4.68,0,0,5809.2,53.84

@@ -30,7 +30,7 @@ Each release was built and signed off by `make signoff` with `--record` on
 a clean clone of its commit, and `--release` then judged the same build
 (runs/release_1_0.rst, runs/release_1_1.rst, runs/release_2_0.rst).
 
-| Target | Specification | Release 1.0 (`7f4a14d`) | Release 1.1 (`6db514f`) | Release 2.0 (`feb3673`) | Check |
+| Target | Specification | Release 1.0 (`7f4a14d`) | Release 1.1 (`6db514f`) | Release 2.0 (`2f74cab`) | Check |
 |---|---|---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 ps | +13.1 / +131.6 / +196.0 ps | +12.7 / +131.0 / +195.3 ps | +9.6 / +131.4 / +196.1 ps | sign-off slack |
 | Hold, func, SS / TT / FF | >= 0 ps | +33.4 / +19.4 / +11.2 ps | +33.4 / +19.4 / +11.2 ps | +32.0 / +18.5 / +9.7 ps | sign-off slack |
@@ -57,7 +57,7 @@ a clean clone of its commit, and `--release` then judged the same build
 
 ## Status
 
-All three releases are signed off; release 2.0 (`feb3673`) is the current
+All three releases are signed off; release 2.0 (`2f74cab`) is the current
 base. Its closing run on a clean clone, `make signoff
 SIGNOFF_FLAGS=--record`, ended with exit 0 after `SIGNOFF PASS jicin_ec: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,

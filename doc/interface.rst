@@ -102,15 +102,16 @@ accepted.
 5 Registers
 ===========
 
-The table lists the registers of release 2.0. Reserved bits read as 0 and
-ignore writes. Writes to a read-only register are ignored and get OKAY.
+The table lists the registers of release 2.1. Release 2.0 differs only in
+ID[7:0] (0x03) and in RES_POWER[31], which reads 0 there (section 8).
+Reserved bits read as 0 and ignore writes. Writes to a read-only register are ignored and get OKAY.
 
 .. table:: Register map
 
    =======  ===========  ======  ============  ============================================================
    Offset   Name         Access  Default       Fields
    =======  ===========  ======  ============  ============================================================
-   0x000    ID           RO      0x4A45_0603   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x03)
+   0x000    ID           RO      0x4A45_0604   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x04)
    0x004    CTRL         RW      0             [0] LINK_UP, [1] CLEAR, [2] ADAPT, [3] LOOP
    0x008    SPAN         RW      6             [2:0] engines in use, 1 to ENGINES (6)
    0x00C    BULK_DELAY   RW      64            [8:0] reference samples, 8 to 488
@@ -123,7 +124,8 @@ ignore writes. Writes to a read-only register are ignored and get OKAY.
    0x024    BASE         RO      0             [8:0] base index b of the latest period, [24:16] write index w
    0x028    RECENTRES    RO      0             [15:0] re-centres since core reset, wrapping
    0x02C    PERIODS      RO      0             [31:0] periods started since core reset, wrapping
-   0x030    RES_POWER    RO      0             [29:0] running mean of the squared residual
+   0x030    RES_POWER    RO      0             [29:0] running mean of the squared residual,
+                                               [31] VALID
    =======  ===========  ======  ============  ============================================================
 
 CTRL
@@ -155,8 +157,9 @@ STATUS
    Both are cleared by a core reset.
 
 ID
-   ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1 and
-   0x03 for release 2.0.
+   ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1,
+   0x03 for release 2.0 and 0x04 for release 2.1. The ID word of release 2.1
+   is 0x4A45_0604.
 
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
@@ -172,7 +175,7 @@ RES_POWER
    The difference is formed exactly, in at least 32 bits, and the shift is
    arithmetic, so it rounds toward minus infinity. Each step closes at most
    1/256 of the distance to a square of at most 2^30, so P stays at or above
-   0 and below 2^30. No saturation is needed, and bits [31:30] read 0. A
+   0 and below 2^30. No saturation is needed, and bit 30 reads 0. A
    constant residual e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
    (about 8.2 us at the nominal rate).
 
@@ -200,6 +203,26 @@ RES_POWER
    read while the link is down includes every residual that left the block.
    A link-up does not clear it.
 
+RES_POWER.VALID (bit 31, release 2.1)
+   VALID tells whether RES_POWER[29:0] holds a measurement. A core reset
+   clears it within two core_clk edges of the assertion of core_rst_n, as it
+   clears RES_POWER, and it is set at the core_clk edge u(1) at which
+   RES_POWER takes the update of the first transfer after the reset. It then
+   stays 1 until the next core reset. An AXI reset, a receive or transmit
+   converter reset, a link-down and a link-up leave it as it is.
+
+   One read returns the value and its flag together. A read whose address is
+   accepted at an axi_clk edge at or before core_clk edge u(1) returns
+   VALID = 0 with RES_POWER[29:0] = 0, and one accepted at edge u(1) + 1 or
+   later returns VALID = 1 with the first value or a later one. Software that
+   needs a measurement reads RES_POWER until VALID is 1; a 0 with VALID = 1
+   is a measured 0. The flag is in RES_POWER rather than in STATUS because
+   the slave takes one read at a time, so a flag in another register could
+   be read on either side of the update.
+
+   In release 2.1 VALID is held in a register that scan does not reach (see
+   the integration notes, section 11). Release 2.0 reads bit 31 as 0.
+
 6 Requests that meet
 ====================
 
@@ -216,9 +239,11 @@ RES_POWER
    CLEAR written while the link is up                              a clear pass runs at the next link-up
    LINK_UP written 0 during FLUSH                                  FLUSH finishes, then DRAIN and DOWN
    LINK_UP written 1 during DRAIN                                  DRAIN finishes, then DOWN and a new link-up
-   core_rst_n alone, link up                                       core state and RES_POWER cleared; a new link-up follows
-   axi_rst_n alone, link up                                        registers to defaults; the link goes down; RES_POWER holds
+   core_rst_n alone, link up                                       core state, RES_POWER and VALID cleared; a new link-up follows
+   axi_rst_n alone, link up                                        registers to defaults; the link goes down; RES_POWER and VALID hold
    RES_POWER read at the edge of its update u(n)                   the read returns the value before the update
+   RES_POWER read at u(1), the first update after a core reset     VALID = 0 and RES_POWER[29:0] = 0; at u(1) + 1 VALID = 1
+   read held with RREADY low while the next address is presented   the held data does not change until RREADY is 1
    residuals transferred in consecutive cycles                     RES_POWER takes each in order, 17 edges apart
    link-down while an update of RES_POWER is due                   the link goes down after the update
    rx_rst_n alone in mid-traffic                                   receive samples lost; next period is a re-centre
@@ -257,11 +282,13 @@ table gives what changed at the registers.
 
 .. table:: Register changes by release
 
-   =======  ============  ========================================================
-   Release  ID[7:0]       Change
-   =======  ============  ========================================================
-   1.0      0x01          first release
-   1.1      0x02          RES_POWER at 0x030, updated at edge k + 1 of a transfer
-   2.0      0x03          RES_POWER updated at edge u(n) (section 5), and a
+   =======  ============  ==========================================================  =====================================
+   Release  ID[7:0]       Change                                                      Layout
+   =======  ============  ==========================================================  =====================================
+   1.0      0x01          first release                                               new
+   1.1      0x02          RES_POWER at 0x030, updated at edge k + 1 of a transfer     ECO on 1.0, base layers changed
+   2.0      0x03          RES_POWER updated at edge u(n) (section 5), and a           new, with spare cells
                           link-down waits for the last update
-   =======  ============  ========================================================
+   2.1      0x04          RES_POWER[31] VALID (section 5); ID 0x4A45_0604             metal-only change on 2.0: M1 to M7
+                                                                                      and their vias, with spare cells
+   =======  ============  ==========================================================  =====================================

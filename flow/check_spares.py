@@ -27,7 +27,7 @@ def read_map(path):
         if not handle.readline().startswith("#"):
             raise InputError(f"{path} does not begin with its comment line")
         reader = csv.DictReader(handle)
-        if reader.fieldnames != COLUMNS:
+        if reader.fieldnames not in (COLUMNS, COLUMNS + ["used"]):
             raise InputError(f"{path} has the columns {reader.fieldnames}, not {COLUMNS}")
         for row in reader:
             if row["instance"] in rows:
@@ -36,6 +36,23 @@ def read_map(path):
     if not rows:
         raise InputError(f"{path} lists no spare cells")
     return rows
+
+
+def read_used(path):
+    """Connections of a metal change, as the mapping listed them: spare pins
+    taken off their tie net, and pins of other cells moved onto one."""
+    spare_pins, moved_pins = {}, {}
+    with open(path, newline="") as handle:
+        if not handle.readline().startswith("#"):
+            raise InputError(f"{path} does not begin with its comment line")
+        for row in csv.DictReader(handle):
+            pins = spare_pins if row["kind"] == "spare" else moved_pins
+            if row["kind"] not in ("spare", "moved") or not row["new_net"]:
+                raise InputError(f"{path} has a row that is no spare or moved connection: {row}")
+            pins[(row["cell"], row["pin"])] = row["new_net"]
+    if not spare_pins:
+        raise InputError(f"{path} lists no spare connection")
+    return spare_pins, moved_pins
 
 
 def read_chains(path):
@@ -111,7 +128,8 @@ def check_clusters(spares, sizes, regions):
     return clusters
 
 
-def check_ties(layout, clusters):
+def check_ties(layout, clusters, used=({}, {})):
+    spare_pins, moved_pins = used
     directions = layout.directions
     for (region, cluster), cells in sorted(clusters.items()):
         tie_net = f"spare_{region}_{cluster}_low"
@@ -133,12 +151,19 @@ def check_ties(layout, clusters):
                 if owner == tie_name or (role and directions.get(master, {}).get(pin) == "INPUT"
                                          and (role, pin) != ("flop", "CLK")):
                     continue
+                if moved_pins.get((owner, pin)) == tie_net:
+                    continue
                 fail(f"{tie_net} also connects {owner} {pin}")
 
         # Pins of every cell
         for role, (name, master) in sorted(cells.items()):
             for pin, direction in sorted(directions.get(master, {}).items()):
                 net = layout.pin_nets.get((name, pin))
+                if (name, pin) in spare_pins:
+                    if net != spare_pins[(name, pin)]:
+                        fail(f"used spare {name} {pin} is on {'net ' + net if net else 'no net'}, "
+                             f"not on {spare_pins[(name, pin)]} as the ECO list says")
+                    continue
                 if direction == "INPUT" and (role, pin) != ("flop", "CLK") and net != tie_net:
                     if (role, pin) == ("flop", "SI") and net:
                         fail(f"spare flop {name} is on a scan chain: SI is on net {net}")
@@ -170,6 +195,21 @@ def check_clocks(layout, spares, table):
     return traced
 
 
+def check_moved(layout, spares, used):
+    spare_pins, moved_pins = used
+    for name, pin in sorted(set(spare_pins) | set(moved_pins)):
+        if name.startswith("spare_") != ((name, pin) in spare_pins):
+            fail(f"ECO list row {name} {pin} is filed as {'a spare' if (name, pin) in spare_pins else 'a moved pin'}")
+        if (name, pin) in spare_pins and name not in spares:
+            fail(f"ECO list names spare {name}, which is not in the DEF")
+    for (name, pin), net in sorted(moved_pins.items()):
+        found = layout.pin_nets.get((name, pin))
+        if found != net:
+            fail(f"moved pin {name} {pin} is on {'net ' + found if found else 'no net'}, not on {net} as the ECO list says")
+    print(f"ECO list: {len({name for name, _ in spare_pins})} spares used with {len(spare_pins)} pins, "
+          f"{len(moved_pins)} pins of other cells moved")
+
+
 def check_chain_file(spares, path):
     members = read_chains(path)
     for name in sorted(spares):
@@ -199,6 +239,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--chains", help="scan chain file, as chain, clock and instance per line")
     parser.add_argument("--regions", nargs="+", default=REGIONS, help="regions that must hold spare clusters")
+    parser.add_argument("--used", help="ECO list of a metal change, whose connections the spares must show")
     args = parser.parse_args()
 
     sizes, directions, _ = read_lef(lef_paths(args.platform))
@@ -208,7 +249,10 @@ def main():
 
     check_map(spares, table)
     clusters = check_clusters(spares, sizes, args.regions)
-    check_ties(layout, clusters)
+    used = read_used(args.used) if args.used else ({}, {})
+    check_ties(layout, clusters, used)
+    if args.used:
+        check_moved(layout, spares, used)
     traced = check_clocks(layout, spares, table)
     if args.chains:
         check_chain_file(spares, args.chains)

@@ -241,6 +241,24 @@ def read_value_net(netlist, flop, control):
     return best[1], cone
 
 
+def reset_nets(netlist, candidates, stimulus, sync, port):
+    """Nets that carry a reset as its synchronizer gives it to the logic:
+    the pin in test mode, the second stage otherwise. test_mode is left free
+    for the search, so that a net is taken only if it follows the bypass."""
+    stage = register(netlist, rf"{re.escape(sync)}\.stage_q\[1\]\$")
+    stimulus.constants.pop("test_mode")
+    pin = stimulus(port_net(netlist, port))
+    test = stimulus(port_net(netlist, "test_mode"))
+    released = ~stimulus(output_net(netlist, stage, "QN")) & MASK
+    target = ((test & pin) | (~test & released)) & MASK
+    values = netlist.evaluate(candidates, stimulus)
+    leaves = {port_net(netlist, port), port_net(netlist, "test_mode"), output_net(netlist, stage, "QN")}
+    found = equal_nets(netlist, candidates, values, target, leaves)
+    stimulus.constants["test_mode"] = 0
+    stimulus.fixed.pop(port_net(netlist, "test_mode"), None)
+    return found, target
+
+
 def single_load(netlist, net, bit):
     loads = [(cell, pin) for cell, pin in netlist.layout.nets[net] if cell != "PIN" and pin in netlist.inputs(cell)]
     if len(loads) != 1:
@@ -350,7 +368,6 @@ def map_change(netlist, supply, stimulus):
         raise EcoError(f"{len(power)} RES_POWER registers, not 30")
     busy = register(netlist, r"u_res_power\.busy_q\$")
     steps = [register(netlist, rf"u_res_power\.step_q\[{bit}\]\$") for bit in range(5)]
-    stage = register(netlist, r"u_core_rst_sync\.stage_q\[1\]\$")
     data = {bit: register(netlist, rf"u_regs\.r_data_q\[{bit}\]\$") for bit in range(32)}
     unit = [netlist.location(cell) for cell in components if cell.startswith("u_res_power.")]
     unit_centre = (sum(x for x, _ in unit) / len(unit), sum(y for _, y in unit) / len(unit))
@@ -368,29 +385,18 @@ def map_change(netlist, supply, stimulus):
     if update & due != due:
         raise EcoError("the stimulus does not make an update due in every fourth lane")
 
-    # Synchronized core reset as the unit takes it: the bypass passes the pin
-    # in test mode, so the search runs with test_mode free.
-    stimulus.constants.pop("test_mode")
-    pin = stimulus(port_net(netlist, "core_rst_n"))
-    test = stimulus(port_net(netlist, "test_mode"))
-    released = ~stimulus(value(stage)) & MASK
-    reset_n = (test & pin) | (~test & released) & MASK
-
     power_cones = {}
     for flop in power:
         power_cones.update(netlist.cone(output_net(netlist, flop, "D")))
     candidates = [net for net, gate in power_cones.items() if gate]
     values = netlist.evaluate(candidates, stimulus)
     control_leaves = {value(busy)} | {value(flop) for flop in steps}
-    reset_leaves = {port_net(netlist, "core_rst_n"), port_net(netlist, "test_mode"), value(stage)}
     not_update = equal_nets(netlist, candidates, values, ~update & MASK, control_leaves)
-    resets = equal_nets(netlist, candidates, values, reset_n, reset_leaves)
     if not not_update:
         raise EcoError("no net of the RES_POWER unit carries the inverted update")
+    resets, _ = reset_nets(netlist, candidates, stimulus, "u_core_rst_sync", "core_rst_n")
     if not resets:
-        raise EcoError("no net of the RES_POWER unit carries its synchronized reset")
-    stimulus.constants["test_mode"] = 0
-    stimulus.fixed.pop(port_net(netlist, "test_mode"), None)
+        raise EcoError("no net of the RES_POWER unit carries its synchronized core reset")
 
     # Read decode: word = araddr[11:2], lane i reads word i
     regs_control = {value(register(netlist, r"u_regs\.r_valid_q\$")),
@@ -411,6 +417,9 @@ def map_change(netlist, supply, stimulus):
         raise EcoError("no net of the read path carries the ID decode alone")
     if not decode_power:
         raise EcoError("no net of the read path carries the RES_POWER decode alone")
+    axi_resets, _ = reset_nets(netlist, candidates, stimulus, "u_axi_rst_sync", "axi_rst_n")
+    if not axi_resets:
+        raise EcoError("no net of the read path carries the synchronized AXI reset")
     id_lanes = stimulus.word(REG_ID)
 
     # ------------------------------------------------------------------
@@ -442,15 +451,18 @@ def map_change(netlist, supply, stimulus):
     # ------------------------------------------------------------------
     # RES_POWER[31] = VALID, with the RES_POWER decode
     # ------------------------------------------------------------------
-    # The term is NOR2 of the inverted decode and QN. Where no net carries
-    # the inverted decode, a spare inverter makes it.
+    # The read value of bit 31 ahead of its load gate already carries the
+    # AXI reset, so the term does too: decode and VALID and reset_n. The
+    # decode and VALID come from NOR2 of the inverted decode and QN; where
+    # no net carries the inverted decode, a spare inverter makes it.
     target = data[31]
     point = netlist.location(target)
     decode_n_nets = equal_nets(netlist, candidates, values, ~stimulus.word(REG_RES_POWER) & MASK, address)
-    roles = ["nor0", "nor1", "inv0"] + ([] if decode_n_nets else ["inv1"])
+    roles = ["nor0", "nand0", "nand1", "inv0"] + ([] if decode_n_nets else ["inv1"])
     key, cells = supply.take(roles, point, "RES_POWER[31]")
     rv31 = read_nets[31]
     load_gate = single_load(netlist, rv31, 31)
+    axi_reset = nearest(netlist, axi_resets, point)
     if decode_n_nets:
         decode_n = nearest(netlist, decode_n_nets, point)
     else:
@@ -458,17 +470,21 @@ def map_change(netlist, supply, stimulus):
         decode = nearest(netlist, decode_power, point)
         change.connect(cells["inv1"], "A", decode, "RES_POWER decode, inverted", key[0])
         change.connect(cells["inv1"], "Y", decode_n, "RES_POWER decode, inverted", key[0])
-    term = change.new_net("metal_power_valid")
-    merged_n = change.new_net("metal_rdata31_n")
+    selected = change.new_net("metal_power_valid")
+    term_n = change.new_net("metal_power_valid_n")
+    value_n = change.new_net("metal_rdata31_n")
     merged = change.new_net("metal_rdata31")
-    change.connect(cells["nor0"], "A", decode_n, "VALID term", key[0])
-    change.connect(cells["nor0"], "B", valid_n, "VALID term", key[0])
-    change.connect(cells["nor0"], "Y", term, "VALID term", key[0])
-    change.connect(cells["nor1"], "A", rv31, "read value 31 with VALID", key[0])
-    change.connect(cells["nor1"], "B", term, "read value 31 with VALID", key[0])
-    change.connect(cells["nor1"], "Y", merged_n, "read value 31 with VALID", key[0])
-    change.connect(cells["inv0"], "A", merged_n, "read value 31 with VALID", key[0])
-    change.connect(cells["inv0"], "Y", merged, "read value 31 with VALID", key[0])
+    change.connect(cells["nor0"], "A", decode_n, "VALID with the RES_POWER decode", key[0])
+    change.connect(cells["nor0"], "B", valid_n, "VALID with the RES_POWER decode", key[0])
+    change.connect(cells["nor0"], "Y", selected, "VALID with the RES_POWER decode", key[0])
+    change.connect(cells["nand0"], "A", selected, "VALID term, AXI reset", key[0])
+    change.connect(cells["nand0"], "B", axi_reset, "VALID term, AXI reset", key[0])
+    change.connect(cells["nand0"], "Y", term_n, "VALID term, AXI reset", key[0])
+    change.connect(cells["inv0"], "A", rv31, "read value 31, inverted", key[0])
+    change.connect(cells["inv0"], "Y", value_n, "read value 31, inverted", key[0])
+    change.connect(cells["nand1"], "A", value_n, "read value 31 with VALID", key[0])
+    change.connect(cells["nand1"], "B", term_n, "read value 31 with VALID", key[0])
+    change.connect(cells["nand1"], "Y", merged, "read value 31 with VALID", key[0])
     change.connect(*load_gate, merged, "load gate of bit 31")
 
     # ------------------------------------------------------------------
@@ -511,7 +527,8 @@ def map_change(netlist, supply, stimulus):
     change.connect(*load_gate, merged, "load gate of bit 2")
 
     facts = {"update_n": update_n, "reset": reset, "decode_id": decode_id, "decode_power": decode_power,
-             "read_nets": read_nets, "valid_flop": flop, "valid_n": valid_n, "decode_power_n": decode_n}
+             "read_nets": read_nets, "valid_flop": flop, "valid_n": valid_n, "decode_power_n": decode_n,
+             "axi_reset": axi_reset}
     return change, facts
 
 
@@ -533,7 +550,6 @@ def simulate_change(netlist, change, facts, stimulus):
     problems = []
     flop = facts["valid_flop"]
     valid_n = facts["valid_n"]
-    reads = facts["read_nets"]
     id_lanes = stimulus.word(REG_ID)
     power_lanes = stimulus.word(REG_RES_POWER)
 
@@ -547,28 +563,34 @@ def simulate_change(netlist, change, facts, stimulus):
     stimulus.constants["test_mode"] = 0
     stimulus.fixed.pop(port_net(netlist, "test_mode"), None)
 
-    before = netlist.evaluate(list(reads.values()) + [valid_n], stimulus)
-    valid = ~before[valid_n] & MASK
-    targets = {0: before[reads[0]] & ~id_lanes & MASK, 1: before[reads[1]] & ~id_lanes & MASK,
-               2: (before[reads[2]] | id_lanes) & MASK, 31: (before[reads[31]] | (power_lanes & valid)) & MASK}
-    for bit, target in targets.items():
-        load = [(cell, pin) for (cell, pin), net in change.edits.items() if not cell.startswith("spare_")
-                and netlist.pins[cell].get(pin) == reads[bit]]
-        net = change.edits[load[0]] if load else reads[bit]
-        got = edited.evaluate([net], stimulus)[net]
-        if got != target:
-            problems.append(f"read value of bit {bit} is not as the register map of 2.1 gives it")
-
-    # Every D pin of the read registers: changed only where the plan says
+    # Every D pin of the read registers against the register map of 2.1:
+    # where a read of ID or RES_POWER is accepted out of reset, the new bits,
+    # and elsewhere the value of release 2.0, held data and reset included
+    state = lambda name: ~stimulus(output_net(netlist, register(netlist, name), "QN")) & MASK
+    accepted = (stimulus(port_net(netlist, "s_axi_arvalid")) & state(r"u_regs\.port_ready_q\$")
+                & ~state(r"u_regs\.r_valid_q\$") & state(r"u_axi_rst_sync\.stage_q\[1\]\$")) & MASK
+    valid = ~netlist.evaluate([valid_n], stimulus)[valid_n] & MASK
+    read_id = accepted & id_lanes
+    read_power = accepted & power_lanes
+    if not read_id or not read_power:
+        raise EcoError("the stimulus accepts no read of ID or RES_POWER")
     for bit in range(32):
         flop = register(netlist, rf"u_regs\.r_data_q\[{bit}\]\$")
         pin = netlist.pins[flop]["D"]
         old = netlist.evaluate([pin], stimulus)[pin]
         new = edited.evaluate([pin], stimulus)[pin]
-        if bit not in targets and old != new:
-            problems.append(f"D of r_data_q[{bit}] changed")
-        if bit in targets and old == new:
-            problems.append(f"D of r_data_q[{bit}] did not change")
+        release_id = 0x4A45_0603 >> bit & 1
+        if (old & read_id) != (read_id if release_id else 0) or (old & read_power and bit >= 30):
+            problems.append(f"D of r_data_q[{bit}] of release 2.0 does not read as its register map; the reference is wrong")
+        expected = old
+        if bit in (0, 1):
+            expected = old & ~read_id
+        elif bit == 2:
+            expected = old | read_id
+        elif bit == 31:
+            expected = (old & ~read_power) | (read_power & valid)
+        if new != expected & MASK:
+            problems.append(f"D of r_data_q[{bit}] is not as the register map of 2.1 gives it")
     return problems
 
 

@@ -14,12 +14,13 @@ synth = "build/metal/synth.v"
 def = "$layout/7_final.def"
 gds = "$layout/7_final.gds"
 
-# The release 2.0 layout of the same build. Only M1 to M7 and the vias
-# between them may change; M8, M9 and their vias carry the supply grid.
+# The release 2.0 layout of the same build. M8, M9 and the vias to and
+# between them carry the supply grid and stay as built; M1 to M7 and the
+# vias between them may change.
 [frozen]
 start = "build/flow/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: the VALID register and its gates are spare cells of release 2.0, connected in M1 to M7"
 
 # No cell of release 2.0 is added, moved or resized

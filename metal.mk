@@ -133,8 +133,12 @@ metal-signoff: metal-gds metal-synth
 	status=0; signoff run signoff/jicin_ec_2_1.toml --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) metal-checks || status=1; exit $$status
 
-metal-handoff: metal-gds
+# The 2.1 abstract must keep the size and every pin of 2.0's, shape for
+# shape; the table of obstructions shows the layers that the change touched.
+metal-handoff: metal-gds handoff
 	$(METAL_MAKE) handoff HANDOFF_DIR=$(METAL_DIR)/handoff SPARE_MAP=$(METAL_SPARE_MAP) \
 	  SPARE_CHECK_USED="--used $(METAL_LIST)"
+	python3 flow/lef_compare.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(METAL_DIR)/handoff/$(DESIGN_TOP).lef \
+	  | tee $(METAL_DIR)/handoff/lef_compare.log; exit $${PIPESTATUS[0]}
 
 endif

@@ -111,3 +111,27 @@ spare cells. Run release_2_0 is the closing ``make signoff`` of that release.
                     spare count (ties drive 23 inputs, scan_out buffers     the count. The spare check counts spares by name and    (288 left out, EQUIVALENT), spare check,
                     drive nothing in the equivalence netlist).              cell against the map.                                   CI step ci-equivalence
    =====  ========  ======================================================  ======================================================  ==========================================
+
+The fourth table lists the findings on the plan of release 2.1, the first
+metal-only change on the 2.0 layout. Run release_2_1 is the closing ``make
+signoff`` that builds 2.0 and then 2.1 on it.
+
+.. table:: Release 2.1 review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-20  high      A gate at a read-data register's D pin also acts        Terms are added or removed on the read-value net        bench reads held with RREADY low while
+                    while the register holds: a held STATUS read loses      ahead of the load, hold and reset gates. A term is      the next address is presented (ID,
+                    bits 1:0 when the master presents ARADDR = 0x000,       removed by moving the input that carries it onto a      STATUS, RES_POWER), the mapping's lane
+                    and an added term sets bit 2 of any held read.          tie net.                                                simulation of every D pin, sign-off
+                                                                                                                                    equiv and gatesim of the 2.1 layout
+   DR-21  medium    A port net used as an ECO input bypasses its hold       ECO inputs are internal nets only: register outputs,    sign-off hold of the 2.1 layout in shift
+                    chain, and no cell can be added to rebuild it (a        the unit's synchronized reset, the read path's decode   at FF, crossings of the 2.1 netlist,
+                    path from ``s_axi_arvalid`` missed shift hold at FF     and read-value nets. The mapping takes no port net      path report of the new nets
+                    by about 0.1 ns). The raw core_rst_n as a clear would   and no net of the raw core_rst_n.
+                    break the reset crossing.
+   DR-22  medium    A validity flag in STATUS can be read on either side    The flag is RES_POWER[31] VALID, set at u(1), so one    bench reads of RES_POWER at u(1) and
+                    of the first update, so software takes a 0 as a         read returns the value and its flag.                    u(1) + 1 after every core reset, and
+                    measurement or throws a valid value away.                                                                       during and after each other reset alone
+   =====  ========  ======================================================  ======================================================  ==========================================

@@ -901,9 +901,7 @@ A later change may alter M1 to M7 and their vias only. Cells, their places,
 M8 and M9 stay as built. The changed function is mapped onto spares of the
 nearest cluster on the right clock, the tie of each used input is cut, and
 the sign-off of the change freezes this layout with no cell added or moved.
-The ECO scripts of release 1.1 that copy a netlist's cones into a routed
-database, legalize new cells with every other cell locked and route only the
-touched nets can be reused for the routing part of such a change.
+Release 2.1 is the first such change (section 14).
 
 14 Release history
 ==================
@@ -918,6 +916,8 @@ touched nets can be reused for the routing part of such a change.
                    that changed base layers
    2.0      0x03   new base: RES_POWER by a sequential square, 24 spare
                    clusters, same outline, pins, macros, clocks and trunk
+   2.1      0x04   RES_POWER[31] VALID, by a metal-only change on the 2.0
+                   layout with 10 of its spare cells
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -934,3 +934,17 @@ the spare clusters of section 13 are added. The outline, pins and pin order,
 macro places, modes, clocks, trunk and the eight gates are those of release
 1.0, so the block is a drop-in replacement. Releases 1.0 and 1.1 remain
 buildable from their release commits.
+
+Release 2.1 adds RES_POWER[31] VALID and ID[7:0] = 0x04 on the routed 2.0
+layout in M1 to M7 and their vias. The sources of 2.0 stay frozen, and the
+change is a patch applied to a copy of them. The mapping finds every net it
+needs in the 2.0 netlist by its function: the RES_POWER unit's inverted
+update and synchronized core reset, the read path's ID and RES_POWER decodes,
+its AXI reset and the read value of each changed bit ahead of its load gate.
+VALID is held in the OUT spare flop on the interface branch, set through two
+NAND2 and an inverter of the same cluster. Bit 31 of the read value gains the
+term through four gates of a REGS cluster, bit 2 gains the ID decode through
+two gates of the nearest cluster (E3), and bits 0 and 1 lose it by moving the
+input that carries it onto a tie net. No port net is taken, so every input
+keeps its hold chain.
+

@@ -115,8 +115,10 @@ METAL_CHECKS      := clock-report enable-slack slvt check-final scan-shift-final
 metal-gds: metal-layout
 	$(METAL_MAKE) gds $(METAL_DIR)/7_final.png
 
+# Against the 2.0 map marked with the spares that the change uses
 metal-spare-check: metal-layout
-	$(call SPARE_CHECK,$(METAL_DIR)/7_final.def) --chains $(METAL_DIR)/3_scan.chains --used $(METAL_LIST) 2>&1 \
+	python3 flow/check_spares.py $(METAL_DIR)/7_final.def --map $(METAL_SPARE_MAP) --platform $(PLATFORM_DIR) \
+	  --chains $(METAL_DIR)/3_scan.chains --used $(METAL_LIST) 2>&1 \
 	  | tee $(METAL_DIR)/spare_check.log; exit $${PIPESTATUS[0]}
 
 metal-spare-map: metal-layout

@@ -210,6 +210,17 @@ def check_moved(layout, spares, used):
           f"{len(moved_pins)} pins of other cells moved")
 
 
+def check_marks(table, used):
+    # A map marked with the spares of a metal change must name exactly those
+    # that the ECO list connects.
+    marked = {name for name, row in table.items() if row.get("used")}
+    listed = {name for name, _ in used[0]}
+    for name in sorted(marked - listed):
+        fail(f"map marks {name} as used, but the ECO list does not connect it")
+    for name in sorted(listed - marked):
+        fail(f"ECO list connects {name}, but the map does not mark it as used")
+
+
 def check_chain_file(spares, path):
     members = read_chains(path)
     for name in sorted(spares):
@@ -253,6 +264,11 @@ def main():
     check_ties(layout, clusters, used)
     if args.used:
         check_moved(layout, spares, used)
+    if any("used" in row for row in table.values()):
+        if not args.used:
+            fail("the map is marked with used spares, but no ECO list was given")
+        else:
+            check_marks(table, used)
     traced = check_clocks(layout, spares, table)
     if args.chains:
         check_chain_file(spares, args.chains)

@@ -279,3 +279,35 @@ narrowest margins are on the scan inputs, timed in both modes: +9.6 ps of
 setup at SS on ``scan_in[1]`` and +4.7 ps of hold at FF in shift mode on
 ``scan_in[0]``. A chip that times the block flat should allow for that hold
 figure on the scan inputs.
+
+11 Release 2.1
+==============
+
+Release 2.1 is a metal-only change of release 2.0 and replaces it in place.
+Every cell, its place, the fill, the clock tree, M8, M9 and the vias to and
+between them are those of release 2.0. Only M1 to M7 and the vias between
+them changed, so the chip's own layers above the block are not touched. The
+outline, pins, pin order, pin shapes, supply pins, macro places, modes and
+clocks are unchanged, and the software sequence of section 5 holds. What
+changes for the chip is listed below.
+
+* ID reads 0x4A45_0604.
+* RES_POWER[31] VALID reads 0 after a core reset and 1 from the first
+  RES_POWER update after it, so one read returns the value and whether it
+  holds a measurement (interface document, RES_POWER.VALID). Software that
+  polled RES_POWER for a non-zero value should poll VALID instead.
+* VALID is held in a spare flop of release 2.0 (``spare_OUT_1_flop``) on the
+  interface branch. Its scan enable and scan input stay tied low, so it is
+  one functional register that no scan chain reaches. Its value after a
+  core reset is known, and a test program that scans the block in must
+  apply a core reset before it relies on VALID.
+* Ten spare cells are used, and the marked spare map lists them with their
+  function (``used`` column). The other 278 spares stay tied and free.
+* The netlist holds the used spares under their 2.0 names. An equivalence
+  check at the chip level must keep them and leave out only the unused
+  ``spare_*`` instances.
+
+The abstract of release 2.1 has the same size and the same 182 pins, shape
+for shape, as that of release 2.0 (flow/lef_compare.py in ``make
+metal-handoff``). Its obstructions differ on M3 to M7 only, where the change
+routed, and are the same on M1, M2, M8 and M9.

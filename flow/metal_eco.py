@@ -307,28 +307,33 @@ class Supply:
             if direction == "OUTPUT" and net and len(netlist.layout.nets[net]) > 1:
                 raise EcoError(f"spare {name} is already used: {pin} drives {net}")
 
-    def take(self, roles, point, label, clock=None):
-        """The nearest cluster that has every role free."""
+    def take(self, slots, point, label, clock=None):
+        """The nearest cluster that has a free cell for every slot. A slot
+        names a role (nand0, inv1), and takes any free cell of its kind."""
         options = []
         for key, cells in self.clusters.items():
-            names = [cells.get(role) for role in roles]
-            if None in names or any(name in self.taken for name in names):
+            names = []
+            for slot in slots:
+                kind = re.sub(r"\d+$", "", slot)
+                free = [cells[role] for role in sorted(cells) if re.sub(r"\d+$", "", role) == kind
+                        and cells[role] not in self.taken and cells[role] not in names]
+                if not free:
+                    break
+                names.append(free[0])
+            if len(names) != len(slots):
                 continue
             if clock and self.table[names[0]]["clock"] != clock:
-                continue
-            tie = self.tie_net(key)
-            if tie not in self.netlist.layout.components and tie not in self.netlist.layout.nets:
                 continue
             x = sum(float(self.table[name]["x"]) for name in names) / len(names)
             y = sum(float(self.table[name]["y"]) for name in names) / len(names)
             options.append((math.dist((x, y), point), key, names))
         if not options:
-            raise EcoError(f"no spare cluster has {', '.join(roles)} free for {label}")
+            raise EcoError(f"no spare cluster has {', '.join(slots)} free for {label}")
         _, key, names = min(options)
         for name in names:
             self.check_free(name, key)
             self.taken.add(name)
-        return key, dict(zip(roles, names))
+        return key, dict(zip(slots, names))
 
 
 # ----------------------------------------------------------------------------

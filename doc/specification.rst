@@ -944,7 +944,7 @@ its AXI reset and the read value of each changed bit ahead of its load gate.
 VALID is held in the OUT spare flop on the interface branch, set through two
 NAND2 and an inverter of the same cluster. Bit 31 of the read value gains the
 term through four gates of a REGS cluster, bit 2 gains the ID decode through
-two gates of the nearest cluster (E3), and bits 0 and 1 lose it by moving the
-input that carries it onto a tie net. No port net is taken, so every input
+two more gates of the same cluster, and bits 0 and 1 lose it by moving the
+input that carries it onto the tie net of the nearest cluster (E3). No port net is taken, so every input
 keeps its hold chain.
 

@@ -311,3 +311,27 @@ The abstract of release 2.1 has the same size and the same 182 pins, shape
 for shape, as that of release 2.0 (flow/lef_compare.py in ``make
 metal-handoff``). Its obstructions differ on M3 to M7 only, where the change
 routed, and are the same on M1, M2, M8 and M9.
+
+The timing views of release 2.1 give the same port timing as those of 2.0,
+because the clock tree and every path at the ports are unchanged. The table
+lists the figures of both layouts from the closing run of release 2.1.
+
+.. table:: Figures of release 2.0 and release 2.1
+
+   ===================================  ==================  ==================
+   Figure                               Release 2.0         Release 2.1
+   ===================================  ==================  ==================
+   setup slack, func, SS / TT / FF      +9.6 / +131.4 /     +9.6 / +131.4 /
+                                        +196.1 ps           +196.1 ps
+   hold slack, func, SS / TT / FF       +32.0 / +18.5 /     +32.0 / +18.5 /
+                                        +9.7 ps             +9.7 ps
+   hold slack, shift, FF                +4.7 ps             +4.7 ps
+   core_clk latency at SS, block        256.1 to 288.7 ps   256.1 to 288.7 ps
+   placed cells, cell area              38,741, 5,809.2     38,741, 5,809.2
+                                        um2                 um2
+   power, workload at TT                90.21 mW            89.91 mW
+   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.56%
+   ===================================  ==================  ==================
+
+The power of 2.1 was taken on the workload run of its own bench, whose
+reads and resets differ from those of 2.0.

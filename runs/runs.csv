@@ -23,3 +23,4 @@ release_1_0_rebuilt,6db514f,signoff,13.13,0.00,10.16,0,0,5793.5,
 release_1_1,6db514f,signoff,12.73,0.00,10.19,0,0,5892.6,
 release_2_0_first,feb3673,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
 release_2_0,2f74cab,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
+release_2_1,3c54af4,signoff,9.58,0.00,4.68,0,0,5809.2,53.84

@@ -27,3 +27,17 @@ jicin_ec_1_1,setup_slack_ns,0.012732
 jicin_ec_1_1,synth_cells,33851
 jicin_ec_1_1,timed_endpoints,27138
 jicin_ec_1_1,wire_length_um,202299
+jicin_ec_2_1,bench_cycles_per_sample,33
+jicin_ec_2_1,cell_area_um2,5809.24
+jicin_ec_2_1,core_area_um2,13548.9
+jicin_ec_2_1,die_area_um2,13548.9
+jicin_ec_2_1,excepted_endpoints,240
+jicin_ec_2_1,exceptions,38
+jicin_ec_2_1,hold_slack_ns,0.004675
+jicin_ec_2_1,max_delays_ns,10.9412
+jicin_ec_2_1,period_ns,0.94118
+jicin_ec_2_1,power_mw,89.9082
+jicin_ec_2_1,setup_slack_ns,0.009583
+jicin_ec_2_1,synth_cells,32155
+jicin_ec_2_1,timed_endpoints,27370
+jicin_ec_2_1,wire_length_um,194728

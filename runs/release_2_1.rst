@@ -285,3 +285,31 @@ the scan shift through all eight chains of the final netlist, and the
 four-state reset (of the 2.0 sources and of the patched ones). The failing
 cases of the clock, enable, SLVT and spare checks and the mapping's own case
 each failed as expected.
+
+8 Hand-off
+==========
+
+``make handoff metal-handoff`` on the build of section 7 wrote the 2.0
+views under build/handoff and the 2.1 views under build/metal/handoff: GDS,
+LEF, Liberty at SS, TT and FF (each in a session of its own), netlist, SPEF,
+the SDC by mode and the marked spare map, after the spare check of the 2.1
+DEF against that map passed. The marked map written from that build equals
+doc/generated/spare_map_2_1.csv. The abstracts were compared by
+flow/lef_compare.py::
+
+   size 142.56 x 95.04 um, 182 pins, 1091 pin shapes
+   layer     obstructions, base     new  only in base  only in new
+   M1                        37      37             0            0
+   M2                       318     318             0            0
+   M3                      2627    2626             6            5
+   M4                      1698    1697            15           14
+   M5                      3303    3299            42           38
+   M6                      1217    1218             3            4
+   M7                       816     817            23           24
+   M8                        12      12             0            0
+   M9                        19      19             0            0
+   LEF COMPARE PASSED: same size and pins, shape for shape
+
+The comparison was seen to fail once, on a copy of the 2.1 LEF with the
+``axi_clk`` pin moved by 48 nm (``LEF FAIL: pin axi_clk differs in
+direction, use or shape``, exit 1).

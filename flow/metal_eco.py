@@ -356,6 +356,10 @@ class Change:
         self.rows.append({"kind": kind, "cell": cell, "type": self.netlist.master(cell), "region": region,
                           "pin": pin, "old_net": old or "", "new_net": net, "function": function})
 
+    def gate(self, cell, pins, function, region=""):
+        for pin, net in pins.items():
+            self.connect(cell, pin, net, function, region)
+
     def new_net(self, name):
         if name in self.netlist.layout.nets or name in self.new_nets:
             raise EcoError(f"net {name} exists already")
@@ -443,14 +447,9 @@ def map_change(netlist, supply, stimulus):
     held = change.new_net("metal_valid_held")
     kept = change.new_net("metal_valid_kept_n")
     following = change.new_net("metal_valid_next")
-    change.connect(cells["nand0"], "A", valid_n, "VALID or update", key[0])
-    change.connect(cells["nand0"], "B", update_n, "VALID or update", key[0])
-    change.connect(cells["nand0"], "Y", held, "VALID or update", key[0])
-    change.connect(cells["nand1"], "A", held, "cleared by the core reset", key[0])
-    change.connect(cells["nand1"], "B", reset, "cleared by the core reset", key[0])
-    change.connect(cells["nand1"], "Y", kept, "cleared by the core reset", key[0])
-    change.connect(cells["inv0"], "A", kept, "next VALID", key[0])
-    change.connect(cells["inv0"], "Y", following, "next VALID", key[0])
+    change.gate(cells["nand0"], {"A": valid_n, "B": update_n, "Y": held}, "VALID or update", key[0])
+    change.gate(cells["nand1"], {"A": held, "B": reset, "Y": kept}, "cleared by the core reset", key[0])
+    change.gate(cells["inv0"], {"A": kept, "Y": following}, "next VALID", key[0])
     change.connect(flop, "D", following, "VALID register", region)
 
     # ------------------------------------------------------------------
@@ -473,23 +472,15 @@ def map_change(netlist, supply, stimulus):
     else:
         decode_n = change.new_net("metal_power_decode_n")
         decode = nearest(netlist, decode_power, point)
-        change.connect(cells["inv1"], "A", decode, "RES_POWER decode, inverted", key[0])
-        change.connect(cells["inv1"], "Y", decode_n, "RES_POWER decode, inverted", key[0])
+        change.gate(cells["inv1"], {"A": decode, "Y": decode_n}, "RES_POWER decode, inverted", key[0])
     selected = change.new_net("metal_power_valid")
     term_n = change.new_net("metal_power_valid_n")
     value_n = change.new_net("metal_rdata31_n")
     merged = change.new_net("metal_rdata31")
-    change.connect(cells["nor0"], "A", decode_n, "VALID with the RES_POWER decode", key[0])
-    change.connect(cells["nor0"], "B", valid_n, "VALID with the RES_POWER decode", key[0])
-    change.connect(cells["nor0"], "Y", selected, "VALID with the RES_POWER decode", key[0])
-    change.connect(cells["nand0"], "A", selected, "VALID term, AXI reset", key[0])
-    change.connect(cells["nand0"], "B", axi_reset, "VALID term, AXI reset", key[0])
-    change.connect(cells["nand0"], "Y", term_n, "VALID term, AXI reset", key[0])
-    change.connect(cells["inv0"], "A", rv31, "read value 31, inverted", key[0])
-    change.connect(cells["inv0"], "Y", value_n, "read value 31, inverted", key[0])
-    change.connect(cells["nand1"], "A", value_n, "read value 31 with VALID", key[0])
-    change.connect(cells["nand1"], "B", term_n, "read value 31 with VALID", key[0])
-    change.connect(cells["nand1"], "Y", merged, "read value 31 with VALID", key[0])
+    change.gate(cells["nor0"], {"A": decode_n, "B": valid_n, "Y": selected}, "VALID with the RES_POWER decode", key[0])
+    change.gate(cells["nand0"], {"A": selected, "B": axi_reset, "Y": term_n}, "VALID term, AXI reset", key[0])
+    change.gate(cells["inv0"], {"A": rv31, "Y": value_n}, "read value 31, inverted", key[0])
+    change.gate(cells["nand1"], {"A": value_n, "B": term_n, "Y": merged}, "read value 31 with VALID", key[0])
     change.connect(*load_gate, merged, "load gate of bit 31")
 
     # ------------------------------------------------------------------
@@ -524,11 +515,8 @@ def map_change(netlist, supply, stimulus):
     decode = nearest(netlist, decode_id, point)
     sum_n = change.new_net("metal_rdata2_n")
     merged = change.new_net("metal_rdata2")
-    change.connect(cells["nor0"], "A", rv2, "read value 2 with the ID decode", key[0])
-    change.connect(cells["nor0"], "B", decode, "read value 2 with the ID decode", key[0])
-    change.connect(cells["nor0"], "Y", sum_n, "read value 2 with the ID decode", key[0])
-    change.connect(cells["inv0"], "A", sum_n, "read value 2 with the ID decode", key[0])
-    change.connect(cells["inv0"], "Y", merged, "read value 2 with the ID decode", key[0])
+    change.gate(cells["nor0"], {"A": rv2, "B": decode, "Y": sum_n}, "read value 2 with the ID decode", key[0])
+    change.gate(cells["inv0"], {"A": sum_n, "Y": merged}, "read value 2 with the ID decode", key[0])
     change.connect(*load_gate, merged, "load gate of bit 2")
 
     facts = {"update_n": update_n, "reset": reset, "decode_id": decode_id, "decode_power": decode_power,

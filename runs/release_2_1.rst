@@ -239,9 +239,12 @@ and the final netlist.
 7 Run
 =====
 
-Release 2.1 is commit 3c54af4; the commits after it add documents, records
-and the run table only. It was cloned into an empty folder, beside nothing
-but the locked limits, and built once::
+Release 2.1 is commit 3c54af4. The commits after it add documents, records
+and the run table, and one change of flow/metal_eco.py that groups each
+gate's connections in one call; from the 2.0 final and placed DEFs it
+writes the same ECO lists, byte for byte, as the release commit. The release
+was cloned into an empty folder, beside nothing but the locked limits, and
+built once::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=8
 

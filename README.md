@@ -127,15 +127,15 @@ model, bench and vectors of 2.1.
 Open items and weaknesses, in every release unless named:
 
 - One mutant survives (the reset of engine 2's clear-write register, number
-  93 in the 2.0 draw): it moves only a macro's address and data pins while
+  93 in the 2.0 and 2.1 draws): it moves only a macro's address and data pins while
   its write enable is low, so no port or register shows it. It is listed in
   signoff/pending with the reason. The mutant bars are met with it.
 - The SRAM macros are fakeram views with typical timing and power only and no
   layout, so every figure that rests on them (macro paths, macro power and
   the drop) is an estimate. The DRC deck ran on 36 of the die's 150 windows
   in each closing run, as the sign-off command draws them.
-- The margin is narrowest on the inputs timed in both modes. In release 2.0
-  that is +9.6 ps of setup at SS on `scan_in[1]` and +4.7 ps of
+- The margin is narrowest on the inputs timed in both modes. In releases
+  2.0 and 2.1 that is +9.6 ps of setup at SS on `scan_in[1]` and +4.7 ps of
   hold at FF in shift on `scan_in[0]` (release 1.1: +12.7 ps on `scan_in[0]`
   and +10.2 ps on `scan_in[4]`); the rebuilt tree's later mean arrival, from
   which the port budgets count, took 5.5 ps of that hold. The trunk runs at twice the spacing but not twice the

@@ -200,7 +200,9 @@ calls it.
 | `make bench` | the twelve bench runs in Verilator (`make bench-sim` in the simulator) |
 | `make final` | every stage to GDS under build/flow |
 | `make signoff` | a clean rebuild of 2.0 to GDS, its whole sign-off, the own checks and their failing cases, then 2.1 made on that layout, its whole sign-off and its own checks |
-| `make metal-layout` | release 2.1 under build/metal: the patched copy, the mapping onto spares (eco_list.csv) and the connections routed on the 2.0 layout |
+| `make metal-bench` | the patched copy of the sources under build/metal/src, its model tests and the twelve bench runs |
+| `make metal-synth` | synthesis of the patched copy (build/metal/synth.v) |
+| `make metal-layout` | release 2.1 under build/metal: the mapping onto spares (eco_list.csv) and the connections routed on the 2.0 layout, with the path report of the new nets |
 | `make metal-checks` | the own checks of the 2.1 layout and the four-state reset of the patched sources |
 | `make metal-handoff` | the 2.1 views and the marked spare map under build/metal/handoff, and the LEF compared with 2.0's |
 | `make metal-spare-map` | doc/generated/spare_map_2_1.csv, the spare map with a used column |

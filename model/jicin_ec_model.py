@@ -25,16 +25,18 @@ WINDOW_HIGH  = 508
 CORE_PS      = fractions.Fraction(16000, 17)     # 1.0625 GHz, exactly
 
 # ID register: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release (0x01 for
-# release 1.0, 0x02 for release 1.1, 0x03 for release 2.0).
+# release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for 2.1).
 ID_TAG       = 0x4A45
-RELEASE      = 0x03
+RELEASE      = 0x04
 ID_VALUE     = (ID_TAG << 16) | (ENGINES << 8) | RELEASE
 
 # RES_POWER: running mean of the squared residual (release 1.1), updated
-# 17 core_clk edges after the sequential square takes its residual (2.0).
+# 17 core_clk edges after the sequential square takes its residual (2.0),
+# with VALID in bit 31 from the first update after a core reset (2.1).
 POWER_SHIFT  = 8
 POWER_MAX    = 1 << 30        # (-32768)^2, the largest square of a residual
 POWER_STEPS  = 17
+POWER_VALID  = 1 << 31
 
 CTRL_LINK_UP = 1 << 0
 CTRL_CLEAR   = 1 << 1
@@ -408,6 +410,21 @@ def res_power(residuals, power=0):
     return values
 
 
+def power_word(power, valid):
+    """The RES_POWER register word: VALID in bit 31, bit 30 at 0, P below."""
+    if not 0 <= power < POWER_MAX:
+        raise ValueError(f"RES_POWER {power} does not fit bits 29:0")
+    if power and not valid:
+        raise ValueError(f"RES_POWER {power} without VALID")
+    return (POWER_VALID if valid else 0) | power
+
+
+def res_power_words(residuals, power=0):
+    """Register words after each residual of a sequence. Every one has
+    VALID set, because each follows an update."""
+    return [power_word(value, True) for value in res_power(residuals, power)]
+
+
 class PowerUnit:
     """RES_POWER against core_clk edges, from the residuals transferred at
     edges k(n).  The n-th transfer after a core reset updates P at edge
@@ -416,7 +433,11 @@ class PowerUnit:
     core_clk edge after the assertion is E clears P at E or E + 1 and drops
     every update at E or later.  Every other reset and link event leaves P
     as it is, and the link may go down only after the last update.  Calls
-    come in the order of their edges."""
+    come in the order of their edges.
+
+    VALID is cleared with P and set by the first update after the clear,
+    so a read's word is 0 when the last entry it sees is a clear and
+    VALID | P when it is an update."""
 
     HOLDS = ("axi_rst_n", "rx_rst_n", "tx_rst_n", "link_down", "link_up")
 
@@ -453,14 +474,33 @@ class PowerUnit:
     def read(self, edge):
         """Values that a read accepted at edge may return: two in the second
         edge of a core reset, else one."""
-        values = (0,)
+        return tuple(word & (POWER_MAX - 1) for word in self.read_word(edge))
+
+    def read_word(self, edge):
+        """Register words that a read accepted at edge may return, VALID
+        included: two in the second edge of a core reset, else one."""
+        words = (0,)
         for at, power, residual in self.log:
             if at > edge - 1:
                 if residual is None and at == edge:
-                    return values + (0,) if values != (0,) else values
+                    return words + (0,) if words != (0,) else words
                 break
-            values = (power,)
-        return values
+            words = (power_word(power, residual is not None),)
+        return words
+
+    def valid(self, edge):
+        """VALID as a read accepted at edge sees it, or None in the second
+        edge of a core reset, where either value may be read."""
+        flags = {word >> 31 for word in self.read_word(edge)}
+        return bool(flags.pop()) if len(flags) == 1 else None
+
+    def first_update(self):
+        """Edge u(1) of the first update after the last core reset, or None
+        before it is known."""
+        edges = [at for at, _, residual in self.log if residual is not None]
+        clears = [at for at, _, residual in self.log if residual is None]
+        later = [at for at in edges if not clears or at > clears[-1]]
+        return later[0] if later else None
 
     def earliest_link_down(self):
         """First edge at which the link may be down: after the last update."""
@@ -551,10 +591,10 @@ def main():
         return 1
     print(f"{args.case}: {len(produced)} residuals replayed")
     power = read_hex(args.case + ".power.hex")
-    if power != res_power(produced):
+    if power != res_power_words(produced):
         print(f"{args.case}: RES_POWER of the replay differs from {args.case}.power.hex")
         return 1
-    print(f"{args.case}: RES_POWER {power[-1]} after the last residual")
+    print(f"{args.case}: RES_POWER 0x{power[-1]:08x} after the last residual")
     return 0
 
 

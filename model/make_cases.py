@@ -3,8 +3,8 @@
 # make_cases.py : generates the vector files in tests/cases
 # ============================================================================
 """Generates every vector file in tests/cases/ (NAME.param.hex, NAME.rx.hex,
-NAME.tx.hex, NAME.exp.hex and NAME.power.hex) from the echo channel and the
-reference model.
+NAME.tx.hex, NAME.exp.hex and NAME.power.hex, and regs.param.hex) from the
+echo channel and the reference model.
 The files are generated, so edit this script and run it again rather than
 editing them."""
 
@@ -21,8 +21,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
-                            PARAM_TAG, EchoCanceller, Registers,
-                            PowerUnit, res_power, stamps_at, stream_stamps)
+                            ID_VALUE, PARAM_TAG, EchoCanceller, Registers,
+                            PowerUnit, res_power_words, stamps_at, stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -318,7 +318,8 @@ def generate(case):
     """Returns the file contents of one case and a summary of its sessions."""
     canceller = EchoCanceller()
     param = [0] * 64
-    param[0:5] = [len(case.plans), RX_PERIOD_PS, case.tx_period, TX_LEAD_PS, PARAM_TAG]
+    param[0:6] = [len(case.plans), RX_PERIOD_PS, case.tx_period, TX_LEAD_PS, PARAM_TAG,
+                  ID_VALUE]
     rx_lines, tx_lines, exp_lines, notes = [], [], [], []
     power_lines = []
     power = PowerUnit()       # from the reset that starts the case
@@ -375,7 +376,7 @@ def generate(case):
             if position in restarts:
                 power.event("core_rst_n", edge - 10)
             power.transfer(edge, residual)
-            power_lines.append(hex_word(power.read(edge + 18)[0], 8))
+            power_lines.append(hex_word(power.read_word(edge + 18)[0], 8))
         edge = power.earliest_link_down()
         power.event("link_down", edge)
         notes.append(dict(n_rx=plan.n_rx, n_tx=n_tx, final_rms=final_rms, bound=bound,
@@ -413,10 +414,13 @@ def generate_regs():
     rx = [-8192, 8191, -8192] + [int(v) for v in rng.integers(-8192, 8192, REGS_SAMPLES - 3)]
     taken = rx[:REGS_FIRST] + rx[REGS_RESUME: REGS_RESUME + REGS_SECOND]
     residuals = [4 * r for r in taken]
+    param = [0] * 64
+    param[0:6] = [0, RX_PERIOD_PS, RX_PERIOD_PS, TX_LEAD_PS, PARAM_TAG, ID_VALUE]
     return {
+        "regs.param.hex": "\n".join(hex_word(v, 8) for v in param) + "\n",
         "regs.rx.hex": "\n".join(hex_word(v, 4) for v in rx) + "\n",
         "regs.exp.hex": "\n".join(hex_word(v, 4) for v in residuals) + "\n",
-        "regs.power.hex": "\n".join(hex_word(v, 8) for v in res_power(residuals)) + "\n",
+        "regs.power.hex": "\n".join(hex_word(v, 8) for v in res_power_words(residuals)) + "\n",
     }
 
 

@@ -14,12 +14,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 import make_cases                                                # noqa: E402
-from jicin_ec_model import (CTRL_ADAPT, ID_VALUE, PHASE_WRAP,      # noqa: E402
-                            POWER_MAX, POWER_STEPS, EchoCanceller, PowerUnit,
-                            Registers, farrow,
-                            farrow_raw, read_hex, replay, res_power,
-                            res_power_step, signed16, stamps_at,
-                            stream_stamps)
+from jicin_ec_model import (CTRL_ADAPT, ENGINES, ID_VALUE,       # noqa: E402
+                            PHASE_WRAP, POWER_MAX, POWER_STEPS, POWER_VALID,
+                            EchoCanceller, PowerUnit, Registers, farrow,
+                            farrow_raw, power_word, read_hex, replay,
+                            res_power, res_power_step, res_power_words,
+                            signed16, stamps_at, stream_stamps)
 
 
 def case_named(name):
@@ -289,7 +289,7 @@ def test_regs_vectors_by_hand():
     residuals = [signed16(v) for v in read_hex(os.path.join(make_cases.CASE_DIR, "regs.exp.hex"))]
     power = read_hex(os.path.join(make_cases.CASE_DIR, "regs.power.hex"))
     assert residuals[:3] == [-32768, 32764, -32768]
-    assert power[:2] == [4194304, 8371200]
+    assert power[:2] == [POWER_VALID | 4194304, POWER_VALID | 8371200]
     first, resume, second = make_cases.REGS_FIRST, make_cases.REGS_RESUME, make_cases.REGS_SECOND
     assert residuals == [4 * r for r in rx[:first] + rx[resume: resume + second]]
 
@@ -364,8 +364,17 @@ def test_window_margin_check_rejects_a_backlog_at_delay_488():
 # ----------------------------------------------------------------------------
 # ID and RES_POWER
 # ----------------------------------------------------------------------------
-def test_id_value_of_release_2_0():
-    assert ID_VALUE == 0x4A45_0603
+def test_id_value_of_release_2_1():
+    assert ID_VALUE == 0x4A45_0604
+    assert (ID_VALUE >> 16, (ID_VALUE >> 8) & 0xFF, ID_VALUE & 0xFF) == (0x4A45, ENGINES, 0x04)
+
+
+def test_id_in_every_parameter_file():
+    names = [case.name for case in make_cases.build_cases()] + ["regs"]
+    for name in names:
+        param = read_hex(os.path.join(make_cases.CASE_DIR, name + ".param.hex"))
+        assert len(param) == 64 and param[4] == 0x4A454331, name
+        assert param[5] == ID_VALUE, name
 
 
 def test_res_power_first_steps_by_hand():
@@ -430,7 +439,7 @@ def test_res_power_stays_within_0_and_2_to_the_30():
         for start in (0, POWER_MAX):
             values = res_power(sequence, power=start)
             assert min(values) >= 0 and max(values) <= POWER_MAX
-            assert max(values) < (1 << 31)           # bit 31 reads 0
+            assert max(values) < (1 << 31)           # bit 31 is left to VALID
     try:
         res_power_step(0, 32768)
     except ValueError:
@@ -461,9 +470,9 @@ def test_power_vectors_follow_the_residuals():
         restarts = core_restarts(case.name, read_hex(prefix + ".param.hex"))
         expected = []
         for start, stop in zip([0] + restarts, restarts + [len(residuals)]):
-            expected += res_power(residuals[start:stop])
+            expected += res_power_words(residuals[start:stop])
         assert power == expected, case.name
-        assert all(0 <= p <= POWER_MAX for p in power), case.name
+        assert all(word >> 30 == 2 for word in power), case.name
 
 
 # ----------------------------------------------------------------------------
@@ -562,6 +571,102 @@ def test_power_unit_follows_res_power():
         edge += 1 if index % 7 == 3 else 34
         unit.transfer(edge, residual)
     assert unit.values() == res_power(residuals)
+
+
+# ----------------------------------------------------------------------------
+# Release 2.1: RES_POWER.VALID
+# ----------------------------------------------------------------------------
+def test_valid_clear_until_the_first_update():
+    unit = PowerUnit()
+    assert unit.read_word(50) == (0,) and unit.valid(50) is False
+    assert unit.first_update() is None
+    assert unit.transfer(100, 100) == 117
+    assert unit.first_update() == 117
+    assert unit.read_word(117) == (0,)                       # at u(1)
+    assert unit.valid(117) is False
+    assert unit.read_word(118) == (POWER_VALID | 39,)         # at u(1) + 1
+    assert unit.valid(118) is True
+    assert unit.transfer(118, 100) == 135
+    assert unit.first_update() == 117
+    assert unit.read_word(135) == (POWER_VALID | 39,)
+    assert unit.read_word(136) == (POWER_VALID | 77,)
+
+
+def test_valid_with_a_measured_zero():
+    # e = 15: 225 >> 8 = 0, so P stays 0 and only VALID tells the update
+    for residual in (0, 15, -15):
+        unit = PowerUnit()
+        unit.transfer(100, residual)
+        assert unit.read_word(117) == (0,)
+        assert unit.read_word(118) == (POWER_VALID,)
+        assert unit.read(118) == (0,)
+
+
+def test_valid_cleared_by_a_core_reset():
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    assert unit.event("core_rst_n", 200) == []
+    assert unit.read_word(200) == (POWER_VALID | 39,)        # first edge of the reset
+    assert unit.read_word(201) == (POWER_VALID | 39, 0)      # VALID and P clear together
+    assert unit.valid(201) is None
+    assert unit.read_word(202) == (0,)
+    assert unit.first_update() is None
+    assert unit.transfer(300, 100) == 317
+    assert unit.first_update() == 317
+    assert unit.read_word(317) == (0,)
+    assert unit.read_word(318) == (POWER_VALID | 39,)
+
+
+def test_valid_stays_clear_when_the_reset_drops_the_first_update():
+    unit = PowerUnit()
+    unit.transfer(100, 100)
+    assert unit.event("core_rst_n", 117) == [100]
+    for edge in (117, 118, 119, 400):
+        assert unit.read_word(edge) == (0,), edge
+    assert unit.first_update() is None
+
+
+def test_valid_held_by_other_resets_and_link_events():
+    # before the first update the events leave VALID at 0, after it at 1
+    events = ("axi_rst_n", "rx_rst_n", "tx_rst_n", "link_down", "link_up")
+    unit = PowerUnit()
+    for edge, kind in enumerate(events, start=10):
+        assert unit.event(kind, edge) == []
+    assert unit.read_word(60) == (0,)
+    unit.transfer(100, 100)
+    for edge, kind in enumerate(events, start=120):
+        assert unit.event(kind, edge) == []
+    assert unit.read_word(200) == (POWER_VALID | 39,)
+    assert unit.first_update() == 117
+
+
+def test_power_word_layout():
+    assert power_word(0, False) == 0
+    assert power_word(0, True) == 0x8000_0000
+    assert power_word(POWER_MAX - 1, True) == 0xBFFF_FFFF
+    for power, valid in ((POWER_MAX, True), (1, False), (-1, True)):
+        try:
+            power_word(power, valid)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError(f"word of P = {power}, VALID = {valid} was formed")
+    rng = np.random.default_rng(29)
+    residuals = [int(v) for v in rng.choice([-32768, 32767, 0, 1, -1], 4000)]
+    words = res_power_words(residuals)
+    assert all(word >> 30 == 2 for word in words)
+    assert [word & (POWER_MAX - 1) for word in words] == res_power(residuals)
+
+
+def test_power_vectors_start_with_valid_after_each_core_reset():
+    # The first word after the start and after each core reset of a case
+    # is VALID with the first residual's square over 256.
+    for case in make_cases.build_cases():
+        prefix = os.path.join(make_cases.CASE_DIR, case.name)
+        residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+        power = read_hex(prefix + ".power.hex")
+        for start in [0] + core_restarts(case.name, read_hex(prefix + ".param.hex")):
+            assert power[start] == POWER_VALID | (residuals[start] ** 2 >> 8), (case.name, start)
 
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,8 @@ module ec_regs #(
   input  logic [8:0]  write_index,
   input  logic [15:0] recentres,
   input  logic [31:0] periods,
-  input  logic [29:0] res_power
+  input  logic [29:0] res_power,
+  input  logic        res_power_valid
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -76,7 +77,7 @@ module ec_regs #(
   localparam logic [9:0] REG_PERIODS    = 10'h00B;
   localparam logic [9:0] REG_RES_POWER  = 10'h00C;
 
-  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h03};
+  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h04};
   localparam logic [2:0]  SPAN_MAX   = 3'(ENGINES);
   localparam logic [8:0]  BULK_MIN   = 9'd8;
   localparam logic [8:0]  BULK_MAX   = 9'd488;
@@ -311,7 +312,7 @@ module ec_regs #(
       REG_BASE:       read_value = {7'd0, write_index, 7'd0, base};
       REG_RECENTRES:  read_value = {16'd0, recentres};
       REG_PERIODS:    read_value = periods;
-      REG_RES_POWER:  read_value = {2'b00, res_power};
+      REG_RES_POWER:  read_value = {res_power_valid, 1'b0, res_power};
       default:        read_value = '0;
     endcase
   end

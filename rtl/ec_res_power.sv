@@ -8,7 +8,8 @@ module ec_res_power (
   input  logic [15:0] res_data,
   input  logic        taken,
   output logic        busy,
-  output logic [29:0] power
+  output logic [29:0] power,
+  output logic        valid
 );
 
   // One residual leaves per period of 33 cycles, so the square is formed by
@@ -87,6 +88,17 @@ module ec_res_power (
       end else if (load_held) begin
         held_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // VALID (release 2.1): cleared by the core reset as P is, and set at the
+  // edge of the first update after it, the edge at which P takes its first
+  // value
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else if (update) begin
+      valid <= 1'b1;
     end
   end
 

@@ -176,6 +176,7 @@ module jicin_ec #(
   logic [31:0] phase_status;
   logic [8:0]  base_status;
   logic [29:0] res_power;
+  logic        res_power_valid;
 
   ec_regs #(
     .ENGINES (ENGINES)
@@ -221,7 +222,8 @@ module jicin_ec #(
     .write_index   (write_index),
     .recentres     (recentres),
     .periods       (periods),
-    .res_power     (res_power)
+    .res_power     (res_power),
+    .res_power_valid (res_power_valid)
   );
 
   // ==========================================================================
@@ -622,7 +624,8 @@ module jicin_ec #(
     .res_data (res_data),
     .taken    (residual_taken),
     .busy     (res_power_busy),
-    .power    (res_power)
+    .power    (res_power),
+    .valid    (res_power_valid)
   );
 
   // Results return to the loop through one transport stage

@@ -22,9 +22,12 @@ module jicin_ec_tb;
   localparam logic [11:0] ADDR_PERIODS    = 12'h02C;
   localparam logic [11:0] ADDR_RES_POWER  = 12'h030;
 
-  // Release 2.0: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x03
-  localparam logic [31:0] ID_VALUE        = 32'h4A45_0603;
+  // Release 2.1: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x04
+  localparam logic [31:0] ID_VALUE        = 32'h4A45_0604;
   localparam int          ENGINES         = 6;
+
+  // RES_POWER: [31] VALID, [30] reads 0, [29:0] P
+  localparam logic [31:0] POWER_VALID     = 32'h8000_0000;
 
   localparam logic [31:0] CTRL_LINK_UP    = 32'h0000_0001;
   localparam logic [31:0] CTRL_CLEAR      = 32'h0000_0002;
@@ -49,6 +52,9 @@ module jicin_ec_tb;
 
   // Receive FIFO of 16 plus the output stage, less a margin of four.
   localparam int          BACKLOG_MAX     = 14;
+
+  // A held read waits 40 axi_clk cycles, which spans two residual periods.
+  localparam int          HOLD_CYCLES     = 40;
 
   // ==========================================================================
   // Clocks
@@ -211,6 +217,7 @@ module jicin_ec_tb;
   logic [15:0] expected [DEPTH];
   logic [31:0] power_expected [DEPTH];
   int          power_words = 0;
+  logic [31:0] id_model    = 'x;
   int          sessions    = 0;
   int          rx_period   = 32000;
   int          tx_period   = 32000;
@@ -379,6 +386,10 @@ module jicin_ec_tb;
   // the case's expected residuals, the values are those of the model in
   // NAME.power.hex. The model follows every case through all its events,
   // so no read may be judged against the bench's own sum.
+  //
+  // The log holds whole register words: 0 for a clear, which clears VALID
+  // with P, and VALID | P for an update. A read at u(1), the first update
+  // after a core reset, thus expects 0 and one at u(1) + 1 expects VALID.
   localparam int POWER_STEPS = 17;
 
   longint      power_edge       [DEPTH];
@@ -386,6 +397,7 @@ module jicin_ec_tb;
   longint      power_value      [DEPTH];
   bit          power_clear      [DEPTH];
   bit          power_model      [DEPTH];
+  bit          power_first_seen [DEPTH];
   int          power_count      = 0;
   longint      power_now        = 0;
   longint      power_due        = -1;
@@ -403,6 +415,11 @@ module jicin_ec_tb;
   int          power_what_count [string];
   int          power_kind_count [string];
   bit          power_need       [string];
+
+  // ID reads and held reads
+  int          id_reads      = 0;
+  int          held_reads    = 0;
+  int          held_updates  = 0;
 
   // Placement of the reads
   bit          traffic_shaped  = 1'b0;
@@ -424,6 +441,7 @@ module jicin_ec_tb;
     power_value[power_count] = value;
     power_clear[power_count] = clear;
     power_model[power_count] = model;
+    power_first_seen[power_count] = 1'b0;
     power_count++;
   endfunction
 
@@ -449,6 +467,7 @@ module jicin_ec_tb;
   function automatic void power_transfer(input logic [15:0] value);
     longint e;
     longint next;
+    longint word;
     longint update;
     int     index;
     bit     model;
@@ -458,7 +477,8 @@ module jicin_ec_tb;
       index = session.exp_first + got_count;
       if (session_open && got_count < exact_limit && index == power_next &&
           index < power_words && value === expected[index]) begin
-        next  = longint'(power_expected[index]);
+        word  = longint'(power_expected[index]);
+        next  = word & 64'h3FFF_FFFF;
         model = 1'b1;
         power_next++;
       end else begin
@@ -471,13 +491,14 @@ module jicin_ec_tb;
       next = power_now + ((e * e - power_now) >>> 8);
       if (next < 0 || next > (longint'(1) << 30))
         fail($sformatf("bench RES_POWER %0d outside 0 to 2^30", next));
+      word = longint'(POWER_VALID) | next;
     end
     if (power_due == core_cycle + 2 && valid_last_edge !== 1'b1) power_late_holds++;
     update    = ((power_due > core_cycle) ? power_due : core_cycle) + POWER_STEPS;
     power_due = update;
     power_now = next;
     power_transfers++;
-    power_log(update, core_cycle, next, 1'b0, model);
+    power_log(update, core_cycle, word, 1'b0, model);
   endfunction
 
   // Kinds of a read accepted at edge E, from the log: at an update edge, one
@@ -490,6 +511,14 @@ module jicin_ec_tb;
       if (power_clear[j]) continue;
       if (power_edge[j] == at_edge) kinds = {kinds, "|at u(n)"};
       if (power_edge[j] == at_edge - 1) kinds = {kinds, "|at u(n) + 1"};
+      if (j > 0 && power_clear[j - 1] && power_edge[j] == at_edge) begin
+        kinds = {kinds, "|at u(1)"};
+        power_first_seen[j - 1] = 1'b1;
+      end
+      if (j > 0 && power_clear[j - 1] && power_edge[j] == at_edge - 1) begin
+        kinds = {kinds, "|at u(1) + 1"};
+        power_first_seen[j - 1] = 1'b1;
+      end
       if (j > 0 && !power_clear[j - 1] && power_k[j] == power_k[j - 1] + 1 &&
           (power_edge[j] == at_edge || power_edge[j] == at_edge - 1))
         kinds = {kinds, "|at u(n) or u(n) + 1, second of two back-to-back transfers"};
@@ -546,8 +575,8 @@ module jicin_ec_tb;
     if (model) power_reads_model++;
 
     if (response !== OKAY || !(data === 32'(want) || (zero_too && data === 32'h0)))
-      fail($sformatf("%s: RES_POWER read accepted at core edge E = %0d returned 0x%08h (response %b), expected 0x%08h%s (%s%s)",
-                     power_what, accept_edge, data, response, 32'(want), also, source,
+      fail($sformatf("%s: RES_POWER read accepted at core edge E = %0d returned 0x%08h (VALID %b, response %b), expected 0x%08h (VALID %b)%s (%s%s)",
+                     power_what, accept_edge, data, data[31], response, 32'(want), want[31], also, source,
                      (kinds == "") ? "" : {"; read ", kinds.substr(1, kinds.len() - 1)}));
   endfunction
 
@@ -650,10 +679,21 @@ module jicin_ec_tb;
     if (power_transfers > 0) begin
       power_needs("at u(n)");
       power_needs("at u(n) + 1");
+      power_needs("at u(1)");
+      power_needs("at u(1) + 1");
     end
+    for (int j = 0; j + 1 < power_count && j + 1 <= DEPTH; j++)
+      if (power_clear[j] && !power_clear[j + 1] && !power_first_seen[j])
+        fail($sformatf("no RES_POWER read at u(1) or u(1) + 1 after the core reset at edge %0d (u(1) = %0d)",
+                       power_k[j], power_edge[j + 1]));
     foreach (power_need[kind])
       if (!power_kind_count.exists(kind))
         fail($sformatf("no RES_POWER read %s, which this run needs", kind));
+    $display("ID: %0d reads; held reads: %0d, %0d updates of RES_POWER during a held RES_POWER read",
+             id_reads, held_reads, held_updates);
+    if (id_reads == 0) fail("no read of ID was judged");
+    if (held_reads < 3) fail($sformatf("%0d held reads, at least 3 needed (ID, STATUS, RES_POWER)", held_reads));
+    if (held_updates == 0) fail("no update of RES_POWER came during a held read of it");
   endfunction
 
   // ==========================================================================
@@ -885,6 +925,44 @@ module jicin_ec_tb;
     return words;
   endfunction
 
+  // The model's ID word is word 5 of the parameter file, and it must be the
+  // ID of the release that the bench is written for.
+  task automatic take_model_id(input string prefix);
+    id_model = param[5];
+    if (id_model !== ID_VALUE) begin
+      fail($sformatf("%s.param.hex: the model's ID is 0x%08h, release 2.1 has 0x%08h",
+                     prefix, id_model, ID_VALUE));
+      finish_run();
+    end
+  endtask
+
+  // Every word of power.hex follows an update, so VALID is set and bit 30
+  // is clear.
+  task automatic check_power_words(input string prefix);
+    for (int i = 0; i < power_words; i++)
+      if (power_expected[i][31:30] !== 2'b10) begin
+        fail($sformatf("%s.power.hex word %0d is 0x%08h: VALID must be 1 and bit 30 0 after an update",
+                       prefix, i, power_expected[i]));
+        finish_run();
+      end
+  endtask
+
+  task automatic load_regs_param();
+    string prefix;
+    void'($value$plusargs("cases=%s", cases_dir));
+    prefix = {cases_dir, "/regs"};
+    if (count_words({prefix, ".param.hex"}) != 64) begin
+      fail($sformatf("%s.param.hex is missing or not 64 words", prefix));
+      finish_run();
+    end
+    $readmemh({prefix, ".param.hex"}, param);
+    if (param[4] !== CASE_TAG) begin
+      fail($sformatf("%s.param.hex: bad tag %h", prefix, param[4]));
+      finish_run();
+    end
+    take_model_id(prefix);
+  endtask
+
   function automatic session_t session_params(input int index);
     session_t    s;
     int          base;
@@ -937,6 +1015,7 @@ module jicin_ec_tb;
       finish_run();
     end
     $readmemh({prefix, ".power.hex"}, power_expected);
+    check_power_words(prefix);
     rx_source.load({prefix, ".rx.hex"});
     tx_source.load({prefix, ".tx.hex"});
 
@@ -961,6 +1040,7 @@ module jicin_ec_tb;
                      param[0], param[1], param[2], param[3], param[4]));
       finish_run();
     end
+    take_model_id(prefix);
 
     span_ns = 0.0;
     for (int i = 0; i < sessions; i++) begin
@@ -1288,6 +1368,133 @@ module jicin_ec_tb;
     power_update_read(1'b1, {what, ", at u(n) + 1"});
   endtask
 
+  // Reads at u(1) of the first transfer after a core reset, or at u(1) + 1
+  // when after is set. VALID is 0 up to u(1) and 1 from u(1) + 1 on. The
+  // slave takes one read at a time on every second core_clk edge, so each
+  // core reset gets one of the two reads, and every run has both.
+  task automatic power_first_read(input bit after, input string what);
+    logic   valid_before;
+    longint k;
+    longint update;
+    int     waited;
+    int     clear;
+    string  name;
+
+    name = after ? {what, ", at u(1) + 1"} : {what, ", at u(1)"};
+    valid_before = 1'b1;
+    waited       = 0;
+    forever begin
+      @(posedge core_clk);
+      #(0.1 * core_period_ns);
+      if (power_count > 0 && !power_clear[power_count - 1]) begin
+        fail($sformatf("%s: a transfer came first", name));
+        return;
+      end
+      if (res_valid === 1'b1 && valid_before !== 1'b1 && ready_mode == READY_HIGH &&
+          res_ready === 1'b1 && core_rst_n === 1'b1 && power_due < 0) break;
+      valid_before = res_valid;
+      if (++waited > 20000) begin
+        fail($sformatf("%s: no first transfer after the core reset", name));
+        return;
+      end
+    end
+
+    k      = core_cycle;
+    update = k + POWER_STEPS;
+    if ((update + after) % 2 == 0) begin
+      ready_mode = READY_SKIP;
+      k++;
+      update++;
+    end
+    power_read_at(update + after, name);
+    clear = power_count - 1;
+    while (clear >= 0 && !power_clear[clear]) clear--;
+    if (clear < 0 || clear + 1 >= power_count || power_edge[clear + 1] != update)
+      fail($sformatf("%s: the first update after the core reset is not at edge %0d", name, update));
+  endtask
+
+  // ID against the model's word
+  task automatic id_check(input string what);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      accepted;
+    axi_read(ADDR_ID, 0, 0, 1'b0, value, response, accepted);
+    id_reads++;
+    if (response !== OKAY || value !== id_model)
+      fail($sformatf("%s: ID reads 0x%08h (response %b), the model has 0x%08h", what, value, response, id_model));
+  endtask
+
+  // DR-20: a read held with RREADY low while the next request waits with
+  // ARVALID high and another address. RDATA and RRESP must hold until the
+  // data is taken, and the next read must then return its own register.
+  task automatic held_read(input logic [11:0] address, input logic [11:0] next_address,
+                           input int hold, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      accept_edge;
+    longint      release_edge;
+    int          changes;
+
+    if (address == ADDR_RES_POWER) power_what = {what, ", held"};
+    @(axi_tick);
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
+    accept_edge = core_cycle;
+    @(axi_tick);
+    s_axi_araddr = next_address;
+
+    do @(posedge axi_clk); while (s_axi_rvalid !== 1'b1);
+    data     = s_axi_rdata;
+    response = s_axi_rresp;
+    changes  = 0;
+    repeat (hold) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== data || s_axi_rresp !== response) begin
+        if (changes == 0)
+          fail($sformatf("%s: read of 0x%03h held with rready low and 0x%03h presented: rvalid %b, rdata 0x%08h, rresp %b, held 0x%08h, %b",
+                         what, address, next_address, s_axi_rvalid, s_axi_rdata, s_axi_rresp, data, response));
+        changes++;
+      end
+      if (s_axi_arready === 1'b1) fail($sformatf("%s: next read accepted while one is held", what));
+    end
+    release_edge = core_cycle;
+
+    @(axi_tick);
+    s_axi_rready = 1'b1;
+    do @(posedge axi_clk); while (s_axi_rvalid !== 1'b1);
+    @(axi_tick);
+    s_axi_rready = 1'b0;
+    if (address == ADDR_ID && (data !== id_model || response !== OKAY))
+      fail($sformatf("%s: held ID read returned 0x%08h (response %b), the model has 0x%08h", what, data, response, id_model));
+    if (address != ADDR_ID && response !== OKAY)
+      fail($sformatf("%s: held read of 0x%03h: response %b", what, address, response));
+    if (address == ADDR_RES_POWER)
+      for (int j = power_count - 1; j >= 0 && power_edge[j] > accept_edge; j--)
+        if (!power_clear[j] && power_edge[j] < release_edge) held_updates++;
+
+    if (next_address == ADDR_RES_POWER) power_what = {what, ", the next read"};
+    do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
+    @(axi_tick);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = 12'($urandom);
+    s_axi_rready  = 1'b1;
+    do @(posedge axi_clk); while (s_axi_rvalid !== 1'b1);
+    data     = s_axi_rdata;
+    response = s_axi_rresp;
+    @(axi_tick);
+    s_axi_rready = 1'b0;
+    if (response !== OKAY || (next_address == ADDR_ID && data !== id_model))
+      fail($sformatf("%s: read of 0x%03h after the held one returned 0x%08h, response %b", what, next_address, data, response));
+    held_reads++;
+  endtask
+
+  task automatic held_reads_all(input int hold, input string what);
+    held_read(ADDR_ID,        ADDR_RES_POWER, hold, {what, ": ID held, RES_POWER next"});
+    held_read(ADDR_STATUS,    ADDR_ID,        hold, {what, ": STATUS held, ID next"});
+    held_read(ADDR_RES_POWER, ADDR_STATUS,    hold, {what, ": RES_POWER held, STATUS next"});
+  endtask
+
   // Reads at varied spacing until receive sample 'sample' is due, and a
   // pair placed on an update edge once the link carries traffic.
   task automatic power_reads_until(input int sample, input string what);
@@ -1307,9 +1514,11 @@ module jicin_ec_tb;
   task automatic power_reads_in_reset(input string what);
     longint accept_edge;
     if (power_reading) power_read_any({"first read while ", what, " is held"});
+    if (power_reading) id_check({"ID while ", what, " is held"});
     while (power_reading) power_read_any({what, " held in mid-traffic"});
     wait (power_released);
     power_read({"first read after ", what, " is released"}, 1'b1, accept_edge);
+    id_check({"ID after ", what, " is released"});
   endtask
 
   // Transfers placed against the axi_clk edges with READY_ONE and
@@ -1689,12 +1898,15 @@ module jicin_ec_tb;
       fail($sformatf("STATUS right after a short core reset pulse: 0x%08h", value));
     expect_reg(ADDR_RECENTRES, 32'h0, "RECENTRES after a short core reset pulse");
 
+    id_check("ID after a short core reset pulse");
+
     wait_status(LINK_ACTIVE | COEF_VALID, LINK_ACTIVE | COEF_VALID,
                 "the link-up that follows a short core reset pulse");
     if (got_count != residual)
       fail($sformatf("%0d residuals left between a short core reset pulse and the new link-up",
                      got_count - residual));
     note_relink(residual, low, rx_offered + 4, bypass_length());
+    power_first_read(1'b0, "first update after a short core_rst_n pulse");
   endtask
 
   task automatic events_resets_ctrl();
@@ -1750,6 +1962,7 @@ module jicin_ec_tb;
     if (got_count != residual)
       fail($sformatf("%0d residuals left between the core reset and the new link-up", got_count - residual));
     note_relink(residual, low, rx_offered + 4, bypass_length());
+    power_first_read(1'b1, "first update after core_rst_n");
     recentres_expected = 1;
     periods_base       = residual;
 
@@ -1775,6 +1988,7 @@ module jicin_ec_tb;
     axi_read(ADDR_CTRL, 0, 0, 1'b0, value, response, accepted);
     if (response !== OKAY || value !== 32'h0)
       fail($sformatf("CTRL in the access after the first RES_POWER read after an axi reset: 0x%08h, response %b", value, response));
+    id_check("ID after axi_rst_n");
     expect_reg(ADDR_SPAN,       ENGINES,       "SPAN after an axi reset");
     expect_reg(ADDR_BULK_DELAY, 32'd64,        "BULK_DELAY after an axi reset");
     expect_reg(ADDR_STEP,       32'h0,         "STEP after an axi reset");
@@ -1965,6 +2179,10 @@ module jicin_ec_tb;
     if (test_name == "span") link_up_span_late(session.ctrl);
     else link_up(session.ctrl);
     start_streams();
+    if (index == 0) begin
+      power_first_read(1'b1, "first update of the case");
+      held_reads_all(HOLD_CYCLES, "start of the case");
+    end
     fork
       shape_traffic();
       session_events();
@@ -2008,7 +2226,7 @@ module jicin_ec_tb;
   // Register test
   // ==========================================================================
   task automatic regs_defaults(input string what);
-    expect_reg(ADDR_ID,         ID_VALUE,      what);
+    id_check(what);
     expect_reg(ADDR_CTRL,       32'h0,         what);
     expect_reg(ADDR_SPAN,       ENGINES,       what);
     expect_reg(ADDR_BULK_DELAY, 32'd64,        what);
@@ -2059,7 +2277,7 @@ module jicin_ec_tb;
     regs_defaults("after writes to unmapped addresses");
 
     // address bits [1:0]
-    expect_reg(12'h003, ID_VALUE, "ID at offset 3");
+    expect_reg(12'h003, id_model, "ID at offset 3");
     write_reg(12'h012, 32'h5555_AAAA);
     expect_reg(ADDR_STEP, 32'h5555_AAAA, "STEP written at offset 0x012");
 
@@ -2097,7 +2315,7 @@ module jicin_ec_tb;
     write_reg(ADDR_RES_POWER, 32'hFFFF_FFFF);
     power_what = "RES_POWER after a write";
     expect_reg(ADDR_RES_POWER, 32'h0,    "RES_POWER after a write");
-    expect_reg(ADDR_ID,        ID_VALUE, "ID after a write");
+    expect_reg(ADDR_ID,        id_model, "ID after a write");
     expect_reg(ADDR_PHASE,     32'h0,    "PHASE after a write");
     expect_reg(ADDR_BASE,      32'h0,    "BASE after a write");
     expect_reg(ADDR_RECENTRES, 32'h0,    "RECENTRES after a write");
@@ -2204,6 +2422,8 @@ module jicin_ec_tb;
     if (response !== OKAY) fail($sformatf("first of two writes: response %b", response));
     expect_reg(ADDR_STEP,     32'h2468_ACE0, "STEP after a write held by its response");
     expect_reg(ADDR_MU_SHIFT, 32'd11,        "MU_SHIFT written behind a held response");
+
+    held_reads_all(8, "register test, no traffic");
   endtask
 
   // Presents a write from a drive point and returns once both channels are
@@ -2284,6 +2504,7 @@ module jicin_ec_tb;
     $readmemh({prefix, ".exp.hex"}, expected);
     $readmemh({prefix, ".power.hex"}, power_expected);
     power_words = words[2];
+    check_power_words(prefix);
   endtask
 
   // The second stream meets a full receive FIFO, and the port must take it
@@ -2348,6 +2569,9 @@ module jicin_ec_tb;
     // the receive FIFO without a drop, which must set no flag.
     session.rx_count = 42;
     start_streams();
+    power_first_read(1'b1, "register test, first full-scale residual");
+    held_reads_all(HOLD_CYCLES, "register test, first stream");
+    if (got_count >= 24) fail($sformatf("held reads of the register test ran on to residual %0d", got_count));
     wait (got_count >= 24);
     set_ready(READY_LOW);
     for (int i = 0; i < 24; i++)
@@ -2504,6 +2728,52 @@ module jicin_ec_tb;
   endtask
 
   // ==========================================================================
+  // First reset of the run
+  // ==========================================================================
+  // A short stream after the reset of the run gives its read at u(1). A
+  // second reset of every domain then returns the block to the state that
+  // the case assumes, and the case's own first update is read at u(1) + 1.
+  localparam int PRELUDE_FIRST   = DEPTH - 8;
+  localparam int PRELUDE_SAMPLES = 4;
+
+  task automatic reset_prelude();
+    for (int i = 0; i < PRELUDE_SAMPLES; i++) begin
+      rx_source.put(PRELUDE_FIRST + i, 14'(1500 * (i + 1)));
+      tx_source.put(PRELUDE_FIRST + i, 14'(-900 * (i + 1)));
+    end
+    session            = '{default: 0};
+    session.rx_first   = PRELUDE_FIRST;
+    session.tx_first   = PRELUDE_FIRST;
+    session.rx_count   = PRELUDE_SAMPLES;
+    session.tx_count   = PRELUDE_SAMPLES;
+    session.bulk_delay = 64;
+    got_count          = 0;
+    rx_offered         = 0;
+    exact_limit        = 0;
+    residual_limit     = PRELUDE_SAMPLES;
+    session_open       = 1'b1;
+    set_ready(READY_HIGH);
+    latency_watch      = 1'b0;
+
+    id_check("ID after the reset of the run");
+    link_up(32'h0);
+    start_streams();
+    power_first_read(1'b0, "first update after the reset of the run");
+    settle(PRELUDE_SAMPLES);
+    if (got_count != PRELUDE_SAMPLES)
+      fail($sformatf("%0d residuals from the %0d samples of the first stream", got_count, PRELUDE_SAMPLES));
+
+    session.rx_count = 0;
+    session.tx_count = 0;
+    start_streams();
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after the first stream");
+    link_down_window = 1'b1;
+    session_open     = 1'b0;
+    reset_all();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin : main
@@ -2521,18 +2791,23 @@ module jicin_ec_tb;
         rx_source.configure(rx_period, 7300);
         tx_source.configure(tx_period, 23300);
         reset_all();
+        reset_prelude();
+        id_check("ID before the first session");
         run_sessions();
       end
       "regs": begin
         watchdog_ns = 400000.0;
+        load_regs_param();
         rx_source.configure(rx_period, 7300);
         tx_source.configure(tx_period, 23300);
         reset_all();
+        reset_prelude();
         run_regs();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (power_reads == 0) fail("no read of RES_POWER was judged");
+    id_check("ID at the end of the run");
     finish_run();
   end
 

@@ -9,7 +9,6 @@ SHELL            := /bin/bash
 DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
-METAL_DIR        := build/metal
 
 # Empty: synthesis reads the file list of design.json
 RTL_FILES        ?=
@@ -177,12 +176,9 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
 
-# The layout of release 2.1 comes from metal.mk and is taken as built here.
-ifneq ($(BUILD_DIR),$(METAL_DIR))
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco.stamp
 	$(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
-endif
 
 # Macros have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes.
@@ -380,7 +376,7 @@ handoff: $(BUILD_DIR)/7_final.gds
 	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(DESIGN_TOP).*.sdc
 	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	$(call SPARE_CHECK,$(BUILD_DIR)/7_final.def) $(SPARE_CHECK_USED) > $(HANDOFF_DIR)/spare_check.log \
+	$(call SPARE_CHECK,$(BUILD_DIR)/7_final.def) > $(HANDOFF_DIR)/spare_check.log \
 	  || { tail -5 $(HANDOFF_DIR)/spare_check.log; exit 1; }
 	cp $(SPARE_MAP) $(HANDOFF_DIR)/$(DESIGN_TOP).spares.csv
 	ls -l $(HANDOFF_DIR)
@@ -390,17 +386,14 @@ handoff: $(BUILD_DIR)/7_final.gds
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS     ?=
 
-# Release 2.1 is then made on the 2.0 layout of the same build and judged
-# with its own configuration.
 signoff:
-	rm -rf $(BUILD_DIR) $(METAL_DIR)
+	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks metal-test || status=1; \
-	  $(MAKE) metal-signoff || status=1; exit $$status
+	  $(MAKE) checks test-checks || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) $(METAL_DIR)
+	rm -rf $(BUILD_DIR)
 
 # ----------------------------------------------------------------------------
 # Bench, scan shift, equivalence and CI
@@ -410,6 +403,5 @@ include scan.mk
 include doc.mk
 include tools/equivalence.mk
 include ci.mk
-include metal.mk
 
 .DEFAULT_GOAL := final

@@ -10,8 +10,7 @@ CI_JOBS         ?= 8
 # Each step is a make target of its own. A step passes on exit 0; the
 # summary line counts passed and failed steps.
 CI_STEPS        := ci-model ci-function ci-place ci-layout-check ci-spare-check \
-                   ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases \
-                   ci-metal-bench ci-metal-case ci-metal-placed
+                   ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -75,16 +74,3 @@ ci-scan-shift:
 
 ci-check-cases:
 	$(MAKE) --no-print-directory test-checks BUILD_DIR=$(CI_BUILD)
-
-# ----------------------------------------------------------------------------
-# Release 2.1: bench on the patched sources, the mapping's failing case, and
-# the mapping applied to the placed 2.0 layout with the spare check
-# ----------------------------------------------------------------------------
-ci-metal-bench:
-	$(MAKE) --no-print-directory metal-bench
-
-ci-metal-case:
-	$(MAKE) --no-print-directory metal-test BUILD_DIR=$(CI_BUILD)
-
-ci-metal-placed:
-	$(MAKE) --no-print-directory metal-placed BUILD_DIR=$(CI_BUILD)

@@ -13,6 +13,9 @@ BUILD_DIR        ?= build/flow
 # Empty: synthesis reads the file list of design.json
 RTL_FILES        ?=
 
+# Speed grade of the constraints: 1 (1.0625 GHz) or 2 (1.1875 GHz)
+SPEED_GRADE      ?= 1
+
 SDC_FUNC         := constraints/jicin_ec.func.sdc
 SDC_SHIFT        := constraints/jicin_ec.shift.sdc
 SDC_FILES        := $(SDC_FUNC) $(SDC_SHIFT) constraints/jicin_ec.common.sdc
@@ -78,7 +81,7 @@ ROUTE_ADJUST_LOW  := 0.30
 ROUTE_ADJUST_HIGH := 0.15
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-export DESIGN_TOP PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
+export DESIGN_TOP PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
        DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO \
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
@@ -106,25 +109,25 @@ endef
 FORCE:
 
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN))
+	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN) grade $(SPEED_GRADE))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),$(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(SPEED_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_scan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_scan.def flow/setup.tcl flow/place.tcl flow/reports.tcl flow/sdc_check.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_BUFFER))
+	$(call stamp,$(BUILD_DIR)/3_scan.def flow/setup.tcl flow/place.tcl flow/reports.tcl flow/sdc_check.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(PLACE_DENSITY) $(SCAN_BUFFER))
 
 $(BUILD_DIR)/clock.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.def flow/setup.tcl flow/clock.tcl $(SDC_FILES),$(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_TREE_CELLS) $(CLOCK_TREE_SKEW) $(CLOCK_TREE_SLEW) $(CLOCK_DELAY_STEP) $(CLOCK_INSERTION_LIMIT) $(PORT_HOLD_CELL) $(PORT_HOLD_SETUP_RESERVE) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/4_place.def flow/setup.tcl flow/clock.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_TREE_CELLS) $(CLOCK_TREE_SKEW) $(CLOCK_TREE_SLEW) $(CLOCK_DELAY_STEP) $(CLOCK_INSERTION_LIMIT) $(PORT_HOLD_CELL) $(PORT_HOLD_SETUP_RESERVE) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),$(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_clock.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_clock.def flow/setup.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/5_clock.def flow/setup.tcl flow/route.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -83,12 +83,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after placement"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/jicin_ec.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jicin_ec.shift.sdc"]

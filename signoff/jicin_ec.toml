@@ -13,3 +13,13 @@ synth = "$layout/synth.v"
 def = "$layout/7_final.def"
 gds = "$layout/7_final.gds"
 
+# Modes, with the constraints at grade 1
+[[mode]]
+name = "func"
+sdc = ["constraints/jicin_ec.func.sdc"]
+vars = { SPEED_GRADE = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jicin_ec.shift.sdc"]
+vars = { SPEED_GRADE = "1" }

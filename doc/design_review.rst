@@ -10,8 +10,9 @@ Jicin-EC design review
 1 Scope
 =======
 
-The plan was reviewed twice against the requirements, before design work,
-by working concrete cases through it. Each finding below shows a failing case.
+The plan was reviewed against the requirements before design work, and each
+later change of the architecture was reviewed in the same way, by working
+concrete cases through it. Each finding below shows a failing case.
 All of them were fixed in the plan, and the specification describes the fixed
 design. The last column names the bench run, assertion or layout run that
 covers the finding. Bench runs are named by their plusargs (``test=NAME``).
@@ -134,4 +135,40 @@ signoff`` that builds 2.0 and then 2.1 on it.
    DR-22  medium    A validity flag in STATUS can be read on either side    The flag is RES_POWER[31] VALID, set at u(1), so one    bench reads of RES_POWER at u(1) and
                     of the first update, so software takes a 0 as a         read returns the value and its flag.                    u(1) + 1 after every core reset, and
                     measurement or throws a valid value away.                                                                       during and after each other reset alone
+   =====  ========  ======================================================  ======================================================  ==========================================
+
+The fifth table lists the findings on the plan of speed grade 2 (1.1875
+GHz) and release 3.0, one layout signed off at both grades. Step 1 merges
+the 2.1 function into the sources and makes the bench, model and
+constraints serve both grades. Step 2 pipelines the RTL for grade 2 under
+the bench locked after step 1. Run grade2_trial is the trial synthesis and
+placement of step 1.
+
+.. table:: Speed grade 2 review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-23  high      One more stage in RES_POWER moves its update from       Step 2 moves no cycle that a port or register shows     step 1: the bench at both grades on the
+                    k + 17 to k + 18. The bench reads at u(n) and           (33-cycle acceptance, RES_POWER at k + 17, VALID at     merged RTL, with the same cycle checks;
+                    u(n) + 1, so a read at k + 18 expects the new value     u(1), read timing, residual within 48 cycles). Extra    step 2: the locked bench at both grades
+                    and gets the old one, and VALID at u(1) fails the       stages go only inside those schedules.                  on the release 3.0 RTL
+                    same way, in every run.
+   DR-24  high      Half a cycle for scan_in in func at grade 2 (421.1      scan_in of the core_clk chains keeps 471 ps outside     step 1: grade-2 constraints and
+                    ps) takes 49.5 ps from a +9.6 ps setup margin at SS.    the block in func at both grades, ahead of the          ``--early`` of the grade-2 trial, scan
+                    A shorter hold chain loses shift hold at FF about       general half-cycle entry. The path reaches only SI      windows in run grade2_trial; step 2:
+                    half as fast as it gains setup at SS, and an earlier    pins whose scan_en is 0.                                sign-off slack of the release 3.0 layout
+                    clock branch gains only about 0.2 of its shift.                                                                 with the grade-2 configuration (func SS,
+                                                                                                                                    shift FF)
+   DR-25  high      One more multiply-accumulate stage in six engines       The merged logic, the stages and the growth of the      step 1: synthesized area at both
+                    (258 flops, about 94 um2) starts the L at 54.65%,       netlist synthesized for the shorter period fit in       periods in run grade2_trial; step 2:
+                    outside 53 +- 1%, and the next box (14,191 um2) is      the band, with area recovered elsewhere. The die is     the layout check's utilization item on
+                    over the 13,800 um2 goal and moves every pin.           not enlarged, and a band missed after three attempts    the release 3.0 floorplan, sign-off
+                                                                            stays pending with its figure.                          goal die_area
+   DR-26  medium    Time constants of the model and generator stay at       Every time constant of the model and generator          the bench at grade 2 on the merged RTL,
+                    grade 1. The link-up flush lead of 23.5 ns keeps a      follows the grade (core period, clock phases, stamp     every run passing (tests/cases/sg2),
+                    reference sample that the RTL flushes at grade 2        split, flush lead, window margins), and the reference   model tests of the grade-2 timeline
+                    (test=resets_ctrl from sample 945), and a lead          lead counts whole core cycles of the bench's clock,
+                    rounded up to 14,316 ps counts 17 cycles where the      rounded down.
+                    RTL counts 16.
    =====  ========  ======================================================  ======================================================  ==========================================

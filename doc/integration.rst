@@ -136,8 +136,8 @@ without losing its coefficients, and software clears them by writing 1.
 ===============
 
 The equalizer takes residuals on a valid/ready handshake. ``res_ready`` may
-stay low for at most 16 receive sample periods (512 ns) after the block's
-output stage has filled. Beyond that the receive FIFO overflows, samples are
+stay low for at most 16 receive sample periods (512 ns at grade 1, 458 ns
+at grade 2) after the block's output stage has filled. Beyond that the receive FIFO overflows, samples are
 lost, and the canceller re-centres. A link-down completes only when every
 started residual has been taken.
 
@@ -335,3 +335,20 @@ lists the figures of both layouts from the closing run of release 2.1.
 
 The power of 2.1 was taken on the workload run of its own bench, whose
 reads and resets differ from those of 2.0.
+
+12 Speed grade 2
+================
+
+The chip's faster product runs every link 19/17 times faster, with core_clk
+at 1.1875 GHz and axi_clk, rx_clk and tx_clk scaled alike (specification,
+section 2.5). Release 3.0 is planned as one layout signed off at both
+grades, with the outline, pins, pin order and abstract size of release 2.0,
+so that it replaces release 2.1 at either grade. The port budgets of each
+grade are given in the interface document, section 7. The chip's constraints
+at grade 2 take every maximum budget 17/19 times grade 1's, except the scan
+inputs of the core_clk chains, which keep 471 ps in ``func``. Timing views
+will be handed over for each grade.
+
+The sources after release 2.1 hold its function in the RTL itself. VALID is
+then an ordinary register of the RES_POWER unit, which scan reaches. Layouts
+built from these sources before release 3.0 are not releases.

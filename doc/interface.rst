@@ -18,15 +18,15 @@ rising edge of the clock named.
    =================  ===  =====  =========  ===============================================================
    Port               Dir  Width  Clock      Function
    =================  ===  =====  =========  ===============================================================
-   core_clk           in   1                 main clock, 1.0625 GHz
+   core_clk           in   1                 main clock, 1.0625 GHz (grade 2: 1.1875 GHz)
    core_rst_n         in   1      async      core reset, active low
-   axi_clk            in   1                 register clock, 531.25 MHz, rising edges aligned with core_clk
+   axi_clk            in   1                 register clock, 2:1 of core_clk, rising edges aligned
    axi_rst_n          in   1      async      register reset, active low
-   rx_clk             in   1                 receive sample clock, 31.25 MHz, forwarded by the AFE
+   rx_clk             in   1                 receive sample clock, 31.25 MHz (grade 2: 34.93), from the AFE
    rx_rst_n           in   1      async      receive path reset, active low
    rx_data            in   14     rx_clk     receive sample, two's complement
    rx_valid           in   1      rx_clk     rx_data holds a sample
-   tx_clk             in   1                 reference sample clock, 31.25 MHz
+   tx_clk             in   1                 reference sample clock, 31.25 MHz (grade 2: 34.93)
    tx_rst_n           in   1      async      reference path reset, active low
    tx_data            in   14     tx_clk     reference sample, two's complement
    tx_valid           in   1      tx_clk     tx_data holds a sample
@@ -62,8 +62,8 @@ dropped without a flag as well.
 Receive samples arrive every 34 core_clk cycles at the nominal rates, and a
 period takes 33 cycles, so the block keeps up with the receive rate with one
 cycle in 34 to spare. ``res_ready`` may stay low for at most 16 receive
-sample periods (512 ns) after the output stage has filled before the receive
-FIFO overflows. The output stage holds two residuals, and the receive FIFO
+sample periods (512 ns at grade 1, 458 ns at grade 2) after the output
+stage has filled before the receive FIFO overflows. The output stage holds two residuals, and the receive FIFO
 holds 16 samples.
 
 3 Residual port
@@ -177,7 +177,7 @@ RES_POWER
    1/256 of the distance to a square of at most 2^30, so P stays at or above
    0 and below 2^30. No saturation is needed, and bit 30 reads 0. A
    constant residual e settles P between e^2 - 255 and e^2. The time constant is 256 residuals
-   (about 8.2 us at the nominal rate).
+   (about 8.2 us at grade 1 and 7.3 us at grade 2).
 
    The square is formed by a sequential multiplier, one bit of the residual
    a cycle, so an update comes 17 core_clk edges after a transfer, or 17
@@ -255,24 +255,33 @@ RES_POWER.VALID (bit 31, release 2.1)
 7 Timing at the ports
 =====================
 
-The table gives the budgets outside the block. Receive and reference ports
-are timed against their clock pins, because both clocks are forwarded with
-the data. Other budgets count from the mean clock arrival at the registers.
+The table gives the budgets outside the block at both speed grades. Grade 2
+runs every clock 19/17 times faster, and its maximum budgets are grade 1's
+times 17/19, rounded up to the picosecond. Receive and reference ports are
+timed against their clock pins, because both clocks are forwarded with the
+data. Other budgets count from the mean clock arrival at the registers.
 Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
 
 .. table:: Port budgets
 
-   ===============================  ========  ======================  ======================
-   Ports                            Clock     Input delay max / min   Output delay max / min
-   ===============================  ========  ======================  ======================
-   rx_data, rx_valid                rx_clk    14.4 / 1.0 ns (pin)
-   tx_data, tx_valid                tx_clk    16.0 / 1.0 ns (pin)
-   res_ready                        core_clk  420 / 0 ps
-   res_data, res_valid                                                470 / 0 ps
-   s_axi_*                          axi_clk   750 / 0 ps              750 / 0 ps
-   scan_in, scan_out (func)         own       half a cycle            half a cycle
-   every port (shift)               own       5 / 0 ns (pin)          5 / 0 ns (pin)
-   ===============================  ========  ======================  ======================
+   ===============================  ========  =========================  =========================  ======================
+   Ports                            Clock     Grade 1 max / min          Grade 2 max / min          Direction
+   ===============================  ========  =========================  =========================  ======================
+   rx_data, rx_valid                rx_clk    14.4 / 1.0 ns (pin)        12.885 / 1.0 ns (pin)      input
+   tx_data, tx_valid                tx_clk    16.0 / 1.0 ns (pin)        14.316 / 1.0 ns (pin)      input
+   res_ready                        core_clk  420 / 0 ps                 376 / 0 ps                 input
+   res_data, res_valid              core_clk  470 / 0 ps                 421 / 0 ps                 output
+   s_axi_*                          axi_clk   750 / 0 ps                 672 / 0 ps                 input and output
+   scan_in[4:0] (func)              core_clk  471 / 0 ps                 471 / 0 ps                 input
+   other scan ports (func)          own       half a cycle / 0           half a cycle / 0           input and output
+   every port (shift)               own       5 / 0 ns (pin)             5 / 0 ns (pin)             input and output
+   ===============================  ========  =========================  =========================  ======================
+
+The scan inputs of the core_clk chains keep 471 ps in ``func`` at both
+grades. In ``func`` they reach only SI pins whose scan_en is 0, and the test
+controller holds them. Shift runs at 100 MHz at both grades. Nothing else
+seen at the ports or registers differs between the grades: every cycle
+figure of sections 3 to 6 holds at both.
 
 8 Release history
 =================

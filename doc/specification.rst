@@ -135,6 +135,49 @@ There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
 6 on rx_clk and chain 7 on tx_clk. In release 2.0 they hold 1,193, 1,193,
 1,193, 1,193, 1,194, 151, 248 and 131 flops. Spare flops are on no chain.
 
+2.5 Speed grades
+----------------
+
+The block is specified at two speed grades. Grade 1 is the rate of section
+2.1. Grade 2 serves the chip's faster product, which runs every link 19/17
+times faster (34.93 MS/s), so every clock is 19/17 times grade 1's. The block
+does the same work in the same number of cycles at both grades. A sample is
+accepted every 33 core_clk cycles, a residual leaves at most 48 cycles after
+its sample is visible, RES_POWER is updated 17 edges after its residual's
+transfer, and the stamps count 1/34 of a reference sample with the same K.
+No register, port or cycle behaviour differs between the grades, and the RTL
+has no grade parameter.
+
+The table gives the clocks at each grade.
+
+.. table:: Clocks by speed grade
+
+   ============  ===========  ===========  ==========================================
+   Clock         Grade 1      Grade 2      Relation
+   ============  ===========  ===========  ==========================================
+   core_clk      941.18 ps    842.11 ps    1.0625 GHz and 1.1875 GHz
+   axi_clk       1882.35 ps   1684.21 ps   2:1 of core_clk, rising edges aligned
+   rx_clk        32 ns        28.632 ns    asynchronous, 1/34 of core_clk nominal
+   tx_clk        32 ns        28.632 ns    asynchronous, 1/34 of core_clk nominal
+   ============  ===========  ===========  ==========================================
+
+Every maximum port budget of grade 2 is grade 1's times 17/19, rounded up to
+the picosecond, because the neighbours run at the faster rate too (the
+interface document, section 7). The scan inputs of the core_clk chains are
+the exception. They keep 471 ps outside the block in ``func`` at both
+grades, because the delay chains that meet shift hold at FF leave no room
+for half a grade-2 cycle (421 ps) at SS, and one scan structure serves both
+grades. Minimum delays, uncertainties, the 5% OCV, the clock targets of
+section 10, the SLVT share, the drop limit, the outline and the cell ceiling
+are the same at both grades. The drop analysis at grade 2 takes the macro
+powers of section 11.1 times 19/17. ``shift`` runs at 100 MHz at both grades.
+
+The constraints of both grades come from one file per mode, whose periods
+and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
+signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
+own locked limits and design file. Release 3.0 is planned as one layout that
+passes both.
+
 3 Units
 =======
 
@@ -782,6 +825,11 @@ about 1.9 times its delay at FF (early), against 2.2 for the LVT cell, so a
 chain that meets hold at FF leaves about 100 ps of the 420 ps at SS for the
 logic behind it.
 
+At grade 2 a stage has 842 ps, about 600 ps after the same allowances, or
+about 570 ps of logic and wire after the derate. The RTL of the merged
+sources is pipelined for grade 1 only, and the gap that grade 2 leaves is
+measured by the trial of run grade2_trial.
+
 12 Sizing
 =========
 
@@ -947,4 +995,10 @@ term through four gates of a REGS cluster, bit 2 gains the ID decode through
 two more gates of the same cluster, and bits 0 and 1 lose it by moving the
 input that carries it onto the tie net of the nearest cluster (E3). No port net is taken, so every input
 keeps its hold chain.
+
+After release 2.1 its function became part of the sources: the RTL holds
+VALID as a register of the RES_POWER unit, ID[7:0] reads 0x04 until release
+3.0 sets 0x05, and the metal-only flow of 2.1 left the build. Releases 1.0 to
+2.1 are built from their release commits. Layouts of these sources before
+release 3.0, at grade 1 or in the grade-2 trial, are not releases.
 

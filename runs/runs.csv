@@ -24,3 +24,11 @@ release_1_1,6db514f,signoff,12.73,0.00,10.19,0,0,5892.6,
 release_2_0_first,feb3673,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
 release_2_0,2f74cab,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
 release_2_1,3c54af4,signoff,9.58,0.00,4.68,0,0,5809.2,53.84
+grade2_trial_g1_floorplan,adfa83a,floorplan,,,,,,4776.5,53.80
+grade2_trial_sg2_floorplan,adfa83a,floorplan,,,,,,4830.0,54.26
+grade2_trial_g1_place,adfa83a,place,-587.40,-12368.89,16.27,,,5320.1,
+grade2_trial_sg2_place,adfa83a,place,-192.59,-19436.46,21.46,,,5375.3,
+grade2_trial_g1_clock,adfa83a,clock,10.58,0.00,-119.82,,,5733.3,
+grade2_trial_sg2_clock,adfa83a,clock,12.80,0.00,-111.47,,,5826.5,
+grade2_trial_g1_early,adfa83a,early,,,,,,,
+grade2_trial_sg2_early,adfa83a,early,,,,,,,

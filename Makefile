@@ -77,6 +77,12 @@ PORT_HOLD_SETUP_RESERVE := 16
 SETUP_MARGIN     := 10
 HOLD_MARGIN      := 10
 
+# Cell of the routed stage's hold pads, SLVT for the same reason as the
+# chains, and the setup slack beyond the margin that a pin must keep for one
+# more pad (its late delay at SS is about 18 ps)
+HOLD_PAD_CELL    := $(PORT_HOLD_CELL)
+HOLD_PAD_ROOM    := 20
+
 ROUTE_ADJUST_LOW  := 0.30
 ROUTE_ADJUST_HIGH := 0.15
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -86,7 +92,7 @@ export DESIGN_TOP PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIF
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
        CLOCK_TREE_SLEW CLOCK_DELAY_STEP CLOCK_INSERTION_LIMIT PORT_HOLD_CELL PORT_HOLD_SETUP_RESERVE \
-       SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH FILL_CELLS
+       SETUP_MARGIN HOLD_MARGIN HOLD_PAD_CELL HOLD_PAD_ROOM ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH FILL_CELLS
 export SYNTH_THREADS = $(THREADS)
 export SYNTH_SDC     = $(SDC_FUNC)
 export SYNTH_OUT     = $(BUILD_DIR)
@@ -124,7 +130,7 @@ $(BUILD_DIR)/clock.stamp: $(BUILD_DIR)/4_place.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_place.def flow/setup.tcl flow/clock.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_TREE_CELLS) $(CLOCK_TREE_SKEW) $(CLOCK_TREE_SLEW) $(CLOCK_DELAY_STEP) $(CLOCK_INSERTION_LIMIT) $(PORT_HOLD_CELL) $(PORT_HOLD_SETUP_RESERVE) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_PAD_CELL) $(HOLD_PAD_ROOM))
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_clock.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_clock.def flow/setup.tcl flow/route.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -389,11 +395,16 @@ handoff: $(BUILD_DIR)/7_final.gds
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS     ?=
 
+# The function checks at grade 2 follow, because their design file differs.
+SIGNOFF_SG2_OUT   ?= build/signoff/sg2_early
+
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks || status=1; exit $$status
+	  $(MAKE) checks test-checks || status=1; \
+	  signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_SG2_OUT) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -27,6 +27,52 @@ report_tns >> $report
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Hold on short branches
+# ----------------------------------------------------------------------------
+# A port timed in both modes (res_ready) fans out to registers through cones
+# whose short and long branches share the pin's delay chain. Repair pads the
+# shared part or the D pin, which costs the long branch its setup, and gives
+# up. Each remaining miss is padded instead at the pin nearest its endpoint
+# whose late paths still have room for one more cell.
+proc setup_through {pin scenes} {
+  set paths [find_timing_paths -through $pin -path_delay max -scenes $scenes -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+proc pad_hold_misses {cell margin room rounds} {
+  set scenes [scene_names]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set misses [find_timing_paths -path_delay min -scenes $scenes -slack_max $margin \
+      -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $misses]} break
+    set padded {}
+    foreach path $misses {
+      foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_full_name $pin] in $padded} break
+        if {[setup_through $pin $scenes] < $room} continue
+        if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad_net}]} continue
+        lappend padded [get_full_name $pin]
+        incr added
+        break
+      }
+    }
+    puts [format "Hold pad round %d: %d misses, worst %.2f ps, %d pins padded" $round [llength $misses] \
+      [get_property [lindex $misses 0] slack] [llength $padded]]
+    if {![llength $padded]} break
+  }
+  return $added
+}
+
+set pads [pad_hold_misses $::env(HOLD_PAD_CELL) $::env(HOLD_MARGIN) \
+  [expr {$::env(SETUP_MARGIN) + $::env(HOLD_PAD_ROOM)}] 12]
+puts "Hold pad cells: $pads"
+
 detailed_placement
 global_route -end_incremental
 

@@ -4,8 +4,19 @@
 
 BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
                    overflow resets_data resets_ctrl regs
-BENCH_PERIOD    := 0.94118
+BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
+
+# Speed grade of the runs: 1 (1.0625 GHz) or 2 (1.1875 GHz). The bench takes
+# the grade from the core_clk period and reads the grade's own cases.
+BENCH_GRADE     ?= 1
+BENCH_PERIOD_1  := 0.94118
+BENCH_PERIOD_2  := 0.84211
+BENCH_PERIOD    := $(BENCH_PERIOD_$(BENCH_GRADE))
+BENCH_SUFFIX    := $(if $(filter 2,$(BENCH_GRADE)),_sg2)
+ifeq ($(BENCH_PERIOD),)
+$(error BENCH_GRADE is $(BENCH_GRADE): 1 or 2)
+endif
 
 KIT_CELLS       := build/kit/kit_cells.v
 BENCH_RTL        = $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -13,9 +24,12 @@ BENCH_TB        := tb/ec_sample_source.sv tb/jicin_ec_tb.sv
 BENCH_FILES      = $(KIT_CELLS) $(BENCH_RTL) $(BENCH_TB)
 
 VERILATOR       ?= verilator
+VERILATOR_JOBS  ?= 0
 BENCH_BINARY    := $(BENCH_DIR)/verilator/Vjicin_ec_tb
+BENCH_LOGS      := $(BENCH_DIR)/verilator$(BENCH_SUFFIX)
+SIM_LOGS        := $(BENCH_DIR)/sim$(BENCH_SUFFIX)
 
-.PHONY: bench bench-sim reset-x bench-always
+.PHONY: bench bench-short bench-sim reset-x bench-always
 
 bench-always:
 
@@ -28,30 +42,42 @@ $(KIT_CELLS): rtl/kit_cells.mk
 # ----------------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------------
+# One binary serves both grades.
 $(BENCH_BINARY): $(BENCH_FILES) bench.mk
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -Wno-fatal -j 0 --top-module jicin_ec_tb -Mdir $(@D) \
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(VERILATOR_JOBS) --top-module jicin_ec_tb -Mdir $(@D) \
 	  $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilator.log; exit 1; }
 
 # A run passes when the last line that the bench prints is BENCH PASS.
 # Verilator's closing report starts with "- " and is left out.
-$(BENCH_DIR)/verilator/%.log: $(BENCH_BINARY) bench-always
+$(BENCH_LOGS)/%.log: $(BENCH_BINARY) bench-always
+	@mkdir -p $(@D)
 	@start=$$(date +%s%N); \
 	  $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD) > $@.tmp 2>&1; \
 	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $@.ms; \
 	  mv $@.tmp $@
 
-bench: $(addprefix $(BENCH_DIR)/verilator/,$(addsuffix .log,$(BENCH_TESTS)))
+define BENCH_SUMMARY
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_DIR)/verilator/$$test.log; \
+	for test in $(1); do \
+	  log=$(BENCH_LOGS)/$$test.log; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	  printf '%-12s %6d ms  %s\n' $$test $$(cat $$log.ms) "$$last"; \
 	done; \
-	grep -h '^FIGURE' $(BENCH_DIR)/verilator/workload.log; \
+	grep -h '^FIGURE' $(BENCH_LOGS)/workload.log; \
 	exit $$status
+endef
+
+bench: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
+	$(call BENCH_SUMMARY,$(BENCH_TESTS))
+
+# Four runs for continuous integration: the probe of the update edges and
+# the figure, both reference resets, the core and register resets with the
+# link-up flush, and the register test
+bench-short: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_SHORT)))
+	$(call BENCH_SUMMARY,$(BENCH_SHORT))
 
 # ----------------------------------------------------------------------------
 # Simulator
@@ -63,18 +89,19 @@ $(BENCH_DIR)/sim/jicin_ec_tb.f: $(BENCH_FILES) bench.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_FILES) > $@
 
-$(BENCH_DIR)/sim/%.log: $(BENCH_DIR)/sim/jicin_ec_tb.f bench-always
+$(SIM_LOGS)/%.log: $(BENCH_DIR)/sim/jicin_ec_tb.f bench-always
 	$(SIM_CHECK)
+	@mkdir -p $(@D)
 	@start=$$(date +%s%N); \
 	  $(call SIM_RUN,$<,jicin_ec_tb,+test=$* +period_ns=$(BENCH_PERIOD)) > $@.tmp 2>&1; \
 	  echo $$? > $@.status; \
 	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $@.ms; \
 	  mv $@.tmp $@
 
-bench-sim: $(addprefix $(BENCH_DIR)/sim/,$(addsuffix .log,$(BENCH_TESTS)))
+bench-sim: $(addprefix $(SIM_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 	@status=0; \
 	for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_DIR)/sim/$$test.log; \
+	  log=$(SIM_LOGS)/$$test.log; \
 	  last=$$(grep '^BENCH ' $$log | tail -n 1); \
 	  [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.status)" = 0 ] || status=1; \
 	  printf '%-12s %6d ms  exit %s  %s\n' $$test $$(cat $$log.ms) $$(cat $$log.status) "$$last"; \
@@ -84,12 +111,15 @@ bench-sim: $(addprefix $(BENCH_DIR)/sim/,$(addsuffix .log,$(BENCH_TESTS)))
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
+RESET_X_LOG     := $(BENCH_DIR)/reset_x$(BENCH_SUFFIX)/reset_x.log
+
 $(BENCH_DIR)/reset_x/reset_x_tb.f: $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv bench.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv > $@
 
 reset-x: $(BENCH_DIR)/reset_x/reset_x_tb.f
 	$(SIM_CHECK)
-	$(call SIM_RUN,$<,reset_x_tb,) > $(BENCH_DIR)/reset_x/reset_x.log 2>&1; \
-	  status=$$?; grep -v 'no time unit' $(BENCH_DIR)/reset_x/reset_x.log | tail -n 5; \
-	  [ $$status -eq 0 ] && grep -qx 'RESET-X PASS' $(BENCH_DIR)/reset_x/reset_x.log
+	@mkdir -p $(dir $(RESET_X_LOG))
+	$(call SIM_RUN,$<,reset_x_tb,+period_ns=$(BENCH_PERIOD)) > $(RESET_X_LOG) 2>&1; \
+	  status=$$?; grep -v 'no time unit' $(RESET_X_LOG) | tail -n 5; \
+	  [ $$status -eq 0 ] && grep -qx 'RESET-X PASS' $(RESET_X_LOG)

@@ -22,7 +22,6 @@ PHASE_WRAP   = 1 << 32
 RECENTRE_K   = 126322568
 WINDOW_LOW   = 4
 WINDOW_HIGH  = 508
-CORE_PS      = fractions.Fraction(16000, 17)     # 1.0625 GHz, exactly
 
 # ID register: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release (0x01 for
 # release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for 2.1).
@@ -43,11 +42,108 @@ CTRL_CLEAR   = 1 << 1
 CTRL_ADAPT   = 1 << 2
 CTRL_LOOP    = 1 << 3
 
-# A reference edge counts in a receive stamp when it comes at least 8 ns
-# before the receive edge and not when it comes 4 ns or more after it.  The
-# model puts the decision halfway, and the cases keep 2 samples of window
-# margin so that the choice never decides an outcome.
-STAMP_SPLIT_PS = -2000
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The block runs the same cycles at both grades, so every time that it sees
+# is held in core_clk cycles and turned into ps at the grade's period.
+#
+# A reference edge counts in a receive stamp when it comes at least 8.5
+# cycles before the receive edge and not when it comes 4.25 cycles or more
+# after it (8 ns and 4 ns at grade 1). The model puts the decision halfway.
+# A link-up keeps the reference samples whose edges come less than the
+# flush lead before the first receive edge taken.
+COUNT_EARLY_CYCLES = fractions.Fraction(17, 2)
+COUNT_LATE_CYCLES  = fractions.Fraction(17, 4)
+STAMP_SPLIT_CYCLES = fractions.Fraction(-17, 8)
+FLUSH_LEAD_CYCLES  = fractions.Fraction(799, 32)
+LEAD_CYCLES        = 17
+RX_CYCLES          = 34
+TX_OFFSET          = fractions.Fraction(3125, 10 ** 7)     # 312.5 ppm
+
+# A stamp counts the core_clk edges between two converter edges, so it
+# depends on where they fall between core_clk edges. The bench starts the
+# streams of a session from a falling edge of core_clk, with the first
+# reference edge six periods of the slower stream later.
+START_PHASE        = fractions.Fraction(1, 2)
+START_PERIODS      = 6
+
+
+@dataclasses.dataclass(frozen=True)
+class Grade:
+    """Timeline of one speed grade. core_ps is the nominal core_clk period,
+    and period_ns the one that the bench is given and drives, whose edges
+    fall on its rounded multiples."""
+    number:    int
+    core_ps:   fractions.Fraction
+    period_ns: str
+    folder:    str
+
+    @property
+    def bench_core_ps(self):
+        return fractions.Fraction(self.period_ns) * 1000
+
+    def ps(self, cycles):
+        return round(cycles * self.core_ps)
+
+    def ps_outward(self, cycles):
+        return math.ceil(cycles * self.core_ps)
+
+    @property
+    def rx_ps(self):
+        return self.ps(RX_CYCLES)
+
+    @property
+    def tx_slow_ps(self):
+        return self.rx_ps + round(self.rx_ps * TX_OFFSET)
+
+    @property
+    def tx_fast_ps(self):
+        return self.rx_ps - round(self.rx_ps * TX_OFFSET)
+
+    # Whole cycles of the bench's own clock, rounded down: an edge exactly
+    # 17 cycles ahead would count 16 or 17 by a fraction of a ps.
+    @property
+    def lead_ps(self):
+        return math.floor(LEAD_CYCLES * self.bench_core_ps)
+
+    @property
+    def stamp_split_ps(self):
+        return self.ps(STAMP_SPLIT_CYCLES)
+
+    @property
+    def count_early_ps(self):
+        return self.ps_outward(COUNT_EARLY_CYCLES)
+
+    @property
+    def count_late_ps(self):
+        return self.ps_outward(COUNT_LATE_CYCLES)
+
+    @property
+    def flush_lead_ps(self):
+        return self.ps(FLUSH_LEAD_CYCLES)
+
+    def origin(self, rx_ps, tx_ps, lead_ps):
+        """Place of receive edge 0 of a session after a core_clk rising edge
+        of the bench, in cycles from 0 to 1."""
+        start = START_PERIODS * max(rx_ps, tx_ps) + lead_ps
+        return (START_PHASE + start / self.bench_core_ps) % 1
+
+
+GRADES = {
+    1: Grade(1, fractions.Fraction(16000, 17), "0.94118", ""),       # 1.0625 GHz
+    2: Grade(2, fractions.Fraction(16000, 19), "0.84211", "sg2"),    # 1.1875 GHz
+}
+GRADE_1 = GRADES[1]
+
+
+def grade_of(rx_period_ps):
+    """The grade whose receive period a parameter file holds."""
+    for grade in GRADES.values():
+        if grade.rx_ps == rx_period_ps:
+            return grade
+    raise ValueError(f"receive period {rx_period_ps} ps belongs to no speed grade")
 
 
 def sat(value, bits):
@@ -130,31 +226,41 @@ class Registers:
 # ----------------------------------------------------------------------------
 # Stream timing
 # ----------------------------------------------------------------------------
-def stamps_at(rx_times_ps, tx_times_ps):
+def core_edges(time_ps, origin, grade):
+    """Rising edges of the bench's core_clk from a point before the session
+    up to a time, with time 0 at origin cycles after an edge."""
+    return math.floor(origin + fractions.Fraction(int(time_ps)) / grade.bench_core_ps)
+
+
+def stamps_at(rx_times_ps, tx_times_ps, grade, origin):
     """Stamp of every receive sample: the number of reference samples counted
     at its arrival, and the core cycles since the last of them (saturated at
-    33).  Times are those of the clock edges, in ps.  A reference edge that
-    comes exactly a whole number of cycles before the receive edge counts one
-    cycle less, as the link-up stamp at 16 ns (17 cycles) counts 16."""
+    33).  Times are those of the clock edges, in ps, and origin places time 0
+    between the bench's core_clk edges (Grade.origin).  The cycles are the
+    core_clk rising edges after the reference edge up to the receive edge,
+    less one, so the link-up stamp 17 cycles less a fraction of a ps after
+    its reference edge counts 16."""
     rx_times = np.asarray(rx_times_ps, dtype=np.int64)
     tx_times = np.asarray(tx_times_ps, dtype=np.int64)
-    counts = np.searchsorted(tx_times, rx_times + STAMP_SPLIT_PS, side="right")
+    counts = np.searchsorted(tx_times, rx_times + grade.stamp_split_ps, side="right")
     stamps = []
     for t_rx, count in zip(rx_times, counts):
         if count == 0:
             cycles = 33
         else:
-            elapsed = int(t_rx - tx_times[count - 1])
-            cycles = min(33, max(0, math.ceil(elapsed / CORE_PS) - 1))
+            edges = (core_edges(t_rx, origin, grade)
+                     - core_edges(tx_times[count - 1], origin, grade))
+            cycles = min(33, max(0, edges - 1))
         stamps.append((int(count), cycles))
     return stamps
 
 
-def stream_stamps(n_rx, n_tx, rx_period_ps, tx_period_ps, tx_lead_ps):
+def stream_stamps(n_rx, n_tx, rx_period_ps, tx_period_ps, tx_lead_ps, grade=GRADE_1):
     """Stamps of a session that follows the stream timing of the cases."""
     rx_times = np.arange(n_rx, dtype=np.int64) * rx_period_ps
     tx_times = np.arange(n_tx, dtype=np.int64) * tx_period_ps - tx_lead_ps
-    return stamps_at(rx_times, tx_times)
+    origin = grade.origin(rx_period_ps, tx_period_ps, tx_lead_ps)
+    return stamps_at(rx_times, tx_times, grade, origin)
 
 
 # ----------------------------------------------------------------------------
@@ -542,6 +648,7 @@ def replay(prefix):
         raise ValueError(f"{prefix}.param.hex: bad format tag")
     rx_all = [signed16(v) for v in read_hex(prefix + ".rx.hex")]
     tx_all = [signed16(v) for v in read_hex(prefix + ".tx.hex")]
+    grade = grade_of(param[1])
     canceller = EchoCanceller()
     sessions = []
     for index in range(param[0]):
@@ -552,7 +659,7 @@ def replay(prefix):
         rx = rx_all[fields["rx_first"]: fields["rx_first"] + fields["n_rx"]]
         tx = tx_all[fields["tx_first"]: fields["tx_first"] + fields["n_tx"]]
         stamps = stream_stamps(fields["n_rx"], fields["n_tx"], param[1],
-                               param[2], param[3])
+                               param[2], param[3], grade)
         sessions.append(canceller.run_session(regs, rx, tx, stamps))
     return sessions
 

@@ -2,14 +2,16 @@
 # ============================================================================
 # make_cases.py : generates the vector files in tests/cases
 # ============================================================================
-"""Generates every vector file in tests/cases/ (NAME.param.hex, NAME.rx.hex,
-NAME.tx.hex, NAME.exp.hex and NAME.power.hex, and regs.param.hex) from the
-echo channel and the reference model.
+"""Generates every vector file in tests/cases/ (grade 1) and tests/cases/sg2/
+(grade 2): NAME.param.hex, NAME.rx.hex, NAME.tx.hex, NAME.exp.hex and
+NAME.power.hex, and the files of regs, from the echo channel and the
+reference model.
 The files are generated, so edit this script and run it again rather than
 editing them."""
 
 import argparse
 import dataclasses
+import fractions
 import math
 import os
 import sys
@@ -21,19 +23,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
-                            ID_VALUE, PARAM_TAG, EchoCanceller, Registers,
-                            PowerUnit, res_power_words, stamps_at, stream_stamps)
+                            GRADE_1, GRADES, ID_VALUE, PARAM_TAG, EchoCanceller,
+                            Registers, PowerUnit, res_power_words, stamps_at,
+                            stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
+
+def case_dir(grade):
+    return os.path.join(CASE_DIR, grade.folder)
+
+
 # ----------------------------------------------------------------------------
-# Stream timing and levels
+# Levels
 # ----------------------------------------------------------------------------
-RX_PERIOD_PS = 32000
-TX_SLOW_PS   = 32010          # reference 312.5 ppm slower than receive
-TX_FAST_PS   = 31990          # reference 312.5 ppm faster
-TX_LEAD_PS   = 16000
+# Stream periods, the reference lead and every other time come from the
+# grade's timeline in the model.
 REF_RMS      = 2000.0
 FAR_RMS      = 60.0
 NOISE_RMS    = 3.0
@@ -72,42 +78,44 @@ def regs(ctrl, span, delay, step, gain, mu):
                      step=step & 0xFFFFFFFF, loop_gain=gain, mu_shift=mu)
 
 
-def build_cases():
-    slow = channel.matched_step(RX_PERIOD_PS, TX_SLOW_PS)
-    fast = channel.matched_step(RX_PERIOD_PS, TX_FAST_PS)
+def build_cases(grade=GRADE_1):
+    slow_tx = grade.tx_slow_ps         # reference slower than receive
+    fast_tx = grade.tx_fast_ps         # reference faster
+    slow = channel.matched_step(grade.rx_ps, slow_tx)
+    fast = channel.matched_step(grade.rx_ps, fast_tx)
     spread = channel.profile_spread(np.random.default_rng(11))
     boundaries = channel.profile_boundaries()
     lag10 = 0.6 * channel.profile_lag(10)
     near = 0.6 * channel.profile_lag(4)
     cases = []
 
-    cases.append(Case("workload", 101, TX_SLOW_PS, [
+    cases.append(Case("workload", 101, slow_tx, [
         Plan(regs(ADAPT_LOOP, 6, 64, slow, 0x0A02, 2), 3000, spread),
     ], "sustained traffic, echo over all 384 taps, adapt and loop on"))
 
-    cases.append(Case("backlog", 102, TX_FAST_PS, [
+    cases.append(Case("backlog", 102, fast_tx, [
         Plan(regs(ADAPT_LOOP, 6, 96, fast, 0x0A02, 2), 2000, boundaries),
     ], "echo at the engine boundaries, periods back to back (DR-01)"))
 
     # The step leaves half of the offset to the loop, so that holding lock
     # needs the loop.
-    cases.append(Case("lag10", 103, TX_SLOW_PS, [
+    cases.append(Case("lag10", 103, slow_tx, [
         Plan(regs(ADAPT_LOOP, 1, 64, slow // 2, 0x0400, 2), 3000, lag10),
     ], "main echo tap at lag 10, loop holds lock (DR-02)"))
 
-    cases.append(Case("span", 104, TX_FAST_PS, [
+    cases.append(Case("span", 104, fast_tx, [
         Plan(regs(ADAPT_LOOP, 6, 64, fast, 0x0A02, 2), 1100, spread),
         Plan(regs(CTRL_CLEAR | ADAPT_LOOP, 2, 64, fast, 0x0A02, 2), 700, spread),
         Plan(regs(ADAPT_LOOP, 6, 64, fast, 0x0A02, 2), 900, spread),
     ], "span 6, span 2 with clear pass, span 6 (DR-03)"))
 
     # A backlog at a bulk delay of 488 would push the window past its end.
-    cases.append(Case("bulk", 105, TX_SLOW_PS, [
+    cases.append(Case("bulk", 105, slow_tx, [
         Plan(regs(ADAPT_LOOP, 2, 8, slow, 0x0801, 2), 1000, near),
         Plan(regs(ADAPT_LOOP, 2, 488, slow, 0x0801, 2), 1300, near, backlog=0),
     ], "bulk delay 8, then 488 (DR-09)"))
 
-    cases.append(Case("slip", 106, TX_FAST_PS, [
+    cases.append(Case("slip", 106, fast_tx, [
         Plan(regs(ADAPT_LOOP, 2, 400, 1 << 27, 0x0801, 2), 800, near, bound=False),
         Plan(regs(ADAPT_LOOP, 2, 100, -(1 << 27), 0x0801, 2), 790, near, bound=False),
     ], "forward slips, then backward slips"))
@@ -115,7 +123,7 @@ def build_cases():
     # Loop gains of 0 saturate the integrator and the correction, and a step
     # at either end of its range saturates the phase step.
     full = 0.9 * channel.profile_lag(4)
-    cases.append(Case("fullscale", 107, TX_SLOW_PS, [
+    cases.append(Case("fullscale", 107, slow_tx, [
         Plan(regs(CTRL_ADAPT, 6, 64, (1 << 32) // 256, 0x0801, 0), 900,
              full, reference="fullscale", bound=False),
         Plan(regs(ADAPT_LOOP, 2, 488, 0x7FFFFFFF, 0x0000, 0), 641,
@@ -125,20 +133,20 @@ def build_cases():
     ], "alternating full-scale reference, mu through 0.5 (DR-04), then steps at both limits"))
 
     # Events sit where no reference edge falls in the stamp's open window
-    # of -8 to +4 ns around the receive edge that they re-centre on.
-    cases.append(Case("linkdown", 108, TX_SLOW_PS, [
+    # around the receive edge that they re-centre on.
+    cases.append(Case("linkdown", 108, slow_tx, [
         Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
     ], "link-down and link-up in mid-traffic (DR-05)"))
 
-    cases.append(Case("overflow", 109, TX_FAST_PS, [
+    cases.append(Case("overflow", 109, fast_tx, [
         Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 2000, near),
     ], "receive FIFO overflow and re-centre (DR-07)"))
 
-    cases.append(Case("resets_data", 110, TX_SLOW_PS, [
+    cases.append(Case("resets_data", 110, slow_tx, [
         Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
     ], "receive reset, then reference reset (DR-06, DR-08)"))
 
-    cases.append(Case("resets_ctrl", 111, TX_FAST_PS, [
+    cases.append(Case("resets_ctrl", 111, fast_tx, [
         Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 3000, near),
     ], "core reset, then register reset"))
 
@@ -161,8 +169,8 @@ def build_cases():
 #                         is the first after the pair leaves reset and
 #                         re-centres, and reference samples i to i + n - 1
 #                         are lost
-# A link-up keeps the reference samples whose edges come less than
-# FLUSH_LEAD_PS before the edge of receive sample s.
+# A link-up keeps the reference samples whose edges come less than the
+# grade's flush lead before the edge of receive sample s.
 EXACT_EVENTS = {
     "linkdown": [("down", 500), ("up", 545), ("down", 2200), ("up", 2245)],
     "overflow": [("gap", 918, 2, 0)],
@@ -172,15 +180,15 @@ EXACT_EVENTS = {
 }
 
 MARKS_MAX = 5
-FLUSH_LEAD_PS = 23500
 
 
-def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
+def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None, grade=GRADE_1):
     """Residuals at the port through the events, and the marks that the
     bench checks: (residual index, receive sample, bypass residuals).  The
     index of the first residual after each core reset goes to restarts."""
-    rx_times = np.arange(len(rx), dtype=np.int64) * RX_PERIOD_PS
-    tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - TX_LEAD_PS
+    rx_times = np.arange(len(rx), dtype=np.int64) * grade.rx_ps
+    tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - grade.lead_ps
+    origin = grade.origin(grade.rx_ps, tx_period, grade.lead_ps)
     canceller = EchoCanceller()
     residuals, marks = [], []
     start, first_ref, gaps, resets = 0, 0, [], []
@@ -195,7 +203,7 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
         keep_ref[first_ref:] = True
         for *_, lost, count in resets:
             keep_ref[lost: lost + count] = False
-        session_stamps = stamps_at(rx_times[kept], tx_times[keep_ref])
+        session_stamps = stamps_at(rx_times[kept], tx_times[keep_ref], grade, origin)
         if start == 0 and not resets:
             session_stamps = [stamps[i] for i in kept]
         recentre, fresh = set(), set()
@@ -235,7 +243,8 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None):
                 restarts.append(len(residuals))
         if event[0] in ("up", "core"):
             start = event[-1]
-            first_ref = int(np.searchsorted(tx_times, rx_times[start] - FLUSH_LEAD_PS, side="right"))
+            first_ref = int(np.searchsorted(tx_times, rx_times[start] - grade.flush_lead_ps,
+                                            side="right"))
             marks.append((len(residuals), start, 0))
         if event[0] == "gap":
             gaps.append(event[1:])
@@ -267,13 +276,67 @@ def rms(values):
     return float(np.sqrt(np.mean(values ** 2)))
 
 
-def check_window(case, index, plan, trace, next_base, n_tx):
+# The receive edge of an event that re-centres must find no reference edge
+# within 2.125 cycles (2 ns at grade 1) of the stamp's open window, and that
+# of a link-up none within 2 cycles of the flush lead, so that neither of the
+# model's two choices decides an outcome. Its stamp counts core_clk edges,
+# so the receive edge and the reference edge that it counts from must keep
+# 2 ps from every core_clk edge, beyond the ps rounding of the bench's edges.
+EVENT_MARGIN_CYCLES = fractions.Fraction(17, 8)
+FLUSH_MARGIN_CYCLES = 2
+EDGE_MARGIN_PS      = 2
+
+
+def event_edges(events):
+    """(receive sample, kind) of the start of the session and of every event
+    that re-centres."""
+    yield 0, "start"
+    for event in events:
+        if event[0] == "up":
+            yield event[1], "up"
+        elif event[0] == "core":
+            yield event[2], "up"
+        elif event[0] == "gap":
+            yield event[1] + event[2], "gap"
+        elif event[0] == "ref":
+            yield event[2], "ref"
+
+
+def check_event_edges(case, grade=GRADE_1):
+    margin = grade.ps(EVENT_MARGIN_CYCLES)
+    flush_margin = grade.ps(FLUSH_MARGIN_CYCLES)
+    origin = grade.origin(grade.rx_ps, case.tx_period, grade.lead_ps)
+    period = grade.bench_core_ps
+    for sample, kind in event_edges(EXACT_EVENTS[case.name]):
+        t_rx = sample * grade.rx_ps
+        nearest = (t_rx + grade.lead_ps) // case.tx_period
+        for j in range(nearest - 1, nearest + 3):
+            offset = j * case.tx_period - grade.lead_ps - t_rx
+            if -grade.count_early_ps - margin < offset < grade.count_late_ps + margin:
+                raise CaseError(f"{case.name}: reference edge {offset} ps from receive sample "
+                                f"{sample}, inside the stamp window and its margin")
+            if kind == "up" and abs(offset + grade.flush_lead_ps) < flush_margin:
+                raise CaseError(f"{case.name}: reference edge {offset} ps from receive sample "
+                                f"{sample}, within {flush_margin} ps of the flush lead")
+
+        # A reference reset leaves the stamp at 33 cycles.
+        if kind == "ref":
+            continue
+        counted = (t_rx + grade.lead_ps + grade.stamp_split_ps) // case.tx_period
+        for time in (t_rx, counted * case.tx_period - grade.lead_ps):
+            place = (origin + fractions.Fraction(time) / period) % 1
+            if min(place, 1 - place) * period < EDGE_MARGIN_PS:
+                raise CaseError(f"{case.name}: an edge of the stamp of receive sample {sample} "
+                                f"falls within {EDGE_MARGIN_PS} ps of a core_clk edge")
+
+
+def check_window(case, index, plan, trace, next_base, n_tx, grade=GRADE_1):
     """Every window check must clear its limits by MARGIN samples for any
     write index that the stream timing allows."""
-    rx_times = np.arange(plan.n_rx, dtype=np.int64) * RX_PERIOD_PS
-    tx_times = np.arange(n_tx, dtype=np.int64) * case.tx_period - TX_LEAD_PS
-    earliest = np.searchsorted(tx_times, rx_times - 8000, side="right")
-    latest_time = rx_times + 4000 + (plan.backlog + 2) * RX_PERIOD_PS
+    rx_times = np.arange(plan.n_rx, dtype=np.int64) * grade.rx_ps
+    tx_times = np.arange(n_tx, dtype=np.int64) * case.tx_period - grade.lead_ps
+    earliest = np.searchsorted(tx_times, rx_times - grade.count_early_ps, side="right")
+    latest_time = rx_times + grade.count_late_ps + (plan.backlog + 2) * grade.rx_ps
     latest = np.searchsorted(tx_times, latest_time, side="right")
     bases = [record.b for record in trace[1:]] + [next_base]
     low = min(int(w) - b for w, b in zip(earliest, bases))
@@ -291,46 +354,47 @@ def hex_word(value, digits):
     return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}"
 
 
-def session_inputs(case):
+def session_inputs(case, grade=GRADE_1):
     """Streams and stamps of every session of a case, in order."""
     rng = np.random.default_rng(case.seed)
     for index, plan in enumerate(case.plans):
-        n_tx = channel.tx_count(plan.n_rx, RX_PERIOD_PS, case.tx_period, TX_LEAD_PS)
+        n_tx = channel.tx_count(plan.n_rx, grade.rx_ps, case.tx_period, grade.lead_ps)
         if plan.reference == "fullscale":
             ref = channel.alternating_full_scale(n_tx)
         else:
             ref = channel.reference_samples(rng, n_tx, REF_RMS)
         path = channel.aligned_path(plan.response, plan.regs.delay_used)
-        streams = channel.session_streams(rng, ref, path, plan.n_rx, RX_PERIOD_PS,
-                                          case.tx_period, TX_LEAD_PS,
+        streams = channel.session_streams(rng, ref, path, plan.n_rx, grade.rx_ps,
+                                          case.tx_period, grade.lead_ps,
                                           far_rms=FAR_RMS, noise_rms=NOISE_RMS)
         if streams.clipped:
             raise CaseError(f"{case.name} session {index}: {streams.clipped} "
                             "receive samples clipped")
-        stamps = stream_stamps(plan.n_rx, n_tx, RX_PERIOD_PS, case.tx_period, TX_LEAD_PS)
+        stamps = stream_stamps(plan.n_rx, n_tx, grade.rx_ps, case.tx_period, grade.lead_ps,
+                               grade)
         if stamps[0][0] != 1:
             raise CaseError(f"{case.name} session {index}: first stamp counts "
                             f"{stamps[0][0]} reference samples, not 1")
         yield index, plan, streams, ref, stamps
 
 
-def generate(case):
+def generate(case, grade=GRADE_1):
     """Returns the file contents of one case and a summary of its sessions."""
     canceller = EchoCanceller()
     param = [0] * 64
-    param[0:6] = [len(case.plans), RX_PERIOD_PS, case.tx_period, TX_LEAD_PS, PARAM_TAG,
+    param[0:6] = [len(case.plans), grade.rx_ps, case.tx_period, grade.lead_ps, PARAM_TAG,
                   ID_VALUE]
     rx_lines, tx_lines, exp_lines, notes = [], [], [], []
     power_lines = []
     power = PowerUnit()       # from the reset that starts the case
     edge = 0
 
-    for index, plan, streams, ref, stamps in session_inputs(case):
+    for index, plan, streams, ref, stamps in session_inputs(case, grade):
         n_tx = len(ref)
         residuals, trace = canceller.run_session(plan.regs, streams.rx, ref, stamps)
         if canceller.window_error:
             raise CaseError(f"{case.name} session {index}: window error")
-        margin = check_window(case, index, plan, trace, canceller.next_base, n_tx)
+        margin = check_window(case, index, plan, trace, canceller.next_base, n_tx, grade)
         forward = sum(1 for record in trace[1:] if record.slip > 0)
         back = sum(1 for record in trace[1:] if record.slip < 0)
         final_step = canceller.next_base - trace[-1].b
@@ -345,8 +409,9 @@ def generate(case):
         if case.name in EXACT_EVENTS:
             if len(case.plans) != 1:
                 raise CaseError(f"{case.name}: events need a case of one session")
+            check_event_edges(case, grade)
             residuals, marks = event_run(EXACT_EVENTS[case.name], plan, streams.rx, ref,
-                                         stamps, case.tx_period, restarts)
+                                         stamps, case.tx_period, restarts, grade)
             n_exact = len(residuals)
             event_rms = rms(residuals[-RMS_WINDOW:])
             bound = math.ceil(EXACT_SLACK * event_rms)
@@ -409,13 +474,13 @@ REGS_RESUME  = 23
 REGS_SECOND  = 17
 
 
-def generate_regs():
+def generate_regs(grade=GRADE_1):
     rng = np.random.default_rng(REGS_SEED)
     rx = [-8192, 8191, -8192] + [int(v) for v in rng.integers(-8192, 8192, REGS_SAMPLES - 3)]
     taken = rx[:REGS_FIRST] + rx[REGS_RESUME: REGS_RESUME + REGS_SECOND]
     residuals = [4 * r for r in taken]
     param = [0] * 64
-    param[0:6] = [0, RX_PERIOD_PS, RX_PERIOD_PS, TX_LEAD_PS, PARAM_TAG, ID_VALUE]
+    param[0:6] = [0, grade.rx_ps, grade.rx_ps, grade.lead_ps, PARAM_TAG, ID_VALUE]
     return {
         "regs.param.hex": "\n".join(hex_word(v, 8) for v in param) + "\n",
         "regs.rx.hex": "\n".join(hex_word(v, 4) for v in rx) + "\n",
@@ -424,11 +489,11 @@ def generate_regs():
     }
 
 
-def generate_all():
-    outputs = generate_regs()
+def generate_all(grade=GRADE_1):
+    outputs = generate_regs(grade)
     summaries = {}
-    for case in build_cases():
-        files, notes = generate(case)
+    for case in build_cases(grade):
+        files, notes = generate(case, grade)
         outputs.update(files)
         summaries[case.name] = notes
     return outputs, summaries
@@ -436,30 +501,38 @@ def generate_all():
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the Jicin-EC vector files")
-    parser.add_argument("--out", default=CASE_DIR, help="output folder")
+    parser.add_argument("--grade", type=int, choices=sorted(GRADES),
+                        help="speed grade to write (both when left out)")
+    parser.add_argument("--out", help="output folder of a single grade "
+                        "(tests/cases or tests/cases/sg2 by default)")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
+    if args.out and not args.grade:
+        parser.error("--out needs --grade")
 
-    start = time.time()
-    try:
-        outputs, summaries = generate_all()
-    except CaseError as error:
-        print(f"make_cases: {error}", file=sys.stderr)
-        return 1
-    os.makedirs(args.out, exist_ok=True)
-    for name, text in outputs.items():
-        with open(os.path.join(args.out, name), "w") as handle:
-            handle.write(text)
-    if not args.quiet:
-        for name, notes in summaries.items():
-            for index, note in enumerate(notes):
-                print(f"{name:12s} s{index} rx {note['n_rx']:5d}  rms {note['final_rms']:7.1f}"
-                      f"  events {note['event_rms']:7.1f}  bypass {note['bypass_rms']:7.1f}"
-                      f"  bound {note['bound']:5d}"
-                      f"  slips +{note['forward']} -{note['back']}"
-                      f"  w-b {note['margin'][0]}..{note['margin'][1]}")
-            print(f"{'':12s} {notes[-1]['stats']}")
-    print(f"make_cases: {len(outputs)} files in {time.time() - start:.1f} s")
+    for grade in [GRADES[args.grade]] if args.grade else GRADES.values():
+        start = time.time()
+        try:
+            outputs, summaries = generate_all(grade)
+        except CaseError as error:
+            print(f"make_cases: grade {grade.number}: {error}", file=sys.stderr)
+            return 1
+        folder = args.out or case_dir(grade)
+        os.makedirs(folder, exist_ok=True)
+        for name, text in outputs.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+        if not args.quiet:
+            for name, notes in summaries.items():
+                for index, note in enumerate(notes):
+                    print(f"{name:12s} s{index} rx {note['n_rx']:5d}  rms {note['final_rms']:7.1f}"
+                          f"  events {note['event_rms']:7.1f}  bypass {note['bypass_rms']:7.1f}"
+                          f"  bound {note['bound']:5d}"
+                          f"  slips +{note['forward']} -{note['back']}"
+                          f"  w-b {note['margin'][0]}..{note['margin'][1]}")
+                print(f"{'':12s} {notes[-1]['stats']}")
+        print(f"make_cases: grade {grade.number}, {len(outputs)} files in "
+              f"{os.path.relpath(folder, ROOT)} in {time.time() - start:.1f} s")
     return 0
 
 

@@ -3,10 +3,12 @@
 # ============================================================================
 
 import dataclasses
+import math
 import os
 import shutil
 import sys
 import tempfile
+from fractions import Fraction
 
 import numpy as np
 
@@ -14,24 +16,30 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 import make_cases                                                # noqa: E402
-from jicin_ec_model import (CTRL_ADAPT, ENGINES, ID_VALUE,       # noqa: E402
-                            PHASE_WRAP, POWER_MAX, POWER_STEPS, POWER_VALID,
-                            EchoCanceller, PowerUnit, Registers, farrow,
-                            farrow_raw, power_word, read_hex, replay,
-                            res_power, res_power_step, res_power_words,
+from jicin_ec_model import (CTRL_ADAPT, ENGINES, GRADE_1, GRADES,  # noqa: E402
+                            ID_VALUE, PHASE_WRAP, POWER_MAX, POWER_STEPS,
+                            POWER_VALID, EchoCanceller, PowerUnit, Registers,
+                            farrow, farrow_raw, grade_of, power_word, read_hex,
+                            replay, res_power, res_power_step, res_power_words,
                             signed16, stamps_at, stream_stamps)
 
-
-def case_named(name):
-    return next(case for case in make_cases.build_cases() if case.name == name)
+GRADE_2 = GRADES[2]
 
 
-def timing_error(trace, case, plan):
+def case_named(name, grade=GRADE_1):
+    return next(case for case in make_cases.build_cases(grade) if case.name == name)
+
+
+def case_prefix(name, grade=GRADE_1):
+    return os.path.join(make_cases.case_dir(grade), name)
+
+
+def timing_error(trace, case, plan, grade=GRADE_1):
     """Interpolation instant less the reference time of the receive sample,
     in reference samples."""
     errors = []
     for record in trace:
-        ideal = ((record.n * make_cases.RX_PERIOD_PS + make_cases.TX_LEAD_PS)
+        ideal = ((record.n * grade.rx_ps + grade.lead_ps)
                  / case.tx_period + 0.5 - plan.regs.delay_used)
         errors.append(record.b + record.phase / PHASE_WRAP - ideal)
     return np.asarray(errors)
@@ -118,32 +126,34 @@ def test_slip_backward():
 
 
 def test_slip_case_counts_both_directions():
-    param = read_hex(os.path.join(make_cases.CASE_DIR, "slip.param.hex"))
-    forward = [param[16 + 16 * s + 13] for s in range(param[0])]
-    back = [param[16 + 16 * s + 14] for s in range(param[0])]
-    assert forward[0] > 0 and back[0] == 0
-    assert forward[1] == 0 and back[1] > 0
+    for grade in GRADES.values():
+        param = read_hex(case_prefix("slip", grade) + ".param.hex")
+        forward = [param[16 + 16 * s + 13] for s in range(param[0])]
+        back = [param[16 + 16 * s + 14] for s in range(param[0])]
+        assert forward[0] > 0 and back[0] == 0, grade.number
+        assert forward[1] == 0 and back[1] > 0, grade.number
 
 
 # ----------------------------------------------------------------------------
 # Timing loop (DR-02)
 # ----------------------------------------------------------------------------
 def test_dr02_loop_holds_lock_at_lag_10():
-    case = case_named("lag10")
-    _, plan, streams, ref, stamps = next(make_cases.session_inputs(case))
-    results = {}
-    for label, ctrl in (("loop", plan.regs.ctrl), ("open", CTRL_ADAPT)):
-        canceller = EchoCanceller()
-        regs = dataclasses.replace(plan.regs, ctrl=ctrl)
-        residuals, trace = canceller.run_session(regs, streams.rx, ref, stamps)
-        assert not canceller.window_error
-        results[label] = (rms(residuals[-256:]), timing_error(trace, case, plan))
+    for grade in GRADES.values():
+        case = case_named("lag10", grade)
+        _, plan, streams, ref, stamps = next(make_cases.session_inputs(case, grade))
+        results = {}
+        for label, ctrl in (("loop", plan.regs.ctrl), ("open", CTRL_ADAPT)):
+            canceller = EchoCanceller()
+            regs = dataclasses.replace(plan.regs, ctrl=ctrl)
+            residuals, trace = canceller.run_session(regs, streams.rx, ref, stamps)
+            assert not canceller.window_error
+            results[label] = (rms(residuals[-256:]), timing_error(trace, case, plan, grade))
 
-    bypass = rms([4 * r for r in streams.rx[-256:]])
-    final_rms, error = results["loop"]
-    assert final_rms < 0.25 * bypass
-    assert np.max(np.abs(error[-1000:])) < 0.1
-    assert abs(results["open"][1][-1]) > 0.3
+        bypass = rms([4 * r for r in streams.rx[-256:]])
+        final_rms, error = results["loop"]
+        assert final_rms < 0.25 * bypass, grade.number
+        assert np.max(np.abs(error[-1000:])) < 0.1, grade.number
+        assert abs(results["open"][1][-1]) > 0.3, grade.number
 
 
 def detector_gains(lag, shift=0.05, count=40000):
@@ -176,51 +186,63 @@ def test_dr02_reference_slope_has_no_gain_at_lag_10():
 # Vector files
 # ----------------------------------------------------------------------------
 def test_vectors_match_generator():
-    outputs, _ = make_cases.generate_all()
     stale = []
-    for name, text in outputs.items():
-        path = os.path.join(make_cases.CASE_DIR, name)
-        if not os.path.exists(path):
-            stale.append(name + " (missing)")
-            continue
-        with open(path) as handle:
-            if handle.read() != text:
-                stale.append(name)
-    present = {name for name in os.listdir(make_cases.CASE_DIR) if name.endswith(".hex")}
-    stale += sorted(name + " (not generated)" for name in present - set(outputs))
+    for grade in GRADES.values():
+        folder = make_cases.case_dir(grade)
+        outputs, _ = make_cases.generate_all(grade)
+        for name, text in outputs.items():
+            path = os.path.join(folder, name)
+            if not os.path.exists(path):
+                stale.append(path + " (missing)")
+                continue
+            with open(path) as handle:
+                if handle.read() != text:
+                    stale.append(path)
+        present = {name for name in os.listdir(folder) if name.endswith(".hex")}
+        stale += sorted(os.path.join(folder, name) + " (not generated)"
+                        for name in present - set(outputs))
     assert not stale, "regenerate with model/make_cases.py: " + ", ".join(stale)
 
 
+def test_both_grades_have_the_same_cases():
+    names = {grade.number: sorted(os.listdir(make_cases.case_dir(grade))) for grade in GRADES.values()}
+    hex_names = {number: [name for name in found if name.endswith(".hex")]
+                 for number, found in names.items()}
+    assert hex_names[1] == hex_names[2] and len(hex_names[1]) == 59
+
+
 def test_replay_from_files_matches_expected():
-    for case in make_cases.build_cases():
-        prefix = os.path.join(make_cases.CASE_DIR, case.name)
-        expected = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
-        produced = [e for residuals, _ in replay(prefix) for e in residuals]
-        if case.name in make_cases.EXACT_EVENTS:
-            first = min(event[1] for event in make_cases.EXACT_EVENTS[case.name])
-            assert produced[:first] == expected[:first], case.name
-        else:
-            assert produced == expected, case.name
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            prefix = case_prefix(case.name, grade)
+            expected = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+            produced = [e for residuals, _ in replay(prefix) for e in residuals]
+            if case.name in make_cases.EXACT_EVENTS:
+                first = min(event[1] for event in make_cases.EXACT_EVENTS[case.name])
+                assert produced[:first] == expected[:first], (grade.number, case.name)
+            else:
+                assert produced == expected, (grade.number, case.name)
 
 
 # ----------------------------------------------------------------------------
 # Event model
 # ----------------------------------------------------------------------------
+TX_SLOW_PS = GRADE_1.tx_slow_ps
+
+
 def short_stream(n_rx=400, seed=5):
     rng = np.random.default_rng(seed)
-    n_tx = channel.tx_count(n_rx, make_cases.RX_PERIOD_PS, make_cases.TX_SLOW_PS,
-                            make_cases.TX_LEAD_PS)
+    n_tx = channel.tx_count(n_rx, GRADE_1.rx_ps, TX_SLOW_PS, GRADE_1.lead_ps)
     rx = [int(v) for v in rng.integers(-2000, 2000, n_rx)]
     ref = [int(v) for v in rng.integers(-2000, 2000, n_tx)]
-    stamps = stream_stamps(n_rx, n_tx, make_cases.RX_PERIOD_PS, make_cases.TX_SLOW_PS,
-                           make_cases.TX_LEAD_PS)
+    stamps = stream_stamps(n_rx, n_tx, GRADE_1.rx_ps, TX_SLOW_PS, GRADE_1.lead_ps)
     plan = make_cases.Plan(make_cases.regs(CTRL_ADAPT, 1, 64, 0, 0x0801, 2), n_rx, None)
     return plan, rx, ref, stamps
 
 
 def test_event_model_without_events_is_the_session():
     plan, rx, ref, stamps = short_stream()
-    residuals, marks = make_cases.event_run([], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
+    residuals, marks = make_cases.event_run([], plan, rx, ref, stamps, TX_SLOW_PS)
     alone, _ = EchoCanceller().run_session(plan.regs, rx, ref, stamps)
     assert residuals == alone and marks == []
 
@@ -230,7 +252,7 @@ def test_event_model_link_down_and_up_by_hand():
     # 240 with a re-centre and bypass values until the reference is fresh.
     plan, rx, ref, stamps = short_stream()
     residuals, marks = make_cases.event_run([("down", 200), ("up", 240)], plan, rx, ref,
-                                            stamps, make_cases.TX_SLOW_PS)
+                                            stamps, TX_SLOW_PS)
     # The reference edge of sample 240 comes 13.6 ns ahead, so it is kept
     # and counted: b - 1 = w_first - 64, and 64 bypass residuals follow.
     assert len(residuals) == 200 + 160
@@ -245,7 +267,7 @@ def test_event_model_receive_gap_by_hand():
     # sample 152, a bypass value, and one residual less per lost sample.
     plan, rx, ref, stamps = short_stream()
     residuals, marks = make_cases.event_run([("gap", 150, 2, 1)], plan, rx, ref, stamps,
-                                            make_cases.TX_SLOW_PS)
+                                            TX_SLOW_PS)
     assert len(residuals) == len(rx) - 2
     assert residuals[150] == 4 * rx[152]
     assert marks[0][:2] == (150, 152) and marks[0][2] >= 1
@@ -257,14 +279,20 @@ def test_event_model_gap_stamp_cycles_move_the_phase():
     # One more stamp cycle at the re-centre moves its phase by K, which
     # changes the residuals once the reference is fresh again.
     plan, rx, ref, stamps = short_stream()
-    one, _ = make_cases.event_run([("gap", 150, 2, 1)], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
-    none, _ = make_cases.event_run([("gap", 150, 2, 0)], plan, rx, ref, stamps, make_cases.TX_SLOW_PS)
+    one, _ = make_cases.event_run([("gap", 150, 2, 1)], plan, rx, ref, stamps, TX_SLOW_PS)
+    none, _ = make_cases.event_run([("gap", 150, 2, 0)], plan, rx, ref, stamps, TX_SLOW_PS)
     assert one[:151] == none[:151] and one != none
 
 
-def test_stamp_edge_on_a_cycle_boundary_counts_one_less():
-    # 16 ns is exactly 17 core cycles, and the link-up stamp counts 16 there.
-    assert stamps_at([15990, 16000, 16010], [0]) == [(1, 16), (1, 16), (1, 17)]
+def test_stamp_counts_the_core_edges_between_the_two_edges():
+    # Reference edge at 0 and receive edges 16.99, 17.00 and 17.01 cycles
+    # later. From mid-cycle each crosses 17 rising edges and counts 16; from
+    # 0.995 cycles after an edge the last one crosses 18 and counts 17.
+    rx = [15990, 16000, 16010]
+    assert stamps_at(rx, [0], GRADE_1, Fraction(1, 2)) == [(1, 16), (1, 16), (1, 16)]
+    assert stamps_at(rx, [0], GRADE_1, Fraction(995, 1000)) == [(1, 16), (1, 16), (1, 17)]
+    # Just after an edge the 16.99 cycles cross only 16 edges.
+    assert stamps_at(rx, [0], GRADE_1, Fraction(1, 1000)) == [(1, 15), (1, 16), (1, 16)]
 
 
 def test_event_model_reference_reset_by_hand():
@@ -273,7 +301,7 @@ def test_event_model_reference_reset_by_hand():
     # b - 1 reaches the first fresh sample 65 periods later, at sample 269.
     plan, rx, ref, stamps = short_stream()
     residuals, marks = make_cases.event_run([("ref", 201, 204, 200, 4)], plan, rx, ref,
-                                            stamps, make_cases.TX_SLOW_PS)
+                                            stamps, TX_SLOW_PS)
     alone, _ = EchoCanceller().run_session(plan.regs, rx, ref, stamps)
     assert len(residuals) == len(rx)
     assert residuals[:201] == alone[:201]
@@ -285,30 +313,41 @@ def test_event_model_reference_reset_by_hand():
 def test_regs_vectors_by_hand():
     # Full-scale bypass residuals from P = 0: 2^30 >> 8 = 4194304, then
     # 4194304 + ((32764^2 - 4194304) >> 8) = 8371200.
-    rx = [signed16(v) for v in read_hex(os.path.join(make_cases.CASE_DIR, "regs.rx.hex"))]
-    residuals = [signed16(v) for v in read_hex(os.path.join(make_cases.CASE_DIR, "regs.exp.hex"))]
-    power = read_hex(os.path.join(make_cases.CASE_DIR, "regs.power.hex"))
-    assert residuals[:3] == [-32768, 32764, -32768]
-    assert power[:2] == [POWER_VALID | 4194304, POWER_VALID | 8371200]
-    first, resume, second = make_cases.REGS_FIRST, make_cases.REGS_RESUME, make_cases.REGS_SECOND
-    assert residuals == [4 * r for r in rx[:first] + rx[resume: resume + second]]
+    for grade in GRADES.values():
+        prefix = case_prefix("regs", grade)
+        rx = [signed16(v) for v in read_hex(prefix + ".rx.hex")]
+        residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+        power = read_hex(prefix + ".power.hex")
+        assert residuals[:3] == [-32768, 32764, -32768]
+        assert power[:2] == [POWER_VALID | 4194304, POWER_VALID | 8371200]
+        first, resume, second = make_cases.REGS_FIRST, make_cases.REGS_RESUME, make_cases.REGS_SECOND
+        assert residuals == [4 * r for r in rx[:first] + rx[resume: resume + second]]
+        param = read_hex(prefix + ".param.hex")
+        assert param[:4] == [0, grade.rx_ps, grade.rx_ps, grade.lead_ps], grade.number
 
 
 def test_event_cases_carry_their_marks():
-    for name, events in make_cases.EXACT_EVENTS.items():
-        param = read_hex(os.path.join(make_cases.CASE_DIR, name + ".param.hex"))
-        assert param[0] == 1, name
-        assert param[46] == 1, name
-        ups = [event[-1] for event in events if event[0] in ("up", "core")]
-        after_gaps = [event[1] + event[2] for event in events if event[0] == "gap"]
-        held = [event[1] for event in events if event[0] == "ref"]
-        assert sorted(param[49: 49 + 3 * param[47]: 3]) == sorted(ups + after_gaps + held), name
+    for grade in GRADES.values():
+        for name, events in make_cases.EXACT_EVENTS.items():
+            param = read_hex(case_prefix(name, grade) + ".param.hex")
+            assert param[0] == 1, name
+            assert param[46] == 1, name
+            ups = [event[-1] for event in events if event[0] in ("up", "core")]
+            after_gaps = [event[1] + event[2] for event in events if event[0] == "gap"]
+            held = [event[1] for event in events if event[0] == "ref"]
+            assert sorted(param[49: 49 + 3 * param[47]: 3]) == sorted(ups + after_gaps + held), name
 
 
 def test_param_layout():
-    for case in make_cases.build_cases():
-        prefix = os.path.join(make_cases.CASE_DIR, case.name)
+    for grade in GRADES.values():
+        check_param_layout(grade)
+
+
+def check_param_layout(grade):
+    for case in make_cases.build_cases(grade):
+        prefix = case_prefix(case.name, grade)
         param = read_hex(prefix + ".param.hex")
+        assert param[1:4] == [grade.rx_ps, case.tx_period, grade.lead_ps], case.name
         assert len(param) == 64
         lengths = [len(read_hex(prefix + suffix)) for suffix in (".rx.hex", ".tx.hex", ".exp.hex")]
         offsets = [0, 0, 0]
@@ -334,8 +373,9 @@ def phase_word_misses(prefix):
 
 
 def test_phase_word_is_the_last_phase():
-    for case in make_cases.build_cases():
-        assert not phase_word_misses(os.path.join(make_cases.CASE_DIR, case.name)), case.name
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            assert not phase_word_misses(case_prefix(case.name, grade)), (grade.number, case.name)
 
 
 def test_phase_word_check_sees_a_wrong_word():
@@ -351,14 +391,171 @@ def test_phase_word_check_sees_a_wrong_word():
 
 
 def test_window_margin_check_rejects_a_backlog_at_delay_488():
-    case = case_named("bulk")
-    case.plans[1].backlog = make_cases.FIFO_BACKLOG
+    for grade in GRADES.values():
+        case = case_named("bulk", grade)
+        case.plans[1].backlog = make_cases.FIFO_BACKLOG
+        try:
+            make_cases.generate(case, grade)
+        except make_cases.CaseError as error:
+            assert "window margin" in str(error)
+        else:
+            raise AssertionError(f"margin check passed a backlog at a bulk delay of 488 "
+                                 f"at grade {grade.number}")
+
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+def test_grade_1_timeline():
+    g = GRADE_1
+    assert (g.rx_ps, g.tx_slow_ps, g.tx_fast_ps, g.lead_ps) == (32000, 32010, 31990, 16000)
+    assert (g.stamp_split_ps, g.count_early_ps, g.count_late_ps, g.flush_lead_ps) == \
+        (-2000, 8000, 4000, 23500)
+
+
+def test_grade_2_timeline():
+    # Every time is grade 1's in cycles of 16000/19 ps: 34 cycles of
+    # receive period, 312.5 ppm of it (8.95 ps) to the ps, -2.125 cycles of
+    # split, 8.5 and 4.25 cycles of window rounded outward, 24.97 cycles
+    # of flush lead.
+    g = GRADE_2
+    assert g.core_ps == Fraction(16000, 19) and g.bench_core_ps == Fraction("842.11")
+    assert (g.rx_ps, g.tx_slow_ps, g.tx_fast_ps, g.lead_ps) == (28632, 28641, 28623, 14315)
+    assert (g.stamp_split_ps, g.count_early_ps, g.count_late_ps, g.flush_lead_ps) == \
+        (-1789, 7158, 3579, 21026)
+    for grade in GRADES.values():
+        offset = (grade.tx_slow_ps - grade.rx_ps) / grade.rx_ps
+        assert grade.rx_ps - grade.tx_fast_ps == grade.tx_slow_ps - grade.rx_ps
+        assert abs(offset - 312.5e-6) < 2e-6, grade.number
+        assert abs(grade.flush_lead_ps / grade.core_ps - Fraction(799, 32)) < Fraction(1, 1000)
+
+
+def test_grade_2_lead_is_whole_cycles_rounded_down():
+    # 17 cycles of the bench's 842.11 ps are 14315.87 ps. The lead of
+    # 16000 x 17/19 = 14315.79 ps rounded up to 14316 ps would put the
+    # receive edge after the 17th cycle, where the ceil of elapsed over the
+    # core period counts 17 and the block 16.
+    g = GRADE_2
+    assert g.lead_ps < 17 * g.bench_core_ps < g.lead_ps + 1
+    assert math.ceil(14316 / g.core_ps) - 1 == 17
+    assert math.ceil(g.lead_ps / g.core_ps) - 1 == 16
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            _, _, _, _, stamps = next(make_cases.session_inputs(case, grade))
+            assert stamps[0] == (1, 16), (grade.number, case.name)
+
+
+def test_grade_of_the_receive_period():
+    assert grade_of(32000) is GRADE_1 and grade_of(28632) is GRADE_2
     try:
-        make_cases.generate(case)
-    except make_cases.CaseError as error:
-        assert "window margin" in str(error)
+        grade_of(30000)
+    except ValueError:
+        pass
     else:
-        raise AssertionError("margin check passed a backlog at a bulk delay of 488")
+        raise AssertionError("a receive period of no grade was taken")
+
+
+def test_stamp_split_follows_the_grade():
+    # A reference edge 1.8 ns before the receive edge counts at grade 2
+    # (split at -1789 ps), and not at grade 1 (split at -2000 ps).
+    origin = Fraction(1, 2)
+    assert stamps_at([1800], [0], GRADE_2, origin)[0][0] == 1
+    assert stamps_at([1780], [0], GRADE_2, origin)[0][0] == 0
+    assert stamps_at([1800], [0], GRADE_1, origin)[0][0] == 0
+
+
+def test_flush_boundary_of_resets_ctrl_at_945():
+    # The link-up at 945 finds a reference edge 27.04 cycles (25.45 ns)
+    # ahead of its receive edge at grade 1 and 27.10 cycles (22.82 ns) at
+    # grade 2. Both grades flush it. At grade 2 a flush lead of 23.5 ns
+    # would keep it.
+    for grade, cycles in ((GRADE_1, 27.04), (GRADE_2, 27.10)):
+        tx = case_named("resets_ctrl", grade).tx_period
+        t_rx = 945 * grade.rx_ps
+        first_kept = math.floor((t_rx - grade.flush_lead_ps + grade.lead_ps) / tx) + 1
+        flushed = (first_kept - 1) * tx - grade.lead_ps
+        assert round(float((t_rx - flushed) / grade.core_ps), 2) == cycles, grade.number
+        assert t_rx - flushed > grade.flush_lead_ps
+        assert first_kept * tx - grade.lead_ps > t_rx - grade.flush_lead_ps
+    assert t_rx - flushed < 23500
+
+
+class GradeWithFlushLead(type(GRADE_2)):
+    """A grade with grade 1's flush lead of 23.5 ns."""
+
+    @property
+    def flush_lead_ps(self):
+        return 23500
+
+
+def test_flush_lead_decides_the_residuals_of_resets_ctrl():
+    # Grade 2's residuals after the link-up at 945 differ with grade 1's
+    # flush lead, which keeps one more reference sample.
+    grade = GRADE_2
+    case = case_named("resets_ctrl", grade)
+    _, plan, streams, ref, stamps = next(make_cases.session_inputs(case, grade))
+    events = make_cases.EXACT_EVENTS["resets_ctrl"]
+    own, _ = make_cases.event_run(events, plan, streams.rx, ref, stamps, case.tx_period, None, grade)
+    other, _ = make_cases.event_run(events, plan, streams.rx, ref, stamps, case.tx_period, None,
+                                    GradeWithFlushLead(**dataclasses.asdict(grade)))
+    param = read_hex(case_prefix("resets_ctrl", grade) + ".param.hex")
+    marks = [param[48 + 3 * i: 51 + 3 * i] for i in range(param[47])]
+    relink = next(mark[0] for mark in marks if mark[1] == 945)
+    assert own[:relink] == other[:relink] and own[relink:] != other[relink:]
+
+
+def test_grade_2_recentre_stamps_count_core_edges():
+    # The re-centres after the receive gaps of resets_ctrl (419) and
+    # resets_data (506) count 21 and 11 cycles at grade 1. At grade 2 their
+    # edges fall otherwise between the core_clk edges and count 20 and 10,
+    # where the ceil of elapsed time over the period still gives 21 and 11.
+    for name, sample, counts in (("resets_ctrl", 419, (21, 20)), ("resets_data", 506, (11, 10))):
+        for grade, cycles in zip((GRADE_1, GRADE_2), counts):
+            case = case_named(name, grade)
+            _, _, _, ref, stamps = next(make_cases.session_inputs(case, grade))
+            count, seen = stamps[sample]
+            assert seen == cycles, (name, grade.number)
+            elapsed = sample * grade.rx_ps + grade.lead_ps - (count - 1) * case.tx_period
+            assert math.ceil(elapsed / grade.core_ps) - 1 == counts[0], (name, grade.number)
+
+
+def test_event_edges_keep_their_margins():
+    for grade in GRADES.values():
+        for name in make_cases.EXACT_EVENTS:
+            make_cases.check_event_edges(case_named(name, grade), grade)
+
+
+def test_event_edge_check_rejects_a_moved_event():
+    # A re-centre at 1000 (grade 1) or 994 (grade 2) of overflow has a
+    # reference edge in the stamp window, and one at 2649 (grade 2) a
+    # reference edge within 2 ps of a core_clk edge. A link-up at 930 of
+    # resets_ctrl at grade 2 has one within 2 cycles of the flush lead.
+    trials = ((GRADE_1, "overflow", ("gap", 998, 2, 0), "stamp window"),
+              (GRADE_2, "overflow", ("gap", 992, 2, 0), "stamp window"),
+              (GRADE_2, "overflow", ("gap", 2647, 2, 0), "core_clk edge"),
+              (GRADE_2, "resets_ctrl", ("up", 930), "flush lead"))
+    for grade, name, event, message in trials:
+        saved = make_cases.EXACT_EVENTS[name]
+        make_cases.EXACT_EVENTS[name] = [event]
+        try:
+            make_cases.check_event_edges(case_named(name, grade), grade)
+        except make_cases.CaseError as error:
+            assert message in str(error), str(error)
+        else:
+            raise AssertionError(f"{name} at grade {grade.number}: {event} passed")
+        finally:
+            make_cases.EXACT_EVENTS[name] = saved
+
+
+def test_bench_start_places_the_streams_mid_cycle():
+    # Streams start from a falling core_clk edge, six periods of the slower
+    # stream ahead: 0.563 and 0.499 cycles after a rising edge at grade 1
+    # (slow and fast reference), 0.566 and 0.502 at grade 2.
+    for grade, places in ((GRADE_1, (0.563, 0.499)), (GRADE_2, (0.566, 0.502))):
+        for tx, place in zip((grade.tx_slow_ps, grade.tx_fast_ps), places):
+            origin = grade.origin(grade.rx_ps, tx, grade.lead_ps)
+            first_ref = (origin - grade.lead_ps / grade.bench_core_ps) % 1
+            assert round(float(first_ref), 3) == place, grade.number
 
 
 # ----------------------------------------------------------------------------
@@ -371,10 +568,11 @@ def test_id_value_of_release_2_1():
 
 def test_id_in_every_parameter_file():
     names = [case.name for case in make_cases.build_cases()] + ["regs"]
-    for name in names:
-        param = read_hex(os.path.join(make_cases.CASE_DIR, name + ".param.hex"))
-        assert len(param) == 64 and param[4] == 0x4A454331, name
-        assert param[5] == ID_VALUE, name
+    for grade in GRADES.values():
+        for name in names:
+            param = read_hex(case_prefix(name, grade) + ".param.hex")
+            assert len(param) == 64 and param[4] == 0x4A454331, name
+            assert param[5] == ID_VALUE, name
 
 
 def test_res_power_first_steps_by_hand():
@@ -463,16 +661,17 @@ def core_restarts(name, param):
 
 
 def test_power_vectors_follow_the_residuals():
-    for case in make_cases.build_cases():
-        prefix = os.path.join(make_cases.CASE_DIR, case.name)
-        residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
-        power = read_hex(prefix + ".power.hex")
-        restarts = core_restarts(case.name, read_hex(prefix + ".param.hex"))
-        expected = []
-        for start, stop in zip([0] + restarts, restarts + [len(residuals)]):
-            expected += res_power_words(residuals[start:stop])
-        assert power == expected, case.name
-        assert all(word >> 30 == 2 for word in power), case.name
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            prefix = case_prefix(case.name, grade)
+            residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+            power = read_hex(prefix + ".power.hex")
+            restarts = core_restarts(case.name, read_hex(prefix + ".param.hex"))
+            expected = []
+            for start, stop in zip([0] + restarts, restarts + [len(residuals)]):
+                expected += res_power_words(residuals[start:stop])
+            assert power == expected, case.name
+            assert all(word >> 30 == 2 for word in power), case.name
 
 
 # ----------------------------------------------------------------------------
@@ -661,12 +860,13 @@ def test_power_word_layout():
 def test_power_vectors_start_with_valid_after_each_core_reset():
     # The first word after the start and after each core reset of a case
     # is VALID with the first residual's square over 256.
-    for case in make_cases.build_cases():
-        prefix = os.path.join(make_cases.CASE_DIR, case.name)
-        residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
-        power = read_hex(prefix + ".power.hex")
-        for start in [0] + core_restarts(case.name, read_hex(prefix + ".param.hex")):
-            assert power[start] == POWER_VALID | (residuals[start] ** 2 >> 8), (case.name, start)
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            prefix = case_prefix(case.name, grade)
+            residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
+            power = read_hex(prefix + ".power.hex")
+            for start in [0] + core_restarts(case.name, read_hex(prefix + ".param.hex")):
+                assert power[start] == POWER_VALID | (residuals[start] ** 2 >> 8), (case.name, start)
 
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ module ec_sample_source #(
   // --------------------------------------------------------------------------
   logic [15:0] samples [DEPTH];
 
-  int     period_ps      = 32000;
+  int     period_ps      = 0;
   bit     running        = 1'b0;
   longint anchor_ps      = 0;
   int     index          = 0;

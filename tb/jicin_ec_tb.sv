@@ -56,36 +56,61 @@ module jicin_ec_tb;
   // A held read waits 40 axi_clk cycles, which spans two residual periods.
   localparam int          HOLD_CYCLES     = 40;
 
+  // A backlog drains at one receive sample every 33 cycles at most.
+  localparam int          ACCEPT_CYCLES   = 33;
+
+  // ==========================================================================
+  // Speed grade
+  // ==========================================================================
+  // The grade is the one whose core_clk period +period_ns gives within 1%.
+  // Both grades run the same cycles, so a time in ns below is grade 1's
+  // figure times time_scale, the ratio of the two core_clk periods, and the
+  // stream timing of the case files must be that of the grade.
+  localparam real GRADE_1_PERIOD_NS = 0.94118;
+  localparam real GRADE_2_PERIOD_NS = 0.84211;
+  localparam int  RX_CYCLES         = 34;
+  localparam int  LEAD_CYCLES       = 17;
+  localparam real TX_OFFSET         = 312.5e-6;
+
+  real   core_period_ns = 0.0;
+  int    grade          = 0;
+  real   time_scale     = 1.0;
+  int    grade_rx_ps    = 0;
+  int    grade_tx_ps [3];
+  int    grade_lead_ps  = 0;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real  core_period_ns = 0.94118;
   logic core_clk       = 1'b0;
   logic axi_clk        = 1'b0;
   event axi_tick;
+
+  // Rising edge k, or the falling edge after it, in ps
+  function automatic longint core_edge_ps(input longint k, input bit falling);
+    return longint'((real'(k) + (falling ? 0.5 : 0.0)) * (core_period_ns * 1000.0));
+  endfunction
 
   // Edges are placed on the rounded multiples of the period, so that the
   // mean period is exact. axi_clk rises on every second core_clk rise, and
   // axi_tick marks the middle of its high phase, where the bench drives.
   initial begin : clock_core
-    real    period_ps;
     longint now_ps;
     longint edge_ps;
     longint k;
 
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    period_ps = core_period_ns * 1000.0;
+    wait (grade != 0);
     now_ps    = 0;
     k         = 1;
 
     forever begin
-      edge_ps = longint'(real'(k) * period_ps);
+      edge_ps = core_edge_ps(k, 1'b0);
       if (edge_ps > now_ps) #((edge_ps - now_ps) / 1000.0);
       now_ps   = edge_ps;
       core_clk = 1'b1;
       axi_clk  = (k % 2 == 0);
 
-      edge_ps = longint'((real'(k) + 0.5) * period_ps);
+      edge_ps = core_edge_ps(k, 1'b1);
       #((edge_ps - now_ps) / 1000.0);
       now_ps   = edge_ps;
       core_clk = 1'b0;
@@ -219,9 +244,9 @@ module jicin_ec_tb;
   int          power_words = 0;
   logic [31:0] id_model    = 'x;
   int          sessions    = 0;
-  int          rx_period   = 32000;
-  int          tx_period   = 32000;
-  int          tx_lead     = 16000;
+  int          rx_period   = 0;
+  int          tx_period   = 0;
+  int          tx_lead     = 0;
   session_t    session;
 
   // Event marks: residual index, receive sample, leading bypass residuals
@@ -269,12 +294,6 @@ module jicin_ec_tb;
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
     finish_run();
   end
-
-  function automatic longint now_ps();
-    real t;
-    t = $realtime;
-    return longint'(t * 1000.0);
-  endfunction
 
   // ==========================================================================
   // Residual monitor
@@ -913,6 +932,56 @@ module jicin_ec_tb;
   // ==========================================================================
   // Case loading
   // ==========================================================================
+  function automatic bit near(input real value, input real target);
+    return value > 0.99 * target && value < 1.01 * target;
+  endfunction
+
+  // A grade-1 time in ps at this grade, to the ps
+  function automatic int grade_ps(input int grade_1_ps);
+    return int'(real'(grade_1_ps) * time_scale);
+  endfunction
+
+  // The grade's stream timing, from its own core_clk period: a receive
+  // period of 34 cycles and reference ones 312.5 ppm either side, to the
+  // ps, and a lead of 17 cycles rounded down, so that an edge that the
+  // model counts 16 cycles ahead is not 17 by a fraction of a ps.
+  task automatic take_grade();
+    real period_ps;
+    int  offset_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      fail("no +period_ns=NS given");
+      finish_run();
+    end
+    if (near(core_period_ns, GRADE_1_PERIOD_NS)) grade = 1;
+    else if (near(core_period_ns, GRADE_2_PERIOD_NS)) grade = 2;
+    else begin
+      fail($sformatf("+period_ns=%0.5f is within 1%% of neither grade (%0.5f, %0.5f ns)",
+                     core_period_ns, GRADE_1_PERIOD_NS, GRADE_2_PERIOD_NS));
+      finish_run();
+    end
+    time_scale     = core_period_ns / GRADE_1_PERIOD_NS;
+    cases_dir      = (grade == 1) ? "tests/cases" : "tests/cases/sg2";
+    period_ps      = ((grade == 1) ? GRADE_1_PERIOD_NS : GRADE_2_PERIOD_NS) * 1000.0;
+    grade_rx_ps    = int'(RX_CYCLES * period_ps);
+    offset_ps      = int'(grade_rx_ps * TX_OFFSET);
+    grade_tx_ps    = '{grade_rx_ps - offset_ps, grade_rx_ps, grade_rx_ps + offset_ps};
+    grade_lead_ps  = int'($floor(LEAD_CYCLES * period_ps));
+  endtask
+
+  // The case's stream timing against the grade's
+  task automatic check_timeline(input string prefix, input bit same_periods);
+    bit tx_known;
+    tx_known = 1'b0;
+    foreach (grade_tx_ps[i])
+      if (tx_period == grade_tx_ps[i] && (!same_periods || i == 1)) tx_known = 1'b1;
+    if (rx_period != grade_rx_ps || !tx_known || tx_lead != grade_lead_ps) begin
+      fail($sformatf("%s.param.hex: rx %0d ps, tx %0d ps, lead %0d ps are not the timing of grade %0d (rx %0d ps, tx %0d, %0d or %0d ps, lead %0d ps)",
+                     prefix, rx_period, tx_period, tx_lead, grade, grade_rx_ps,
+                     grade_tx_ps[0], grade_tx_ps[1], grade_tx_ps[2], grade_lead_ps));
+      finish_run();
+    end
+  endtask
+
   function automatic int count_words(input string path);
     int          fd;
     int          words;
@@ -960,6 +1029,10 @@ module jicin_ec_tb;
       fail($sformatf("%s.param.hex: bad tag %h", prefix, param[4]));
       finish_run();
     end
+    rx_period = int'(param[1]);
+    tx_period = int'(param[2]);
+    tx_lead   = int'(param[3]);
+    check_timeline(prefix, 1'b1);
     take_model_id(prefix);
   endtask
 
@@ -1040,6 +1113,7 @@ module jicin_ec_tb;
                      param[0], param[1], param[2], param[3], param[4]));
       finish_run();
     end
+    check_timeline(prefix, 1'b0);
     take_model_id(prefix);
 
     span_ns = 0.0;
@@ -1053,7 +1127,7 @@ module jicin_ec_tb;
       end
       span_ns += (s.rx_count * real'(rx_period) + tx_lead) / 1000.0;
     end
-    watchdog_ns = 2.0 * span_ns + 200000.0;
+    watchdog_ns = 2.0 * span_ns + 200000.0 * time_scale;
     $display("case %s: %0d sessions, rx %0d ps, tx %0d ps, lead %0d ps",
              name, sessions, rx_period, tx_period, tx_lead);
   endtask
@@ -1062,20 +1136,21 @@ module jicin_ec_tb;
   // Resets
   // ==========================================================================
   // The resets fall after time 0 and before the first clock edge, so that
-  // every simulator sees the asynchronous assertion as an event.
+  // every simulator sees the asynchronous assertion as an event. Each is
+  // held for eight receive periods.
   task automatic reset_all();
-    #0.1;
+    #(0.1 * time_scale);
     core_rst_n = 1'b0;
     axi_rst_n  = 1'b0;
     rx_rst_n   = 1'b0;
     tx_rst_n   = 1'b0;
-    #(8 * 32.0);
+    #(8 * rx_period / 1000.0);
     @(negedge rx_clk) rx_rst_n = 1'b1;
     @(negedge tx_clk) tx_rst_n = 1'b1;
     @(axi_tick);
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
-    #(8 * 32.0);
+    #(8 * rx_period / 1000.0);
     @(axi_tick);
   endtask
 
@@ -1128,9 +1203,12 @@ module jicin_ec_tb;
     link_down_window = 1'b1;
   endtask
 
+  // The first reference edge comes six periods of the slower stream after
+  // the falling core_clk edge of the present cycle. The model's stamps
+  // count core_clk edges from that placement.
   task automatic start_streams();
     longint start_ps;
-    start_ps = now_ps() + 6 * ((rx_period > tx_period) ? rx_period : tx_period);
+    start_ps = core_edge_ps(core_cycle, 1'b1) + 6 * ((rx_period > tx_period) ? rx_period : tx_period);
     tx_source.start(start_ps,           session.tx_first, session.tx_count);
     rx_source.start(start_ps + tx_lead, session.rx_first, session.rx_count);
   endtask
@@ -2218,6 +2296,9 @@ module jicin_ec_tb;
         longint tenths;
         tenths = (10 * drain_cycles + drain_residuals / 2) / drain_residuals;
         $display("FIGURE cycles_per_sample %0d.%0d", tenths / 10, tenths % 10);
+        if (tenths > 10 * ACCEPT_CYCLES)
+          fail($sformatf("the backlog drained at %0d.%0d cycles per sample, at most %0d",
+                         tenths / 10, tenths % 10, ACCEPT_CYCLES));
       end
     end
   endtask
@@ -2781,25 +2862,27 @@ module jicin_ec_tb;
       fail("no +test=NAME given");
       finish_run();
     end
-    $display("test %s, core_clk period %0.5f ns", test_name, core_period_ns);
+    take_grade();
+    $display("test %s, core_clk period %0.5f ns, speed grade %0d", test_name, core_period_ns, grade);
 
-    // The converter clocks start off the core_clk edges.
+    // The converter clocks start off the core_clk edges, 7.76 and 24.76
+    // cycles after time 0.
     case (test_name)
       "workload", "backlog", "lag10", "span", "bulk", "slip", "fullscale",
       "linkdown", "overflow", "resets_data", "resets_ctrl": begin
         load_case(test_name);
-        rx_source.configure(rx_period, 7300);
-        tx_source.configure(tx_period, 23300);
+        rx_source.configure(rx_period, grade_ps(7300));
+        tx_source.configure(tx_period, grade_ps(23300));
         reset_all();
         reset_prelude();
         id_check("ID before the first session");
         run_sessions();
       end
       "regs": begin
-        watchdog_ns = 400000.0;
+        watchdog_ns = 400000.0 * time_scale;
         load_regs_param();
-        rx_source.configure(rx_period, 7300);
-        tx_source.configure(tx_period, 23300);
+        rx_source.configure(rx_period, grade_ps(7300));
+        tx_source.configure(tx_period, grade_ps(23300));
         reset_all();
         reset_prelude();
         run_regs();

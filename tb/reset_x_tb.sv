@@ -5,8 +5,41 @@
 
 module reset_x_tb;
 
-  localparam int CORE_HALF_PS      = 471;
-  localparam int CONVERTER_HALF_PS = 16000;
+  // ==========================================================================
+  // Speed grade
+  // ==========================================================================
+  // The grade is the one whose core_clk period +period_ns gives within 1%.
+  // Converter clocks run at 34 core_clk periods, and other times are grade
+  // 1's scaled by the ratio of the two core_clk periods.
+  localparam real GRADE_1_PERIOD_NS = 0.94118;
+  localparam real GRADE_2_PERIOD_NS = 0.84211;
+
+  real core_period_ns    = 0.0;
+  real time_scale        = 1.0;
+  int  grade             = 0;
+  int  core_half_ps      = 0;
+  int  converter_half_ps = 0;
+
+  initial begin : take_grade
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("RESET-X FAIL: no +period_ns=NS given");
+      $error("no +period_ns given");
+      $finish;
+    end
+    if (core_period_ns > 0.99 * GRADE_1_PERIOD_NS && core_period_ns < 1.01 * GRADE_1_PERIOD_NS)
+      grade = 1;
+    else if (core_period_ns > 0.99 * GRADE_2_PERIOD_NS && core_period_ns < 1.01 * GRADE_2_PERIOD_NS)
+      grade = 2;
+    else begin
+      $display("RESET-X FAIL: +period_ns=%0.5f is within 1%% of neither grade", core_period_ns);
+      $error("+period_ns of no grade");
+      $finish;
+    end
+    time_scale        = core_period_ns / GRADE_1_PERIOD_NS;
+    core_half_ps      = int'(core_period_ns * 500.0);
+    converter_half_ps = int'(34 * core_period_ns * 1000.0) / 2;
+    $display("core_clk period %0.5f ns, speed grade %0d", core_period_ns, grade);
+  end
 
   // ==========================================================================
   // Clocks and ports
@@ -18,19 +51,25 @@ module reset_x_tb;
 
   // axi_clk rises on every second core_clk rise, in the same process.
   initial begin
+    wait (grade != 0);
     forever begin
-      #(CORE_HALF_PS / 1000.0);
+      #(core_half_ps / 1000.0);
       core_clk = 1'b1;
       axi_clk  = ~axi_clk;
-      #(CORE_HALF_PS / 1000.0);
+      #(core_half_ps / 1000.0);
       core_clk = 1'b0;
     end
   end
 
-  initial forever #(CONVERTER_HALF_PS / 1000.0) rx_clk = ~rx_clk;
   initial begin
-    #7.3;
-    forever #(CONVERTER_HALF_PS / 1000.0) tx_clk = ~tx_clk;
+    wait (grade != 0);
+    forever #(converter_half_ps / 1000.0) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    wait (grade != 0);
+    #(7.3 * time_scale);
+    forever #(converter_half_ps / 1000.0) tx_clk = ~tx_clk;
   end
 
   logic        core_rst_n = 1'b1;
@@ -152,7 +191,8 @@ module reset_x_tb;
   // is judged from the point where its own reset has acted. The second
   // round asserts each reset alone with the rest of the block running.
   initial begin
-    #0.1;
+    wait (grade != 0);
+    #(0.1 * time_scale);
     $display("power-up: axi_rst_n, core_rst_n, rx_rst_n and tx_rst_n released in turn");
     core_rst_n = 1'b0;
     rx_rst_n   = 1'b0;
@@ -182,7 +222,8 @@ module reset_x_tb;
   end
 
   initial begin
-    #100000;
+    wait (grade != 0);
+    #(100000 * time_scale);
     $display("RESET-X FAIL: watchdog");
     $error("watchdog");
     $finish;

@@ -74,8 +74,8 @@ bench: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 	$(call BENCH_SUMMARY,$(BENCH_TESTS))
 
 # Four runs for continuous integration: the probe of the update edges and
-# the figure, both reference resets, the core and register resets with the
-# link-up flush, and the register test
+# the figure, the receive and reference resets, the core and register resets
+# with the link-up flush, and the register test
 bench-short: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_SHORT)))
 	$(call BENCH_SUMMARY,$(BENCH_SHORT))
 

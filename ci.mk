@@ -9,8 +9,9 @@ CI_JOBS         ?= 8
 
 # Each step is a make target of its own. A step passes on exit 0; the
 # summary line counts passed and failed steps.
-CI_STEPS        := ci-model ci-function ci-place ci-layout-check ci-spare-check \
-                   ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
+CI_STEPS        := ci-model ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
+                   ci-spare-check ci-equivalence ci-early ci-early-sg2 ci-reset-x ci-scan-shift \
+                   ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -44,6 +45,15 @@ ci-function:
 	signoff run signoff/jicin_ec.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function
 
+# Grade 2: a short bench run in Verilator, then lock, design and the twelve
+# runs of the bench by the sign-off command with the grade-2 design file
+ci-bench-sg2:
+	$(MAKE) --no-print-directory bench-short BENCH_GRADE=2
+
+ci-function-sg2:
+	signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench \
+	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function_sg2
+
 # ----------------------------------------------------------------------------
 # Flow through placement, with its own checks
 # ----------------------------------------------------------------------------
@@ -62,6 +72,11 @@ ci-equivalence:
 ci-early:
 	signoff run signoff/jicin_ec.toml --early $(CI_BUILD)/4_place.def \
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_early
+
+# The grade-2 constraints on the same placement, which is built at grade 1
+ci-early-sg2:
+	signoff run signoff/jicin_ec_sg2.toml --early $(CI_BUILD)/4_place.def \
+	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_early_sg2
 
 # ----------------------------------------------------------------------------
 # Own simulations and the failing cases of the own checks

@@ -41,7 +41,8 @@ is in ``model/``.
 2.1 Clocks
 ----------
 
-The block has four clocks. Each has its own reset.
+The block has four clocks. Each has its own reset. The periods below are
+those of speed grade 1, and section 2.5 gives those of grade 2.
 
 .. table:: Clocks
 
@@ -483,9 +484,9 @@ stamp with it: the write index ``w_a`` and the number ``c_a`` of core cycles
 since ``w`` last changed, saturated at 33. A stamp is the reference time of
 the sample's arrival in units of 1/34 of a reference sample, which is the
 nominal ratio of the two clocks. A reference sample counts in the stamp of a
-receive sample when its ``tx_clk`` edge comes at least 8 ns before the
-receive sample's ``rx_clk`` edge, and does not count when it comes 4 ns or
-more after it.
+receive sample when its ``tx_clk`` edge comes at least 8.5 core_clk cycles
+before the receive sample's ``rx_clk`` edge (8 ns at grade 1), and does not
+count when it comes 4.25 cycles or more after it (4 ns at grade 1).
 
 6.4 Re-centre
 -------------

@@ -249,8 +249,17 @@ its best verdict::
    SIGNOFF PARTIAL jicin_ec_sg2 (not signed off): 4 passed; not applicable: lock
 
 The lock item was not applicable, because no locked limits stand beside the
-clone. The same run of the grade-1 configuration on the grade-1 placement
-gave the same four passes and SIGNOFF PARTIAL. No item failed.
+working copy of the trial. The same run of the grade-1 configuration on the
+grade-1 placement gave the same four passes and SIGNOFF PARTIAL. No item
+failed. The grade-2 run was made again on the same DEF from the project's
+checkout, beside its locked files, at commit af1556d::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 11 s
+   PASS  constrained  19 of 19 items passed, 263 s
+   PASS  exceptions   3 of 3 items passed, 263 s
+   PASS  sdc          23 of 23 items passed, 264 s
+   SIGNOFF PARTIAL jicin_ec_sg2 (not signed off): 5 passed
 
 8 Worst paths read
 ==================

@@ -32,3 +32,9 @@ grade2_trial_g1_clock,adfa83a,clock,10.58,0.00,-119.82,,,5733.3,
 grade2_trial_sg2_clock,adfa83a,clock,12.80,0.00,-111.47,,,5826.5,
 grade2_trial_g1_early,adfa83a,early,,,,,,,
 grade2_trial_sg2_early,adfa83a,early,,,,,,,
+merged_g1_first,adfa83a,eco,11.58,0.00,-62.14,1,0,,53.80
+merged_g1_pad_lvt_end,adfa83a,eco,3.49,0.00,-1.79,1,,,
+merged_g1_pad_lvt_start,adfa83a,eco,1.17,0.00,-1.99,1,,,
+merged_g1_hold_takes_setup,adfa83a,eco,6.29,0.00,-6.29,,,,
+merged_g1_pad_slvt,76149c7,eco,3.24,0.00,2.80,1,0,,53.80
+merged_g1_signoff,af1556d,signoff,12.56,0.00,4.01,1,0,5849.4,53.80

@@ -1,18 +1,18 @@
 name,figure,value
 jicin_ec,bench_cycles_per_sample,33
-jicin_ec,cell_area_um2,5809.24
+jicin_ec,cell_area_um2,5849.39
 jicin_ec,core_area_um2,13548.9
 jicin_ec,die_area_um2,13548.9
 jicin_ec,excepted_endpoints,240
 jicin_ec,exceptions,38
-jicin_ec,hold_slack_ns,0.004678
+jicin_ec,hold_slack_ns,0.00401
 jicin_ec,max_delays_ns,10.9412
 jicin_ec,period_ns,0.94118
-jicin_ec,power_mw,90.2055
-jicin_ec,setup_slack_ns,0.009582
-jicin_ec,synth_cells,32159
-jicin_ec,timed_endpoints,27368
-jicin_ec,wire_length_um,194549
+jicin_ec,power_mw,90.0532
+jicin_ec,setup_slack_ns,0.012559
+jicin_ec,synth_cells,32155
+jicin_ec,timed_endpoints,27372
+jicin_ec,wire_length_um,196226
 jicin_ec_1_1,bench_cycles_per_sample,33
 jicin_ec_1_1,cell_area_um2,5892.61
 jicin_ec_1_1,core_area_um2,13548.9

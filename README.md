@@ -8,181 +8,145 @@ receive timing, six tap engines of 64 taps each (384 taps, 13 SRAM macros)
 form the echo estimate, and a timing loop steers the interpolator phase. The
 residual leaves on a 16-bit valid/ready port at 1.0625 GHz. The block is flat,
 with an L-shaped outline and a planned core_clk trunk that feeds one clock
-gate per region.
+gate per region. A second speed grade runs every clock 19/17 times faster
+(core_clk at 1.1875 GHz) with the same cycles at the ports.
 
-![Floorplan of jicin_ec release 2.0 as built: the L with its notch, the SRAM macros, the placement regions, the eight regional gates, the core_clk trunk and, in purple, the 24 spare clusters](doc/images/jicin_ec_floorplan.png)
+![Routed layout of the merged sources at speed grade 1 (commit af1556d), without the supply grid: the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_head_layout.png)
 
-The picture is drawn from the release 2.0 layout by `make
-doc-floorplan-image`, with the spare cells in their own colour. The routed
-layout is doc/images/jicin_ec_layout.png (`make layout-image`), and that of
-release 2.1 is doc/images/jicin_ec_2_1_layout.png (`make layout-image
-BUILD_DIR=build/metal LAYOUT_IMAGE=doc/images/jicin_ec_2_1_layout.png`).
+The picture is drawn from the layout of the closing run at grade 1 by `make
+layout-image LAYOUT_IMAGE=doc/images/jicin_ec_head_layout.png`. That layout
+is not a release. The floorplan picture of release 2.0, with the regions,
+gates, trunk and spare clusters, is doc/images/jicin_ec_floorplan.png, and
+the routed layout of release 2.0 is doc/images/jicin_ec_layout.png.
 
 ## Targets and results
 
-Release 1.0 is the first layout. Release 1.1 added one register, RES_POWER,
-a running mean of the squared residual, as a functional ECO on the routed
-release 1.0 layout with its placement frozen. Release 2.0 is the next base:
-the 1.1 function in the sources with a sequential square, laid out again in
-the same outline with the same pins, pin order, macros, modes, clocks, trunk
-and eight gates, and carrying 24 spare clusters for metal-only fixes.
-Release 2.1 is the first metal-only change on the routed 2.0 layout: it adds
-RES_POWER[31] VALID and reads ID 0x4A45_0604, with ten of the spare cells
-connected in M1 to M7 and no cell added, moved or resized. The
-table holds the specification's targets against the figures of each
-release's closing run and of the project's own checks on the same layout.
-Each release was built and signed off by `make signoff` with `--record` on
-a clean clone of its commit, and `--release` then judged the same build
-(runs/release_1_0.rst, runs/release_1_1.rst, runs/release_2_0.rst,
-runs/release_2_1.rst). Release 2.1 was made and judged in the same build as
-the 2.0 layout that it changes.
+Release 2.1 is the current release. The sources after it hold the 2.1
+function in the RTL itself, and the model, bench and constraints serve both
+speed grades. The table holds the specification's targets against release
+2.1, against the layout of these sources at grade 1 (the closing run of
+`make signoff` on a clean clone of `af1556d`, not a release) and against the
+grade-2 trial of the same RTL, which was placed and taken through the clock
+tree but not routed (runs/grade2_trial.rst). The figures of releases 1.0 to
+2.0 are in their run records (runs/release_*.rst).
 
-| Target | Specification | Release 1.0 (`7f4a14d`) | Release 1.1 (`6db514f`) | Release 2.0 (`2f74cab`) | Release 2.1 (`3c54af4`) | Check |
-|---|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +13.1 / +131.6 / +196.0 ps | +12.7 / +131.0 / +195.3 ps | +9.6 / +131.4 / +196.1 ps | +9.6 / +131.4 / +196.1 ps | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 ps | +33.4 / +19.4 / +11.2 ps | +33.4 / +19.4 / +11.2 ps | +32.0 / +18.5 / +9.7 ps | +32.0 / +18.5 / +9.7 ps | sign-off slack |
-| Setup and hold, shift | >= 0 ps | +3507 ps setup (SS), +10.2 ps hold (FF) | +3507 ps setup (SS), +10.2 ps hold (FF) | +3456 ps setup (SS), +4.7 ps hold (FF) | +3456 ps setup (SS), +4.7 ps hold (FF) | sign-off slack |
-| core_clk insertion delay | <= 350 ps | 256.5 to 282.3 ps at SS | 256.5 to 282.2 ps at SS | 256.1 to 288.7 ps at SS | 256.1 to 288.7 ps at SS (tree of 2.0) | own clock report |
-| core_clk skew | <= 80 ps | 25.7 ps over the block, 8.8 ps in a region | 25.8 ps over the block, 13.7 ps in a region | 32.6 ps over the block, 8.3 ps in a region | 32.6 ps over the block, 8.3 ps in a region | own clock report |
-| Gates on the trunk | all, none cloned | 8 of 8, no copies | 8 of 8, no copies | 8 of 8, no copies | 8 of 8, no copies | own clock report |
-| Enable slack, 8 gates, both modes, SS and FF | >= 0 ps | setup >= +621 ps, hold >= +81.8 ps | setup >= +619 ps, hold >= +81.9 ps | setup >= +610.2 ps, hold >= +77.9 ps | setup >= +610.2 ps, hold >= +77.9 ps | own enable check |
-| SLVT share | <= 25% | 11.9% | 12.2% | 14.9% | 14.9% | own SLVT check |
-| Die area | <= 13,800 um2 | 13,549 um2 | 13,549 um2 (frozen) | 13,549 um2 (same die and notch) | 13,549 um2 (frozen) | sign-off goals |
-| Utilization of the L | 53 +- 1% at the start | 53.6% at the floorplan | the floorplan of 1.0 | 53.84% at the floorplan, spares included | the floorplan of 2.0 | own layout check |
-| Static IR drop | <= 3% per rail | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.57% VSS | 1.81% VDD, 1.56% VSS | sign-off ir |
-| Throughput | <= 33 cycles per sample | 33.0 | 33.0 | 33.0 | 33.0 | bench, sign-off goals |
-| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 | 47 | RTL assertion |
-| Cells | 50,000 planned, ceiling 100,000 | 33,347 synthesized, 39,773 placed | 33,851 synthesized, 40,655 placed | 32,159 synthesized, 38,741 placed (288 of them spares) | 32,155 synthesized from the patched sources, 38,741 placed (those of 2.0) | sign-off size, placement |
-| Macros | 9 to 13 | 13 | 13 | 13, at the places of 1.0 | 13, as 2.0 | sign-off macros |
-| Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | none | none | 24 clusters, 288 cells (0.74% of the placed cells), 2 to 7 a region | 10 of 288 used, 278 free and tied | own spare check |
-| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Power (workload, TT) | | 90.0 mW, 69.1 mW in the macros | 90.1 mW, 69.1 mW in the macros | 90.2 mW, 69.1 mW in the macros | 89.9 mW, 69.0 mW in the macros (workload of the 2.1 bench) | sign-off power |
-| ECO: cells moved | 0 | | 0 | | | sign-off frozen, goals |
-| ECO: cells added | at most twice the estimate (2,200) | | 1,071 (189 removed, 0 resized) | | | sign-off frozen, goals |
-| Metal-only change: cells added, moved, resized | 0 each, M8 and M9 unchanged | | | | 0, 0, 0; M8, M9 and their vias unchanged | sign-off frozen, goals |
+| Target | Specification | Release 2.1 (`3c54af4`) | Merged sources, grade 1 (`af1556d`) | Grade-2 trial (`adfa83a`), after the tree | Check |
+|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | >= 0 ps | +9.6 / +131.4 / +196.1 ps | +12.6 / +131.7 / +197.1 ps | +12.5 ps at SS (estimate, placement parasitics) | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 ps | +32.0 / +18.5 / +9.7 ps | +29.6 / +17.6 / +9.8 ps | >= +10.0 ps at FF | sign-off slack |
+| Setup and hold, shift | >= 0 ps | +3456 ps setup (SS), +4.7 ps hold (FF) | +3453 ps setup (SS), +4.0 ps hold (FF) | hold -54.1 ps at FF (scan_in[1]), -72.0 ps (res_ready) | sign-off slack |
+| core_clk insertion delay | <= 350 ps | 256.1 to 288.7 ps at SS | 247.8 to 277.0 ps at SS | not routed | own clock report |
+| core_clk skew | <= 80 ps | 32.6 ps over the block, 8.3 ps in a region | 29.2 ps over the block, 7.2 ps in a region | not routed | own clock report |
+| Gates on the trunk | all, none cloned | 8 of 8, no copies | 8 of 8, no copies | not routed | own clock report |
+| Enable slack, 8 gates, both modes, SS and FF | >= 0 ps | setup >= +610.2 ps, hold >= +77.9 ps | setup >= +621.2 ps, hold >= +83.6 ps | not run | own enable check |
+| SLVT share | <= 25% | 14.9% | 15.15% | 18.3% after the tree | own SLVT check |
+| Die area | <= 13,800 um2 | 13,549 um2 (frozen) | 13,549 um2 (same die and notch) | same floorplan | sign-off goals |
+| Utilization of the L | 53 +- 1% at the start | the floorplan of 2.0 (53.84%) | 53.80% | 54.26%, outside the band | own layout check |
+| Static IR drop | <= 3% per rail | 1.81% VDD, 1.56% VSS | 1.81% VDD, 1.69% VSS | not run | sign-off ir |
+| Throughput | <= 33 cycles per sample | 33.0 | 33.0 at both grades | 33.0 (bench at grade 2) | bench, sign-off goals |
+| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 (same RTL) | RTL assertion |
+| Cells | 50,000 planned, ceiling 100,000 | 32,155 synthesized, 38,741 placed | 32,155 synthesized, 39,190 placed | 32,598 synthesized, 38,711 after the tree | sign-off size, placement |
+| Macros | 9 to 13 | 13 | 13, at the places of 2.0 | 13 | sign-off macros |
+| Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 10 of 288 used | 24 clusters, 288 cells, all free and tied | 24 clusters | own spare check |
+| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | not run | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches at grade 2 | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 at grade 2 | sign-off mutants |
+| Power (workload, TT) | | 89.9 mW, 69.0 mW in the macros | 90.1 mW, 69.0 mW in the macros | not run | sign-off power |
 
 ## Status
 
-All four releases are signed off. Release 2.1 (`3c54af4`) is the current
-release, and release 2.0 (`2f74cab`) the current base. The closing run of
-2.1 on a clean clone of `3c54af4`, `make signoff SIGNOFF_FLAGS=--record`,
-built 2.0 from nothing and judged it, then made 2.1 on that layout and
-judged it with signoff/jicin_ec_2_1.toml. It ended with exit 0 after
-`SIGNOFF PASS jicin_ec: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record` and `SIGNOFF PASS jicin_ec_2_1: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record`, with every own check
-passing on both layouts and each failing case failing as expected.
-`signoff run --release` on the same build then gave `SIGNOFF PASS jicin_ec:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
-`SIGNOFF PASS jicin_ec_2_1: 30 passed; not applicable: antenna, rebuilt,
-levels, faults`, each record check within the recorded figures. The 2.0
-layout of that build is the released one, byte for byte (DEF sha256
-8815db62...). `make metal-handoff` writes the 2.1 views and the marked
-spare map under build/metal/handoff, and its LEF has the size and the 182
-pins of 2.0's, shape for shape (runs/release_2_1.rst).
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off at their release commits
+(`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`). Release 2.1 is the current
+release, a metal-only change on the 2.0 layout. Their records are
+runs/release_1_0.rst to runs/release_2_1.rst.
 
-The 2.0 figures in the table are those of its own release run at
-`2f74cab`. That closing run on a clean clone, `make signoff
-SIGNOFF_FLAGS=--record`, ended with exit 0 after `SIGNOFF PASS jicin_ec: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-with every own check passing on the 2.0 layout and each of their failing
-cases failing as expected. `signoff run --release` on the same build then
-gave `SIGNOFF PASS jicin_ec: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, its record check within the recorded figures.
-`make handoff` writes the 2.0 views and the spare map under build/handoff;
-the LEF's size and its 182 pins equal release 1.0's
-(runs/release_2_0.rst). The figures of 1.0 and 1.1 are those of their own
-release runs (runs/release_1_0.rst, runs/release_1_1.rst). The status of
-each release is as follows.
+The sources at the head merge the 2.1 function into rtl/, tb/, model/ and
+the cases, which ends the 2.0 RTL freeze. ID still reads 0x4A45_0604, and
+release 3.0 will set 0x05. The metal-only flow of 2.1 has left the head. The
+constraints take the speed grade (`SPEED_GRADE` 1 or 2) from one file per
+mode, signoff/jicin_ec_sg2.toml judges grade 2 with its locked limits, and
+the bench takes its grade from the core_clk period that it is given and
+reads the grade's own cases (tests/cases/sg2 at grade 2).
 
-- Release 1.0: closed; open only the common items below. It has no spare
-  cells, so any change needs base layers.
-- Release 1.1: closed; its bench checked RES_POWER against its own sum after
-  the first event of a run, and its layout changed base layers. Release 2.0
-  replaces it in place.
-- Release 2.0: closed against every target of the table; open are the
-  common items below. Release 2.1 replaces it in place.
-- Release 2.1: closed against every target of the table and the goals of a
-  metal-only change (no cell added, moved or resized; M8, M9 and their vias
-  unchanged); open are the common items below and its own weaknesses.
+- Merged sources at grade 1: closed as a layout, not a release. The closing
+  run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of `af1556d`
+  ended with exit 0 after `SIGNOFF PASS jicin_ec: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record`, every own
+  check passing and each failing case failing as expected. The grade-2
+  function checks of the same run (lock, design, bench, coverage, mutants)
+  ended with `SIGNOFF PARTIAL jicin_ec_sg2 (not signed off): 5 passed`
+  (runs/merged_grade1.rst). The commits after `af1556d` change documents and
+  records only.
+  Shift hold first missed by 62.1 ps at SS (43.0 ps at FF) on 18 res_ready
+  endpoints. The routed stage now pads such misses on their short branches.
+- Grade 2: in progress. Step 1 (this state) has the bench, model, cases,
+  constraints and configuration of both grades, and the trial of
+  runs/grade2_trial.rst. The early run of the grade-2 configuration on the
+  trial placement gave SIGNOFF PARTIAL with 5 passed, lock included, and no
+  item failed. The trial found the
+  synthesized netlist too large for the band (54.26% at the start, 30.0 um2
+  over 54%), shift hold at FF missed at the core_clk scan inputs (-35.9 to
+  -54.1 ps) and at res_ready (-72.0 ps), and setup met after the tree only
+  by 93 um2 of repair and an SLVT share of 18.3%. Step 2 pipelines the RTL
+  within the cycle budget (the record's section 9 proposes the changes, with
+  their cycles and areas) under the bench as it now stands, which is then
+  locked.
 
-The own scripts are the clock report per region (with the spare flops among
-the sinks), the enable slack at every gate, the SLVT share, the layout check
-of the floorplan, outline and scan targets on the routed DEF, the spare
-check of the routed DEF against the committed spare map, the scan shift
-simulation through every chain of the final netlist and the four-state reset
-simulation. Each ran on the layout of its release in the closing run. On
-the 2.1 layout the spare check compares against the 2.0 map marked with
-the ten used spares and the ECO list, and the four-state reset runs on the
-patched sources.
-
-RTL freeze for release 2.0 is declared at commit `e939ca9`: the layout
-called for no RTL change after it, and rtl/ and design.json have not changed
-since. Release 2.1 keeps that freeze: its change is eco/release_2_1.patch,
-applied by make to a copy of the sources under build/metal/src, with the
-model, bench and vectors of 2.1.
-
-Open items and weaknesses, in every release unless named:
+Open items and weaknesses:
 
 - One mutant survives (the reset of engine 2's clear-write register, number
-  93 in the 2.0 and 2.1 draws): it moves only a macro's address and data pins while
+  93), at both grades. It moves only a macro's address and data pins while
   its write enable is low, so no port or register shows it. It is listed in
   signoff/pending with the reason. The mutant bars are met with it.
 - The SRAM macros are fakeram views with typical timing and power only and no
   layout, so every figure that rests on them (macro paths, macro power and
-  the drop) is an estimate. The DRC deck ran on 36 of the die's 150 windows
-  in each closing run, as the sign-off command draws them.
-- The margin is narrowest on the inputs timed in both modes. In releases
-  2.0 and 2.1 that is +9.6 ps of setup at SS on `scan_in[1]` and +4.7 ps of
-  hold at FF in shift on `scan_in[0]` (release 1.1: +12.7 ps on `scan_in[0]`
-  and +10.2 ps on `scan_in[4]`); the rebuilt tree's later mean arrival, from
-  which the port budgets count, took 5.5 ps of that hold. The trunk runs at twice the spacing but not twice the
-  width, which the kit's M5 and M6 width tables do not allow.
-- The bench compares the residuals and RES_POWER with the model over whole
-  runs, through link events, receive gaps and every reset alone, and fails a
-  run in which any RES_POWER read is judged against anything else. The model
-  takes each event at the receive sample where the bench places it, so an
-  event moved in the bench fails the run until the model is given the new
-  sample (tests/cases/README.rst, section 3).
-- Release 1.1 changed base layers, because release 1.0 carries no spare
-  cells. Release 2.1 is the first metal-only change, on release 2.0. The
-  ECO scripts that copy a netlist's cones (flow/eco_cones.py,
-  flow/eco_function.tcl, flow/eco_frozen.py) are kept for a change that
-  needs new cells and were last run for release 1.1.
-- Release 2.1: VALID is held in a spare flop that no scan chain reaches, so
-  scan tests do not cover it or its three set gates (integration notes,
-  section 11). The bench reads RES_POWER at u(1) after one core reset and
-  at u(1) + 1 after another in every run, never both after one reset,
-  because the slave takes one read at a time and two accepts are at least
-  four core_clk edges apart; a steady-state read that happens to fall on
-  u(1) also satisfies the per-reset check. Held reads always present a
-  different next address, and a held STATUS read is checked for stability
-  and response, not for its value. Three of the bench's bookkeeping guards
-  were not seen to fail on a bad input (the register test's parameter tag,
-  the first update's edge after a core reset, the end of the held reads of
-  the register test). The mapping's functions are proved by a lane
-  simulation and by sign-off equiv and rtl; its choice of the nearest
-  cluster counts the distance to the gate that it feeds, not the routed
-  length.
+  the drop) is an estimate. The DRC deck ran on the windows that the
+  sign-off command draws, not on the whole die.
+- The margins of the inputs timed in both modes are narrow at grade 1:
+  +12.6 ps of func setup at SS on `scan_in[3]` and +4.0 ps of shift hold at
+  FF on `scan_in[1]`. res_ready keeps +15.6 ps and +8.5 ps. It fans out to
+  the output stage through a cone whose short and long branches differ by
+  about four gates, and its shift hold is met only by the pads of the routed
+  stage (57 cells). Step 2 registers res_ready at the pin.
+- The rtl check of the sign-off command proves 19,492 of its 20,481 compare
+  points; 989 engine accumulator bits rest on 20,000 random cycles, as its
+  note says.
+- The model's stamps follow how the bench places its streams (the first
+  reference edge six periods of the slower stream after a falling core_clk
+  edge), so a change of that placement needs new cases. Only the design
+  files' exact periods are sure to pass: another period within 1% selects
+  the grade but can move a stamp. At grade 2 the link-up of test=linkdown at
+  sample 2245 is flushed 27.02 cycles ahead, the closest of any case, and at
+  grade 1 a reference edge of test=resets_ctrl lies 5.7 ps from a core_clk
+  edge. A delay of the period start by two cycles still passes at grade 2,
+  so the bench's latency bound of 52 cycles leaves two cycles over the RTL's
+  47 plus the crossing.
+- The bench reads RES_POWER at u(1) after one core reset and at u(1) + 1
+  after another, never both after one reset, because the slave takes one
+  read at a time. Held reads always present a different next address, and a
+  held STATUS read is checked for stability and response, not its value.
+- The grade-2 figures of the trial are placement estimates; no grade-2
+  layout was routed or judged by a whole sign-off run.
+- The scripts that copy a netlist's cones for a functional ECO
+  (flow/eco_cones.py, flow/eco_function.tcl, flow/eco_frozen.py) were last
+  run for release 1.1 and have no make rule at the head.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
-| doc/ | specification (with the trunk as built), interface, integration notes (pins, exceptions, views), design review |
-| doc/generated/ | tables written from the final layout by `make docs-generated`, the spare map by `make spare-map`, and the 2.1 map marked with the used spares by `make metal-spare-map` |
+| doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
+| doc/generated/ | tables and the spare map written from the release 2.0 layout by `make docs-generated` and `make spare-map` |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
-| tb/, bench.mk | self-checking testbench (twelve runs) and the four-state reset check |
+| tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |
-| model/ | bit-exact reference model, echo scenario generator and vector generator |
-| tests/cases/ | vectors and the failing cases of the project's own checks |
-| constraints/ | SDC by mode (func, shift) |
-| flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports, and the cone-copy scripts kept for a later functional ECO |
+| model/ | bit-exact reference model with each grade's timeline, echo scenario generator and vector generator |
+| tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, and the failing cases of the project's own checks |
+| constraints/ | SDC by mode (func, shift), with the grade's periods and budgets |
+| flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports |
 | tools/ | tool commands, the synthesis script and notes on the tools and their versions |
-| signoff/ | sign-off configurations of releases 2.0 and 2.1, the shared settings, the locked limits and the pending list |
-| eco/, metal.mk | release 2.1: the patch of the sources, and the rules that make and judge the metal-only change on the 2.0 layout |
+| signoff/ | sign-off configurations of grade 1 (jicin_ec.toml) and grade 2 (jicin_ec_sg2.toml), the shared settings, the locked limits and the pending list |
+| design.json, design_sg2.json | design files of grade 1 and grade 2 (periods and cases) |
 | runs/ | run table, sign-off figures and records |
 
 ## Building and testing
@@ -196,42 +160,32 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, lock, design, bench, coverage and mutants, the flow through placement with the layout check and the spare check, equivalence without the spares, early sign-off, reset and scan simulations, failing cases of the own checks (the spare check's two among them), the bench on the patched 2.1 sources, the 2.1 mapping's failing case and the mapping applied to the placed 2.0 layout with the spare check |
-| `make bench` | the twelve bench runs in Verilator (`make bench-sim` in the simulator) |
-| `make final` | every stage to GDS under build/flow |
-| `make signoff` | a clean rebuild of 2.0 to GDS, its whole sign-off, the own checks and their failing cases, then 2.1 made on that layout, its whole sign-off and its own checks |
-| `make metal-bench` | the patched copy of the sources under build/metal/src, its model tests and the twelve bench runs |
-| `make metal-synth` | synthesis of the patched copy (build/metal/synth.v) |
-| `make metal-layout` | release 2.1 under build/metal: the mapping onto spares (eco_list.csv) and the connections routed on the 2.0 layout, with the path report of the new nets |
-| `make metal-checks` | the own checks of the 2.1 layout and the four-state reset of the patched sources |
-| `make metal-handoff` | the 2.1 views and the marked spare map under build/metal/handoff, and the LEF compared with 2.0's |
-| `make metal-spare-map` | doc/generated/spare_map_2_1.csv, the spare map with a used column |
-| `make checks` | the own checks of the final layout, the spare check among them |
+| `make ci` | model tests, lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades, reset and scan simulations, failing cases of the own checks |
+| `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2; `make bench-sim` in the simulator) |
+| `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
+| `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |
+| `make final` | every stage to GDS under build/flow, at grade 1 (`SPEED_GRADE=2` for the grade-2 constraints) |
+| `make signoff` | a clean rebuild to GDS at grade 1, its whole sign-off, the own checks and their failing cases, and the function checks of the grade-2 configuration |
+| `make checks` | the own checks of the final layout |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode and the spare map under build/handoff |
 | `make docs-generated` | the trunk, pin and clock tables and the floorplan picture from the final layout |
-| `make spare-map` | the spare map from the final DEF |
 
-The release bars are judged on the same build after the closing run:
+The grade-2 function checks and the trial are run as follows:
 
+    signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants --out build/signoff/sg2_early
+    make place clock BUILD_DIR=build/sg2 SPEED_GRADE=2
+    signoff run signoff/jicin_ec_sg2.toml --early build/sg2/4_place.def --out build/signoff/sg2_early_trial
+
+A release is built from its release commit, on a clean clone with an empty
+build folder:
+
+    git checkout 3c54af4     # release 2.1: rebuilds 2.0, then makes 2.1 on it
     make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/jicin_ec.toml --release --out build/signoff/release
-    signoff run signoff/jicin_ec_2_1.toml --release --out build/signoff/release_2_1
-    make handoff metal-handoff
 
-Release 2.0 alone is built from its release commit in the same way
-(`git checkout 2f74cab`, then the first two commands).
-
-Releases 1.0 and 1.1 are built from their release commits with the same
-locked limits (signoff/jicin_ec.limits.toml has not changed since 1.0), each
-on a clean clone with an empty build folder:
-
-    git checkout 7f4a14d     # release 1.0
-    make signoff SIGNOFF_FLAGS=--record
-    make handoff
-
-    git checkout 6db514f     # release 1.1: rebuilds 1.0, then its ECO
-    make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/jicin_ec_1_1.toml --release --out build/signoff/release_1_1
-    make eco-handoff
-
+The same holds for 2.0 (`2f74cab`), 1.1 (`6db514f`, then `make eco-handoff`)
+and 1.0 (`7f4a14d`). The sign-off of an older commit compares the project
+with the locked files of its own time. The lock now also holds the limits of
+grade 2, which no older commit has, and after step 1 it will hold the bench,
+so the lock item of such a run fails unless it is given the lock of that
+release's time. The checks of the layout do not depend on it.

@@ -10,8 +10,7 @@ CI_JOBS         ?= 8
 # Each step is a make target of its own. A step passes on exit 0; the
 # summary line counts passed and failed steps.
 CI_STEPS        := ci-model ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
-                   ci-spare-check ci-equivalence ci-early ci-early-sg2 ci-reset-x ci-scan-shift \
-                   ci-check-cases
+                   ci-spare-check ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -69,14 +68,18 @@ ci-spare-check:
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence equivalence-test BUILD_DIR=$(CI_BUILD)
 
-ci-early:
-	signoff run signoff/jicin_ec.toml --early $(CI_BUILD)/4_place.def \
-	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_early
+# The grade-2 constraints are judged on the same placement, which is built at
+# grade 1. The two runs go side by side, and the step fails if either does.
+CI_EARLY_JOBS   ?= 6
 
-# The grade-2 constraints on the same placement, which is built at grade 1
-ci-early-sg2:
+ci-early:
+	status=0; \
+	signoff run signoff/jicin_ec.toml --early $(CI_BUILD)/4_place.def \
+	  -j $(CI_EARLY_JOBS) --out $(CI_SIGNOFF)/ci_early > $(CI_BUILD)/early.log 2>&1 & grade_1=$$!; \
 	signoff run signoff/jicin_ec_sg2.toml --early $(CI_BUILD)/4_place.def \
-	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_early_sg2
+	  -j $(CI_EARLY_JOBS) --out $(CI_SIGNOFF)/ci_early_sg2 > $(CI_BUILD)/early_sg2.log 2>&1 & grade_2=$$!; \
+	wait $$grade_1 || status=1; wait $$grade_2 || status=1; \
+	cat $(CI_BUILD)/early.log $(CI_BUILD)/early_sg2.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Own simulations and the failing cases of the own checks

@@ -75,8 +75,8 @@ reads the grade's own cases (tests/cases/sg2 at grade 2).
   check passing and each failing case failing as expected. The grade-2
   function checks of the same run (lock, design, bench, coverage, mutants)
   ended with `SIGNOFF PARTIAL jicin_ec_sg2 (not signed off): 5 passed`
-  (runs/merged_grade1.rst). The commits after `af1556d` change documents and
-  records only.
+  (runs/merged_grade1.rst). The commits after `af1556d` change documents,
+  records and CI only.
   Shift hold first missed by 62.1 ps at SS (43.0 ps at FF) on 18 res_ready
   endpoints. The routed stage now pads such misses on their short branches.
 - Grade 2: in progress. Step 1 (this state) has the bench, model, cases,

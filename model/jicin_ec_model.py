@@ -24,9 +24,10 @@ WINDOW_LOW   = 4
 WINDOW_HIGH  = 508
 
 # ID register: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release (0x01 for
-# release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for 2.1).
+# release 1.0, 0x02 for release 1.1, 0x03 for release 2.0, 0x04 for 2.1 and
+# 0x05 for 3.0).
 ID_TAG       = 0x4A45
-RELEASE      = 0x04
+RELEASE      = 0x05
 ID_VALUE     = (ID_TAG << 16) | (ENGINES << 8) | RELEASE
 
 # RES_POWER: running mean of the squared residual (release 1.1), updated

@@ -562,8 +562,8 @@ def test_bench_start_places_the_streams_mid_cycle():
 # ID and RES_POWER
 # ----------------------------------------------------------------------------
 def test_id_value_of_release_2_1():
-    assert ID_VALUE == 0x4A45_0604
-    assert (ID_VALUE >> 16, (ID_VALUE >> 8) & 0xFF, ID_VALUE & 0xFF) == (0x4A45, ENGINES, 0x04)
+    assert ID_VALUE == 0x4A45_0605
+    assert (ID_VALUE >> 16, (ID_VALUE >> 8) & 0xFF, ID_VALUE & 0xFF) == (0x4A45, ENGINES, 0x05)
 
 
 def test_id_in_every_parameter_file():

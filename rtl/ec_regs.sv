@@ -77,7 +77,7 @@ module ec_regs #(
   localparam logic [9:0] REG_PERIODS    = 10'h00B;
   localparam logic [9:0] REG_RES_POWER  = 10'h00C;
 
-  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h04};
+  localparam logic [31:0] ID_VALUE   = {16'h4A45, 8'(ENGINES), 8'h05};
   localparam logic [2:0]  SPAN_MAX   = 3'(ENGINES);
   localparam logic [8:0]  BULK_MIN   = 9'd8;
   localparam logic [8:0]  BULK_MAX   = 9'd488;

@@ -22,8 +22,8 @@ module jicin_ec_tb;
   localparam logic [11:0] ADDR_PERIODS    = 12'h02C;
   localparam logic [11:0] ADDR_RES_POWER  = 12'h030;
 
-  // Release 2.1: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x04
-  localparam logic [31:0] ID_VALUE        = 32'h4A45_0604;
+  // Release 3.0: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x05
+  localparam logic [31:0] ID_VALUE        = 32'h4A45_0605;
   localparam int          ENGINES         = 6;
 
   // RES_POWER: [31] VALID, [30] reads 0, [29:0] P
@@ -999,7 +999,7 @@ module jicin_ec_tb;
   task automatic take_model_id(input string prefix);
     id_model = param[5];
     if (id_model !== ID_VALUE) begin
-      fail($sformatf("%s.param.hex: the model's ID is 0x%08h, release 2.1 has 0x%08h",
+      fail($sformatf("%s.param.hex: the model's ID is 0x%08h, release 3.0 has 0x%08h",
                      prefix, id_model, ID_VALUE));
       finish_run();
     end

@@ -102,8 +102,9 @@ accepted.
 5 Registers
 ===========
 
-The table lists the registers of release 2.1. Release 2.0 differs only in
-ID[7:0] (0x03) and in RES_POWER[31], which reads 0 there (section 8).
+The table lists the registers of the head of the sources, which opens
+release 3.0 (not yet made). Release 2.1 differs only in ID[7:0] (0x04), and
+release 2.0 also in RES_POWER[31], which reads 0 there (section 8).
 Reserved bits read as 0 and ignore writes. Writes to a read-only register are ignored and get OKAY.
 
 .. table:: Register map
@@ -111,7 +112,7 @@ Reserved bits read as 0 and ignore writes. Writes to a read-only register are ig
    =======  ===========  ======  ============  ============================================================
    Offset   Name         Access  Default       Fields
    =======  ===========  ======  ============  ============================================================
-   0x000    ID           RO      0x4A45_0604   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x04)
+   0x000    ID           RO      0x4A45_0605   [31:16] 0x4A45, [15:8] ENGINES (6), [7:0] release (0x05)
    0x004    CTRL         RW      0             [0] LINK_UP, [1] CLEAR, [2] ADAPT, [3] LOOP
    0x008    SPAN         RW      6             [2:0] engines in use, 1 to ENGINES (6)
    0x00C    BULK_DELAY   RW      64            [8:0] reference samples, 8 to 488
@@ -158,8 +159,9 @@ STATUS
 
 ID
    ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1,
-   0x03 for release 2.0 and 0x04 for release 2.1. The ID word of release 2.1
-   is 0x4A45_0604.
+   0x03 for release 2.0, 0x04 for release 2.1 and 0x05 for release 3.0. The
+   head of the sources reads 0x4A45_0605, the ID word of release 3.0, which
+   is not yet made.
 
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
@@ -300,4 +302,5 @@ table gives what changed at the registers.
                           link-down waits for the last update
    2.1      0x04          RES_POWER[31] VALID (section 5); ID 0x4A45_0604             metal-only change on 2.0: M1 to M7
                                                                                       and their vias, with spare cells
+   3.0      0x05          ID 0x4A45_0605; opened at the head, not yet made            new layout of both speed grades
    =======  ============  ==========================================================  =====================================

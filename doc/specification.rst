@@ -108,8 +108,14 @@ converter clock edge after the release at the earliest. A sample offered on
 an earlier edge is dropped without a flag.
 
 The receive FIFO is 16 samples deep and the reference FIFO 8 samples deep. A
-receive sample becomes visible at the core side 2 to 4 ``core_clk`` cycles
-after the ``rx_clk`` edge that writes it. A receive sample that arrives while
+receive sample becomes visible at the core side in the ``core_clk`` cycle
+that begins at the third rising edge of ``core_clk`` after the ``rx_clk``
+edge that writes it. The first of these edges takes the new write pointer
+into its two-flop synchronizer, the second takes it out, and the third sets
+the FIFO's visible flag. This cycle is the visible cycle of the sample, from
+which latency is counted (section 5.2). When the ``rx_clk`` edge falls inside
+the setup and hold window of the first synchronizer flop, the sample can be
+taken one ``core_clk`` edge later, and its visible cycle moves with it. A receive sample that arrives while
 the receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while the
 link is active (UP or DRAIN). The reference FIFO is emptied by the core as
 samples arrive. A reference sample that arrives while the reference FIFO is
@@ -967,6 +973,8 @@ Release 2.1 is the first such change (section 14).
                    clusters, same outline, pins, macros, clocks and trunk
    2.1      0x04   RES_POWER[31] VALID, by a metal-only change on the 2.0
                    layout with 10 of its spare cells
+   3.0      0x05   speed grade 2 on one new layout of both grades; opened
+                   at the head of the sources, not yet made
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -998,8 +1006,9 @@ input that carries it onto the tie net of the nearest cluster (E3). No port net 
 keeps its hold chain.
 
 After release 2.1 its function became part of the sources: the RTL holds
-VALID as a register of the RES_POWER unit, ID[7:0] reads 0x04 until release
-3.0 sets 0x05, and the metal-only flow of 2.1 left the build. Releases 1.0 to
+VALID as a register of the RES_POWER unit, and the metal-only flow of 2.1
+left the build. The head reads ID[7:0] = 0x05 (0x4A45_0605), the ID of
+release 3.0, which is opened but not yet made. Releases 1.0 to
 2.1 are built from their release commits. Layouts of these sources before
 release 3.0, at grade 1 or in the grade-2 trial, are not releases.
 

@@ -60,9 +60,11 @@ Releases 1.0, 1.1, 2.0 and 2.1 are signed off at their release commits
 release, a metal-only change on the 2.0 layout. Their records are
 runs/release_1_0.rst to runs/release_2_1.rst.
 
-The sources at the head merge the 2.1 function into rtl/, tb/, model/ and
-the cases, which ends the 2.0 RTL freeze. ID still reads 0x4A45_0604, and
-release 3.0 will set 0x05. The metal-only flow of 2.1 has left the head. The
+The head is release 3.0 opened, with ID 0x05: the RTL, model, bench and
+the cases of both grades read 0x4A45_0605 (`9fccd0f`), and release 3.0 is
+not yet made. The bench is not yet ready for its lock. The sources merge the
+2.1 function into rtl/, tb/, model/ and the cases, which ended the 2.0 RTL
+freeze, and the metal-only flow of 2.1 has left the head. The
 constraints take the speed grade (`SPEED_GRADE` 1 or 2) from one file per
 mode, signoff/jicin_ec_sg2.toml judges grade 2 with its locked limits, and
 the bench takes its grade from the core_clk period that it is given and
@@ -93,6 +95,16 @@ reads the grade's own cases (tests/cases/sg2 at grade 2).
   locked.
 
 Open items and weaknesses:
+
+- The bench work that must precede its lock is open: the latency bound of
+  48 cycles from the visible cycle (the specification now defines that
+  cycle exactly, but the bench still bounds a residual at 52 cycles after
+  its rx_clk edge, so a residual at 49 cycles from its visible cycle can
+  pass), settings written while periods run (no run writes MU_SHIFT, STEP,
+  LOOP_GAIN or CTRL.ADAPT and CTRL.LOOP while periods run), the planted
+  faults of step 2 as sign-off fault entries (none exist yet), and the
+  RES_POWER and held-read weaknesses listed below. Review findings DR-27 to
+  DR-31 of step 2 are not yet in doc/design_review.rst.
 
 - One mutant survives (the reset of engine 2's clear-write register, number
   93), at both grades. It moves only a macro's address and data pins while

@@ -113,7 +113,9 @@ that begins at the third rising edge of ``core_clk`` after the ``rx_clk``
 edge that writes it. The first of these edges takes the new write pointer
 into its two-flop synchronizer, the second takes it out, and the third sets
 the FIFO's visible flag. This cycle is the visible cycle of the sample, from
-which latency is counted (section 5.2). When the ``rx_clk`` edge falls inside
+which latency is counted (section 5.2). An ``rx_clk`` edge at the same
+instant as a rising ``core_clk`` edge counts as after it, so the visible
+cycle then begins at the fourth rising edge counted from that one. When the ``rx_clk`` edge falls inside
 the setup and hold window of the first synchronizer flop, the sample can be
 taken one ``core_clk`` edge later, and its visible cycle moves with it. A receive sample that arrives while
 the receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while the

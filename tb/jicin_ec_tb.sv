@@ -272,6 +272,7 @@ module jicin_ec_tb;
     if (finished) return;
     finished = 1'b1;
     power_summary();
+    latency_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -318,6 +319,7 @@ module jicin_ec_tb;
   always @(posedge rx_clk) begin
     if (rx_valid === 1'b1 && rx_offered < DEPTH) begin
       rx_edge_cycle[rx_offered] = core_cycle;
+      note_visible_cycle(rx_offered);
       rx_offered++;
     end
   end
@@ -352,20 +354,40 @@ module jicin_ec_tb;
     got_count++;
   endfunction
 
-  // Outputs are judged once a reset has seen four edges of its clock,
-  // because the netlist runs start from random states and the residual
-  // stage sits behind a clock gate that opens during the reset.
+  // The first core_clk rise after core_rst_n falls resets the output stage,
+  // so res_valid is 0 from the cycle that this rise begins, through the cycle
+  // that begins at the first rise with core_rst_n high. A residual offered
+  // in the cycle in which core_rst_n falls is lost, not transferred. At
+  // power-up the clock gate in front of the output stage is unknown until
+  // that first rise, so res_valid is judged from the second one.
+  bit          core_reset_fell  = 1'b0;
+  bit          core_power_up    = 1'b0;
+  bit          valid_must_be_low = 1'b0;
+  bit          transfer_last    = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = 1'b1;
+    core_power_up   = core_cycle == 0;
+  end
+
   always @(posedge core_clk) begin
     power_reset_edge();
-    if (core_rst_n !== 1'b1) begin
+    if (valid_must_be_low && res_valid !== 1'b0)
+      fail($sformatf("res_valid is %b in cycle %0d of a core reset, where it must be 0 (rise %0d after core_rst_n fell)",
+                     res_valid, core_cycle, core_reset_edges));
+    if (res_ready !== 1'b1) ready_low_cycle = core_cycle;
+
+    if (core_reset_fell || core_rst_n !== 1'b1) begin
+      if (core_reset_fell) core_reset_edges = 0;
+      core_reset_fell   = 1'b0;
       core_reset_edges++;
-      hold_pending = 1'b0;
-      if (core_reset_edges >= 4) begin
-        core_judged = 1'b1;
-        if (res_valid !== 1'b0) fail($sformatf("res_valid is %b during a core reset", res_valid));
-      end
+      valid_must_be_low = core_reset_edges >= (core_power_up ? 2 : 1);
+      if (valid_must_be_low) core_judged = 1'b1;
+      hold_pending      = 1'b0;
+      valid_last_edge   = 1'b0;
+      transfer_last     = 1'b0;
     end else begin
-      core_reset_edges = 0;
+      valid_must_be_low = 1'b0;
       if (core_judged) begin
         if ($isunknown(res_valid)) begin
           fail("res_valid is unknown");
@@ -375,18 +397,106 @@ module jicin_ec_tb;
                            $signed(held_data), res_valid, $signed(res_data)));
           if (res_valid === 1'b1 && link_down_window)
             fail("res_valid is high while the link is down");
+          if (res_valid === 1'b1 && (valid_last_edge !== 1'b1 || transfer_last)) note_offer();
           if (res_valid === 1'b1 && res_ready === 1'b1) begin
             if ($isunknown(res_data)) fail("res_data is unknown at a transfer");
             else power_transfer(res_data);
+            judge_visible_latency();
             record_residual(res_data);
           end
-          hold_pending = (res_valid === 1'b1) && (res_ready !== 1'b1);
-          held_data    = res_data;
+          hold_pending    = (res_valid === 1'b1) && (res_ready !== 1'b1);
+          transfer_last   = (res_valid === 1'b1) && (res_ready === 1'b1);
+          held_data       = res_data;
           valid_last_edge = res_valid;
         end
       end
     end
   end
+
+  // ==========================================================================
+  // Latency from the visible cycle
+  // ==========================================================================
+  // A receive sample is visible in the core_clk cycle that begins at the
+  // third rise after its rx_clk edge. The edge times come from the bench's
+  // own clocks, and an rx_clk edge at the instant of a rise counts as after
+  // that rise. A cycle is numbered by the rise that begins it, which is the
+  // value of core_cycle during the cycle.
+  //
+  // The specification starts the period of receive sample i in its visible
+  // cycle when the period of sample i - 1 did so too, or when residual
+  // i - 1 left at least 34 cycles earlier, and when residual i - 2 left at
+  // least four cycles earlier. The four cycles leave room for a count of
+  // outstanding residuals that sees each accept through registers.
+  // Residual i is judged when its period started
+  // so, it belongs to sample i, and res_ready was high from the visible
+  // cycle to its first res_valid cycle. A backlog thus ends the judging
+  // until the residuals catch up with the samples.
+  localparam int VISIBLE_RISES   = 3;
+  localparam int VISIBLE_LATENCY = 48;
+
+  longint rx_visible_cycle [DEPTH];
+  longint offer_cycle       = -1;
+  longint ready_low_cycle   = -1;
+  bit     latency_mapped    = 1'b0;
+  bit     latency_chain     = 1'b0;
+  int     latency_judged    = 0;
+  longint latency_max       = -1;
+  int     first_offers      = 0;
+  int     first_offers_low  = 0;
+
+  // Rises of core_clk at or before at_ps
+  function automatic longint core_rises_by(input longint at_ps);
+    longint k;
+    k = longint'($floor(real'(at_ps) / (core_period_ns * 1000.0)));
+    while (k > 0 && core_edge_ps(k, 1'b0) > at_ps) k--;
+    while (core_edge_ps(k + 1, 1'b0) <= at_ps) k++;
+    return k;
+  endfunction
+
+  // The time goes through a variable, because Verilator takes $realtime in
+  // an expression as a whole number of time units.
+  function automatic void note_visible_cycle(input int sample);
+    realtime now;
+    now = $realtime;
+    rx_visible_cycle[sample] = core_rises_by(longint'(now * 1000.0)) + VISIBLE_RISES;
+  endfunction
+
+  // First res_valid cycle of the residual at the port, and whether
+  // res_ready is low in it
+  function automatic void note_offer();
+    offer_cycle = core_cycle;
+    first_offers++;
+    if (res_ready !== 1'b1) first_offers_low++;
+  endfunction
+
+  // Called at a transfer, before record_residual
+  function automatic void judge_visible_latency();
+    longint visible;
+    longint latency;
+    bit     on_time;
+    on_time = 1'b0;
+    if (latency_mapped && got_count < rx_offered && offer_cycle >= 0) begin
+      visible = rx_visible_cycle[got_count];
+      on_time = (got_count < 2 || got_cycle[got_count - 2] + 4 <= visible) &&
+                (got_count < 1 || latency_chain || got_cycle[got_count - 1] + 34 <= visible);
+    end
+    latency_chain = on_time;
+    if (!on_time || ready_low_cycle >= visible) return;
+
+    latency = offer_cycle - visible;
+    latency_judged++;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > VISIBLE_LATENCY)
+      fail($sformatf("residual %0d left %0d cycles after its visible cycle (at most %0d)",
+                     got_count, latency, VISIBLE_LATENCY));
+  endfunction
+
+  // A run that judges no residual fails, because the bound went unchecked.
+  function automatic void latency_summary();
+    $display("latency from visible: max %0d cycles over %0d residuals", latency_max, latency_judged);
+    $display("first offers: %0d, %0d of them with res_ready low", first_offers, first_offers_low);
+    if (latency_judged == 0) fail("no residual was judged against the latency bound from its visible cycle");
+  endfunction
 
   // ==========================================================================
   // RES_POWER tracker
@@ -1757,8 +1867,9 @@ module jicin_ec_tb;
   task automatic disturb(input string what);
     $display("%0.3f ns  %s at receive sample %0d", $realtime, what, rx_offered);
     if (undisturbed) exact_limit = session.exact_count;
-    undisturbed   = 1'b0;
-    latency_watch = 1'b0;
+    undisturbed    = 1'b0;
+    latency_watch  = 1'b0;
+    latency_mapped = 1'b0;
   endtask
 
   task automatic relink(input int length);
@@ -2253,6 +2364,7 @@ module jicin_ec_tb;
     session_open       = 1'b1;
     set_ready(READY_HIGH);
     latency_watch      = 1'b1;
+    latency_mapped     = 1'b1;
 
     if (test_name == "span") link_up_span_late(session.ctrl);
     else link_up(session.ctrl);
@@ -2269,7 +2381,8 @@ module jicin_ec_tb;
     check_session_end(index, periods_before, recentres_before);
 
     link_down();
-    session_open = 1'b0;
+    session_open   = 1'b0;
+    latency_mapped = 1'b0;
     if (undisturbed) tx_written += session.tx_count;
     else tx_known = 1'b0;
 
@@ -2631,6 +2744,7 @@ module jicin_ec_tb;
     residual_limit        = power_words;
     power_next            = 0;
     session_open          = 1'b1;
+    latency_mapped        = 1'b1;
     set_ready(READY_HIGH);
 
     // LINK_UP written 0 during FLUSH: FLUSH finishes with its clear pass,
@@ -2665,6 +2779,8 @@ module jicin_ec_tb;
     read_reg(ADDR_STATUS, value);
     if (value[8] !== 1'b0) fail("RX_OVERFLOW set by a full receive FIFO with no sample dropped");
 
+    // samples are dropped from here on
+    latency_mapped   = 1'b0;
     session.rx_count = 4096;
     start_streams();
     wait_status(RX_OVERFLOW, RX_OVERFLOW, "RX_OVERFLOW with res_ready held low");
@@ -2835,6 +2951,7 @@ module jicin_ec_tb;
     session_open       = 1'b1;
     set_ready(READY_HIGH);
     latency_watch      = 1'b0;
+    latency_mapped     = 1'b1;
 
     id_check("ID after the reset of the run");
     link_up(32'h0);
@@ -2851,6 +2968,7 @@ module jicin_ec_tb;
     wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after the first stream");
     link_down_window = 1'b1;
     session_open     = 1'b0;
+    latency_mapped   = 1'b0;
     reset_all();
   endtask
 

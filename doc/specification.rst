@@ -115,13 +115,14 @@ into its two-flop synchronizer, the second takes it out, and the third sets
 the FIFO's visible flag. This cycle is the visible cycle of the sample, from
 which latency is counted (section 5.2). An ``rx_clk`` edge at the same
 instant as a rising ``core_clk`` edge counts as after it, so the visible
-cycle then begins at the fourth rising edge counted from that one. When the ``rx_clk`` edge falls inside
-the setup and hold window of the first synchronizer flop, the sample can be
-taken one ``core_clk`` edge later, and its visible cycle moves with it. A receive sample that arrives while
-the receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while the
-link is active (UP or DRAIN). The reference FIFO is emptied by the core as
-samples arrive. A reference sample that arrives while the reference FIFO is
-full is dropped without a flag, which happens only while the link is down.
+cycle then begins at the fourth rising edge counted from that one. When the
+``rx_clk`` edge falls inside the setup and hold window of the first
+synchronizer flop, the sample can be taken one ``core_clk`` edge later, and
+its visible cycle moves with it. A receive sample that arrives while the
+receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while the link
+is active (UP or DRAIN). The reference FIFO is emptied by the core as samples
+arrive. A reference sample that arrives while the reference FIFO is full is
+dropped without a flag, which happens only while the link is down.
 
 2.4 Modes
 ---------

@@ -76,7 +76,16 @@ transferred in a cycle with ``res_valid`` and ``res_ready`` both 1.
 receive samples, one per receive sample popped, each exactly once. With
 ``res_ready`` high, a residual leaves at most 48 core_clk cycles after its
 sample became visible at the core side of the receive FIFO. ``res_valid`` is
-0 during a core reset and while the link is down.
+0 while the link is down.
+
+A core reset clears the output stage at the first rising edge of
+``core_clk`` after ``core_rst_n`` falls. ``res_valid`` is 0 from the cycle
+that this edge begins until residuals of a new link-up leave, and the
+residuals held in the output stage are lost. A residual offered in the cycle
+in which ``core_rst_n`` falls is not transferred, even with ``res_ready``
+high. At power-up the clock gate in front of the output stage opens only at
+that first edge, so ``res_valid`` is 0 from the cycle that begins at the
+second rising edge.
 
 4 Register access
 =================

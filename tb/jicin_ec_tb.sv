@@ -2913,6 +2913,60 @@ module jicin_ec_tb;
     power_read_any("register test, after an axi reset in test mode");
   endtask
 
+  // A core reset falls while res_valid waits for res_ready, with the spare
+  // entry and the receive FIFO holding more residuals behind it. The
+  // monitor judges res_valid from the first rise after the fall. LINK_UP is
+  // written 0 during the reset, so nothing of the old stream may leave.
+  task automatic regs_core_reset_held();
+    logic [31:0] value;
+    int          residual;
+
+    session                = '{default: 0};
+    session.rx_count       = 12;
+    session.tx_count       = 12;
+    session.bulk_delay     = 64;
+    got_count              = 0;
+    rx_offered             = 0;
+    exact_limit            = 0;
+    residual_limit         = session.rx_count;
+    session_open           = 1'b1;
+    set_ready(READY_HIGH);
+
+    link_up(32'h0);
+    start_streams();
+    wait (got_count >= 2);
+    set_ready(READY_LOW);
+    wait (rx_offered >= session.rx_count);
+    wait_core(34 * 2);
+    @(negedge core_clk);
+    if (res_valid !== 1'b1 || backlog() < 4)
+      fail($sformatf("no residual held with entries behind it at the core reset: res_valid %b, %0d residuals waiting",
+                     res_valid, backlog()));
+    residual = got_count;
+    $display("%0.3f ns  core reset with a residual held and %0d more waiting", $realtime, backlog() - 1);
+    #(0.3 * core_period_ns);
+    core_rst_n       = 1'b0;
+    link_down_window = 1'b1;
+    write_reg(ADDR_CTRL, 32'h0);
+    set_ready(READY_HIGH);
+    wait_core(16);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    wait_core(34 * 4);
+    if (got_count != residual)
+      fail($sformatf("%0d residuals left after a core reset that fell while one was held", got_count - residual));
+    read_reg(ADDR_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("STATUS after a core reset with a residual held: 0x%08h", value));
+    expect_reg(ADDR_PERIODS, 32'h0, "PERIODS after a core reset with a residual held");
+    power_what = "RES_POWER after a core reset with a residual held";
+    expect_reg(ADDR_RES_POWER, 32'h0, "RES_POWER after a core reset with a residual held");
+    session.rx_count = 0;
+    session.tx_count = 0;
+    start_streams();
+    session_open = 1'b0;
+  endtask
+
   task automatic run_regs();
     regs_map();
     regs_strobes();
@@ -2922,6 +2976,7 @@ module jicin_ec_tb;
     regs_sticky();
     regs_reset();
     regs_test_mode();
+    regs_core_reset_held();
   endtask
 
   // ==========================================================================

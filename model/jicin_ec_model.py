@@ -43,6 +43,13 @@ CTRL_CLEAR   = 1 << 1
 CTRL_ADAPT   = 1 << 2
 CTRL_LOOP    = 1 << 3
 
+ADDR_CTRL       = 0x004
+ADDR_SPAN       = 0x008
+ADDR_BULK_DELAY = 0x00C
+ADDR_STEP       = 0x010
+ADDR_LOOP_GAIN  = 0x014
+ADDR_MU_SHIFT   = 0x018
+
 
 # ----------------------------------------------------------------------------
 # Speed grades
@@ -223,6 +230,39 @@ class Registers:
     def mu_used(self):
         return self.mu_shift & 0xF
 
+    def write(self, address, value, strobe=0xF):
+        """An AXI write: byte strobes first, then the clamps of SPAN and
+        BULK_DELAY on the merged field, as the register file stores it."""
+        mask = sum(0xFF << (8 * i) for i in range(4) if strobe >> i & 1)
+        fields = {ADDR_CTRL: ("ctrl", 0xF), ADDR_SPAN: ("span", 0x7),
+                  ADDR_BULK_DELAY: ("bulk_delay", 0x1FF), ADDR_STEP: ("step", 0xFFFFFFFF),
+                  ADDR_LOOP_GAIN: ("loop_gain", 0x1F1F), ADDR_MU_SHIFT: ("mu_shift", 0xF)}
+        if address not in fields:
+            raise ValueError(f"register 0x{address:03x} holds no setting")
+        name, width = fields[address]
+        merged = (getattr(self, name) & ~mask | value & mask) & width
+        if address == ADDR_SPAN:
+            merged = min(max(merged, 1), ENGINES)
+        elif address == ADDR_BULK_DELAY:
+            merged = min(max(merged, 8), 488)
+        setattr(self, name, merged)
+
+
+# ----------------------------------------------------------------------------
+# Settings written while periods run
+# ----------------------------------------------------------------------------
+# Period n takes the settings present in its visible cycle V(n), and the
+# sequencer holds them from c0 = V(n) + 1. A write accepted at an axi_clk
+# edge holds from the core cycle that begins at that edge, so a write that
+# holds from V(n) + offset is used from period n when offset <= 0 and from
+# period n + 1 otherwise.
+LIVE_SETTINGS = (ADDR_CTRL, ADDR_STEP, ADDR_LOOP_GAIN, ADDR_MU_SHIFT)
+
+
+def first_period(sample, offset):
+    """First period that uses a write holding from V(sample) + offset."""
+    return sample if offset <= 0 else sample + 1
+
 
 # ----------------------------------------------------------------------------
 # Stream timing
@@ -332,23 +372,30 @@ class EchoCanceller:
     # Session
     # ------------------------------------------------------------------------
     def run_session(self, regs, rx, ref, stamps, recentre_at=(),
-                    fresh_at=()):
+                    fresh_at=(), writes=()):
         """Run the periods of one link session.  rx holds the receive
         samples, ref the reference samples in order of arrival, stamps the
         (count, cycles) stamp of every receive sample.  recentre_at and
         fresh_at name the periods that follow a FIFO event: a re-centre, and
-        a restart of the fresh count after a reference reset.  Returns the
-        residuals and the period records."""
+        a restart of the fresh count after a reference reset.  writes holds
+        (first period, address, value) or (first period, address, value,
+        strobe) for every register write while the periods run.  Returns
+        the residuals and the period records."""
         self.link_up(regs)
         span = self.span
         taps = TAPS_PER_ENG * span
         fill_needed = taps + 2
         delay = regs.delay_used
-        step = regs.step_signed
-        kp = regs.kp_shift
-        ki = regs.ki_shift
-        mu_shift = regs.mu_used
         recentre_at = set(recentre_at)
+        live = dataclasses.replace(regs, ctrl=regs.ctrl | CTRL_LINK_UP)
+        pending = sorted(((tuple(write) + (0xF,))[:4] for write in writes),
+                         key=lambda write: write[0])
+        for period, address, _, _ in pending:
+            if not 0 <= period < len(rx):
+                raise ValueError(f"write of 0x{address:03x} for period {period}, "
+                                 "outside the session")
+            if address not in LIVE_SETTINGS:
+                raise ValueError(f"write of 0x{address:03x} while periods run")
 
         n_rx = len(rx)
         pad = ENGINES * TAPS_PER_ENG + 4
@@ -372,6 +419,16 @@ class EchoCanceller:
         stats = self.stats
 
         for n in range(n_rx):
+            while pending and pending[0][0] == n:
+                _, address, value, strobe = pending.pop(0)
+                live.write(address, value, strobe)
+                if not live.ctrl & CTRL_LINK_UP:
+                    raise ValueError(f"CTRL write for period {n} takes the link down")
+            step = live.step_signed
+            kp = live.kp_shift
+            ki = live.ki_shift
+            mu_shift = live.mu_used
+
             count, cycles = stamps[n]
             while written < count:
                 self.write_reference(ref[written])
@@ -435,7 +492,7 @@ class EchoCanceller:
             residuals.append(e)
 
             # coefficient update
-            adapt = regs.adapt and self.coef_valid and fill >= fill_needed
+            adapt = live.adapt and self.coef_valid and fill >= fill_needed
             if adapt:
                 err_sign = sign(residuals[n - 2]) if n >= 2 else 0
                 if err_sign:
@@ -451,7 +508,7 @@ class EchoCanceller:
             if m >= 0:
                 slope = (yl[n] - yl.get(m - 1, 0)) >> 1
                 product = residuals[m] * slope
-                if regs.loop and fill >= fill_needed:
+                if live.loop and fill >= fill_needed:
                     value = integ[m - 1] + (product >> ki)
                     integ[m] = sat(value, 31)
                     if integ[m] != value:
@@ -470,7 +527,7 @@ class EchoCanceller:
             record = Period(n=n, b=b - self.w_first, phase=phase,
                             mu=phase >> 16, F=fill, x=x, y16=y16, e=e,
                             r=rx[n], slip=slip, recentre=int(recentre),
-                            adapt=int(adapt), loop=int(regs.loop and fill >= fill_needed),
+                            adapt=int(adapt), loop=int(live.loop and fill >= fill_needed),
                             corr=corr, I=integ.get(n - 1, 0),
                             P=prop.get(n - 1, 0), w=w_a - self.w_first)
             trace.append(record)
@@ -641,12 +698,44 @@ def session_fields(param, index):
     return dict(zip(names, param[base: base + len(names)]))
 
 
+# NAME.writes.hex: one record of WRITE_WORDS words for every write while
+# periods run, counted in word 6 of the parameter file.
+WRITE_WORDS = 10
+WRITE_FIELDS = ("session", "sample", "offset", "address", "value", "strobe")
+
+
+def read_writes(prefix, param):
+    """Records of NAME.writes.hex as dicts, with the PHASE words of periods
+    sample + 1 to sample + 4 in "phases"."""
+    if param[6] == 0:
+        return []
+    words = read_hex(prefix + ".writes.hex")
+    if len(words) != WRITE_WORDS * param[6]:
+        raise ValueError(f"{prefix}.writes.hex: {len(words)} words for {param[6]} writes")
+    records = []
+    for start in range(0, len(words), WRITE_WORDS):
+        record = dict(zip(WRITE_FIELDS, words[start: start + len(WRITE_FIELDS)]))
+        if record["offset"] & 0x80000000:
+            record["offset"] -= 1 << 32
+        record["phases"] = words[start + len(WRITE_FIELDS): start + WRITE_WORDS]
+        records.append(record)
+    return records
+
+
+def session_writes(records, session):
+    """(first period, address, value, strobe) of the writes of one session."""
+    return [(first_period(record["sample"], record["offset"]), record["address"],
+             record["value"], record["strobe"])
+            for record in records if record["session"] == session]
+
+
 def replay(prefix):
     """Run the model on the vector files of one case.  Returns the residuals
     and period records of every session."""
     param = read_hex(prefix + ".param.hex")
     if param[4] != PARAM_TAG:
         raise ValueError(f"{prefix}.param.hex: bad format tag")
+    records = read_writes(prefix, param)
     rx_all = [signed16(v) for v in read_hex(prefix + ".rx.hex")]
     tx_all = [signed16(v) for v in read_hex(prefix + ".tx.hex")]
     grade = grade_of(param[1])
@@ -661,7 +750,8 @@ def replay(prefix):
         tx = tx_all[fields["tx_first"]: fields["tx_first"] + fields["n_tx"]]
         stamps = stream_stamps(fields["n_rx"], fields["n_tx"], param[1],
                                param[2], param[3], grade)
-        sessions.append(canceller.run_session(regs, rx, tx, stamps))
+        sessions.append(canceller.run_session(regs, rx, tx, stamps,
+                                              writes=session_writes(records, index)))
     return sessions
 
 

@@ -22,9 +22,12 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
-from jicin_ec_model import (CTRL_ADAPT, CTRL_CLEAR, CTRL_LOOP,   # noqa: E402
-                            GRADE_1, GRADES, ID_VALUE, PARAM_TAG, EchoCanceller,
-                            Registers, PowerUnit, res_power_words, stamps_at,
+from jicin_ec_model import (ADDR_CTRL, ADDR_LOOP_GAIN,            # noqa: E402
+                            ADDR_MU_SHIFT, ADDR_STEP, CTRL_ADAPT, CTRL_CLEAR,
+                            CTRL_LINK_UP, CTRL_LOOP, GRADE_1, GRADES, ID_VALUE,
+                            PARAM_TAG, START_PERIODS, START_PHASE,
+                            TAPS_PER_ENG, WRITE_WORDS, EchoCanceller, PowerUnit,
+                            Registers, first_period, res_power_words, stamps_at,
                             stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -54,6 +57,15 @@ ADAPT_LOOP = CTRL_ADAPT | CTRL_LOOP
 # ----------------------------------------------------------------------------
 # Case description
 # ----------------------------------------------------------------------------
+@dataclasses.dataclass(frozen=True)
+class Write:
+    sample:  int              # receive sample whose visible cycle V(n) places it
+    offset:  int              # cycles from V(n) to the first cycle it holds
+    address: int
+    value:   int
+    strobe:  int = 0xF
+
+
 @dataclasses.dataclass
 class Plan:
     regs:      Registers
@@ -62,6 +74,7 @@ class Plan:
     reference: str = "random"
     backlog:   int = FIFO_BACKLOG
     bound:     bool = True
+    writes:    tuple = ()
 
 
 @dataclasses.dataclass
@@ -76,6 +89,51 @@ class Case:
 def regs(ctrl, span, delay, step, gain, mu):
     return Registers(ctrl=ctrl, span=span, bulk_delay=delay,
                      step=step & 0xFFFFFFFF, loop_gain=gain, mu_shift=mu)
+
+
+# ----------------------------------------------------------------------------
+# Settings written while periods run
+# ----------------------------------------------------------------------------
+# Each round writes every live setting once, at one offset from the visible
+# cycle of its sample, and flips it: MU_SHIFT between 2 and 5, KP_SHIFT
+# between 1 and 3 and KI_SHIFT between 8 and 6, each through its own byte
+# strobe, STEP by 2^22, ADAPT and LOOP. The other bytes of a LOOP_GAIN write
+# carry a pattern that the strobes must mask. ADAPT and LOOP go off last in
+# one round and on first in the next, so that the other writes are used.
+WRITE_SPACING  = 7
+WRITE_MARGIN_PS = 20
+LIVE_STEP      = 1 << 22
+
+
+def live_writes(base, first_sample, offsets):
+    state = dataclasses.replace(base, ctrl=base.ctrl | CTRL_LINK_UP)
+    writes = []
+    sample = first_sample
+    for round_index, offset in enumerate(offsets):
+        order = ("MU_SHIFT", "KP_SHIFT", "KI_SHIFT", "STEP", "ADAPT", "LOOP")
+        if round_index % 2:
+            order = order[::-1][:2] + order[:4]
+        for setting in order:
+            strobe = 0xF
+            if setting == "MU_SHIFT":
+                address, value = ADDR_MU_SHIFT, 7 - state.mu_shift
+            elif setting in ("ADAPT", "LOOP"):
+                address = ADDR_CTRL
+                value = state.ctrl ^ (CTRL_ADAPT if setting == "ADAPT" else CTRL_LOOP)
+            elif setting == "KP_SHIFT":
+                address, strobe = ADDR_LOOP_GAIN, 0x1
+                value = 0x5A5A5A00 | (4 - state.kp_shift)
+            elif setting == "KI_SHIFT":
+                address, strobe = ADDR_LOOP_GAIN, 0x2
+                value = 0xA5A500A5 | (14 - state.ki_shift) << 8
+            else:
+                address = ADDR_STEP
+                change = LIVE_STEP if state.step == base.step else -LIVE_STEP
+                value = (state.step + change) & 0xFFFFFFFF
+            state.write(address, value, strobe)
+            writes.append(Write(sample, offset, address, value, strobe))
+            sample += WRITE_SPACING
+    return tuple(writes)
 
 
 def build_cases(grade=GRADE_1):
@@ -110,10 +168,15 @@ def build_cases(grade=GRADE_1):
     ], "span 6, span 2 with clear pass, span 6 (DR-03)"))
 
     # A backlog at a bulk delay of 488 would push the window past its end.
+    # Settings written while the periods run: the first session has them
+    # hold from c0 and from inside a period, the second from V(n), from
+    # c0 + 1 and from inside a period.
+    bulk_short = regs(ADAPT_LOOP, 2, 8, slow, 0x0801, 2)
+    bulk_long = regs(ADAPT_LOOP, 2, 488, slow, 0x0801, 2)
     cases.append(Case("bulk", 105, slow_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 8, slow, 0x0801, 2), 1000, near),
-        Plan(regs(ADAPT_LOOP, 2, 488, slow, 0x0801, 2), 1300, near, backlog=0),
-    ], "bulk delay 8, then 488 (DR-09)"))
+        Plan(bulk_short, 1000, near, writes=live_writes(bulk_short, 150, (1, 17))),
+        Plan(bulk_long, 1300, near, backlog=0, writes=live_writes(bulk_long, 640, (0, 2, 18, 0))),
+    ], "bulk delay 8, then 488 (DR-09), settings written while periods run"))
 
     cases.append(Case("slip", 106, fast_tx, [
         Plan(regs(ADAPT_LOOP, 2, 400, 1 << 27, 0x0801, 2), 800, near, bound=False),
@@ -347,6 +410,57 @@ def check_window(case, index, plan, trace, next_base, n_tx, grade=GRADE_1):
     return low, high
 
 
+def write_placement(grade, tx_period, sample):
+    """Core_clk edges from the edge before the bench's stream start to the
+    visible cycle V(sample), and the distance in ps from the sample's
+    rx_clk edge to the nearest core_clk edge. The bench starts a session's
+    streams at the falling edge after an axi_clk edge, so V(sample) falls
+    on an axi_clk edge when the count is even."""
+    period = grade.bench_core_ps
+    lead = START_PERIODS * max(grade.rx_ps, tx_period) + grade.lead_ps
+    place = START_PHASE + (lead + sample * grade.rx_ps) / period
+    edges = math.floor(place)
+    distance = min(place - edges, edges + 1 - place) * period
+    return edges + 3, distance
+
+
+def check_writes(case, index, plan, trace, grade=GRADE_1):
+    """Start shift of the session (0 or 1 core_clk cycle) that puts the
+    cycle from which every write holds on an axi_clk edge."""
+    fill_needed = TAPS_PER_ENG * plan.regs.span_used + 2
+    shifts = set()
+    last = None
+    for write in plan.writes:
+        if last is not None and write.sample < last + WRITE_SPACING:
+            raise CaseError(f"{case.name} session {index}: write at sample {write.sample} "
+                            f"within {WRITE_SPACING} samples of the one before")
+        last = write.sample
+        if write.offset < 0 or write.sample + 5 >= plan.n_rx:
+            raise CaseError(f"{case.name} session {index}: write at sample {write.sample}, "
+                            f"offset {write.offset}, cannot be placed and read back")
+        if trace[first_period(write.sample, write.offset)].F < fill_needed:
+            raise CaseError(f"{case.name} session {index}: write at sample {write.sample} "
+                            "comes before the settings are used")
+        edges, distance = write_placement(grade, case.tx_period, write.sample)
+        if distance < WRITE_MARGIN_PS:
+            raise CaseError(f"{case.name} session {index}: rx_clk edge of sample {write.sample} "
+                            f"{float(distance):.0f} ps from a core_clk edge")
+        shifts.add((edges + write.offset) % 2)
+    if len(shifts) > 1:
+        raise CaseError(f"{case.name} session {index}: writes need both parities of V(n)")
+    return shifts.pop() if shifts else 0
+
+
+def write_records(index, plan, trace):
+    """Words of NAME.writes.hex for the writes of one session."""
+    words = []
+    for write in plan.writes:
+        phases = [trace[write.sample + k].phase for k in range(1, 5)]
+        words += [index, write.sample, write.offset, write.address, write.value,
+                  write.strobe] + phases
+    return words
+
+
 # ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
@@ -388,10 +502,18 @@ def generate(case, grade=GRADE_1):
     power_lines = []
     power = PowerUnit()       # from the reset that starts the case
     edge = 0
+    write_words = []
 
     for index, plan, streams, ref, stamps in session_inputs(case, grade):
         n_tx = len(ref)
-        residuals, trace = canceller.run_session(plan.regs, streams.rx, ref, stamps)
+        writes = [(first_period(write.sample, write.offset), write.address, write.value,
+                   write.strobe) for write in plan.writes]
+        if writes and case.name in EXACT_EVENTS:
+            raise CaseError(f"{case.name}: writes in a case with events")
+        residuals, trace = canceller.run_session(plan.regs, streams.rx, ref, stamps,
+                                                 writes=writes)
+        param[7] |= check_writes(case, index, plan, trace, grade) << index
+        write_words += write_records(index, plan, trace)
         if canceller.window_error:
             raise CaseError(f"{case.name} session {index}: window error")
         margin = check_window(case, index, plan, trace, canceller.next_base, n_tx, grade)
@@ -450,6 +572,7 @@ def generate(case, grade=GRADE_1):
                           bypass_rms=rms([4 * r for r in streams.rx[-RMS_WINDOW:]])))
 
     notes[-1]["stats"] = dict(canceller.stats)
+    param[6] = len(write_words) // WRITE_WORDS
     files = {
         case.name + ".param.hex": "\n".join(hex_word(v, 8) for v in param) + "\n",
         case.name + ".rx.hex": "\n".join(rx_lines) + "\n",
@@ -457,6 +580,8 @@ def generate(case, grade=GRADE_1):
         case.name + ".exp.hex": "\n".join(exp_lines) + "\n",
         case.name + ".power.hex": "\n".join(power_lines) + "\n",
     }
+    if write_words:
+        files[case.name + ".writes.hex"] = "\n".join(hex_word(v, 8) for v in write_words) + "\n"
     return files, notes
 
 

@@ -2,6 +2,7 @@
 # test_model.py : checks of the reference model and the vectors
 # ============================================================================
 
+import copy
 import dataclasses
 import math
 import os
@@ -16,11 +17,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import echo_channel as channel                                   # noqa: E402
 import make_cases                                                # noqa: E402
-from jicin_ec_model import (CTRL_ADAPT, ENGINES, GRADE_1, GRADES,  # noqa: E402
-                            ID_VALUE, PHASE_WRAP, POWER_MAX, POWER_STEPS,
-                            POWER_VALID, EchoCanceller, PowerUnit, Registers,
-                            farrow, farrow_raw, grade_of, power_word, read_hex,
-                            replay, res_power, res_power_step, res_power_words,
+from jicin_ec_model import (ADDR_BULK_DELAY, ADDR_CTRL,          # noqa: E402
+                            ADDR_LOOP_GAIN, ADDR_MU_SHIFT, ADDR_SPAN, ADDR_STEP,
+                            CTRL_ADAPT, CTRL_LINK_UP, CTRL_LOOP, ENGINES, GRADE_1,
+                            GRADES, ID_VALUE, PHASE_WRAP, POWER_MAX, POWER_STEPS,
+                            POWER_VALID, WRITE_WORDS, EchoCanceller, PowerUnit,
+                            Registers, farrow, farrow_raw, first_period, grade_of,
+                            power_word, read_hex, read_writes, replay, res_power,
+                            res_power_step, res_power_words, session_writes,
                             signed16, stamps_at, stream_stamps)
 
 GRADE_2 = GRADES[2]
@@ -208,7 +212,7 @@ def test_both_grades_have_the_same_cases():
     names = {grade.number: sorted(os.listdir(make_cases.case_dir(grade))) for grade in GRADES.values()}
     hex_names = {number: [name for name in found if name.endswith(".hex")]
                  for number, found in names.items()}
-    assert hex_names[1] == hex_names[2] and len(hex_names[1]) == 59
+    assert hex_names[1] == hex_names[2] and len(hex_names[1]) == 60
 
 
 def test_replay_from_files_matches_expected():
@@ -867,6 +871,184 @@ def test_power_vectors_start_with_valid_after_each_core_reset():
             power = read_hex(prefix + ".power.hex")
             for start in [0] + core_restarts(case.name, read_hex(prefix + ".param.hex")):
                 assert power[start] == POWER_VALID | (residuals[start] ** 2 >> 8), (case.name, start)
+
+
+# ----------------------------------------------------------------------------
+# Settings written while periods run
+# ----------------------------------------------------------------------------
+LIVE_CTRL = CTRL_LINK_UP | CTRL_ADAPT | CTRL_LOOP
+
+
+def live_session(writes, n_rx=400):
+    """A lag-4 echo at span 1 with adapt and loop on, so that every setting
+    is in use from period 66 on."""
+    rng = np.random.default_rng(21)
+    n_tx = channel.tx_count(n_rx, GRADE_1.rx_ps, TX_SLOW_PS, GRADE_1.lead_ps)
+    ref = channel.reference_samples(rng, n_tx, 2000.0)
+    path = channel.aligned_path(0.6 * channel.profile_lag(4), 64)
+    streams = channel.session_streams(rng, ref, path, n_rx, GRADE_1.rx_ps, TX_SLOW_PS,
+                                      GRADE_1.lead_ps, far_rms=60.0, noise_rms=3.0)
+    stamps = stream_stamps(n_rx, n_tx, GRADE_1.rx_ps, TX_SLOW_PS, GRADE_1.lead_ps)
+    step = channel.matched_step(GRADE_1.rx_ps, TX_SLOW_PS)
+    regs = make_cases.regs(CTRL_ADAPT | CTRL_LOOP, 1, 64, step, 0x0801, 2)
+    residuals, trace = EchoCanceller().run_session(regs, streams.rx, ref, stamps,
+                                                   writes=writes)
+    return residuals, trace, regs
+
+
+def first_difference(one, other):
+    return next((n for n, (a, b) in enumerate(zip(one, other)) if a != b), None)
+
+
+def test_write_first_period_rule():
+    # A write that holds from V(n) or earlier is used by period n, one that
+    # holds from c0 = V(n) + 1 or later by period n + 1.
+    assert [first_period(100, offset) for offset in (-3, -1, 0, 1, 2, 17, 33)] == \
+        [100, 100, 100, 101, 101, 101, 101]
+
+
+def test_register_write_strobes_and_clamps():
+    regs = Registers()
+    regs.write(ADDR_LOOP_GAIN, 0x5A5A5A03, 0x1)
+    assert (regs.kp_shift, regs.ki_shift) == (3, 10)
+    regs.write(ADDR_LOOP_GAIN, 0xA5A506A5, 0x2)
+    assert (regs.kp_shift, regs.ki_shift, regs.loop_gain) == (3, 6, 0x0603)
+    regs.write(ADDR_STEP, 0x12345678, 0x5)
+    assert regs.step == 0x00340078
+    regs.write(ADDR_MU_SHIFT, 0xFFFFFFF7)
+    assert regs.mu_used == 7 and regs.mu_shift == 7
+    regs.write(ADDR_SPAN, 0)
+    regs.write(ADDR_BULK_DELAY, 0x1FF)
+    assert (regs.span, regs.bulk_delay) == (1, 488)
+    regs.write(ADDR_CTRL, 0xFF, 0xE)
+    assert regs.ctrl == 0
+
+
+def test_write_of_mu_shift_acts_on_the_update_of_its_period():
+    base, _, _ = live_session([])
+    for first in (150, 151):
+        residuals, _, _ = live_session([(first, ADDR_MU_SHIFT, 6)])
+        # The update of period first changes the coefficients that period
+        # first + 1 uses.
+        assert first_difference(base, residuals) == first + 1
+
+
+def test_write_of_adapt_holds_the_update_of_its_period():
+    base, base_trace, _ = live_session([])
+    residuals, trace, _ = live_session([(150, ADDR_CTRL, CTRL_LINK_UP | CTRL_LOOP)])
+    assert [record.adapt for record in trace[148:152]] == [1, 1, 0, 0]
+    assert first_difference(base, residuals) == 151
+
+
+def test_write_of_step_sets_the_phase_of_the_next_period():
+    _, base, regs = live_session([])
+    _, trace, _ = live_session([(150, ADDR_STEP, (regs.step + (1 << 24)) & 0xFFFFFFFF)])
+    assert first_difference([r.phase for r in base], [r.phase for r in trace]) == 151
+    assert trace[151].phase - base[151].phase == 1 << 24
+
+
+def test_write_of_loop_settings_first_moves_period_n_plus_3():
+    _, base, _ = live_session([])
+    phases = [record.phase for record in base]
+    for write in ((150, ADDR_LOOP_GAIN, 0x0804), (150, ADDR_LOOP_GAIN, 0x0301),
+                  (150, ADDR_CTRL, CTRL_LINK_UP | CTRL_ADAPT)):
+        _, trace, _ = live_session([write])
+        assert first_difference(phases, [record.phase for record in trace]) == 153, write
+    # The detector formed in period 150 is scaled by the gains of 150.
+    _, trace, _ = live_session([(150, ADDR_LOOP_GAIN, 0x0804)])
+    assert trace[149].P == base[149].P and base[150].P != 0
+    assert trace[150].P == base[150].P >> 3
+
+
+def test_writes_of_one_period_apply_in_order():
+    _, base, _ = live_session([(150, ADDR_MU_SHIFT, 6)])
+    _, trace, _ = live_session([(150, ADDR_MU_SHIFT, 3), (150, ADDR_MU_SHIFT, 6)])
+    assert [record.e for record in trace] == [record.e for record in base]
+
+
+def test_writes_that_cannot_happen_while_periods_run_are_refused():
+    for write in ((150, ADDR_SPAN, 2), (150, ADDR_BULK_DELAY, 100), (150, ADDR_CTRL, CTRL_ADAPT),
+                  (400, ADDR_STEP, 0)):
+        try:
+            live_session([write])
+        except ValueError:
+            continue
+        raise AssertionError(f"write {write} taken")
+
+
+def test_grade_1_visible_cycles_keep_one_parity():
+    # V(n) of the bench's sessions keeps its axi_clk parity over the first
+    # 3900 samples at grade 1 and flips at grade 2 where the streams drift
+    # across a core_clk edge.
+    for grade, tx_period, flip in ((GRADE_1, GRADE_1.tx_slow_ps, 4416),
+                                   (GRADE_1, GRADE_1.tx_fast_ps, 3916),
+                                   (GRADE_2, GRADE_2.tx_slow_ps, 1410),
+                                   (GRADE_2, GRADE_2.tx_fast_ps, 1617)):
+        first, _ = make_cases.write_placement(grade, tx_period, 0)
+        before, _ = make_cases.write_placement(grade, tx_period, flip - 1)
+        after, _ = make_cases.write_placement(grade, tx_period, flip)
+        assert first % 2 == before % 2 == 0 and after % 2 == 1, (grade.number, tx_period)
+
+
+def test_write_records_match_the_replay():
+    for grade in GRADES.values():
+        for case in make_cases.build_cases(grade):
+            prefix = case_prefix(case.name, grade)
+            param = read_hex(prefix + ".param.hex")
+            records = read_writes(prefix, param)
+            assert len(records) == sum(len(plan.writes) for plan in case.plans)
+            assert not write_phase_misses(prefix), (grade.number, case.name)
+            if records:
+                assert param[7] == 1, (grade.number, case.name)
+
+
+def write_phase_misses(prefix):
+    param = read_hex(prefix + ".param.hex")
+    sessions = replay(prefix)
+    misses = []
+    for position, record in enumerate(read_writes(prefix, param)):
+        trace = sessions[record["session"]][1]
+        phases = [trace[record["sample"] + k].phase for k in range(1, 5)]
+        if phases != record["phases"]:
+            misses.append(position)
+    return misses
+
+
+def test_write_phase_check_sees_a_wrong_word():
+    with tempfile.TemporaryDirectory() as folder:
+        for suffix in (".param.hex", ".rx.hex", ".tx.hex", ".exp.hex", ".writes.hex"):
+            shutil.copy(os.path.join(make_cases.CASE_DIR, "bulk" + suffix), folder)
+        path = os.path.join(folder, "bulk.writes.hex")
+        words = read_hex(path)
+        words[3 * WRITE_WORDS + 8] ^= 1
+        with open(path, "w") as handle:
+            handle.write("\n".join(f"{word:08x}" for word in words) + "\n")
+        assert write_phase_misses(os.path.join(folder, "bulk")) == [3]
+
+
+def test_every_write_is_seen_one_period_either_way():
+    # The bench compares every residual and the PHASE of the four periods
+    # after each write, so a write used one period early or late must
+    # change one of them.
+    for grade in GRADES.values():
+        case = case_named("bulk", grade)
+        canceller = EchoCanceller()
+        for index, plan, streams, ref, stamps in make_cases.session_inputs(case, grade):
+            writes = [(first_period(w.sample, w.offset), w.address, w.value, w.strobe)
+                      for w in plan.writes]
+            for position, write in enumerate(plan.writes):
+                stop = write.sample + 6
+                seen = []
+                for move in (0, -1, 1):
+                    moved = list(writes)
+                    moved[position] = (moved[position][0] + move,) + moved[position][1:]
+                    moved = [entry for entry in moved if entry[0] < stop]
+                    residuals, trace = copy.deepcopy(canceller).run_session(
+                        plan.regs, streams.rx[:stop], ref, stamps[:stop], writes=moved)
+                    phases = [record.phase for record in trace[write.sample + 1: stop - 1]]
+                    seen.append((residuals, phases))
+                assert seen[1] != seen[0] and seen[2] != seen[0], (grade.number, index, write)
+            canceller.run_session(plan.regs, streams.rx, ref, stamps, writes=writes)
 
 
 # ----------------------------------------------------------------------------

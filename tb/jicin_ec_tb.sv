@@ -1225,6 +1225,7 @@ module jicin_ec_tb;
     end
     check_timeline(prefix, 1'b0);
     take_model_id(prefix);
+    settings_load(prefix);
 
     span_ns = 0.0;
     for (int i = 0; i < sessions; i++) begin
@@ -2201,8 +2202,176 @@ module jicin_ec_tb;
       "overflow":    events_overflow();
       "resets_data": events_resets_data();
       "resets_ctrl": events_resets_ctrl();
-      default:       power_steady();
+      default: begin
+        settings_run();
+        power_steady();
+      end
     endcase
+  endtask
+
+  // ==========================================================================
+  // Settings written while running
+  // ==========================================================================
+  // A write of NAME.writes.hex is accepted at the axi_clk edge that begins
+  // cycle V(n) + offset, V(n) being the visible cycle of receive sample n.
+  // Edges are numbered as core_cycle reads at them, so V(n) begins at edge
+  // rx_edge_cycle[n] + 2 and the axi_clk edges are odd. PHASE is then read
+  // in the middle of each of the next four periods.
+  localparam int SETTING_WORDS = 10;
+  localparam int SETTINGS_MAX  = 64;
+  localparam int PHASE_MIDDLE  = 16;
+
+  int          setting_count   = 0;
+  logic [31:0] setting_shifts  = '0;
+  logic [31:0] setting_words [SETTING_WORDS * SETTINGS_MAX];
+  int          setting_session = 0;
+  int          settings_done   = 0;
+
+  task automatic settings_load(input string prefix);
+    setting_count  = int'(param[6]);
+    setting_shifts = param[7];
+    if (setting_count == 0) begin
+      if (setting_shifts != 0) begin
+        fail($sformatf("%s.param.hex: start shifts 0x%0h without writes", prefix, setting_shifts));
+        finish_run();
+      end
+      return;
+    end
+    if (setting_count > SETTINGS_MAX || events_modelled || marks > 0 ||
+        count_words({prefix, ".writes.hex"}) != SETTING_WORDS * setting_count) begin
+      fail($sformatf("%s.writes.hex: %0d writes do not fit the case", prefix, setting_count));
+      finish_run();
+    end
+    $readmemh({prefix, ".writes.hex"}, setting_words);
+    for (int i = 0; i < setting_count; i++)
+      if (setting_words[SETTING_WORDS * i] >= sessions) begin
+        fail($sformatf("%s.writes.hex: write %0d names session %0d", prefix, i, setting_words[SETTING_WORDS * i]));
+        finish_run();
+      end
+    $display("case %s: %0d writes while periods run", prefix, setting_count);
+  endtask
+
+  // Every earlier session must have made its writes. A session whose
+  // writes hold from c0 starts its streams one core_clk cycle later, so
+  // that c0 falls on an axi_clk edge.
+  task automatic settings_align(input int index);
+    int earlier;
+    earlier = 0;
+    for (int i = 0; i < setting_count; i++)
+      if (setting_words[SETTING_WORDS * i] < index) earlier++;
+    if (settings_done != earlier)
+      fail($sformatf("%0d of %0d writes made before session %0d", settings_done, earlier, index));
+    setting_session = index;
+    if (setting_shifts[index]) @(negedge core_clk);
+  endtask
+
+  // Waits for the rx_clk edge of sample n and returns the edge that begins
+  // V(n) + offset.
+  task automatic settings_edge(input int sample, input int offset, output longint at_edge);
+    wait (rx_offered > sample);
+    at_edge = rx_edge_cycle[sample] + 2 + offset;
+  endtask
+
+  task automatic setting_write(input int record, output int sample);
+    int          base;
+    int          offset;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    longint      at_edge;
+    longint      accepted;
+    string       name;
+
+    base    = SETTING_WORDS * record;
+    sample  = int'(setting_words[base + 1]);
+    offset  = int'(signed'(setting_words[base + 2]));
+    address = setting_words[base + 3][11:0];
+    value   = setting_words[base + 4];
+    strobe  = setting_words[base + 5][3:0];
+    name    = $sformatf("write %0d of 0x%08h to 0x%03h, strobes %b, from V(%0d) + %0d",
+                        record, value, address, strobe, sample, offset);
+    if (sample + 5 > session.rx_count) begin
+      fail({name, ": the session is too short"});
+      return;
+    end
+
+    settings_edge(sample, offset, at_edge);
+    if (at_edge % 2 != 1) begin
+      fail($sformatf("%s: V(n) + %0d begins at core edge %0d, which is no axi_clk edge", name, offset, at_edge));
+      return;
+    end
+    while (core_cycle + 1 < at_edge) @(axi_tick);
+    if (core_cycle + 1 != at_edge)
+      fail($sformatf("%s: drive point for core edge %0d missed", name, at_edge));
+
+    // The period of sample n starts in V(n) only with res_ready high and
+    // no backlog.
+    if (ready_mode != READY_HIGH || res_ready !== 1'b1 || !latency_watch || got_count + 1 < sample)
+      fail($sformatf("%s: res_ready %b, %0d residuals for %0d samples, no place without a backlog",
+                     name, res_ready, got_count, sample));
+    if ({s_axi_awvalid, s_axi_wvalid, s_axi_bready} !== 3'b000)
+      fail({name, ": write channels busy"});
+
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = value;
+    s_axi_wstrb   = strobe;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    @(posedge axi_clk);
+    accepted = core_cycle;
+    while (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) begin
+      @(posedge axi_clk);
+      accepted = core_cycle;
+    end
+    if (accepted != at_edge)
+      fail($sformatf("%s: accepted at core edge %0d, placed for %0d", name, accepted, at_edge));
+    @(axi_tick);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_awaddr  = 12'($urandom);
+    s_axi_wdata   = $urandom;
+    s_axi_wstrb   = 4'($urandom);
+    while (s_axi_bvalid !== 1'b1) @(posedge axi_clk);
+    if (s_axi_bresp !== OKAY) fail($sformatf("%s: response %b", name, s_axi_bresp));
+    @(axi_tick);
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic phase_read(input int sample, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      at_edge;
+    longint      accepted;
+    settings_edge(sample, PHASE_MIDDLE, at_edge);
+    at_edge |= 1;
+    while (core_cycle + 1 < at_edge) @(axi_tick);
+    axi_read(ADDR_PHASE, 0, 0, 1'b1, value, response, accepted);
+    if (2 * accepted + 1 != at_edge)
+      fail($sformatf("%s: PHASE read placed for core edge %0d was accepted at %0d", what, at_edge, 2 * accepted + 1));
+    if (response !== OKAY || value !== expected)
+      fail($sformatf("%s: PHASE in period %0d reads 0x%08h (response %b), the model has 0x%08h",
+                     what, sample, value, response, expected));
+  endtask
+
+  task automatic settings_run();
+    int sample;
+    int made;
+    made = 0;
+    for (int i = 0; i < setting_count; i++) begin
+      if (setting_words[SETTING_WORDS * i] != setting_session) continue;
+      setting_write(i, sample);
+      for (int k = 1; k <= 4; k++)
+        phase_read(sample + k, setting_words[SETTING_WORDS * i + 5 + k],
+                   $sformatf("write %0d, from V(%0d) + %0d", i, sample,
+                             int'(signed'(setting_words[SETTING_WORDS * i + 2]))));
+      power_read_any("settings written while running");
+      settings_done++;
+      made++;
+    end
+    if (made > 0)
+      $display("%0.3f ns  session %0d: %0d writes while periods run, PHASE read after each",
+               $realtime, setting_session, made);
   endtask
 
   // ==========================================================================
@@ -2368,6 +2537,7 @@ module jicin_ec_tb;
 
     if (test_name == "span") link_up_span_late(session.ctrl);
     else link_up(session.ctrl);
+    settings_align(index);
     start_streams();
     if (index == 0) begin
       power_first_read(1'b1, "first update of the case");

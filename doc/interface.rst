@@ -104,9 +104,11 @@ until the reset synchronizer releases, two to three axi_clk edges later. A
 request presented in the first cycle after the release is held by the master
 until it is accepted, as AXI requires.
 
-A read and a write of the same register accepted in the same cycle return
-the value before the write. A write takes effect in the cycle after it is
-accepted.
+A write is accepted at the ``axi_clk`` edge that completes the later of its
+address and data handshakes. The register takes the new value at that edge
+and holds it from the ``axi_clk`` cycle, and so from the ``core_clk`` cycle,
+that begins there. A read and a write of the same register accepted in the
+same cycle return the value before the write.
 
 5 Registers
 ===========
@@ -154,8 +156,12 @@ BULK_DELAY
    used at every re-centre.
 
 STEP, LOOP_GAIN, MU_SHIFT, CTRL.ADAPT, CTRL.LOOP
-   Sampled at every period start, so a write while the data path runs takes
-   effect at the next period.
+   Each period uses the values held in the cycle in which it pops its
+   sample, which with ``res_ready`` high and no sample queued is the visible
+   cycle V(n) of the sample. A write that holds in V(n) is used from period
+   n, and one accepted at the edge that begins c0 = V(n) + 1 or later from
+   period n + 1. Section 5.4 of the specification gives the rule and the
+   results that each setting moves.
 
 STATUS
    LINK_ACTIVE is 1 in the states UP and DRAIN. COEF_VALID is 1 once a clear
@@ -175,6 +181,12 @@ ID
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
    taken in the cycle of the read.
+
+PHASE, BASE
+   Take the phase and base of period n at the ``core_clk`` edge that begins
+   its cycle c5, five cycles after its c0. A read accepted at a later edge,
+   up to and including the edge that begins c5 of period n + 1, returns
+   them.
 
 RES_POWER
    A running mean of the squared residual, updated once for each residual
@@ -244,7 +256,7 @@ RES_POWER.VALID (bit 31, release 2.1)
    ==============================================================  =====================================================
    AXI read and write of one register accepted in the same cycle   the read returns the value before the write
    hardware set and software clear of a sticky bit, same cycle     the bit stays 1
-   write of STEP, gains or MU_SHIFT while periods run              used from the next period start
+   write of STEP, gains, MU_SHIFT, ADAPT or LOOP while running     used from the first period that pops while it holds
    write of SPAN while the link is up                              used from the next link-up
    write of BULK_DELAY while the link is up                        used at the next re-centre
    CLEAR written while the link is up                              a clear pass runs at the next link-up

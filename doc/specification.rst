@@ -329,9 +329,10 @@ Updated words are written on the write port of the coefficient macro a fixed
 number of slots after their read, so that no word is read and written in the
 same slot, and every read in period ``n+1`` sees the update of period ``n``.
 
-``adapt(n)`` is true when CTRL.ADAPT is 1, the coefficients are valid
-(STATUS.COEF_VALID), and ``F(n) >= 64 * SPAN + 2``. The +2 makes sure that
-every ``x(n-2-t)`` is fresh.
+``adapt(n)`` is true when CTRL.ADAPT of period ``n`` (section 5.4) is 1,
+the coefficients are valid (STATUS.COEF_VALID), and
+``F(n) >= 64 * SPAN + 2``. The +2 makes sure that every ``x(n-2-t)`` is
+fresh.
 
 4.6 Adder tree and residual
 ---------------------------
@@ -450,6 +451,44 @@ periods run back to back, one every 33 cycles. The receive FIFO then empties
 by one sample every 34 periods at the nominal rates, because samples keep
 arriving every 34 cycles.
 
+5.4 Settings of a period
+------------------------
+
+Every period takes STEP, LOOP_GAIN (KP_SHIFT and KI_SHIFT), MU_SHIFT,
+CTRL.ADAPT and CTRL.LOOP as the registers hold them in the cycle in which
+it pops its sample. The sequencer loads them at the ``core_clk`` edge that
+begins c0 and keeps them for the whole period, so a write never reaches a
+period that has started. With ``res_ready`` high and no sample queued, the
+pop cycle of period ``n`` is the visible cycle ``V(n)`` of its sample
+(section 2.3), and c0 is ``V(n) + 1``. With a backlog the pop comes later
+and the same rule holds for the later cycle.
+
+The registers reach the sequencer without synchronizers (section 2.1). A
+register write holds from the ``core_clk`` cycle that begins at the
+``axi_clk`` edge at which it is accepted (the interface document, section
+4). A write that holds in ``V(n)`` is therefore used from period ``n``, and
+one accepted at the edge that begins c0 or at a later edge is used from
+period ``n+1``.
+
+The table gives what the settings of period ``n`` act on and the first
+result that a change of them can move.
+
+.. table:: Use of the settings of period n
+
+   =========================  ===================================================  =====================
+   Setting                    Used in                                              First result moved
+   =========================  ===================================================  =====================
+   MU_SHIFT, CTRL.ADAPT       the coefficient update of period n (section 4.5)     residual n+1
+   STEP                       the step from period n to n+1 (section 6.1)          phase of period n+1
+   KP_SHIFT, KI_SHIFT,        I(n-1) and P(n-1), formed in period n from the       phase of period n+3
+   CTRL.LOOP                  residual of period n-1 (section 7)
+   =========================  ===================================================  =====================
+
+The detector output of period ``n-1`` enters ``corr(n+2)``, which is why
+the loop settings move the phase three periods later. The engines take
+MU_SHIFT and ADAPT with the descriptor in c4, and the loop takes STEP in c1,
+but both are the values loaded at c0.
+
 6 Time base, phase and slip
 ===========================
 
@@ -470,9 +509,9 @@ samples. Because the phase of period ``n+1`` is known one period ahead,
    s <  0    :  b(n+1) = b(n),      phase(n+1) = s + 2^32      slip back
    otherwise :  b(n+1) = b(n) + 1,  phase(n+1) = s
 
-STEP is the signed register for the nominal frequency offset, and
-``corr(n)`` the loop correction of section 7. The add and the slip decision
-close in one cycle. A slip is applied at a period boundary, to the
+STEP is the signed register for the nominal frequency offset, as period
+``n`` took it (section 5.4), and ``corr(n)`` the loop correction of section
+7. The add and the slip decision close in one cycle. A slip is applied at a period boundary, to the
 interpolator's base and so to the sample pushed into the engine histories,
 which therefore never hold a duplicated or missing interpolated sample.
 
@@ -569,7 +608,8 @@ once ``y16(m+1)`` is known:
    slope(m) = (yl(m+1) - yl(m-1)) >>> 1                  (18 bits)
    p(m)     = e(m) * slope(m)                            (34 bits)
 
-When ``loop(m+1)`` holds, that is CTRL.LOOP is 1 and
+KI_SHIFT and KP_SHIFT are those of period ``m+1`` (section 5.4). When
+``loop(m+1)`` holds, that is CTRL.LOOP of period ``m+1`` is 1 and
 ``F(m+1) >= 64 * SPAN + 2``:
 
 ::

@@ -511,9 +511,10 @@ samples. Because the phase of period ``n+1`` is known one period ahead,
 
 STEP is the signed register for the nominal frequency offset, as period
 ``n`` took it (section 5.4), and ``corr(n)`` the loop correction of section
-7. The add and the slip decision close in one cycle. A slip is applied at a period boundary, to the
-interpolator's base and so to the sample pushed into the engine histories,
-which therefore never hold a duplicated or missing interpolated sample.
+7. The add and the slip decision close in one cycle. A slip is applied at a
+period boundary, to the interpolator's base and so to the sample pushed into
+the engine histories, which therefore never hold a duplicated or missing
+interpolated sample.
 
 6.2 Window
 ----------

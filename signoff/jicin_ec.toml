@@ -1,7 +1,8 @@
 # ============================================================================
 # jicin_ec.toml : sign-off of the block
 # ============================================================================
-include = ["signoff/jicin_ec.limits.toml", "signoff/jicin_ec.common.toml"]
+include = ["signoff/jicin_ec.limits.toml", "signoff/jicin_ec.common.toml",
+           "signoff/jicin_ec.faults.toml"]
 design = "design.json"
 
 # The layout under judgement; -D layout=DIR names another build folder

@@ -1,7 +1,8 @@
 # ============================================================================
 # jicin_ec_sg2.toml : sign-off of the block at speed grade 2
 # ============================================================================
-include = ["signoff/jicin_ec_sg2.limits.toml", "signoff/jicin_ec.common.toml"]
+include = ["signoff/jicin_ec_sg2.limits.toml", "signoff/jicin_ec.common.toml",
+           "signoff/jicin_ec.faults.toml"]
 design = "design_sg2.json"
 
 # The one layout of both grades; -D layout=DIR names another build folder

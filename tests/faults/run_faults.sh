@@ -8,7 +8,8 @@
 #   JOBS=4         parallel runs and compile jobs
 #
 # NAME "none" runs an unpatched copy. Results go to build/faults/results.tsv
-# with one row per fault and grade.
+# with one row per fault and grade. The exit status is 1 when a patch does
+# not apply or its copy does not compile.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -28,6 +29,7 @@ if [ -z "$tests" ]; then
   exit 2
 fi
 
+status=0
 mkdir -p $work
 [ -f $results ] || printf 'fault\tgrade\tfailing\tfirst_run\tsource\tmessage\trtl_assertions\n' > $results
 
@@ -77,6 +79,7 @@ for name in "$@"; do
         printf '%s\t%s\t-\t-\tnone\tpatch does not apply\t-\n' $name $grade >> $results
       done
       echo "$name: patch does not apply"
+      status=1
       continue
     fi
   fi
@@ -89,6 +92,7 @@ for name in "$@"; do
     if [ ! -x $copy/build/bench/verilator/Vjicin_ec_tb ]; then
       printf '%s\t%s\t-\t-\tnone\tdoes not compile\t-\n' $name $grade >> $results
       echo "$name grade $grade: does not compile"
+      status=1
       continue
     fi
 
@@ -124,3 +128,5 @@ for name in "$@"; do
   find $copy/build/bench/verilator -maxdepth 1 -type f ! -name '*.log' ! -name '*.ms' -delete 2>/dev/null
   find $copy -mindepth 1 -maxdepth 1 ! -name build ! -name '*.log' -exec rm -rf {} +
 done
+
+exit $status

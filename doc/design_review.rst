@@ -172,3 +172,46 @@ placement of step 1.
                     rounded up to 14,316 ps counts 17 cycles where the      rounded down.
                     RTL counts 16.
    =====  ========  ======================================================  ======================================================  ==========================================
+
+The sixth table lists the findings on the plan of step 2 of speed grade 2,
+the RTL changes for grade 2 under the locked bench. Run bench_faults is the
+record of the planted faults that those changes can bring, each run
+through the bench at both grades.
+
+.. table:: Step 2 review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-27  high      An engine beyond the span has its gate closed outside   The span mask stays at the first level of the adder     runs span and fullscale at both grades;
+                    reset and clear passes, and its accumulator clears      tree. Its select is registered in one copy per level-1  faults span_mask_early and span_mask_late
+                    only at the oldest pair of a period, which a gated      group to cut its fan-out.                               in run bench_faults; step 2: the locked
+                    engine never reaches. Case fullscale lowers SPAN from                                                           bench on the release 3.0 RTL
+                    6 to 2 across a link-down without CLEAR, so engines 2
+                    to 5 keep their adapted sums and, without the tree's
+                    mask, add them to every later residual.
+   DR-28  high      The accumulate class misses at placement even at grade  The third stage is taken only on slack after the        every bench run at both grades; fault
+                    1 (-81.2 ps) on RTL that closes after the tree (+17.5   tree's repair, or on its area against the repair's.     res_two_late (49 cycles) fails and patch
+                    ps), so the measure meant to call for a third stage     The bench bounds each residual at 48 cycles after the   res_one_late (48) passes in run
+                    always fires. With that stage the residual takes 48 of  visible cycle of its sample, which the specification    bench_faults; step 2: the locked bench
+                    48 cycles, and a 49th cycle passes a bench whose bound  defines and the bench computes from its own clock
+                    is 52 cycles after the rx_clk edge. Only an RTL         edges.
+                    assertion checked 48.
+   DR-29  high      With one flop at the res_ready pin, the func setup      The scan insertion stage gates the flop's input with    step 2: sign-off slack of the release 3.0
+                    window at SS at grade 2 is 842.1 - 376 - 28 - 11 - 42   the inverse of scan_en, so shift times no path from     layout in func at SS and shift at FF at
+                    = 385 ps, and the hold chain that shift needs at FF     the pin. If sign-off does not accept a port whose       both grades
+                    takes about 370 ps at SS, so routing and OCV leave the  paths are disabled in one mode, the chain is built
+                    port a few ps.                                          from cells whose FF-to-SS ratio follows the clock
+                                                                            tree's, with pads at the pin last and the margin
+                                                                            recorded.
+   DR-30  medium    At 18 spare clusters the hub holds two spare flops for  Each region keeps at least two clusters and one for     step 2: spare check against the spare map
+                    four clocks (ungated branch, hub gate, rx_clk and       each clock that its flops serve, 20 clusters in all.    of the release 3.0 layout
+                    tx_clk), so a metal-only fix on the rx_clk or tx_clk
+                    side finds no flop, the case of DR-18.
+   DR-31  medium    No run writes MU_SHIFT, STEP, LOOP_GAIN or the          The bench writes each of these while periods run, so    run bulk at both grades (36 writes in two
+                    adaptation control while periods run, and step 2 moves  that a value takes effect at a period's visible cycle,  sessions); faults mu_shift_live and
+                    where the first slot takes its step word. A step word   at c0, at c0 + 1 and inside a period, and compares      step_live in run bench_faults; step 2: the
+                    loaded from the live register instead of the settings   residuals, PHASE and RES_POWER with the model. The      locked bench
+                    captured at the period start passes every run.          step word comes from the settings captured at the
+                                                                            period start.
+   =====  ========  ======================================================  ======================================================  ==========================================

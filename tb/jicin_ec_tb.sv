@@ -306,6 +306,7 @@ module jicin_ec_tb;
   int          rx_offered     = 0;
   int          exact_limit    = 0;
   int          residual_limit = 0;
+  int          model_compared = 0;
   bit          session_open   = 1'b0;
   bit          latency_watch  = 1'b0;
   bit          link_down_window = 1'b0;
@@ -337,6 +338,7 @@ module jicin_ec_tb;
     got_cycle[got_count] = core_cycle;
 
     if (got_count < exact_limit) begin
+      model_compared++;
       model = expected[session.exp_first + got_count];
       if (value !== model)
         fail($sformatf("residual %0d of the session: expected %0d, seen %0d",
@@ -492,10 +494,23 @@ module jicin_ec_tb;
   endfunction
 
   // A run that judges no residual fails, because the bound went unchecked.
+  // The backlog run must drop res_ready often in the first cycle of an
+  // offer, where an output stage can send a residual twice or lose it, and
+  // must compare every residual with the model in order.
+  localparam int FIRST_OFFERS_LOW_MIN = 200;
+
   function automatic void latency_summary();
     $display("latency from visible: max %0d cycles over %0d residuals", latency_max, latency_judged);
-    $display("first offers: %0d, %0d of them with res_ready low", first_offers, first_offers_low);
+    $display("first offers: %0d, %0d of them with res_ready low, %0d residuals compared with the model",
+             first_offers, first_offers_low, model_compared);
     if (latency_judged == 0) fail("no residual was judged against the latency bound from its visible cycle");
+    if (test_name == "backlog") begin
+      if (first_offers_low < FIRST_OFFERS_LOW_MIN)
+        fail($sformatf("res_ready was low in the first cycle of %0d offers, at least %0d needed",
+                       first_offers_low, FIRST_OFFERS_LOW_MIN));
+      if (model_compared < session.rx_count)
+        fail($sformatf("%0d residuals compared with the model, the case has %0d", model_compared, session.rx_count));
+    end
   endfunction
 
   // ==========================================================================

@@ -237,7 +237,14 @@ RES_POWER.VALID (bit 31, release 2.1)
    One read returns the value and its flag together. A read whose address is
    accepted at an axi_clk edge at or before core_clk edge u(1) returns
    VALID = 0 with RES_POWER[29:0] = 0, and one accepted at edge u(1) + 1 or
-   later returns VALID = 1 with the first value or a later one. Software that
+   later returns VALID = 1 with the first value or a later one. The slave
+   accepts reads only at axi_clk edges, which are every second core_clk
+   edge, and a read accepted at one axi_clk edge leaves ``s_axi_arready`` low
+   until its data is taken at the next edge at the earliest, so the next read
+   is accepted four core_clk edges later. After one core reset the closest
+   reads on both sides of the update are thus at u(1) and u(1) + 4 when
+   u(1) is an axi_clk edge, or at u(1) - 3 and u(1) + 1 when it is not, and
+   never at both u(1) and u(1) + 1. Software that
    needs a measurement reads RES_POWER until VALID is 1; a 0 with VALID = 1
    is a measured 0. The flag is in RES_POWER rather than in STATUS because
    the slave takes one read at a time, so a flag in another register could

@@ -835,6 +835,8 @@ module jicin_ec_tb;
         fail($sformatf("no RES_POWER read %s, which this run needs", kind));
     $display("ID: %0d reads; held reads: %0d, %0d updates of RES_POWER during a held RES_POWER read",
              id_reads, held_reads, held_updates);
+    $display("RES_POWER: %0d pairs of reads on both sides of u(1) after one core reset", power_pairs);
+    if (power_transfers > 0 && power_pairs == 0) fail("no pair of RES_POWER reads on both sides of u(1) after one core reset");
     if (id_reads == 0) fail("no read of ID was judged");
     if (held_reads < 3) fail($sformatf("%0d held reads, at least 3 needed (ID, STATUS, RES_POWER)", held_reads));
     if (held_updates == 0) fail("no update of RES_POWER came during a held read of it");
@@ -1573,10 +1575,15 @@ module jicin_ec_tb;
   endtask
 
   // Reads at u(1) of the first transfer after a core reset, or at u(1) + 1
-  // when after is set. VALID is 0 up to u(1) and 1 from u(1) + 1 on. The
-  // slave takes one read at a time on every second core_clk edge, so each
-  // core reset gets one of the two reads, and every run has both.
-  task automatic power_first_read(input bit after, input string what);
+  // when after is set. VALID is 0 up to u(1) and 1 from u(1) + 1 on. Reads
+  // are taken on axi_clk edges, every second core_clk edge, and the next
+  // read two axi_clk edges after one at the earliest, so one core reset
+  // cannot have reads at both u(1) and u(1) + 1. With pair set, the read
+  // at u(1) is followed by one at u(1) + 4, and the one at u(1) + 1 comes
+  // after one at u(1) - 3, the closest on the other side.
+  int power_pairs = 0;
+
+  task automatic power_first_read(input bit after, input string what, input bit pair = 1'b0);
     logic   valid_before;
     longint k;
     longint update;
@@ -1610,7 +1617,10 @@ module jicin_ec_tb;
       k++;
       update++;
     end
+    if (pair && after) power_read_at(update - 3, {what, ", at u(1) - 3 before the read at u(1) + 1"});
     power_read_at(update + after, name);
+    if (pair && !after) power_read_at(update + 4, {what, ", at u(1) + 4 after the read at u(1)"});
+    if (pair) power_pairs++;
     clear = power_count - 1;
     while (clear >= 0 && !power_clear[clear]) clear--;
     if (clear < 0 || clear + 1 >= power_count || power_edge[clear + 1] != update)
@@ -2111,7 +2121,7 @@ module jicin_ec_tb;
       fail($sformatf("%0d residuals left between a short core reset pulse and the new link-up",
                      got_count - residual));
     note_relink(residual, low, rx_offered + 4, bypass_length());
-    power_first_read(1'b0, "first update after a short core_rst_n pulse");
+    power_first_read(1'b0, "first update after a short core_rst_n pulse", 1'b1);
   endtask
 
   task automatic events_resets_ctrl();
@@ -2167,7 +2177,7 @@ module jicin_ec_tb;
     if (got_count != residual)
       fail($sformatf("%0d residuals left between the core reset and the new link-up", got_count - residual));
     note_relink(residual, low, rx_offered + 4, bypass_length());
-    power_first_read(1'b1, "first update after core_rst_n");
+    power_first_read(1'b1, "first update after core_rst_n", 1'b1);
     recentres_expected = 1;
     periods_base       = residual;
 
@@ -2555,7 +2565,7 @@ module jicin_ec_tb;
     settings_align(index);
     start_streams();
     if (index == 0) begin
-      power_first_read(1'b1, "first update of the case");
+      power_first_read(1'b1, "first update of the case", 1'b1);
       held_reads_all(HOLD_CYCLES, "start of the case");
     end
     fork
@@ -2949,7 +2959,7 @@ module jicin_ec_tb;
     // the receive FIFO without a drop, which must set no flag.
     session.rx_count = 42;
     start_streams();
-    power_first_read(1'b1, "register test, first full-scale residual");
+    power_first_read(1'b1, "register test, first full-scale residual", 1'b1);
     held_reads_all(HOLD_CYCLES, "register test, first stream");
     if (got_count >= 24) fail($sformatf("held reads of the register test ran on to residual %0d", got_count));
     wait (got_count >= 24);

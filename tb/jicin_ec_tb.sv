@@ -835,10 +835,14 @@ module jicin_ec_tb;
         fail($sformatf("no RES_POWER read %s, which this run needs", kind));
     $display("ID: %0d reads; held reads: %0d, %0d updates of RES_POWER during a held RES_POWER read",
              id_reads, held_reads, held_updates);
+    $display("held reads with the same register next: %0d, %0d updates of RES_POWER during them",
+             held_same, held_same_updates);
     $display("RES_POWER: %0d pairs of reads on both sides of u(1) after one core reset", power_pairs);
     if (power_transfers > 0 && power_pairs == 0) fail("no pair of RES_POWER reads on both sides of u(1) after one core reset");
     if (id_reads == 0) fail("no read of ID was judged");
-    if (held_reads < 3) fail($sformatf("%0d held reads, at least 3 needed (ID, STATUS, RES_POWER)", held_reads));
+    if (held_reads < 6) fail($sformatf("%0d held reads, at least 6 needed (ID, STATUS, RES_POWER)", held_reads));
+    if (held_same < 3) fail($sformatf("%0d held reads with the same register next, at least 3 needed", held_same));
+    if (held_same_updates == 0) fail("no update of RES_POWER came during a held read of it with RES_POWER next");
     if (held_updates == 0) fail("no update of RES_POWER came during a held read of it");
   endfunction
 
@@ -1639,8 +1643,21 @@ module jicin_ec_tb;
   endtask
 
   // DR-20: a read held with RREADY low while the next request waits with
-  // ARVALID high and another address. RDATA and RRESP must hold until the
-  // data is taken, and the next read must then return its own register.
+  // ARVALID high, for another register or the same one. RDATA and RRESP
+  // must hold until the data is taken, and the next read must then return
+  // its own sample of its register. STATUS is judged on the bits of
+  // status_mask, which the caller knows for the whole of the two reads.
+  logic [31:0] held_status_mask  = 32'h0;
+  logic [31:0] held_status_value = 32'h0;
+  int          held_same         = 0;
+  int          held_same_updates = 0;
+
+  function automatic void held_status_check(input string what, input logic [31:0] data);
+    if ((data & held_status_mask) !== held_status_value)
+      fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, data, held_status_value, held_status_mask));
+  endfunction
+
   task automatic held_read(input logic [11:0] address, input logic [11:0] next_address,
                            input int hold, input string what);
     logic [31:0] data;
@@ -1683,9 +1700,13 @@ module jicin_ec_tb;
       fail($sformatf("%s: held ID read returned 0x%08h (response %b), the model has 0x%08h", what, data, response, id_model));
     if (address != ADDR_ID && response !== OKAY)
       fail($sformatf("%s: held read of 0x%03h: response %b", what, address, response));
+    if (address == ADDR_STATUS) held_status_check({what, ", held"}, data);
     if (address == ADDR_RES_POWER)
       for (int j = power_count - 1; j >= 0 && power_edge[j] > accept_edge; j--)
-        if (!power_clear[j] && power_edge[j] < release_edge) held_updates++;
+        if (!power_clear[j] && power_edge[j] < release_edge) begin
+          held_updates++;
+          if (next_address == address) held_same_updates++;
+        end
 
     if (next_address == ADDR_RES_POWER) power_what = {what, ", the next read"};
     do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
@@ -1700,13 +1721,21 @@ module jicin_ec_tb;
     s_axi_rready = 1'b0;
     if (response !== OKAY || (next_address == ADDR_ID && data !== id_model))
       fail($sformatf("%s: read of 0x%03h after the held one returned 0x%08h, response %b", what, next_address, data, response));
+    if (next_address == ADDR_STATUS) held_status_check({what, ", the next read"}, data);
     held_reads++;
+    if (next_address == address) held_same++;
   endtask
 
-  task automatic held_reads_all(input int hold, input string what);
+  task automatic held_reads_all(input int hold, input string what,
+                                input logic [31:0] status_mask, input logic [31:0] status_value);
+    held_status_mask  = status_mask;
+    held_status_value = status_value;
     held_read(ADDR_ID,        ADDR_RES_POWER, hold, {what, ": ID held, RES_POWER next"});
     held_read(ADDR_STATUS,    ADDR_ID,        hold, {what, ": STATUS held, ID next"});
     held_read(ADDR_RES_POWER, ADDR_STATUS,    hold, {what, ": RES_POWER held, STATUS next"});
+    held_read(ADDR_ID,        ADDR_ID,        hold, {what, ": ID held, ID next"});
+    held_read(ADDR_STATUS,    ADDR_STATUS,    hold, {what, ": STATUS held, STATUS next"});
+    held_read(ADDR_RES_POWER, ADDR_RES_POWER, hold, {what, ": RES_POWER held, RES_POWER next"});
   endtask
 
   // Reads at varied spacing until receive sample 'sample' is due, and a
@@ -2566,7 +2595,7 @@ module jicin_ec_tb;
     start_streams();
     if (index == 0) begin
       power_first_read(1'b1, "first update of the case", 1'b1);
-      held_reads_all(HOLD_CYCLES, "start of the case");
+      held_reads_all(HOLD_CYCLES, "start of the case", ~(FILLED | FRESH), LINK_ACTIVE | COEF_VALID);
     end
     fork
       shape_traffic();
@@ -2812,7 +2841,7 @@ module jicin_ec_tb;
     expect_reg(ADDR_STEP,     32'h2468_ACE0, "STEP after a write held by its response");
     expect_reg(ADDR_MU_SHIFT, 32'd11,        "MU_SHIFT written behind a held response");
 
-    held_reads_all(8, "register test, no traffic");
+    held_reads_all(8, "register test, no traffic", 32'hFFFF_FFFF, 32'h0);
   endtask
 
   // Presents a write from a drive point and returns once both channels are
@@ -2960,7 +2989,7 @@ module jicin_ec_tb;
     session.rx_count = 42;
     start_streams();
     power_first_read(1'b1, "register test, first full-scale residual", 1'b1);
-    held_reads_all(HOLD_CYCLES, "register test, first stream");
+    held_reads_all(HOLD_CYCLES, "register test, first stream", ~(FILLED | FRESH), LINK_ACTIVE | COEF_VALID);
     if (got_count >= 24) fail($sformatf("held reads of the register test ran on to residual %0d", got_count));
     wait (got_count >= 24);
     set_ready(READY_LOW);

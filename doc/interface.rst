@@ -83,9 +83,9 @@ A core reset clears the output stage at the first rising edge of
 that this edge begins until residuals of a new link-up leave, and the
 residuals held in the output stage are lost. A residual offered in the cycle
 in which ``core_rst_n`` falls is not transferred, even with ``res_ready``
-high. At power-up the clock gate in front of the output stage opens only at
-that first edge, so ``res_valid`` is 0 from the cycle that begins at the
-second rising edge.
+high. At power-up the clock gate in front of the output stage opens only
+after that first edge, so ``res_valid`` is 0 from the cycle that begins at
+the second rising edge.
 
 4 Register access
 =================
@@ -238,13 +238,11 @@ RES_POWER.VALID (bit 31, release 2.1)
    accepted at an axi_clk edge at or before core_clk edge u(1) returns
    VALID = 0 with RES_POWER[29:0] = 0, and one accepted at edge u(1) + 1 or
    later returns VALID = 1 with the first value or a later one. The slave
-   accepts reads only at axi_clk edges, which are every second core_clk
-   edge, and a read accepted at one axi_clk edge leaves ``s_axi_arready`` low
-   until its data is taken at the next edge at the earliest, so the next read
-   is accepted four core_clk edges later. After one core reset the closest
-   reads on both sides of the update are thus at u(1) and u(1) + 4 when
-   u(1) is an axi_clk edge, or at u(1) - 3 and u(1) + 1 when it is not, and
-   never at both u(1) and u(1) + 1. Software that
+   accepts reads only at axi_clk edges, every second core_clk edge, and
+   keeps ``s_axi_arready`` low until the data of a read is taken one axi_clk
+   edge later at the earliest, so two reads are at least four core_clk edges
+   apart. After one core reset, reads can thus come at u(1) and u(1) + 4, or
+   at u(1) - 3 and u(1) + 1, but never at both u(1) and u(1) + 1. Software that
    needs a measurement reads RES_POWER until VALID is 1; a 0 with VALID = 1
    is a measured 0. The flag is in RES_POWER rather than in STATUS because
    the slave takes one read at a time, so a flag in another register could

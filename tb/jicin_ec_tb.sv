@@ -317,107 +317,6 @@ module jicin_ec_tb;
   logic [15:0] held_data        = '0;
   logic        valid_last_edge  = 1'b0;
 
-  always @(posedge rx_clk) begin
-    if (rx_valid === 1'b1 && rx_offered < DEPTH) begin
-      rx_edge_cycle[rx_offered] = core_cycle;
-      note_visible_cycle(rx_offered);
-      rx_offered++;
-    end
-  end
-
-  function automatic void record_residual(input logic [15:0] value);
-    logic [15:0] model;
-
-    if (!session_open) begin
-      fail($sformatf("residual %0d transferred outside a session", $signed(value)));
-      return;
-    end
-    if (got_count >= DEPTH) return;
-
-    got_value[got_count] = value;
-    got_cycle[got_count] = core_cycle;
-
-    if (got_count < exact_limit) begin
-      model_compared++;
-      model = expected[session.exp_first + got_count];
-      if (value !== model)
-        fail($sformatf("residual %0d of the session: expected %0d, seen %0d",
-                       got_count, $signed(model), $signed(value)));
-    end
-
-    if (latency_watch && got_count < rx_offered &&
-        core_cycle - rx_edge_cycle[got_count] > LATENCY_MAX)
-      fail($sformatf("residual %0d left %0d cycles after its rx_clk edge (at most %0d)",
-                     got_count, core_cycle - rx_edge_cycle[got_count], LATENCY_MAX));
-
-    if (residual_limit > 0 && got_count >= residual_limit)
-      fail($sformatf("residual %0d is one more than the %0d receive samples", got_count, residual_limit));
-
-    got_count++;
-  endfunction
-
-  // The first core_clk rise after core_rst_n falls resets the output stage,
-  // so res_valid is 0 from the cycle that this rise begins, through the cycle
-  // that begins at the first rise with core_rst_n high. A residual offered
-  // in the cycle in which core_rst_n falls is lost, not transferred. At
-  // power-up the clock gate in front of the output stage is unknown until
-  // that first rise, so res_valid is judged from the second one.
-  bit          core_reset_fell  = 1'b0;
-  bit          core_power_up    = 1'b0;
-  bit          valid_must_be_low = 1'b0;
-  bit          transfer_last    = 1'b0;
-
-  always @(negedge core_rst_n) begin
-    core_reset_fell = 1'b1;
-    core_power_up   = core_cycle == 0;
-  end
-
-  always @(posedge core_clk) begin
-    power_reset_edge();
-    if (valid_must_be_low && res_valid !== 1'b0)
-      fail($sformatf("res_valid is %b in cycle %0d of a core reset, where it must be 0 (rise %0d after core_rst_n fell)",
-                     res_valid, core_cycle, core_reset_edges));
-    if (res_ready !== 1'b1) ready_low_cycle = core_cycle;
-
-    if (core_reset_fell || core_rst_n !== 1'b1) begin
-      if (core_reset_fell) core_reset_edges = 0;
-      core_reset_fell   = 1'b0;
-      core_reset_edges++;
-      valid_must_be_low = core_reset_edges >= (core_power_up ? 2 : 1);
-      if (valid_must_be_low) core_judged = 1'b1;
-      hold_pending      = 1'b0;
-      valid_last_edge   = 1'b0;
-      transfer_last     = 1'b0;
-    end else begin
-      valid_must_be_low = 1'b0;
-      if (core_judged) begin
-        if ($isunknown(res_valid)) begin
-          fail("res_valid is unknown");
-        end else begin
-          if (hold_pending && (res_valid !== 1'b1 || res_data !== held_data))
-            fail($sformatf("residual %0d withdrawn or changed to %b/%0d before its transfer",
-                           $signed(held_data), res_valid, $signed(res_data)));
-          if (res_valid === 1'b1 && link_down_window)
-            fail("res_valid is high while the link is down");
-          if (res_valid === 1'b1 && (valid_last_edge !== 1'b1 || transfer_last)) note_offer();
-          if (res_valid === 1'b1 && res_ready === 1'b1) begin
-            if ($isunknown(res_data)) fail("res_data is unknown at a transfer");
-            else power_transfer(res_data);
-            judge_visible_latency();
-            record_residual(res_data);
-          end
-          hold_pending    = (res_valid === 1'b1) && (res_ready !== 1'b1);
-          transfer_last   = (res_valid === 1'b1) && (res_ready === 1'b1);
-          held_data       = res_data;
-          valid_last_edge = res_valid;
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Latency from the visible cycle
-  // ==========================================================================
   // A receive sample is visible in the core_clk cycle that begins at the
   // third rise after its rx_clk edge. The edge times come from the bench's
   // own clocks, and an rx_clk edge at the instant of a rise counts as after
@@ -513,6 +412,104 @@ module jicin_ec_tb;
     end
   endfunction
 
+  always @(posedge rx_clk) begin
+    if (rx_valid === 1'b1 && rx_offered < DEPTH) begin
+      rx_edge_cycle[rx_offered] = core_cycle;
+      note_visible_cycle(rx_offered);
+      rx_offered++;
+    end
+  end
+
+  function automatic void record_residual(input logic [15:0] value);
+    logic [15:0] model;
+
+    if (!session_open) begin
+      fail($sformatf("residual %0d transferred outside a session", $signed(value)));
+      return;
+    end
+    if (got_count >= DEPTH) return;
+
+    got_value[got_count] = value;
+    got_cycle[got_count] = core_cycle;
+
+    if (got_count < exact_limit) begin
+      model_compared++;
+      model = expected[session.exp_first + got_count];
+      if (value !== model)
+        fail($sformatf("residual %0d of the session: expected %0d, seen %0d",
+                       got_count, $signed(model), $signed(value)));
+    end
+
+    if (latency_watch && got_count < rx_offered &&
+        core_cycle - rx_edge_cycle[got_count] > LATENCY_MAX)
+      fail($sformatf("residual %0d left %0d cycles after its rx_clk edge (at most %0d)",
+                     got_count, core_cycle - rx_edge_cycle[got_count], LATENCY_MAX));
+
+    if (residual_limit > 0 && got_count >= residual_limit)
+      fail($sformatf("residual %0d is one more than the %0d receive samples", got_count, residual_limit));
+
+    got_count++;
+  endfunction
+
+  // The first core_clk rise after core_rst_n falls resets the output stage,
+  // so res_valid is 0 from the cycle that this rise begins, through the cycle
+  // that begins at the first rise with core_rst_n high. A residual offered
+  // in the cycle in which core_rst_n falls is lost, not transferred. At
+  // power-up the clock gate in front of the output stage is unknown until
+  // that first rise, so res_valid is judged from the second one.
+  bit          core_reset_fell   = 1'b0;
+  bit          core_power_up     = 1'b0;
+  bit          valid_must_be_low = 1'b0;
+  bit          transfer_last     = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = 1'b1;
+    core_power_up   = core_cycle == 0;
+  end
+
+  always @(posedge core_clk) begin
+    power_reset_edge();
+    if (valid_must_be_low && res_valid !== 1'b0)
+      fail($sformatf("res_valid is %b in cycle %0d of a core reset, where it must be 0 (rise %0d after core_rst_n fell)",
+                     res_valid, core_cycle, core_reset_edges));
+    if (res_ready !== 1'b1) ready_low_cycle = core_cycle;
+
+    if (core_reset_fell || core_rst_n !== 1'b1) begin
+      if (core_reset_fell) core_reset_edges = 0;
+      core_reset_fell   = 1'b0;
+      core_reset_edges++;
+      valid_must_be_low = core_reset_edges >= (core_power_up ? 2 : 1);
+      if (valid_must_be_low) core_judged = 1'b1;
+      hold_pending      = 1'b0;
+      valid_last_edge   = 1'b0;
+      transfer_last     = 1'b0;
+    end else begin
+      valid_must_be_low = 1'b0;
+      if (core_judged) begin
+        if ($isunknown(res_valid)) begin
+          fail("res_valid is unknown");
+        end else begin
+          if (hold_pending && (res_valid !== 1'b1 || res_data !== held_data))
+            fail($sformatf("residual %0d withdrawn or changed to %b/%0d before its transfer",
+                           $signed(held_data), res_valid, $signed(res_data)));
+          if (res_valid === 1'b1 && link_down_window)
+            fail("res_valid is high while the link is down");
+          if (res_valid === 1'b1 && (valid_last_edge !== 1'b1 || transfer_last)) note_offer();
+          if (res_valid === 1'b1 && res_ready === 1'b1) begin
+            if ($isunknown(res_data)) fail("res_data is unknown at a transfer");
+            else power_transfer(res_data);
+            judge_visible_latency();
+            record_residual(res_data);
+          end
+          hold_pending    = (res_valid === 1'b1) && (res_ready !== 1'b1);
+          transfer_last   = (res_valid === 1'b1) && (res_ready === 1'b1);
+          held_data       = res_data;
+          valid_last_edge = res_valid;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // RES_POWER tracker
   // ==========================================================================
@@ -560,10 +557,13 @@ module jicin_ec_tb;
   int          power_kind_count [string];
   bit          power_need       [string];
 
-  // ID reads and held reads
-  int          id_reads      = 0;
-  int          held_reads    = 0;
-  int          held_updates  = 0;
+  // ID reads, held reads and pairs of reads around u(1)
+  int          id_reads          = 0;
+  int          held_reads        = 0;
+  int          held_updates      = 0;
+  int          held_same         = 0;
+  int          held_same_updates = 0;
+  int          power_pairs       = 0;
 
   // Placement of the reads
   bit          traffic_shaped  = 1'b0;
@@ -1585,8 +1585,6 @@ module jicin_ec_tb;
   // cannot have reads at both u(1) and u(1) + 1. With pair set, the read
   // at u(1) is followed by one at u(1) + 4, and the one at u(1) + 1 comes
   // after one at u(1) - 3, the closest on the other side.
-  int power_pairs = 0;
-
   task automatic power_first_read(input bit after, input string what, input bit pair = 1'b0);
     logic   valid_before;
     longint k;
@@ -1649,8 +1647,6 @@ module jicin_ec_tb;
   // status_mask, which the caller knows for the whole of the two reads.
   logic [31:0] held_status_mask  = 32'h0;
   logic [31:0] held_status_value = 32'h0;
-  int          held_same         = 0;
-  int          held_same_updates = 0;
 
   function automatic void held_status_check(input string what, input logic [31:0] data);
     if ((data & held_status_mask) !== held_status_value)

@@ -395,7 +395,8 @@ handoff: $(BUILD_DIR)/7_final.gds
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS     ?=
 
-# The function checks at grade 2 follow, because their design file differs.
+# The function checks and planted faults at grade 2 follow, because their
+# design file differs.
 SIGNOFF_SG2_OUT   ?= build/signoff/sg2_early
 
 signoff:
@@ -403,7 +404,7 @@ signoff:
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) checks test-checks || status=1; \
-	  signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants \
+	  signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants,faults \
 	    --out $(SIGNOFF_SG2_OUT) || status=1; exit $$status
 
 clean:

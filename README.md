@@ -44,7 +44,7 @@ tree but not routed (runs/grade2_trial.rst). The figures of releases 1.0 to
 | Utilization of the L | 53 +- 1% at the start | the floorplan of 2.0 (53.84%) | 53.80% | 54.26%, outside the band | own layout check |
 | Static IR drop | <= 3% per rail | 1.81% VDD, 1.56% VSS | 1.81% VDD, 1.69% VSS | not run | sign-off ir |
 | Throughput | <= 33 cycles per sample | 33.0 | 33.0 at both grades | 33.0 (bench at grade 2) | bench, sign-off goals |
-| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 (same RTL) | RTL assertion |
+| Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 (same RTL) | bench bound from the visible cycle (from `140c1ce`), RTL assertion |
 | Cells | 50,000 planned, ceiling 100,000 | 32,155 synthesized, 38,741 placed | 32,155 synthesized, 39,190 placed | 32,598 synthesized, 38,711 after the tree | sign-off size, placement |
 | Macros | 9 to 13 | 13 | 13, at the places of 2.0 | 13 | sign-off macros |
 | Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 10 of 288 used | 24 clusters, 288 cells, all free and tied | 24 clusters | own spare check |
@@ -60,16 +60,39 @@ Releases 1.0, 1.1, 2.0 and 2.1 are signed off at their release commits
 release, a metal-only change on the 2.0 layout. Their records are
 runs/release_1_0.rst to runs/release_2_1.rst.
 
-The head is release 3.0 opened, with ID 0x05: the RTL, model, bench and
-the cases of both grades read 0x4A45_0605 (`9fccd0f`), and release 3.0 is
-not yet made. The bench is not yet ready for its lock. The sources merge the
-2.1 function into rtl/, tb/, model/ and the cases, which ended the 2.0 RTL
-freeze, and the metal-only flow of 2.1 has left the head. The
-constraints take the speed grade (`SPEED_GRADE` 1 or 2) from one file per
-mode, signoff/jicin_ec_sg2.toml judges grade 2 with its locked limits, and
-the bench takes its grade from the core_clk period that it is given and
-reads the grade's own cases (tests/cases/sg2 at grade 2).
+The head is release 3.0 opened, ID 0x05, bench ready for its lock. The RTL,
+model, bench and the cases of both grades read 0x4A45_0605 (`9fccd0f`), and
+release 3.0 is not yet made. The sources merge the 2.1 function into rtl/,
+tb/, model/ and the cases, which ended the 2.0 RTL freeze, and the
+metal-only flow of 2.1 has left the head. The constraints take the speed
+grade (`SPEED_GRADE` 1 or 2) from one file per mode,
+signoff/jicin_ec_sg2.toml judges grade 2 with its locked limits, and the
+bench takes its grade from the core_clk period that it is given and reads
+the grade's own cases (tests/cases/sg2 at grade 2).
 
+- Bench for the lock: closed at `88a1774`, whose tb/ and case vectors are
+  the ones to lock. Each run bounds every residual at 48 cycles after the
+  visible cycle of its sample, computed from the bench's own clock edges
+  (`140c1ce`, the design measures 47 at both grades), and judges res_valid
+  low from the first core_clk rise of a core reset, with one reset that
+  falls while a residual is held (`d61bd4b`). test=backlog counts the
+  residuals offered while res_ready is low and compares all of its
+  residuals in order (`787d796`). RES_POWER is read on both sides of u(1)
+  after one reset (`59a3ea0`), and held reads present the same register
+  next as well as another one (`86eca8f`). test=bulk writes MU_SHIFT, STEP,
+  both LOOP_GAIN fields, CTRL.ADAPT and CTRL.LOOP 36 times while periods
+  run, from V(n), c0, c0 + 1 and inside a period, against the model
+  (`12c6b6c`, `4185492`, rule in section 5.4 of the specification). The
+  fifteen planted faults of step 2 (tests/faults, runs/bench_faults.rst)
+  are `[[fault]]` entries of both configurations. On `88a1774`,
+  `signoff run` with `--only lock,design,bench,coverage,mutants,faults`
+  ended with `SIGNOFF PARTIAL (not signed off): 6 passed` for jicin_ec and
+  for jicin_ec_sg2 (faults 15 of 15 in 425 s and 413 s, coverage 99.4%
+  lines and 99.3% branches, mutants 30 of 30 and 19 of 20), and the bench
+  passed 12 of 12 at both grades in Verilator and in the simulator, reset-x
+  at both grades and 70 model tests. Since the ID word, only the bulk case
+  files changed (parameter, expected residuals, RES_POWER, and the new
+  writes file of both grades).
 - Merged sources at grade 1: closed as a layout, not a release. The closing
   run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of `af1556d`
   ended with exit 0 after `SIGNOFF PASS jicin_ec: 28 passed; not
@@ -91,20 +114,10 @@ reads the grade's own cases (tests/cases/sg2 at grade 2).
   -54.1 ps) and at res_ready (-72.0 ps), and setup met after the tree only
   by 93 um2 of repair and an SLVT share of 18.3%. Step 2 pipelines the RTL
   within the cycle budget (the record's section 9 proposes the changes, with
-  their cycles and areas) under the bench as it now stands, which is then
+  their cycles and areas) under the bench of `88a1774`, once it is
   locked.
 
 Open items and weaknesses:
-
-- The bench work that must precede its lock is open: the latency bound of
-  48 cycles from the visible cycle (the specification now defines that
-  cycle exactly, but the bench still bounds a residual at 52 cycles after
-  its rx_clk edge, so a residual at 49 cycles from its visible cycle can
-  pass), settings written while periods run (no run writes MU_SHIFT, STEP,
-  LOOP_GAIN or CTRL.ADAPT and CTRL.LOOP while periods run), the planted
-  faults of step 2 as sign-off fault entries (none exist yet), and the
-  RES_POWER and held-read weaknesses listed below. Review findings DR-27 to
-  DR-31 of step 2 are not yet in doc/design_review.rst.
 
 - One mutant survives (the reset of engine 2's clear-write register, number
   93), at both grades. It moves only a macro's address and data pins while
@@ -130,13 +143,17 @@ Open items and weaknesses:
   the grade but can move a stamp. At grade 2 the link-up of test=linkdown at
   sample 2245 is flushed 27.02 cycles ahead, the closest of any case, and at
   grade 1 a reference edge of test=resets_ctrl lies 5.7 ps from a core_clk
-  edge. A delay of the period start by two cycles still passes at grade 2,
-  so the bench's latency bound of 52 cycles leaves two cycles over the RTL's
-  47 plus the crossing.
-- The bench reads RES_POWER at u(1) after one core reset and at u(1) + 1
-  after another, never both after one reset, because the slave takes one
-  read at a time. Held reads always present a different next address, and a
-  held STATUS read is checked for stability and response, not its value.
+  edge.
+- Some faults are caught by one run alone: MU_SHIFT or STEP taken live by
+  test=bulk, res_valid during a core reset by test=regs, and a span mask one
+  engine late by test=span and test=fullscale (the only runs with sessions
+  at SPAN 6 and at SPAN 2). The latency bound from the visible cycle judges
+  a residual only where the specification fixes its period start (no
+  backlog), so test=backlog judges 16 residuals. Settings writes that take
+  effect during a backlog are not made; the bench fails if a backlog forms
+  around a write. The bench allows for the RTL counting an accepted
+  residual as outstanding two cycles longer than the specification's
+  wording, which is not yet reconciled.
 - The grade-2 figures of the trial are placement estimates; no grade-2
   layout was routed or judged by a whole sign-off run.
 - The scripts that copy a netlist's cones for a functional ECO
@@ -154,6 +171,7 @@ Open items and weaknesses:
 | dft/, scan.mk | scan shift simulation through every chain |
 | model/ | bit-exact reference model with each grade's timeline, echo scenario generator and vector generator |
 | tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, and the failing cases of the project's own checks |
+| tests/faults/ | planted RTL faults that the bench must catch, and the script that runs them |
 | constraints/ | SDC by mode (func, shift), with the grade's periods and budgets |
 | flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports |
 | tools/ | tool commands, the synthesis script and notes on the tools and their versions |
@@ -176,8 +194,9 @@ calls it.
 | `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2; `make bench-sim` in the simulator) |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |
+| `tests/faults/run_faults.sh` | each planted fault through the twelve bench runs at both grades, with its failing runs and first message (about 30 min) |
 | `make final` | every stage to GDS under build/flow, at grade 1 (`SPEED_GRADE=2` for the grade-2 constraints) |
-| `make signoff` | a clean rebuild to GDS at grade 1, its whole sign-off, the own checks and their failing cases, and the function checks of the grade-2 configuration |
+| `make signoff` | a clean rebuild to GDS at grade 1, its whole sign-off (with the planted faults, about 7 min of it), the own checks and their failing cases, and the function checks and planted faults of the grade-2 configuration |
 | `make checks` | the own checks of the final layout |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode and the spare map under build/handoff |
@@ -185,7 +204,7 @@ calls it.
 
 The grade-2 function checks and the trial are run as follows:
 
-    signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants --out build/signoff/sg2_early
+    signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/sg2_early
     make place clock BUILD_DIR=build/sg2 SPEED_GRADE=2
     signoff run signoff/jicin_ec_sg2.toml --early build/sg2/4_place.def --out build/signoff/sg2_early_trial
 

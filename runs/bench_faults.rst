@@ -62,59 +62,64 @@ whether that message and any failed assertion come from tb/ or rtl/.
 Verilator names a failed assertion by the file's base name, which the script
 looks up in rtl/ and tb/.
 
-Every patch applied to the RTL of ``b9d2071``, which is unchanged since, and
-compiled. An unpatched copy passed 12 of 12 runs at both grades. One fault took about 95 s for both grades (80 s of
-it the build), and the sixteen patches 27 minutes.
+Every patch applies to the RTL of ``88a1774`` (unchanged since
+``b9d2071``) and compiles. An unpatched copy passes 12 of 12 runs at both
+grades. The script ran all sixteen patches on ``88a1774`` with three jobs
+in about 46 minutes, beside other work on the machine.
 
 3 Results
 =========
 
-The results at the head's testbench are given below. The runs fail alike at
-both grades. Every first message comes from tb/, and after the relaxations
-of section 1 no run of any patch fails an RTL assertion. The first run of
-res_twice_on_ready_fall failed at residual_in_order (rtl/jicin_ec.sv) before
-the testbench spoke, and later runs of it found accept_outstanding,
-outstanding_limit and held_room in turn, which is why the patch removes all
-four.
+The results at the testbench of ``88a1774`` are given below. Every fault
+other than res_one_late fails at both grades, in the same runs at both
+grades, and every first message comes from tb/. No run of any patch fails
+an RTL assertion. The first version of res_twice_on_ready_fall failed at
+residual_in_order (rtl/jicin_ec.sv) before the testbench reported anything,
+and later versions found accept_outstanding, outstanding_limit and
+held_room in turn, which is why the patch removes all four.
 
-.. table:: Bench results per fault and grade
+.. table:: Bench results per fault and grade at 88a1774
 
-   =======================  =====  ============  =================  ================================================================
-   Fault                    Grade  Failing runs  First failing run  First message
-   =======================  =====  ============  =================  ================================================================
-   coef_late_write          1      11            workload           residual 451 of the session: expected 2050, seen 1928
-                            2      11            workload           residual 451 of the session: expected 2050, seen 1928
-   coef_lost_first          1      11            workload           residual 451 of the session: expected 2050, seen 2051
-                            2      11            workload           residual 451 of the session: expected 2050, seen 2051
-   coef_lost_last           1      11            workload           residual 451 of the session: expected 2050, seen 2039
-                            2      11            workload           residual 451 of the session: expected 2050, seen 2039
-   mu_shift_live            1      0             not caught
-                            2      0             not caught
-   fill_mask_early          1      8             span               residual 64 of the session: expected -405, seen -240
-                            2      8             span               residual 64 of the session: expected -405, seen -240
-   fill_mask_late           1      7             span               residual 64 of the session: expected -405, seen -503
-                            2      7             span               residual 64 of the session: expected -405, seen -503
-   span_mask_early          1      11            workload           residual 451 of the session: expected 2050, seen 1990
-                            2      11            workload           residual 451 of the session: expected 2050, seen 1990
-   span_mask_late           1      2             span               residual 64 of the session: expected 256, seen 443
-                            2      2             span               residual 64 of the session: expected 256, seen 444
-   res_data_unstable        1      11            workload           residual 840 withdrawn or changed to 1/3776 before its transfer
-                            2      11            workload           residual 840 withdrawn or changed to 1/3772 before its transfer
-   res_valid_dropped        1      12            workload           residual 6000 withdrawn or changed to 0/6000 before its transfer
-                            2      12            workload           residual 6000 withdrawn or changed to 0/6000 before its transfer
-   res_drop_on_ready_fall   1      12            workload           residual 6000 withdrawn or changed to 0/6000 before its transfer
-                            2      12            workload           residual 6000 withdrawn or changed to 0/6000 before its transfer
-   res_twice_on_ready_fall  1      12            workload           residual 4 is one more than the 4 receive samples
-                            2      12            workload           residual 4 is one more than the 4 receive samples
-   res_offered_in_reset     1      0             not caught
-                            2      0             not caught
-   res_two_late             1      6             bulk               residual 0 left 53 cycles after its rx_clk edge (at most 52)
-                            2      6             bulk               residual 0 left 53 cycles after its rx_clk edge (at most 52)
+   =======================  =====  ============  ==================  ================================================================
+   Fault                    Grade  Failing runs  First failing run   First message
+   =======================  =====  ============  ==================  ================================================================
+   coef_late_write          1      11            workload            residual 451 of the session: expected 2050, seen 1928
+                            2      11            workload            residual 451 of the session: expected 2050, seen 1928
+   coef_lost_first          1      11            workload            residual 451 of the session: expected 2050, seen 2051
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2051
+   coef_lost_last           1      11            workload            residual 451 of the session: expected 2050, seen 2039
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2039
+   mu_shift_live            1      1             bulk                residual 150 of the session: expected 224, seen 242
+                            2      1             bulk                residual 150 of the session: expected 224, seen 242
+   fill_mask_early          1      8             span                residual 64 of the session: expected -405, seen -240
+                            2      8             span                residual 64 of the session: expected -405, seen -240
+   fill_mask_late           1      7             span                residual 64 of the session: expected -405, seen -503
+                            2      7             span                residual 64 of the session: expected -405, seen -503
+   span_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 1990
+                            2      11            workload            residual 451 of the session: expected 2050, seen 1990
+   span_mask_late           1      2             span                residual 64 of the session: expected 256, seen 443
+                            2      2             span                residual 64 of the session: expected 256, seen 444
+   res_data_unstable        1      11            workload            residual 840 withdrawn or changed to 1/3776 before its transfer
+                            2      11            workload            residual 840 withdrawn or changed to 1/3772 before its transfer
+   res_valid_dropped        1      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+                            2      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+   res_drop_on_ready_fall   1      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+                            2      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+   res_twice_on_ready_fall  1      12            workload            residual 4 is one more than the 4 receive samples
+                            2      12            workload            residual 4 is one more than the 4 receive samples
+   res_offered_in_reset     1      1             regs                res_valid is 1 in cycle 8572 of a core reset, where it must be 0
+                                                                     (rise 1 after core_rst_n fell)
+                            2      1             regs                res_valid is 1 in cycle 8577 of a core reset, where it must be 0
+                                                                     (rise 1 after core_rst_n fell)
+   res_two_late             1      12            workload            residual 2 left 49 cycles after its visible cycle (at most 48)
+                            2      12            workload            residual 2 left 49 cycles after its visible cycle (at most 48)
    res_one_late             1      0             passes, as it must
                             2      0             passes, as it must
-   step_live                1      0             not caught
-                            2      0             not caught
-   =======================  =====  ============  =================  ================================================================
+   step_live                1      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf28be489
+                                                                     (response 00), the model has 0xf24be489
+                            2      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf2773f3a
+                                                                     (response 00), the model has 0xf2373f3a
+   =======================  =====  ============  ==================  ================================================================
 
 The runs that fail are these (the same at both grades):
 
@@ -125,11 +130,13 @@ The runs that fail are these (the same at both grades):
 * span_mask_late: span and fullscale, the only runs with sessions at SPAN 6
   and at SPAN 2. In a run whose sessions all have SPAN 1 or 2, the engine
   just beyond the span never starts, so its sum adds nothing.
+* mu_shift_live and step_live: bulk, the run that writes the settings while
+  periods run.
+* res_offered_in_reset: regs, whose last core reset falls while a residual
+  is held.
 * res_data_unstable: all but resets_data.
-* res_valid_dropped, res_drop_on_ready_fall and res_twice_on_ready_fall: all
-  twelve.
-* res_two_late: bulk, fullscale, linkdown, overflow, resets_data and
-  resets_ctrl.
+* res_valid_dropped, res_drop_on_ready_fall, res_twice_on_ready_fall and
+  res_two_late: all twelve.
 
 4 Sign-off item
 ===============
@@ -143,52 +150,65 @@ item names), but the planted copy still runs all twelve, and one fault took
 the bench check, which also holds when a later testbench catches a fault in
 another run.
 
-The item was run once for each configuration on commit ``a958728`` with
-four cores::
+The function checks with the faults were run on ``88a1774`` with five
+cores for each configuration, side by side::
 
-   signoff run signoff/jicin_ec_sg2.toml --only faults -j 4 --out build/signoff/sg2_faults
-   signoff run signoff/jicin_ec.toml --only faults -j 4 --out build/signoff/g1_faults
+   signoff run signoff/jicin_ec.toml --only lock,design,bench,coverage,mutants,faults -j 5 --out build/signoff/g1_fn
+   signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants,faults -j 5 --out build/signoff/sg2_fn
 
-The grade-2 run ended as below, and the grade-1 run alike in 454 s::
+Both ended alike. The grade-1 run printed::
 
-   FAIL  faults       12 of 15 items passed, 404 s
-           fail mu_shift_live: no item of bench went from pass to fail
-           fail res_offered_in_reset: no item of bench went from pass to fail
-           fail step_live: no item of bench went from pass to fail
+   PASS  bench        18 of 18 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 101 s
+   PASS  mutants      2 of 2 items passed, 258 s
+           note: survivor 93 (control): rtl/jicin_ec.sv:514: core_rst_sync_n stuck at 1 ...
+   PASS  faults       15 of 15 items passed, 425 s
+   SIGNOFF PARTIAL jicin_ec (not signed off): 6 passed; not run: gatesim, size, ...
 
-The timings are listed in the table below. Each run builds and runs the
-bench on an unplanted copy first, then on the fifteen planted copies.
+The faults item caught each fault in the same first failing run as the
+script. Its time is listed in the table below, with the run of ``a958728``
+against the testbench of ``b9d2071`` for comparison.
 
 .. table:: Faults item per configuration
 
-   =====================  ==========  ==========  ===================================
-   Configuration          Wall time   Items       Failed items
-   =====================  ==========  ==========  ===================================
-   jicin_ec_sg2           6 min 45 s  12 of 15    mu_shift_live, res_offered_in_reset,
-                                                  step_live
-   jicin_ec               7 min 35 s  12 of 15    mu_shift_live, res_offered_in_reset,
-                                                  step_live
-   =====================  ==========  ==========  ===================================
+   =====================  ============  ==========  ====================================
+   Configuration          Commit        Item time   Result
+   =====================  ============  ==========  ====================================
+   jicin_ec               ``a958728``   454 s       12 of 15 (mu_shift_live,
+                                                    res_offered_in_reset and step_live
+                                                    not caught)
+   jicin_ec_sg2           ``a958728``   404 s       12 of 15 (the same three)
+   jicin_ec               ``88a1774``   425 s       15 of 15
+   jicin_ec_sg2           ``88a1774``   413 s       15 of 15
+   =====================  ============  ==========  ====================================
 
-The item caught the same twelve faults as the script, by the same first
-failing run. The three that it does not catch are the ones of section 5,
-and they fail the item until the testbench catches them.
+The item adds about 7 minutes to ``make signoff`` for each configuration,
+within the 15 minutes allowed, so the entries stand in both.
 
-5 Not caught
-============
+5 What the testbench gained
+===========================
 
-Three faults pass the head's testbench. No run writes MU_SHIFT or STEP
-while periods run, so mu_shift_live and step_live cannot show. step_live
-differs only when a STEP write takes effect on one of the two core_clk edges
-between the sample's pop and c1 of the timing loop, so a run that catches it
-must place writes on those edges. No run holds a residual on the port while
-a core reset asserts, so res_offered_in_reset passes as well.
+Against the testbench of ``b9d2071``, three faults passed and one was
+caught only by the older bound. mu_shift_live and step_live passed because
+no run wrote MU_SHIFT or STEP while periods ran. test=bulk now writes every
+setting 36 times, so that a value takes effect at V(n), at c0, at c0 + 1 and
+inside a period, and compares the residuals and the PHASE of the four
+periods after each write with the model. step_live differs only when a STEP
+write takes effect on one of the two core_clk edges between the pop and c1,
+and write 3 of session 0 (from V(171) + 1) is such a write.
+res_offered_in_reset passed because no run held a residual on the port
+when a core reset fell. test=regs now ends with such a reset, and res_valid
+is judged from the first core_clk rise after core_rst_n falls.
+res_two_late was caught in six runs by the bound of 52 cycles after the
+rx_clk edge, and now fails every run on the bound of 48 cycles after the
+visible cycle. res_one_late (48 cycles) passes, as the limit allows.
 
-res_two_late is caught today by the bound of 52 cycles from the rx_clk edge,
-in the runs whose visible cycle comes late after that edge, but not in
-workload. The bound of 48 cycles from the visible cycle is not yet checked
-by the testbench, and res_one_late, at 48 cycles, passes as it must.
+res_twice_on_ready_fall was already caught by the testbench's count of
+residuals against receive samples. test=backlog now also requires at least
+200 residuals offered while res_ready is low (it sees 419 to 452) and
+compares all 2000 of its residuals with the model in order, so that this
+check cannot be lost without a failure.
 
-These results are to be taken again once the testbench checks the latency
-from the visible cycle, res_valid during a core reset, residuals sent twice
-and settings written while periods run.
+Three faults are caught by a single run each (mu_shift_live and step_live
+by bulk, res_offered_in_reset by regs), and span_mask_late by two. The
+faults were not run in the simulator, only in Verilator.

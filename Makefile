@@ -299,6 +299,17 @@ path-report: $(BUILD_DIR)/7_final.odb
 	  echo "== $$name"; cat $$name; \
 	done
 
+# Failing setup endpoints by path class, func at SS, on the placed layout or
+# after the tree (CLASS_STAGE=5_clock)
+CLASS_STAGE       ?= 4_place
+
+.PHONY: class-report
+class-report: $(BUILD_DIR)/$(CLASS_STAGE).odb
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_OUT=$(BUILD_DIR)/$(CLASS_STAGE).endpoints.txt \
+	  $(LAYOUT_RUN) -log $(BUILD_DIR)/class_report.log flow/class_report.tcl > /dev/null \
+	  || { tail -5 $(BUILD_DIR)/class_report.log; exit 2; }
+	python3 flow/class_table.py $(BUILD_DIR)/$(CLASS_STAGE).endpoints.txt | tee $(BUILD_DIR)/$(CLASS_STAGE).classes.txt
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

@@ -20,11 +20,12 @@ module ec_tap_engine #(
   output logic        sum_valid
 );
 
-  // The oldest pair (offset 62) is read first, so the hand-over word lands at
-  // the same cycle of every period whatever the gap between periods.
+  // Pairs are read from the oldest (offset 62) down to the newest, so the
+  // hand-over word lands at the same cycle of every period whatever the gap
+  // between periods, and the update word of each pair arrives one slot ahead
+  // of its coefficient.
   localparam logic [4:0] OLDEST_PAIR = 5'd31;
   localparam logic [4:0] NEWEST_PAIR = 5'd0;
-  localparam logic [4:0] LAST_PAIR   = 5'd30;
   localparam logic [2:0] ENGINE_BITS = 3'(ENGINE_INDEX);
 
   // ==========================================================================
@@ -74,7 +75,7 @@ module ec_tap_engine #(
       if (start) begin
         head         <= head + 6'd1;
         issue_active <= 1'b1;
-      end else if (issue_active && issue_pair == LAST_PAIR) begin
+      end else if (issue_active && issue_pair == NEWEST_PAIR) begin
         issue_active <= 1'b0;
       end
     end
@@ -86,7 +87,7 @@ module ec_tap_engine #(
       history_address    <= head + 6'd1;
       history_write_data <= hand_in;
     end else if (issue_active) begin
-      issue_pair        <= issue_pair + 5'd1;
+      issue_pair        <= issue_pair - 5'd1;
       history_address   <= head - {issue_pair, 1'b0};
       coef_read_address <= issue_pair;
       tap_on_issue[0]   <= {ENGINE_BITS, issue_pair, 1'b0} < period_fill;
@@ -95,17 +96,15 @@ module ec_tap_engine #(
   end
 
   // ==========================================================================
-  // Slot tags: access, word, product, update
+  // Slot tags: access, word, product
   // ==========================================================================
 
   logic       valid_access;
   logic       valid_word;
   logic       valid_product;
-  logic       valid_update;
   logic [4:0] pair_access;
   logic [4:0] pair_word;
   logic [4:0] pair_product;
-  logic [4:0] pair_update;
   logic [1:0] tap_on_access;
   logic [1:0] tap_on_word;
 
@@ -114,12 +113,10 @@ module ec_tap_engine #(
       valid_access  <= 1'b0;
       valid_word    <= 1'b0;
       valid_product <= 1'b0;
-      valid_update  <= 1'b0;
     end else begin
       valid_access  <= coef_read;
       valid_word    <= valid_access;
       valid_product <= valid_word;
-      valid_update  <= valid_product;
     end
   end
 
@@ -127,7 +124,6 @@ module ec_tap_engine #(
     pair_access   <= coef_read_address;
     pair_word     <= pair_access;
     pair_product  <= pair_word;
-    pair_update   <= pair_product;
     tap_on_access <= tap_on_issue;
     tap_on_word   <= tap_on_access;
   end
@@ -206,7 +202,7 @@ module ec_tap_engine #(
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= valid_product && pair_product == LAST_PAIR;
+      sum_valid <= valid_product && pair_product == NEWEST_PAIR;
     end
   end
 
@@ -242,31 +238,23 @@ module ec_tap_engine #(
   logic       step_update;
 
   always_ff @(posedge clk) begin
-    if (valid_access && pair_access == OLDEST_PAIR) begin
+    if (coef_read && coef_read_address == OLDEST_PAIR) begin
       step_shift  <= period_shift;
       step_negate <= period_negate;
       step_update <= period_update;
     end
   end
 
-  // Pair k updates from offset 2k+2, the word of the next slot. The oldest
-  // pair takes the first word of two periods ago one cycle early, before that
-  // word moves on, and the step register holds it over the newest pair's slot,
-  // which feeds no update. The last pair takes this period's first word.
+  // Pair k updates from offset 2k+2, the word of the slot before its own. The
+  // oldest pair takes the first word of two periods ago in its access slot,
+  // before that word moves on. The newest pair's word feeds no update.
   logic        step_load;
   logic [27:0] step_word;
+  logic        step_from_oldest;
 
-  always_comb begin
-    step_load = valid_word && pair_word != NEWEST_PAIR;
-    step_word = history_word;
-    if (oldest_arrives) begin
-      step_word = oldest_prior;
-    end
-    if (valid_product && pair_product == LAST_PAIR) begin
-      step_load = 1'b1;
-      step_word = oldest_recent;
-    end
-  end
+  assign step_from_oldest = valid_access && pair_access == OLDEST_PAIR;
+  assign step_load        = step_from_oldest || (valid_word && pair_word != NEWEST_PAIR);
+  assign step_word        = step_from_oldest ? oldest_prior : history_word;
 
   // Shift and sign
   logic signed [13:0] step_shifted [2];
@@ -288,22 +276,13 @@ module ec_tap_engine #(
     end
   end
 
-  // Coefficient delay to the update word
-  logic [45:0] coef_product;
-  logic [45:0] coef_update;
-
-  always_ff @(posedge clk) begin
-    coef_product <= coef_word;
-    coef_update  <= coef_product;
-  end
-
   // Add and saturate
   logic signed [23:0] coef_sum  [2];
   logic [45:0]        coef_next;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      coef_sum[lane] = 24'(signed'(coef_update[23*lane +: 23])) + 24'(step_delta[lane]);
+      coef_sum[lane] = 24'(signed'(coef_word[23*lane +: 23])) + 24'(step_delta[lane]);
       if (coef_sum[lane][23] != coef_sum[lane][22]) begin
         coef_next[23*lane +: 23] = {coef_sum[lane][23], {22{!coef_sum[lane][23]}}};
       end else begin
@@ -312,12 +291,12 @@ module ec_tap_engine #(
     end
   end
 
-  // Write-back five slots after the read
+  // Write-back three slots after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_write <= 1'b0;
     end else begin
-      coef_write <= clear_we || (valid_update && step_write);
+      coef_write <= clear_we || (valid_word && step_write);
     end
   end
 
@@ -325,8 +304,8 @@ module ec_tap_engine #(
     if (clear_we) begin
       coef_write_address <= clear_addr;
       coef_write_data    <= '0;
-    end else if (valid_update) begin
-      coef_write_address <= pair_update;
+    end else if (valid_word) begin
+      coef_write_address <= pair_word;
       coef_write_data    <= coef_next;
     end
   end
@@ -340,7 +319,7 @@ module ec_tap_engine #(
 
   clear_while_idle : assert property (@(posedge clk) disable iff (!rst_n)
     clear_we |-> !(issue_active || coef_read || valid_access || valid_word
-                   || valid_product || valid_update));
+                   || valid_product));
 
   sign_code : assert property (@(posedge clk) disable iff (!rst_n)
     start |-> lms_sign != 2'b10);

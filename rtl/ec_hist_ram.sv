@@ -8,6 +8,7 @@ module ec_hist_ram (
   input  logic        write_enable,
   input  logic [5:0]  address,
   input  logic [27:0] write_data,
+  input  logic [1:0]  read_mask,
   output logic [27:0] read_data
 );
 
@@ -23,8 +24,10 @@ module ec_hist_ram (
     .rd_out  (macro_data)
   );
 
+  // Taps beyond the fill read as zero
   always_ff @(posedge clk) begin
-    read_data <= macro_data;
+    read_data <= {read_mask[1] ? macro_data[27:14] : 14'd0,
+                  read_mask[0] ? macro_data[13:0]  : 14'd0};
   end
 
 endmodule

@@ -104,9 +104,7 @@ module ec_tap_engine #(
   logic       valid_product;
   logic [4:0] pair_access;
   logic [4:0] pair_word;
-  logic [4:0] pair_product;
   logic [1:0] tap_on_access;
-  logic [1:0] tap_on_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,9 +121,7 @@ module ec_tap_engine #(
   always_ff @(posedge clk) begin
     pair_access   <= coef_read_address;
     pair_word     <= pair_access;
-    pair_product  <= pair_word;
     tap_on_access <= tap_on_issue;
-    tap_on_word   <= tap_on_access;
   end
 
   // ==========================================================================
@@ -144,6 +140,7 @@ module ec_tap_engine #(
     .write_enable (history_write),
     .address      (history_address),
     .write_data   (history_write_data),
+    .read_mask    (tap_on_access),
     .read_data    (history_word)
   );
 
@@ -173,7 +170,7 @@ module ec_tap_engine #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       coef_lane[lane]    = signed'(coef_word[23*lane +: 23]);
-      sample_lane[lane]  = tap_on_word[lane] ? signed'(history_word[14*lane +: 14]) : '0;
+      sample_lane[lane]  = signed'(history_word[14*lane +: 14]);
       sample_upper[lane] = signed'(sample_lane[lane][13:7]);
       sample_lower[lane] = signed'({1'b0, sample_lane[lane][6:0]});
     end
@@ -192,9 +189,18 @@ module ec_tap_engine #(
   assign pair_total = 43'(product_low[0]) + 43'(product_low[1])
                     + (43'(product_high[0]) <<< 7) + (43'(product_high[1]) <<< 7);
 
+  // First and last products of a period, decoded a stage ahead
+  logic first_product;
+  logic last_product;
+
+  always_ff @(posedge clk) begin
+    first_product <= pair_word == OLDEST_PAIR;
+    last_product  <= valid_word && pair_word == NEWEST_PAIR;
+  end
+
   always_ff @(posedge clk) begin
     if (valid_product) begin
-      accumulator <= (pair_product == OLDEST_PAIR ? '0 : accumulator) + pair_total;
+      accumulator <= (first_product ? '0 : accumulator) + pair_total;
     end
   end
 
@@ -202,7 +208,7 @@ module ec_tap_engine #(
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= valid_product && pair_product == NEWEST_PAIR;
+      sum_valid <= last_product;
     end
   end
 
@@ -251,10 +257,20 @@ module ec_tap_engine #(
   logic        step_load;
   logic [27:0] step_word;
   logic        step_from_oldest;
+  logic        step_from_word;
 
-  assign step_from_oldest = valid_access && pair_access == OLDEST_PAIR;
-  assign step_load        = step_from_oldest || (valid_word && pair_word != NEWEST_PAIR);
-  assign step_word        = step_from_oldest ? oldest_prior : history_word;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_from_oldest <= 1'b0;
+      step_from_word   <= 1'b0;
+    end else begin
+      step_from_oldest <= coef_read && coef_read_address == OLDEST_PAIR;
+      step_from_word   <= valid_access && pair_access != NEWEST_PAIR;
+    end
+  end
+
+  assign step_load = step_from_oldest || step_from_word;
+  assign step_word = step_from_oldest ? oldest_prior : history_word;
 
   // Shift and sign
   logic signed [13:0] step_shifted [2];

@@ -13,8 +13,11 @@ BUILD_DIR        ?= build/flow
 # Empty: synthesis reads the file list of design.json
 RTL_FILES        ?=
 
-# Speed grade of the constraints: 1 (1.0625 GHz) or 2 (1.1875 GHz)
-SPEED_GRADE      ?= 1
+# Speed grades: the layout is built with LAYOUT_GRADE's constraints, and the
+# checks time it at SPEED_GRADE, 1 (1.0625 GHz) or 2 (1.1875 GHz)
+LAYOUT_GRADE     ?= 2
+SPEED_GRADE      ?= $(LAYOUT_GRADE)
+STAGE_ENV        := SPEED_GRADE=$(LAYOUT_GRADE)
 
 SDC_FUNC         := constraints/jicin_ec.func.sdc
 SDC_SHIFT        := constraints/jicin_ec.shift.sdc
@@ -115,25 +118,25 @@ endef
 FORCE:
 
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN) grade $(SPEED_GRADE))
+	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN) grade $(LAYOUT_GRADE))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(SPEED_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(LAYOUT_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_scan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_scan.def flow/setup.tcl flow/place.tcl flow/reports.tcl flow/sdc_check.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(PLACE_DENSITY) $(SCAN_BUFFER))
+	$(call stamp,$(BUILD_DIR)/3_scan.def flow/setup.tcl flow/place.tcl flow/reports.tcl flow/sdc_check.tcl $(SDC_FILES),grade $(LAYOUT_GRADE) $(PLACE_DENSITY) $(SCAN_BUFFER))
 
 $(BUILD_DIR)/clock.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.def flow/setup.tcl flow/clock.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_TREE_CELLS) $(CLOCK_TREE_SKEW) $(CLOCK_TREE_SLEW) $(CLOCK_DELAY_STEP) $(CLOCK_INSERTION_LIMIT) $(PORT_HOLD_CELL) $(PORT_HOLD_SETUP_RESERVE) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/4_place.def flow/setup.tcl flow/clock.tcl $(SDC_FILES),grade $(LAYOUT_GRADE) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_TREE_CELLS) $(CLOCK_TREE_SKEW) $(CLOCK_TREE_SLEW) $(CLOCK_DELAY_STEP) $(CLOCK_INSERTION_LIMIT) $(PORT_HOLD_CELL) $(PORT_HOLD_SETUP_RESERVE) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_PAD_CELL) $(HOLD_PAD_ROOM))
+	$(call stamp,$(BUILD_DIR)/6_route.def flow/setup.tcl flow/eco.tcl $(SDC_FILES),grade $(LAYOUT_GRADE) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_PAD_CELL) $(HOLD_PAD_ROOM))
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_clock.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_clock.def flow/setup.tcl flow/route.tcl $(SDC_FILES),grade $(SPEED_GRADE) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/5_clock.def flow/setup.tcl flow/route.tcl $(SDC_FILES),grade $(LAYOUT_GRADE) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -151,14 +154,14 @@ gds: $(BUILD_DIR)/7_final.gds
 final: gds $(BUILD_DIR)/7_final.png
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
-	$(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	$(STAGE_ENV) $(SYNTH_RUN) > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/scan.log flow/scan.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/scan.log flow/scan.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/scan.log; exit 1; }
 
 # Each mode's constraints are read again on the placed design. A constraint
@@ -166,11 +169,11 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.stamp
 UNMATCHED        := STA-0349|STA-0471|STA-3294|not found
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/place.log; exit 1; }
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode CHECK_SDC=constraints/jicin_ec.$$mode.sdc \
-	    $(LAYOUT_RUN) -log $(BUILD_DIR)/sdc_$$mode.log flow/sdc_check.tcl > /dev/null \
+	    $(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/sdc_$$mode.log flow/sdc_check.tcl > /dev/null \
 	    || { tail -5 $(BUILD_DIR)/sdc_$$mode.log; rm -f $@; exit 1; }; \
 	  if grep -E '$(UNMATCHED)' $(BUILD_DIR)/sdc_$$mode.log; then \
 	    echo "$$mode: a constraint matches nothing"; rm -f $@; exit 1; \
@@ -178,15 +181,15 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	done
 
 $(BUILD_DIR)/5_clock.odb: $(BUILD_DIR)/clock.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/clock.log flow/clock.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/clock.log flow/clock.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/clock.log; exit 1; }
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
 
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco.stamp
-	$(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
+	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 
 # Macros have no layout in the kit and stay empty cells, which sign-off
@@ -278,9 +281,9 @@ clock-report: $(BUILD_DIR)/7_final.odb
 	$(call CLOCK_CHECK,$(BUILD_DIR)/7_final.clock.rpt)
 
 enable-slack: $(BUILD_DIR)/7_final.odb
-	ENABLE_REPORT=$(BUILD_DIR)/7_final.enable.rpt $(LAYOUT_RUN) -log $(BUILD_DIR)/enable_slack.log \
+	ENABLE_REPORT=$(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt $(LAYOUT_RUN) -log $(BUILD_DIR)/enable_slack.log \
 	  flow/enable_slack.tcl > /dev/null || { tail -5 $(BUILD_DIR)/enable_slack.log; exit 2; }
-	$(call ENABLE_CHECK,$(BUILD_DIR)/7_final.enable.rpt)
+	$(call ENABLE_CHECK,$(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt)
 
 slvt: $(BUILD_DIR)/7_final.odb
 	$(call SLVT_CHECK,$(BUILD_DIR)/7_final.def)
@@ -343,7 +346,7 @@ scan-shift-final:
 FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x
 
 checks:
-	status=0; for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
+	status=0; for check in $(FINAL_CHECKS); do $(MAKE) $$check BENCH_GRADE=$(SPEED_GRADE) || status=1; done; exit $$status
 
 # Each bad case must fail its check with exit 1, for the reason it names.
 define expect_failure
@@ -401,22 +404,20 @@ handoff: $(BUILD_DIR)/7_final.gds
 	cp $(SPARE_MAP) $(HANDOFF_DIR)/$(DESIGN_TOP).spares.csv
 	ls -l $(HANDOFF_DIR)
 
-# Every stage is built again from nothing before the sign-off run. The own
-# checks run whatever its verdict, and make fails if either fails.
+# Every stage is built again from nothing before the sign-off runs. The one
+# layout is judged at both grades, and the own checks run at both whatever
+# the verdicts; make fails if any fails.
 SIGNOFF_OUT       ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_SG2_OUT   ?= build/signoff/$(DESIGN_TOP)_sg2
 SIGNOFF_FLAGS     ?=
-
-# The function checks and planted faults at grade 2 follow, because their
-# design file differs.
-SIGNOFF_SG2_OUT   ?= build/signoff/sg2_early
 
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
-	status=0; signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks || status=1; \
-	  signoff run signoff/jicin_ec_sg2.toml --only lock,design,bench,coverage,mutants,faults \
-	    --out $(SIGNOFF_SG2_OUT) || status=1; exit $$status
+	status=0; signoff run signoff/jicin_ec_sg2.toml --out $(SIGNOFF_SG2_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) checks test-checks SPEED_GRADE=2 || status=1; \
+	  $(MAKE) checks SPEED_GRADE=1 || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -396,10 +396,14 @@ period starts in a cycle in which all of the following hold:
 * the previous period started at least 33 cycles earlier,
 * fewer than two residuals are outstanding.
 
-A residual is outstanding from the start of its period until it is accepted
-on the residual port. The output stage holds two residuals (the output
-register and one buffer entry), so a period that starts always finds room
-for its residual, and none is lost or overwritten. Samples arrive 33 to 35
+A residual is outstanding from the start of its period until the third
+rising edge of ``core_clk`` after the cycle in which it is accepted on the
+residual port (``res_valid`` and ``res_ready`` high), so it still counts in
+the two cycles after its transfer. The acceptance reaches the sequencer
+through two registers, because the output stage sits at the west edge. The
+output stage holds two residuals (the output register and one buffer entry),
+so a period that starts always finds room for its residual, and none is lost
+or overwritten. Samples arrive 33 to 35
 cycles apart after synchronization, so with ``res_ready`` high a period
 starts in the cycle in which its sample becomes visible.
 

@@ -28,13 +28,16 @@ module ec_farrow (
   logic [8:1]         stage;
   logic               multiply_step;
   logic               sum_step;
-  logic [15:0]        mu_held;
   logic signed [17:0] horner;
   logic signed [17:0] addend_now;
   logic signed [17:0] addend_next;
   logic signed [17:0] addend_last;
-  logic signed [8:0]  mu_high;
-  logic signed [8:0]  mu_low;
+  logic [8:0]         mu_high_shifted;
+  logic [8:0]         mu_low_shifted;
+  logic [3:0][2:0]    digit_high;
+  logic [3:0][2:0]    digit_low;
+  logic               top_high;
+  logic               top_low;
   logic signed [25:0] product_high;
   logic signed [25:0] product_low;
   logic signed [26:0] horner_sum;
@@ -51,7 +54,31 @@ module ec_farrow (
       difference_middle <= 15'(x0) - 15'(x1);
       difference_high   <= 15'(x1) - 15'(x2);
       x0_held           <= x0;
-      mu_held           <= mu;
+    end
+  end
+
+  // Radix-4 recoding of mu
+  // Each byte of mu is recoded once per sample into four digits {negative,
+  // two, one} and a top bit, so that no recode logic is left in a Horner
+  // step. The code 111 gives zero with negative set, which the correction
+  // bit of the product cancels.
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = bits == 3'b011 || bits == 3'b100;
+    booth_digit[0] = bits[1] ^ bits[0];
+  endfunction
+
+  assign mu_high_shifted = {mu[15:8], 1'b0};
+  assign mu_low_shifted  = {mu[7:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      for (int d = 0; d < 4; d++) begin
+        digit_high[d] <= booth_digit(mu_high_shifted[2*d +: 3]);
+        digit_low[d]  <= booth_digit(mu_low_shifted[2*d +: 3]);
+      end
+      top_high <= mu[15];
+      top_low  <= mu[7];
     end
   end
 
@@ -78,8 +105,29 @@ module ec_farrow (
 
   // One multiplier serves the three Horner steps, because a new sample
   // comes at most once a period. The operands are held until the result.
-  assign mu_high = {1'b0, mu_held[15:8]};
-  assign mu_low  = {1'b0, mu_held[7:0]};
+  // A product sums four digit rows, the top bit's row and the +1 of each
+  // negative digit.
+  function automatic logic [25:0] booth_row(input logic signed [17:0] value,
+                                            input logic [2:0]          digit);
+    logic [18:0] selected;
+
+    selected  = {19{digit[1]}} & (19'(value) <<< 1) | {19{digit[0]}} & 19'(value);
+    booth_row = 26'(signed'(selected ^ {19{digit[2]}}));
+  endfunction
+
+  function automatic logic signed [25:0] booth_product(input logic signed [17:0] value,
+                                                       input logic [3:0][2:0]     digits,
+                                                       input logic                top);
+    logic [25:0] correction;
+
+    booth_product = top ? 26'(value) <<< 8 : '0;
+    correction    = '0;
+    for (int d = 0; d < 4; d++) begin
+      booth_product += booth_row(value, digits[d]) << (2 * d);
+      correction[2*d] = digits[d][2];
+    end
+    booth_product += correction;
+  endfunction
 
   // Each Horner step shifts by 16, as 8 before the sum on the low product and
   // 8 after it. The floor is the same, because the bits dropped first cannot
@@ -98,8 +146,8 @@ module ec_farrow (
       addend_next <= addend_last;
     end
     if (multiply_step) begin
-      product_high <= 26'(horner) * 26'(mu_high);
-      product_low  <= 26'(horner) * 26'(mu_low);
+      product_high <= booth_product(horner, digit_high, top_high);
+      product_low  <= booth_product(horner, digit_low, top_low);
     end
   end
 

@@ -21,18 +21,26 @@ module ec_adder_tree #(
   // Span mask
   // ==========================================================================
 
-  logic [ENGINES-1:0] engine_on;
+  // Each engine's select is held in one flop per 11-bit group of its sum,
+  // so that no flop drives more than 11 mask gates. The copies load the
+  // same value in every cycle and are kept apart by synthesis.
+  localparam int GROUPS      = 4;
+  localparam int GROUP_WIDTH = 11;
+
+  logic [GROUPS-1:0]  engine_on [ENGINES];
   logic signed [42:0] engine_sum [ENGINES];
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      engine_on[e] <= 3'(e) < span;
+      engine_on[e] <= {GROUPS{3'(e) < span}};
     end
   end
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      engine_sum[e] = engine_on[e] ? signed'(sums[43*e +: 43]) : '0;
+      for (int b = 0; b < 43; b++) begin
+        engine_sum[e][b] = engine_on[e][b / GROUP_WIDTH] && sums[43*e + b];
+      end
     end
   end
 

@@ -16,7 +16,6 @@ module ec_residual (
   output logic [15:0] res_data,
   output logic        res_valid,
   input  logic        res_ready,
-  output logic        accept,
   output logic        taken,
   output logic [27:0] estimate,
   output logic [15:0] error,
@@ -121,46 +120,46 @@ module ec_residual (
   // Output register and spare entry
   // ==========================================================================
 
-  logic        spare_valid;
-  logic [15:0] spare_data;
-  logic        output_free;
+  // res_ready arrives late, so it is registered at the pin in ready_q and
+  // read nowhere else. Both entries are loaded one edge ahead for either
+  // outcome of the pending transfer: the output register as the port stays
+  // when the residual waits, the spare entry as it moves on after a transfer.
+  // ready_q then picks one, which keeps every port cycle of a stage that
+  // reads res_ready directly.
+  logic        ready_q;
+  logic        offered_q;
+  logic        output_valid_q;
+  logic [15:0] output_data_q;
+  logic        spare_valid_q;
+  logic [15:0] spare_data_q;
+  logic        spare_waiting;
 
-  assign accept      = res_valid && res_ready;
-  assign output_free = !res_valid || res_ready;
+  // ready_q has no reset, so the pin sees no gate ahead of the flop. Its
+  // value is not used while offered_q is 0, and the reset clears offered_q.
+  always_ff @(posedge clk) begin
+    ready_q <= res_ready;
+  end
 
-  // The sequencer counts residuals from a register at the port, so that
-  // res_ready, which arrives late, drives no path across the block
+  assign res_valid     = ready_q ? spare_valid_q : output_valid_q;
+  assign res_data      = ready_q ? spare_data_q : output_data_q;
+  assign taken         = ready_q && offered_q;
+  assign spare_waiting = spare_valid_q && offered_q && !ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken <= 1'b0;
+      offered_q      <= 1'b0;
+      output_valid_q <= 1'b0;
+      spare_valid_q  <= 1'b0;
+      output_data_q  <= '0;
+      spare_data_q   <= '0;
     end else begin
-      taken <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid   <= 1'b0;
-      res_data    <= '0;
-      spare_valid <= 1'b0;
-    end else if (output_free) begin
-      if (spare_valid) begin
-        res_data    <= spare_data;
-        spare_valid <= 1'b0;
-      end else begin
-        res_valid <= error_due;
-        if (error_due) begin
-          res_data <= error_next;
-        end
+      offered_q      <= res_valid;
+      output_valid_q <= res_valid || error_due;
+      spare_valid_q  <= spare_waiting || error_due;
+      output_data_q  <= error_due && !res_valid ? error_next : res_data;
+      if (!spare_waiting) begin
+        spare_data_q <= error_due ? error_next : res_data;
       end
-    end else if (error_due) begin
-      spare_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (error_due) begin
-      spare_data <= error_next;
     end
   end
 
@@ -220,6 +219,6 @@ module ec_residual (
 
   // Both entries full means two residuals outstanding, so no period runs
   output_room : assert property (@(posedge clk) disable iff (!rst_n)
-    error_due |-> !spare_valid);
+    error_due |-> !spare_waiting);
 
 endmodule

@@ -243,7 +243,6 @@ module jicin_ec #(
   logic [13:0] rx_fifo_data;
   logic        adapt;
   logic [3:0]  mu_shift;
-  logic        accept;
   logic        residual_taken;
   logic        res_power_busy;
   logic        clear_we;
@@ -610,7 +609,6 @@ module jicin_ec #(
     .res_data     (res_data),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
-    .accept       (accept),
     .taken        (residual_taken),
     .estimate     (residual_estimate),
     .error        (residual_error),
@@ -655,7 +653,6 @@ module jicin_ec #(
   logic       fresh_start;
   logic       presented;
   logic       res_valid_q;
-  logic       accept_q;
   logic [1:0] track_count_q;
   logic [5:0] track_age_q [2];
   logic       track_judged_q [2];
@@ -663,7 +660,7 @@ module jicin_ec #(
   logic       track_slot;
 
   assign fresh_start = rx_pop && rx_arrival && queued_q == '0;
-  assign presented   = res_valid && (!res_valid_q || accept_q);
+  assign presented   = res_valid && (!res_valid_q || residual_taken);
   assign track_slot  = track_count_q[0] ^ presented;
 
   always_ff @(posedge core_clk) begin
@@ -677,11 +674,9 @@ module jicin_ec #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       res_valid_q   <= 1'b0;
-      accept_q      <= 1'b0;
       track_count_q <= '0;
     end else begin
       res_valid_q <= res_valid;
-      accept_q    <= accept;
       for (int i = 0; i < 2; i++) begin
         track_age_q[i]    <= track_age_q[i] + 6'(track_age_q[i] != '1);
         track_judged_q[i] <= track_judged_q[i] && res_ready;

@@ -23,6 +23,30 @@ proc port_net {name} {
   return $net
 }
 
+# A two-input cell at a port's pin, its output net taking the port's loads
+proc gate_port {port_name cell_name side_net} {
+  set block [ord::get_db_block]
+  set port_net [port_net $port_name]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set name [string map {[ _ ] {}} $port_name]_gate
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] $name]
+  set gated [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  [$gate findITerm A] connect $port_net
+  [$gate findITerm B] connect $side_net
+  [$gate findITerm Y] connect $gated
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 proc excluded {name} {
   foreach pattern $::env(SCAN_EXCLUDE) {
     if {[string match $pattern $name]} { return 1 }
@@ -157,6 +181,9 @@ foreach {clock count} [string map {: " "} $::env(SCAN_CHAINS)] {
     set members [concat [lrange $members 0 $end-1] [lrange $members $end+1 end] [lindex $members $end]]
 
     set previous [port_net "scan_in\[$chain\]"]
+    if {$clock eq "core_clk"} {
+      set previous [gate_port "scan_in\[$chain\]" AND2x2_ASAP7_75t_L $scan_en_net]
+    }
     foreach scan $members {
       [$scan findITerm SI] connect $previous
       set previous [[$scan findITerm QN] getNet]
@@ -181,6 +208,22 @@ close $chain_file
 if {[dict size $families]} {
   error "scan flops on clocks without chains: [dict keys $families]"
 }
+
+# ----------------------------------------------------------------------------
+# Port gates
+# ----------------------------------------------------------------------------
+# The core_clk scan inputs reach their chains through an AND with scan_en
+# (above), and res_ready its register through an AND with the inverse, so
+# that neither port starts a path in the mode that does not use it. Each
+# port's hold delay is then bounded by the other mode's setup no longer.
+set scan_en_low [odb::dbNet_create $block scan_en_low_net]
+set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] scan_en_low]
+[$inverter findITerm A] connect $scan_en_net
+[$inverter findITerm Y] connect $scan_en_low
+set box [[lindex [[$block findBTerm res_ready] getBPins] 0] getBBox]
+$inverter setLocation [$box xMin] [$box yMin]
+$inverter setPlacementStatus PLACED
+gate_port res_ready AND2x2_ASAP7_75t_L $scan_en_low
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

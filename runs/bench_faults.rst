@@ -25,14 +25,16 @@ The faults and what each patch changes are listed in the table below.
    =======================  ==================  ==============================================================
    Fault                    File                Change
    =======================  ==================  ==============================================================
-   coef_late_write          ec_tap_engine.sv    coefficient write-back 32 slots later (37 after the read), so
+   coef_late_write          ec_tap_engine.sv    coefficient write-back 34 slots later (37 after the read), so
                                                 the next period reads a pair before its update is written
-   coef_lost_first          ec_tap_engine.sv    no write-back for the first slot of a period (oldest pair)
-   coef_lost_last           ec_tap_engine.sv    no write-back for the last slot of a period (pair 30)
+   coef_lost_first          ec_tap_engine.sv    no write-back for the first slot of a period (pair 31, oldest)
+   coef_lost_last           ec_tap_engine.sv    no write-back for the last slot of a period (pair 0, newest)
    mu_shift_live            ec_tap_engine.sv,   the update shifts by MU_SHIFT as the register holds it, not by
                             jicin_ec.sv         the value sampled at the period start
-   fill_mask_early          ec_tap_engine.sv    tap t used only once the fill count exceeds t + 1
-   fill_mask_late           ec_tap_engine.sv    tap t used once the fill count reaches t
+   fill_mask_early          ec_tap_engine.sv    tap t used only once the fill count exceeds t + 1, at the mask
+                                                ahead of the history read register
+   fill_mask_late           ec_tap_engine.sv    tap t used once the fill count reaches t, at the mask ahead of
+                                                the history read register
    span_mask_early          ec_adder_tree.sv    engines below SPAN - 1 summed
    span_mask_late           ec_adder_tree.sv    engines up to SPAN summed
    res_data_unstable        ec_residual.sv      a residual formed while the port stalls also loads res_data
@@ -67,6 +69,16 @@ Every patch applies to the RTL of ``88a1774`` (unchanged since
 grades. The script ran all sixteen patches on ``88a1774`` with three jobs
 in about 46 minutes, beside other work on the machine.
 
+The engine RTL of ``ab6f447`` reads the coefficient pairs from pair 31 down
+to pair 0, writes each pair back three slots after its read and applies the
+fill mask ahead of the history read register. The coefficient patches no
+longer applied there and the fill mask patches applied only with fuzz, so
+these five were written again as the same faults on that RTL. mu_shift_live
+was brought to its line numbers, and step_live, which changes jicin_ec.sv
+alone, is unchanged. The seven patches apply to ``ab6f447`` and compile,
+and the script ran them there with three jobs in 18 minutes. An unpatched
+copy of ``ab6f447`` passes 12 of 12 runs at both grades.
+
 3 Results
 =========
 
@@ -85,16 +97,22 @@ held_room in turn, which is why the patch removes all four.
    =======================  =====  ============  ==================  ================================================================
    coef_late_write          1      11            workload            residual 451 of the session: expected 2050, seen 1928
                             2      11            workload            residual 451 of the session: expected 2050, seen 1928
+                                                 at ``ab6f447``
    coef_lost_first          1      11            workload            residual 451 of the session: expected 2050, seen 2051
                             2      11            workload            residual 451 of the session: expected 2050, seen 2051
-   coef_lost_last           1      11            workload            residual 451 of the session: expected 2050, seen 2039
-                            2      11            workload            residual 451 of the session: expected 2050, seen 2039
-   mu_shift_live            1      1             bulk                residual 150 of the session: expected 224, seen 242
-                            2      1             bulk                residual 150 of the session: expected 224, seen 242
-   fill_mask_early          1      8             span                residual 64 of the session: expected -405, seen -240
-                            2      8             span                residual 64 of the session: expected -405, seen -240
+                                                 at ``ab6f447``
+   coef_lost_last           1      11            workload            residual 451 of the session: expected 2050, seen 2053
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2053
+                                                 at ``ab6f447``
+   mu_shift_live            1      1             bulk                residual 150 of the session: expected 224, seen 206
+                            2      1             bulk                residual 150 of the session: expected 224, seen 206
+                                                 at ``ab6f447``
+   fill_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 2053
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2053
+                                                 at ``ab6f447``
    fill_mask_late           1      7             span                residual 64 of the session: expected -405, seen -503
                             2      7             span                residual 64 of the session: expected -405, seen -503
+                                                 at ``ab6f447``
    span_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 1990
                             2      11            workload            residual 451 of the session: expected 2050, seen 1990
    span_mask_late           1      2             span                residual 64 of the session: expected 256, seen 443
@@ -119,14 +137,19 @@ held_room in turn, which is why the patch removes all four.
                                                                      (response 00), the model has 0xf24be489
                             2      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf2773f3a
                                                                      (response 00), the model has 0xf2373f3a
+                                                 at ``ab6f447``
    =======================  =====  ============  ==================  ================================================================
 
 The runs that fail are these (the same at both grades):
 
-* coef_late_write, coef_lost_first, coef_lost_last and span_mask_early: all
-  but regs.
-* fill_mask_early: span, bulk, slip, fullscale, linkdown, overflow,
-  resets_data and resets_ctrl. fill_mask_late: the same without overflow.
+* coef_late_write, coef_lost_first, coef_lost_last, fill_mask_early and
+  span_mask_early: all but regs.
+* fill_mask_late: span, bulk, slip, fullscale, linkdown, resets_data and
+  resets_ctrl.
+* fill_mask_early failed 8 runs at ``88a1774``, the runs of fill_mask_late
+  and overflow. At ``ab6f447`` the masked history word also feeds the
+  coefficient step, so the masked tap also stops the update of the tap two
+  places newer, and workload, backlog and lag10 fail as well.
 * span_mask_late: span and fullscale, the only runs with sessions at SPAN 6
   and at SPAN 2. In a run whose sessions all have SPAN 1 or 2, the engine
   just beyond the span never starts, so its sum adds nothing.

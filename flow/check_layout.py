@@ -315,7 +315,25 @@ def check_chains(design, directions, args):
         return None
 
     # Repair and the input hold chains buffer links, so links are followed
-    # through buffers and inverters.
+    # through buffers and inverters, and through the AND with scan_en that
+    # gates a scan input at its pin.
+    # Repair may drive part of the scan_en tree from inverter pairs, so the
+    # side input is traced to the port with an even count of inversions.
+    def gated_by_scan_en(owner):
+        side = pin_nets.get((owner, "B"))
+        inverted = False
+        for _ in range(32):
+            if side is None:
+                return False
+            if any(unescape(port) == "scan_en" for port in net_ports[side]):
+                return not inverted
+            source = driver(side)
+            if source is None or not components[source][0].startswith(("BUF", "HB", "INV")):
+                return False
+            inverted ^= components[source][0].startswith("INV")
+            side = pin_nets.get((source, "A"))
+        return False
+
     def scan_loads(net, depth=0):
         found = []
         for owner, pin in net_loads[net]:
@@ -323,6 +341,8 @@ def check_chains(design, directions, args):
             if pin == "SI":
                 found.append(owner)
             elif depth < 64 and master.startswith(("BUF", "HB", "INV")) and pin == "A":
+                found += scan_loads(pin_nets.get((owner, "Y")), depth + 1)
+            elif depth < 64 and master.startswith("AND2") and pin == "A" and gated_by_scan_en(owner):
                 found += scan_loads(pin_nets.get((owner, "Y")), depth + 1)
         return found
 

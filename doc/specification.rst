@@ -369,8 +369,9 @@ a parallel array costs area that the 2.0 outline does not have. The unit
 squares the magnitude of the transferred ``res_data`` by shift and add, one
 bit an edge, into a 32-bit product register, and updates P at the 17th edge
 after the transfer, as the interface document gives. Because ``res_ready``
-arrives late, the unit sees a transfer one edge later, through the output
-stage's registered transfer flag, with ``res_data`` as it was at the
+arrives late, it is registered at the pin, and the unit sees a transfer one
+edge later, through the output stage's transfer flag (the registered ready
+and a registered copy of ``res_valid``), with ``res_data`` as it was at the
 transfer in a register of its own. An idle unit does the first step as it
 loads, so a single transfer still updates P at edge k + 17. A residual
 transferred while the unit is busy waits in one holding register and is

@@ -150,24 +150,24 @@ placement of step 1.
    Id     Severity  Failing case                                            Fix                                                     Covered by
    =====  ========  ======================================================  ======================================================  ==========================================
    DR-23  high      One more stage in RES_POWER moves its update from       Step 2 moves no cycle that a port or register shows     step 1: the bench at both grades on the
-                    k + 17 to k + 18. The bench reads at u(n) and           (33-cycle acceptance, RES_POWER at k + 17, VALID at     merged RTL, with the same cycle checks;
-                    u(n) + 1, so a read at k + 18 expects the new value     u(1), read timing, residual within 48 cycles). Extra    step 2: the locked bench at both grades
-                    and gets the old one, and VALID at u(1) fails the       stages go only inside those schedules.                  on the release 3.0 RTL
-                    same way, in every run.
-   DR-24  high      Half a cycle for scan_in in func at grade 2 (421.1      scan_in of the core_clk chains keeps 471 ps outside     step 1: grade-2 constraints and
-                    ps) takes 49.5 ps from a +9.6 ps setup margin at SS.    the block in func at both grades, ahead of the          ``--early`` of the grade-2 trial, scan
-                    A shorter hold chain loses shift hold at FF about       general half-cycle entry. The path reaches only SI      windows in run grade2_trial; step 2:
-                    half as fast as it gains setup at SS, and an earlier    pins whose scan_en is 0.                                sign-off slack of the release 3.0 layout
-                    clock branch gains only about 0.2 of its shift.                                                                 with the grade-2 configuration (func SS,
-                                                                                                                                    shift FF)
-   DR-25  high      One more multiply-accumulate stage in six engines       The merged logic, the stages and the growth of the      step 1: synthesized area at both
-                    (258 flops, about 94 um2) starts the L at 54.65%,       netlist synthesized for the shorter period fit in       periods in run grade2_trial; step 2:
-                    outside 53 +- 1%, and the next box (14,191 um2) is      the band, with area recovered elsewhere. The die is     the layout check's utilization item on
-                    over the 13,800 um2 goal and moves every pin.           not enlarged, and a band missed after three attempts    the release 3.0 floorplan, sign-off
-                                                                            stays pending with its figure.                          goal die_area
+                    k + 17 to k + 18. The bench reads at u(n) and           (33-cycle acceptance, RES_POWER at k + 17, VALID at     merged RTL; step 2: the locked bench at
+                    u(n) + 1, so a read at k + 18 expects the new value     u(1), read timing, residual within 48 cycles). Extra    both grades on the RTL of run
+                    and gets the old one, and VALID at u(1) fails the       stages go only inside those schedules.                  grade2_closure (c4), in its sign-off runs
+                    same way, in every run.                                                                                         at both grades
+   DR-24  high      Half a cycle for scan_in in func at grade 2 (421.1      scan_in of the core_clk chains keeps 471 ps outside     step 1: grade-2 constraints and --early of
+                    ps) takes 49.5 ps from a +9.6 ps setup margin at SS.    the block in func at both grades, ahead of the          the grade-2 trial; step 2: run
+                    A shorter hold chain loses shift hold at FF about       general half-cycle entry. The path reaches only SI      grade2_closure (c4), scan_in gated by
+                    half as fast as it gains setup at SS, and an earlier    pins whose scan_en is 0.                                scan_en, sign-off slack at both grades
+                    clock branch gains only about 0.2 of its shift.                                                                 (func SS, shift FF)
+
+   DR-25  high      One more multiply-accumulate stage in six engines       The merged logic, the stages and the growth of the      step 1: synthesized area at both periods
+                    (258 flops, about 94 um2) starts the L at 54.65%,       netlist synthesized for the shorter period fit in       in run grade2_trial; step 2: run
+                    outside 53 +- 1%, and the next box (14,191 um2) is      the band, with area recovered elsewhere. The die is     grade2_closure, start of the L 53.33% on
+                    over the 13,800 um2 goal and moves every pin.           not enlarged, and a band missed after three attempts    layout c4 (layout check), sign-off goal
+                                                                            stays pending with its figure.                          die_area
    DR-26  medium    Time constants of the model and generator stay at       Every time constant of the model and generator          the bench at grade 2 on the merged RTL,
-                    grade 1. The link-up flush lead of 23.5 ns keeps a      follows the grade (core period, clock phases, stamp     every run passing (tests/cases/sg2),
-                    reference sample that the RTL flushes at grade 2        split, flush lead, window margins), and the reference   model tests of the grade-2 timeline
+                    grade 1. The link-up flush lead of 23.5 ns keeps a      follows the grade (core period, clock phases, stamp     every run passing (tests/cases/sg2), model
+                    reference sample that the RTL flushes at grade 2        split, flush lead, window margins), and the reference   tests of the grade-2 timeline
                     (test=resets_ctrl from sample 945), and a lead          lead counts whole core cycles of the bench's clock,
                     rounded up to 14,316 ps counts 17 cycles where the      rounded down.
                     RTL counts 16.
@@ -185,33 +185,33 @@ through the bench at both grades.
    =====  ========  ======================================================  ======================================================  ==========================================
    DR-27  high      An engine beyond the span has its gate closed outside   The span mask stays at the first level of the adder     runs span and fullscale at both grades;
                     reset and clear passes, and its accumulator clears      tree. Its select is registered in one copy per level-1  faults span_mask_early and span_mask_late
-                    only at the oldest pair of a period, which a gated      group to cut its fan-out.                               in run bench_faults; step 2: the locked
-                    engine never reaches. Case fullscale lowers SPAN from                                                           bench on the release 3.0 RTL
-                    6 to 2 across a link-down without CLEAR, so engines 2
+                    only at the oldest pair of a period, which a gated      group to cut its fan-out.                               in run bench_faults, written again on the
+                    engine never reaches. Case fullscale lowers SPAN from                                                           grouped select; the locked bench on the
+                    6 to 2 across a link-down without CLEAR, so engines 2                                                           RTL of run grade2_closure (c4)
                     to 5 keep their adapted sums and, without the tree's
                     mask, add them to every later residual.
    DR-28  high      The accumulate class misses at placement even at grade  The third stage is taken only on slack after the        every bench run at both grades; fault
-                    1 (-81.2 ps) on RTL that closes after the tree (+17.5   tree's repair, or on its area against the repair's.     res_two_late (49 cycles) fails and patch
+                    1 (-81.2 ps) on RTL that closes after the tree (+17.5   tree's repair, or on its area against the repair's.     res_two_late (49 cycles) fails and
                     ps), so the measure meant to call for a third stage     The bench bounds each residual at 48 cycles after the   res_one_late (48) passes in run
-                    always fires. With that stage the residual takes 48 of  visible cycle of its sample, which the specification    bench_faults; step 2: the locked bench
-                    48 cycles, and a 49th cycle passes a bench whose bound  defines and the bench computes from its own clock
+                    always fires. With that stage the residual takes 48 of  visible cycle of its sample, which the specification    bench_faults; run grade2_closure: no third
+                    48 cycles, and a 49th cycle passes a bench whose bound  defines and the bench computes from its own clock       stage, 47 of 48 cycles
                     is 52 cycles after the rx_clk edge. Only an RTL         edges.
                     assertion checked 48.
-   DR-29  high      With one flop at the res_ready pin, the func setup      The scan insertion stage gates the flop's input with    step 2: sign-off slack of the release 3.0
-                    window at SS at grade 2 is 842.1 - 376 - 28 - 11 - 42   the inverse of scan_en, so shift times no path from     layout in func at SS and shift at FF at
-                    = 385 ps, and the hold chain that shift needs at FF     the pin. If sign-off does not accept a port whose       both grades
-                    takes about 370 ps at SS, so routing and OCV leave the  paths are disabled in one mode, the chain is built
-                    port a few ps.                                          from cells whose FF-to-SS ratio follows the clock
+   DR-29  high      With one flop at the res_ready pin, the func setup      The scan insertion stage gates the flop's input with    run grade2_closure (c4): res_ready gated
+                    window at SS at grade 2 is 842.1 - 376 - 28 - 11 - 42   the inverse of scan_en, so shift times no path from     by the inverse of scan_en at the scan
+                    = 385 ps, and the hold chain that shift needs at FF     the pin. If sign-off does not accept a port whose       stage, accepted by --early; sign-off slack
+                    takes about 370 ps at SS, so routing and OCV leave the  paths are disabled in one mode, the chain is built      of layout c4 in func at SS and shift at FF
+                    port a few ps.                                          from cells whose FF-to-SS ratio follows the clock       at both grades
                                                                             tree's, with pads at the pin last and the margin
                                                                             recorded.
-   DR-30  medium    At 18 spare clusters the hub holds two spare flops for  Each region keeps at least two clusters and one for     step 2: spare check against the spare map
-                    four clocks (ungated branch, hub gate, rx_clk and       each clock that its flops serve, 20 clusters in all.    of the release 3.0 layout
-                    tx_clk), so a metal-only fix on the rx_clk or tx_clk
+   DR-30  medium    At 18 spare clusters the hub holds two spare flops for  Each region keeps at least two clusters and one for     run grade2_closure (c4): 24 clusters kept,
+                    four clocks (ungated branch, hub gate, rx_clk and       each clock that its flops serve, 20 clusters in all.    spare check against the spare map of
+                    tx_clk), so a metal-only fix on the rx_clk or tx_clk                                                            layout c4
                     side finds no flop, the case of DR-18.
    DR-31  medium    No run writes MU_SHIFT, STEP, LOOP_GAIN or the          The bench writes each of these while periods run, so    run bulk at both grades (36 writes in two
                     adaptation control while periods run, and step 2 moves  that a value takes effect at a period's visible cycle,  sessions); faults mu_shift_live and
-                    where the first slot takes its step word. A step word   at c0, at c0 + 1 and inside a period, and compares      step_live in run bench_faults; step 2: the
-                    loaded from the live register instead of the settings   residuals, PHASE and RES_POWER with the model. The      locked bench
-                    captured at the period start passes every run.          step word comes from the settings captured at the
+                    where the first slot takes its step word. A step word   at c0, at c0 + 1 and inside a period, and compares      step_live in run bench_faults, written
+                    loaded from the live register instead of the settings   residuals, PHASE and RES_POWER with the model. The      again on the engine RTL; the locked bench
+                    captured at the period start passes every run.          step word comes from the settings captured at the       on the RTL of run grade2_closure (c4)
                                                                             period start.
    =====  ========  ======================================================  ======================================================  ==========================================

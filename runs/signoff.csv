@@ -1,18 +1,18 @@
 name,figure,value
 jicin_ec,bench_cycles_per_sample,33
-jicin_ec,cell_area_um2,5849.39
+jicin_ec,cell_area_um2,5741.71
 jicin_ec,core_area_um2,13548.9
 jicin_ec,die_area_um2,13548.9
 jicin_ec,excepted_endpoints,240
 jicin_ec,exceptions,38
-jicin_ec,hold_slack_ns,0.00401
+jicin_ec,hold_slack_ns,0.010012
 jicin_ec,max_delays_ns,10.9412
 jicin_ec,period_ns,0.94118
-jicin_ec,power_mw,90.0532
-jicin_ec,setup_slack_ns,0.012559
-jicin_ec,synth_cells,32155
-jicin_ec,timed_endpoints,27372
-jicin_ec,wire_length_um,196226
+jicin_ec,power_mw,89.0239
+jicin_ec,setup_slack_ns,0.137003
+jicin_ec,synth_cells,32528
+jicin_ec,timed_endpoints,25038
+jicin_ec,wire_length_um,198366
 jicin_ec_1_1,bench_cycles_per_sample,33
 jicin_ec_1_1,cell_area_um2,5892.61
 jicin_ec_1_1,core_area_um2,13548.9
@@ -41,3 +41,17 @@ jicin_ec_2_1,setup_slack_ns,0.009583
 jicin_ec_2_1,synth_cells,32155
 jicin_ec_2_1,timed_endpoints,27370
 jicin_ec_2_1,wire_length_um,194728
+jicin_ec_sg2,bench_cycles_per_sample,33
+jicin_ec_sg2,cell_area_um2,5741.71
+jicin_ec_sg2,core_area_um2,13548.9
+jicin_ec_sg2,die_area_um2,13548.9
+jicin_ec_sg2,excepted_endpoints,240
+jicin_ec_sg2,exceptions,38
+jicin_ec_sg2,hold_slack_ns,0.010012
+jicin_ec_sg2,max_delays_ns,10.8421
+jicin_ec_sg2,period_ns,0.84211
+jicin_ec_sg2,power_mw,99.3218
+jicin_ec_sg2,setup_slack_ns,0.037933
+jicin_ec_sg2,synth_cells,32528
+jicin_ec_sg2,timed_endpoints,25038
+jicin_ec_sg2,wire_length_um,198366

@@ -50,7 +50,7 @@ those of speed grade 1, and section 2.5 gives those of grade 2.
    Clock         Source              Period      Reset         Relation
    ============  ==================  ==========  ============  =====================================================
    core_clk      chip PLL            941.18 ps   core_rst_n    main clock
-   axi_clk       chip divider        1882.35 ps  axi_rst_n     2:1 of core_clk, rising edges aligned at the ports, timed
+   axi_clk       chip divider        1882.36 ps  axi_rst_n     2:1 of core_clk, rising edges aligned at the ports, timed
    rx_clk        forwarded by AFE    32 ns       rx_rst_n      asynchronous
    tx_clk        transmit modulator  32 ns       tx_rst_n      asynchronous
    ============  ==================  ==========  ============  =====================================================
@@ -143,7 +143,21 @@ all eight regional clock gates are open through their test enable
 (``test_mode``). Scan chains never mix clocks, so no lockup latch is needed.
 There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
 6 on rx_clk and chain 7 on tx_clk. In release 2.0 they hold 1,193, 1,193,
-1,193, 1,193, 1,194, 151, 248 and 131 flops. Spare flops are on no chain.
+1,193, 1,193, 1,194, 151, 248 and 131 flops. In layout c4 of release 3.0 the
+core_clk chains hold 1,077 flops each and chains 5 to 7 are unchanged. Spare
+flops are on no chain.
+
+In release 3.0 the scan stage gates six pins with ``scan_en``. Each of
+``scan_in[0]`` to ``scan_in[4]`` reaches the first flop of its chain through
+an AND with ``scan_en``, and ``res_ready`` reaches its register through an
+AND with the inverse of ``scan_en``. The gates are inserted with the chains
+and placed at the pins. In ``func`` scan_en is 0, so no path starts at the
+core_clk scan inputs, and in ``shift`` it is 1, so no path starts at
+``res_ready``. The delay chain behind each of these pins is then bounded by
+one mode only: shift hold at FF for the scan inputs, and functional setup at
+SS for ``res_ready``. Without the gates, the grade-2 layout missed shift hold
+at FF at all six pins after the clock tree, because a chain long enough for
+shift hold left too little of the functional window (section 11.2).
 
 2.5 Speed grades
 ----------------
@@ -166,27 +180,29 @@ The table gives the clocks at each grade.
    Clock         Grade 1      Grade 2      Relation
    ============  ===========  ===========  ==========================================
    core_clk      941.18 ps    842.11 ps    1.0625 GHz and 1.1875 GHz
-   axi_clk       1882.35 ps   1684.21 ps   2:1 of core_clk, rising edges aligned
+   axi_clk       1882.36 ps   1684.22 ps   2:1 of core_clk, rising edges aligned
    rx_clk        32 ns        28.632 ns    asynchronous, 1/34 of core_clk nominal
    tx_clk        32 ns        28.632 ns    asynchronous, 1/34 of core_clk nominal
    ============  ===========  ===========  ==========================================
 
 Every maximum port budget of grade 2 is grade 1's times 17/19, rounded up to
-the picosecond, because the neighbours run at the faster rate too (the
-interface document, section 7). The scan inputs of the core_clk chains are
-the exception. They keep 471 ps outside the block in ``func`` at both
-grades, because the delay chains that meet shift hold at FF leave no room
-for half a grade-2 cycle (421 ps) at SS, and one scan structure serves both
-grades. Minimum delays, uncertainties, the 5% OCV, the clock targets of
-section 10, the SLVT share, the drop limit, the outline and the cell ceiling
-are the same at both grades. The drop analysis at grade 2 takes the macro
-powers of section 11.1 times 19/17. ``shift`` runs at 100 MHz at both grades.
+the picosecond, because the neighbours run at the faster rate too. Section
+11.2 lists the budgets of both grades. The scan inputs of the core_clk chains
+are the exception. They keep 471 ps outside the block in ``func`` at both
+grades, the budget for which the one scan structure of both grades was
+sized, and no functional path starts at them (section 2.4). Minimum delays,
+uncertainties, the 5% OCV, the clock targets of section 10, the SLVT share,
+the drop limit, the outline and the cell ceiling are the same at both
+grades. The drop analysis at grade 2 takes the macro powers of section 11.1
+times 19/17, rounded up to the microwatt (1.342, 1.006 and 0.671 mW).
+``shift`` runs at 100 MHz at both grades.
 
 The constraints of both grades come from one file per mode, whose periods
 and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
 signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
-own locked limits and design file. Release 3.0 is planned as one layout that
-passes both.
+own locked limits and design file. Release 3.0 is one layout, built with the
+grade-2 constraints and judged by both configurations. Layout c4 of the run
+record "Speed grade 2 closure" passes both (section 5 of that record).
 
 3 Units
 =======
@@ -285,6 +301,17 @@ has a peak gain of 1.25 (at mu = 0.5 with alternating full-scale samples).
 For the samples -8192, 8191, 8191, -8192 at mu = 0.5 the result is 7679. The
 coefficients absorb the scale.
 
+One multiplier serves the three Horner steps, because a new sample comes at
+most once a period. The differences of the four samples and ``mu`` are
+registered when the samples are taken. At that edge each byte of ``mu`` is
+recoded into four radix-4 digits (negative, two, one) and a top bit, so no
+recode logic is left inside a Horner step. A step's product is the sum of
+the rows of both bytes and the correction bits of their negative digits, and
+the shift by 16 is made as 8 bits before the sum on the low byte's product
+and 8 after it, which gives the same floor. Multiply and sum cycles
+alternate, three of each, and ``x(n+1)`` is registered eight edges after the
+samples.
+
 4.4 Tap engines
 ---------------
 
@@ -310,6 +337,35 @@ not depend on the spacing of periods.
 The coefficient word ``k`` holds the two 23-bit coefficients of taps
 ``64e + 2k`` and ``64e + 2k + 1``.
 
+An engine starts in c4 (section 5.2), writes the new pair in c5 and reads
+its 32 pairs in c6 to c37, from the oldest (pair 31, offset 62) down to the
+newest (pair 0, offset 0). Pair ``k`` is read in cycle ``R = c(37 - k)``,
+and its history and coefficient words pass the stages below.
+
+.. table:: Stages of pair k in an engine
+
+   ========  ==========================================================================
+   Cycle     Stage
+   ========  ==========================================================================
+   R         both macros read pair k (history offset 2k, coefficient word k), with
+             the pair's two tap flags held in flops
+   R + 1     macro outputs
+   R + 2     history read register, masked by the tap flags, and coefficient read
+             register; coefficient plus step, saturated (section 4.5)
+   R + 3     first multiplier stage of both lanes; updated word on the write port
+   R + 4     accumulator, holding the sum through pair k; ``sum_valid`` after pair 0
+   ========  ==========================================================================
+
+The tap flag of tap ``t`` is ``t < F(n)``. The history read register takes a
+sample of a tap at or beyond the fill as zero, so the multiplier's sample
+inputs come straight from flops. The accumulator's clear for pair 31 and
+``sum_valid`` after pair 0 come from flops decoded one cycle ahead. The step
+word of section 4.5 and the hand-over word come from the same read register,
+so they are masked too. Neither changes a result. An update runs only with
+``F(n) >= 64 * SPAN + 2``, when no tap of the span is masked, and a word
+masked at the hand-over is masked again wherever the next engine reads it,
+because the fill count grows by at most one per period.
+
 4.5 Coefficient update
 ----------------------
 
@@ -322,12 +378,22 @@ The update is a sign-error LMS on a delayed input vector. For every tap
    c_t(n+1) = c_t(n)                                                   otherwise
 
 ``sgn`` is +1, 0 or -1. ``e(n-2)`` is the residual of two periods before,
-as sent on ``res_data``. The history pair that engine ``e`` reads one slot
-after pair ``k`` holds exactly ``x(n-2-t)`` for the taps of pair ``k``, and
-the last pair takes its inputs from the oldest word of two periods ago.
-Updated words are written on the write port of the coefficient macro a fixed
-number of slots after their read, so that no word is read and written in the
-same slot, and every read in period ``n+1`` sees the update of period ``n``.
+as sent on ``res_data``. The history word at offset ``2k + 2``, which engine
+``e`` reads one slot before pair ``k``, holds exactly ``x(n-2-t)`` for the
+taps of pair ``k``. Because the pairs are read from the oldest down, that
+word is in the history read register in cycle ``R + 1`` of pair ``k``, one
+cycle ahead of the pair's coefficient, and the step register forms the
+shifted and signed step from it at the end of that cycle. Pair 31, read
+first, takes the oldest word of two periods ago (offset 64), which the
+engine holds for the hand-over, in the same cycle. The word of pair 0 feeds
+no update.
+
+The add and the saturation run from the coefficient read register to the
+write register, with no delay register on the coefficient. The updated word
+is written on the write port of the coefficient macro three slots after its
+read (cycle ``R + 3``), so no word is read and written in the same slot, and
+every read in period ``n+1``, at least 33 cycles after the read of period
+``n``, sees its update.
 
 ``adapt(n)`` is true when CTRL.ADAPT of period ``n`` (section 5.4) is 1,
 the coefficients are valid (STATUS.COEF_VALID), and
@@ -344,9 +410,27 @@ fresh.
    e(n)   = 4 * r(n)                                    when F(n) = 0 (bypass)
    e(n)   = sat16(4 * r(n) - y16(n))                    otherwise
 
-Engines at or above the span captured at link-up are masked out of the sum.
-The tree's three registered levels sit along the floorplan (section 10), so
-that each level is also the transport register of its hop.
+Engines at or above the span captured at link-up are masked out of the sum
+at the tree's first level. Each engine's select is held in four flops, one
+for each 11-bit group of its 43-bit sum, all loaded in every cycle from the
+same compare with the span, so no select flop drives more than 11 mask
+gates. The tree's three registered levels sit along the floorplan (section
+10), so that each level is also the transport register of its hop. With
+``sum_valid`` in c41 they hold the sum in c42, c43 and c44, the residual is
+formed in c45, and ``res_valid`` rises in c46 (section 5.2).
+
+The output stage holds two residuals, in the output register and a spare
+entry. ``res_ready`` arrives late in the cycle, so it is registered at the
+pin (``ready_q``) and read nowhere else. At every edge both entries are
+loaded for either outcome of the residual on offer: the output register with
+the port as it stays if the residual waits, and the spare entry with the
+port as it moves on after a transfer. ``ready_q`` then selects one of them,
+so ``res_data`` and ``res_valid`` are one 2:1 multiplexer behind flops, and
+the port shows the same cycles as a stage that reads ``res_ready``
+directly. Inside the block a transfer is seen one edge after it takes place,
+as the AND of ``ready_q`` and a registered copy of ``res_valid``. The
+residual power unit (section 4.7) and the count of outstanding residuals
+(section 5.1) take it from there.
 
 4.7 Residual power
 ------------------
@@ -402,8 +486,8 @@ rising edge of ``core_clk`` after the cycle in which it is accepted on the
 residual port (``res_valid`` and ``res_ready`` high), so it still counts in
 the two cycles after its transfer. The acceptance reaches the sequencer
 through two registers, because the output stage sits at the west edge. The
-output stage holds two residuals (the output register and one buffer entry),
-so a period that starts always finds room for its residual, and none is lost
+output stage holds two residuals (the output register and the spare entry of
+section 4.6), so a period that starts always finds room for its residual, and none is lost
 or overwritten. Samples arrive 33 to 35
 cycles apart after synchronization, so with ``res_ready`` high a period
 starts in the cycle in which its sample becomes visible.
@@ -435,13 +519,13 @@ The budget below places the adder tree's levels along the floorplan.
    transport to every engine, engine start (c4)           1       5
    history write of the new pair in every engine          1       6
    32 pair reads of history and coefficients              32      38
-   macro output and read register                         2       40
+   macro output, read register with the tap mask          2       40
    multiply in two stages, accumulate (sum_valid)         2       42
    tree level 1 beside the engine pairs                   1       43
    tree level 2, or transport from the south side         1       44
    tree level 3 at the west edge                          1       45
    subtract, round, saturate                              1       46
-   output register on res_data                            1       47
+   output register or spare entry on res_data             1       47
    margin to the 48-cycle limit                           1       48
    =====================================================  ======  ==========
 
@@ -745,6 +829,12 @@ macros (6,246 um2), which started the L at 53.6%. The start utilization,
 spare cells included, must stay within 53 +- 1%, because a larger area would
 step the box up by one grid group (146.0 x 97.2 um) and move every pin.
 
+Release 3.0 keeps the floorplan of release 2.0: the outline, die and notch,
+the pins and their order, the macro places, the regions, the eight gates and
+the trunk plan of section 10.3 are unchanged, as handed off for release 2.1.
+Its layout (c4) was placed on that floorplan with the netlist synthesized
+for grade 2, which starts the L at 53.33%.
+
 ::
 
     y=H  +---------------------------+
@@ -818,7 +908,15 @@ cells.
 
 The tables of this section are read from the final database and its clock
 reports by ``make docs-generated`` and are not edited by hand. Positions are
-in um from the die's south-west corner.
+in um from the die's south-west corner. They are those of the release 2.0
+layout and have not yet been written from layout c4 of release 3.0.
+
+Layout c4 was built to the same trunk plan. Its own clock report finds the
+eight gates on the trunk, none copied, and gives a core_clk insertion delay
+of 264.4 to 283.3 ps at SS and a skew of 18.9 ps over the block (11.6 ps
+within a region), SRAM clock pins included, against 256.1 to 288.7 ps and
+32.6 ps in release 2.0. The tree is the same at both grades, because one
+layout serves both.
 
 .. include:: generated/trunk.rst
 
@@ -832,7 +930,9 @@ That skew is derived below from the worst slack of the functional paths
 between the two clocks at each corner. The slack already holds the block's
 own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
 pins must fit inside the figure. The latency that the block presents to the
-chip's balancing is the mean latency of each clock at its registers.
+chip's balancing is the mean latency of each clock at its registers. The
+slack follows the period, so the figures of release 3.0 must be derived at
+each grade. The tables below are those of release 2.0 at grade 1.
 
 .. include:: generated/pair.rst
 
@@ -869,22 +969,59 @@ regions more than about 60 um apart gets a transport register. The timing
 loop's phase add and slip decision are the longest intended single-cycle
 path.
 
-The inputs that are timed in both modes have the narrowest window. In the
-functional mode ``res_ready`` may arrive 420 ps and a scan input 471 ps after
-the tree's mean arrival, which leaves about 420 ps at SS from the pin to the
-first register. In the shift mode the same pin is timed against the clock at
-the pin with a minimum delay of 0, so at FF the path must be longer than the
+At grade 2 a stage has 842 ps, about 600 ps after the same allowances, or
+about 570 ps of logic and wire after the derate. Release 3.0 pipelines the
+RTL to that figure without moving a cycle at a port or register. The
+coefficient update runs from the read register to the write register
+(section 4.5), the tap mask sits ahead of the history read register with the
+product flags decoded a cycle ahead (section 4.4), ``mu`` is recoded once a
+sample (section 4.3), the span select is held per group and ``res_ready`` is
+registered at the pin (section 4.6). No third multiply-accumulate stage was
+needed, so the residual keeps its 47 cycles. Layout c4 keeps +137.0 ps of
+setup at SS in func at grade 1 and +37.9 ps at grade 2 (run record "Speed
+grade 2 closure", section 5).
+
+The table gives the budgets outside the block at both grades, as the
+functional constraints hold them, with the time that each leaves inside the
+block, which is the period less the budget. The receive and reference ports
+count from their clock pins and the others from the mean clock arrival at
+the registers. Every minimum budget is 0, except 1 ns at the sample ports.
+
+.. table:: Port budgets in func by speed grade
+
+   ===============================  ========  ==========  ==========  ==========  ==========
+   Ports                            Clock     Grade 1     Inside      Grade 2     Inside
+   ===============================  ========  ==========  ==========  ==========  ==========
+   res_ready (in)                   core_clk  420 ps      521 ps      376 ps      466 ps
+   res_data, res_valid (out)        core_clk  470 ps      471 ps      421 ps      421 ps
+   s_axi_* (in and out)             axi_clk   750 ps      1,132 ps    672 ps      1,012 ps
+   rx_data, rx_valid (in)           rx_clk    14.400 ns   17.600 ns   12.885 ns   15.747 ns
+   tx_data, tx_valid (in)           tx_clk    16.000 ns   16.000 ns   14.316 ns   14.316 ns
+   scan_in[0] to scan_in[4] (in)    core_clk  471 ps      470 ps      471 ps      371 ps
+   other scan ports (in and out)    own       half cycle  half cycle  half cycle  half cycle
+   ===============================  ========  ==========  ==========  ==========  ==========
+
+In ``shift`` every port has 5 ns outside the block against its clock pin, at
+both grades.
+
+Up to release 2.1, ``res_ready`` and the core_clk scan inputs were timed in
+both modes and had the narrowest window. In the functional mode
+``res_ready`` could arrive 420 ps and a scan input 471 ps after the tree's
+mean arrival, which left about 420 ps at SS from the pin to the first
+register. In the shift mode the same pin is timed against the clock at the
+pin with a minimum delay of 0, so at FF the path must be longer than the
 tree's latency there, about 155 ps, plus the hold time and 8 ps of
 uncertainty. A chain of delay cells right behind each such pin gives that
 delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay at SS (late) is
 about 1.9 times its delay at FF (early), against 2.2 for the LVT cell, so a
-chain that meets hold at FF leaves about 100 ps of the 420 ps at SS for the
-logic behind it.
-
-At grade 2 a stage has 842 ps, about 600 ps after the same allowances, or
-about 570 ps of logic and wire after the derate. The RTL of the merged
-sources is pipelined for grade 1 only, and the gap that grade 2 leaves is
-measured by the trial of run grade2_trial.
+chain that met hold at FF left about 100 ps of the 420 ps at SS for the
+logic behind it. At grade 2 that window leaves a few ps at most ("Jicin-EC
+design review", DR-24 and DR-29). Since release 3.0 the gates
+of section 2.4 time each of these pins in one mode only. The scan inputs
+keep their chains for shift hold at FF, and no functional path starts at
+them, so their 471 ps budget bounds no path. ``res_ready`` has no shift
+path, so its register needs no chain for shift hold and takes the pin's
+functional window for the gate and the wire.
 
 12 Sizing
 =========
@@ -1022,8 +1159,10 @@ Release 2.1 is the first such change (section 14).
                    clusters, same outline, pins, macros, clocks and trunk
    2.1      0x04   RES_POWER[31] VALID, by a metal-only change on the 2.0
                    layout with 10 of its spare cells
-   3.0      0x05   speed grade 2 on one new layout of both grades; opened
-                   at the head of the sources, not yet made
+   3.0      0x05   speed grade 2: RTL pipelined for 1.1875 GHz with the
+                   same port and register cycles, one new layout of both
+                   grades on the 2.0 floorplan; in progress, made at its
+                   release commit
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1056,8 +1195,15 @@ keeps its hold chain.
 
 After release 2.1 its function became part of the sources: the RTL holds
 VALID as a register of the RES_POWER unit, and the metal-only flow of 2.1
-left the build. The head reads ID[7:0] = 0x05 (0x4A45_0605), the ID of
-release 3.0, which is opened but not yet made. Releases 1.0 to
-2.1 are built from their release commits. Layouts of these sources before
-release 3.0, at grade 1 or in the grade-2 trial, are not releases.
+left the build. Releases 1.0 to 2.1 are built from their release commits.
+
+Release 3.0 reads ID[7:0] = 0x05 (0x4A45_0605) and is in progress. Its RTL
+is pipelined for grade 2 (sections 4.3 to 4.6). A sample is accepted every
+33 cycles, RES_POWER is updated at edge k + 17, VALID is set at u(1) and
+each residual leaves 47 cycles after its visible cycle, as in release 2.1. The scan stage gates the core_clk scan
+inputs and ``res_ready`` (section 2.4). One layout (c4) is built with the
+grade-2 constraints on the floorplan and trunk plan of release 2.0 and is
+judged at both grades (run record "Speed grade 2 closure", section 5).
+Release 3.0 is made at its release commit. Layouts of these sources before
+layout c4, at grade 1 or in the grade-2 trial, are not releases.
 

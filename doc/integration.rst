@@ -54,10 +54,17 @@ the reset synchronizers.
 
 The constraints hold no multicycle path and no false path for setup. Every
 exception is listed below, in the order of the constraint file that holds
-them for both modes. Each row is one ``set_max_delay`` of one core_clk period
-(941.18 ps), taken without clock latency, and one ``set_false_path -hold``
-with the same ends, 34 commands in all. Every row has a sign-off
-``[[crossing]]`` entry of its scheme and the bench runs named beside it.
+them for both modes, with the reason that its comment in that file gives.
+Each row is one ``set_max_delay`` of one core_clk period, taken without
+clock latency, and one ``set_false_path -hold`` with the same ends, 34
+commands in all. Every row has a sign-off ``[[crossing]]`` entry of its
+scheme and the bench runs named beside it.
+
+The bound is the core_clk period of the constraints being read, so it
+differs by grade: 941.18 ps at grade 1 and 842.11 ps at grade 2 in ``func``,
+and 10 ns in ``shift`` at both grades. The ends, the reasons and the cover of
+every exception are the same at both grades, and no exception is added or
+removed at grade 2.
 
 .. table:: Timing exceptions of both modes
 
@@ -89,33 +96,61 @@ with the same ends, 34 commands in all. Every row has a sign-off
    ``u_tx_rst_sync.stage_q*``        ``u_sequencer.u_tx_converter_sync.meta_q*``  released tx_clk reset                 crossing entry (reset), test=resets_data
    ================================  ===========================================  ====================================  ============================================
 
-The four reset rows run inside the clock of their port, because each reset
-port carries an input delay of 0 on its own clock. Their bound covers only
-the wire to the synchronizer's asynchronous pins, and the release is timed by
-the synchronizer itself. Case analysis sets the mode, as listed below.
+The thirteen FIFO and converter rows cross between two clocks, and each ends
+at a two-flop synchronizer or at a register that the pointer protocol
+qualifies. The four reset rows lie inside one clock, because each reset port
+carries an input delay of 0 on the clock of its own synchronizer. In them the
+``set_false_path -hold`` removes the removal check at the synchronizer's
+asynchronous clear, and the ``set_max_delay`` replaces the recovery check by
+a bound on the wire. No formal proof of these four rows is kept. They rest
+on the structure of the synchronizer in the RTL: both stages are cleared
+together, the first stage's D input is tied high, and the second stage's D
+input is the first stage's output, which is still low when the clear
+releases. A release at any time against the clock can therefore disturb only
+the first stage, whose output the second stage takes one cycle later. The
+bench exercises the releases in RTL simulation, which has no delays:
+test=resets_ctrl (core_rst_n held low and pulsed for less than a core_clk
+period, axi_rst_n held low) and test=resets_data (rx_rst_n and tx_rst_n,
+each alone in mid-traffic), at both grades. No run checks a release inside
+the recovery window of the first stage.
+
+Case analysis sets the mode, as listed below.
 
 .. table:: Case analysis
 
    =====  =================  =========================================  ============================
    Mode   Setting            Reason                                     Covered by
    =====  =================  =========================================  ============================
-   func   ``scan_en`` = 0    every clock gate follows its enable flop   every bench run, equivalence
+   func   ``scan_en`` = 0    every clock gate follows its enable flop,  every bench run, equivalence
+                             and no path starts at scan_in[0..4]
    func   ``test_mode`` = 0  the reset synchronizers drive the logic    every bench run, equivalence
-   shift  ``scan_en`` = 1    every scan flop shifts and every           scan shift simulation
-                             clock gate is held open
+   shift  ``scan_en`` = 1    every scan flop shifts, every clock gate   scan shift simulation
+                             is held open, and no path starts at
+                             res_ready
    shift  ``test_mode`` = 1  the reset pins bypass their synchronizers  scan shift simulation
    =====  =================  =========================================  ============================
 
-Functional timing also covers the scan inputs. In ``func`` the scan input
-pins carry a budget of half a core_clk cycle and are timed into the scan
-flops, although ``scan_en`` at 0 deselects them there. That is the block's
-own conservative choice, not a requirement on the chip, and it sets the
-worst functional setup figures. The ten worst functional setup paths at SS
-all start at input ports, at scan inputs and at ``res_ready``. Without the
-ports, the worst functional setup path of release 1.0 is +28.7 ps, inside
-engine E2. In release 1.1 it is +23.0 ps, from ``res_data`` into the new
-square register of the residual power unit, and the engine E2 path stays
-at +28.7 ps.
+The paths that the two scan_en rows remove run through gates of the netlist
+(specification, section 2.4), not through an exception. Each core_clk scan
+input reaches its chain through an AND with ``scan_en``, and ``res_ready``
+reaches its register through an AND with the inverse of ``scan_en``. The
+gates are inserted with the chains, so no RTL simulation sees them. They are
+covered on layout c4 at both grades by the equivalence of the final netlist
+with the RTL (scan_en and test_mode held at 0), which passes ``res_ready``
+through its gate, by the scan shift simulation of all eight chains, and by
+the layout check, which follows each core_clk chain through its gate.
+
+In ``func`` the scan inputs of chains 5 to 7 carry half a cycle of their
+clock and are timed into their scan flops, although ``scan_en`` at 0
+deselects them there. The core_clk scan inputs carry 471 ps at both grades,
+and no path starts at them. These budgets are the block's own conservative
+choice, not a requirement on the chip. In releases 1.0 to 2.1 the core_clk
+scan inputs were timed into their scan flops as well. In releases 1.0 and
+1.1 the ten worst functional setup paths at SS all started at input ports,
+at scan inputs and at ``res_ready``. Without the ports, the worst functional setup path of
+release 1.0 is +28.7 ps, inside engine E2. In release 1.1 it is +23.0 ps,
+from ``res_data`` into the new square register of the residual power unit,
+and the engine E2 path stays at +28.7 ps.
 
 5 Software sequence
 ===================
@@ -340,15 +375,88 @@ reads and resets differ from those of 2.0.
 ================
 
 The chip's faster product runs every link 19/17 times faster, with core_clk
-at 1.1875 GHz and axi_clk, rx_clk and tx_clk scaled alike (specification,
-section 2.5). Release 3.0 is planned as one layout signed off at both
-grades, with the outline, pins, pin order and abstract size of release 2.0,
-so that it replaces release 2.1 at either grade. The port budgets of each
-grade are given in the interface document, section 7. The chip's constraints
-at grade 2 take every maximum budget 17/19 times grade 1's, except the scan
-inputs of the core_clk chains, which keep 471 ps in ``func``. Timing views
-will be handed over for each grade.
+at 1.1875 GHz (842.11 ps), axi_clk at 1684.22 ps and rx_clk and tx_clk at
+28.632 ns (specification, section 2.5). Release 3.0 is one layout signed off
+at both grades. Its outline, pins, pin order, pin shapes, supply pins, macro
+places and trunk plan are kept as handed off for release 2.1, so it replaces
+release 2.1 at either grade. Its RTL is pipelined for grade 2 with every
+cycle at the ports and registers of release 2.1, and ID reads 0x4A45_0605.
+The views of release 3.0, with timing views for each grade, are written at
+its release commit.
+
+At grade 2 the chip's constraints take every maximum budget 17/19 times
+grade 1's, rounded up to the picosecond, except the scan inputs of the
+core_clk chains, which keep 471 ps in ``func`` at both grades. The table
+gives the budgets outside the block at both grades.
+
+.. table:: Port budgets by speed grade
+
+   ===============================  ========  =========================  =========================  ================
+   Ports                            Clock     Grade 1 max / min          Grade 2 max / min          Direction
+   ===============================  ========  =========================  =========================  ================
+   rx_data, rx_valid                rx_clk    14.4 / 1.0 ns (pin)        12.885 / 1.0 ns (pin)      input
+   tx_data, tx_valid                tx_clk    16.0 / 1.0 ns (pin)        14.316 / 1.0 ns (pin)      input
+   res_ready                        core_clk  420 / 0 ps                 376 / 0 ps                 input
+   res_data, res_valid              core_clk  470 / 0 ps                 421 / 0 ps                 output
+   s_axi_*                          axi_clk   750 / 0 ps                 672 / 0 ps                 input and output
+   scan_in[4:0] (func)              core_clk  471 / 0 ps                 471 / 0 ps                 input
+   other scan ports (func)          own       half a cycle / 0           half a cycle / 0           input and output
+   every port (shift)               own       5 / 0 ns (pin)             5 / 0 ns (pin)             input and output
+   ===============================  ========  =========================  =========================  ================
+
+Budgets marked (pin) count from the clock pin, the others from the mean
+clock arrival at the registers ("Jicin-EC ports and registers", section 7).
+
+Each core_clk scan input reaches its chain through an AND with ``scan_en``,
+and ``res_ready`` reaches its register through an AND with the inverse of
+``scan_en`` (section 4). No path starts at ``scan_in[0]`` to ``scan_in[4]``
+in ``func`` or at ``res_ready`` in ``shift``, so a tester may skew the scan
+inputs in ``func`` and ``res_ready`` in ``shift`` without effect on the
+block. ``scan_en`` must be static in each mode, as before. The core_clk
+chains of layout c4 hold 1,077 flops each, against 1,193 and 1,194 in
+release 2.0, and chains 5 to 7 keep 151, 248 and 131 flops, so test
+patterns of release 2.0 or 2.1 do not apply.
+
+The drop analysis of the block adds the macro powers below to the clock
+power that the macro views carry. At grade 2 they are grade 1's times 19/17,
+rounded up to the microwatt. A chip that checks its own grid over the block
+should take the same figures at the grade it runs.
+
+.. table:: Macro power for the drop analysis
+
+   ==================  =====  ========  ========
+   Macro               Count  Grade 1   Grade 2
+   ==================  =====  ========  ========
+   fakeregfile_32x46   6      1.2 mW    1.342 mW
+   fakeram7_64x28      6      0.9 mW    1.006 mW
+   fakeram7_256x32     1      0.6 mW    0.671 mW
+   ==================  =====  ========  ========
+
+The skew that the block allows between the core_clk and axi_clk pins
+(specification, section 10.5) follows the slack of the crossing paths, so
+it is given for each grade with the views of release 3.0.
+
+The table lists the figures of layout c4 at both grades beside those of
+release 2.1. They come from the sign-off runs of that layout (run record
+"Speed grade 2 closure", sections 4 and 5).
+
+.. table:: Figures of release 2.1 and layout c4
+
+   ===================================  ==================  ==================  ==================
+   Figure                               Release 2.1         Layout c4, grade 1  Layout c4, grade 2
+   ===================================  ==================  ==================  ==================
+   setup slack, func, SS / TT / FF      +9.6 / +131.4 /     +137.0 / +259.6 /   +37.9 / +209.5 /
+                                        +196.1 ps           +300.6 ps           +250.5 ps
+   hold slack, func, SS / TT / FF       +32.0 / +18.5 /     +32.5 / +18.9 /     +32.5 / +18.9 /
+                                        +9.7 ps             +10.0 ps            +10.0 ps
+   hold slack, shift, FF                +4.7 ps             +10.0 ps            +10.0 ps
+   core_clk latency at SS, block        256.1 to 288.7 ps   264.4 to 283.3 ps   the same tree
+   placed cells, cell area              38,741, 5,809.2     39,444, 5,741.7     the same
+                                        um2                 um2
+   power, workload at TT                89.91 mW            89.0 mW             99.3 mW
+   static drop VDD / VSS                1.81% / 1.56%       1.81% / 1.56%       2.02% / 1.74%
+   ===================================  ==================  ==================  ==================
 
 The sources after release 2.1 hold its function in the RTL itself. VALID is
 then an ordinary register of the RES_POWER unit, which scan reaches. Layouts
-built from these sources before release 3.0 are not releases.
+built from these sources before layout c4 are not releases.

@@ -16,6 +16,9 @@ concrete cases through it. Each finding below shows a failing case.
 All of them were fixed in the plan, and the specification describes the fixed
 design. The last column names the bench run, assertion or layout run that
 covers the finding. Bench runs are named by their plusargs (``test=NAME``).
+Every finding is closed. Where the fix was a measure to be taken only on a
+need (the third stage of DR-28 and the fewer clusters of DR-30), the run
+that showed no need closes it.
 
 2 Findings
 ==========
@@ -41,22 +44,27 @@ The first table lists the findings of the first review.
                     offers it to many handshakes, and stale FIFO content    residual is outstanding, then close the gates. Flush
                     misaligns the echo after link-up.                       both FIFO pairs at link-up.
    DR-06  high      Synchronous resets behind closed gates never act at     Gates open during core reset and 4 cycles after, and    four-state reset simulation,
-                    power-up or for a receive reset while the link is       for 4 cycles at each edge of a converter pair reset.    test=resets_data
-                    down.
+                    power-up or for a receive reset while the link is       for 4 cycles at each edge of a converter pair reset.    test=resets_data; RESET-X PASS at both
+                    down.                                                                                                           grades on layout c4 (run grade2_closure)
    DR-07  high      Receive samples lost to an overflow or a receive        Re-centre after an overflow (sticky bit) and when a     test=overflow, test=resets_data
                     reset shift the echo alignment by the number lost.      converter path leaves reset, from the receive stamp.
    DR-08  medium    A reference reset alone lets the LMS and the loop       Bypass and hold adaptation until the interpolator       test=resets_data
                     adapt on a frozen reference.                            reads only fresh samples again.
    DR-09  medium    BULK_DELAY at a window edge re-centres over and over.   BULK_DELAY limited to 8 to 488 by the register.         test=bulk, test=regs (clamps)
-   DR-10  high      The grid ignored the macro views' own clock power       Grid sized for the macro power with the views' clock    sign-off ir check, floorplan check
-                    (about 46 mW on 16 clock pins).                         power (about 68 mW with six engines), two VDD and two   (straps over each macro)
-                                                                            VSS M5 straps across every macro.
-   DR-11  high      Ungated sinks at tap latency break the 80 ps skew.      Their branch is balanced to leaf latency, and the       per-region clock report, enable slack
-                                                                            enable check closes against a leaf launch.              report (both modes, SS and FF)
-   DR-12  medium    A 760 ps stage budget ignored clock-to-output, skew     Pipeline to about 670 ps of logic and wire with LVT     placed timing at SS (runs record)
-                    and clock OCV.                                          flops.
-   DR-13  medium    RVT tree insertion, LVT flops and the SLVT cap          LVT flops, gates and clock buffers, SLVT trunk          clock report, SLVT share check
-                    conflicted.                                             buffers by script only where insertion needs it.
+   DR-10  high      The grid ignored the macro views' own clock power       Grid sized for the macro power with the views' clock    sign-off ir of run release_1_0 (1.81% VDD,
+                    (about 46 mW on 16 clock pins).                         power (about 68 mW with six engines), two VDD and two   1.57% VSS) and of layout c4 in run
+                                                                            VSS M5 straps across every macro.                       grade2_closure (2.02% VDD, 1.74% VSS at
+                                                                                                                                    grade 2), floorplan check (straps over
+                                                                                                                                    each macro)
+   DR-11  high      Ungated sinks at tap latency break the 80 ps skew.      Their branch is balanced to leaf latency, and the       per-region clock report and enable slack
+                                                                            enable check closes against a leaf launch.              report (both modes, SS and FF) of run
+                                                                                                                                    release_1_0 and of layout c4 at both
+                                                                                                                                    grades in run grade2_closure
+   DR-12  medium    A 760 ps stage budget ignored clock-to-output, skew     Pipeline to about 670 ps of logic and wire with LVT     sign-off setup at SS of run release_1_0
+                    and clock OCV.                                          flops.                                                  (+13.1 ps)
+   DR-13  medium    RVT tree insertion, LVT flops and the SLVT cap          LVT flops, gates and clock buffers, SLVT trunk          clock report and SLVT share check of run
+                    conflicted.                                             buffers by script only where insertion needs it.        release_1_0 (LVT trunk); SLVT 16.19% on
+                                                                                                                                    layout c4 in run grade2_closure
    DR-14  medium    Transport registers on long hops were not counted in    Tree levels sit along the floorplan and double as       RTL latency assertion, test=workload
                     the 48-cycle latency.                                   transport registers.
    =====  ========  ======================================================  ======================================================  ==========================================
@@ -102,15 +110,17 @@ spare cells. Run release_2_0 is the closing ``make signoff`` of that release.
    DR-16  high      Spare flops set dont_touch before clock tree            Spare flops FIXED but not dont_touch until the tree     spare check (each flop clocked as the
                     synthesis cannot become clock sinks.                    has connected them, then dont_touch with the trunk      map says), clock report with the spare
                                                                             buffers.                                                sinks (19 on core_clk), run release_2_0
-   DR-17  medium    The chain check counts every SDFH cell as a scan        The chain check and the scan shift check leave          layout check on the placed and final
-                    flop and fails on spare flops that are on no chain      ``spare_*`` out; the spare check asserts that spare     DEF, test case spare_on_chain (the spare
-                    by design.                                              flops are on no chain.                                  check fails), CI step ci-spare-check
+   DR-17  medium    The chain check counts every SDFH cell as a scan        The chain check and the scan shift check leave          layout check on the placed and final DEF,
+                    flop and fails on spare flops that are on no chain      ``spare_*`` out; the spare check asserts that spare     test case spare_on_chain (the spare check
+                    by design.                                              flops are on no chain.                                  fails), CI step ci-spare-check, run
+                                                                                                                                    release_2_0
    DR-18  medium    Spare regions and flop clocks did not match the logic   Clusters by the nine placement regions, each flop on    spare check against the map (24 flops
                     they must serve (an iface region without rows, an E1    the clock of the logic it serves, recorded in the       on 10 clocks), run release_2_0
                     flop on an engine gate that is closed at SPAN 1).       spare map.
-   DR-19  medium    A count of cells that drive nothing cannot equal the    Equivalence leaves out ``spare_*`` by name and prints   equivalence of the placed 2.0 netlist
-                    spare count (ties drive 23 inputs, scan_out buffers     the count. The spare check counts spares by name and    (288 left out, EQUIVALENT), spare check,
-                    drive nothing in the equivalence netlist).              cell against the map.                                   CI step ci-equivalence
+   DR-19  medium    A count of cells that drive nothing cannot equal the    Equivalence leaves out ``spare_*`` by name and prints   equivalence of the placed 2.0 netlist in
+                    spare count (ties drive 23 inputs, scan_out buffers     the count. The spare check counts spares by name and    run release_2_0 (288 left out,
+                    drive nothing in the equivalence netlist).              cell against the map.                                   EQUIVALENT), spare check, CI step
+                                                                                                                                    ci-equivalence
    =====  ========  ======================================================  ======================================================  ==========================================
 
 The fourth table lists the findings on the plan of release 2.1, the first
@@ -122,19 +132,24 @@ signoff`` that builds 2.0 and then 2.1 on it.
    =====  ========  ======================================================  ======================================================  ==========================================
    Id     Severity  Failing case                                            Fix                                                     Covered by
    =====  ========  ======================================================  ======================================================  ==========================================
-   DR-20  high      A gate at a read-data register's D pin also acts        Terms are added or removed on the read-value net        bench reads held with RREADY low while
-                    while the register holds: a held STATUS read loses      ahead of the load, hold and reset gates. A term is      the next address is presented (ID,
-                    bits 1:0 when the master presents ARADDR = 0x000,       removed by moving the input that carries it onto a      STATUS, RES_POWER), the mapping's lane
-                    and an added term sets bit 2 of any held read.          tie net.                                                simulation of every D pin, sign-off
-                                                                                                                                    equiv and gatesim of the 2.1 layout
+   DR-20  high      A gate at a read-data register's D pin also acts        Terms are added or removed on the read-value net        bench reads held with RREADY low while the
+                    while the register holds: a held STATUS read loses      ahead of the load, hold and reset gates. A term is      next address is presented (ID, STATUS,
+                    bits 1:0 when the master presents ARADDR = 0x000,       removed by moving the input that carries it onto a      RES_POWER), the mapping's lane simulation
+                    and an added term sets bit 2 of any held read.          tie net.                                                of every D pin, sign-off equiv and gatesim
+                                                                                                                                    of the 2.1 layout in run release_2_1
    DR-21  medium    A port net used as an ECO input bypasses its hold       ECO inputs are internal nets only: register outputs,    sign-off hold of the 2.1 layout in shift
-                    chain, and no cell can be added to rebuild it (a        the unit's synchronized reset, the read path's decode   at FF, crossings of the 2.1 netlist,
-                    path from ``s_axi_arvalid`` missed shift hold at FF     and read-value nets. The mapping takes no port net      path report of the new nets
-                    by about 0.1 ns). The raw core_rst_n as a clear would   and no net of the raw core_rst_n.
+                    chain, and no cell can be added to rebuild it (a        the unit's synchronized reset, the read path's decode   at FF, crossings of the 2.1 netlist and
+                    path from ``s_axi_arvalid`` missed shift hold at FF     and read-value nets. The mapping takes no port net      path report of the new nets, in run
+                    by about 0.1 ns). The raw core_rst_n as a clear would   and no net of the raw core_rst_n.                       release_2_1
                     break the reset crossing.
-   DR-22  medium    A validity flag in STATUS can be read on either side    The flag is RES_POWER[31] VALID, set at u(1), so one    bench reads of RES_POWER at u(1) and
-                    of the first update, so software takes a 0 as a         read returns the value and its flag.                    u(1) + 1 after every core reset, and
-                    measurement or throws a valid value away.                                                                       during and after each other reset alone
+   DR-22  medium    A validity flag in STATUS can be read on either side    The flag is RES_POWER[31] VALID, set at u(1), so one    bench reads of RES_POWER on both sides of
+                    of the first update, so software takes a 0 as a         read returns the value and its flag.                    u(1) after every core reset, at u(1) - 3
+                    measurement or throws a valid value away.                                                                       and u(1) + 1 at the start of every run and
+                                                                                                                                    after the core reset of test=resets_ctrl,
+                                                                                                                                    at u(1) and u(1) + 4 after its short
+                                                                                                                                    pulse, and during and after each other
+                                                                                                                                    reset alone (test=resets_ctrl,
+                                                                                                                                    test=resets_data), at both grades
    =====  ========  ======================================================  ======================================================  ==========================================
 
 The fifth table lists the findings on the plan of speed grade 2 (1.1875
@@ -165,12 +180,12 @@ placement of step 1.
                     outside 53 +- 1%, and the next box (14,191 um2) is      the band, with area recovered elsewhere. The die is     grade2_closure, start of the L 53.33% on
                     over the 13,800 um2 goal and moves every pin.           not enlarged, and a band missed after three attempts    layout c4 (layout check), sign-off goal
                                                                             stays pending with its figure.                          die_area
-   DR-26  medium    Time constants of the model and generator stay at       Every time constant of the model and generator          the bench at grade 2 on the merged RTL,
-                    grade 1. The link-up flush lead of 23.5 ns keeps a      follows the grade (core period, clock phases, stamp     every run passing (tests/cases/sg2), model
-                    reference sample that the RTL flushes at grade 2        split, flush lead, window margins), and the reference   tests of the grade-2 timeline
-                    (test=resets_ctrl from sample 945), and a lead          lead counts whole core cycles of the bench's clock,
-                    rounded up to 14,316 ps counts 17 cycles where the      rounded down.
-                    RTL counts 16.
+   DR-26  medium    Time constants of the model and generator stay at       Every time constant of the model and generator          every bench run at grade 2 on the cases of
+                    grade 1. The link-up flush lead of 23.5 ns keeps a      follows the grade (core period, clock phases, stamp     grade 2, in run merged_g1_signoff (grade-2
+                    reference sample that the RTL flushes at grade 2        split, flush lead, window margins), and the reference   function checks) and in the grade-2
+                    (test=resets_ctrl from sample 945), and a lead          lead counts whole core cycles of the bench's clock,     sign-off of layout c4 (run
+                    rounded up to 14,316 ps counts 17 cycles where the      rounded down.                                           grade2_closure); model tests of the
+                    RTL counts 16.                                                                                                  grade-2 timeline
    =====  ========  ======================================================  ======================================================  ==========================================
 
 The sixth table lists the findings on the plan of step 2 of speed grade 2,
@@ -204,9 +219,9 @@ through the bench at both grades.
                     port a few ps.                                          from cells whose FF-to-SS ratio follows the clock       at both grades
                                                                             tree's, with pads at the pin last and the margin
                                                                             recorded.
-   DR-30  medium    At 18 spare clusters the hub holds two spare flops for  Each region keeps at least two clusters and one for     run grade2_closure (c4): 24 clusters kept,
-                    four clocks (ungated branch, hub gate, rx_clk and       each clock that its flops serve, 20 clusters in all.    spare check against the spare map of
-                    tx_clk), so a metal-only fix on the rx_clk or tx_clk                                                            layout c4
+   DR-30  medium    At 18 spare clusters the hub holds two spare flops for  Each region keeps at least two clusters and one for     run grade2_closure (c4): fewer clusters
+                    four clocks (ungated branch, hub gate, rx_clk and       each clock that its flops serve, 20 clusters in all.    were not needed, 24 clusters kept, spare
+                    tx_clk), so a metal-only fix on the rx_clk or tx_clk                                                            check against the spare map of layout c4
                     side finds no flop, the case of DR-18.
    DR-31  medium    No run writes MU_SHIFT, STEP, LOOP_GAIN or the          The bench writes each of these while periods run, so    run bulk at both grades (36 writes in two
                     adaptation control while periods run, and step 2 moves  that a value takes effect at a period's visible cycle,  sessions); faults mu_shift_live and

@@ -63,8 +63,8 @@ The first table lists the findings of the first review.
    DR-12  medium    A 760 ps stage budget ignored clock-to-output, skew     Pipeline to about 670 ps of logic and wire with LVT     sign-off setup at SS of run release_1_0
                     and clock OCV.                                          flops.                                                  (+13.1 ps)
    DR-13  medium    RVT tree insertion, LVT flops and the SLVT cap          LVT flops, gates and clock buffers, SLVT trunk          clock report and SLVT share check of run
-                    conflicted.                                             buffers by script only where insertion needs it.        release_1_0 (LVT trunk); SLVT 16.19% on
-                                                                                                                                    layout c4 in run grade2_closure
+                    conflicted.                                             buffers by script only where insertion needs it.        release_1_0; SLVT 16.19% on layout c4 in
+                                                                                                                                    run grade2_closure
    DR-14  medium    Transport registers on long hops were not counted in    Tree levels sit along the floorplan and double as       RTL latency assertion, test=workload
                     the 48-cycle latency.                                   transport registers.
    =====  ========  ======================================================  ======================================================  ==========================================

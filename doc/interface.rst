@@ -113,8 +113,7 @@ same cycle return the value before the write.
 5 Registers
 ===========
 
-The table lists the registers of the head of the sources, which opens
-release 3.0 (not yet made). Release 2.1 differs only in ID[7:0] (0x04), and
+The table lists the registers of release 3.0, which is in progress. Release 2.1 differs only in ID[7:0] (0x04), and
 release 2.0 also in RES_POWER[31], which reads 0 there (section 8).
 Reserved bits read as 0 and ignore writes. Writes to a read-only register are ignored and get OKAY.
 
@@ -174,9 +173,8 @@ STATUS
 
 ID
    ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1,
-   0x03 for release 2.0, 0x04 for release 2.1 and 0x05 for release 3.0. The
-   head of the sources reads 0x4A45_0605, the ID word of release 3.0, which
-   is not yet made.
+   0x03 for release 2.0, 0x04 for release 2.1 and 0x05 for release 3.0, whose
+   ID word is 0x4A45_0605.
 
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
@@ -306,8 +304,10 @@ Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
    ===============================  ========  =========================  =========================  ======================
 
 The scan inputs of the core_clk chains keep 471 ps in ``func`` at both
-grades. In ``func`` they reach only SI pins whose scan_en is 0, and the test
-controller holds them. Shift runs at 100 MHz at both grades. Nothing else
+grades. Since release 3.0 each of them reaches its chain through an AND with
+``scan_en``, and ``res_ready`` reaches its register through an AND with the
+inverse of ``scan_en``, so no path starts at these scan inputs in ``func``
+or at ``res_ready`` in ``shift``. Shift runs at 100 MHz at both grades. Nothing else
 seen at the ports or registers differs between the grades: every cycle
 figure of sections 3 to 6 holds at both.
 
@@ -328,5 +328,5 @@ table gives what changed at the registers.
                           link-down waits for the last update
    2.1      0x04          RES_POWER[31] VALID (section 5); ID 0x4A45_0604             metal-only change on 2.0: M1 to M7
                                                                                       and their vias, with spare cells
-   3.0      0x05          ID 0x4A45_0605; opened at the head, not yet made            new layout of both speed grades
+   3.0      0x05          ID 0x4A45_0605; in progress, made at its release commit     new layout of both speed grades
    =======  ============  ==========================================================  =====================================

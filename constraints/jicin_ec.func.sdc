@@ -95,9 +95,9 @@ foreach {clock reset} {core_clk core_rst_n axi_clk axi_rst_n rx_clk rx_rst_n tx_
 # ----------------------------------------------------------------------------
 # Scan ports, half a cycle of their chain's clock
 # ----------------------------------------------------------------------------
-# In func a scan input reaches only SI pins whose scan_en is 0. The inputs of
-# the core_clk chains take the grade's scan_in budget instead of half a cycle,
-# because their hold chains for shift at FF leave no room for a shorter one.
+# The inputs of the core_clk chains keep the scan_in budget instead of half a
+# cycle at both grades. The scan stage gates them with scan_en, which is 0
+# here, so in this mode they time no path.
 foreach {clock chains} {core_clk {0 1 2 3 4} axi_clk 5 rx_clk 6 tx_clk 7} {
   set outside [at_mean_arrival $clock]
   set half [expr {[get_property [get_clocks $clock] period] / 2.0}]

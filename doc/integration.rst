@@ -194,14 +194,17 @@ those views have typical timing and power only.
                                                         on M9, signal pins on M4 and M5
    Liberty     build/handoff/jicin_ec_{ss,tt,ff}.lib    timing model of one corner each, written in a session of
                                                         its own from the functional constraints without driving
-                                                        cells; arcs through the SRAMs are estimates
+                                                        cells, once with each grade's; the two agree within
+                                                        0.01 ps and every minimum period lies within grade 2's,
+                                                        so one model serves both grades; arcs through the SRAMs
+                                                        are estimates
    Netlist     build/handoff/jicin_ec.v                 final netlist with the scan chains, the trunk and the
                                                         hold chains
    SPEF        build/handoff/jicin_ec.spef              extracted from the final layout; the kit has one set of
                                                         RC rules, so it serves every corner
-   SDC         build/handoff/jicin_ec.{func,shift}.sdc  one file per mode, written from the final layout with the
-                                                        port budgets' reference pin resolved at SS, so it sources
-                                                        no other file
+   SDC         build/handoff/jicin_ec.func_g1.sdc,      func at grade 1, func at grade 2 and shift, written from
+               jicin_ec.func_g2.sdc and                 the final layout with the port budgets' reference pin
+               jicin_ec.shift.sdc                       resolved at SS, so none sources another file
    Spare map   build/handoff/jicin_ec.spares.csv        region, instance, cell, clock and place of every spare
                                                         cell (section 10), copied once the final DEF matches it
    Pin order   flow/pin_order.cfg, section 2            the file that the floorplan reads, and the table of the

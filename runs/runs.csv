@@ -38,3 +38,18 @@ merged_g1_pad_lvt_start,adfa83a,eco,1.17,0.00,-1.99,1,,,
 merged_g1_hold_takes_setup,adfa83a,eco,6.29,0.00,-6.29,,,,
 merged_g1_pad_slvt,76149c7,eco,3.24,0.00,2.80,1,0,,53.80
 merged_g1_signoff,af1556d,signoff,12.56,0.00,4.01,1,0,5849.4,53.80
+grade2_base,4e58320,place,-136.1,-8635.5,,,,,54.46
+grade2_c1,5c19da3,place,-610.8,-21159.3,,,,,52.46
+grade2_c1,5c19da3,clock,12.58,0.00,-188.49,,,,52.46
+grade2_c2e,e56bdef,place,-201.7,-15958.6,,,,,52.47
+grade2_c2e,e56bdef,clock,11.16,0.00,-154.01,,,,52.47
+grade2_c2e,e56bdef,eco,9.14,0.00,-70.19,0,0,,52.47
+grade2_c2,b8365c0,place,-220.3,-16168.1,,,,,52.61
+grade2_c2,b8365c0,clock,10.03,0.00,-104.13,,,,52.61
+grade2_c3,3e12908,place,-166.9,-2561.7,,,,,53.33
+grade2_c3,3e12908,clock,12.49,0.00,-78.41,,,,53.33
+grade2_c4,9d798ca,place,-160.7,-3186.9,,,,,53.33
+grade2_c4,9d798ca,clock,24.62,0.00,10.04,,,,53.33
+grade2_c4,9d798ca,eco,27.88,0.00,10.53,0,0,,53.33
+grade2_c4_signoff_g1,88cbdcc,signoff,137.00,0.00,10.01,0,0,5741.7,53.33
+grade2_c4_signoff_sg2,88cbdcc,signoff,37.93,0.00,10.01,0,0,5741.7,53.33

@@ -375,6 +375,15 @@ test-checks:
 HANDOFF_DIR       := build/handoff
 HANDOFF_CORNERS   := SS TT FF
 
+# The timing model of each corner is written with the constraints of both
+# grades and must agree within 0.01 ps, with every minimum period within
+# grade 2's
+LIB_PERIODS       := --period core_clk=842.11 --period axi_clk=1684.22
+
+# Drop-in check: the abstract against the pins and outline of release 2.1
+DROP_IN_LEF       := tests/cases/drop_in/jicin_ec_2_1_pins.lef
+LEF_COMPARE        = python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+
 # The spare map goes with the views once the final DEF is seen to match it.
 # The timing models are written from the functional constraints with the
 # port drivers taken out, so that the top's own drivers are not counted twice.
@@ -382,20 +391,36 @@ HANDOFF_CORNERS   := SS TT FF
 # the port budgets' reference pin resolved, so that they need no helper. One
 # extraction serves every corner, because the kit has one set of RC rules.
 handoff: $(BUILD_DIR)/7_final.gds
-	mkdir -p $(HANDOFF_DIR)/model_sdc
+	mkdir -p $(HANDOFF_DIR)/model_sdc $(HANDOFF_DIR)/tests
 	sed '/set_driving_cell/d' constraints/jicin_ec.common.sdc > $(HANDOFF_DIR)/model_sdc/jicin_ec.common.sdc
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/model_sdc/
 	! grep -l set_driving_cell $(HANDOFF_DIR)/model_sdc/*.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
-	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	for grade in 1 2; do mkdir -p $(HANDOFF_DIR)/grade$$grade; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    SPEED_GRADE=$$grade HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/grade$$grade \
+	      HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
+	      $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_g$${grade}_$$corner.log flow/handoff.tcl > /dev/null \
+	      || { tail -5 $(HANDOFF_DIR)/handoff_g$${grade}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
-	    || { tail -5 $(HANDOFF_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do lib=$(DESIGN_TOP)_$$(echo $$corner | tr A-Z a-z).lib; \
+	  python3 flow/lib_compare.py $(HANDOFF_DIR)/grade1/$$lib $(HANDOFF_DIR)/grade2/$$lib $(LIB_PERIODS) \
+	    > $(HANDOFF_DIR)/lib_compare_$$corner.log || { cat $(HANDOFF_DIR)/lib_compare_$$corner.log; exit 1; }; \
+	  cp $(HANDOFF_DIR)/grade2/$$lib $(HANDOFF_DIR)/; \
 	done
+	cp $(HANDOFF_DIR)/grade2/$(DESIGN_TOP).lef $(HANDOFF_DIR)/grade2/$(DESIGN_TOP).v $(HANDOFF_DIR)/
+	for run in "func 1 _g1" "func 2 _g2" "shift 2 "; do set -- $$run; \
+	  SPEED_GRADE=$$2 HANDOFF_MODE=$$1 HANDOFF_NAME=$(DESIGN_TOP).$$1$$3 HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_sdc_$$1$$3.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_DIR)/handoff_sdc_$$1$$3.log; exit 1; }; \
+	done
+	$(LEF_COMPARE) > $(HANDOFF_DIR)/lef_compare.log || { cat $(HANDOFF_DIR)/lef_compare.log; exit 1; }
+	tail -1 $(HANDOFF_DIR)/lef_compare.log
+	python3 tests/cases/drop_in/move_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/tests/moved_pin.lef res_ready
+	python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/tests/moved_pin.lef > $(HANDOFF_DIR)/tests/moved_pin.log; \
+	  status=$$?; if [ $$status -ne 1 ] || ! grep -q 'pin res_ready differs' $(HANDOFF_DIR)/tests/moved_pin.log; then \
+	    echo "drop_in: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
+	@echo "drop_in: a copy with res_ready moved failed as expected"
 	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(DESIGN_TOP).*.sdc
 	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef

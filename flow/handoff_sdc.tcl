@@ -17,4 +17,4 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
 
-write_sdc -digits 4 $::env(HANDOFF_DIR)/$::env(DESIGN_TOP).$mode.sdc
+write_sdc -digits 4 $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME).sdc

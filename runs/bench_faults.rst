@@ -69,15 +69,15 @@ Every patch applies to the RTL of ``88a1774`` (unchanged since
 grades. The script ran all sixteen patches on ``88a1774`` with three jobs
 in about 46 minutes, beside other work on the machine.
 
-The engine RTL of ``ab6f447`` reads the coefficient pairs from pair 31 down
+The engine RTL of ``e56bdef`` reads the coefficient pairs from pair 31 down
 to pair 0, writes each pair back three slots after its read and applies the
 fill mask ahead of the history read register. The coefficient patches no
 longer applied there and the fill mask patches applied only with fuzz, so
 these five were written again as the same faults on that RTL. mu_shift_live
 was brought to its line numbers, and step_live, which changes jicin_ec.sv
-alone, is unchanged. The seven patches apply to ``ab6f447`` and compile,
+alone, is unchanged. The seven patches apply to ``e56bdef`` and compile,
 and the script ran them there with three jobs in 18 minutes. An unpatched
-copy of ``ab6f447`` passes 12 of 12 runs at both grades.
+copy of ``e56bdef`` passes 12 of 12 runs at both grades.
 
 3 Results
 =========
@@ -97,22 +97,22 @@ held_room in turn, which is why the patch removes all four.
    =======================  =====  ============  ==================  ================================================================
    coef_late_write          1      11            workload            residual 451 of the session: expected 2050, seen 1928
                             2      11            workload            residual 451 of the session: expected 2050, seen 1928
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    coef_lost_first          1      11            workload            residual 451 of the session: expected 2050, seen 2051
                             2      11            workload            residual 451 of the session: expected 2050, seen 2051
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    coef_lost_last           1      11            workload            residual 451 of the session: expected 2050, seen 2053
                             2      11            workload            residual 451 of the session: expected 2050, seen 2053
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    mu_shift_live            1      1             bulk                residual 150 of the session: expected 224, seen 206
                             2      1             bulk                residual 150 of the session: expected 224, seen 206
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    fill_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 2053
                             2      11            workload            residual 451 of the session: expected 2050, seen 2053
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    fill_mask_late           1      7             span                residual 64 of the session: expected -405, seen -503
                             2      7             span                residual 64 of the session: expected -405, seen -503
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    span_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 1990
                             2      11            workload            residual 451 of the session: expected 2050, seen 1990
    span_mask_late           1      2             span                residual 64 of the session: expected 256, seen 443
@@ -137,7 +137,7 @@ held_room in turn, which is why the patch removes all four.
                                                                      (response 00), the model has 0xf24be489
                             2      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf2773f3a
                                                                      (response 00), the model has 0xf2373f3a
-                                                 at ``ab6f447``
+                                                 at ``e56bdef``
    =======================  =====  ============  ==================  ================================================================
 
 The runs that fail are these (the same at both grades):
@@ -147,7 +147,7 @@ The runs that fail are these (the same at both grades):
 * fill_mask_late: span, bulk, slip, fullscale, linkdown, resets_data and
   resets_ctrl.
 * fill_mask_early failed 8 runs at ``88a1774``, the runs of fill_mask_late
-  and overflow. At ``ab6f447`` the masked history word also feeds the
+  and overflow. At ``e56bdef`` the masked history word also feeds the
   coefficient step, so the masked tap also stops the update of the tap two
   places newer, and workload, backlog and lag10 fail as well.
 * span_mask_late: span and fullscale, the only runs with sessions at SPAN 6
@@ -160,6 +160,66 @@ The runs that fail are these (the same at both grades):
 * res_data_unstable: all but resets_data.
 * res_valid_dropped, res_drop_on_ready_fall, res_twice_on_ready_fall and
   res_two_late: all twelve.
+
+The output stage of ``3e12908`` and the span select of ``b8365c0`` took
+the patches of those units again as the same faults (``6ddfc4b``,
+``7ce805e``), and res_one_late, res_two_late and step_live, which change
+jicin_ec.sv alone, still apply. All sixteen patches were then run on the RTL
+of step 2 at ``9cd93df``, the RTL of layout c4, with four jobs in about 44
+minutes::
+
+   JOBS=4 tests/faults/run_faults.sh
+
+Every fault but res_one_late fails at both grades, every first message
+comes from tb/, and no RTL assertion fails in any run. The design is still
+at 47 cycles, so res_one_late (48) passes.
+
+.. table:: Bench results per fault and grade at 9cd93df
+
+   =======================  =====  ============  ==================  ================================================================
+   Fault                    Grade  Failing runs  First failing run   First message
+   =======================  =====  ============  ==================  ================================================================
+   coef_late_write          1      11            workload            residual 451 of the session: expected 2050, seen 1928
+                            2      11            workload            residual 451 of the session: expected 2050, seen 1928
+   coef_lost_first          1      11            workload            residual 451 of the session: expected 2050, seen 2051
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2051
+   coef_lost_last           1      11            workload            residual 451 of the session: expected 2050, seen 2053
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2053
+   mu_shift_live            1      1             bulk                residual 150 of the session: expected 224, seen 206
+                            2      1             bulk                residual 150 of the session: expected 224, seen 206
+   fill_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 2053
+                            2      11            workload            residual 451 of the session: expected 2050, seen 2053
+   fill_mask_late           1      7             span                residual 64 of the session: expected -405, seen -503
+                            2      7             span                residual 64 of the session: expected -405, seen -503
+   span_mask_early          1      11            workload            residual 451 of the session: expected 2050, seen 1990
+                            2      11            workload            residual 451 of the session: expected 2050, seen 1990
+   span_mask_late           1      2             span                residual 64 of the session: expected 256, seen 443
+                            2      2             span                residual 64 of the session: expected 256, seen 444
+   res_data_unstable        1      11            workload            residual 840 withdrawn or changed to 1/3776 before its transfer
+                            2      11            workload            residual 840 withdrawn or changed to 1/3772 before its transfer
+   res_valid_dropped        1      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+                            2      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+   res_drop_on_ready_fall   1      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+                            2      12            workload            residual 6000 withdrawn or changed to 0/6000 before its transfer
+   res_twice_on_ready_fall  1      12            workload            residual 4 is one more than the 4 receive samples
+                            2      12            workload            residual 4 is one more than the 4 receive samples
+   res_offered_in_reset     1      1             regs                res_valid is 1 in cycle 8572 of a core reset, where it must be 0
+                                                                     (rise 1 after core_rst_n fell)
+                            2      1             regs                res_valid is 1 in cycle 8577 of a core reset, where it must be 0
+                                                                     (rise 1 after core_rst_n fell)
+   res_two_late             1      12            workload            residual 2 left 49 cycles after its visible cycle (at most 48)
+                            2      12            workload            residual 2 left 49 cycles after its visible cycle (at most 48)
+   res_one_late             1      0             passes, as it must
+                            2      0             passes, as it must
+   step_live                1      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf28be489
+                                                                     (response 00), the model has 0xf24be489
+                            2      1             bulk                write 3, from V(171) + 1: PHASE in period 172 reads 0xf2773f3a
+                                                                     (response 00), the model has 0xf2373f3a
+   =======================  =====  ============  ==================  ================================================================
+
+The failing runs are those of the list above, except that res_data_unstable
+fails in all but resets_data as before and res_drop_on_ready_fall,
+res_twice_on_ready_fall, res_valid_dropped and res_two_late in all twelve.
 
 4 Sign-off item
 ===============
@@ -203,6 +263,8 @@ against the testbench of ``b9d2071`` for comparison.
    jicin_ec_sg2           ``a958728``   404 s       12 of 15 (the same three)
    jicin_ec               ``88a1774``   425 s       15 of 15
    jicin_ec_sg2           ``88a1774``   413 s       15 of 15
+   jicin_ec               ``88cbdcc``   304 s       15 of 15 (run c4_g1, layout c4)
+   jicin_ec_sg2           ``88cbdcc``   273 s       15 of 15 (run c4_sg2r, layout c4)
    =====================  ============  ==========  ====================================
 
 The item adds about 7 minutes to ``make signoff`` for each configuration,

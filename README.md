@@ -190,7 +190,7 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, failing cases of the own checks (12 of 12 steps in 13.8 min on a clean clone of `9cd93df` with an empty HOME) |
+| `make ci` | model tests, lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, failing cases of the own checks (12 of 12 steps in 15.4 min on a clean clone of `249c9fb` with an empty HOME) |
 | `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2; `make bench-sim` in the simulator) |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |

@@ -11,29 +11,31 @@ with an L-shaped outline and a planned core_clk trunk that feeds one clock
 gate per region. A second speed grade runs every clock 19/17 times faster
 (core_clk at 1.1875 GHz) with the same cycles at the ports.
 
-![Routed layout of step 2 of speed grade 2 (run c4, commit 88cbdcc), without the supply grid: the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_head_layout.png)
+![Routed layout of release 3.0 (commit ee3f685), without the supply grid: the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_3_0_layout.png)
 
-The picture is drawn from layout c4 of the grade-2 closure, the one layout
-of both speed grades, by `make layout-image
-LAYOUT_IMAGE=doc/images/jicin_ec_head_layout.png`. That layout is not yet a
-release. The floorplan picture of release 2.0, with the regions, gates,
-trunk and spare clusters, is doc/images/jicin_ec_floorplan.png, and the
-routed layout of release 2.0 is doc/images/jicin_ec_layout.png.
+The picture is drawn from the layout of release 3.0, the one layout of both
+speed grades, by `make layout-image
+LAYOUT_IMAGE=doc/images/jicin_ec_3_0_layout.png` (layout c4 of the grade-2
+closure, whose final DEF the release run rebuilt byte for byte). The
+floorplan picture of release 2.0, with the regions, gates, trunk and spare
+clusters, is doc/images/jicin_ec_floorplan.png, and the routed layout of
+release 2.0 is doc/images/jicin_ec_layout.png.
 
 ## Targets and results
 
-Release 2.1 is the current release. The sources after it hold the 2.1
-function in the RTL itself, pipelined for grade 2 under the locked bench,
-and one layout (run c4 of runs/grade2_closure.rst) is built with the grade-2
-constraints and judged at both grades. The table holds the specification's
-targets against release 2.1 and against that layout at grade 1
-(signoff/jicin_ec.toml) and at grade 2 (signoff/jicin_ec_sg2.toml). Both
-columns come from the sign-off runs c4_g1 and c4_sg2 and the own checks of
-`make checks` at each grade, all on the tree of commit `88cbdcc` (build
-build/c4). The figures of releases 1.0 to 2.0 are in their run records
-(runs/release_*.rst).
+Release 3.0 (`ee3f685`) is the current release, at both speed grades. It
+holds the 2.1 function pipelined for grade 2 under the locked bench, in one
+layout built with the grade-2 constraints and judged at grade 1
+(signoff/jicin_ec.toml) and at grade 2 (signoff/jicin_ec_sg2.toml). The
+table holds the specification's targets against release 2.1 and against
+release 3.0 at each grade. The 3.0 columns come from the release run on a
+clean clone of `ee3f685` (runs release_3_0 and release_3_0_sg2 of
+runs/release_3_0.rst) and the own checks of `make checks` at each grade on
+the same build; they equal those of layout c4 (runs c4_g1 and c4_sg2r of
+runs/grade2_closure.rst), whose final DEF is the same file. The figures of
+releases 1.0 to 2.1 are in their run records (runs/release_*.rst).
 
-| Target | Specification | Release 2.1 (`3c54af4`) | Layout c4, grade 1 (`88cbdcc`) | Layout c4, grade 2 (`88cbdcc`) | Check |
+| Target | Specification | Release 2.1 (`3c54af4`) | Release 3.0, grade 1 (`ee3f685`) | Release 3.0, grade 2 (`ee3f685`) | Check |
 |---|---|---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 ps | +9.6 / +131.4 / +196.1 ps | +137.0 / +259.6 / +300.6 ps | +37.9 / +209.5 / +250.5 ps | sign-off slack |
 | Hold, func, SS / TT / FF | >= 0 ps | +32.0 / +18.5 / +9.7 ps | +32.5 / +18.9 / +10.0 ps | +32.5 / +18.9 / +10.0 ps | sign-off slack |
@@ -59,16 +61,28 @@ build/c4). The figures of releases 1.0 to 2.0 are in their run records
 
 ## Status
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off at their release commits
-(`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`). Release 2.1 is the current
-release, a metal-only change on the 2.0 layout. Their records are
-runs/release_1_0.rst to runs/release_2_1.rst.
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off at their release
+commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`). Release
+3.0 is the current release, at both speed grades, and replaces 2.1 as a
+drop-in (same outline, pins, pin order and LEF size). Their records are
+runs/release_1_0.rst to runs/release_3_0.rst. The commits after `ee3f685`
+add documents, records and the run table only. The RTL, model, bench and the
+cases of both grades read 0x4A45_0605. The bench (tb/) and the case vectors
+are locked as they stood at `88a1774`; `signoff lock` passes.
 
-The head is release 3.0 in progress: step 2 of speed grade 2 is closed on
-layout c4, and release 3.0 itself (hand-off views for both grades, documents
-and the release run on a clean rebuild) is not yet made. The RTL, model,
-bench and the cases of both grades read 0x4A45_0605. The bench (tb/) and the
-case vectors are locked as they stood at `88a1774`; `signoff lock` passes.
+- Release 3.0: on a clean clone of `ee3f685`, `make signoff
+  SIGNOFF_FLAGS="--record -j 8" THREADS=8` ended with exit 0 after 56
+  minutes, with `SIGNOFF PASS jicin_ec_sg2: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, record` and `SIGNOFF PASS jicin_ec: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, record`, every
+  own check passing at both grades and each failing case failing as
+  expected. The release bars then gave `SIGNOFF PASS jicin_ec_sg2: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels` (23.5 min) and `SIGNOFF PASS
+  jicin_ec: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+  (26.5 min), each record check 16 of 16. `make handoff` wrote
+  the views of both grades; the drop-in check against release 2.1 passed,
+  one Liberty model per corner serves both grades, and every view equals
+  that of layout c4 (the GDS apart from its date fields).
 
 - Step 2, RTL: the changes of the plan in its order, each placed at grade 2
   before the next (runs/grade2_closure.rst, section 1). Coefficients are read
@@ -153,9 +167,12 @@ Open items and weaknesses:
   around a write. The specification now says that an accepted residual
   counts as outstanding until the third core_clk edge after its transfer,
   as the RTL counts it.
-- Release 3.0 is not made: no hand-off views of layout c4, no release run on
-  a clean clone, and the documents of the changed pipeline and of both
-  grades' budgets are not yet written.
+- The trunk, pin and clock tables under doc/generated are those of the
+  release 2.0 layout, which release 3.0 keeps; they were not written again
+  from the 3.0 layout.
+- The four reset rows of the timing exceptions lie inside one clock and
+  rest on the synchronizers' structure and on bench runs, with no formal
+  proof (integration notes, section 4).
 - The scripts that copy a netlist's cones for a functional ECO
   (flow/eco_cones.py, flow/eco_function.tcl, flow/eco_frozen.py) were last
   run for release 1.1 and have no make rule at the head.
@@ -200,7 +217,7 @@ calls it.
 | `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2) |
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC by mode and the spare map under build/handoff |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF, one model for both grades), netlist, SPEF, SDC for func at grade 1 and at grade 2 and for shift, and the spare map under build/handoff, with the drop-in check of the LEF against release 2.1 and its failing case |
 | `make docs-generated` | the trunk, pin and clock tables and the floorplan picture from the final layout |
 
 Layout c4 of the grade-2 closure was built and judged as follows (four
@@ -216,8 +233,15 @@ threads for the stages to the tree, eight for routing and sign-off):
 A release is built from its release commit, on a clean clone with an empty
 build folder:
 
+    git checkout ee3f685     # release 3.0, both grades
+    make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=8
+    signoff run signoff/jicin_ec_sg2.toml --release -j 8 --out build/signoff/release_3_0_sg2
+    signoff run signoff/jicin_ec.toml --release -j 8 --out build/signoff/release_3_0
+    make handoff
+
     git checkout 3c54af4     # release 2.1: rebuilds 2.0, then makes 2.1 on it
     make signoff SIGNOFF_FLAGS=--record
+    make metal-handoff
 
 The same holds for 2.0 (`2f74cab`), 1.1 (`6db514f`, then `make eco-handoff`)
 and 1.0 (`7f4a14d`). The sign-off of an older commit compares the project

@@ -2,8 +2,13 @@
 // jicin_ec.sv : echo canceller top level and regional clock gates
 // ============================================================================
 
+// Engine count from the design file's define, six without it
+`ifndef EC_ENGINES
+`define EC_ENGINES 6
+`endif
+
 module jicin_ec #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = `EC_ENGINES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -12,19 +12,30 @@ set_thread_count $::env(SYNTH_THREADS)
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# make names the files, or they come from the top-level list of design.json.
+# make names the files, or they come from the top-level list of the design
+# file, with its defines.
+set design_file [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+set channel [open $design_file r]
+set text [read $channel]
+close $channel
+
 set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : ""}]
 set include_dirs {}
 if {[llength $rtl_files] == 0} {
-  set channel [open design.json r]
-  set text [read $channel]
-  close $channel
   if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> quoted]} {
-    error "design.json holds no file list"
+    error "$design_file holds no file list"
   }
   set rtl_files [regexp -all -inline {[^"\s,]+} $quoted]
   if {[regexp {"inc"\s*:\s*\[([^\]]*)\]} $text -> quoted]} {
     set include_dirs [regexp -all -inline {[^"\s,]+} $quoted]
+  }
+}
+
+# The first "defines" is the design's; the bench's has none of its own.
+set define_args {}
+if {[regexp {"defines"\s*:\s*\{([^\}]*)\}} $text -> pairs]} {
+  foreach {- name value} [regexp -all -inline {"(\w+)"\s*:\s*"?([^",\s]+)"?} $pairs] {
+    lappend define_args -D $name=$value
   }
 }
 if {[llength $rtl_files] == 0} {
@@ -68,7 +79,7 @@ set include_args {}
 foreach dir $include_dirs {
   lappend include_args -I $dir
 }
-read_slang -top $top {*}$include_args {*}$rtl_files
+read_slang -top $top {*}$include_args {*}$define_args {*}$rtl_files
 link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file

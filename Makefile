@@ -10,14 +10,19 @@ DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
 
-# Empty: synthesis reads the file list of design.json
+# Block: jicin_ec (384 taps) or the derivative jicin_ec_320, whose settings
+# in flow/jicin_ec_320.mk replace those below
+BLOCK            ?= jicin_ec
+DESIGN_FILE      := design.json
+
+# Empty: synthesis reads the file list of the design file
 RTL_FILES        ?=
 
 # Speed grades: the layout is built with LAYOUT_GRADE's constraints, and the
 # checks time it at SPEED_GRADE, 1 (1.0625 GHz) or 2 (1.1875 GHz)
 LAYOUT_GRADE     ?= 2
 SPEED_GRADE      ?= $(LAYOUT_GRADE)
-STAGE_ENV        := SPEED_GRADE=$(LAYOUT_GRADE)
+STAGE_ENV         = SPEED_GRADE=$(LAYOUT_GRADE)
 
 SDC_FUNC         := constraints/jicin_ec.func.sdc
 SDC_SHIFT        := constraints/jicin_ec.shift.sdc
@@ -90,7 +95,11 @@ ROUTE_ADJUST_LOW  := 0.30
 ROUTE_ADJUST_HIGH := 0.15
 FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-export DESIGN_TOP PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
+ifneq ($(BLOCK),jicin_ec)
+include flow/$(BLOCK).mk
+endif
+
+export DESIGN_TOP DESIGN_FILE PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
        DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO \
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
@@ -105,8 +114,8 @@ export SYNTH_OUT     = $(BUILD_DIR)
 # ----------------------------------------------------------------------------
 # A stage reruns only when the content of its inputs or settings changes: each
 # stamp holds their hashes and is rewritten only when these differ.
-RTL_LIST          = $(if $(strip $(RTL_FILES)),$(RTL_FILES),design.json $(shell python3 -c \
-                    'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+RTL_LIST          = $(if $(strip $(RTL_FILES)),$(RTL_FILES),$(DESIGN_FILE) $(shell python3 -c \
+                    'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null))
 
 define stamp
 	@mkdir -p $(@D)

@@ -334,7 +334,7 @@ SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --plat
 
 spare-map: $(BUILD_DIR)/7_final.odb
 	mkdir -p $(dir $(SPARE_MAP))
-	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP)
+	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP) --source "$(DOC_SOURCE)"
 	git diff --stat -- $(SPARE_MAP)
 
 spare-check: $(BUILD_DIR)/7_final.odb

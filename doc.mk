@@ -13,9 +13,16 @@ DOC_LEFS           = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL
 
 TRUNK_DOC         := doc/generated/trunk.rst
 PINS_DOC          := doc/generated/pins.rst
-PAIR_DOC          := doc/generated/pair.rst
-DOC_PAIR_REPORTS  := $(foreach corner,$(DOC_CORNERS),$(BUILD_DIR)/7_final.pair_$(corner).rpt)
+# The crossing slack follows the period, so the clock pair table is written
+# for each speed grade: pair.rst at grade 1, pair_sg2.rst at grade 2.
+PAIR_DOC          := doc/generated/pair.rst doc/generated/pair_sg2.rst
+DOC_PAIR_REPORTS   = $(foreach corner,$(DOC_CORNERS),$(BUILD_DIR)/7_final.pair_g$(1)_$(corner).rpt)
 FLOORPLAN_IMAGE   := doc/images/jicin_ec_floorplan.png
+
+# The layout and commit that the tables name, with the first 16 digits of the
+# final DEF's sha256
+DOC_LAYOUT        ?= the final layout in $(BUILD_DIR) at commit $(shell git rev-parse --short HEAD)
+DOC_SOURCE         = $(DOC_LAYOUT), final DEF sha256 $$(sha256sum $(BUILD_DIR)/7_final.def | cut -c1-16)
 
 doc-trunk: $(TRUNK_DOC)
 doc-pins: $(PINS_DOC)
@@ -33,30 +40,39 @@ $(BUILD_DIR)/7_final.clock_%.rpt: $(BUILD_DIR)/7_final.odb flow/clock_report.tcl
 	CLOCK_CORNER=$* CLOCK_REPORT=$@ $(LAYOUT_RUN) -log $(BUILD_DIR)/clock_report_$*.log flow/clock_report.tcl > /dev/null \
 	  || { tail -5 $(BUILD_DIR)/clock_report_$*.log; rm -f $@; exit 1; }
 
-$(BUILD_DIR)/7_final.pair_%.rpt: $(BUILD_DIR)/7_final.odb flow/clock_pair.tcl flow/setup.tcl
-	PAIR_CORNER=$* PAIR_SPEF=$(BUILD_DIR)/7_final.spef PAIR_REPORT=$@.new \
-	  $(LAYOUT_RUN) -log $(BUILD_DIR)/clock_pair_$*.log flow/clock_pair.tcl > /dev/null \
-	  || { tail -5 $(BUILD_DIR)/clock_pair_$*.log; rm -f $@.new; exit 1; }
-	mv $@.new $@
+define PAIR_REPORT_RULE
+$(BUILD_DIR)/7_final.pair_g$(1)_%.rpt: $(BUILD_DIR)/7_final.odb flow/clock_pair.tcl flow/setup.tcl
+	SPEED_GRADE=$(1) PAIR_CORNER=$$* PAIR_SPEF=$(BUILD_DIR)/7_final.spef PAIR_REPORT=$$@.new \
+	  $$(LAYOUT_RUN) -log $(BUILD_DIR)/clock_pair_g$(1)_$$*.log flow/clock_pair.tcl > /dev/null \
+	  || { tail -5 $(BUILD_DIR)/clock_pair_g$(1)_$$*.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach grade,1 2,$(eval $(call PAIR_REPORT_RULE,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Generated documents
 # ----------------------------------------------------------------------------
 $(TRUNK_DOC): $(BUILD_DIR)/7_final.odb $(DOC_CLOCK_REPORTS) flow/trunk_table.tcl flow/setup.tcl
 	mkdir -p $(@D)
-	TRUNK_TABLE=$@.new TRUNK_CORNERS="$(DOC_CORNERS)" $(LAYOUT_RUN) -log $(BUILD_DIR)/trunk_table.log \
+	TRUNK_TABLE=$@.new TRUNK_CORNERS="$(DOC_CORNERS)" TRUNK_SOURCE="$(DOC_SOURCE)" $(LAYOUT_RUN) -log $(BUILD_DIR)/trunk_table.log \
 	  flow/trunk_table.tcl > /dev/null || { tail -5 $(BUILD_DIR)/trunk_table.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 $(PINS_DOC): $(BUILD_DIR)/7_final.def flow/pin_table.py
 	mkdir -p $(@D)
-	python3 flow/pin_table.py $< $@.new || { rm -f $@.new; exit 1; }
+	python3 flow/pin_table.py $< $@.new --source "$(DOC_SOURCE)" || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-$(PAIR_DOC): $(DOC_PAIR_REPORTS) flow/pair_table.py
+doc/generated/pair.rst: $(call DOC_PAIR_REPORTS,1) flow/pair_table.py
 	mkdir -p $(@D)
-	python3 flow/pair_table.py $@.new $(foreach corner,$(DOC_CORNERS),$(corner)=$(BUILD_DIR)/7_final.pair_$(corner).rpt) \
-	  || { rm -f $@.new; exit 1; }
+	python3 flow/pair_table.py $@.new --source "$(DOC_SOURCE) at speed grade 1" \
+	  $(foreach corner,$(DOC_CORNERS),$(corner)=$(BUILD_DIR)/7_final.pair_g1_$(corner).rpt) || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+doc/generated/pair_sg2.rst: $(call DOC_PAIR_REPORTS,2) flow/pair_table.py
+	mkdir -p $(@D)
+	python3 flow/pair_table.py $@.new --source "$(DOC_SOURCE) at speed grade 2" \
+	  $(foreach corner,$(DOC_CORNERS),$(corner)=$(BUILD_DIR)/7_final.pair_g2_$(corner).rpt) || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 # The viewer draws highlights and labels only in its GUI, and a script can

@@ -26,8 +26,9 @@ converter interfaces stay short. The residual port faces west, towards the
 equalizer, and the AXI, clock, reset and scan ports face south. The pin order
 is fixed in the committed pin file (flow/pin_order.cfg), which the floorplan
 reads, and must not be changed without a new layout of the block. The pin
-order as built is listed below, read from the final layout by
-``make doc-pins``.
+order as built is listed below, read from the final layout of release 3.0
+by ``make doc-pins``. It is unchanged from releases 2.0 and 2.1, pin for
+pin and shape for shape, as the drop-in comparison of the hand-off shows.
 
 .. include:: generated/pins.rst
 
@@ -436,8 +437,10 @@ should take the same figures at the grade it runs.
    ==================  =====  ========  ========
 
 The skew that the block allows between the core_clk and axi_clk pins
-(specification, section 10.5) follows the slack of the crossing paths, so
-it is given for each grade with the views of release 3.0.
+(specification, section 10.5) follows the slack of the crossing paths and
+is given for each grade. Hold limits it at both grades: the axi_clk pin may
+arrive up to 38.9 ps after or 26.8 ps before the core_clk pin in release
+3.0.
 
 The table lists the figures of layout c4 at both grades beside those of
 release 2.1. They come from the sign-off runs of that layout (run record

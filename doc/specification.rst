@@ -908,15 +908,29 @@ cells.
 
 The tables of this section are read from the final database and its clock
 reports by ``make docs-generated`` and are not edited by hand. Positions are
-in um from the die's south-west corner. They are those of the release 2.0
-layout and have not yet been written from layout c4 of release 3.0.
+in um from the die's south-west corner. They are those of the release 3.0
+layout (layout c4 of the release commit ee3f685), and each table names the
+layout and the first digits of its final DEF's sha256.
 
-Layout c4 was built to the same trunk plan. Its own clock report finds the
-eight gates on the trunk, none copied, and gives a core_clk insertion delay
-of 264.4 to 283.3 ps at SS and a skew of 18.9 ps over the block (11.6 ps
-within a region), SRAM clock pins included, against 256.1 to 288.7 ps and
-32.6 ps in release 2.0. The tree is the same at both grades, because one
-layout serves both.
+The trunk plan is that of release 2.0: the root at the core_clk port, one
+buffer in the neck, a tap buffer beside each of the eight gates and one for
+the ungated registers, with delay buffers at the early branches. The pin
+places are unchanged. The places of the buffers are not, because the tree
+was built again on the 3.0 placement. The root moved from (62.964, 0.540)
+to (63.126, 0.270), the tap buffers by at most 2.3 um (iface), except the ungated
+branch's tap, which moved 8.1 um north to (82.620, 37.800) with the
+sequencer's flops. The delay buffers differ in number by branch (E0 now has
+one, E1 one instead of two, E3 two instead of one). Each engine branch
+drives about 100 fewer sinks than in release 2.0 (526 to 529 against 628 to
+630), because the coefficient delay registers left the RTL. The eight gates
+are on the trunk, none copied, and the SRAM clock pins are counted in every
+branch.
+
+At SS the core_clk insertion delay is 264.4 to 283.3 ps and the skew 18.9 ps
+over the block, against 256.1 to 288.7 ps and 32.6 ps in release 2.0. The
+largest skew within a region is 11.6 ps, at the ungated branch (8.3 ps at E0
+in release 2.0), and 6.5 ps within a gated region. The tree is the same at
+both grades, because one layout serves both.
 
 .. include:: generated/trunk.rst
 
@@ -931,10 +945,17 @@ between the two clocks at each corner. The slack already holds the block's
 own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
 pins must fit inside the figure. The latency that the block presents to the
 chip's balancing is the mean latency of each clock at its registers. The
-slack follows the period, so the figures of release 3.0 must be derived at
-each grade. The tables below are those of release 2.0 at grade 1.
+slack follows the period, so the figures are given at each grade. The first
+pair of tables is that of release 3.0 at grade 1, the second at grade 2.
+Hold sets the allowed skew at both grades, because the setup slack of the
+crossing paths is at least 345.3 ps at grade 2. The axi_clk pin may arrive
+up to 38.9 ps after or 26.8 ps before the core_clk pin (41.3 ps and 25.5 ps
+in release 2.0), and the latency that the block presents at SS is 250.5 ps
+on core_clk and 266.5 ps on axi_clk (254.1 ps and 264.7 ps in release 2.0).
 
 .. include:: generated/pair.rst
+
+.. include:: generated/pair_sg2.rst
 
 11 Power grid and timing budget
 ===============================

@@ -67,8 +67,10 @@ commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`). Release
 drop-in (same outline, pins, pin order and LEF size). Their records are
 runs/release_1_0.rst to runs/release_3_0.rst. The commits after `ee3f685`
 add documents, records and the run table only. The RTL, model, bench and the
-cases of both grades read 0x4A45_0605. The bench (tb/) and the case vectors
-are locked as they stood at `88a1774`; `signoff lock` passes.
+cases of both grades read 0x4A45_0605. The lock holds the limits of every
+configuration (grade 1, grade 2 and the derivative jicin_ec_320) and the
+case vectors of both grades (tests/cases/*.hex, tests/cases/sg2/*.hex); the
+bench (tb/) left the lock after release 3.0. `signoff lock` passes.
 
 - Release 3.0: on a clean clone of `ee3f685`, `make signoff
   SIGNOFF_FLAGS="--record -j 8" THREADS=8` ended with exit 0 after 56
@@ -167,22 +169,16 @@ Open items and weaknesses:
   around a write. The specification now says that an accepted residual
   counts as outstanding until the third core_clk edge after its transfer,
   as the RTL counts it.
-- The trunk, pin and clock tables under doc/generated are those of the
-  release 2.0 layout, which release 3.0 keeps; they were not written again
-  from the 3.0 layout.
 - The four reset rows of the timing exceptions lie inside one clock and
   rest on the synchronizers' structure and on bench runs, with no formal
   proof (integration notes, section 4).
-- The scripts that copy a netlist's cones for a functional ECO
-  (flow/eco_cones.py, flow/eco_function.tcl, flow/eco_frozen.py) were last
-  run for release 1.1 and have no make rule at the head.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
 | doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
-| doc/generated/ | tables and the spare map written from the release 2.0 layout by `make docs-generated` and `make spare-map` |
+| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256 |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |
@@ -218,7 +214,7 @@ calls it.
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF, one model for both grades), netlist, SPEF, SDC for func at grade 1 and at grade 2 and for shift, and the spare map under build/handoff, with the drop-in check of the LEF against release 2.1 and its failing case |
-| `make docs-generated` | the trunk, pin and clock tables and the floorplan picture from the final layout |
+| `make docs-generated` | the trunk, pin and clock pair tables and the floorplan picture from the final layout (`DOC_LAYOUT` names it in the headings) |
 
 Layout c4 of the grade-2 closure was built and judged as follows (four
 threads for the stages to the tree, eight for routing and sign-off):
@@ -244,8 +240,11 @@ build folder:
     make metal-handoff
 
 The same holds for 2.0 (`2f74cab`), 1.1 (`6db514f`, then `make eco-handoff`)
-and 1.0 (`7f4a14d`). The sign-off of an older commit compares the project
+and 1.0 (`7f4a14d`). The functional ECO scripts of release 1.1 (cone copy,
+netlist change and frozen list) are kept in its commit `6db514f` and were
+removed from the head, because later releases carry spare cells for
+metal-only changes. The sign-off of an older commit compares the project
 with the locked files of its own time. The lock now also holds the limits of
-grade 2, which no older commit has, and after step 1 it will hold the bench,
-so the lock item of such a run fails unless it is given the lock of that
-release's time. The checks of the layout do not depend on it.
+grade 2 and of the derivative, which no older commit has, so the lock item
+of such a run fails unless it is given the lock of that release's time. The
+checks of the layout do not depend on it.

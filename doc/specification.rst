@@ -1182,8 +1182,7 @@ Release 2.1 is the first such change (section 14).
                    layout with 10 of its spare cells
    3.0      0x05   speed grade 2: RTL pipelined for 1.1875 GHz with the
                    same port and register cycles, one new layout of both
-                   grades on the 2.0 floorplan; in progress, made at its
-                   release commit
+                   grades on the 2.0 floorplan
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1218,13 +1217,14 @@ After release 2.1 its function became part of the sources: the RTL holds
 VALID as a register of the RES_POWER unit, and the metal-only flow of 2.1
 left the build. Releases 1.0 to 2.1 are built from their release commits.
 
-Release 3.0 reads ID[7:0] = 0x05 (0x4A45_0605) and is in progress. Its RTL
+Release 3.0 reads ID[7:0] = 0x05 (0x4A45_0605). Its RTL
 is pipelined for grade 2 (sections 4.3 to 4.6). A sample is accepted every
 33 cycles, RES_POWER is updated at edge k + 17, VALID is set at u(1) and
 each residual leaves 47 cycles after its visible cycle, as in release 2.1. The scan stage gates the core_clk scan
 inputs and ``res_ready`` (section 2.4). One layout (c4) is built with the
 grade-2 constraints on the floorplan and trunk plan of release 2.0 and is
 judged at both grades (run record "Speed grade 2 closure", section 5).
-Release 3.0 is made at its release commit. Layouts of these sources before
-layout c4, at grade 1 or in the grade-2 trial, are not releases.
+Release 3.0 was made at commit ee3f685 and signed off at both grades on a
+clean rebuild. Layouts of these sources before layout c4, at grade 1 or in
+the grade-2 trial, are not releases.
 

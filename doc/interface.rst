@@ -113,7 +113,7 @@ same cycle return the value before the write.
 5 Registers
 ===========
 
-The table lists the registers of release 3.0, which is in progress. Release 2.1 differs only in ID[7:0] (0x04), and
+The table lists the registers of release 3.0 (six engines). Release 2.1 differs only in ID[7:0] (0x04), and
 release 2.0 also in RES_POWER[31], which reads 0 there (section 8).
 Reserved bits read as 0 and ignore writes. Writes to a read-only register are ignored and get OKAY.
 
@@ -174,7 +174,7 @@ STATUS
 ID
    ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1,
    0x03 for release 2.0, 0x04 for release 2.1 and 0x05 for release 3.0, whose
-   ID word is 0x4A45_0605.
+   ID word is 0x4A45_0605. ID[15:8] gives the engine count.
 
 PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    Read directly from the core domain. Each read is one sample of the value,
@@ -248,6 +248,22 @@ RES_POWER.VALID (bit 31, release 2.1)
 
    In release 2.1 VALID is held in a register that scan does not reach (see
    the integration notes, section 11). Release 2.0 reads bit 31 as 0.
+
+The 320-tap derivative (jicin_ec_320) has five engines and the same
+registers, offsets, access and timing. Only the fields that follow the
+engine count differ, as the table shows.
+
+.. table:: Registers that follow the engine count
+
+   ========  =======  ============================  ============================
+   Offset    Name     384-tap block (6 engines)     320-tap derivative (5 engines)
+   ========  =======  ============================  ============================
+   0x000     ID       0x4A45_0605                   0x4A45_0505
+   0x008     SPAN     resets to 6, writes above 6   resets to 5, writes above 5
+                      store 6                       store 5
+   0x01C     STATUS   FILLED at a fill count of     the same rule, at most
+                      64 * SPAN + 2, at most 386    64 * 5 + 2 = 322
+   ========  =======  ============================  ============================
 
 6 Requests that meet
 ====================
@@ -328,5 +344,5 @@ table gives what changed at the registers.
                           link-down waits for the last update
    2.1      0x04          RES_POWER[31] VALID (section 5); ID 0x4A45_0604             metal-only change on 2.0: M1 to M7
                                                                                       and their vias, with spare cells
-   3.0      0x05          ID 0x4A45_0605; in progress, made at its release commit     new layout of both speed grades
+   3.0      0x05          ID 0x4A45_0605                                              new layout of both speed grades
    =======  ============  ==========================================================  =====================================

@@ -5,30 +5,43 @@
 CI_BUILD        := build/ci
 CI_SIGNOFF      := build/signoff
 CI_LOG          := $(CI_BUILD)/ci.log
-CI_JOBS         ?= 8
+CI_JOBS         ?= 7
 
-# Each step is a make target of its own. A step passes on exit 0; the
-# summary line counts passed and failed steps.
-CI_STEPS        := ci-model ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
+# Each step is a make target of its own, and passes on exit 0. The steps of
+# the 384-tap block and of the derivative run as two lanes side by side, each
+# lane in order; the summary counts passed and failed steps of both.
+CI_STEPS_384    := ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
                    ci-spare-check ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
+CI_STEPS_320    := ci-model ci-place-320 ci-layout-check-320 ci-spare-check-320 \
+                   ci-equivalence-320 ci-early-320 ci-function-320 ci-reset-x-320 \
+                   ci-scan-shift-320 ci-check-cases-320
+CI_STEPS        := $(CI_STEPS_384) $(CI_STEPS_320)
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-lane $(CI_STEPS)
+
+ci-lane:
+	@: > $(CI_BUILD)/$(LANE).results
+	@for step in $(STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step >> $(CI_BUILD)/$(LANE).log 2>&1; then result=passed; \
+	  else result=FAILED; fi; \
+	  printf '%-22s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_BUILD)/$(LANE).results; \
+	done
 
 ci:
 	@mkdir -p $(CI_BUILD)
-	@: > $(CI_LOG)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step >> $(CI_LOG) 2>&1; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); \
-	  fi; \
-	  printf '%-18s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
-	done; \
-	if [ $$failed -ne 0 ]; then tail -n 60 $(CI_LOG); fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	@: > $(CI_BUILD)/384.log; : > $(CI_BUILD)/320.log
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane LANE=384 STEPS="$(CI_STEPS_384)" & lane_384=$$!; \
+	$(MAKE) --no-print-directory ci-lane LANE=320 STEPS="$(CI_STEPS_320)" & lane_320=$$!; \
+	wait $$lane_384; wait $$lane_320; \
+	cat $(CI_BUILD)/384.results $(CI_BUILD)/320.results; \
+	passed=$$(cat $(CI_BUILD)/*.results | grep -c ' passed '); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	cat $(CI_BUILD)/384.log $(CI_BUILD)/320.log > $(CI_LOG); \
+	if [ $$failed -ne 0 ]; then for lane in 384 320; do \
+	  grep -q FAILED $(CI_BUILD)/$$lane.results && tail -n 40 $(CI_BUILD)/$$lane.log; done; fi; \
+	echo "ci: $$passed passed, $$failed failed, $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
@@ -92,3 +105,38 @@ ci-scan-shift:
 
 ci-check-cases:
 	$(MAKE) --no-print-directory test-checks BUILD_DIR=$(CI_BUILD)
+
+# ----------------------------------------------------------------------------
+# The derivative jicin_ec_320
+# ----------------------------------------------------------------------------
+CI_BUILD_320    := build/ci_320
+CI_320          := BLOCK=jicin_ec_320 BUILD_DIR=$(CI_BUILD_320)
+
+ci-function-320:
+	signoff run signoff/jicin_ec_320.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function_320
+
+ci-place-320:
+	$(MAKE) --no-print-directory place $(CI_320)
+
+ci-layout-check-320:
+	$(MAKE) --no-print-directory check test $(CI_320)
+
+ci-spare-check-320:
+	$(MAKE) --no-print-directory spare-check-placed $(CI_320)
+
+ci-equivalence-320:
+	$(MAKE) --no-print-directory equivalence equivalence-test $(CI_320)
+
+ci-early-320:
+	signoff run signoff/jicin_ec_320.toml --early $(CI_BUILD_320)/4_place.def \
+	  -j $(CI_EARLY_JOBS) --out $(CI_SIGNOFF)/ci_early_320
+
+ci-reset-x-320:
+	$(MAKE) --no-print-directory reset-x BENCH_ENGINES=5
+
+ci-scan-shift-320:
+	$(MAKE) --no-print-directory scan-shift scan-shift-test $(CI_320)
+
+ci-check-cases-320:
+	$(MAKE) --no-print-directory test-checks $(CI_320)

@@ -242,7 +242,7 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 LAYOUT_CHECK      = python3 flow/check_layout.py --pin-order $(PIN_ORDER) --setup flow/setup.tcl \
                     --platform $(PLATFORM_DIR) --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
                     --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --tolerance 1.0 --chains "$(SCAN_CHAINS)" \
-                    --floorplan $(BUILD_DIR)/2_floorplan.def
+                    --design $(DESIGN_FILE) --regions $(REGIONS) --floorplan $(BUILD_DIR)/2_floorplan.def
 
 check: $(BUILD_DIR)/4_place.odb
 	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/4_place.def 2>&1 | tee $(BUILD_DIR)/check.log; exit $${PIPESTATUS[0]}
@@ -269,13 +269,14 @@ CLOCK_CORNERS     := SS TT FF
 ENABLE_SCENES     := func_ss func_ff shift_ss shift_ff
 SLVT_SHARE        := 25
 
-# Each check takes its input first, then its limits. The counts of gates and
-# SRAM clock pins that a check expects are written into its report from the
-# netlist, with both clocks of each register file.
+# Each check takes its input first, then its limits. The counts of engines,
+# gates, macros, regions and chains that a check expects come from the design
+# file (EC_ENGINES, 6 without it), the regions file and SCAN_CHAINS. The
+# reports give the netlist's own counts, which must agree with them.
 CLOCK_CHECK       = python3 flow/check_clock.py $(1) --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) \
-                    --corners $(CLOCK_CORNERS)
-ENABLE_CHECK      = python3 flow/check_enable.py $(1) --scenes $(ENABLE_SCENES)
-SLVT_CHECK        = python3 flow/check_slvt.py $(1) --most $(SLVT_SHARE)
+                    --corners $(CLOCK_CORNERS) --design $(DESIGN_FILE) --regions $(REGIONS)
+ENABLE_CHECK      = python3 flow/check_enable.py $(1) --scenes $(ENABLE_SCENES) --design $(DESIGN_FILE)
+SLVT_CHECK        = python3 flow/check_slvt.py $(1) --most $(SLVT_SHARE) --design $(DESIGN_FILE)
 
 # The gate lines are taken from the first corner's report alone.
 clock-report: $(BUILD_DIR)/7_final.odb

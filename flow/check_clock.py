@@ -6,10 +6,12 @@ import argparse
 import re
 import sys
 
+import design_counts
+
 GATE = re.compile(r"^gate (\S+) branch (\S+) net (\S+) driver (\S+) on_trunk (yes|no) copies (\d+)$")
 MISSING = re.compile(r"^(gate|branch) (\S+) missing$")
 TOTAL = re.compile(r"^gates total (\d+)$")
-DESIGN = re.compile(r"^design gates (\d+) sram_clock_pins (\d+)$")
+NETLIST = re.compile(r"^netlist gates (\d+) sram_clock_pins (\d+)$")
 LATENCY = re.compile(r"^latency (\S+) (\S+) sinks (\d+) macros (\d+) spares (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$")
 
 
@@ -19,10 +21,18 @@ def main():
     parser.add_argument("--insertion", type=float, required=True, help="most latency, ps")
     parser.add_argument("--skew", type=float, required=True, help="most skew, ps")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
+    parser.add_argument("--regions", required=True, help="regions file of the layout")
     args = parser.parse_args()
 
-    failures = []
-    gates, latencies, total, design = {}, {}, None, None
+    engines = design_counts.engines(args.design)
+    expected_gates = design_counts.gate_names(engines)
+    expected_pins = design_counts.sram_clock_pins(engines)
+    regions = design_counts.read_regions(args.regions)
+    print(f"design: {engines} engines, {len(expected_gates)} gates, {expected_pins} SRAM clock pins, "
+          f"{len(regions)} regions")
+    failures = design_counts.region_faults(regions, engines)
+    gates, latencies, total, netlist = {}, {}, None, None
     with open(args.report) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
@@ -39,8 +49,8 @@ def main():
                 failures.append(f"{match.group(1)} {match.group(2)} is missing")
             elif match := TOTAL.match(line):
                 total = int(match.group(1))
-            elif match := DESIGN.match(line):
-                design = tuple(int(value) for value in match.groups())
+            elif match := NETLIST.match(line):
+                netlist = tuple(int(value) for value in match.groups())
             elif match := LATENCY.match(line):
                 corner, branch, sinks, macros = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
                 spares = int(match.group(5))
@@ -56,23 +66,32 @@ def main():
                 print(f"CLOCK CHECK ERROR: line {number} is not understood: {line}")
                 return 2
 
-    # The expected counts come from the design's netlist, not from the flow.
-    if design is None:
-        print("CLOCK CHECK ERROR: the report gives no design line with the expected counts")
+    # The netlist's own counts must agree with the design file.
+    if netlist is None:
+        print("CLOCK CHECK ERROR: the report gives no netlist line with its gate and SRAM pin counts")
         return 2
-    expected_gates, expected_macros = design
-    if len(gates) != expected_gates:
-        failures.append(f"{len(gates)} gates reported, expected {expected_gates}")
-    if total != expected_gates:
-        failures.append(f"{total} clock gates in the design, expected {expected_gates}")
-    branches = set(gates.values()) | {"free", "block"}
+    if netlist[0] != len(expected_gates):
+        failures.append(f"the netlist holds {netlist[0]} regional gates, the design {len(expected_gates)}")
+    if netlist[1] != expected_pins:
+        failures.append(f"the netlist holds {netlist[1]} SRAM clock pins, the design {expected_pins}")
+    if total != len(expected_gates):
+        failures.append(f"{total} clock gates in the layout, expected {len(expected_gates)}")
+    for name in expected_gates:
+        if name not in gates:
+            failures.append(f"gate {name} of the design is not reported")
+    for name in gates:
+        if name not in expected_gates:
+            failures.append(f"gate {name} is not a gate of the design")
     for corner in args.corners:
-        for branch in sorted(branches):
+        for branch in design_counts.branches(engines) + ["free", "block"]:
             if (corner, branch) not in latencies:
                 failures.append(f"no latency for {branch} at {corner}")
+        for corner_found, branch in latencies:
+            if corner_found == corner and branch not in design_counts.branches(engines) + ["free", "block"]:
+                failures.append(f"latency for {branch} at {corner}, which is no branch of the design")
         block = latencies.get((corner, "block"))
-        if block and block[1] != expected_macros:
-            failures.append(f"{block[1]} SRAM clock pins at {corner}, expected {expected_macros}")
+        if block and block[1] != expected_pins:
+            failures.append(f"{block[1]} SRAM clock pins at {corner}, expected {expected_pins}")
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -6,8 +6,10 @@ import argparse
 import re
 import sys
 
+import design_counts
+
 ENABLE = re.compile(r"^enable (\S+) (\S+) setup (\S+) hold (\S+)$")
-DESIGN = re.compile(r"^design gates (\d+)$")
+NETLIST = re.compile(r"^netlist gates (\d+)$")
 
 
 def main():
@@ -15,18 +17,22 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--scenes", nargs="+", required=True)
     parser.add_argument("--least", type=float, default=0.0, help="least slack, ps")
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
     args = parser.parse_args()
 
+    engines = design_counts.engines(args.design)
+    expected = design_counts.gate_names(engines)
+    print(f"design: {engines} engines, {len(expected)} gates")
     failures = []
     seen = {}
-    expected = None
+    netlist = None
     with open(args.report) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line:
                 continue
-            if design := DESIGN.match(line):
-                expected = int(design.group(1))
+            if match := NETLIST.match(line):
+                netlist = int(match.group(1))
                 continue
             match = ENABLE.match(line)
             if not match:
@@ -43,13 +49,17 @@ def main():
                     failures.append(f"{gate} in {scene}: {kind} slack {slack:.2f} ps under {args.least:g} ps")
             print(f"{gate:28s} {scene:9s} setup {setup:>9s} hold {hold:>9s}")
 
-    # The expected count comes from the design's netlist, not from the flow.
-    if expected is None:
-        print("ENABLE CHECK ERROR: the report gives no design line with the expected gate count")
+    if netlist is None:
+        print("ENABLE CHECK ERROR: the report gives no netlist line with its gate count")
         return 2
-    if len(seen) != expected:
-        failures.append(f"{len(seen)} gates reported, expected {expected}")
+    if netlist != len(expected):
+        failures.append(f"the netlist holds {netlist} regional gates, the design {len(expected)}")
+    for gate in expected:
+        if gate not in seen:
+            failures.append(f"gate {gate} of the design is not reported")
     for gate, scenes in seen.items():
+        if gate not in expected:
+            failures.append(f"gate {gate} is not a gate of the design")
         for scene in args.scenes:
             if scene not in scenes:
                 failures.append(f"{gate}: no line for {scene}")

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import design_counts
+
 LEF_FILES = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
              "lef/fakeram7_256x32.lef", "lef/fakeram7_64x28.lef", "lef/fakeregfile_32x46.lef"]
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -262,6 +264,15 @@ def check_macros(design, blocks, sizes, args):
     macros = {name: component for name, component in design["components"].items() if component[0] in blocks}
     if len(macros) != args.macros:
         fail(f"{len(macros)} macros, expected {args.macros}")
+    boxes = design_counts.region_boxes(args.regions, design["die"])
+    for name, component in sorted(macros.items()):
+        engine = re.match(r"^g_engine\[(\d+)\]\.", unescape(name))
+        if not engine:
+            continue
+        box = component_box(component, sizes)
+        region = design_counts.region_at(boxes, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if region != f"E{engine.group(1)}":
+            fail(f"macro {unescape(name)} lies in {region or 'no region'}, not in E{engine.group(1)}")
     for name, component in macros.items():
         orient = ORIENT_NAMES.get(component[3], component[3])
         if orient not in ("R0", "MY"):
@@ -424,9 +435,17 @@ def main():
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--notch", type=float, nargs=2, required=True)
     parser.add_argument("--chains", required=True, help="clock:count pairs")
-    # Two macros per engine and the reference buffer, with six engines
-    parser.add_argument("--macros", type=int, default=13)
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
+    parser.add_argument("--regions", required=True, help="regions file of the layout")
     args = parser.parse_args()
+
+    engines = design_counts.engines(args.design)
+    args.macros = design_counts.macros(engines)
+    design_counts.chain_plan(args.chains)
+    args.regions = design_counts.read_regions(args.regions)
+    print(f"design: {engines} engines, {args.macros} macros, {len(args.regions)} regions, chains {args.chains}")
+    for fault in design_counts.region_faults(args.regions, engines):
+        fail(fault)
 
     sizes, directions, blocks = read_lef([f"{args.platform}/{path}" for path in LEF_FILES])
     floorplan = read_def(args.floorplan)

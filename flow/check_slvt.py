@@ -6,6 +6,8 @@ import argparse
 import re
 import sys
 
+import design_counts
+
 # Fill, taps and decaps are no logic, and macros have no threshold voltage.
 NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
@@ -15,7 +17,9 @@ def main():
     parser = argparse.ArgumentParser(description="Check the SLVT share of the cells in a DEF.")
     parser.add_argument("def_file")
     parser.add_argument("--most", type=float, required=True, help="largest SLVT share, percent")
+    parser.add_argument("--design", required=True, help="design file, for its macro count")
     args = parser.parse_args()
+    expected_macros = design_counts.macros(design_counts.engines(args.design))
 
     text = open(args.def_file).read()
     body = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -48,9 +52,16 @@ def main():
     share = 100.0 * counts["SL"] / cells
     print(f"cells {cells}: LVT {counts['L']}, SLVT {counts['SL']}, RVT {counts['R']}, macros {macros}")
     print(f"SLVT share {share:.2f}% (at most {args.most:g}%)")
+    failures = []
     if share > args.most:
-        print(f"FAIL: SLVT share {share:.2f}% is over {args.most:g}%")
-        print("SLVT CHECK FAILED: 1 faults")
+        failures.append(f"SLVT share {share:.2f}% is over {args.most:g}%")
+    # A DEF of another block would give a share that means nothing here.
+    if macros != expected_macros:
+        failures.append(f"{macros} macros in the DEF, the design has {expected_macros}")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        print(f"SLVT CHECK FAILED: {len(failures)} faults")
         return 1
     print("SLVT CHECK PASSED")
     return 0

@@ -97,8 +97,9 @@ foreach inst [$block getInsts] {
 }
 puts $out "gates total $gate_count"
 
-# What the design asks for, from its netlist: a gate for the interface, the
-# hub and each engine, and every clock pin of the SRAM views.
+# What the netlist holds: a gate for the interface, the hub and each engine,
+# and every clock pin of the SRAM views. The check compares these with the
+# design file.
 set engines 0
 set macro_clock_pins 0
 foreach inst [$block getInsts] {
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
     if {[get_property $pin is_clock]} { incr macro_clock_pins }
   }
 }
-puts $out "design gates [expr {$engines + 2}] sram_clock_pins $macro_clock_pins"
+puts $out "netlist gates [expr {$engines + 2}] sram_clock_pins $macro_clock_pins"
 
 # ----------------------------------------------------------------------------
 # Latency at every core_clk register and SRAM clock pin

@@ -25,12 +25,13 @@ proc check_slack {scene pin delay} {
 set clock_gates [find_clock_gates]
 set out [open $::env(ENABLE_REPORT) w]
 
-# The gate count that the netlist asks for: interface, hub and one an engine.
+# The gate count of the netlist: interface, hub and one an engine. The check
+# compares it with the design file.
 set engines 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^g_engine\[\d+\]\.u_engine\.u_hist\.u_macro$} [plain_name $inst]]} { incr engines }
 }
-puts $out "design gates [expr {$engines + 2}]"
+puts $out "netlist gates [expr {$engines + 2}]"
 foreach gate_name [dict keys $clock_gates] {
   set pin [get_pins "$gate_name/ENA"]
   foreach scene [scene_names] {

@@ -243,7 +243,7 @@ foreach corner $corners {
       {^gates total (\d+)$} {
         set total [lindex $match 1]
       }
-      {^design gates (\d+) sram_clock_pins \d+$} {
+      {^netlist gates (\d+) sram_clock_pins \d+$} {
         set design_gates [lindex $match 1]
       }
       {^latency (\S+) (\S+) sinks (\d+) macros (\d+) spares (\d+) min (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)$} {

@@ -327,15 +327,35 @@ class-report: $(BUILD_DIR)/$(CLASS_STAGE).odb
 # Spare cells
 # ----------------------------------------------------------------------------
 # The committed map is written from the final DEF. The check compares a DEF
-# with it, so it serves the placed layout as well as the final one.
-SPARE_MAP         ?= doc/generated/spare_map.csv
-SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --platform $(PLATFORM_DIR)
+# with it, so it serves the placed layout as well as the final one. Each
+# block has its own map.
+SPARE_MAP         ?= doc/generated/$(if $(filter jicin_ec,$(BLOCK)),spare_map.csv,$(BLOCK)_spare_map.csv)
+
+# A clock that serves at least SPARE_LEAST_FLOPS flops placed in a region
+# needs a spare flop on that clock there. Fewer are the enable flop beside
+# each engine gate, the axi_clk reset synchronizer and a few flops at region
+# edges.
+SPARE_LEAST_FLOPS := 8
+
+# Waived for the 384-tap block: release 3.0 (layout c4) gives the hub's seven
+# clusters the four clocks of its plan (ungated, hub, rx_clk, tx_clk), while
+# 173 flops on the interface branch stand in the hub (FIFO pointer
+# synchronizers, receive sample registers, part of the residual power). The
+# nearest spare flops on that branch are those of E1 to E4, which border the
+# hub. The released layout is kept as it is.
+SPARE_WAIVERS_jicin_ec := HUB:iface
+SPARE_WAIVERS     ?= $(SPARE_WAIVERS_$(BLOCK))
+
+SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(or $(2),$(SPARE_MAP)) --platform $(PLATFORM_DIR) \
+                     --design $(DESIGN_FILE) --regions $(REGIONS) --least-flops $(SPARE_LEAST_FLOPS) \
+                     $(if $(strip $(SPARE_WAIVERS)),--waive $(SPARE_WAIVERS))
 
 .PHONY: spare-map spare-check spare-check-placed
 
 spare-map: $(BUILD_DIR)/7_final.odb
 	mkdir -p $(dir $(SPARE_MAP))
-	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP)
+	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP) \
+	  --design $(DESIGN_FILE) --regions $(REGIONS)
 	git diff --stat -- $(SPARE_MAP)
 
 spare-check: $(BUILD_DIR)/7_final.odb

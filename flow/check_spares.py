@@ -7,8 +7,9 @@ import csv
 import sys
 from collections import Counter, defaultdict
 
+import design_counts
 from check_layout import read_lef, unescape
-from spare_map import CLOCKS, COLUMNS, LIBRARY, REGIONS, ROLES, SPARE_NAME, InputError, Layout, lef_paths
+from spare_map import COLUMNS, LIBRARY, ROLES, SPARE_NAME, InputError, Layout, clock_labels, lef_paths
 
 failures = []
 
@@ -175,7 +176,7 @@ def check_ties(layout, clusters, used=({}, {})):
                         fail(f"{name} {pin} drives net {net}, which reaches {others[0]}")
 
 
-def check_clocks(layout, spares, table):
+def check_clocks(layout, spares, table, clocks):
     traced = {}
     for name in sorted(spares):
         match = SPARE_NAME.match(name)
@@ -188,11 +189,52 @@ def check_clocks(layout, spares, table):
         if name not in table:
             continue
         planned = table[name]["clock"]
-        if planned not in CLOCKS:
+        if planned not in clocks:
             fail(f"map names clock '{planned}' for {name}, which is no clock of the design")
         elif label != planned:
             fail(f"spare flop {name} is clocked from {reached} ({label or 'no known clock'}), not from {planned}")
     return traced
+
+
+def region_flops(layout, sizes, regions):
+    """Clock labels of the design's flops by the region that holds each one's centre."""
+    boxes = design_counts.region_boxes(regions, layout.die)
+    flops = defaultdict(Counter)
+    for name, (master, x, y, _, _) in layout.components.items():
+        if name.startswith("spare_") or x is None or master.startswith("ICG") or master not in sizes:
+            continue
+        if "CLK" not in layout.directions.get(master, {}):
+            continue
+        width, height = sizes[master]
+        region = design_counts.region_at(boxes, x + width / 2, y + height / 2)
+        if region is None:
+            continue
+        label, reached = layout.trace_clock(name)
+        if label is None:
+            fail(f"flop {name} in {region} is clocked from {reached}, no known clock")
+            continue
+        flops[region][label] += 1
+    return flops
+
+
+def check_coverage(flops, spares, traced, least, waivers):
+    # A region needs a spare flop on every clock that serves at least the
+    # given number of its flops, so that a metal-only fix there finds one.
+    spare_clocks = defaultdict(set)
+    for name, label in traced.items():
+        spare_clocks[SPARE_NAME.match(name).group(1)].add(label)
+    used = set()
+    for region, counts in sorted(flops.items()):
+        for label, count in sorted(counts.items()):
+            if count < least or label in spare_clocks[region]:
+                continue
+            if (region, label) in waivers:
+                used.add((region, label))
+                print(f"WAIVED: region {region} holds {count} flops on {label} and no spare flop on that clock")
+                continue
+            fail(f"region {region} holds {count} flops on {label} and no spare flop on that clock")
+    for region, label in sorted(set(waivers) - used):
+        fail(f"waiver {region}:{label} matches no region short of a spare flop")
 
 
 def check_moved(layout, spares, used):
@@ -231,8 +273,8 @@ def check_chain_file(spares, path):
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-def summary(spares, clusters, traced, sizes, regions):
-    print(f"{'region':<8}{'clusters':>9}{'cells':>7}   flops by clock")
+def summary(spares, clusters, traced, sizes, regions, design_flops, least):
+    print(f"{'region':<8}{'clusters':>9}{'cells':>7}   spare flops by clock")
     for region in regions + sorted({region for region, _ in clusters} - set(regions)):
         region_clusters = [cells for (name, _), cells in clusters.items() if name == region]
         cell_count = sum(len(cells) for cells in region_clusters)
@@ -241,6 +283,10 @@ def summary(spares, clusters, traced, sizes, regions):
         print(f"{region:<8}{len(region_clusters):>9}{cell_count:>7}   {by_clock or '-'}")
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in spares.values() if master in sizes)
     print(f"total   {len(clusters)} clusters, {len(spares)} cells, {area:.3f} um2")
+    print(f"{'region':<8}design flops by clock (a spare flop needed from {least})")
+    for region in regions:
+        counts = design_flops.get(region, {})
+        print(f"{region:<8}" + (", ".join(f"{clock} {number}" for clock, number in sorted(counts.items())) or "-"))
 
 
 def main():
@@ -249,17 +295,35 @@ def main():
     parser.add_argument("--map", required=True, help="spare map written by spare_map.py")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--chains", help="scan chain file, as chain, clock and instance per line")
-    parser.add_argument("--regions", nargs="+", default=REGIONS, help="regions that must hold spare clusters")
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
+    parser.add_argument("--regions", required=True, help="regions file; every region must hold spare clusters")
+    parser.add_argument("--least-flops", type=int, default=8,
+                        help="flops of a clock in a region from which it needs a spare flop on that clock")
+    parser.add_argument("--waive", nargs="*", default=[], help="REGION:CLOCK pairs excused from the rule above")
     parser.add_argument("--used", help="ECO list of a metal change, whose connections the spares must show")
     args = parser.parse_args()
 
+    engines = design_counts.engines(args.design)
+    region_shapes = design_counts.read_regions(args.regions)
+    regions = list(region_shapes)
+    gate_clocks, clocks = clock_labels(engines)
+    waivers = set()
+    for item in args.waive:
+        region, _, label = item.partition(":")
+        if region not in regions or label not in clocks:
+            raise InputError(f"waiver '{item}' names no region and clock of the design")
+        waivers.add((region, label))
+    print(f"design: {engines} engines, {len(regions)} regions ({' '.join(regions)})")
+    for fault in design_counts.region_faults(regions, engines):
+        fail(fault)
+
     sizes, directions, _ = read_lef(lef_paths(args.platform))
     table = read_map(args.map)
-    layout = Layout(args.def_file, directions)
+    layout = Layout(args.def_file, directions, gate_clocks)
     spares = {name: component for name, component, _ in layout.spares()}
 
     check_map(spares, table)
-    clusters = check_clusters(spares, sizes, args.regions)
+    clusters = check_clusters(spares, sizes, regions)
     used = read_used(args.used) if args.used else ({}, {})
     check_ties(layout, clusters, used)
     if args.used:
@@ -269,10 +333,13 @@ def main():
             fail("the map is marked with used spares, but no ECO list was given")
         else:
             check_marks(table, used)
-    traced = check_clocks(layout, spares, table)
+    traced = check_clocks(layout, spares, table, clocks)
+    flops = region_flops(layout, sizes, region_shapes)
+    check_coverage(flops, spares, {name: label for name, label in traced.items() if SPARE_NAME.match(name)},
+                   args.least_flops, waivers)
     if args.chains:
         check_chain_file(spares, args.chains)
-    summary(spares, clusters, traced, sizes, args.regions)
+    summary(spares, clusters, traced, sizes, regions, flops, args.least_flops)
 
     if failures:
         print(f"SPARE CHECK FAILED: {len(failures)} faults")

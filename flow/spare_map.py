@@ -9,22 +9,24 @@ import re
 import sys
 from collections import defaultdict
 
+import design_counts
 from check_layout import LEF_FILES, read_def, read_lef, unescape
 
-REGIONS      = ["E0", "E1", "E2", "E3", "E4", "E5", "HUB", "OUT", "REGS"]
 LIBRARY      = "_ASAP7_75t_L"
 ROLES        = [("inv0", "INVx2"), ("inv1", "INVx2"), ("nand0", "NAND2x1"), ("nand1", "NAND2x1"),
                 ("nor0", "NOR2x1"), ("nor1", "NOR2x1"), ("aoi", "AOI22x1"), ("xor", "XOR2x1"),
                 ("fa", "FAx1"), ("buf", "BUFx4"), ("flop", "SDFHx1"), ("tie", "TIELOx1")]
 ROLE_ORDER   = [role for role, _ in ROLES]
-SPARE_NAME   = re.compile(rf"^spare_({'|'.join(REGIONS)})_(\d+)_({'|'.join(ROLE_ORDER)})$")
+SPARE_NAME   = re.compile(rf"^spare_([A-Z]+\d*)_(\d+)_({'|'.join(ROLE_ORDER)})$")
 COLUMNS      = ["region", "instance", "type", "clock", "x", "y", "orient"]
 
-# Clock labels by gate and port
-GATE_CLOCKS  = {f"g_engine[{engine}].u_gate.u_icg": f"engine{engine}" for engine in range(6)}
-GATE_CLOCKS.update({"u_gate_iface.u_icg": "iface", "u_gate_hub.u_icg": "hub"})
+# Clock labels by port; the gates' labels follow the design's engine count
 PORT_CLOCKS  = {"core_clk": "ungated", "rx_clk": "rx_clk", "tx_clk": "tx_clk", "axi_clk": "axi_clk"}
-CLOCKS       = sorted(GATE_CLOCKS.values()) + sorted(PORT_CLOCKS.values())
+
+
+def clock_labels(engines):
+    gates = design_counts.gate_clocks(engines)
+    return gates, sorted(gates.values()) + sorted(PORT_CLOCKS.values())
 
 
 class InputError(Exception):
@@ -41,7 +43,7 @@ def lef_paths(platform):
 class Layout:
     """Placed cells and nets of a DEF, with names unescaped."""
 
-    def __init__(self, def_path, directions):
+    def __init__(self, def_path, directions, gate_clocks):
         # The reader passes over a missing section, so a cut file is caught here.
         with open(def_path, "rb") as handle:
             handle.seek(max(0, os.path.getsize(def_path) - 100))
@@ -50,6 +52,8 @@ class Layout:
         design = read_def(def_path)
         if not design["components"] or not design["nets"]:
             raise InputError(f"{def_path} has no components or no nets")
+        self.die = design["die"]
+        self.gate_clocks = gate_clocks
         self.components = {unescape(name): value for name, value in design["components"].items()}
         self.nets = {}
         self.pin_nets = {}
@@ -92,15 +96,15 @@ class Layout:
             cell, pin = self.drivers[net][0]
             master = self.components[cell][0]
             if master.startswith("ICG") and pin == "GCLK":
-                return GATE_CLOCKS.get(cell), f"gate {cell}"
+                return self.gate_clocks.get(cell), f"gate {cell}"
             if not (master.startswith(("BUF", "INV")) and pin == "Y"):
                 return None, f"{cell} ({master}) pin {pin}"
             net = self.pin_nets.get((cell, "A"))
         return None, "a buffer loop"
 
 
-def sort_key(region, cluster, role):
-    return (REGIONS.index(region), int(cluster), ROLE_ORDER.index(role))
+def sort_key(regions, region, cluster, role):
+    return (regions.index(region), int(cluster), ROLE_ORDER.index(role))
 
 
 # ----------------------------------------------------------------------------
@@ -111,6 +115,8 @@ def main():
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
+    parser.add_argument("--regions", required=True, help="regions file of the layout")
     parser.add_argument("--used", help="ECO list of a metal change: adds a column with the use of each spare")
     args = parser.parse_args()
 
@@ -125,14 +131,21 @@ def main():
         if not uses:
             raise InputError(f"{args.used} lists no spare")
 
+    engines = design_counts.engines(args.design)
+    regions = list(design_counts.read_regions(args.regions))
+    faults = design_counts.region_faults(regions, engines)
+    if faults:
+        raise InputError("; ".join(faults))
     _, directions, _ = read_lef(lef_paths(args.platform))
-    layout = Layout(args.def_file, directions)
+    layout = Layout(args.def_file, directions, clock_labels(engines)[0])
 
     rows = []
     for name, (master, x, y, orient, _), parts in layout.spares():
         if parts is None:
             raise InputError(f"spare cell {name} does not follow spare_<region>_<cluster>_<role>")
         region, cluster, role = parts
+        if region not in regions:
+            raise InputError(f"spare cell {name} is in region {region}, which the design does not have")
         if x is None:
             raise InputError(f"spare cell {name} is not placed")
         clock = ""
@@ -143,7 +156,7 @@ def main():
         row = [region, name, master, clock, f"{x:.3f}", f"{y:.3f}", orient]
         if args.used:
             row.append(uses.pop(name, ""))
-        rows.append((sort_key(region, cluster, role), row))
+        rows.append((sort_key(regions, region, cluster, role), row))
     if not rows:
         raise InputError(f"{args.def_file} holds no spare cells")
     rows.sort()

@@ -397,6 +397,36 @@ test-checks:
 	python3 tests/cases/spare_untied/untie_pin.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/tests/spare_untied.def
 	$(call expect_failure,spare_untied,$(call SPARE_CHECK,$(BUILD_DIR)/tests/spare_untied.def))
 
+# Cases of the counts that the checks take from the design, written at test
+# time from the block's own final layout and reports, so that they serve
+# either block. The clock and enable reports are those of make checks.
+DESIGN_CASES      := $(BUILD_DIR)/tests/design
+FINAL_REPORTS      = $(BUILD_DIR)/7_final.clock.rpt $(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt
+
+.PHONY: test-design-checks
+
+test-design-checks: $(BUILD_DIR)/7_final.odb
+	for report in $(FINAL_REPORTS); do \
+	  test -f $$report || { echo "test-design-checks: no $$report, run make checks first"; exit 1; }; \
+	done
+	mkdir -p $(DESIGN_CASES)
+	python3 tests/cases/drop_gate.py $(BUILD_DIR)/7_final.clock.rpt $(DESIGN_CASES)/clock_gate_dropped.rpt $(DESIGN_FILE)
+	$(call expect_failure,clock_gate_dropped,$(call CLOCK_CHECK,$(DESIGN_CASES)/clock_gate_dropped.rpt))
+	python3 tests/cases/drop_gate.py $(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt \
+	  $(DESIGN_CASES)/enable_gate_dropped.rpt $(DESIGN_FILE)
+	$(call expect_failure,enable_gate_dropped,$(call ENABLE_CHECK,$(DESIGN_CASES)/enable_gate_dropped.rpt))
+	python3 tests/cases/slvt_macro_dropped/drop_macro.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/slvt_macro_dropped.def $(DESIGN_FILE)
+	$(call expect_failure,slvt_macro_dropped,$(call SLVT_CHECK,$(DESIGN_CASES)/slvt_macro_dropped.def))
+	python3 tests/cases/layout_macro_moved/move_macro.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/layout_macro_moved.def $(DESIGN_FILE)
+	$(call expect_failure,layout_macro_moved,$(LAYOUT_CHECK) --placed $(DESIGN_CASES)/layout_macro_moved.def)
+	python3 tests/cases/spare_clock_short/move_clock.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/spare_clock_short.def $(SPARE_MAP) $(DESIGN_FILE)
+	python3 flow/spare_map.py $(DESIGN_CASES)/spare_clock_short.def --platform $(PLATFORM_DIR) \
+	  --output $(DESIGN_CASES)/spare_clock_short.csv --design $(DESIGN_FILE) --regions $(REGIONS)
+	$(call expect_failure,spare_clock_short,$(call SPARE_CHECK,$(DESIGN_CASES)/spare_clock_short.def,$(DESIGN_CASES)/spare_clock_short.csv))
+
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
@@ -471,7 +501,7 @@ signoff:
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec_sg2.toml --out $(SIGNOFF_SG2_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks SPEED_GRADE=2 || status=1; \
+	  $(MAKE) checks test-checks test-design-checks SPEED_GRADE=2 || status=1; \
 	  $(MAKE) checks SPEED_GRADE=1 || status=1; exit $$status
 
 clean:

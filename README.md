@@ -215,6 +215,7 @@ calls it.
 | `make final` | every stage to GDS under build/flow, with the grade-2 constraints (`LAYOUT_GRADE=1` for grade 1's) |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off of both configurations on that layout (each with the planted faults), the own checks at both grades and their failing cases |
 | `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2) |
+| `make test-checks test-design-checks` | failing cases of the own checks; the second set is written from the block's final layout and reports after `make checks`, and shows that each check takes its counts from the design file (`BLOCK=jicin_ec_320` for the derivative) |
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF, one model for both grades), netlist, SPEF, SDC for func at grade 1 and at grade 2 and for shift, and the spare map under build/handoff, with the drop-in check of the LEF against release 2.1 and its failing case |

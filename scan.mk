@@ -12,6 +12,10 @@ SCAN_NETLIST      = $(SCAN_DIR)/$(SCAN_STAGE).v
 SCAN_CHAIN_FILE   = $(BUILD_DIR)/3_scan.chains
 SCAN_TIMEOUT     := 900
 
+# The netlist must hold the engines of the design file, and the simulation
+# gets that file's defines
+SCAN_DEFINES      = $(shell python3 flow/design_counts.py $(DESIGN_FILE) --value defines)
+
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
@@ -48,11 +52,12 @@ $(SCAN_NETLIST): $(BUILD_DIR)/$(SCAN_STAGE).odb flow/write_netlist.tcl
 define scan_shift
 	@mkdir -p $(SCAN_DIR)/$(1)
 	@$(MAKE) -s --no-print-directory -f rtl/kit_cells.mk $(SCAN_GATE_MODEL)
-	python3 dft/scan_chains.py --plan "$(SCAN_CHAINS)" $(SCAN_CHAIN_FILE) $(2) $(SCAN_DIR)/$(1)/scan_chains.svh
+	python3 dft/scan_chains.py --plan "$(SCAN_CHAINS)" --design $(DESIGN_FILE) $(SCAN_CHAIN_FILE) $(2) \
+	  $(SCAN_DIR)/$(1)/scan_chains.svh
 	printf '%s\n' $(SCAN_CELL_MODELS) $(SCAN_GATE_MODEL) $(SCAN_MACRO_MODELS) $(2) dft/scan_shift_tb.sv \
 	  > $(SCAN_DIR)/$(1)/files.f
 	@start=$$(date +%s); \
-	  timeout $(SCAN_TIMEOUT) $(call SCAN_SIM_RUN,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1)) \
+	  timeout $(SCAN_TIMEOUT) $(call SCAN_SIM_RUN,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1),$(SCAN_DEFINES)) \
 	    > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
 	  echo $$? > $(SCAN_DIR)/$(1)/sim.status; \
 	  echo "$(1): simulated in $$(( $$(date +%s) - start )) s, exit $$(cat $(SCAN_DIR)/$(1)/sim.status)"

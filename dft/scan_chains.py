@@ -3,6 +3,7 @@
 # scan_chains.py : chain expectations for the scan shift testbench
 # ============================================================================
 import argparse
+import json
 import re
 import sys
 
@@ -13,6 +14,11 @@ CLOCK_PORTS = ["core_clk", "axi_clk", "rx_clk", "tx_clk"]
 SCAN_CELLS = [(re.compile(r"^SDFHx\d+_ASAP7_75t_(L|SL|R)$"), "QN", True)]
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+# One history RAM in every engine; the top level has six engines unless the
+# design file's EC_ENGINES says otherwise
+ENGINE_MACRO    = re.compile(r"^g_engine\[(\d+)\]\.u_engine\.u_hist\.u_macro$")
+DEFAULT_ENGINES = 6
 
 
 class ChainError(Exception):
@@ -110,6 +116,15 @@ def check_chains(chains, plan, masters):
         raise ChainError(f"{len(loose)} scan cells are in no chain, the first is {loose[0]}")
 
 
+def check_design(masters, design_file):
+    with open(design_file) as handle:
+        expected = int(json.load(handle).get("defines", {}).get("EC_ENGINES", DEFAULT_ENGINES))
+    found = sorted(int(match.group(1)) for name in masters if (match := ENGINE_MACRO.match(name)))
+    if found != list(range(expected)):
+        raise ChainError(f"the netlist holds engines {found}, {design_file} asks for {expected}")
+    return expected
+
+
 # ----------------------------------------------------------------------------
 # Testbench include
 # ----------------------------------------------------------------------------
@@ -153,13 +168,17 @@ def write_include(chains, path, sources):
 def main():
     parser = argparse.ArgumentParser(description="Write the chain expectations of the scan shift testbench.")
     parser.add_argument("--plan", required=True, help="chains by clock, as CLOCK:COUNT items")
+    parser.add_argument("--design", required=True, help="design file, for its engine count")
     parser.add_argument("chain_file")
     parser.add_argument("netlist")
     parser.add_argument("include")
     args = parser.parse_args()
 
     chains = read_chain_file(args.chain_file)
-    check_chains(chains, read_plan(args.plan), read_netlist(args.netlist))
+    masters = read_netlist(args.netlist)
+    engines = check_design(masters, args.design)
+    check_chains(chains, read_plan(args.plan), masters)
+    print(f"design: {engines} engines, {len(chains)} chains")
     write_include(chains, args.include, [args.chain_file, args.netlist])
     for index, chain in enumerate(chains):
         polarity = "inverted" if chain["inversion"][-1] else "not inverted"

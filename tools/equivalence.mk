@@ -12,9 +12,12 @@ EQ_COMMA         := ,
 EQ_EMPTY         :=
 EQ_SPACE         := $(EQ_EMPTY) $(EQ_EMPTY)
 
+# Clocks, sources and defines of the design file that make names, so that a
+# derivative's netlist is proved against the RTL that it was built from
 EQ_CLOCKS         = $(shell python3 -c 'import json; \
-                    print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
-EQ_SOURCES        = $(filter-out design.json,$(RTL_LIST))
+                    print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]))')
+EQ_SOURCES        = $(filter-out $(DESIGN_FILE),$(RTL_LIST))
+EQ_DEFINES        = $(shell python3 flow/design_counts.py $(DESIGN_FILE) --value defines)
 
 # The slow libraries of synthesis, LVT first and macros last.
 EQ_LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
@@ -51,7 +54,7 @@ equivalence-inputs: place
 	test -n "$(EQ_SOURCES)" -a -n "$(EQ_CLOCKS)" || { echo "equivalence: no RTL files or clocks"; exit 1; }
 
 	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_DROP_PORTS)) \
-	  -o $(EQ_DIR)/inputs/ref.v --findings $(EQ_DIR)/ref.findings $(EQ_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
+	  $(addprefix -D ,$(EQ_DEFINES)) -o $(EQ_DIR)/inputs/ref.v --findings $(EQ_DIR)/ref.findings $(EQ_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	awk '$$1 !~ /^($(subst $(EQ_SPACE),|,$(strip $(EQ_FINDINGS_COVERED))))$$/ { print; found = 1 } \
 	  END { exit found }' $(EQ_DIR)/ref.findings || { echo "equivalence: findings above are not covered by the job"; exit 1; }

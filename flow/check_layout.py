@@ -437,9 +437,12 @@ def main():
     parser.add_argument("--chains", required=True, help="clock:count pairs")
     parser.add_argument("--design", required=True, help="design file, for its engine count")
     parser.add_argument("--regions", required=True, help="regions file of the layout")
+    parser.add_argument("--macros", type=int, help="macro count of the flow settings, which must agree with the design")
     args = parser.parse_args()
 
     engines = design_counts.engines(args.design)
+    if args.macros is not None and args.macros != design_counts.macros(engines):
+        fail(f"the settings give {args.macros} macros, the design file {design_counts.macros(engines)}")
     args.macros = design_counts.macros(engines)
     design_counts.chain_plan(args.chains)
     args.regions = design_counts.read_regions(args.regions)

@@ -3,7 +3,6 @@
 # drop_gate.py : drops the last engine gate from a clock or enable report
 # ============================================================================
 import json
-import re
 import sys
 
 source, target, design_file = sys.argv[1:4]

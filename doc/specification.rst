@@ -1130,7 +1130,15 @@ final DEF and handed over with the layout. The own spare check compares a
 DEF with the map per region (count, cells, names, FIXED places), and checks
 that every spare input is on its cluster's tie net, every output is open,
 every spare flop is clocked as the map says, and no spare flop is on a scan
-chain. The layout check's chain item leaves ``spare_*`` out of its scan
+chain. It also places every design flop in the region that holds its centre
+and traces its clock in the DEF. A region fails when a clock serves eight or
+more of its flops and none of its spare flops is on that clock. Fewer flops
+of a clock are the enable flop beside each engine gate, a reset synchronizer
+or a few flops at a region's edge. Layout c4 has 173 flops on the interface
+branch in the hub and no spare flop on that branch there, which the check
+reports as waived for this block. The regions and the clock labels of the
+gates follow the design file, so the same check serves the five-engine
+derivative. The layout check's chain item leaves ``spare_*`` out of its scan
 flops, and the equivalence of the placed netlist with the RTL removes the
 ``spare_*`` instances by name and prints their count. Spares have no timing
 path and no logic function.

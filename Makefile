@@ -242,7 +242,7 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 LAYOUT_CHECK      = python3 flow/check_layout.py --pin-order $(PIN_ORDER) --setup flow/setup.tcl \
                     --platform $(PLATFORM_DIR) --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
                     --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --tolerance 1.0 --chains "$(SCAN_CHAINS)" \
-                    --floorplan $(BUILD_DIR)/2_floorplan.def
+                    --design $(DESIGN_FILE) --regions $(REGIONS) --floorplan $(BUILD_DIR)/2_floorplan.def
 
 check: $(BUILD_DIR)/4_place.odb
 	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/4_place.def 2>&1 | tee $(BUILD_DIR)/check.log; exit $${PIPESTATUS[0]}
@@ -269,13 +269,14 @@ CLOCK_CORNERS     := SS TT FF
 ENABLE_SCENES     := func_ss func_ff shift_ss shift_ff
 SLVT_SHARE        := 25
 
-# Each check takes its input first, then its limits. The counts of gates and
-# SRAM clock pins that a check expects are written into its report from the
-# netlist, with both clocks of each register file.
+# Each check takes its input first, then its limits. The counts of engines,
+# gates, macros, regions and chains that a check expects come from the design
+# file (EC_ENGINES, 6 without it), the regions file and SCAN_CHAINS. The
+# reports give the netlist's own counts, which must agree with them.
 CLOCK_CHECK       = python3 flow/check_clock.py $(1) --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) \
-                    --corners $(CLOCK_CORNERS)
-ENABLE_CHECK      = python3 flow/check_enable.py $(1) --scenes $(ENABLE_SCENES)
-SLVT_CHECK        = python3 flow/check_slvt.py $(1) --most $(SLVT_SHARE)
+                    --corners $(CLOCK_CORNERS) --design $(DESIGN_FILE) --regions $(REGIONS)
+ENABLE_CHECK      = python3 flow/check_enable.py $(1) --scenes $(ENABLE_SCENES) --design $(DESIGN_FILE)
+SLVT_CHECK        = python3 flow/check_slvt.py $(1) --most $(SLVT_SHARE) --design $(DESIGN_FILE)
 
 # The gate lines are taken from the first corner's report alone.
 clock-report: $(BUILD_DIR)/7_final.odb
@@ -326,15 +327,35 @@ class-report: $(BUILD_DIR)/$(CLASS_STAGE).odb
 # Spare cells
 # ----------------------------------------------------------------------------
 # The committed map is written from the final DEF. The check compares a DEF
-# with it, so it serves the placed layout as well as the final one.
-SPARE_MAP         ?= doc/generated/spare_map.csv
-SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --platform $(PLATFORM_DIR)
+# with it, so it serves the placed layout as well as the final one. Each
+# block has its own map.
+SPARE_MAP         ?= doc/generated/$(if $(filter jicin_ec,$(BLOCK)),spare_map.csv,$(BLOCK)_spare_map.csv)
+
+# A clock that serves at least SPARE_LEAST_FLOPS flops placed in a region
+# needs a spare flop on that clock there. Fewer are the enable flop beside
+# each engine gate, the axi_clk reset synchronizer and a few flops at region
+# edges.
+SPARE_LEAST_FLOPS := 8
+
+# Waived for the 384-tap block: release 3.0 (layout c4) gives the hub's seven
+# clusters the four clocks of its plan (ungated, hub, rx_clk, tx_clk), while
+# 173 flops on the interface branch stand in the hub (FIFO pointer
+# synchronizers, receive sample registers, part of the residual power). The
+# nearest spare flops on that branch are those of E1 to E4, which border the
+# hub. The released layout is kept as it is.
+SPARE_WAIVERS_jicin_ec := HUB:iface
+SPARE_WAIVERS     ?= $(SPARE_WAIVERS_$(BLOCK))
+
+SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(or $(2),$(SPARE_MAP)) --platform $(PLATFORM_DIR) \
+                     --design $(DESIGN_FILE) --regions $(REGIONS) --least-flops $(SPARE_LEAST_FLOPS) \
+                     $(if $(strip $(SPARE_WAIVERS)),--waive $(SPARE_WAIVERS))
 
 .PHONY: spare-map spare-check spare-check-placed
 
 spare-map: $(BUILD_DIR)/7_final.odb
 	mkdir -p $(dir $(SPARE_MAP))
-	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP) --source "$(DOC_SOURCE)"
+	python3 flow/spare_map.py $(BUILD_DIR)/7_final.def --platform $(PLATFORM_DIR) --output $(SPARE_MAP) \
+	  --design $(DESIGN_FILE) --regions $(REGIONS) --source "$(DOC_SOURCE)"
 	git diff --stat -- $(SPARE_MAP)
 
 spare-check: $(BUILD_DIR)/7_final.odb
@@ -375,6 +396,36 @@ test-checks:
 	$(call expect_failure,spare_on_chain,$(call SPARE_CHECK,$(BUILD_DIR)/tests/spare_on_chain.def))
 	python3 tests/cases/spare_untied/untie_pin.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/tests/spare_untied.def
 	$(call expect_failure,spare_untied,$(call SPARE_CHECK,$(BUILD_DIR)/tests/spare_untied.def))
+
+# Cases of the counts that the checks take from the design, written at test
+# time from the block's own final layout and reports, so that they serve
+# either block. The clock and enable reports are those of make checks.
+DESIGN_CASES      := $(BUILD_DIR)/tests/design
+FINAL_REPORTS      = $(BUILD_DIR)/7_final.clock.rpt $(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt
+
+.PHONY: test-design-checks
+
+test-design-checks: $(BUILD_DIR)/7_final.odb
+	for report in $(FINAL_REPORTS); do \
+	  test -f $$report || { echo "test-design-checks: no $$report, run make checks first"; exit 1; }; \
+	done
+	mkdir -p $(DESIGN_CASES)
+	python3 tests/cases/drop_gate.py $(BUILD_DIR)/7_final.clock.rpt $(DESIGN_CASES)/clock_gate_dropped.rpt $(DESIGN_FILE)
+	$(call expect_failure,clock_gate_dropped,$(call CLOCK_CHECK,$(DESIGN_CASES)/clock_gate_dropped.rpt))
+	python3 tests/cases/drop_gate.py $(BUILD_DIR)/7_final.enable_g$(SPEED_GRADE).rpt \
+	  $(DESIGN_CASES)/enable_gate_dropped.rpt $(DESIGN_FILE)
+	$(call expect_failure,enable_gate_dropped,$(call ENABLE_CHECK,$(DESIGN_CASES)/enable_gate_dropped.rpt))
+	python3 tests/cases/slvt_macro_dropped/drop_macro.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/slvt_macro_dropped.def $(DESIGN_FILE)
+	$(call expect_failure,slvt_macro_dropped,$(call SLVT_CHECK,$(DESIGN_CASES)/slvt_macro_dropped.def))
+	python3 tests/cases/layout_macro_moved/move_macro.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/layout_macro_moved.def $(DESIGN_FILE)
+	$(call expect_failure,layout_macro_moved,$(LAYOUT_CHECK) --placed $(DESIGN_CASES)/layout_macro_moved.def)
+	python3 tests/cases/spare_clock_short/move_clock.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/spare_clock_short.def $(SPARE_MAP) $(DESIGN_FILE)
+	python3 flow/spare_map.py $(DESIGN_CASES)/spare_clock_short.def --platform $(PLATFORM_DIR) \
+	  --output $(DESIGN_CASES)/spare_clock_short.csv --design $(DESIGN_FILE) --regions $(REGIONS)
+	$(call expect_failure,spare_clock_short,$(call SPARE_CHECK,$(DESIGN_CASES)/spare_clock_short.def,$(DESIGN_CASES)/spare_clock_short.csv))
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -450,7 +501,7 @@ signoff:
 	$(MAKE) final
 	status=0; signoff run signoff/jicin_ec_sg2.toml --out $(SIGNOFF_SG2_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/jicin_ec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks test-checks SPEED_GRADE=2 || status=1; \
+	  $(MAKE) checks test-checks test-design-checks SPEED_GRADE=2 || status=1; \
 	  $(MAKE) checks SPEED_GRADE=1 || status=1; exit $$status
 
 clean:

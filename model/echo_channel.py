@@ -83,12 +83,15 @@ def aligned_path(response, bulk_delay, fraction=0.3):
 # ----------------------------------------------------------------------------
 # Echo profiles
 # ----------------------------------------------------------------------------
+# Every profile ends within the taps of the block, so features past its last
+# tap are left out.
 def profile_spread(rng, taps=384):
     lags = np.arange(taps)
     response = 0.03 * np.exp(-lags / 110.0) * rng.choice((-1.0, 1.0), taps)
     response[1:6] += (0.12, 0.42, -0.22, 0.10, -0.04)
     for lag, gain in ((97, 0.07), (181, -0.06), (262, 0.05), (318, -0.04), (371, 0.03)):
-        response[lag] += gain
+        if lag < taps:
+            response[lag] += gain
     return response
 
 
@@ -96,7 +99,8 @@ def profile_boundaries(taps=384):
     response = np.zeros(taps)
     cluster = (0.06, 0.14, 0.24, -0.11, 0.05)
     for start, scale in ((62, 1.0), (126, -0.8), (190, 0.7), (254, -0.6), (318, 0.5)):
-        response[start: start + 5] += scale * np.asarray(cluster)
+        if start + len(cluster) <= taps:
+            response[start: start + 5] += scale * np.asarray(cluster)
     return response
 
 

@@ -13,7 +13,7 @@ import numpy as np
 # ----------------------------------------------------------------------------
 # Constants
 # ----------------------------------------------------------------------------
-ENGINES      = 6
+ENGINES      = 6              # the 384-tap block; the derivative has 5
 TAPS_PER_ENG = 64
 BUFFER_SIZE  = 512
 FRESH_LIMIT  = 512
@@ -28,7 +28,20 @@ WINDOW_HIGH  = 508
 # 0x05 for 3.0).
 ID_TAG       = 0x4A45
 RELEASE      = 0x05
-ID_VALUE     = (ID_TAG << 16) | (ENGINES << 8) | RELEASE
+
+
+def id_value(engines=ENGINES):
+    return (ID_TAG << 16) | (engines << 8) | RELEASE
+
+
+def engines_of(id_word):
+    """Engine count of an ID word of this release."""
+    if id_word >> 16 != ID_TAG or id_word & 0xFF != RELEASE:
+        raise ValueError(f"ID 0x{id_word:08x} is not one of release 3.0")
+    return (id_word >> 8) & 0xFF
+
+
+ID_VALUE     = id_value()
 
 # RES_POWER: running mean of the squared residual (release 1.1), updated
 # 17 core_clk edges after the sequential square takes its residual (2.0),
@@ -187,11 +200,16 @@ def farrow(xm, x0, x1, x2, mu):
 @dataclasses.dataclass
 class Registers:
     ctrl:       int = 0
-    span:       int = ENGINES
+    span:       int = None        # resets to the engine count
     bulk_delay: int = 64
     step:       int = 0
     loop_gain:  int = 0x0A02
     mu_shift:   int = 2
+    engines:    int = ENGINES
+
+    def __post_init__(self):
+        if self.span is None:
+            self.span = self.engines
 
     @property
     def clear(self):
@@ -207,7 +225,7 @@ class Registers:
 
     @property
     def span_used(self):
-        return min(max(self.span & 7, 1), ENGINES)
+        return min(max(self.span & 7, 1), self.engines)
 
     @property
     def delay_used(self):
@@ -242,7 +260,7 @@ class Registers:
         name, width = fields[address]
         merged = (getattr(self, name) & ~mask | value & mask) & width
         if address == ADDR_SPAN:
-            merged = min(max(merged, 1), ENGINES)
+            merged = min(max(merged, 1), self.engines)
         elif address == ADDR_BULK_DELAY:
             merged = min(max(merged, 8), 488)
         setattr(self, name, merged)
@@ -337,8 +355,9 @@ class Period:
 # ----------------------------------------------------------------------------
 class EchoCanceller:
 
-    def __init__(self):
-        self.coef = np.zeros(ENGINES * TAPS_PER_ENG, dtype=np.int64)
+    def __init__(self, engines=ENGINES):
+        self.engines = engines
+        self.coef = np.zeros(engines * TAPS_PER_ENG, dtype=np.int64)
         self.coef_valid = False
         self.buffer = [0] * BUFFER_SIZE
         self.w = 0
@@ -381,6 +400,9 @@ class EchoCanceller:
         (first period, address, value) or (first period, address, value,
         strobe) for every register write while the periods run.  Returns
         the residuals and the period records."""
+        if regs.engines != self.engines:
+            raise ValueError(f"settings of a {regs.engines}-engine block given to "
+                             f"a model of {self.engines} engines")
         self.link_up(regs)
         span = self.span
         taps = TAPS_PER_ENG * span
@@ -398,7 +420,7 @@ class EchoCanceller:
                 raise ValueError(f"write of 0x{address:03x} while periods run")
 
         n_rx = len(rx)
-        pad = ENGINES * TAPS_PER_ENG + 4
+        pad = self.engines * TAPS_PER_ENG + 4
         history = np.zeros(n_rx + pad, dtype=np.int64)
         coef = self.coef
         coef_high = (1 << 22) - 1
@@ -739,13 +761,15 @@ def replay(prefix):
     rx_all = [signed16(v) for v in read_hex(prefix + ".rx.hex")]
     tx_all = [signed16(v) for v in read_hex(prefix + ".tx.hex")]
     grade = grade_of(param[1])
-    canceller = EchoCanceller()
+    engines = engines_of(param[5])
+    canceller = EchoCanceller(engines)
     sessions = []
     for index in range(param[0]):
         fields = session_fields(param, index)
         regs = Registers(ctrl=fields["ctrl"], span=fields["span"],
                          bulk_delay=fields["bulk_delay"], step=fields["step"],
-                         loop_gain=fields["loop_gain"], mu_shift=fields["mu_shift"])
+                         loop_gain=fields["loop_gain"], mu_shift=fields["mu_shift"],
+                         engines=engines)
         rx = rx_all[fields["rx_first"]: fields["rx_first"] + fields["n_rx"]]
         tx = tx_all[fields["tx_first"]: fields["tx_first"] + fields["n_tx"]]
         stamps = stream_stamps(fields["n_rx"], fields["n_tx"], param[1],

@@ -3,8 +3,9 @@
 # make_cases.py : generates the vector files in tests/cases
 # ============================================================================
 """Generates every vector file in tests/cases/ (grade 1) and tests/cases/sg2/
-(grade 2): NAME.param.hex, NAME.rx.hex, NAME.tx.hex, NAME.exp.hex and
-NAME.power.hex, and the files of regs, from the echo channel and the
+(grade 2) of the six-engine block, and tests/cases/e5/ of the five-engine
+derivative (grade 1): NAME.param.hex, NAME.rx.hex, NAME.tx.hex, NAME.exp.hex
+and NAME.power.hex, and the files of regs, from the echo channel and the
 reference model.
 The files are generated, so edit this script and run it again rather than
 editing them."""
@@ -12,6 +13,7 @@ editing them."""
 import argparse
 import dataclasses
 import fractions
+import functools
 import math
 import os
 import sys
@@ -24,18 +26,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import echo_channel as channel                                   # noqa: E402
 from jicin_ec_model import (ADDR_CTRL, ADDR_LOOP_GAIN,            # noqa: E402
                             ADDR_MU_SHIFT, ADDR_STEP, CTRL_ADAPT, CTRL_CLEAR,
-                            CTRL_LINK_UP, CTRL_LOOP, GRADE_1, GRADES, ID_VALUE,
+                            CTRL_LINK_UP, CTRL_LOOP, ENGINES, GRADE_1, GRADES,
                             PARAM_TAG, START_PERIODS, START_PHASE,
                             TAPS_PER_ENG, WRITE_WORDS, EchoCanceller, PowerUnit,
-                            Registers, first_period, res_power_words, stamps_at,
-                            stream_stamps)
+                            Registers, first_period, id_value, res_power_words,
+                            stamps_at, stream_stamps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
 
-def case_dir(grade):
-    return os.path.join(CASE_DIR, grade.folder)
+# The five-engine derivative runs at grade 1 only.
+ENGINE_CHOICES = {6: tuple(GRADES), 5: (1,)}
+
+
+def case_dir(grade, engines=ENGINES):
+    folder = os.path.join(CASE_DIR, grade.folder)
+    return folder if engines == ENGINES else os.path.join(folder, f"e{engines}")
 
 
 # ----------------------------------------------------------------------------
@@ -86,9 +93,10 @@ class Case:
     summary:   str
 
 
-def regs(ctrl, span, delay, step, gain, mu):
+def regs(ctrl, span, delay, step, gain, mu, engines=ENGINES):
     return Registers(ctrl=ctrl, span=span, bulk_delay=delay,
-                     step=step & 0xFFFFFFFF, loop_gain=gain, mu_shift=mu)
+                     step=step & 0xFFFFFFFF, loop_gain=gain, mu_shift=mu,
+                     engines=engines)
 
 
 # ----------------------------------------------------------------------------
@@ -136,81 +144,84 @@ def live_writes(base, first_sample, offsets):
     return tuple(writes)
 
 
-def build_cases(grade=GRADE_1):
+def build_cases(grade=GRADE_1, engines=ENGINES):
     slow_tx = grade.tx_slow_ps         # reference slower than receive
     fast_tx = grade.tx_fast_ps         # reference faster
     slow = channel.matched_step(grade.rx_ps, slow_tx)
     fast = channel.matched_step(grade.rx_ps, fast_tx)
-    spread = channel.profile_spread(np.random.default_rng(11))
-    boundaries = channel.profile_boundaries()
-    lag10 = 0.6 * channel.profile_lag(10)
-    near = 0.6 * channel.profile_lag(4)
+    taps = TAPS_PER_ENG * engines
+    spread = channel.profile_spread(np.random.default_rng(11), taps)
+    boundaries = channel.profile_boundaries(taps)
+    lag10 = 0.6 * channel.profile_lag(10, taps)
+    near = 0.6 * channel.profile_lag(4, taps)
+    every = engines                    # SPAN of all engines
+    settings = functools.partial(regs, engines=engines)
     cases = []
 
     cases.append(Case("workload", 101, slow_tx, [
-        Plan(regs(ADAPT_LOOP, 6, 64, slow, 0x0A02, 2), 3000, spread),
-    ], "sustained traffic, echo over all 384 taps, adapt and loop on"))
+        Plan(settings(ADAPT_LOOP, every, 64, slow, 0x0A02, 2), 3000, spread),
+    ], f"sustained traffic, echo over all {taps} taps, adapt and loop on"))
 
     cases.append(Case("backlog", 102, fast_tx, [
-        Plan(regs(ADAPT_LOOP, 6, 96, fast, 0x0A02, 2), 2000, boundaries),
+        Plan(settings(ADAPT_LOOP, every, 96, fast, 0x0A02, 2), 2000, boundaries),
     ], "echo at the engine boundaries, periods back to back (DR-01)"))
 
     # The step leaves half of the offset to the loop, so that holding lock
     # needs the loop.
     cases.append(Case("lag10", 103, slow_tx, [
-        Plan(regs(ADAPT_LOOP, 1, 64, slow // 2, 0x0400, 2), 3000, lag10),
+        Plan(settings(ADAPT_LOOP, 1, 64, slow // 2, 0x0400, 2), 3000, lag10),
     ], "main echo tap at lag 10, loop holds lock (DR-02)"))
 
     cases.append(Case("span", 104, fast_tx, [
-        Plan(regs(ADAPT_LOOP, 6, 64, fast, 0x0A02, 2), 1100, spread),
-        Plan(regs(CTRL_CLEAR | ADAPT_LOOP, 2, 64, fast, 0x0A02, 2), 700, spread),
-        Plan(regs(ADAPT_LOOP, 6, 64, fast, 0x0A02, 2), 900, spread),
-    ], "span 6, span 2 with clear pass, span 6 (DR-03)"))
+        Plan(settings(ADAPT_LOOP, every, 64, fast, 0x0A02, 2), 1100, spread),
+        Plan(settings(CTRL_CLEAR | ADAPT_LOOP, 2, 64, fast, 0x0A02, 2), 700, spread),
+        Plan(settings(ADAPT_LOOP, every, 64, fast, 0x0A02, 2), 900, spread),
+    ], f"span {every}, span 2 with clear pass, span {every} (DR-03)"))
 
     # A backlog at a bulk delay of 488 would push the window past its end.
     # Settings written while the periods run: the first session has them
     # hold from c0 and from inside a period, the second from V(n), from
     # c0 + 1 and from inside a period.
-    bulk_short = regs(ADAPT_LOOP, 2, 8, slow, 0x0801, 2)
-    bulk_long = regs(ADAPT_LOOP, 2, 488, slow, 0x0801, 2)
+    bulk_short = settings(ADAPT_LOOP, 2, 8, slow, 0x0801, 2)
+    bulk_long = settings(ADAPT_LOOP, 2, 488, slow, 0x0801, 2)
     cases.append(Case("bulk", 105, slow_tx, [
         Plan(bulk_short, 1000, near, writes=live_writes(bulk_short, 150, (1, 17))),
         Plan(bulk_long, 1300, near, backlog=0, writes=live_writes(bulk_long, 640, (0, 2, 18, 0))),
     ], "bulk delay 8, then 488 (DR-09), settings written while periods run"))
 
     cases.append(Case("slip", 106, fast_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 400, 1 << 27, 0x0801, 2), 800, near, bound=False),
-        Plan(regs(ADAPT_LOOP, 2, 100, -(1 << 27), 0x0801, 2), 790, near, bound=False),
+        Plan(settings(ADAPT_LOOP, 2, 400, 1 << 27, 0x0801, 2), 800, near, bound=False),
+        Plan(settings(ADAPT_LOOP, 2, 100, -(1 << 27), 0x0801, 2), 790, near, bound=False),
     ], "forward slips, then backward slips"))
 
     # Loop gains of 0 saturate the integrator and the correction, and a step
     # at either end of its range saturates the phase step.
-    full = 0.9 * channel.profile_lag(4)
+    full = 0.9 * channel.profile_lag(4, taps)
     cases.append(Case("fullscale", 107, slow_tx, [
-        Plan(regs(CTRL_ADAPT, 6, 64, (1 << 32) // 256, 0x0801, 0), 900,
+        Plan(settings(CTRL_ADAPT, every, 64, (1 << 32) // 256, 0x0801, 0), 900,
              full, reference="fullscale", bound=False),
-        Plan(regs(ADAPT_LOOP, 2, 488, 0x7FFFFFFF, 0x0000, 0), 641,
+        Plan(settings(ADAPT_LOOP, 2, 488, 0x7FFFFFFF, 0x0000, 0), 641,
              full, reference="fullscale", bound=False, backlog=0),
-        Plan(regs(ADAPT_LOOP, 6, 8, -(1 << 31), 0x0000, 0), 700,
+        Plan(settings(ADAPT_LOOP, every, 8, -(1 << 31), 0x0000, 0), 700,
              full, reference="fullscale", bound=False),
     ], "alternating full-scale reference, mu through 0.5 (DR-04), then steps at both limits"))
 
     # Events sit where no reference edge falls in the stamp's open window
     # around the receive edge that they re-centre on.
     cases.append(Case("linkdown", 108, slow_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
+        Plan(settings(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
     ], "link-down and link-up in mid-traffic (DR-05)"))
 
     cases.append(Case("overflow", 109, fast_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 2000, near),
+        Plan(settings(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 2000, near),
     ], "receive FIFO overflow and re-centre (DR-07)"))
 
     cases.append(Case("resets_data", 110, slow_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
+        Plan(settings(ADAPT_LOOP, 2, 64, slow, 0x0801, 2), 3000, near),
     ], "receive reset, then reference reset (DR-06, DR-08)"))
 
     cases.append(Case("resets_ctrl", 111, fast_tx, [
-        Plan(regs(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 3000, near),
+        Plan(settings(ADAPT_LOOP, 2, 64, fast, 0x0801, 2), 3000, near),
     ], "core reset, then register reset"))
 
     return cases
@@ -245,14 +256,15 @@ EXACT_EVENTS = {
 MARKS_MAX = 5
 
 
-def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None, grade=GRADE_1):
+def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None, grade=GRADE_1,
+              engines=ENGINES):
     """Residuals at the port through the events, and the marks that the
     bench checks: (residual index, receive sample, bypass residuals).  The
     index of the first residual after each core reset goes to restarts."""
     rx_times = np.arange(len(rx), dtype=np.int64) * grade.rx_ps
     tx_times = np.arange(len(ref), dtype=np.int64) * tx_period - grade.lead_ps
     origin = grade.origin(grade.rx_ps, tx_period, grade.lead_ps)
-    canceller = EchoCanceller()
+    canceller = EchoCanceller(engines)
     residuals, marks = [], []
     start, first_ref, gaps, resets = 0, 0, [], []
 
@@ -301,7 +313,7 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None, grade=GRA
             session(event[1])
             gaps, resets = [], []
         if event[0] == "core":
-            canceller = EchoCanceller()
+            canceller = EchoCanceller(engines)
             if restarts is not None:
                 restarts.append(len(residuals))
         if event[0] in ("up", "core"):
@@ -492,12 +504,12 @@ def session_inputs(case, grade=GRADE_1):
         yield index, plan, streams, ref, stamps
 
 
-def generate(case, grade=GRADE_1):
+def generate(case, grade=GRADE_1, engines=ENGINES):
     """Returns the file contents of one case and a summary of its sessions."""
-    canceller = EchoCanceller()
+    canceller = EchoCanceller(engines)
     param = [0] * 64
     param[0:6] = [len(case.plans), grade.rx_ps, case.tx_period, grade.lead_ps, PARAM_TAG,
-                  ID_VALUE]
+                  id_value(engines)]
     rx_lines, tx_lines, exp_lines, notes = [], [], [], []
     power_lines = []
     power = PowerUnit()       # from the reset that starts the case
@@ -533,7 +545,7 @@ def generate(case, grade=GRADE_1):
                 raise CaseError(f"{case.name}: events need a case of one session")
             check_event_edges(case, grade)
             residuals, marks = event_run(EXACT_EVENTS[case.name], plan, streams.rx, ref,
-                                         stamps, case.tx_period, restarts, grade)
+                                         stamps, case.tx_period, restarts, grade, engines)
             n_exact = len(residuals)
             event_rms = rms(residuals[-RMS_WINDOW:])
             bound = math.ceil(EXACT_SLACK * event_rms)
@@ -599,13 +611,13 @@ REGS_RESUME  = 23
 REGS_SECOND  = 17
 
 
-def generate_regs(grade=GRADE_1):
+def generate_regs(grade=GRADE_1, engines=ENGINES):
     rng = np.random.default_rng(REGS_SEED)
     rx = [-8192, 8191, -8192] + [int(v) for v in rng.integers(-8192, 8192, REGS_SAMPLES - 3)]
     taken = rx[:REGS_FIRST] + rx[REGS_RESUME: REGS_RESUME + REGS_SECOND]
     residuals = [4 * r for r in taken]
     param = [0] * 64
-    param[0:6] = [0, grade.rx_ps, grade.rx_ps, grade.lead_ps, PARAM_TAG, ID_VALUE]
+    param[0:6] = [0, grade.rx_ps, grade.rx_ps, grade.lead_ps, PARAM_TAG, id_value(engines)]
     return {
         "regs.param.hex": "\n".join(hex_word(v, 8) for v in param) + "\n",
         "regs.rx.hex": "\n".join(hex_word(v, 4) for v in rx) + "\n",
@@ -614,11 +626,11 @@ def generate_regs(grade=GRADE_1):
     }
 
 
-def generate_all(grade=GRADE_1):
-    outputs = generate_regs(grade)
+def generate_all(grade=GRADE_1, engines=ENGINES):
+    outputs = generate_regs(grade, engines)
     summaries = {}
-    for case in build_cases(grade):
-        files, notes = generate(case, grade)
+    for case in build_cases(grade, engines):
+        files, notes = generate(case, grade, engines)
         outputs.update(files)
         summaries[case.name] = notes
     return outputs, summaries
@@ -627,22 +639,30 @@ def generate_all(grade=GRADE_1):
 def main():
     parser = argparse.ArgumentParser(description="Generate the Jicin-EC vector files")
     parser.add_argument("--grade", type=int, choices=sorted(GRADES),
-                        help="speed grade to write (both when left out)")
+                        help="speed grade to write (every grade of the engine count "
+                        "when left out)")
+    parser.add_argument("--engines", type=int, choices=sorted(ENGINE_CHOICES),
+                        default=ENGINES, help="engine count of the block (6 by default, "
+                        "5 writes tests/cases/e5 at grade 1)")
     parser.add_argument("--out", help="output folder of a single grade "
-                        "(tests/cases or tests/cases/sg2 by default)")
+                        "(tests/cases, tests/cases/sg2 or tests/cases/e5 by default)")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     if args.out and not args.grade:
         parser.error("--out needs --grade")
+    numbers = ENGINE_CHOICES[args.engines]
+    if args.grade and args.grade not in numbers:
+        parser.error(f"{args.engines} engines run at grade {', '.join(map(str, numbers))} only")
 
-    for grade in [GRADES[args.grade]] if args.grade else GRADES.values():
+    for grade in [GRADES[args.grade]] if args.grade else [GRADES[n] for n in numbers]:
         start = time.time()
         try:
-            outputs, summaries = generate_all(grade)
+            outputs, summaries = generate_all(grade, args.engines)
         except CaseError as error:
-            print(f"make_cases: grade {grade.number}: {error}", file=sys.stderr)
+            print(f"make_cases: grade {grade.number}, {args.engines} engines: {error}",
+                  file=sys.stderr)
             return 1
-        folder = args.out or case_dir(grade)
+        folder = args.out or case_dir(grade, args.engines)
         os.makedirs(folder, exist_ok=True)
         for name, text in outputs.items():
             with open(os.path.join(folder, name), "w") as handle:
@@ -656,7 +676,7 @@ def main():
                           f"  slips +{note['forward']} -{note['back']}"
                           f"  w-b {note['margin'][0]}..{note['margin'][1]}")
                 print(f"{'':12s} {notes[-1]['stats']}")
-        print(f"make_cases: grade {grade.number}, {len(outputs)} files in "
+        print(f"make_cases: grade {grade.number}, {args.engines} engines, {len(outputs)} files in "
               f"{os.path.relpath(folder, ROOT)} in {time.time() - start:.1f} s")
     return 0
 

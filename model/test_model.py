@@ -21,21 +21,26 @@ from jicin_ec_model import (ADDR_BULK_DELAY, ADDR_CTRL,          # noqa: E402
                             ADDR_LOOP_GAIN, ADDR_MU_SHIFT, ADDR_SPAN, ADDR_STEP,
                             CTRL_ADAPT, CTRL_LINK_UP, CTRL_LOOP, ENGINES, GRADE_1,
                             GRADES, ID_VALUE, PHASE_WRAP, POWER_MAX, POWER_STEPS,
-                            POWER_VALID, WRITE_WORDS, EchoCanceller, PowerUnit,
-                            Registers, farrow, farrow_raw, first_period, grade_of,
-                            power_word, read_hex, read_writes, replay, res_power,
+                            POWER_VALID, TAPS_PER_ENG, WRITE_WORDS, EchoCanceller,
+                            PowerUnit, Registers, engines_of, farrow, farrow_raw,
+                            first_period, grade_of, id_value, power_word, read_hex,
+                            read_writes, replay, res_power,
                             res_power_step, res_power_words, session_writes,
                             signed16, stamps_at, stream_stamps)
 
 GRADE_2 = GRADES[2]
 
+# Case folders: both grades of the six-engine block and grade 1 of the
+# five-engine derivative
+CASE_SETS = [(grade, ENGINES) for grade in GRADES.values()] + [(GRADE_1, 5)]
 
-def case_named(name, grade=GRADE_1):
-    return next(case for case in make_cases.build_cases(grade) if case.name == name)
+
+def case_named(name, grade=GRADE_1, engines=ENGINES):
+    return next(case for case in make_cases.build_cases(grade, engines) if case.name == name)
 
 
-def case_prefix(name, grade=GRADE_1):
-    return os.path.join(make_cases.case_dir(grade), name)
+def case_prefix(name, grade=GRADE_1, engines=ENGINES):
+    return os.path.join(make_cases.case_dir(grade, engines), name)
 
 
 def timing_error(trace, case, plan, grade=GRADE_1):
@@ -130,8 +135,8 @@ def test_slip_backward():
 
 
 def test_slip_case_counts_both_directions():
-    for grade in GRADES.values():
-        param = read_hex(case_prefix("slip", grade) + ".param.hex")
+    for grade, engines in CASE_SETS:
+        param = read_hex(case_prefix("slip", grade, engines) + ".param.hex")
         forward = [param[16 + 16 * s + 13] for s in range(param[0])]
         back = [param[16 + 16 * s + 14] for s in range(param[0])]
         assert forward[0] > 0 and back[0] == 0, grade.number
@@ -191,9 +196,9 @@ def test_dr02_reference_slope_has_no_gain_at_lag_10():
 # ----------------------------------------------------------------------------
 def test_vectors_match_generator():
     stale = []
-    for grade in GRADES.values():
-        folder = make_cases.case_dir(grade)
-        outputs, _ = make_cases.generate_all(grade)
+    for grade, engines in CASE_SETS:
+        folder = make_cases.case_dir(grade, engines)
+        outputs, _ = make_cases.generate_all(grade, engines)
         for name, text in outputs.items():
             path = os.path.join(folder, name)
             if not os.path.exists(path):
@@ -215,17 +220,23 @@ def test_both_grades_have_the_same_cases():
     assert hex_names[1] == hex_names[2] and len(hex_names[1]) == 60
 
 
+def test_five_engines_have_the_cases_of_grade_1():
+    names = [sorted(name for name in os.listdir(make_cases.case_dir(GRADE_1, engines))
+                    if name.endswith(".hex")) for engines in (ENGINES, 5)]
+    assert names[0] == names[1] and len(names[1]) == 60
+
+
 def test_replay_from_files_matches_expected():
-    for grade in GRADES.values():
-        for case in make_cases.build_cases(grade):
-            prefix = case_prefix(case.name, grade)
+    for grade, engines in CASE_SETS:
+        for case in make_cases.build_cases(grade, engines):
+            prefix = case_prefix(case.name, grade, engines)
             expected = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
             produced = [e for residuals, _ in replay(prefix) for e in residuals]
             if case.name in make_cases.EXACT_EVENTS:
                 first = min(event[1] for event in make_cases.EXACT_EVENTS[case.name])
-                assert produced[:first] == expected[:first], (grade.number, case.name)
+                assert produced[:first] == expected[:first], (grade.number, engines, case.name)
             else:
-                assert produced == expected, (grade.number, case.name)
+                assert produced == expected, (grade.number, engines, case.name)
 
 
 # ----------------------------------------------------------------------------
@@ -317,8 +328,8 @@ def test_event_model_reference_reset_by_hand():
 def test_regs_vectors_by_hand():
     # Full-scale bypass residuals from P = 0: 2^30 >> 8 = 4194304, then
     # 4194304 + ((32764^2 - 4194304) >> 8) = 8371200.
-    for grade in GRADES.values():
-        prefix = case_prefix("regs", grade)
+    for grade, engines in CASE_SETS:
+        prefix = case_prefix("regs", grade, engines)
         rx = [signed16(v) for v in read_hex(prefix + ".rx.hex")]
         residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
         power = read_hex(prefix + ".power.hex")
@@ -331,9 +342,9 @@ def test_regs_vectors_by_hand():
 
 
 def test_event_cases_carry_their_marks():
-    for grade in GRADES.values():
+    for grade, engines in CASE_SETS:
         for name, events in make_cases.EXACT_EVENTS.items():
-            param = read_hex(case_prefix(name, grade) + ".param.hex")
+            param = read_hex(case_prefix(name, grade, engines) + ".param.hex")
             assert param[0] == 1, name
             assert param[46] == 1, name
             ups = [event[-1] for event in events if event[0] in ("up", "core")]
@@ -343,13 +354,13 @@ def test_event_cases_carry_their_marks():
 
 
 def test_param_layout():
-    for grade in GRADES.values():
-        check_param_layout(grade)
+    for grade, engines in CASE_SETS:
+        check_param_layout(grade, engines)
 
 
-def check_param_layout(grade):
-    for case in make_cases.build_cases(grade):
-        prefix = case_prefix(case.name, grade)
+def check_param_layout(grade, engines=ENGINES):
+    for case in make_cases.build_cases(grade, engines):
+        prefix = case_prefix(case.name, grade, engines)
         param = read_hex(prefix + ".param.hex")
         assert param[1:4] == [grade.rx_ps, case.tx_period, grade.lead_ps], case.name
         assert len(param) == 64
@@ -377,9 +388,10 @@ def phase_word_misses(prefix):
 
 
 def test_phase_word_is_the_last_phase():
-    for grade in GRADES.values():
-        for case in make_cases.build_cases(grade):
-            assert not phase_word_misses(case_prefix(case.name, grade)), (grade.number, case.name)
+    for grade, engines in CASE_SETS:
+        for case in make_cases.build_cases(grade, engines):
+            assert not phase_word_misses(case_prefix(case.name, grade, engines)), \
+                (grade.number, engines, case.name)
 
 
 def test_phase_word_check_sees_a_wrong_word():
@@ -570,13 +582,24 @@ def test_id_value_of_release_2_1():
     assert (ID_VALUE >> 16, (ID_VALUE >> 8) & 0xFF, ID_VALUE & 0xFF) == (0x4A45, ENGINES, 0x05)
 
 
+def test_id_follows_the_engine_count():
+    assert id_value(5) == 0x4A45_0505 and id_value() == ID_VALUE
+    assert engines_of(0x4A45_0505) == 5 and engines_of(ID_VALUE) == ENGINES
+    for word in (0x4A45_0504, 0x4A46_0505):
+        try:
+            engines_of(word)
+        except ValueError:
+            continue
+        raise AssertionError(f"ID 0x{word:08x} taken as one of release 3.0")
+
+
 def test_id_in_every_parameter_file():
     names = [case.name for case in make_cases.build_cases()] + ["regs"]
-    for grade in GRADES.values():
+    for grade, engines in CASE_SETS:
         for name in names:
-            param = read_hex(case_prefix(name, grade) + ".param.hex")
+            param = read_hex(case_prefix(name, grade, engines) + ".param.hex")
             assert len(param) == 64 and param[4] == 0x4A454331, name
-            assert param[5] == ID_VALUE, name
+            assert param[5] == id_value(engines), (engines, name)
 
 
 def test_res_power_first_steps_by_hand():
@@ -665,9 +688,9 @@ def core_restarts(name, param):
 
 
 def test_power_vectors_follow_the_residuals():
-    for grade in GRADES.values():
-        for case in make_cases.build_cases(grade):
-            prefix = case_prefix(case.name, grade)
+    for grade, engines in CASE_SETS:
+        for case in make_cases.build_cases(grade, engines):
+            prefix = case_prefix(case.name, grade, engines)
             residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
             power = read_hex(prefix + ".power.hex")
             restarts = core_restarts(case.name, read_hex(prefix + ".param.hex"))
@@ -864,9 +887,9 @@ def test_power_word_layout():
 def test_power_vectors_start_with_valid_after_each_core_reset():
     # The first word after the start and after each core reset of a case
     # is VALID with the first residual's square over 256.
-    for grade in GRADES.values():
-        for case in make_cases.build_cases(grade):
-            prefix = case_prefix(case.name, grade)
+    for grade, engines in CASE_SETS:
+        for case in make_cases.build_cases(grade, engines):
+            prefix = case_prefix(case.name, grade, engines)
             residuals = [signed16(v) for v in read_hex(prefix + ".exp.hex")]
             power = read_hex(prefix + ".power.hex")
             for start in [0] + core_restarts(case.name, read_hex(prefix + ".param.hex")):
@@ -922,6 +945,51 @@ def test_register_write_strobes_and_clamps():
     assert (regs.span, regs.bulk_delay) == (1, 488)
     regs.write(ADDR_CTRL, 0xFF, 0xE)
     assert regs.ctrl == 0
+
+
+# ----------------------------------------------------------------------------
+# Five engines
+# ----------------------------------------------------------------------------
+def test_five_engine_span_resets_and_clamps_to_five():
+    regs = Registers(engines=5)
+    assert regs.span == 5 and Registers().span == ENGINES
+    written = []
+    for value in range(8):
+        regs.write(ADDR_SPAN, value)
+        written.append(regs.span)
+    assert written == [1, 1, 2, 3, 4, 5, 5, 5]
+    assert Registers(span=7, engines=5).span_used == 5
+
+
+def test_five_engine_profiles_end_within_320_taps():
+    taps = TAPS_PER_ENG * 5
+    spans = set()
+    for case in make_cases.build_cases(GRADE_1, 5):
+        for plan in case.plans:
+            assert plan.regs.engines == 5, case.name
+            assert len(plan.response) <= taps, case.name
+            spans.add(plan.regs.span_used)
+    assert max(spans) == 5
+    spread = case_named("workload", GRADE_1, 5).plans[0].response
+    assert np.count_nonzero(spread[4 * TAPS_PER_ENG:]) > 0
+
+
+def test_model_refuses_settings_of_another_engine_count():
+    for engines, settings in ((5, Registers()), (ENGINES, Registers(engines=5))):
+        try:
+            EchoCanceller(engines).run_session(settings, [0], [0], [(1, 0)])
+        except ValueError:
+            continue
+        raise AssertionError(f"a {engines}-engine model ran {settings.engines}-engine settings")
+
+
+def test_five_engine_workload_adapts_every_one_of_320_taps():
+    case = case_named("workload", GRADE_1, 5)
+    _, plan, streams, ref, stamps = next(make_cases.session_inputs(case, GRADE_1))
+    canceller = EchoCanceller(5)
+    canceller.run_session(plan.regs, streams.rx, ref, stamps)
+    assert canceller.coef.shape == (5 * TAPS_PER_ENG,)
+    assert np.count_nonzero(canceller.coef[4 * TAPS_PER_ENG:]) > TAPS_PER_ENG // 2
 
 
 def test_write_of_mu_shift_acts_on_the_update_of_its_period():
@@ -991,9 +1059,9 @@ def test_grade_1_visible_cycles_keep_one_parity():
 
 
 def test_write_records_match_the_replay():
-    for grade in GRADES.values():
-        for case in make_cases.build_cases(grade):
-            prefix = case_prefix(case.name, grade)
+    for grade, engines in CASE_SETS:
+        for case in make_cases.build_cases(grade, engines):
+            prefix = case_prefix(case.name, grade, engines)
             param = read_hex(prefix + ".param.hex")
             records = read_writes(prefix, param)
             assert len(records) == sum(len(plan.writes) for plan in case.plans)

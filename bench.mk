@@ -18,6 +18,20 @@ ifeq ($(BENCH_PERIOD),)
 $(error BENCH_GRADE is $(BENCH_GRADE): 1 or 2)
 endif
 
+# Engine count: 6 (384 taps) or 5 (the 320-tap derivative, grade 1 only).
+# Five engines build with EC_ENGINES=5 into folders of their own, and the
+# bench reads tests/cases/e5. Six engines build as the released block, with
+# no define.
+BENCH_ENGINES   ?= 6
+BENCH_TAG       := $(if $(filter-out 6,$(BENCH_ENGINES)),_e$(BENCH_ENGINES))
+BENCH_DEFINES   := $(if $(BENCH_TAG),-DEC_ENGINES=$(BENCH_ENGINES))
+ifeq ($(filter 5 6,$(BENCH_ENGINES)),)
+$(error BENCH_ENGINES is $(BENCH_ENGINES): 5 or 6)
+endif
+ifeq ($(BENCH_ENGINES)$(BENCH_GRADE),52)
+$(error BENCH_ENGINES=5 runs at BENCH_GRADE=1 only)
+endif
+
 KIT_CELLS       := build/kit/kit_cells.v
 BENCH_RTL        = $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard rtl/*.sv))
 BENCH_TB        := tb/ec_sample_source.sv tb/jicin_ec_tb.sv
@@ -25,9 +39,10 @@ BENCH_FILES      = $(KIT_CELLS) $(BENCH_RTL) $(BENCH_TB)
 
 VERILATOR       ?= verilator
 VERILATOR_JOBS  ?= 0
-BENCH_BINARY    := $(BENCH_DIR)/verilator/Vjicin_ec_tb
-BENCH_LOGS      := $(BENCH_DIR)/verilator$(BENCH_SUFFIX)
-SIM_LOGS        := $(BENCH_DIR)/sim$(BENCH_SUFFIX)
+BENCH_BINARY    := $(BENCH_DIR)/verilator$(BENCH_TAG)/Vjicin_ec_tb
+BENCH_LOGS      := $(BENCH_DIR)/verilator$(BENCH_TAG)$(BENCH_SUFFIX)
+SIM_DIR         := $(BENCH_DIR)/sim$(BENCH_TAG)
+SIM_LOGS        := $(SIM_DIR)$(BENCH_SUFFIX)
 
 .PHONY: bench bench-short bench-sim reset-x bench-always
 
@@ -46,8 +61,8 @@ $(KIT_CELLS): rtl/kit_cells.mk
 $(BENCH_BINARY): $(BENCH_FILES) bench.mk
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(VERILATOR_JOBS) --top-module jicin_ec_tb -Mdir $(@D) \
-	  $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
-	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilator.log; exit 1; }
+	  $(BENCH_DEFINES) $(BENCH_FILES) > $(BENCH_DIR)/verilator$(BENCH_TAG).log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilator$(BENCH_TAG).log; exit 1; }
 
 # A run passes when the last line that the bench prints is BENCH PASS.
 # Verilator's closing report starts with "- " and is left out.
@@ -85,11 +100,11 @@ bench-short: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_SHORT)))
 # The command line comes from tools/tools.mk, which the Makefile includes.
 SIM_CHECK        = $(if $(SIM_RUN),,$(error SIM_RUN is not set: run through the Makefile or add -f tools/tools.mk))
 
-$(BENCH_DIR)/sim/jicin_ec_tb.f: $(BENCH_FILES) bench.mk
+$(SIM_DIR)/jicin_ec_tb.f: $(BENCH_FILES) bench.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(BENCH_FILES) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) > $@
 
-$(SIM_LOGS)/%.log: $(BENCH_DIR)/sim/jicin_ec_tb.f bench-always
+$(SIM_LOGS)/%.log: $(SIM_DIR)/jicin_ec_tb.f bench-always
 	$(SIM_CHECK)
 	@mkdir -p $(@D)
 	@start=$$(date +%s%N); \
@@ -111,13 +126,14 @@ bench-sim: $(addprefix $(SIM_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
-RESET_X_LOG     := $(BENCH_DIR)/reset_x$(BENCH_SUFFIX)/reset_x.log
+RESET_X_DIR     := $(BENCH_DIR)/reset_x$(BENCH_TAG)
+RESET_X_LOG     := $(RESET_X_DIR)$(BENCH_SUFFIX)/reset_x.log
 
-$(BENCH_DIR)/reset_x/reset_x_tb.f: $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv bench.mk
+$(RESET_X_DIR)/reset_x_tb.f: $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv bench.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv > $@
+	printf '%s\n' $(BENCH_DEFINES) $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv > $@
 
-reset-x: $(BENCH_DIR)/reset_x/reset_x_tb.f
+reset-x: $(RESET_X_DIR)/reset_x_tb.f
 	$(SIM_CHECK)
 	@mkdir -p $(dir $(RESET_X_LOG))
 	$(call SIM_RUN,$<,reset_x_tb,+period_ns=$(BENCH_PERIOD)) > $(RESET_X_LOG) 2>&1; \

@@ -22,9 +22,16 @@ module jicin_ec_tb;
   localparam logic [11:0] ADDR_PERIODS    = 12'h02C;
   localparam logic [11:0] ADDR_RES_POWER  = 12'h030;
 
-  // Release 3.0: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x05
-  localparam logic [31:0] ID_VALUE        = 32'h4A45_0605;
+  // Engine count of the build, from the same define as the RTL: six for
+  // the 384-tap block, five for the 320-tap derivative
+`ifdef EC_ENGINES
+  localparam int          ENGINES         = `EC_ENGINES;
+`else
   localparam int          ENGINES         = 6;
+`endif
+
+  // Release 3.0: [31:16] 0x4A45, [15:8] ENGINES, [7:0] release 0x05
+  localparam logic [31:0] ID_VALUE        = {16'h4A45, 8'(ENGINES), 8'h05};
 
   // RES_POWER: [31] VALID, [30] reads 0, [29:0] P
   localparam logic [31:0] POWER_VALID     = 32'h8000_0000;
@@ -1092,6 +1099,15 @@ module jicin_ec_tb;
     end
     time_scale     = core_period_ns / GRADE_1_PERIOD_NS;
     cases_dir      = (grade == 1) ? "tests/cases" : "tests/cases/sg2";
+    // Other engine counts have their own grade-1 cases in a subfolder.
+    if (ENGINES != 6) begin
+      if (grade != 1) begin
+        fail($sformatf("%0d engines run at grade 1 only, +period_ns=%0.5f is grade %0d",
+                       ENGINES, core_period_ns, grade));
+        finish_run();
+      end
+      cases_dir = $sformatf("tests/cases/e%0d", ENGINES);
+    end
     period_ps      = ((grade == 1) ? GRADE_1_PERIOD_NS : GRADE_2_PERIOD_NS) * 1000.0;
     grade_rx_ps    = int'(RX_CYCLES * period_ps);
     offset_ps      = int'(grade_rx_ps * TX_OFFSET);
@@ -2655,7 +2671,6 @@ module jicin_ec_tb;
     longint      accepted;
     logic [11:0] unmapped [5] = '{12'h034, 12'h038, 12'h0FC, 12'h404, 12'hFFC};
     int          span_in  [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
-    int          span_out [8] = '{1, 1, 2, 3, 4, 5, 6, 6};
     int          bulk_in  [8] = '{0, 7, 8, 9, 300, 488, 489, 511};
     int          bulk_out [8] = '{8, 8, 8, 9, 300, 488, 488, 488};
 
@@ -2701,7 +2716,7 @@ module jicin_ec_tb;
     write_reg(ADDR_CTRL, 32'h0);
     foreach (span_in[i]) begin
       write_reg(ADDR_SPAN, span_in[i]);
-      expect_reg(ADDR_SPAN, span_out[i], $sformatf("SPAN after a write of %0d", span_in[i]));
+      expect_reg(ADDR_SPAN, clamp(span_in[i], 1, ENGINES), $sformatf("SPAN after a write of %0d", span_in[i]));
     end
     foreach (bulk_in[i]) begin
       write_reg(ADDR_BULK_DELAY, bulk_in[i]);
@@ -3256,7 +3271,8 @@ module jicin_ec_tb;
       finish_run();
     end
     take_grade();
-    $display("test %s, core_clk period %0.5f ns, speed grade %0d", test_name, core_period_ns, grade);
+    $display("test %s, core_clk period %0.5f ns, speed grade %0d, %0d engines, cases in %s",
+             test_name, core_period_ns, grade, ENGINES, cases_dir);
 
     // The converter clocks start off the core_clk edges, 7.76 and 24.76
     // cycles after time 0.

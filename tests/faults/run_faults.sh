@@ -4,19 +4,23 @@
 # ============================================================================
 #
 # tests/faults/run_faults.sh [NAME ...]      every patch, or the ones named
-#   GRADES="1 2"   speed grades to run (default both)
+#   GRADES="1 2"   speed grades to run (default both, grade 1 at five engines)
+#   ENGINES=5      engine count of the bench build (default 6)
 #   JOBS=4         parallel runs and compile jobs
 #
 # NAME "none" runs an unpatched copy. Results go to build/faults/results.tsv
-# with one row per fault and grade. The exit status is 1 when a patch does
+# (build/faults_e5/results.tsv at five engines) with one row per fault and
+# grade. The exit status is 1 when a patch does
 # not apply or its copy does not compile.
 
 set -u
 cd "$(dirname "$0")/../.."
 
-grades=${GRADES:-"1 2"}
+engines=${ENGINES:-6}
+tag=$([ $engines = 6 ] || echo _e$engines)
+grades=${GRADES:-$([ $engines = 6 ] && echo "1 2" || echo 1)}
 jobs=${JOBS:-4}
-work=build/faults
+work=build/faults$tag
 results=$work/results.tsv
 
 if [ $# -eq 0 ]; then
@@ -86,10 +90,11 @@ for name in "$@"; do
 
   for grade in $grades; do
     suffix=$([ $grade = 2 ] && echo _sg2)
-    logs=$copy/build/bench/verilator$suffix
-    make -C $copy bench -j$jobs VERILATOR_JOBS=$jobs BENCH_GRADE=$grade > $copy/bench$suffix.log 2>&1
+    logs=$copy/build/bench/verilator$tag$suffix
+    make -C $copy bench -j$jobs VERILATOR_JOBS=$jobs BENCH_GRADE=$grade BENCH_ENGINES=$engines \
+      > $copy/bench$suffix.log 2>&1
 
-    if [ ! -x $copy/build/bench/verilator/Vjicin_ec_tb ]; then
+    if [ ! -x $copy/build/bench/verilator$tag/Vjicin_ec_tb ]; then
       printf '%s\t%s\t-\t-\tnone\tdoes not compile\t-\n' $name $grade >> $results
       echo "$name grade $grade: does not compile"
       status=1
@@ -125,7 +130,7 @@ for name in "$@"; do
   done
 
   # Keep the logs, drop the model and the sources
-  find $copy/build/bench/verilator -maxdepth 1 -type f ! -name '*.log' ! -name '*.ms' -delete 2>/dev/null
+  find $copy/build/bench/verilator$tag -maxdepth 1 -type f ! -name '*.log' ! -name '*.ms' -delete 2>/dev/null
   find $copy -mindepth 1 -maxdepth 1 ! -name build ! -name '*.log' -exec rm -rf {} +
 done
 

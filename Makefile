@@ -47,6 +47,7 @@ CORE_ASPECT      := 1.5
 NOTCH_WIDTH      := 0.35
 NOTCH_HEIGHT     := 0.40
 PIN_ORDER        := flow/pin_order.cfg
+MACRO_COUNT      := 13
 
 REGIONS          := flow/regions.cfg
 
@@ -242,6 +243,7 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 LAYOUT_CHECK      = python3 flow/check_layout.py --pin-order $(PIN_ORDER) --setup flow/setup.tcl \
                     --platform $(PLATFORM_DIR) --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
                     --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --tolerance 1.0 --chains "$(SCAN_CHAINS)" \
+                    --macros $(MACRO_COUNT) \
                     --floorplan $(BUILD_DIR)/2_floorplan.def
 
 check: $(BUILD_DIR)/4_place.odb

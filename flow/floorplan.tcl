@@ -225,6 +225,17 @@ for {set engine 0} {$engine < max($engine_count, 4)} {incr engine} {
 }
 puts "Engines in the netlist: $engine_count"
 
+# The netlist must come from the design file that the flow was given: its
+# define EC_ENGINES, or six where it has none.
+set channel [open $::env(DESIGN_FILE) r]
+set design_text [read $channel]
+close $channel
+set design_engines 6
+regexp {"EC_ENGINES"\s*:\s*"?(\d+)} $design_text -> design_engines
+if {$engine_count != $design_engines} {
+  error "engines: the netlist has $engine_count, $::env(DESIGN_FILE) asks for $design_engines"
+}
+
 set leg_share   [expr {$notch_x0 / $width}]
 set south_first 0.44
 set south_last  0.74

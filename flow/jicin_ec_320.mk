@@ -5,3 +5,21 @@
 DESIGN_FILE      := design_320.json
 BUILD_DIR        := build/flow_320
 LAYOUT_GRADE     := 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The 1.5:1 box on the macro grid (8 sites by 8 rows) nearest to 53 % of
+# the L, less the same northeast shares as the 384-tap block. The layout
+# record of the derivative derives the sizes.
+DIE_WIDTH        := 133.056
+DIE_HEIGHT       := 88.560
+NOTCH_X          := 86.508
+NOTCH_Y          := 53.190
+MACRO_COUNT      := 11
+
+REGIONS          := flow/regions_320.cfg
+
+# Spare clusters at the least that the regions' clocks ask for, four of them
+# in the hub
+SPARE_CLUSTERS   := 18

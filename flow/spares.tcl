@@ -33,9 +33,10 @@ foreach {role cell} $spare_roles {
 # ----------------------------------------------------------------------------
 # Flop clocks by region
 # ----------------------------------------------------------------------------
-# Each spare flop hangs on the clock of the logic that it may have to serve.
-# Engine regions hold their engine's adder tree level on the interface
-# branch beside their own gated clock.
+# Each spare flop hangs on a clock that the region's own flops use, found from
+# the flops that its cell patterns name. A clock that serves less than 5 % of
+# those flops gets no spare flop there: the hub's FIFO read sides (4 % on the
+# interface branch) are left to the spares of the output region.
 set gate_nets {}
 dict for {gate_name bit} [find_clock_gates] {
   set net [[[$block findInst $gate_name] findITerm GCLK] getNet]
@@ -49,21 +50,47 @@ dict for {gate_name bit} [find_clock_gates] {
 foreach {label port} {ungated core_clk rx_clk rx_clk tx_clk tx_clk axi_clk axi_clk} {
   dict set gate_nets $label [[$block findBTerm $port] getNet]
 }
+set clock_label {}
+dict for {label net} $gate_nets {
+  dict set clock_label [$net getName] $label
+}
 
-set spare_clocks {}
-foreach region [dict keys $region_boxes] {
-  if {[regexp {^E(\d+)$} $region -> engine]} {
-    set engine_count [expr {[dict size [find_clock_gates]] - 2}]
-    if {$engine > 0 && $engine < $engine_count - 1} {
-      dict set spare_clocks $region [list engine$engine iface]
-    } else {
-      dict set spare_clocks $region [list engine$engine]
-    }
+set region_flops {}
+foreach inst [$block getInsts] {
+  set inst_name [plain_name $inst]
+  if {![dict exists $members $inst_name]} continue
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]]} continue
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || ![dict exists $clock_label [$net getName]]} {
+    error "spares: flop $inst_name is on no known clock"
+  }
+  dict update region_flops [dict get $members $inst_name] counts {
+    dict incr counts [dict get $clock_label [$net getName]]
   }
 }
-dict set spare_clocks HUB  {ungated hub rx_clk tx_clk}
-dict set spare_clocks OUT  {iface}
-dict set spare_clocks REGS {axi_clk}
+
+# Clocks are taken in a fixed order: the region's engine, then the core
+# clock from the trunk outwards, then the other ports.
+set spare_share 0.05
+set spare_clocks {}
+foreach region [dict keys $region_boxes] {
+  if {![dict exists $region_flops $region]} { error "spares: region $region holds no flops" }
+  set counts [dict get $region_flops $region]
+  set total 0
+  dict for {label count} $counts { incr total $count }
+  set order [lsort -dictionary [lsearch -all -inline [dict keys $counts] engine*]]
+  lappend order ungated hub iface rx_clk tx_clk axi_clk
+  set clocks {}
+  foreach label $order {
+    if {[dict exists $counts $label] && [dict get $counts $label] >= $spare_share * $total} {
+      lappend clocks $label
+    }
+  }
+  dict set spare_clocks $region $clocks
+  puts "Spare clocks $region: $clocks of {$counts}"
+}
 
 # ----------------------------------------------------------------------------
 # Clusters by region

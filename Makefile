@@ -330,7 +330,9 @@ class-report: $(BUILD_DIR)/$(CLASS_STAGE).odb
 # The committed map is written from the final DEF. The check compares a DEF
 # with it, so it serves the placed layout as well as the final one.
 SPARE_MAP         ?= doc/generated/spare_map.csv
-SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --platform $(PLATFORM_DIR)
+SPARE_REGIONS     ?=
+SPARE_CHECK        = python3 flow/check_spares.py $(1) --map $(SPARE_MAP) --platform $(PLATFORM_DIR) \
+                     $(if $(SPARE_REGIONS),--regions $(SPARE_REGIONS))
 
 .PHONY: spare-map spare-check spare-check-placed
 

@@ -23,3 +23,5 @@ REGIONS          := flow/regions_320.cfg
 # Spare clusters at the least that the regions' clocks ask for, four of them
 # in the hub
 SPARE_CLUSTERS   := 18
+SPARE_MAP        := doc/generated/spare_map_320.csv
+SPARE_REGIONS    := E0 E1 E2 E3 E4 HUB OUT REGS

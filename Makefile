@@ -222,7 +222,7 @@ $(BUILD_DIR)/7_final.png: $(BUILD_DIR)/7_final.odb flow/picture.tcl
 
 # The picture in the documents, without the supply grid, drawn at 0.3 um a
 # pixel to stay small
-LAYOUT_IMAGE      := doc/images/$(DESIGN_TOP)_layout.png
+LAYOUT_IMAGE      := doc/images/$(BLOCK)_layout.png
 
 .PHONY: layout-image
 layout-image: $(LAYOUT_IMAGE)

@@ -53,3 +53,11 @@ grade2_c4,9d798ca,clock,24.62,0.00,10.04,,,,53.33
 grade2_c4,9d798ca,eco,27.88,0.00,10.53,0,0,,53.33
 grade2_c4_signoff_g1,88cbdcc,signoff,137.00,0.00,10.01,0,0,5741.7,53.33
 grade2_c4_signoff_sg2,88cbdcc,signoff,37.93,0.00,10.01,0,0,5741.7,53.33
+jicin_ec_320_e3wide,0d86b8a,place,-166.0,-10816.0,,,,4584.9,53.54
+jicin_ec_320_e3wide,0d86b8a,clock,21.08,0.00,10.03,,,4952.5,53.54
+jicin_ec_320_e3wide,0d86b8a,route,22.10,0.00,10.02,35,0,5001.4,53.54
+jicin_ec_320_e3wide,0d86b8a,eco,29.70,0.00,11.77,,0,5039.7,53.54
+jicin_ec_320_e3narrow,42d122f,place,-194.0,-13835.9,,,,4585.3,53.54
+jicin_ec_320_e3narrow,42d122f,clock,15.16,0.00,10.05,,,4954.8,53.54
+jicin_ec_320_e3narrow,42d122f,route,33.64,0.00,10.16,1,0,5015.0,53.54
+jicin_ec_320_e3narrow,42d122f,eco,32.92,0.00,10.34,,0,5053.2,53.54

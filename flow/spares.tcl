@@ -35,8 +35,8 @@ foreach {role cell} $spare_roles {
 # ----------------------------------------------------------------------------
 # Each spare flop hangs on a clock that the region's own flops use, found from
 # the flops that its cell patterns name. A clock that serves less than 5 % of
-# those flops gets no spare flop there: the hub's FIFO read sides (4 % on the
-# interface branch) are left to the spares of the output region.
+# those flops gets no spare flop there, so the hub's FIFO read sides (4 % on
+# the interface branch) are left to the spares of the output region.
 set gate_nets {}
 dict for {gate_name bit} [find_clock_gates] {
   set net [[[$block findInst $gate_name] findITerm GCLK] getNet]

@@ -240,7 +240,8 @@ over the macro::
 
 E3 was cut back to 0.57 of the width and widened west to 0.26, and the strip
 east of it at the south edge (0.59 to 0.68) was given to the hub, whose
-logic there connects northwards. The table compares both runs.
+logic there connects northwards. The table compares both runs, which
+runs/runs.csv holds as jicin_ec_320_e3wide and jicin_ec_320_e3narrow.
 
 =========================  ==========  ==========
 Figure                     E3 to 0.62  E3 to 0.57

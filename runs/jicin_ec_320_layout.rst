@@ -82,42 +82,42 @@ levels follow the chain to the output at the west edge.
 The regions are given in fractions of the box. The density is the cell area
 of each region against its free area at the floorplan.
 
-======  ==================================  ===================================  =======
-Region  Boxes (x0 y0 x1 y1)                 Contents                             Density
-======  ==================================  ===================================  =======
-E0      0.32 0.67 0.63 1.00                 engine 0                             47.1%
-E1      0.00 0.71 0.30 1.00,                engine 1, north_sum, masks 0 and 1   50.0%
+======  ===================  ==================================  =======
+Region  Boxes (x0 y0 x1 y1)  Contents                            Density
+======  ===================  ==================================  =======
+E0      0.32 0.67 0.63 1.00  engine 0                            47.1%
+E1      0.00 0.71 0.30 1.00  engine 1, north_sum, masks 0 and 1  50.0%
         0.13 0.62 0.30 0.71
-E2      0.00 0.28 0.24 0.60,                engine 2, west_sum, mask 2           55.8%
+E2      0.00 0.28 0.24 0.60  engine 2, west_sum, mask 2          55.8%
         0.00 0.60 0.12 0.70
-E3      0.26 0.00 0.57 0.25                 engine 3, south_transport            64.6%
-E4      0.70 0.00 1.00 0.24,                engine 4, south_sum, masks 3 and 4   43.1%
+E3      0.26 0.00 0.57 0.25  engine 3, south_transport           64.6%
+E4      0.70 0.00 1.00 0.24  engine 4, south_sum, masks 3 and 4  43.1%
         0.87 0.24 1.00 0.58
-HUB     0.26 0.26 0.85 0.60,                reference buffer, interpolator,      55.8%
-        0.30 0.60 0.63 0.65,                loop, sequencer, both FIFOs
+HUB     0.26 0.26 0.85 0.60  reference buffer, interpolator,     55.8%
+        0.30 0.60 0.63 0.65  loop, sequencer, both FIFOs
         0.59 0.00 0.68 0.26
-OUT     0.00 0.00 0.11 0.26                 rest of the adder tree, residual     39.1%
-REGS    0.13 0.00 0.25 0.20                 registers                            30.2%
-======  ==================================  ===================================  =======
+OUT     0.00 0.00 0.11 0.26  rest of the adder tree, residual    39.1%
+REGS    0.13 0.00 0.25 0.20  registers                           30.2%
+======  ===================  ==================================  =======
 
 Every macro is placed against the outer boundary of its region, R0 or MY,
 at the origins below.
 
-==================================  =================  =================  ======
-Macro                               Cell               Origin (um)        Orient
-==================================  =================  =================  ======
-g_engine[0].u_engine.u_hist         fakeram7_64x28     (42.768, 82.080)   MY
-g_engine[0].u_engine.u_coef         fakeregfile_32x46  (67.392, 71.280)   R0
-g_engine[1].u_engine.u_hist         fakeram7_64x28     (4.752, 82.080)    MY
-g_engine[1].u_engine.u_coef         fakeregfile_32x46  (29.376, 71.280)   R0
-g_engine[2].u_engine.u_hist         fakeram7_64x28     (0.000, 54.000)    MY
-g_engine[2].u_engine.u_coef         fakeregfile_32x46  (0.000, 34.560)    MY
-g_engine[3].u_engine.u_hist         fakeram7_64x28     (38.880, 0.000)    MY
-g_engine[3].u_engine.u_coef         fakeregfile_32x46  (63.504, 0.000)    R0
-g_engine[4].u_engine.u_hist         fakeram7_64x28     (118.368, 28.080)  R0
-g_engine[4].u_engine.u_coef         fakeregfile_32x46  (126.576, 8.640)   R0
-u_ref_buffer.u_ram                  fakeram7_256x32    (66.096, 28.080)   MY
-==================================  =================  =================  ======
+=============================  =================  =================  ======
+Macro                          Cell               Origin (um)        Orient
+=============================  =================  =================  ======
+g_engine[0].u_engine.u_hist    fakeram7_64x28     (42.768, 82.080)   MY
+g_engine[0].u_engine.u_coef    fakeregfile_32x46  (67.392, 71.280)   R0
+g_engine[1].u_engine.u_hist    fakeram7_64x28     (4.752, 82.080)    MY
+g_engine[1].u_engine.u_coef    fakeregfile_32x46  (29.376, 71.280)   R0
+g_engine[2].u_engine.u_hist    fakeram7_64x28     (0.000, 54.000)    MY
+g_engine[2].u_engine.u_coef    fakeregfile_32x46  (0.000, 34.560)    MY
+g_engine[3].u_engine.u_hist    fakeram7_64x28     (38.880, 0.000)    MY
+g_engine[3].u_engine.u_coef    fakeregfile_32x46  (63.504, 0.000)    R0
+g_engine[4].u_engine.u_hist    fakeram7_64x28     (118.368, 28.080)  R0
+g_engine[4].u_engine.u_coef    fakeregfile_32x46  (126.576, 8.640)   R0
+u_ref_buffer.u_ram             fakeram7_256x32    (66.096, 28.080)   MY
+=============================  =================  =================  ======
 
 The reference buffer and the coefficient macro of E0 stand one above the
 other, 1.2 um apart. The one edge that the first global route of the final
@@ -205,9 +205,10 @@ The shift simulation of the final netlist passes.
 7.1 Stage figures
 -----------------
 
-Setup is the worst of both modes at SS and hold at FF. The cell count and area leave out
-the taps, fill cells and macros. Overflow is that of the first global route,
-with the count after the repair on global routes in parentheses.
+Setup is the worst of both modes at SS and hold at FF. The cell count and
+area leave out the taps, fill cells and macros. Overflow is that of the
+first global route, with the count after the repair on global routes in
+parentheses.
 
 =========  ========  ========  ========  ========  ===  ======  =========
 Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Cells   Area (um2)
@@ -232,11 +233,9 @@ macros.
 The first run gave E3 the south strip to 0.62 of the width. Its logic then
 spread east of the coefficient macro of E3 (x 63.5 to 69.6 um), and the
 nets back to the products crossed the macro on M6, where the grid's straps
-leave few tracks. The first global route overflowed 35 edges in three rows
-over the macro::
-
-   M6              174521         49673           28.46%             1 /  0 / 35
-   [INFO GRT-9011] Tightest area (63.8, 0.0) (66.1, 2.3) um: 110% of what detailed routing can fill
+leave few tracks. The first global route overflowed 35 edges, all on M6 in
+three rows over the macro (y near 1.4, 7.1 and 13.4 um), and its tightest
+area, from (63.8, 0.0) to (66.1, 2.3) um, asked for 110% of the tracks.
 
 E3 was cut back to 0.57 of the width and widened west to 0.26, and the strip
 east of it at the south edge (0.59 to 0.68) was given to the hub, whose
@@ -261,15 +260,21 @@ Final area (um2)           5,039.7     5,053.2
 The layout check passes on the placed and on the final layout, and its
 case with a pin on the wrong edge fails as expected. The clock, enable slack,
 SLVT (10.08%) and spare checks pass on the final layout, and so does the
-shift simulation. The sign-off groups ``slack``, ``electrical``,
-``placement``, ``grid``, ``macros``, ``routing`` and ``clocks`` pass (setup
-slack 49.5 ps, hold 9.5 ps).
+shift simulation. The sign-off groups below were run on the final layout
+with ``--only`` and passed, with a setup slack of 49.5 ps and a hold slack
+of 9.5 ps. The drc deck ran on 36 of the die's 126 windows.
+
+- slack, electrical, clocks, sdc, constrained, exceptions and corners
+- placement, grid, macros, routing, parasitics, structure, drc and lvs
+- antenna does not apply, because the kit has no antenna rules
 
 The floorplan compares the engine count of the synthesized netlist with
 ``EC_ENGINES`` of the design file, six where it is absent. Run on the
-five-engine netlist with design.json, it stopped with::
-
-   Error: floorplan.tcl, 237 engines: the netlist has 5, design.json asks for 6
+five-engine netlist with design.json (the floorplan script run by hand on
+a copy of the synthesized netlist, with the derivative's settings and
+``DESIGN_FILE=design.json``), it stopped with exit 1 and the message
+"engines: the netlist has 5, design.json asks for 6". With
+design_320.json the same run passed.
 
 The following items are unmet or were not run.
 
@@ -278,10 +283,11 @@ The following items are unmet or were not run.
   reads 0x4A45_0505, the model expects 0x4A45_0605), so the bench and model
   do not serve five engines yet. The 3% limit per rail is therefore
   unchecked. A static analysis in the layout tool at an input activity of
-  0.2, fed at the M9 pins, reads 2.48% on VDD and 4.78% on VSS at 113 mW,
-  where layout c4 of release 3.0 reads 3.15% and 6.23% at 135 mW by the same
-  method. This only compares the two grids and is not the sign-off figure.
-- The full sign-off, its drc, lvs, equivalence and bench items, and the
-  reset check of the derivative were not run.
+  0.2, with its default feed points, reads 2.48% on VDD and 4.78% on VSS
+  at 113 mW, where layout c4 of release 3.0 reads 3.15% and 6.23% at
+  135 mW by the same method. This only compares the two grids and is not
+  the sign-off figure.
+- The full sign-off and its bench-based items were not run, nor was the
+  reset check of the derivative.
 - The spare check is given the derivative's regions by ``SPARE_REGIONS``,
   because its built-in list names the six engines of the 384-tap block.

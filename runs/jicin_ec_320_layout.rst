@@ -266,6 +266,7 @@ of 9.5 ps. The drc deck ran on 36 of the die's 126 windows.
 
 - slack, electrical, clocks, sdc, constrained, exceptions and corners
 - placement, grid, macros, routing, parasitics, structure, drc and lvs
+- size, equiv, rtl and crossings
 - antenna does not apply, because the kit has no antenna rules
 
 The floorplan compares the engine count of the synthesized netlist with
@@ -278,11 +279,11 @@ design_320.json the same run passed.
 
 The following items are unmet or were not run.
 
-- ``ir`` failed because it could not run. Its activity comes from the
-  workload on the final netlist, and that test fails on the derivative (ID
-  reads 0x4A45_0505, the model expects 0x4A45_0605), so the bench and model
-  do not serve five engines yet. The 3% limit per rail is therefore
-  unchecked. A static analysis in the layout tool at an input activity of
+- ``ir`` and ``power`` failed because they could not run. Their activity
+  comes from the workload on the final netlist, and that test fails on the
+  derivative (ID reads 0x4A45_0505, the model expects 0x4A45_0605), so the
+  bench and model do not serve five engines yet. The 3% limit per rail is
+  therefore unchecked. A static analysis in the layout tool at an input activity of
   0.2, with its default feed points, reads 2.48% on VDD and 4.78% on VSS
   at 113 mW, where layout c4 of release 3.0 reads 3.15% and 6.23% at
   135 mW by the same method. This only compares the two grids and is not

@@ -283,11 +283,11 @@ The following items are unmet or were not run.
   comes from the workload on the final netlist, and that test fails on the
   derivative (ID reads 0x4A45_0505, the model expects 0x4A45_0605), so the
   bench and model do not serve five engines yet. The 3% limit per rail is
-  therefore unchecked. A static analysis in the layout tool at an input activity of
-  0.2, with its default feed points, reads 2.48% on VDD and 4.78% on VSS
-  at 113 mW, where layout c4 of release 3.0 reads 3.15% and 6.23% at
-  135 mW by the same method. This only compares the two grids and is not
-  the sign-off figure.
+  therefore unchecked. A static analysis in the layout tool at an input
+  activity of 0.2, with its default feed points, reads 2.48% on VDD and 4.78%
+  on VSS at 113 mW, where layout c4 of release 3.0 reads 3.15% and 6.23% at
+  135 mW by the same method. This only compares the two grids and is not the
+  sign-off figure.
 - The full sign-off and its bench-based items were not run, nor was the
   reset check of the derivative.
 - The spare check is given the derivative's regions by ``SPARE_REGIONS``,

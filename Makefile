@@ -47,6 +47,7 @@ CORE_ASPECT      := 1.5
 NOTCH_WIDTH      := 0.35
 NOTCH_HEIGHT     := 0.40
 PIN_ORDER        := flow/pin_order.cfg
+MACRO_COUNT      := 13
 
 REGIONS          := flow/regions.cfg
 
@@ -54,6 +55,11 @@ REGIONS          := flow/regions.cfg
 # from the macros
 SPARE_CLUSTERS   := 24
 SPARE_HALO       := 2.0
+
+# A region's spare flops take each clock that serves at least this share of
+# the flops named in it. Release 3.0 took 5 %, which leaves the hub's 80 FIFO
+# read-side flops on the interface branch (4 %) to the output region.
+SPARE_CLOCK_SHARE := 0.05
 
 SCAN_CHAINS      := core_clk:5 axi_clk:1 rx_clk:1 tx_clk:1
 SCAN_EXCLUDE     := u_core_rst_sync.* u_axi_rst_sync.* u_rx_rst_sync.* u_tx_rst_sync.*
@@ -100,7 +106,7 @@ include flow/$(BLOCK).mk
 endif
 
 export DESIGN_TOP DESIGN_FILE PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
-       DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO \
+       DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO SPARE_CLOCK_SHARE \
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
        CLOCK_TREE_SLEW CLOCK_DELAY_STEP CLOCK_INSERTION_LIMIT PORT_HOLD_CELL PORT_HOLD_SETUP_RESERVE \
@@ -130,7 +136,7 @@ $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN) grade $(LAYOUT_GRADE))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(LAYOUT_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(LAYOUT_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(SPARE_CLOCK_SHARE) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
@@ -221,7 +227,7 @@ $(BUILD_DIR)/7_final.png: $(BUILD_DIR)/7_final.odb flow/picture.tcl
 
 # The picture in the documents, without the supply grid, drawn at 0.3 um a
 # pixel to stay small
-LAYOUT_IMAGE      := doc/images/$(DESIGN_TOP)_layout.png
+LAYOUT_IMAGE      := doc/images/$(BLOCK)_layout.png
 
 .PHONY: layout-image
 layout-image: $(LAYOUT_IMAGE)
@@ -242,7 +248,8 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 LAYOUT_CHECK      = python3 flow/check_layout.py --pin-order $(PIN_ORDER) --setup flow/setup.tcl \
                     --platform $(PLATFORM_DIR) --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
                     --notch $(NOTCH_WIDTH) $(NOTCH_HEIGHT) --tolerance 1.0 --chains "$(SCAN_CHAINS)" \
-                    --design $(DESIGN_FILE) --regions $(REGIONS) --floorplan $(BUILD_DIR)/2_floorplan.def
+                    --design $(DESIGN_FILE) --regions $(REGIONS) --macros $(MACRO_COUNT) \
+                    --floorplan $(BUILD_DIR)/2_floorplan.def
 
 check: $(BUILD_DIR)/4_place.odb
 	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/4_place.def 2>&1 | tee $(BUILD_DIR)/check.log; exit $${PIPESTATUS[0]}

@@ -1255,3 +1255,91 @@ Release 3.0 was made at commit ee3f685 and signed off at both grades on a
 clean rebuild. Layouts of these sources before layout c4, at grade 1 or in
 the grade-2 trial, are not releases.
 
+
+15 The 320-tap derivative
+=========================
+
+15.1 Design
+-----------
+
+The chip's short-reach product takes a smaller block, jicin_ec_320, whose
+hybrid echo ends within 320 taps. It is the release 3.0 RTL with five
+engines: 320 taps, 11 macros (one fakeram7_256x32 and five each of
+fakeram7_64x28 and fakeregfile_32x46) and seven regional clock gates. The
+top takes ``ENGINES`` from the define ``EC_ENGINES`` of its design file, six
+when the define is absent, so the 384-tap block and the derivative are one
+RTL. The derivative is laid out at grade 1 only and is not a drop-in for the
+384-tap block. It has its own outline and LEF, with the same pin order.
+
+Every cycle at the ports and registers is that of release 3.0. A sample is
+accepted every 33 cycles, because each engine still takes 32 pair slots, and
+a residual leaves 47 cycles after its visible cycle, because the adder tree
+keeps three levels. The registers differ only where they follow the engine
+count.
+
+.. table:: Registers of the derivative
+
+   ==========  ====================================================
+   Register    Derivative
+   ==========  ====================================================
+   ID          0x4A45_0505 (ENGINES 5 in [15:8], release code 0x05)
+   SPAN        resets to 5, a write above 5 stores 5
+   ==========  ====================================================
+
+15.2 Outline and floorplan
+--------------------------
+
+The outline is a 1.5:1 box less its northeast corner (35% of the width and
+40% of the height), sized from the derivative's synthesis at grade 1
+(section 12) for a start of 53 +- 1% of the L with its spare cells. At their
+LEF sizes the cells take 4,100.0 um2 and the macros 1,300.7 um2. On the grid
+of 8 rows and 8 sites the box is 133.056 x 88.560 um (11,783.4 um2, aspect
+1.502), the notch starts at (86.508, 53.190) and measures 46.548 x 35.370
+um, and the L covers 10,137.0 um2. One grid group less in height would start
+the L at 56.4%, one more at 51.1%.
+
+The regions follow section 10.1 with one engine fewer: E0 on the north leg
+next to the hub, E1 at the north-west, E2 down the west side, E3 along the
+south side and E4 in the east leg under the notch, beyond the neck. The hub
+stands at the notch's inner corner, with a strip down to the south edge east
+of E3, OUT at the west edge and REGS at the south-west. Each engine's two
+macros stand against its region's outer boundary, R0 or MY. The level-1
+adder of E3 and E4 (``south_sum``) and the span mask flops of both engines
+stand at the west end of E4, facing E3. ``north_sum`` stands in E1,
+``west_sum`` in E2 and the south transport in E3, as in the 384-tap block.
+
+::
+
+    y=H  +-------------------------+
+         | E1          E0          |   notch (AFE calibration)
+         |                    tx > |
+   0.6H  |                HUB      +------------------+
+         | E2                        ^ rx     E4      |
+    res <| OUT                                        |
+         |     AXI REGS    E3    HUB      E4          |
+    y=0  +--------------------------------------------+
+         x=0        core_clk ^                   x=W
+
+The pins keep the team's order and edges: the converter ports on the
+notch's inner edges, the residual port on the west, and the AXI, clock,
+reset and scan ports on the south, with core_clk under the centroid of the
+L.
+
+15.3 Clocks, spares, scan and grid
+----------------------------------
+
+One trunk runs from the core_clk pin through a root buffer and a buffer in
+the neck to seven gate taps and the tap of the ungated registers. Each tap
+carries its gate, none is cloned, and the trunk to E4 crosses the neck. The
+targets of section 10.3 apply, SRAM clock pins included.
+
+Each region has at least two spare clusters and one for each clock that the
+flops named in it use, which gives the hub five (ungated, hub, interface,
+rx_clk and tx_clk). E1 to E4 take their engine's clock and the interface
+branch, E0 its engine's clock, OUT the interface branch and REGS axi_clk.
+The map is doc/generated/jicin_ec_320_spare_map.csv.
+
+The eight scan chains are those of release 3.0, one family per clock, with
+scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by its inverse.
+The grid is that of section 11.1, checked at 3% per rail with the macro
+powers of the eleven macros.

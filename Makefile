@@ -511,6 +511,16 @@ signoff:
 	  $(MAKE) checks test-checks test-design-checks SPEED_GRADE=2 || status=1; \
 	  $(MAKE) checks SPEED_GRADE=1 || status=1; exit $$status
 
+# The 320-tap derivative is built and judged on its own, at grade 1, with
+# the same order of steps
+.PHONY: signoff-320
+
+signoff-320:
+	rm -rf build/flow_320
+	$(MAKE) final BLOCK=jicin_ec_320
+	status=0; signoff run signoff/jicin_ec_320.toml --out build/signoff/jicin_ec_320 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) checks test-checks test-design-checks BLOCK=jicin_ec_320 SPEED_GRADE=1 || status=1; exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)
 

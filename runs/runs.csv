@@ -61,3 +61,11 @@ jicin_ec_320_e3narrow,42d122f,place,-194.0,-13835.9,,,,4585.3,53.54
 jicin_ec_320_e3narrow,42d122f,clock,15.16,0.00,10.05,,,4954.8,53.54
 jicin_ec_320_e3narrow,42d122f,route,33.64,0.00,10.16,1,0,5015.0,53.54
 jicin_ec_320_e3narrow,42d122f,eco,32.92,0.00,10.34,,0,5053.2,53.54
+jicin_ec_320_hub5,cf47785,place,-192.1,-12600.0,,,,4586.9,53.56
+jicin_ec_320_hub5,cf47785,clock,30.68,0.00,10.02,,,4964.0,53.56
+jicin_ec_320_hub5,cf47785,route,28.26,0.00,10.02,3,0,5011.6,53.56
+jicin_ec_320_hub5,cf47785,eco,32.36,0.00,11.01,,0,5050.2,53.56
+jicin_ec_320_step1,26e4075,place,-172.4,-12533.4,,,,4586.9,53.56
+jicin_ec_320_step1,26e4075,clock,29.76,0.00,10.06,,,4948.1,53.56
+jicin_ec_320_step1,26e4075,route,22.57,0.00,10.05,3,0,4984.2,53.56
+jicin_ec_320_step1,26e4075,eco,26.42,0.00,11.69,,0,5022.3,53.56

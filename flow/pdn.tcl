@@ -14,13 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # The upper straps come in VDD and VSS pairs 4.2 um wide at an 8 um pitch,
-# centred on the die, so that the last pair at the north and east edges
-# fits. A pair that does not fit is dropped, which leaves the macros along
-# that edge without an M8 strap.
+# centred on the die and kept 0.8 um in from the first edge, so that the
+# last pair at the north and east edges fits. A pair that does not fit is
+# dropped, which leaves the macros along that edge without an M7 to M9
+# strap, so where the 0.8 um would push the last pair out, the pairs are
+# centred with the margin that is left at both ends.
 set grid_box [[ord::get_db_block] getDieArea]
 set grid_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 proc centred_offset {length} {
-  expr {0.8 + fmod($length - 4.2, 8.0) / 2.0}
+  set spare [expr {fmod($length - 4.2, 8.0)}]
+  if {$spare >= 1.6} {
+    return [expr {0.8 + $spare / 2.0}]
+  }
+  expr {$spare / 2.0}
 }
 set upper_x [centred_offset [expr {double([$grid_box dx]) / $grid_dbu}]]
 set upper_y [centred_offset [expr {double([$grid_box dy]) / $grid_dbu}]]

@@ -69,3 +69,7 @@ jicin_ec_320_step1,26e4075,place,-172.4,-12533.4,,,,4586.9,53.56
 jicin_ec_320_step1,26e4075,clock,29.76,0.00,10.06,,,4948.1,53.56
 jicin_ec_320_step1,26e4075,route,22.57,0.00,10.05,3,0,4984.2,53.56
 jicin_ec_320_step1,26e4075,eco,26.42,0.00,11.69,,0,5022.3,53.56
+jicin_ec_320_step1g,13493c6,place,-172.4,-12533.4,,,,4586.9,53.56
+jicin_ec_320_step1g,13493c6,clock,29.76,0.00,10.06,,,4948.1,53.56
+jicin_ec_320_step1g,13493c6,route,24.33,0.00,10.03,4,0,4985.9,53.56
+jicin_ec_320_step1g,13493c6,eco,24.68,0.00,10.50,,0,5024.0,53.56

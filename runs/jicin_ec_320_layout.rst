@@ -32,7 +32,8 @@ spare cells.
 The outline follows the plan of the 384-tap block, a 1.5:1 box less its
 northeast corner (35% of the width and 40% of the height), on the grid of
 8 rows (2.16 um) and 8 sites (0.432 um) that keeps the macros' M4 pins on
-track. The 216 spare cells (27.0 um2) bring the design to 5,427.7 um2, so a
+track. With the 216 spare cells of the first runs (27.0 um2) the design
+takes 5,427.7 um2, so a
 start of 53% asks for an L of 10,241 um2. The L covers 0.86 of the box, so
 the height at 1.5:1 is 89.1 um. The nearest height on the grid is 41 groups
 of rows (88.560 um), and 1.5 times that (132.84 um) rounds to 308 groups of
@@ -51,10 +52,11 @@ Notch start                 (86.508, 53.190)
 Notch                       46.548 x 35.370 um
 Notch shares                0.350 x 0.399
 L area                      10,137.0 um2
-Start utilization of the L  53.54%
+Start utilization of the L  53.56% (53.54% with 18 clusters)
 ==========================  ===================
 
-The layout check reads 53.54% at the floorplan and passes, with 11 macros
+The layout check reads 53.56% at the floorplan of the final run (5,429.2
+um2 with its 228 spare cells) and passes, with 11 macros
 (``MACRO_COUNT``). A box of one grid group less in height (86.4 um) would
 start at 56.4% and one group more (90.72 um) at 51.1%, both outside
 53 +- 1%.
@@ -79,8 +81,10 @@ the eight mask flops at x 95.2 to 99.4 um. The south transport stands in E3
 (centre at 36.4, 15.2 um), ``north_sum`` in E1 and ``west_sum`` in E2, so the
 levels follow the chain to the output at the west edge.
 
-The regions are given in fractions of the box. The density is the cell area
-of each region against its free area at the floorplan.
+The regions are given in fractions of the box, as in the final run
+jicin_ec_320_step1. The density is the cell area of each region against its
+free area at the floorplan of run jicin_ec_320_e3narrow, before E3 was
+widened and REGS narrowed (section 7.3).
 
 ======  ===================  ==================================  =======
 Region  Boxes (x0 y0 x1 y1)  Contents                            Density
@@ -90,14 +94,14 @@ E1      0.00 0.71 0.30 1.00  engine 1, north_sum, masks 0 and 1  50.0%
         0.13 0.62 0.30 0.71
 E2      0.00 0.28 0.24 0.60  engine 2, west_sum, mask 2          55.8%
         0.00 0.60 0.12 0.70
-E3      0.26 0.00 0.57 0.25  engine 3, south_transport           64.6%
+E3      0.22 0.00 0.57 0.25  engine 3, south_transport           64.6%
 E4      0.70 0.00 1.00 0.24  engine 4, south_sum, masks 3 and 4  43.1%
         0.87 0.24 1.00 0.58
 HUB     0.26 0.26 0.85 0.60  reference buffer, interpolator,     55.8%
         0.30 0.60 0.63 0.65  loop, sequencer, both FIFOs
         0.59 0.00 0.68 0.26
 OUT     0.00 0.00 0.11 0.26  rest of the adder tree, residual    39.1%
-REGS    0.13 0.00 0.25 0.20  registers                           30.2%
+REGS    0.13 0.00 0.21 0.20  registers                           30.2%
 ======  ===================  ==================================  =======
 
 Every macro is placed against the outer boundary of its region, R0 or MY,
@@ -133,7 +137,7 @@ registers. Each tap carries its own regional gate, and no gate is cloned.
 The tap of E4 lies beyond the neck, so its branch crosses the neck from the
 buffer at the centre of the taps' bounding box.
 
-The taps and the neck buffer were placed as follows.
+The taps and the neck buffer of run e3narrow were placed as follows.
 
 =======  ==============  ======================
 Tap      Place (um)      Gate
@@ -149,7 +153,8 @@ free     (76.1, 17.5)    none (ungated registers)
 neck     (66.1, 42.5)    trunk buffer
 =======  ==============  ======================
 
-The clock report of the final layout gives the insertion delay and skew at
+The clock report of the final layout of run e3narrow (section 8.2 gives
+that of run step1g) gives the insertion delay and skew at
 each corner over 4,888 register sinks, 16 SRAM clock pins and 14 spare
 flops. The limits are 350 ps and 80 ps at SS.
 
@@ -165,30 +170,32 @@ FF      141.9 to 156.9    15.0
 =============
 
 Each region has at least two clusters of 12 cells and one for each clock
-that its flops use, and the hub has four. A clock counts for a region when
-it serves at least 5% of the flops that the region's cell patterns name.
-Below that share the hub's FIFO read sides (80 of 2,069 flops on the
-interface branch) take no spare flop, which keeps the 384-tap result
-unchanged. The 18 clusters hold 216 cells, 0.75% of the 28,942 placed cells
-and 0.63% of the 34,051 final cells.
+that the flops named by its cell patterns use (``SPARE_CLOCK_SHARE`` of 0
+for the derivative). The hub's five clocks include the interface branch,
+which its FIFO read sides use (80 of 2,069 flops). The first runs took a
+clock only above 5% of a region's flops, the share that keeps the 384-tap
+layout of release 3.0 as it is, and left the hub without an interface spare
+flop, which the spare check then failed ("region HUB holds 168 flops on
+iface and no spare flop on that clock"). The 19 clusters hold 228 cells,
+0.79% of the 28,957 placed cells and 0.67% of the 33,893 final cells.
 
 The clocks of the spare flops by region are listed below.
 
-======  ========  ================================
+======  ========  ==========================================
 Region  Clusters  Spare flop clocks
-======  ========  ================================
+======  ========  ==========================================
 E0      2         engine 0, engine 0
 E1      2         engine 1, interface
 E2      2         engine 2, interface
 E3      2         engine 3, interface
 E4      2         engine 4, interface
-HUB     4         ungated, hub, rx_clk, tx_clk
+HUB     5         ungated, hub, interface, rx_clk, tx_clk
 OUT     2         interface, interface
 REGS    2         axi_clk, axi_clk
-======  ========  ================================
+======  ========  ==========================================
 
-The committed map is doc/generated/spare_map_320.csv, and the spare check
-passes on the final layout with the derivative's regions.
+The committed map is doc/generated/jicin_ec_320_spare_map.csv, written from
+the final DEF of run jicin_ec_320_step1.
 
 6 Scan
 ======
@@ -208,7 +215,7 @@ The shift simulation of the final netlist passes.
 Setup is the worst of both modes at SS and hold at FF. The cell count and
 area leave out the taps, fill cells and macros. Overflow is that of the
 first global route, with the count after the repair on global routes in
-parentheses.
+parentheses. The first table is run jicin_ec_320_e3narrow (``42d122f``).
 
 =========  ========  ========  ========  ========  ===  ======  =========
 Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Cells   Area (um2)
@@ -226,6 +233,23 @@ the placed layout failed 339 endpoints, most of them in the engine
 multipliers (126, worst -194.0 ps) and the coefficient update (100). After
 the tree every class met. The final layout fills 62.7% of the L with
 macros.
+
+The final run jicin_ec_320_step1 (``26e4075``) differs from it by the hub's
+fifth spare cluster (section 5) and the wider E3 (section 7.3). Run
+jicin_ec_320_hub5 (``cf47785``) had the fifth cluster alone.
+
+=========  =====================  =====================
+Stage      hub5 WNS / hold (ps)   step1 WNS / hold (ps)
+=========  =====================  =====================
+place      -192.1 / +20.2         -172.4 / +21.1
+clock      +30.7 / +10.0          +29.8 / +10.1
+route      +28.3 / +10.0          +22.6 / +10.1
+eco        +32.4 / +11.0          +26.4 / +11.7
+=========  =====================  =====================
+
+Run step1 has 3 overflowed edges after global routing (6 after the repair,
+rerouted), 0 router violations, 28,957 placed cells (4,586.9 um2) and
+33,893 final cells (5,022.3 um2).
 
 7.2 E3 east of its macro
 ------------------------
@@ -254,20 +278,95 @@ Final cells                34,071      34,051
 Final area (um2)           5,039.7     5,053.2
 =========================  ==========  ==========
 
+7.3 E3 flops in REGS
+--------------------
+
+On run hub5 the spare check failed with "region REGS holds 11 flops on
+engine3 and no spare flop on that clock". Fifteen flops of E3 stood inside
+the REGS box at 0.23 to 0.25 of the width: the hand-over register from E2
+(``hand_in_q``) and the history write path, which are pulled west towards
+E2 and towards the pins of E3's history macro, whose pins face west (MY at
+x = 38.88 um). E3 held 492 of its 522 flops at 64.6% density. E3 was
+widened west to 0.22 of the width and REGS, at 30.2% density, narrowed to
+0.21. Placed with these boxes, E3 holds all its flops and REGS only axi_clk
+flops, and the placed WNS went from -192.1 to -172.4 ps. The final WNS went
+from +32.4 to +26.4 ps.
+
+7.4 Grid at the east edge
+-------------------------
+
+The whole sign-off of run step1 failed the static drop on VSS at the
+history macro of E4: "fail drop/VSS: 3.03 % (at most 3), 21.2 mV at
+g_engine[4].u_engine.u_hist.u_macro (125.683, 30.816)". Every other macro
+stayed at 11.8 mV or less on VSS, and VDD reached 1.94%. The upper straps
+(M7 to M9) come in pairs at an 8 um pitch, kept 0.8 um in from the west
+edge. On the derivative's 133.056 um width that margin pushed the last
+pair 0.37 um past the east edge, so it was dropped, and the east-most
+7.6 um, where that macro stands against the edge, had no upper strap. The
+grid script now centres the pairs with the margin that is left (0.43 um at
+each end) wherever the 0.8 um margin would drop the last pair. The 384-tap
+block keeps its offsets (its floorplan DEF is byte-identical to layout c4).
+Run jicin_ec_320_step1g is step1 with the restored pair (M9 at 128.4 and
+131.0 um): placement and the tree are unchanged, and the final WNS is
++24.7 ps at SS with +10.5 ps hold at FF.
+
 8 Checks
 ========
 
-The layout check passes on the placed and on the final layout, and its
-case with a pin on the wrong edge fails as expected. The clock, enable slack,
-SLVT (10.08%) and spare checks pass on the final layout, and so does the
-shift simulation. The sign-off groups below were run on the final layout
-with ``--only`` and passed, with a setup slack of 49.5 ps and a hold slack
-of 9.5 ps. The drc deck ran on 36 of the die's 126 windows.
+8.1 Sign-off
+------------
 
-- slack, electrical, clocks, sdc, constrained, exceptions and corners
-- placement, grid, macros, routing, parasitics, structure, drc and lvs
-- size, equiv, rtl and crossings
-- antenna does not apply, because the kit has no antenna rules
+``signoff run signoff/jicin_ec_320.toml -j 8`` was run in full on run
+step1 (final DEF sha256 10a59153...). Its verdict line was::
+
+   SIGNOFF FAIL jicin_ec_320 (not signed off): 28 passed; failed: ir, record;
+   not applicable: frozen, antenna, rebuilt, levels
+
+The failing items by class, with their cause:
+
+- Power grid, ``ir``: VSS drop 3.03% at the history macro of E4, from the
+  strap pair that the grid dropped at the east edge (section 7.4).
+- Project, ``record``: "runs/signoff.csv has no row for jicin_ec_320: run
+  once with --record, and commit it". The derivative had no recorded
+  figures yet, so this run was made without ``--record`` on purpose.
+
+Every other item passed: timing (slack 42 of 42, setup +39.2 ps and hold
++11.0 ps, clocks, corners, constrained, exceptions, sdc, electrical), the
+layout (placement, grid structure, macros, routing, parasitics), decks
+(drc on its windows, lvs), logic (equiv, rtl, structure, crossings) and
+function (design, bench, gatesim, coverage, mutants, faults 15 of 15),
+size, power (75.2 mW) and the goals. Antenna, frozen, rebuilt and levels
+do not apply. An earlier whole run on run hub5 was stopped after 14 items
+had passed, because its layout was replaced (section 7.3). The result of
+the whole run on run step1g is given in section 8.3.
+
+8.2 Own checks
+--------------
+
+``make checks BLOCK=jicin_ec_320 SPEED_GRADE=1`` passed every own check on
+the final layout of run step1g, and ``make test-checks test-design-checks``
+saw each of its ten failing cases fail with the expected line. The counts
+that the checks expect (five engines, seven gates, 11 macros, 16 SRAM clock
+pins, eight regions, eight chains) come from design_320.json, the regions
+file and the chain plan.
+
+===============================  ==========================================
+Check                            Run step1g
+===============================  ==========================================
+Clock report, SS                 247.1 to 274.6 ps, skew 27.5 ps over the
+                                 block, at most 5.4 ps in a region
+Clock report, TT and FF          180.3 to 201.8 ps (21.5), 142.9 to 160.9
+                                 ps (18.0)
+Gates on the trunk               7 of 7, no copies
+Enable slack, 7 gates            setup >= +623.5 ps, hold >= +81.9 ps in
+                                 func and shift at SS and FF
+SLVT share                       9.53% of 33,902 cells
+Layout and utilization           pass, start of the L 53.56%, chains of
+                                 971 (four), 972, 151, 248 and 131 flops
+Spares                           pass against the map, 19 clusters
+Scan shift                       all eight chains
+Four-state reset                 pass at five engines
+===============================  ==========================================
 
 The floorplan compares the engine count of the synthesized netlist with
 ``EC_ENGINES`` of the design file, six where it is absent. Run on the
@@ -277,18 +376,45 @@ a copy of the synthesized netlist, with the derivative's settings and
 "engines: the netlist has 5, design.json asks for 6". With
 design_320.json the same run passed.
 
-The following items are unmet or were not run.
+8.3 Sign-off of run step1g
+--------------------------
 
-- ``ir`` and ``power`` failed because they could not run. Their activity
-  comes from the workload on the final netlist, and that test fails on the
-  derivative (ID reads 0x4A45_0505, the model expects 0x4A45_0605), so the
-  bench and model do not serve five engines yet. The 3% limit per rail is
-  therefore unchecked. A static analysis in the layout tool at an input
-  activity of 0.2, with its default feed points, reads 2.48% on VDD and 4.78%
-  on VSS at 113 mW, where layout c4 of release 3.0 reads 3.15% and 6.23% at
-  135 mW by the same method. This only compares the two grids and is not the
-  sign-off figure.
-- The full sign-off and its bench-based items were not run, nor was the
-  reset check of the derivative.
-- The spare check is given the derivative's regions by ``SPARE_REGIONS``,
-  because its built-in list names the six engines of the 384-tap block.
+``signoff run signoff/jicin_ec_320.toml -j 8 --record`` was run in full on
+run step1g (final DEF sha256 7ea001e3..., about 22 minutes) and wrote the
+derivative's 14 figures to runs/signoff.csv. Its verdict line was::
+
+   SIGNOFF PASS jicin_ec_320: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+Some lines of its report follow.
+
+::
+
+   PASS  slack        42 of 42 items passed, 217 s
+   PASS  ir           2 of 2 items passed, 933 s
+   PASS  mutants      2 of 2 items passed, 1100 s
+           note: survivor 92 (control): rtl/jicin_ec.sv:518: core_rst_sync_n stuck at 1 ...
+   PASS  faults       15 of 15 items passed
+   figures: ... power_mw=75.193 period_ns=0.94118 setup_slack_ns=0.035512 hold_slack_ns=0.009745 ...
+
+Setup is met by +35.5 ps and hold by +9.7 ps over both modes and all
+corners. The static drop is 1.94% on VDD and 2.96% on VSS. The worst VSS
+node is still the history macro of E4 (20.8 mV, against 21.2 mV before the
+east pair was restored), about twice that of any other macro, while its VDD
+drop is about 5 mV. The restored pair explains only 0.4 mV of it, so the
+cause of the rest is not yet known. It passes with 0.04% of margin, which
+step 2 must widen. Coverage is 99.2% of lines and 99.1% of branches, the
+mutants 30 of 30 and 19 of 20 (survivor 92, the clear-write reset of the
+pending list), and the fifteen planted faults fail at five engines.
+
+8.4 Not checked
+---------------
+
+- The die goal of the derivative is not yet in its locked limits, so the
+  goals item judged only the throughput.
+- The SRAM views are typical only, so the macro paths, the macro power and
+  the drop are estimates, as for the 384-tap block.
+- The derivative was laid out and judged at grade 1 only; grade 2 is not
+  offered for it.
+- No hand-off views were written for the derivative; they belong to
+  release 4.0.

@@ -401,9 +401,15 @@ Setup is met by +35.5 ps and hold by +9.7 ps over both modes and all
 corners. The static drop is 1.94% on VDD and 2.96% on VSS. The worst VSS
 node is still the history macro of E4 (20.8 mV, against 21.2 mV before the
 east pair was restored), about twice that of any other macro, while its VDD
-drop is about 5 mV. The restored pair explains only 0.4 mV of it, so the
-cause of the rest is not yet known. It passes with 0.04% of margin, which
-step 2 must widen. Coverage is 99.2% of lines and 99.1% of branches, the
+drop is about 5 mV. The restored pair explains only 0.4 mV of it. The
+rest comes from the horizontal M8 straps: the macro spans y = 28.08 to
+34.08 um, and the VSS straps of the 8 um pitch are centred at 26.98 and
+34.98 um (1.6 um wide), so neither crosses it, while the VDD strap at
+29.58 um does. Its VSS reaches M8 only where the M7 straps of its macro
+grid, which end at the 1 um halo, overlap those two straps. The check
+passes with 0.04% of margin. Step 2 can move the macro one row group
+(2.16 um) down so that a VSS strap crosses it, or let the macro grid
+reach the next strap of each net. Coverage is 99.2% of lines and 99.1% of branches, the
 mutants 30 of 30 and 19 of 20 (survivor 92, the clear-write reset of the
 pending list), and the fifteen planted faults fail at five engines.
 

@@ -230,3 +230,40 @@ through the bench at both grades.
                     captured at the period start passes every run.          step word comes from the settings captured at the       on the RTL of run grade2_closure (c4)
                                                                             period start.
    =====  ========  ======================================================  ======================================================  ==========================================
+
+The seventh table lists the findings on the plan of the 320-tap derivative,
+the release 3.0 RTL with five engines on its own outline (specification,
+section 15). Its runs are recorded in the run record "Layout of the 320-tap
+derivative".
+
+.. table:: 320-tap derivative review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-32  high      The size estimate counted each engine's macros twice    The outline is sized from the derivative's own          synthesis of the derivative (27,910 cells,
+                    (the first synthesis areas hold them at their Liberty   synthesis at grade 1: about 488 um2 of cells and 190    5,232.2 um2); layout check of run
+                    area), so the plan's 5,380 um2 on a 10,150 um2 L would  um2 of macros an engine, the box taken from the         jicin_ec_320_step1g: start 53.56% of a
+                    start at 54.1 to 54.5%, at or over the band.            measured area.                                          10,137.0 um2 L
+   DR-33  high      The top's ENGINES = 6 takes no define, and synthesis,   One RTL edit takes the ENGINES default from the define  384-tap bench at both grades and faults 15
+                    equivalence and the bench read design.json alone, so    EC_ENGINES, six without it. Synthesis, equivalence,     of 15 at both grades; the 384-tap final
+                    the derivative's first synthesis, its proof and its     both benches, the scan and reset simulations and the    DEF at the head equal to layout c4;
+                    own checks would all be of six engines and report 8 of  own checks take the block's design file and define,     floorplan fails on a five-engine netlist
+                    8 gates.                                                and the floorplan compares the netlist's engine count   with design.json; own checks of run
+                                                                            with it.                                                jicin_ec_320_step1g (seven gates)
+   DR-34  high      The bench, model and generator were written for six     The ID, SPAN reset, clamps and tables follow the        bench of the derivative, 12 of 12 in both
+                    engines: the ID literal 0x4A45_0605 at every case       engine count; the model and generator take it beside    simulators; 384-tap bench unchanged
+                    load, a SPAN table that reads 6 back, the model's       the grade; the five-engine cases end within 320 taps;   against the locked vectors; faults 15 of
+                    fixed ENGINES and echo profiles over 384 taps. The      added stimulus goes into sessions of existing runs.     15 at five engines with no new session
+                    design already has twelve runs, so no run can be added
+                    for a missed fault.
+   DR-35  medium    The spare script gave an interface spare flop to E1 to  Each region's spare clocks come from the flops named    spare check of run jicin_ec_320_step1g,
+                    E(n-2), which at five engines leaves E4, which holds    in it, and the check takes its regions from the design  and its case spare_clock_short (E4's
+                    the level-1 adder of E3 and E4, without one, and the    and fails on a region whose flops use a clock (8 flops  interface spare moved to the engine clock)
+                    spare check passes because its map follows the same     or more) with no spare flop on it.                      failing; the 384-tap hub's interface
+                    rule. The check also named nine regions.                                                                        branch stands waived (release 3.0 layout)
+   DR-36  medium    make ci takes 15.4 minutes for the 384-tap block, and   The two blocks' steps run as two lanes side by side.    CI on a clean clone of 084c312: 21 of 21
+                    the derivative repeats about nine of its steps, about                                                           steps in 13 min
+                    25 to 28 minutes in series, over the 20 minutes aimed
+                    at.
+   =====  ========  ======================================================  ======================================================  ==========================================

@@ -59,19 +59,70 @@ releases 1.0 to 2.1 are in their run records (runs/release_*.rst).
 | Planted faults | each fails the bench | not run | 15 of 15 | 15 of 15 | sign-off faults |
 | Power (workload, TT) | | 89.9 mW, 69.0 mW in the macros | 89.0 mW, 68.9 mW in the macros | 99.3 mW, 76.9 mW in the macros | sign-off power |
 
+### 320-tap derivative (work in progress)
+
+The derivative jicin_ec_320 is the release 3.0 RTL with five engines (320
+taps, 11 macros, seven gates) on its own outline of 133.056 x 88.560 um,
+judged at grade 1 by signoff/jicin_ec_320.toml. It is step 1 of release 4.0
+and is not released. Its picture is doc/images/jicin_ec_320_layout.png. The
+table gives its targets against run jicin_ec_320_step1g (`13493c6`, final
+DEF sha256 7ea001e3...) of runs/jicin_ec_320_layout.rst, with the sign-off
+figures of its whole run (with `--record`, about 22 min at `-j 8`) and the own checks of `make checks
+BLOCK=jicin_ec_320`.
+
+| Target | Specification | Derivative, run step1g | Check |
+|---|---|---|---|
+| Setup, worst of both modes and corners | >= 0 ps | +35.5 ps | sign-off slack |
+| Hold, worst of both modes and corners | >= 0 ps | +9.7 ps | sign-off slack |
+| core_clk insertion delay | <= 350 ps | 247.1 to 274.6 ps at SS | own clock report |
+| core_clk skew | <= 80 ps | 27.5 ps over the block, 5.4 ps in a region | own clock report |
+| Gates on the trunk | all, none cloned | 7 of 7, no copies | own clock report |
+| Enable slack, 7 gates, both modes, SS and FF | >= 0 ps | setup >= +623.5 ps, hold >= +81.9 ps | own enable check |
+| SLVT share | <= 25% | 9.53% | own SLVT check |
+| Utilization of the L | 53 +- 1% at the start | 53.56% of 10,137.0 um2 | own layout check |
+| Die area | goal not yet locked | 11,783.4 um2 | sign-off figures |
+| Static IR drop | <= 3% per rail | 1.94% VDD, 2.96% VSS (20.8 mV at the history macro of E4) | sign-off ir |
+| Throughput | <= 33 cycles per sample | 33.0 | bench, sign-off goals |
+| Cells | ceiling 100,000 | 27,910 synthesized, 33,902 final | sign-off size |
+| Spare cells | 0.5 to 1%, >= 2 clusters a region | 19 clusters, 228 cells, every clock of a region's flops | own spare check |
+| Coverage, mutants, faults | 90%; 26 of 30, 14 of 20; each fails the bench | 99.2% lines, 99.1% branches; 30 of 30, 19 of 20; 15 of 15 | sign-off |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS jicin_ec_320: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (with --record) | signoff run |
+
 ## Status
 
 Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off at their release
 commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`). Release
 3.0 is the current release, at both speed grades, and replaces 2.1 as a
 drop-in (same outline, pins, pin order and LEF size). Their records are
-runs/release_1_0.rst to runs/release_3_0.rst. The commits after `ee3f685`
-add documents, records and the run table only. The RTL, model, bench and the
-cases of both grades read 0x4A45_0605. The lock holds the limits of every
+runs/release_1_0.rst to runs/release_3_0.rst. After `ee3f685` the head
+adds the 320-tap derivative (below) with one RTL edit, the top's engine
+count from the define `EC_ENGINES` of the design file (six without it), and
+a flow, bench, model and own checks that follow the engine count. The
+384-tap block built at the head gives the final DEF of release 3.0 byte for
+byte (sha256 b80419d8..., `make final` at `9647504`; at `cf47785` the
+floorplan was built again, byte-identical, so no later stage changed), and
+its bench passes 12 of 12 at both grades against the locked
+vectors. The RTL, model, bench and the cases of both grades read
+0x4A45_0605. The lock holds the limits of every
 configuration (grade 1, grade 2 and the derivative jicin_ec_320) and the
 case vectors of both grades (tests/cases/*.hex, tests/cases/sg2/*.hex); the
 bench (tb/) left the lock after release 3.0. `signoff lock` passes.
 
+- 320-tap derivative, step 1 (runs/jicin_ec_320_layout.rst): the five-engine
+  cases (tests/cases/e5), design file and configuration, the first
+  synthesis at grade 1 (27,910 cells, 5,232.2 um2 with the macros at their
+  Liberty area), an outline of 133.056 x 88.560 um sized from it (L of
+  10,137.0 um2, start 53.56%), and a layout to GDS (run
+  jicin_ec_320_step1g, `13493c6`). Its whole sign-off with `--record`
+  gave `SIGNOFF PASS jicin_ec_320: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, record`, and every own check passed on it with
+  each failing case failing as expected. The first whole run, on run
+  jicin_ec_320_step1, failed `ir` (VSS 3.03% at E4's history macro, with
+  the grid's east strap pair dropped) and `record` (no row yet). The
+  bench passes 12 of 12 at five engines in Verilator and in the simulator,
+  with reset-x. For the 384-tap block at the head, the bench passes 12 of 12
+  at both grades in both simulators, reset-x at both grades, the fifteen
+  faults fail at both grades, and the final DEF equals release 3.0's.
 - Release 3.0: on a clean clone of `ee3f685`, `make signoff
   SIGNOFF_FLAGS="--record -j 8" THREADS=8` ended with exit 0 after 56
   minutes, with `SIGNOFF PASS jicin_ec_sg2: 29 passed; not applicable:
@@ -121,7 +172,7 @@ bench (tb/) left the lock after release 3.0. `signoff lock` passes.
 Open items and weaknesses:
 
 - One mutant survives (the reset of engine 2's clear-write register, number
-  93), at both grades. It moves only a macro's address and data pins while
+  93; 92 in the derivative's draw), at both grades and at five engines. It moves only a macro's address and data pins while
   its write enable is low, so no port or register shows it. It is listed in
   signoff/pending with the reason. The mutant bars are met with it.
 - The SRAM macros are fakeram views with typical timing and power only and no
@@ -169,6 +220,17 @@ Open items and weaknesses:
   around a write. The specification now says that an accepted residual
   counts as outstanding until the third core_clk edge after its transfer,
   as the RTL counts it.
+- Derivative: the history macro of E4 has about twice the VSS drop of any
+  other macro (20.8 mV, 2.96% against the 3% limit) with a normal VDD drop,
+  because no M8 VSS strap crosses it (it lies between the straps at 26.98
+  and 34.98 um) and its VSS reaches M8 only at the edges of its macro
+  grid. The check passes with 0.04% of margin; moving the macro one row
+  group or extending the macro grid is left to step 2. Its die goal is not yet in the locked
+  limits. No hand-off views are written for it yet (release 4.0).
+- The spare check now asks for a spare flop of every clock that serves 8 or
+  more flops placed in a region. Release 3.0's hub holds 173 flops of the
+  interface branch and no spare flop on it, so the 384-tap block carries a
+  written waiver (HUB:iface) in the Makefile; the derivative's hub has one.
 - The four reset rows of the timing exceptions lie inside one clock and
   rest on the synchronizers' structure and on bench runs, with no formal
   proof (integration notes, section 4).
@@ -183,13 +245,13 @@ Open items and weaknesses:
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |
 | model/ | bit-exact reference model with each grade's timeline, echo scenario generator and vector generator |
-| tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, and the failing cases of the project's own checks |
+| tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, tests/cases/e5 those of the five-engine derivative (grade 1), and the failing cases of the project's own checks |
 | tests/faults/ | planted RTL faults that the bench must catch, and the script that runs them |
 | constraints/ | SDC by mode (func, shift), with the grade's periods and budgets |
-| flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports |
+| flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports; flow/jicin_ec_320.mk and flow/regions_320.cfg hold the derivative's settings and regions |
 | tools/ | tool commands, the synthesis script and notes on the tools and their versions |
-| signoff/ | sign-off configurations of grade 1 (jicin_ec.toml) and grade 2 (jicin_ec_sg2.toml), the shared settings, the locked limits and the pending list |
-| design.json, design_sg2.json | design files of grade 1 and grade 2 (periods and cases) |
+| signoff/ | sign-off configurations of grade 1 (jicin_ec.toml), grade 2 (jicin_ec_sg2.toml) and the derivative (jicin_ec_320.toml), the shared settings, the planted faults, the locked limits and the pending list |
+| design.json, design_sg2.json, design_320.json | design files of grade 1 and grade 2 (periods and cases), and of the derivative (grade 1, `EC_ENGINES` 5) |
 | runs/ | run table, sign-off figures and records |
 
 ## Building and testing
@@ -203,13 +265,15 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, failing cases of the own checks (12 of 12 steps in 15.4 min on a clean clone of `249c9fb` with an empty HOME) |
-| `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2; `make bench-sim` in the simulator) |
+| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks (21 of 21 steps in 13 min on a clean clone of `084c312` with an empty HOME, the two lanes side by side) |
+| `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |
-| `tests/faults/run_faults.sh` | each planted fault through the twelve bench runs at both grades, with its failing runs and first message (about 30 min) |
+| `tests/faults/run_faults.sh` | each planted fault through the twelve bench runs at both grades, with its failing runs and first message (about 30 min; `ENGINES=5` for the derivative at grade 1) |
 | `make final` | every stage to GDS under build/flow, with the grade-2 constraints (`LAYOUT_GRADE=1` for grade 1's) |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off of both configurations on that layout (each with the planted faults), the own checks at both grades and their failing cases |
+| `make signoff` | a clean rebuild of the 384-tap block to GDS, the whole sign-off of both configurations on that layout (each with the planted faults), the own checks at both grades and their failing cases |
+| `make signoff-320` | the same for the derivative: a clean rebuild under build/flow_320, `signoff run signoff/jicin_ec_320.toml`, its own checks and their failing cases |
+| `make final BLOCK=jicin_ec_320` | every stage of the derivative to GDS under build/flow_320, with grade 1's constraints; `BLOCK=jicin_ec_320` serves every layout, check and document target |
 | `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2) |
 | `make test-checks test-design-checks` | failing cases of the own checks; the second set is written from the block's final layout and reports after `make checks`, and shows that each check takes its counts from the design file (`BLOCK=jicin_ec_320` for the derivative) |
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |

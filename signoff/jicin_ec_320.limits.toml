@@ -1,6 +1,6 @@
 # Jicin-EC 320-tap derivative sign-off limits, from the specification:
-# five engines, eleven macros, grade 1 clocks and budgets; the die goal is
-# added once the first synthesis has measured the area
+# five engines, eleven macros, grade 1 clocks and budgets, and the outline
+# sized from the derivative's own synthesis
 kind = "block"
 kit = "asap7"
 cells = 100000                     # ceiling: twice the 50,000 estimated for five engines
@@ -122,3 +122,12 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 33
+
+# Outline from 53% starting utilization of the L. The five-engine netlist
+# with its spare cells holds about 5,430 um2 of cells and macros, which gives
+# an L of about 10,140 um2 and a box of about 11,780 um2 on the grid of whole
+# row and site groups. The bound allows a few site groups more, not a row
+# group (that would start the L below 52%).
+[[goal]]
+figure = "die_area_um2"
+max = 11900

@@ -49,6 +49,10 @@ NOTCH_HEIGHT     := 0.40
 PIN_ORDER        := flow/pin_order.cfg
 MACRO_COUNT      := 13
 
+# Release 3.0 places its macros by region alone. The derivative holds every
+# macro on an M8 strap of each net (flow/floorplan.tcl).
+MACRO_ON_STRAPS  := 0
+
 REGIONS          := flow/regions.cfg
 
 # Spare clusters of 12 cells, about 0.7 % of the placed cells, kept 2 um
@@ -106,7 +110,7 @@ include flow/$(BLOCK).mk
 endif
 
 export DESIGN_TOP DESIGN_FILE PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
-       DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y PIN_ORDER SPARE_CLUSTERS SPARE_HALO SPARE_CLOCK_SHARE \
+       DONT_USE_CELLS DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y MACRO_ON_STRAPS PIN_ORDER SPARE_CLUSTERS SPARE_HALO SPARE_CLOCK_SHARE \
        SCAN_CHAINS SCAN_EXCLUDE SCAN_BUFFER SCAN_FANOUT REGIONS PLACE_DENSITY \
        CLOCK_TRUNK_CELL CLOCK_TAP_CELL CLOCK_DELAY_CELL CLOCK_TREE_CELLS CLOCK_TREE_SKEW \
        CLOCK_TREE_SLEW CLOCK_DELAY_STEP CLOCK_INSERTION_LIMIT PORT_HOLD_CELL PORT_HOLD_SETUP_RESERVE \
@@ -136,7 +140,7 @@ $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_RUN) grade $(LAYOUT_GRADE))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(LAYOUT_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(SPARE_CLUSTERS) $(SPARE_HALO) $(SPARE_CLOCK_SHARE) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/regions.tcl flow/spares.tcl flow/pdn.tcl $(PIN_ORDER) $(REGIONS) $(SDC_FILES),grade $(LAYOUT_GRADE) $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_X) $(NOTCH_Y) $(MACRO_ON_STRAPS) $(SPARE_CLUSTERS) $(SPARE_HALO) $(SPARE_CLOCK_SHARE) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.def flow/setup.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SCAN_EXCLUDE) $(SCAN_BUFFER) $(SCAN_FANOUT))
@@ -373,6 +377,25 @@ spare-check-placed: $(BUILD_DIR)/4_place.odb
 	$(call SPARE_CHECK,$(BUILD_DIR)/4_place.def) --chains $(BUILD_DIR)/3_scan.chains 2>&1 \
 	  | tee $(BUILD_DIR)/spare_check_placed.log; exit $${PIPESTATUS[0]}
 
+# ----------------------------------------------------------------------------
+# Macro straps
+# ----------------------------------------------------------------------------
+# The table of M8 straps over each macro is written from the floorplan DEF.
+# A block that keeps its macros on the straps checks its final DEF as well.
+MACRO_STRAPS      ?= doc/generated/$(if $(filter jicin_ec,$(BLOCK)),macro_straps.rst,$(BLOCK)_macro_straps.rst)
+MACRO_STRAPS_CHECK = python3 flow/macro_straps.py $(1) --platform $(PLATFORM_DIR) --require
+
+.PHONY: macro-straps macro-straps-check
+
+macro-straps: $(BUILD_DIR)/2_floorplan.odb
+	python3 flow/macro_straps.py $(BUILD_DIR)/2_floorplan.def --platform $(PLATFORM_DIR) \
+	  --output $(MACRO_STRAPS) --layout "$(DOC_LAYOUT)"
+	git diff --stat -- $(MACRO_STRAPS)
+
+macro-straps-check: $(BUILD_DIR)/7_final.odb
+	$(call MACRO_STRAPS_CHECK,$(BUILD_DIR)/7_final.def) 2>&1 | tee $(BUILD_DIR)/macro_straps.log; \
+	  exit $${PIPESTATUS[0]}
+
 check-final: $(BUILD_DIR)/7_final.odb
 	$(LAYOUT_CHECK) --placed $(BUILD_DIR)/7_final.def 2>&1 | tee $(BUILD_DIR)/check_final.log; exit $${PIPESTATUS[0]}
 
@@ -380,7 +403,8 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_STAGE=7_final
 
 # Each check runs even when one before it fails, and make then fails.
-FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x
+FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x \
+                     $(if $(filter 1,$(MACRO_ON_STRAPS)),macro-straps-check)
 
 checks:
 	status=0; for check in $(FINAL_CHECKS); do $(MAKE) $$check BENCH_GRADE=$(SPEED_GRADE) || status=1; done; exit $$status
@@ -433,6 +457,13 @@ test-design-checks: $(BUILD_DIR)/7_final.odb
 	python3 flow/spare_map.py $(DESIGN_CASES)/spare_clock_short.def --platform $(PLATFORM_DIR) \
 	  --output $(DESIGN_CASES)/spare_clock_short.csv --design $(DESIGN_FILE) --regions $(REGIONS)
 	$(call expect_failure,spare_clock_short,$(call SPARE_CHECK,$(DESIGN_CASES)/spare_clock_short.def,$(DESIGN_CASES)/spare_clock_short.csv))
+ifeq ($(MACRO_ON_STRAPS),1)
+	python3 tests/cases/macro_off_straps/lift_macro.py $(BUILD_DIR)/7_final.def \
+	  $(DESIGN_CASES)/macro_off_straps.def $(DESIGN_FILE)
+	$(call expect_failure,macro_off_straps,$(call MACRO_STRAPS_CHECK,$(DESIGN_CASES)/macro_off_straps.def))
+else
+	@echo "macro_off_straps: not run, $(BLOCK) places its macros by region alone (MACRO_ON_STRAPS=0)"
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off

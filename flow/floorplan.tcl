@@ -166,15 +166,72 @@ proc macro_size {name} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# The M8 straps run in pairs at an 8 um pitch, VSS first, from the offset
+# that pdn.tcl gives them. With MACRO_ON_STRAPS set, every macro holds the
+# whole width of one M8 strap of each net, so that its own M7 straps drop
+# full via arrays on both. A macro that misses one moves by whole row groups
+# to the nearest place that holds both, and put_macro returns the move.
+proc centred_offset {length} {
+  set spare [expr {fmod($length - 4.2, 8.0)}]
+  if {$spare >= 1.6} {
+    return [expr {0.8 + $spare / 2.0}]
+  }
+  expr {$spare / 2.0}
+}
+
+proc holds_straps {y macro_h} {
+  global height
+  set first [centred_offset $height]
+  foreach centre_offset {0.0 2.6} {
+    set held 0
+    for {set centre [expr {$first + $centre_offset}]} {$centre < $height} {set centre [expr {$centre + 8.0}]} {
+      if {$centre - 0.8 >= $y - 1e-6 && $centre + 0.8 <= $y + $macro_h + 1e-6} { set held 1 }
+    }
+    if {!$held} { return 0 }
+  }
+  return 1
+}
+
+set placed_macros {}
+proc clear_of_macros {x y macro_w macro_h} {
+  global placed_macros
+  foreach box $placed_macros {
+    lassign $box x1 y1 x2 y2
+    if {$x < $x2 + 1.0 && $x + $macro_w > $x1 - 1.0 && $y < $y2 + 1.0 && $y + $macro_h > $y1 - 1.0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc put_macro {name x y orient} {
-  global width height
+  global width height placed_macros
   lassign [macro_size $name] macro_w macro_h
   set x [snap [expr {min(max($x, 0.0), $width - $macro_w)}] 0.432]
   set y [snap [expr {min(max($y, 0.0), $height - $macro_h)}] 2.16]
   if {$x + $macro_w > $width}   { set x [expr {$x - 0.432}] }
   if {$y + $macro_h > $height}  { set y [expr {$y - 2.16}] }
+  set move 0.0
+  if {$::env(MACRO_ON_STRAPS)} {
+    set found 0
+    foreach steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set trial [expr {$y + $steps * 2.16}]
+      if {$trial < -1e-6 || $trial + $macro_h > $height + 1e-6} continue
+      if {![clear_of_macros $x $trial $macro_w $macro_h]} continue
+      if {[holds_straps $trial $macro_h]} {
+        set move [expr {$steps * 2.16}]
+        set y $trial
+        set found 1
+        break
+      }
+    }
+    if {!$found} { error "macro $name: no place within six row groups holds an M8 strap of each net" }
+    if {$move != 0.0} { puts [format "Macro %s moved %+.2f um onto the straps" $name $move] }
+  }
+  lappend placed_macros [list $x $y [expr {$x + $macro_w}] [expr {$y + $macro_h}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  return $move
 }
 
 # Engines along the north or south edge put their two macros side by side,
@@ -200,8 +257,8 @@ proc place_engine {engine side centre} {
       set orient [expr {$side eq "west" ? "MY" : "R0"}]
       set hist_x [expr {$side eq "west" ? 0 : $width - $hist_w}]
       set coef_x [expr {$side eq "west" ? 0 : $width - $coef_w}]
-      put_macro $hist $hist_x [expr {$cy + 1.0}] $orient
-      put_macro $coef $coef_x [expr {$cy - 1.0 - $coef_h}] $orient
+      set move [put_macro $hist $hist_x [expr {$cy + 1.0}] $orient]
+      put_macro $coef $coef_x [expr {$cy - 1.0 - $coef_h + $move}] $orient
     }
   }
 }

@@ -18,6 +18,11 @@ NOTCH_X          := 86.508
 NOTCH_Y          := 53.190
 MACRO_COUNT      := 11
 
+# Every macro holds the whole width of an M8 strap of each net. At step 1
+# E4's history macro sat between two VSS straps and took twice the drop of
+# any other macro.
+MACRO_ON_STRAPS  := 1
+
 REGIONS          := flow/regions_320.cfg
 
 # Spare clusters at the least that the regions' clocks ask for. Every clock

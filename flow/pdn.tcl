@@ -18,16 +18,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # last pair at the north and east edges fits. A pair that does not fit is
 # dropped, which leaves the macros along that edge without an M7 to M9
 # strap, so where the 0.8 um would push the last pair out, the pairs are
-# centred with the margin that is left at both ends.
+# centred with the margin that is left at both ends (centred_offset, in
+# floorplan.tcl, which places the macros on these straps).
 set grid_box [[ord::get_db_block] getDieArea]
 set grid_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-proc centred_offset {length} {
-  set spare [expr {fmod($length - 4.2, 8.0)}]
-  if {$spare >= 1.6} {
-    return [expr {0.8 + $spare / 2.0}]
-  }
-  expr {$spare / 2.0}
-}
 set upper_x [centred_offset [expr {double([$grid_box dx]) / $grid_dbu}]]
 set upper_y [centred_offset [expr {double([$grid_box dy]) / $grid_dbu}]]
 

@@ -552,6 +552,21 @@ signoff-320:
 	status=0; signoff run signoff/jicin_ec_320.toml --out build/signoff/jicin_ec_320 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) checks test-checks test-design-checks BLOCK=jicin_ec_320 SPEED_GRADE=1 || status=1; exit $$status
 
+# Release run: both blocks rebuilt and judged side by side, each at its own
+# pinned thread count (a layout repeats exactly only at a fixed count), eight
+# for the 384-tap block and four for the derivative.
+RELEASE_FLAGS     ?= --record
+
+.PHONY: release
+
+release:
+	mkdir -p build
+	$(MAKE) signoff THREADS=8 SIGNOFF_FLAGS="$(RELEASE_FLAGS) -j 8" > build/release_384.log 2>&1 & block=$$!; \
+	  $(MAKE) signoff-320 THREADS=4 SIGNOFF_FLAGS="$(RELEASE_FLAGS) -j 4" > build/release_320.log 2>&1 & derivative=$$!; \
+	  status=0; wait $$block || status=1; wait $$derivative || status=1; \
+	  grep -h 'SIGNOFF PASS\|SIGNOFF FAIL' build/release_384.log build/release_320.log; \
+	  echo "release: exit $$status"; exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)
 

@@ -4,7 +4,8 @@
 # ============================================================================
 """Compares the timing model of one corner written with each grade's
 constraints, number for number within a tolerance, and checks that every
-minimum_period arc lies within the shortest period given for its clock."""
+minimum_period arc lies within the shortest period given for its clock.
+A block of one grade gives one model, which takes the period check alone."""
 import argparse
 import re
 import sys
@@ -32,29 +33,34 @@ def minimum_periods(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("first")
-    parser.add_argument("second")
+    parser.add_argument("second", nargs="?", help="the model of the other grade, if the block has two")
     parser.add_argument("--tolerance", type=float, default=0.01, help="largest difference of a number, in the file's units")
     parser.add_argument("--period", action="append", default=[], help="CLOCK=PS, the shortest period of a clock")
     args = parser.parse_args()
 
     faults = []
-    first, second = tokens(args.first), tokens(args.second)
-    if len(first) != len(second):
-        faults.append(f"the models differ in length ({len(first)} and {len(second)} tokens)")
+    if args.second is None:
+        print("one grade: the model takes the period check alone")
     else:
-        worst = 0.0
-        for (kind_a, a), (kind_b, b) in zip(first, second):
-            if kind_a != kind_b or (kind_a == "t" and a != b):
-                faults.append(f"the models differ at '{a}' and '{b}'")
-                break
-            if kind_a == "n":
-                worst = max(worst, abs(a - b))
-        if worst > args.tolerance:
-            faults.append(f"a number differs by {worst:g}, more than {args.tolerance:g}")
-        print(f"largest difference of a number: {worst:g}")
+        first, second = tokens(args.first), tokens(args.second)
+        if len(first) != len(second):
+            faults.append(f"the models differ in length ({len(first)} and {len(second)} tokens)")
+        else:
+            worst = 0.0
+            for (kind_a, a), (kind_b, b) in zip(first, second):
+                if kind_a != kind_b or (kind_a == "t" and a != b):
+                    faults.append(f"the models differ at '{a}' and '{b}'")
+                    break
+                if kind_a == "n":
+                    worst = max(worst, abs(a - b))
+            if worst > args.tolerance:
+                faults.append(f"a number differs by {worst:g}, more than {args.tolerance:g}")
+            print(f"largest difference of a number: {worst:g}")
 
     limits = dict(item.split("=") for item in args.period)
-    periods = minimum_periods(args.second)
+    if not limits:
+        faults.append("no period to check the model against")
+    periods = minimum_periods(args.second or args.first)
     for clock, limit in sorted(limits.items()):
         if clock not in periods:
             faults.append(f"no minimum_period arc of {clock}")

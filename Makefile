@@ -24,6 +24,9 @@ LAYOUT_GRADE     ?= 2
 SPEED_GRADE      ?= $(LAYOUT_GRADE)
 STAGE_ENV         = SPEED_GRADE=$(LAYOUT_GRADE)
 
+# Grades at which the block is offered, each with its own timing figures
+BLOCK_GRADES     := 1 2
+
 SDC_FUNC         := constraints/jicin_ec.func.sdc
 SDC_SHIFT        := constraints/jicin_ec.shift.sdc
 SDC_FILES        := $(SDC_FUNC) $(SDC_SHIFT) constraints/jicin_ec.common.sdc

@@ -5,6 +5,7 @@
 DESIGN_FILE      := design_320.json
 BUILD_DIR        := build/flow_320
 LAYOUT_GRADE     := 1
+BLOCK_GRADES     := 1
 
 # ----------------------------------------------------------------------------
 # Floorplan

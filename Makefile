@@ -473,17 +473,73 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: handoff signoff
 
-HANDOFF_DIR       := build/handoff
+HANDOFF_DIR       ?= build/handoff
 HANDOFF_CORNERS   := SS TT FF
 
-# The timing model of each corner is written with the constraints of both
-# grades and must agree within 0.01 ps, with every minimum period within
-# grade 2's
-LIB_PERIODS       := --period core_clk=842.11 --period axi_clk=1684.22
+# The files take the block's name, and the views handed over are those of its
+# last grade. The cell inside them is the database's.
+HANDOFF_FILE      := $(BLOCK)
+HANDOFF_GRADE     := $(lastword $(BLOCK_GRADES))
 
-# Drop-in check: the abstract against the pins and outline of release 2.1
+# The timing model of each corner is written with the constraints of every
+# grade of the block. Two models must agree within 0.01 ps. Every minimum
+# period must lie within the handed-over grade's.
+LIB_PERIODS_1     := --period core_clk=941.18 --period axi_clk=1882.36
+LIB_PERIODS_2     := --period core_clk=842.11 --period axi_clk=1684.22
+LIB_PERIODS       := $(LIB_PERIODS_$(HANDOFF_GRADE))
+
+# Constraints of func at every grade, named by grade where there are two, and
+# of shift at the handed-over grade
+HANDOFF_SDC_RUNS  := $(if $(word 2,$(BLOCK_GRADES)),$(foreach grade,$(BLOCK_GRADES),"func $(grade) _g$(grade)"),"func $(HANDOFF_GRADE) ") \
+                     "shift $(HANDOFF_GRADE) "
+HANDOFF_SDC_NAMES := $(if $(word 2,$(BLOCK_GRADES)),$(foreach grade,$(BLOCK_GRADES),func_g$(grade)),func) shift
+
+# Generated tables that go with the views, and the manifest. The released
+# block's hand-off set stays as release 3.0 wrote it, so they are written for
+# the derivative alone.
+HANDOFF_TABLES    ?=
+HANDOFF_MANIFEST  ?=
+HANDOFF_DOCS       = $(if $(filter pins,$(HANDOFF_TABLES)),PINS_DOC=$(HANDOFF_DIR)/$(HANDOFF_FILE).pins.rst) \
+                     $(if $(filter trunk,$(HANDOFF_TABLES)),TRUNK_DOC=$(HANDOFF_DIR)/$(HANDOFF_FILE).trunk.rst) \
+                     $(if $(filter pair,$(HANDOFF_TABLES)),PAIR_DOC_$(HANDOFF_GRADE)=$(HANDOFF_DIR)/$(HANDOFF_FILE).pair.rst)
+HANDOFF_DOC_FILES  = $(foreach doc,$(HANDOFF_DOCS),$(lastword $(subst =, ,$(doc))))
+HANDOFF_VIEWS      = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_FILE),.gds .lef .v .spef \
+                       $(foreach corner,$(HANDOFF_CORNERS),_$(subst S,s,$(subst T,t,$(subst F,f,$(corner)))).lib) \
+                       $(foreach mode,$(HANDOFF_SDC_NAMES),.$(mode).sdc))
+
+# Release 2.1's abstract without obstructions, whose pins are release 3.0's.
+# The 384-tap block must match it shape for shape (drop-in). The derivative
+# must keep its pin names, directions, layers, edges and order along each
+# edge, its notch edges included.
 DROP_IN_LEF       := tests/cases/drop_in/jicin_ec_2_1_pins.lef
-LEF_COMPARE        = python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+DROP_IN_NOTCH     := 92.664 56.970
+HANDOFF_LEF_CHECK ?= drop_in
+LEF_COMPARE        = python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/$(HANDOFF_FILE).lef
+PIN_COMPARE        = python3 flow/lef_compare.py --pin-order --base-notch $(DROP_IN_NOTCH) \
+                     --new-notch $(NOTCH_X) $(NOTCH_Y) $(DROP_IN_LEF)
+
+define handoff_drop_in
+	$(LEF_COMPARE) > $(HANDOFF_DIR)/lef_compare.log || { cat $(HANDOFF_DIR)/lef_compare.log; exit 1; }
+	tail -1 $(HANDOFF_DIR)/lef_compare.log
+	python3 tests/cases/drop_in/move_pin.py $(HANDOFF_DIR)/$(HANDOFF_FILE).lef $(HANDOFF_DIR)/tests/moved_pin.lef res_ready
+	python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/tests/moved_pin.lef > $(HANDOFF_DIR)/tests/moved_pin.log; \
+	  status=$$?; if [ $$status -ne 1 ] || ! grep -q 'pin res_ready differs' $(HANDOFF_DIR)/tests/moved_pin.log; then \
+	    echo "drop_in: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
+	@echo "drop_in: a copy with res_ready moved failed as expected"
+endef
+
+define handoff_pin_order
+	$(PIN_COMPARE) $(HANDOFF_DIR)/$(HANDOFF_FILE).lef > $(HANDOFF_DIR)/pin_order.log \
+	  || { cat $(HANDOFF_DIR)/pin_order.log; exit 1; }
+	tail -1 $(HANDOFF_DIR)/pin_order.log
+	python3 tests/cases/drop_in/move_pin_edge.py $(HANDOFF_DIR)/$(HANDOFF_FILE).lef \
+	  $(HANDOFF_DIR)/tests/pin_other_edge.lef res_ready tx_clk
+	$(PIN_COMPARE) $(HANDOFF_DIR)/tests/pin_other_edge.lef > $(HANDOFF_DIR)/tests/pin_other_edge.log; \
+	  status=$$?; if [ $$status -ne 1 ] \
+	    || ! grep -q 'pin res_ready lies on the notch_west edge' $(HANDOFF_DIR)/tests/pin_other_edge.log; then \
+	    echo "pin_order: the check did not fail on the pin on another edge (exit $$status)"; exit 1; fi
+	@echo "pin_order: a copy with res_ready on the notch_west edge failed as expected"
+endef
 
 # The spare map goes with the views once the final DEF is seen to match it.
 # The timing models are written from the functional constraints with the
@@ -491,43 +547,47 @@ LEF_COMPARE        = python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/$
 # The constraints handed over are written by mode from the final layout, with
 # the port budgets' reference pin resolved, so that they need no helper. One
 # extraction serves every corner, because the kit has one set of RC rules.
+# Every view must name the cell DESIGN_TOP and every table the final DEF's
+# hash. The manifest is begun with that hash, so that a DEF written again
+# during the run is caught.
 handoff: $(BUILD_DIR)/7_final.gds
 	mkdir -p $(HANDOFF_DIR)/model_sdc $(HANDOFF_DIR)/tests
+	$(if $(HANDOFF_MANIFEST),sha256sum $(BUILD_DIR)/7_final.def > $(HANDOFF_MANIFEST))
 	sed '/set_driving_cell/d' constraints/jicin_ec.common.sdc > $(HANDOFF_DIR)/model_sdc/jicin_ec.common.sdc
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/model_sdc/
 	! grep -l set_driving_cell $(HANDOFF_DIR)/model_sdc/*.sdc
-	for grade in 1 2; do mkdir -p $(HANDOFF_DIR)/grade$$grade; \
+	for grade in $(BLOCK_GRADES); do mkdir -p $(HANDOFF_DIR)/grade$$grade; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    SPEED_GRADE=$$grade HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/grade$$grade \
+	    SPEED_GRADE=$$grade HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/grade$$grade HANDOFF_FILE=$(HANDOFF_FILE) \
 	      HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
 	      $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_g$${grade}_$$corner.log flow/handoff.tcl > /dev/null \
 	      || { tail -5 $(HANDOFF_DIR)/handoff_g$${grade}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	for corner in $(HANDOFF_CORNERS); do lib=$(DESIGN_TOP)_$$(echo $$corner | tr A-Z a-z).lib; \
-	  python3 flow/lib_compare.py $(HANDOFF_DIR)/grade1/$$lib $(HANDOFF_DIR)/grade2/$$lib $(LIB_PERIODS) \
+	for corner in $(HANDOFF_CORNERS); do lib=$(HANDOFF_FILE)_$$(echo $$corner | tr A-Z a-z).lib; \
+	  python3 flow/lib_compare.py $(foreach grade,$(BLOCK_GRADES),$(HANDOFF_DIR)/grade$(grade)/$$lib) $(LIB_PERIODS) \
 	    > $(HANDOFF_DIR)/lib_compare_$$corner.log || { cat $(HANDOFF_DIR)/lib_compare_$$corner.log; exit 1; }; \
-	  cp $(HANDOFF_DIR)/grade2/$$lib $(HANDOFF_DIR)/; \
+	  cp $(HANDOFF_DIR)/grade$(HANDOFF_GRADE)/$$lib $(HANDOFF_DIR)/; \
 	done
-	cp $(HANDOFF_DIR)/grade2/$(DESIGN_TOP).lef $(HANDOFF_DIR)/grade2/$(DESIGN_TOP).v $(HANDOFF_DIR)/
-	for run in "func 1 _g1" "func 2 _g2" "shift 2 "; do set -- $$run; \
-	  SPEED_GRADE=$$2 HANDOFF_MODE=$$1 HANDOFF_NAME=$(DESIGN_TOP).$$1$$3 HANDOFF_DIR=$(HANDOFF_DIR) \
+	cp $(HANDOFF_DIR)/grade$(HANDOFF_GRADE)/$(HANDOFF_FILE).lef $(HANDOFF_DIR)/grade$(HANDOFF_GRADE)/$(HANDOFF_FILE).v $(HANDOFF_DIR)/
+	for run in $(HANDOFF_SDC_RUNS); do set -- $$run; \
+	  SPEED_GRADE=$$2 HANDOFF_MODE=$$1 HANDOFF_NAME=$(HANDOFF_FILE).$$1$$3 HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(LAYOUT_RUN) -log $(HANDOFF_DIR)/handoff_sdc_$$1$$3.log flow/handoff_sdc.tcl > /dev/null \
 	    || { tail -5 $(HANDOFF_DIR)/handoff_sdc_$$1$$3.log; exit 1; }; \
 	done
-	$(LEF_COMPARE) > $(HANDOFF_DIR)/lef_compare.log || { cat $(HANDOFF_DIR)/lef_compare.log; exit 1; }
-	tail -1 $(HANDOFF_DIR)/lef_compare.log
-	python3 tests/cases/drop_in/move_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/tests/moved_pin.lef res_ready
-	python3 flow/lef_compare.py $(DROP_IN_LEF) $(HANDOFF_DIR)/tests/moved_pin.lef > $(HANDOFF_DIR)/tests/moved_pin.log; \
-	  status=$$?; if [ $$status -ne 1 ] || ! grep -q 'pin res_ready differs' $(HANDOFF_DIR)/tests/moved_pin.log; then \
-	    echo "drop_in: the check did not fail on the moved pin (exit $$status)"; exit 1; fi
-	@echo "drop_in: a copy with res_ready moved failed as expected"
-	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(DESIGN_TOP).*.sdc
-	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	$(handoff_$(HANDOFF_LEF_CHECK))
+	! grep -l '^source\|at_mean_arrival' $(HANDOFF_DIR)/$(HANDOFF_FILE).*.sdc
+	cp $(BUILD_DIR)/7_final.gds $(HANDOFF_DIR)/$(HANDOFF_FILE).gds
+	cp $(BUILD_DIR)/7_final.spef $(HANDOFF_DIR)/$(HANDOFF_FILE).spef
 	$(call SPARE_CHECK,$(BUILD_DIR)/7_final.def) > $(HANDOFF_DIR)/spare_check.log \
 	  || { tail -5 $(HANDOFF_DIR)/spare_check.log; exit 1; }
-	cp $(SPARE_MAP) $(HANDOFF_DIR)/$(DESIGN_TOP).spares.csv
+	cp $(SPARE_MAP) $(HANDOFF_DIR)/$(HANDOFF_FILE).spares.csv
+	$(if $(HANDOFF_TABLES),rm -f $(HANDOFF_DOC_FILES); \
+	  $(MAKE) --no-print-directory $(addprefix doc-,$(HANDOFF_TABLES)) BLOCK=$(BLOCK) BLOCK_GRADES=$(HANDOFF_GRADE) \
+	    $(HANDOFF_DOCS) DOC_GOAL="make handoff BLOCK=$(BLOCK)")
+	python3 flow/handoff_manifest.py --def $(BUILD_DIR)/7_final.def --cell $(DESIGN_TOP) $(HANDOFF_VIEWS) \
+	  --tables $(HANDOFF_DIR)/$(HANDOFF_FILE).spares.csv $(HANDOFF_DOC_FILES) \
+	  $(if $(HANDOFF_MANIFEST),--def-hash $$(cut -d' ' -f1 $(HANDOFF_MANIFEST)) --output $(HANDOFF_MANIFEST))
 	ls -l $(HANDOFF_DIR)
 
 # Every stage is built again from nothing before the sign-off runs. The one

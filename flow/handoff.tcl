@@ -8,8 +8,10 @@ set corner $::env(HANDOFF_CORNER)
 set flow_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 
+# The files and the library take the block's name. The cell inside each view
+# keeps the database's own name.
 set out_dir $::env(HANDOFF_DIR)
-set name    $::env(DESIGN_TOP)
+set name    $::env(HANDOFF_FILE)
 set lower   [string tolower $corner]
 
 read_db $::env(BUILD_DIR)/7_final.odb

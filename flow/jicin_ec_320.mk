@@ -34,3 +34,13 @@ SPARE_CLOCK_SHARE := 0
 
 # Bench, reset and scan simulations at five engines
 BENCH_ENGINES    := 5
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Not a drop-in, so the abstract is held to release 3.0's pin order instead,
+# and the generated tables and a manifest go with the views
+HANDOFF_DIR      := build/handoff_320
+HANDOFF_LEF_CHECK := pin_order
+HANDOFF_TABLES   := pins trunk pair
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(BLOCK).manifest

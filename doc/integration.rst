@@ -466,3 +466,226 @@ release 2.1. They come from the sign-off runs of that layout (run record
 The sources after release 2.1 hold its function in the RTL itself. VALID is
 then an ordinary register of the RES_POWER unit, which scan reaches. Layouts
 built from these sources before layout c4 are not releases.
+
+13 The 320-tap derivative
+=========================
+
+13.1 Block
+----------
+
+The chip's short-reach product places jicin_ec_320, the release 3.0 RTL
+with five engines (specification, section 15). It is offered at speed
+grade 1 only, with core_clk at 941.18 ps, and it is not a drop-in for the
+384-tap block: the outline is smaller, while the pins keep their names,
+edges and order. Its views are written by ``make handoff BLOCK=jicin_ec_320``
+(section 13.8).
+
+This section is a draft. Its figures are those of layout
+jicin_ec_320_step1g (final DEF sha256 7ea001e3...), which precedes the
+derivative's final layout, and each is marked with that run name so that
+it can be replaced by the final figure. Their sources are the run record
+"Layout of the 320-tap derivative", the sign-off figures recorded for
+jicin_ec_320, and the pin and clock pair tables written from that layout
+by ``make docs-generated BLOCK=jicin_ec_320``.
+
+13.2 Outline and notch
+----------------------
+
+The outline is the L of section 2, a 1.5:1 box less its northeast corner,
+with the same notch shares (35% of the width and 40% of the height). The
+notch is free of cells and wires on every layer and is meant for the AFE
+calibration block, as in the 384-tap block. The figures are compared below.
+
+.. table:: Outline of the derivative
+
+   ==================  =====================  =====================  =============================
+   Figure              Derivative             384-tap block          Source of the derivative's
+   ==================  =====================  =====================  =============================
+   box and die         133.056 x 88.560 um    142.560 x 95.040 um    jicin_ec_320_step1g, record
+                                                                     section 2.1
+   notch start         (86.508, 53.190) um    (92.664, 56.970) um    jicin_ec_320_step1g, record
+                                                                     section 2.1
+   notch               46.548 x 35.370 um     49.896 x 38.070 um     jicin_ec_320_step1g, record
+                                                                     section 2.1
+   area of the L       10,137.0 um2           11,649.4 um2           jicin_ec_320_step1g, record
+                                                                     section 2.1
+   start utilization   53.56%                 53%                    jicin_ec_320_step1g, record
+   of the L                                                          section 2.1
+   ==================  =====================  =====================  =============================
+
+13.3 Pin places
+---------------
+
+Every pin of release 3.0 is kept with its name, direction, use and layer,
+on the same edge of the L and in the same order along it, the two notch
+edges included. The pin order comparison of the hand-off checks this
+against the pins of release 3.0: 128 pins on the south edge, 18 on the west edge and 17 on each notch edge, with the supply
+pins on the same edges (jicin_ec_320_step1g). The positions follow the
+shorter edges, so the chip's routes to the block must be drawn again. The
+groups are placed as below, each measured from the west or south end of its
+edge (centres of the first and last pin).
+
+.. table:: Pin groups of the derivative
+
+   ===========================  ===========  ===================  ===================  ===================
+   Group                        Edge         Derivative (um)      384-tap block (um)   Source
+   ===========================  ===========  ===================  ===================  ===================
+   axi_rst_n and s_axi_*        south        7.980 to 47.916      8.556 to 51.324      jicin_ec_320_step1g
+   axi_clk                      south        57.228               61.308               jicin_ec_320_step1g
+   core_clk                     south        59.484               63.708               jicin_ec_320_step1g
+   core_rst_n                   south        61.212               65.580               jicin_ec_320_step1g
+   test_mode, scan_en, scan_*   south        101.100 to 114.444   108.348 to 122.604   jicin_ec_320_step1g
+   res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604      jicin_ec_320_step1g
+   res_data
+   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948      jicin_ec_320_step1g
+   rx_data
+   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866      jicin_ec_320_step1g
+   tx_data
+   ===========================  ===========  ===================  ===================  ===================
+
+The notch edges start at the notch's corner, (86.508, 53.190) um in the
+derivative. Signal pins are on M5 along the south edges and on M4 along the
+west edges, as in release 3.0. core_clk stands under the centroid of the L
+at 0.447 of the south edge.
+
+13.4 Clocks
+-----------
+
+The rules of section 3 hold. ``core_clk`` and ``axi_clk`` must come from one
+source with their edges aligned at the pins, within the skew that the
+crossing paths allow. The latency that the block presents at each corner,
+midway between the early and the late arrival at the register clock pins,
+is given below. The core_clk mean at SS is also the reference of the port
+budgets.
+
+.. table:: Clock latency at the derivative's registers (ps)
+
+   ======  ==============  ===============  =============  ===============  ===================
+   Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range    Source
+   ======  ==============  ===============  =============  ===============  ===================
+   SS      236.2           226.5 to 252.2   245.8          244.8 to 247.0   jicin_ec_320_step1g
+   TT      174.1           166.2 to 186.1   177.0          176.0 to 178.2   jicin_ec_320_step1g
+   FF      139.1           132.2 to 149.0   136.9          136.0 to 138.2   jicin_ec_320_step1g
+   ======  ==============  ===============  =============  ===============  ===================
+
+The chip's clock tree must keep the axi_clk pin within the window below of
+the core_clk pin. It is set by the hold slack of the crossing paths at FF.
+
+.. table:: Skew allowed between the clock pins, grade 1
+
+   ======================================  ==========  ===========  ===================
+   Figure                                  Derivative  Release 3.0  Source
+   ======================================  ==========  ===========  ===================
+   axi_clk later than core_clk, at most    50.8 ps     38.9 ps      jicin_ec_320_step1g
+   axi_clk earlier than core_clk, at most  29.1 ps     26.8 ps      jicin_ec_320_step1g
+   ======================================  ==========  ===========  ===================
+
+The tree's insertion delay to the register and SRAM clock pins is 247.1 to
+274.6 ps at SS with 27.5 ps of skew over the block, 180.3 to 201.8 ps at TT
+and 142.9 to 160.9 ps at FF (jicin_ec_320_step1g, record section 8.2).
+
+13.5 Power and drop
+-------------------
+
+The block's static drop limit stays at 3% per rail, and section 8 applies.
+The drop analysis adds the macro powers of section 12 at grade 1 for five
+fakeregfile_32x46, five fakeram7_64x28 and one fakeram7_256x32. The figures
+below are estimates, because the SRAM views carry typical timing and power
+only.
+
+.. table:: Power and drop of the derivative
+
+   ======================  ===========  ==================  ================================
+   Figure                  Derivative   Layout c4, grade 1  Source of the derivative's
+   ======================  ===========  ==================  ================================
+   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_step1g, sign-off
+                                                            figures
+   static drop VDD         1.94%        1.81%               jicin_ec_320_step1g, record
+                                                            section 8.3
+   static drop VSS         2.96%        1.56%               jicin_ec_320_step1g, record
+                                                            section 8.3
+   ======================  ===========  ==================  ================================
+
+The VSS drop peaks at the history macro of E4 against the east edge (20.8 mV,
+jicin_ec_320_step1g), where no horizontal VSS strap of M8 crosses the macro.
+It leaves 0.04% of the limit. A chip grid above the block should not count
+on more margin there until the final layout, which moves the macro or
+extends its grid (record section 8.3).
+
+13.6 Constraints and exceptions
+-------------------------------
+
+The derivative is constrained by the files of the 384-tap block with the
+figures of grade 1. The exceptions and the case analysis of section 4 apply
+unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
+sign-off counted 38 exceptions and 240 excepted endpoints, as for layout c4
+(jicin_ec_320_step1g, sign-off figures). The port budgets are those of the
+grade-1 column in section 12, counted from the mean arrival of section 13.4.
+Setup is met by +35.5 ps and hold by +9.7 ps over both modes and all corners
+(jicin_ec_320_step1g, record section 8.3).
+
+13.7 Registers
+--------------
+
+The registers, offsets and access are those of release 3.0, and the
+software sequence of section 5 holds. Only the fields that follow the
+engine count differ ("Jicin-EC ports and registers", section 5).
+
+* ID reads 0x4A45_0505, with ENGINES 5 in [15:8].
+* SPAN takes 1 to 5. It resets to 5, and a write above 5 stores 5.
+* STATUS.FILLED rises at a fill count of 64 x SPAN + 2, at most 322.
+
+13.8 Hand-off views
+-------------------
+
+``make handoff BLOCK=jicin_ec_320`` writes the views below under
+build/handoff_320 from one final DEF, whose sha256 the manifest records
+with that of every file. It stops unless every view names the block's cell
+and every table names that DEF.
+
+.. table:: Hand-off views of the derivative
+
+   ==========  ====================================  ======================================================
+   View        File                                  Content and what it rests on
+   ==========  ====================================  ======================================================
+   GDS         jicin_ec_320.gds                      as in section 7
+   LEF         jicin_ec_320.lef                      abstract of the final layout, notch free, compared
+                                                     with release 3.0's pins (section 13.3)
+   Liberty     jicin_ec_320_{ss,tt,ff}.lib           timing model of one corner each, from the functional
+                                                     constraints of grade 1 without driving cells; each
+                                                     minimum period must lie within grade 1's, because no
+                                                     second grade is written to compare with
+   Netlist     jicin_ec_320.v                        final netlist with the scan chains, the trunk and the
+                                                     hold chains
+   SPEF        jicin_ec_320.spef                     as in section 7
+   SDC         jicin_ec_320.func.sdc and             func and shift at grade 1, written from the final
+               jicin_ec_320.shift.sdc                layout with the port budgets' reference pin resolved
+   Spare map   jicin_ec_320.spares.csv               the committed map, copied once the final DEF matches it
+   Tables      jicin_ec_320.pins.rst,                pin order, clock trunk and clock pair tables, written
+               jicin_ec_320.trunk.rst and            from the same final DEF
+               jicin_ec_320.pair.rst
+   Manifest    jicin_ec_320.manifest                 sha256 of the final DEF and of every file above
+   ==========  ====================================  ======================================================
+
+On layout jicin_ec_320_step1g the core_clk models give minimum periods of
+916.85 ps at SS, 655.29 ps at TT and 523.85 ps at FF, against 941.18 ps. In
+that layout the cell inside the views is still named jicin_ec, as in the
+384-tap block. A chip that places both blocks needs two cell names, so the
+derivative's name is to be set with its final layout.
+
+13.9 Differences from the 384-tap block
+---------------------------------------
+
+The points below are what the chip sees differently.
+
+* Five engines and 320 taps, 11 macros, seven regional clock gates.
+* Speed grade 1 only. No timing view or constraint of grade 2 is written.
+* A smaller outline with the same notch shares (section 13.2). Pins keep
+  their names, layers, edges and order, but not their positions.
+* ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
+* Lower clock latency and a wider skew window between the clock pins
+  (section 13.4).
+* Less power and more static drop on VSS, close to the limit (section
+  13.5).
+* The hand-off adds a manifest and the generated tables, and replaces the
+  drop-in comparison with the pin order comparison (section 13.8).

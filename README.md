@@ -226,7 +226,10 @@ Open items and weaknesses:
   and 34.98 um) and its VSS reaches M8 only at the edges of its macro
   grid. The check passes with 0.04% of margin; moving the macro one row
   group or extending the macro grid is left to step 2. Its die goal is not yet in the locked
-  limits. No hand-off views are written for it yet (release 4.0).
+  limits. `make handoff BLOCK=jicin_ec_320` writes its views and tables
+  from one final DEF and checks its pin order against release 3.0. On run
+  step1g the views still name the cell jicin_ec, and the integration notes
+  (section 13) carry that run's figures until the final layout.
 - The spare check now asks for a spare flop of every clock that serves 8 or
   more flops placed in a region. Release 3.0's hub holds 173 flops of the
   interface branch and no spare flop on it, so the 384-tap block carries a
@@ -240,7 +243,7 @@ Open items and weaknesses:
 | Path | Content |
 |---|---|
 | doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
-| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256 |
+| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv) |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |
@@ -279,7 +282,8 @@ calls it.
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF, one model for both grades), netlist, SPEF, SDC for func at grade 1 and at grade 2 and for shift, and the spare map under build/handoff, with the drop-in check of the LEF against release 2.1 and its failing case |
-| `make docs-generated` | the trunk, pin and clock pair tables and the floorplan picture from the final layout (`DOC_LAYOUT` names it in the headings) |
+| `make handoff BLOCK=jicin_ec_320` | the derivative's views under build/handoff_320, named jicin_ec_320.*: GDS, LEF, Liberty (SS, TT, FF, grade 1), netlist, SPEF, SDC for func and shift, spare map, pin, trunk and clock pair tables and a manifest with the final DEF's sha256; the LEF is compared with release 3.0's pin order, with its failing case (integration notes, section 13.8) |
+| `make docs-generated` | the trunk, pin and clock pair tables and the floorplan picture from the final layout (`DOC_LAYOUT` names it in the headings; `BLOCK=jicin_ec_320` writes the derivative's *_320 tables) |
 
 Layout c4 of the grade-2 closure was built and judged as follows (four
 threads for the stages to the tree, eight for routing and sign-off):

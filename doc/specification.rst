@@ -1210,6 +1210,8 @@ Release 2.1 is the first such change (section 14).
    3.0      0x05   speed grade 2: RTL pipelined for 1.1875 GHz with the
                    same port and register cycles, one new layout of both
                    grades on the 2.0 floorplan
+   4.0      0x05   adds the 320-tap derivative (section 15), keeps the
+                   384-tap RTL, layout and ID of 3.0
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1254,6 +1256,12 @@ judged at both grades (run record "Speed grade 2 closure", section 5).
 Release 3.0 was made at commit ee3f685 and signed off at both grades on a
 clean rebuild. Layouts of these sources before layout c4, at grade 1 or in
 the grade-2 trial, are not releases.
+
+Release 4.0 adds the 320-tap derivative of section 15 as a second block.
+Its function is that of release 3.0, so ID[7:0] stays 0x05 in both blocks,
+and ID[15:8] gives the engine count (0x4A45_0605 and 0x4A45_0505). The
+384-tap block of release 4.0 is release 3.0 itself, with the same RTL,
+layout, views and ID.
 
 
 15 The 320-tap derivative
@@ -1341,5 +1349,17 @@ The map is doc/generated/jicin_ec_320_spare_map.csv.
 
 The eight scan chains are those of release 3.0, one family per clock, with
 scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by its inverse.
+
 The grid is that of section 11.1, checked at 3% per rail with the macro
-powers of the eleven macros.
+powers of the eleven macros. Each macro must hold the whole width of one M8
+strap of each net, so that its own M7 straps drop full via arrays on both
+rails. A 64x28 macro is 6 um tall against the 8 um pitch of the strap pairs,
+so only some rows meet this rule. The floorplan moves a macro that misses a
+strap by whole row groups (2.16 um) to the nearest place that holds both,
+and the coefficient macro of a stacked engine moves with its history macro.
+In the derivative the history macros of E2 (4.32 um down, with its
+coefficient macro), E3 (2.16 um up, off the south edge) and E4 (2.16 um
+down) are moved. The 384-tap block keeps the macro places of release 2.0.
+Two of its history macros (E2 on VSS, E5 on VDD) hold no whole strap, but
+each ties to one in its grid's 1 um halo with full via arrays, and their
+drop stays among the lowest of the block.

@@ -7,7 +7,12 @@
 `define EC_ENGINES 6
 `endif
 
-module jicin_ec #(
+// Cell name from the design file's define, jicin_ec without it
+`ifndef EC_TOP
+`define EC_TOP jicin_ec
+`endif
+
+module `EC_TOP #(
   parameter int ENGINES = `EC_ENGINES
 ) (
   input  logic        core_clk,

@@ -6,6 +6,7 @@ include tools/tools.mk
 
 SHELL            := /bin/bash
 
+DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
 
@@ -109,13 +110,6 @@ FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 
 ifneq ($(BLOCK),jicin_ec)
 include flow/$(BLOCK).mk
-endif
-
-# Cell name of every view: the design file's top, which its EC_TOP define
-# gives the RTL module
-DESIGN_TOP       := $(shell python3 flow/design_counts.py $(DESIGN_FILE) --value top)
-ifneq ($(words $(DESIGN_TOP)),1)
-$(error $(DESIGN_TOP))
 endif
 
 export DESIGN_TOP DESIGN_FILE PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \

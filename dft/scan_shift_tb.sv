@@ -4,11 +4,6 @@
 
 `timescale 1ns/1ps
 
-// Cell name of the design, as the RTL takes it
-`ifndef EC_TOP
-`define EC_TOP jicin_ec
-`endif
-
 module scan_shift_tb;
 
   // ==========================================================================
@@ -30,7 +25,7 @@ module scan_shift_tb;
   logic        scan_en, test_mode;
   logic [7:0]  scan_in, scan_out;
 
-  `EC_TOP dut (.*);
+  jicin_ec dut (.*);
 
   `include "scan_chains.svh"
 

@@ -7,9 +7,8 @@ import json
 import re
 import sys
 
-# The top level's defaults when the design file gives no EC_ENGINES or EC_TOP
+# The top level's default when the design file gives no EC_ENGINES
 DEFAULT_ENGINES = 6
-DEFAULT_TOP     = "jicin_ec"
 SHARED_REGIONS  = ["HUB", "OUT", "REGS"]
 
 # SRAM clock pins: the history RAM and both ports of the coefficient
@@ -38,19 +37,6 @@ def engines(design_file):
     if not 1 <= count <= 6:
         raise DesignError(f"{design_file}: EC_ENGINES is {count}, outside 1 to 6")
     return count
-
-
-def top(design_file):
-    """The cell name of every view, which the RTL takes from EC_TOP."""
-    with open(design_file) as handle:
-        design = json.load(handle)
-    name = design.get("top")
-    cell = design.get("defines", {}).get("EC_TOP", DEFAULT_TOP)
-    if not re.fullmatch(r"[A-Za-z_]\w*", str(name)):
-        raise DesignError(f"{design_file}: top '{name}' is not a module name")
-    if name != cell:
-        raise DesignError(f"{design_file}: top is {name}, but the RTL module is {cell} (EC_TOP)")
-    return name
 
 
 def gate_names(count):
@@ -154,14 +140,11 @@ def main():
     parser.add_argument("design_file")
     parser.add_argument("--regions", help="regions file, checked against the engine count")
     parser.add_argument("--chains", help="chain plan as CLOCK:COUNT items")
-    parser.add_argument("--value", choices=["engines", "gates", "macros", "defines", "top"],
+    parser.add_argument("--value", choices=["engines", "gates", "macros", "defines"],
                         help="print one value alone, for make")
     args = parser.parse_args()
 
     count = engines(args.design_file)
-    if args.value == "top":
-        print(top(args.design_file))
-        return 0
     if args.value == "defines":
         with open(args.design_file) as handle:
             defines = json.load(handle).get("defines", {})

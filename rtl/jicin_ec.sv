@@ -7,12 +7,7 @@
 `define EC_ENGINES 6
 `endif
 
-// Cell name from the design file's define, jicin_ec without it
-`ifndef EC_TOP
-`define EC_TOP jicin_ec
-`endif
-
-module `EC_TOP #(
+module jicin_ec #(
   parameter int ENGINES = `EC_ENGINES
 ) (
   input  logic        core_clk,

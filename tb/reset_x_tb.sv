@@ -3,11 +3,6 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-// Cell name of the design, as the RTL takes it
-`ifndef EC_TOP
-`define EC_TOP jicin_ec
-`endif
-
 module reset_x_tb;
 
   // ==========================================================================
@@ -94,7 +89,7 @@ module reset_x_tb;
   logic        s_axi_rvalid;
   logic [7:0]  scan_out;
 
-  `EC_TOP dut (
+  jicin_ec dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .axi_clk       (axi_clk),

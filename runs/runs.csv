@@ -73,3 +73,7 @@ jicin_ec_320_step1g,13493c6,place,-172.4,-12533.4,,,,4586.9,53.56
 jicin_ec_320_step1g,13493c6,clock,29.76,0.00,10.06,,,4948.1,53.56
 jicin_ec_320_step1g,13493c6,route,24.33,0.00,10.03,4,0,4985.9,53.56
 jicin_ec_320_step1g,13493c6,eco,24.68,0.00,10.50,,0,5024.0,53.56
+jicin_ec_320_step2,0b56919,place,-166.8,-11392.5,,,,,53.56
+jicin_ec_320_step2,0b56919,clock,35.21,0.00,10.00,,,,53.56
+jicin_ec_320_step2,0b56919,route,28.35,0.00,10.09,8,0,,53.56
+jicin_ec_320_step2,0b56919,eco,38.74,0.00,11.71,,0,,53.56

@@ -480,13 +480,12 @@ grade 1 only, with core_clk at 941.18 ps, and it is not a drop-in for the
 edges and order. Its views are written by ``make handoff BLOCK=jicin_ec_320``
 (section 13.8).
 
-This section is a draft. Its figures are those of layout
-jicin_ec_320_step1g (final DEF sha256 7ea001e3...), which precedes the
-derivative's final layout, and each is marked with that run name so that
-it can be replaced by the final figure. Their sources are the run record
-"Layout of the 320-tap derivative", the sign-off figures recorded for
-jicin_ec_320, and the pin and clock pair tables written from that layout
-by ``make docs-generated BLOCK=jicin_ec_320``.
+The figures are those of the release 4.0 layout of the derivative, run
+jicin_ec_320_step2 (final DEF sha256 0fa65755...), from its run record
+("Derivative step 2: macros on the straps and closure"), its sign-off and
+the pin, trunk and clock pair tables that ``make docs-generated
+BLOCK=jicin_ec_320`` writes from it. The cell inside its views is named
+jicin_ec, as in the 384-tap block (section 13.8).
 
 13.2 Outline and notch
 ----------------------
@@ -498,20 +497,18 @@ calibration block, as in the 384-tap block. The figures are compared below.
 
 .. table:: Outline of the derivative
 
-   ==================  =====================  =====================  =============================
-   Figure              Derivative             384-tap block          Source of the derivative's
-   ==================  =====================  =====================  =============================
-   box and die         133.056 x 88.560 um    142.560 x 95.040 um    jicin_ec_320_step1g, record
-                                                                     section 2.1
-   notch start         (86.508, 53.190) um    (92.664, 56.970) um    jicin_ec_320_step1g, record
-                                                                     section 2.1
-   notch               46.548 x 35.370 um     49.896 x 38.070 um     jicin_ec_320_step1g, record
-                                                                     section 2.1
-   area of the L       10,137.0 um2           11,649.4 um2           jicin_ec_320_step1g, record
-                                                                     section 2.1
-   start utilization   53.56%                 53%                    jicin_ec_320_step1g, record
-   of the L                                                          section 2.1
-   ==================  =====================  =====================  =============================
+   ==================  =====================  =====================
+   Figure              Derivative             384-tap block
+   ==================  =====================  =====================
+   box and die         133.056 x 88.560 um    142.560 x 95.040 um
+   notch start         (86.508, 53.190) um    (92.664, 56.970) um
+   notch               46.548 x 35.370 um     49.896 x 38.070 um
+   area of the L       10,137.0 um2           11,649.4 um2
+   start utilization   53.56%                 53.33%
+   of the L
+   ==================  =====================  =====================
+
+The die of 11,783 um2 meets the derivative's goal of at most 11,900 um2.
 
 13.3 Pin places
 ---------------
@@ -520,7 +517,7 @@ Every pin of release 3.0 is kept with its name, direction, use and layer,
 on the same edge of the L and in the same order along it, the two notch
 edges included. The pin order comparison of the hand-off checks this
 against the pins of release 3.0: 128 pins on the south edge, 18 on the west edge and 17 on each notch edge, with the supply
-pins on the same edges (jicin_ec_320_step1g). The positions follow the
+pins on the same edges (jicin_ec_320_step2). The positions follow the
 shorter edges, so the chip's routes to the block must be drawn again. The
 groups are placed as below, each measured from the west or south end of its
 edge (centres of the first and last pin).
@@ -530,16 +527,16 @@ edge (centres of the first and last pin).
    ===========================  ===========  ===================  ===================  ===================
    Group                        Edge         Derivative (um)      384-tap block (um)   Source
    ===========================  ===========  ===================  ===================  ===================
-   axi_rst_n and s_axi_*        south        7.980 to 47.916      8.556 to 51.324      jicin_ec_320_step1g
-   axi_clk                      south        57.228               61.308               jicin_ec_320_step1g
-   core_clk                     south        59.484               63.708               jicin_ec_320_step1g
-   core_rst_n                   south        61.212               65.580               jicin_ec_320_step1g
-   test_mode, scan_en, scan_*   south        101.100 to 114.444   108.348 to 122.604   jicin_ec_320_step1g
-   res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604      jicin_ec_320_step1g
+   axi_rst_n and s_axi_*        south        7.980 to 47.916      8.556 to 51.324      jicin_ec_320_step2
+   axi_clk                      south        57.228               61.308               jicin_ec_320_step2
+   core_clk                     south        59.484               63.708               jicin_ec_320_step2
+   core_rst_n                   south        61.212               65.580               jicin_ec_320_step2
+   test_mode, scan_en, scan_*   south        101.100 to 114.444   108.348 to 122.604   jicin_ec_320_step2
+   res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604      jicin_ec_320_step2
    res_data
-   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948      jicin_ec_320_step1g
+   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948      jicin_ec_320_step2
    rx_data
-   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866      jicin_ec_320_step1g
+   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866      jicin_ec_320_step2
    tx_data
    ===========================  ===========  ===================  ===================  ===================
 
@@ -563,9 +560,9 @@ budgets.
    ======  ==============  ===============  =============  ===============  ===================
    Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range    Source
    ======  ==============  ===============  =============  ===============  ===================
-   SS      236.2           226.5 to 252.2   245.8          244.8 to 247.0   jicin_ec_320_step1g
-   TT      174.1           166.2 to 186.1   177.0          176.0 to 178.2   jicin_ec_320_step1g
-   FF      139.1           132.2 to 149.0   136.9          136.0 to 138.2   jicin_ec_320_step1g
+   SS      239.5           227.0 to 275.3   246.0          244.8 to 247.3   jicin_ec_320_step2
+   TT      176.2           166.6 to 196.7   177.5          176.3 to 178.7   jicin_ec_320_step2
+   FF      140.6           132.2 to 153.3   137.4          136.4 to 138.7   jicin_ec_320_step2
    ======  ==============  ===============  =============  ===============  ===================
 
 The chip's clock tree must keep the axi_clk pin within the window below of
@@ -576,13 +573,14 @@ the core_clk pin. It is set by the hold slack of the crossing paths at FF.
    ======================================  ==========  ===========  ===================
    Figure                                  Derivative  Release 3.0  Source
    ======================================  ==========  ===========  ===================
-   axi_clk later than core_clk, at most    50.8 ps     38.9 ps      jicin_ec_320_step1g
-   axi_clk earlier than core_clk, at most  29.1 ps     26.8 ps      jicin_ec_320_step1g
+   axi_clk later than core_clk, at most    51.2 ps     38.9 ps      jicin_ec_320_step2
+   axi_clk earlier than core_clk, at most  29.2 ps     26.8 ps      jicin_ec_320_step2
    ======================================  ==========  ===========  ===================
 
-The tree's insertion delay to the register and SRAM clock pins is 247.1 to
-274.6 ps at SS with 27.5 ps of skew over the block, 180.3 to 201.8 ps at TT
-and 142.9 to 160.9 ps at FF (jicin_ec_320_step1g, record section 8.2).
+The tree's insertion delay to the register and SRAM clock pins is 244.6 to
+298.6 ps at SS with 54.0 ps of skew over the block, 179.4 to 213.3 ps at TT
+and 142.1 to 165.5 ps at FF (jicin_ec_320_step2, record section 3.3). The
+latest pins are those of the ungated branch.
 
 13.5 Power and drop
 -------------------
@@ -598,19 +596,19 @@ only.
    ======================  ===========  ==================  ================================
    Figure                  Derivative   Layout c4, grade 1  Source of the derivative's
    ======================  ===========  ==================  ================================
-   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_step1g, sign-off
+   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_step2, sign-off
                                                             figures
-   static drop VDD         1.94%        1.81%               jicin_ec_320_step1g, record
-                                                            section 8.3
-   static drop VSS         2.96%        1.56%               jicin_ec_320_step1g, record
-                                                            section 8.3
+   static drop VDD         1.75%        1.81%               jicin_ec_320_step2, record
+                                                            section 1.3
+   static drop VSS         1.69%        1.56%               jicin_ec_320_step2, record
+                                                            section 1.3
    ======================  ===========  ==================  ================================
 
-The VSS drop peaks at the history macro of E4 against the east edge (20.8 mV,
-jicin_ec_320_step1g), where no horizontal VSS strap of M8 crosses the macro.
-It leaves 0.04% of the limit. A chip grid above the block should not count
-on more margin there until the final layout, which moves the macro or
-extends its grid (record section 8.3).
+The drop peaks at the macros of the north leg (12.3 mV on VDD at E1's
+coefficient macro, 11.8 mV on VSS at E1's history macro), as in the 384-tap
+block. Every macro holds an M8 strap of each net (specification, section
+15.3), so the history macro of E4, which reached 20.8 mV on VSS at step 1,
+now takes 5.3 mV.
 
 13.6 Constraints and exceptions
 -------------------------------
@@ -619,10 +617,10 @@ The derivative is constrained by the files of the 384-tap block with the
 figures of grade 1. The exceptions and the case analysis of section 4 apply
 unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
 sign-off counted 38 exceptions and 240 excepted endpoints, as for layout c4
-(jicin_ec_320_step1g, sign-off figures). The port budgets are those of the
+(jicin_ec_320_step2, sign-off figures). The port budgets are those of the
 grade-1 column in section 12, counted from the mean arrival of section 13.4.
-Setup is met by +35.5 ps and hold by +9.7 ps over both modes and all corners
-(jicin_ec_320_step1g, record section 8.3).
+Setup is met by +51.6 ps and hold by +10.9 ps over both modes and all corners
+(jicin_ec_320_step2, record section 3.2).
 
 13.7 Registers
 --------------
@@ -667,11 +665,18 @@ and every table names that DEF.
    Manifest    jicin_ec_320.manifest                 sha256 of the final DEF and of every file above
    ==========  ====================================  ======================================================
 
-On layout jicin_ec_320_step1g the core_clk models give minimum periods of
-916.85 ps at SS, 655.29 ps at TT and 523.85 ps at FF, against 941.18 ps. In
-that layout the cell inside the views is still named jicin_ec, as in the
-384-tap block. A chip that places both blocks needs two cell names, so the
-derivative's name is to be set with its final layout.
+On layout jicin_ec_320_step2 the core_clk models give minimum periods of
+902.49 ps at SS, 651.91 ps at TT and 518.22 ps at FF, against 941.18 ps, and
+the pin order comparison passes for 180 signal and 2 supply pins. A copy
+with ``res_ready`` moved to the notch's west edge fails it.
+
+The cell inside every view is named jicin_ec, as in the 384-tap block, so
+the two blocks cannot share one library. The name jicin_ec_320 was tried
+with the top module named by a define, and the whole sign-off of that
+layout (run cellname) failed only its mutant item, because the mutant
+simulation finds the top by its literal module line (record of step 2,
+section 2). A chip that needs both blocks must hold their views in
+separate libraries.
 
 13.9 Differences from the 384-tap block
 ---------------------------------------
@@ -685,7 +690,9 @@ The points below are what the chip sees differently.
 * ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
 * Lower clock latency and a wider skew window between the clock pins
   (section 13.4).
-* Less power and more static drop on VSS, close to the limit (section
-  13.5).
+* Less power, with a drop per rail close to that of the 384-tap block
+  (section 13.5).
+* The same cell name, jicin_ec, so the two blocks need separate libraries
+  (section 13.8).
 * The hand-off adds a manifest and the generated tables, and replaces the
   drop-in comparison with the pin order comparison (section 13.8).

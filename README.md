@@ -9,105 +9,110 @@ form the echo estimate, and a timing loop steers the interpolator phase. The
 residual leaves on a 16-bit valid/ready port at 1.0625 GHz. The block is flat,
 with an L-shaped outline and a planned core_clk trunk that feeds one clock
 gate per region. A second speed grade runs every clock 19/17 times faster
-(core_clk at 1.1875 GHz) with the same cycles at the ports.
+(core_clk at 1.1875 GHz) with the same cycles at the ports. A 320-tap
+derivative, jicin_ec_320, is the same RTL with five engines on a smaller L
+at grade 1.
 
 ![Routed layout of release 3.0 (commit ee3f685), without the supply grid: the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_3_0_layout.png)
 
-The picture is drawn from the layout of release 3.0, the one layout of both
-speed grades, by `make layout-image
-LAYOUT_IMAGE=doc/images/jicin_ec_3_0_layout.png` (layout c4 of the grade-2
-closure, whose final DEF the release run rebuilt byte for byte). The
-floorplan picture of release 2.0, with the regions, gates, trunk and spare
-clusters, is doc/images/jicin_ec_floorplan.png, and the routed layout of
-release 2.0 is doc/images/jicin_ec_layout.png.
+The picture is drawn from the layout of release 3.0, which release 4.0
+keeps as the 384-tap block, the one layout of both speed grades, by `make
+layout-image LAYOUT_IMAGE=doc/images/jicin_ec_3_0_layout.png` (layout c4 of
+the grade-2 closure, whose final DEF the release runs of 3.0 and 4.0 rebuilt
+byte for byte). The floorplan picture of release 2.0, with the regions,
+gates, trunk and spare clusters, is doc/images/jicin_ec_floorplan.png, and
+the derivative's is doc/images/jicin_ec_320_floorplan.png.
 
 ## Targets and results
 
-Release 3.0 (`ee3f685`) is the current release, at both speed grades. It
-holds the 2.1 function pipelined for grade 2 under the locked bench, in one
-layout built with the grade-2 constraints and judged at grade 1
-(signoff/jicin_ec.toml) and at grade 2 (signoff/jicin_ec_sg2.toml). The
-table holds the specification's targets against release 2.1 and against
-release 3.0 at each grade. The 3.0 columns come from the release run on a
-clean clone of `ee3f685` (runs release_3_0 and release_3_0_sg2 of
-runs/release_3_0.rst) and the own checks of `make checks` at each grade on
-the same build; they equal those of layout c4 (runs c4_g1 and c4_sg2r of
-runs/grade2_closure.rst), whose final DEF is the same file. The figures of
-releases 1.0 to 2.1 are in their run records (runs/release_*.rst).
+Release 4.0 (`c2ceb82`) is the current release. It holds two blocks: the
+384-tap block of release 3.0, unchanged at both speed grades (same RTL
+function, layout, views and ID 0x4A45_0605), and the 320-tap derivative
+jicin_ec_320 (five engines, 11 macros, seven gates, ID 0x4A45_0505) on its
+own L of 133.056 x 88.560 um at grade 1. The table holds the
+specification's targets against the release run on a clean clone of
+`c2ceb82` with an empty build folder and an empty HOME (runs/release_4_0.rst):
+`make release` rebuilt both blocks side by side and judged them with
+`--record` (runs jicin_ec, jicin_ec_sg2 and jicin_ec_320), and `--release`
+then judged each configuration (runs release_4_0, release_4_0_sg2 and
+release_4_0_320). The own checks are those of the same run. The 384-tap
+final DEF is release 3.0's (sha256 b80419d8...), the derivative's is that of
+run jicin_ec_320_step2 (sha256 0fa65755..., runs/jicin_ec_320_step2.rst).
 
-| Target | Specification | Release 2.1 (`3c54af4`) | Release 3.0, grade 1 (`ee3f685`) | Release 3.0, grade 2 (`ee3f685`) | Check |
+| Target | Specification | 384-tap, grade 1 | 384-tap, grade 2 | Derivative, grade 1 | Check |
 |---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +9.6 / +131.4 / +196.1 ps | +137.0 / +259.6 / +300.6 ps | +37.9 / +209.5 / +250.5 ps | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 ps | +32.0 / +18.5 / +9.7 ps | +32.5 / +18.9 / +10.0 ps | +32.5 / +18.9 / +10.0 ps | sign-off slack |
-| Setup and hold, shift | >= 0 ps | +3456 ps setup (SS), +4.7 ps hold (FF) | +3476 ps setup (SS), +10.0 ps hold (FF) | +3476 ps setup (SS), +10.0 ps hold (FF) | sign-off slack |
-| core_clk insertion delay | <= 350 ps | 256.1 to 288.7 ps at SS | 264.4 to 283.3 ps at SS | the same layout and tree | own clock report |
-| core_clk skew | <= 80 ps | 32.6 ps over the block, 8.3 ps in a region | 18.9 ps over the block, 11.6 ps in a region | the same | own clock report |
-| Gates on the trunk | all, none cloned | 8 of 8, no copies | 8 of 8, no copies | the same | own clock report |
-| Enable slack, 8 gates, both modes, SS and FF | >= 0 ps | setup >= +610.2 ps, hold >= +77.9 ps | setup >= +616.4 ps, hold >= +75.8 ps | setup >= +517.3 ps, hold >= +75.8 ps | own enable check |
-| SLVT share | <= 25% | 14.9% | 16.19% | the same | own SLVT check |
-| Die area | <= 13,800 um2 | 13,549 um2 (frozen) | 13,549 um2 (same die and notch) | the same | sign-off goals |
-| Utilization of the L | 53 +- 1% at the start | the floorplan of 2.0 (53.84%) | 53.33% (from the grade-2 synthesis) | the same | own layout check |
-| Static IR drop | <= 3% per rail | 1.81% VDD, 1.56% VSS | 1.81% VDD, 1.56% VSS | 2.02% VDD, 1.74% VSS | sign-off ir |
+| Setup, func, SS / TT / FF | >= 0 ps | +137.0 / +259.6 / +300.6 ps | +37.9 / +209.5 / +250.5 ps | +51.6 / +244.3 / +289.1 ps | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 ps | +32.5 / +18.9 / +10.0 ps | +32.5 / +18.9 / +10.0 ps | +33.1 / +19.3 / +10.9 ps | sign-off slack |
+| Setup and hold, shift | >= 0 ps | +3476 ps setup (SS), +10.0 ps hold (FF) | the same | +3345 ps setup (SS), +10.9 ps hold (FF) | sign-off slack |
+| core_clk insertion delay | <= 350 ps | 264.4 to 283.3 ps at SS | the same layout and tree | 244.6 to 298.6 ps at SS | own clock report |
+| core_clk skew | <= 80 ps | 18.9 ps over the block, 11.6 ps in a region | the same | 54.0 ps over the block, 18.0 ps in a region | own clock report |
+| Gates on the trunk | all, none cloned | 8 of 8, no copies | the same | 7 of 7, no copies | own clock report |
+| Enable slack, every gate, both modes, SS and FF | >= 0 ps | setup >= +616.4 ps, hold >= +75.8 ps | setup >= +517.3 ps, hold >= +75.8 ps | setup >= +590.8 ps, hold >= +86.1 ps | own enable check |
+| SLVT share | <= 25% | 16.19% | the same | 13.55% | own SLVT check |
+| Die area | <= 13,800 um2 (384), <= 11,900 um2 (320) | 13,549 um2 | the same | 11,783 um2 | sign-off goals |
+| Utilization of the L | 53 +- 1% at the start | 53.33% | the same | 53.56% of 10,137.0 um2 | own layout check |
+| Static IR drop | <= 3% per rail | 1.81% VDD, 1.56% VSS | 2.02% VDD, 1.74% VSS | 1.75% VDD, 1.69% VSS | sign-off ir |
+| Macros on the M8 straps | each holds a strap of each net (derivative) | not applied, 11 of 13 | the same | 11 of 11 | own strap check |
 | Throughput | <= 33 cycles per sample | 33.0 | 33.0 | 33.0 | bench, sign-off goals |
 | Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 | bench bound from the visible cycle, RTL assertion |
-| Cells | 50,000 planned, ceiling 100,000 | 32,155 synthesized, 38,741 placed | 32,528 synthesized, 39,444 placed | the same | sign-off size, placement |
-| Macros | 9 to 13 | 13 | 13, at the places of 2.0 | the same | sign-off macros |
-| Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 10 of 288 used | 24 clusters, 288 cells, all free and tied | the same | own spare check |
+| Cells | 50,000 planned, ceiling 100,000 | 32,528 synthesized, 39,444 placed | the same | 27,889 synthesized, 34,127 placed | sign-off size, placement |
+| Macros | 9 to 13 | 13 | 13 | 11 | sign-off macros |
+| Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 24 clusters, 288 cells (HUB:iface waived) | the same | 19 clusters, 228 cells | own spare check |
 | DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | sign-off coverage |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.2%, 99.1% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Planted faults | each fails the bench | not run | 15 of 15 | 15 of 15 | sign-off faults |
-| Power (workload, TT) | | 89.9 mW, 69.0 mW in the macros | 89.0 mW, 68.9 mW in the macros | 99.3 mW, 76.9 mW in the macros | sign-off power |
+| Planted faults | each fails the bench | 15 of 15 | 15 of 15 | 15 of 15 | sign-off faults |
+| Power (workload, TT) | | 89.0 mW, 68.9 mW in the macros | 99.3 mW, 76.9 mW in the macros | 75.2 mW, 58.0 mW in the macros | sign-off power |
 
-### 320-tap derivative (work in progress)
+![Routed layout of the 320-tap derivative, run jicin_ec_320_step2 (release 4.0)](doc/images/jicin_ec_320_layout.png)
 
-The derivative jicin_ec_320 is the release 3.0 RTL with five engines (320
-taps, 11 macros, seven gates) on its own outline of 133.056 x 88.560 um,
-judged at grade 1 by signoff/jicin_ec_320.toml. It is step 1 of release 4.0
-and is not released. Its picture is doc/images/jicin_ec_320_layout.png. The
-table gives its targets against run jicin_ec_320_step1g (`13493c6`, final
-DEF sha256 7ea001e3...) of runs/jicin_ec_320_layout.rst, with the sign-off
-figures of its whole run (with `--record`, about 22 min at `-j 8`) and the own checks of `make checks
-BLOCK=jicin_ec_320`.
-
-| Target | Specification | Derivative, run step1g | Check |
-|---|---|---|---|
-| Setup, worst of both modes and corners | >= 0 ps | +35.5 ps | sign-off slack |
-| Hold, worst of both modes and corners | >= 0 ps | +9.7 ps | sign-off slack |
-| core_clk insertion delay | <= 350 ps | 247.1 to 274.6 ps at SS | own clock report |
-| core_clk skew | <= 80 ps | 27.5 ps over the block, 5.4 ps in a region | own clock report |
-| Gates on the trunk | all, none cloned | 7 of 7, no copies | own clock report |
-| Enable slack, 7 gates, both modes, SS and FF | >= 0 ps | setup >= +623.5 ps, hold >= +81.9 ps | own enable check |
-| SLVT share | <= 25% | 9.53% | own SLVT check |
-| Utilization of the L | 53 +- 1% at the start | 53.56% of 10,137.0 um2 | own layout check |
-| Die area | goal not yet locked | 11,783.4 um2 | sign-off figures |
-| Static IR drop | <= 3% per rail | 1.94% VDD, 2.96% VSS (20.8 mV at the history macro of E4) | sign-off ir |
-| Throughput | <= 33 cycles per sample | 33.0 | bench, sign-off goals |
-| Cells | ceiling 100,000 | 27,910 synthesized, 33,902 final | sign-off size |
-| Spare cells | 0.5 to 1%, >= 2 clusters a region | 19 clusters, 228 cells, every clock of a region's flops | own spare check |
-| Coverage, mutants, faults | 90%; 26 of 30, 14 of 20; each fails the bench | 99.2% lines, 99.1% branches; 30 of 30, 19 of 20; 15 of 15 | sign-off |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS jicin_ec_320: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (with --record) | signoff run |
+The derivative's picture is drawn from its release layout by `make
+layout-image BLOCK=jicin_ec_320`. It is not a drop-in for the 384-tap
+block: its outline is smaller, its pins keep their names, layers, edges and
+order, and its views name the cell jicin_ec as the 384-tap block's do, so
+the two blocks need separate libraries (integration notes, section 13).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off at their release
-commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`). Release
-3.0 is the current release, at both speed grades, and replaces 2.1 as a
-drop-in (same outline, pins, pin order and LEF size). Their records are
-runs/release_1_0.rst to runs/release_3_0.rst. After `ee3f685` the head
-adds the 320-tap derivative (below) with one RTL edit, the top's engine
-count from the define `EC_ENGINES` of the design file (six without it), and
-a flow, bench, model and own checks that follow the engine count. The
-384-tap block built at the head gives the final DEF of release 3.0 byte for
-byte (sha256 b80419d8..., `make final` at `9647504`; at `cf47785` the
-floorplan was built again, byte-identical, so no later stage changed), and
-its bench passes 12 of 12 at both grades against the locked
-vectors. The RTL, model, bench and the cases of both grades read
-0x4A45_0605. The lock holds the limits of every
-configuration (grade 1, grade 2 and the derivative jicin_ec_320) and the
-case vectors of both grades (tests/cases/*.hex, tests/cases/sg2/*.hex); the
-bench (tb/) left the lock after release 3.0. `signoff lock` passes.
+Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 are signed off at their release
+commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`,
+`c2ceb82`). Release 4.0 is the current release. Its 384-tap block is
+release 3.0 (same RTL function, final DEF b80419d8..., views and ID
+0x4A45_0605), a drop-in for 2.1 at both grades. Its derivative
+jicin_ec_320 is new and not a drop-in. Their records are
+runs/release_1_0.rst to runs/release_4_0.rst. The RTL takes the engine
+count from the define `EC_ENGINES` of the design file (six without it). The
+lock holds the limits of every configuration (grade 1, grade 2 and the
+derivative, with its die goal of at most 11,900 um2) and the case vectors
+of both grades (tests/cases/*.hex, tests/cases/sg2/*.hex); the bench (tb/)
+left the lock after release 3.0. `signoff lock` passes.
 
+- Release 4.0 (runs/release_4_0.rst): on a clean clone of `c2ceb82` with an
+  empty build folder and an empty HOME, `make release` rebuilt and judged
+  both blocks side by side with `--record` in 50 min (exit 0, `SIGNOFF
+  PASS` for jicin_ec_sg2, jicin_ec and jicin_ec_320, 29 passed each, every
+  own check passing and every failing case failing as expected). The
+  `--release` runs then gave `SIGNOFF PASS jicin_ec_320: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels` (40.8 min at `-j 4`) and
+  `SIGNOFF PASS jicin_ec_sg2: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels` (26.2 min), and for grade 1 the line given in the
+  record. The 384-tap final DEF equals release 3.0's, the derivative's that
+  of run jicin_ec_320_step2. The `--record` run rewrote only the
+  derivative's row of runs/signoff.csv, committed after the release commit.
+- Derivative, step 2 (runs/jicin_ec_320_step2.rst): every macro now holds
+  the whole width of an M8 strap of each net (`e7a73b5`, set for the
+  derivative only, since it would move two macros of release 3.0 that tie
+  to a strap in their grid's halo instead). Three history macros moved, and
+  the worst drop went from 1.94% VDD / 2.96% VSS (20.8 mV at E4's history
+  macro) to 1.75% / 1.69%, with no macro standing out. The table of straps
+  per macro is written from each floorplan DEF
+  (doc/generated/macro_straps.rst, jicin_ec_320_macro_straps.rst). The
+  name jicin_ec_320 for the derivative's cell was tried (`2b4fafc`) and
+  reverted (`0b56919`), because the sign-off's mutant item could not judge a
+  module named by a define (run cellname: `SIGNOFF FAIL jicin_ec_320: 29
+  passed; failed: mutants`). `make handoff BLOCK=jicin_ec_320` writes the
+  derivative's views with a manifest and a pin order comparison against
+  release 3.0's pins, and `make release` runs both blocks.
 - 320-tap derivative, step 1 (runs/jicin_ec_320_layout.rst): the five-engine
   cases (tests/cases/e5), design file and configuration, the first
   synthesis at grade 1 (27,910 cells, 5,232.2 um2 with the macros at their
@@ -220,16 +225,15 @@ Open items and weaknesses:
   around a write. The specification now says that an accepted residual
   counts as outstanding until the third core_clk edge after its transfer,
   as the RTL counts it.
-- Derivative: the history macro of E4 has about twice the VSS drop of any
-  other macro (20.8 mV, 2.96% against the 3% limit) with a normal VDD drop,
-  because no M8 VSS strap crosses it (it lies between the straps at 26.98
-  and 34.98 um) and its VSS reaches M8 only at the edges of its macro
-  grid. The check passes with 0.04% of margin; moving the macro one row
-  group or extending the macro grid is left to step 2. Its die goal is not yet in the locked
-  limits. `make handoff BLOCK=jicin_ec_320` writes its views and tables
-  from one final DEF and checks its pin order against release 3.0. On run
-  step1g the views still name the cell jicin_ec, and the integration notes
-  (section 13) carry that run's figures until the final layout.
+- Derivative: its cell is named jicin_ec in every view, as the 384-tap
+  block's, so a chip needs separate libraries for the two blocks (the
+  rename failed the sign-off's mutant item, see above). Its core_clk skew
+  is 54.0 ps over the block (27.5 ps at step 1), within the 80 ps target,
+  because the ungated branch arrives about 28 ps after the gated ones; the
+  cause was not traced. Its setup margin at SS (+51.6 ps) rests on logic
+  depth in the interpolator's multipliers, the engines' products and the
+  sequencer's period counter, which synthesis built for grade 1; the
+  layout holds no cheap fix for them.
 - The spare check now asks for a spare flop of every clock that serves 8 or
   more flops placed in a region. Release 3.0's hub holds 173 flops of the
   interface branch and no spare flop on it, so the 384-tap block carries a
@@ -275,6 +279,7 @@ calls it.
 | `tests/faults/run_faults.sh` | each planted fault through the twelve bench runs at both grades, with its failing runs and first message (about 30 min; `ENGINES=5` for the derivative at grade 1) |
 | `make final` | every stage to GDS under build/flow, with the grade-2 constraints (`LAYOUT_GRADE=1` for grade 1's) |
 | `make signoff` | a clean rebuild of the 384-tap block to GDS, the whole sign-off of both configurations on that layout (each with the planted faults), the own checks at both grades and their failing cases |
+| `make release` | `make signoff` (eight threads) and `make signoff-320` (four threads) side by side with `--record`, with each verdict line |
 | `make signoff-320` | the same for the derivative: a clean rebuild under build/flow_320, `signoff run signoff/jicin_ec_320.toml`, its own checks and their failing cases |
 | `make final BLOCK=jicin_ec_320` | every stage of the derivative to GDS under build/flow_320, with grade 1's constraints; `BLOCK=jicin_ec_320` serves every layout, check and document target |
 | `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2) |
@@ -282,6 +287,7 @@ calls it.
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF, one model for both grades), netlist, SPEF, SDC for func at grade 1 and at grade 2 and for shift, and the spare map under build/handoff, with the drop-in check of the LEF against release 2.1 and its failing case |
+| `make macro-straps` | the table of M8 straps per macro from the floorplan DEF (`BLOCK=jicin_ec_320` for the derivative, whose `make checks` also checks that every macro holds a strap of each net) |
 | `make handoff BLOCK=jicin_ec_320` | the derivative's views under build/handoff_320, named jicin_ec_320.*: GDS, LEF, Liberty (SS, TT, FF, grade 1), netlist, SPEF, SDC for func and shift, spare map, pin, trunk and clock pair tables and a manifest with the final DEF's sha256; the LEF is compared with release 3.0's pin order, with its failing case (integration notes, section 13.8) |
 | `make docs-generated` | the trunk, pin and clock pair tables and the floorplan picture from the final layout (`DOC_LAYOUT` names it in the headings; `BLOCK=jicin_ec_320` writes the derivative's *_320 tables) |
 
@@ -297,6 +303,14 @@ threads for the stages to the tree, eight for routing and sign-off):
 
 A release is built from its release commit, on a clean clone with an empty
 build folder:
+
+    git checkout c2ceb82     # release 4.0, both blocks
+    make release             # both blocks side by side, --record
+    signoff run signoff/jicin_ec_320.toml --release -j 4 --out build/signoff/release_4_0_320
+    signoff run signoff/jicin_ec_sg2.toml --release -j 8 --out build/signoff/release_4_0_sg2
+    signoff run signoff/jicin_ec.toml --release -j 8 --out build/signoff/release_4_0
+    make handoff
+    make handoff BLOCK=jicin_ec_320
 
     git checkout ee3f685     # release 3.0, both grades
     make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=8

@@ -247,7 +247,7 @@ Open items and weaknesses:
 | Path | Content |
 |---|---|
 | doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
-| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv) |
+| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_step2. `make macro-straps` writes macro_straps.rst (release 3.0) and jicin_ec_320_macro_straps.rst from each floorplan DEF |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | dft/, scan.mk | scan shift simulation through every chain |

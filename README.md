@@ -95,8 +95,10 @@ left the lock after release 3.0. `signoff lock` passes.
   `--release` runs then gave `SIGNOFF PASS jicin_ec_320: 30 passed; not
   applicable: frozen, antenna, rebuilt, levels` (40.8 min at `-j 4`) and
   `SIGNOFF PASS jicin_ec_sg2: 30 passed; not applicable: frozen, antenna,
-  rebuilt, levels` (26.2 min), and for grade 1 the line given in the
-  record. The 384-tap final DEF equals release 3.0's, the derivative's that
+  rebuilt, levels` (26.2 min) and `SIGNOFF PASS jicin_ec: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels` (21.9 min). `make handoff`
+  for both blocks wrote views equal to release 3.0's (the GDS apart from its
+  date fields) and the derivative's views with their manifest. The 384-tap final DEF equals release 3.0's, the derivative's that
   of run jicin_ec_320_step2. The `--record` run rewrote only the
   derivative's row of runs/signoff.csv, committed after the release commit.
 - Derivative, step 2 (runs/jicin_ec_320_step2.rst): every macro now holds

@@ -117,8 +117,9 @@ jicin_ec_320_step2 in the work tree.
 4 Continuous integration
 ========================
 
-``.ci/run`` ran on a clean clone of the head that carries this record, with
-an empty HOME. Its time is given in the README.
+``.ci/run`` ran on a clean clone of ``6608bbb``, the commit that first
+carried this record, with an empty HOME: ``ci: 21 passed, 0 failed, 11 min``
+(11.2 min of wall time), within the 20 minutes allowed.
 
 5 Not checked and open
 ======================

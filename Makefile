@@ -6,7 +6,6 @@ include tools/tools.mk
 
 SHELL            := /bin/bash
 
-DESIGN_TOP       := jicin_ec
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR        ?= build/flow
 
@@ -110,6 +109,13 @@ FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 
 ifneq ($(BLOCK),jicin_ec)
 include flow/$(BLOCK).mk
+endif
+
+# Cell name of every view: the design file's top, whose module line its
+# defines select
+DESIGN_TOP       := $(shell python3 flow/design_counts.py $(DESIGN_FILE) --value top)
+ifneq ($(words $(DESIGN_TOP)),1)
+$(error $(DESIGN_TOP))
 endif
 
 export DESIGN_TOP DESIGN_FILE PLATFORM_DIR BUILD_DIR RTL_FILES SPEED_GRADE SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR \
@@ -541,6 +547,18 @@ define handoff_pin_order
 	@echo "pin_order: a copy with res_ready on the notch_west edge failed as expected"
 endef
 
+# A copy of the LEF that names another block's cell must fail the manifest.
+HANDOFF_OTHER_CELL ?=
+
+define handoff_other_cell
+	sed 's/\<$(DESIGN_TOP)\>/$(HANDOFF_OTHER_CELL)/' $(HANDOFF_DIR)/$(HANDOFF_FILE).lef > $(HANDOFF_DIR)/tests/other_cell.lef
+	python3 flow/handoff_manifest.py --def $(BUILD_DIR)/7_final.def --cell $(DESIGN_TOP) $(HANDOFF_DIR)/tests/other_cell.lef \
+	  > $(HANDOFF_DIR)/tests/other_cell.log; status=$$?; if [ $$status -ne 1 ] \
+	    || ! grep -q 'names $(HANDOFF_OTHER_CELL), expected $(DESIGN_TOP)' $(HANDOFF_DIR)/tests/other_cell.log; then \
+	    echo "manifest: the check did not fail on a view of cell $(HANDOFF_OTHER_CELL) (exit $$status)"; exit 1; fi
+	@echo "manifest: a LEF copy naming $(HANDOFF_OTHER_CELL) failed as expected"
+endef
+
 # The spare map goes with the views once the final DEF is seen to match it.
 # The timing models are written from the functional constraints with the
 # port drivers taken out, so that the top's own drivers are not counted twice.
@@ -588,6 +606,9 @@ handoff: $(BUILD_DIR)/7_final.gds
 	python3 flow/handoff_manifest.py --def $(BUILD_DIR)/7_final.def --cell $(DESIGN_TOP) $(HANDOFF_VIEWS) \
 	  --tables $(HANDOFF_DIR)/$(HANDOFF_FILE).spares.csv $(HANDOFF_DOC_FILES) \
 	  $(if $(HANDOFF_MANIFEST),--def-hash $$(cut -d' ' -f1 $(HANDOFF_MANIFEST)) --output $(HANDOFF_MANIFEST))
+ifneq ($(HANDOFF_OTHER_CELL),)
+	$(handoff_other_cell)
+endif
 	ls -l $(HANDOFF_DIR)
 
 # Every stage is built again from nothing before the sign-off runs. The one

@@ -19,17 +19,24 @@ $(error BENCH_GRADE is $(BENCH_GRADE): 1 or 2)
 endif
 
 # Engine count: 6 (384 taps) or 5 (the 320-tap derivative, grade 1 only).
-# Five engines build with EC_ENGINES=5 into folders of their own, and the
-# bench reads tests/cases/e5. Six engines build as the released block, with
-# no define.
+# Five engines build with the defines of the derivative's design file
+# (EC_ENGINES=5 and its cell name) into folders of their own, and the bench
+# reads tests/cases/e5. Six engines build as the released block, with no
+# define.
 BENCH_ENGINES   ?= 6
 BENCH_TAG       := $(if $(filter-out 6,$(BENCH_ENGINES)),_e$(BENCH_ENGINES))
-BENCH_DEFINES   := $(if $(BENCH_TAG),-DEC_ENGINES=$(BENCH_ENGINES))
+BENCH_DESIGN    := $(if $(BENCH_TAG),design_320.json)
+BENCH_DEFINES   := $(if $(BENCH_TAG),$(addprefix -D,$(shell python3 flow/design_counts.py $(BENCH_DESIGN) --value defines)))
 ifeq ($(filter 5 6,$(BENCH_ENGINES)),)
 $(error BENCH_ENGINES is $(BENCH_ENGINES): 5 or 6)
 endif
 ifeq ($(BENCH_ENGINES)$(BENCH_GRADE),52)
 $(error BENCH_ENGINES=5 runs at BENCH_GRADE=1 only)
+endif
+ifneq ($(BENCH_DESIGN),)
+ifeq ($(filter -DEC_ENGINES=$(BENCH_ENGINES),$(BENCH_DEFINES)),)
+$(error $(BENCH_DESIGN) does not build $(BENCH_ENGINES) engines: $(BENCH_DEFINES))
+endif
 endif
 
 KIT_CELLS       := build/kit/kit_cells.v
@@ -58,7 +65,7 @@ $(KIT_CELLS): rtl/kit_cells.mk
 # Verilator
 # ----------------------------------------------------------------------------
 # One binary serves both grades.
-$(BENCH_BINARY): $(BENCH_FILES) bench.mk
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_DESIGN) bench.mk
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(VERILATOR_JOBS) --top-module jicin_ec_tb -Mdir $(@D) \
 	  $(BENCH_DEFINES) $(BENCH_FILES) > $(BENCH_DIR)/verilator$(BENCH_TAG).log 2>&1 \
@@ -100,7 +107,7 @@ bench-short: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_SHORT)))
 # The command line comes from tools/tools.mk, which the Makefile includes.
 SIM_CHECK        = $(if $(SIM_RUN),,$(error SIM_RUN is not set: run through the Makefile or add -f tools/tools.mk))
 
-$(SIM_DIR)/jicin_ec_tb.f: $(BENCH_FILES) bench.mk
+$(SIM_DIR)/jicin_ec_tb.f: $(BENCH_FILES) $(BENCH_DESIGN) bench.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) > $@
 
@@ -129,7 +136,7 @@ bench-sim: $(addprefix $(SIM_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 RESET_X_DIR     := $(BENCH_DIR)/reset_x$(BENCH_TAG)
 RESET_X_LOG     := $(RESET_X_DIR)$(BENCH_SUFFIX)/reset_x.log
 
-$(RESET_X_DIR)/reset_x_tb.f: $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv bench.mk
+$(RESET_X_DIR)/reset_x_tb.f: $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv $(BENCH_DESIGN) bench.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_DEFINES) $(KIT_CELLS) $(BENCH_RTL) tb/reset_x_tb.sv > $@
 

@@ -4,6 +4,13 @@
 
 `timescale 1ns/1ps
 
+// Cell name of the design, as the RTL selects it
+`ifdef EC_CELL_320
+`define EC_TOP jicin_ec_320
+`else
+`define EC_TOP jicin_ec
+`endif
+
 module scan_shift_tb;
 
   // ==========================================================================
@@ -25,7 +32,7 @@ module scan_shift_tb;
   logic        scan_en, test_mode;
   logic [7:0]  scan_in, scan_out;
 
-  jicin_ec dut (.*);
+  `EC_TOP dut (.*);
 
   `include "scan_chains.svh"
 

@@ -4,11 +4,15 @@
 # ============================================================================
 import argparse
 import json
+import os
 import re
 import sys
 
-# The top level's default when the design file gives no EC_ENGINES
+# The top level's defaults when the design file gives no EC_ENGINES or cell
+# define, and the module that each cell define selects
 DEFAULT_ENGINES = 6
+DEFAULT_TOP     = "jicin_ec"
+CELL_DEFINES    = {"EC_CELL_320": "jicin_ec_320"}
 SHARED_REGIONS  = ["HUB", "OUT", "REGS"]
 
 # SRAM clock pins: the history RAM and both ports of the coefficient
@@ -37,6 +41,24 @@ def engines(design_file):
     if not 1 <= count <= 6:
         raise DesignError(f"{design_file}: EC_ENGINES is {count}, outside 1 to 6")
     return count
+
+
+def top(design_file):
+    """The cell name of every view, whose module line the RTL selects."""
+    with open(design_file) as handle:
+        design = json.load(handle)
+    name = design.get("top")
+    defines = design.get("defines", {})
+    cell = next((module for define, module in CELL_DEFINES.items() if define in defines), DEFAULT_TOP)
+    if not re.fullmatch(r"[A-Za-z_]\w*", str(name)):
+        raise DesignError(f"{design_file}: top '{name}' is not a module name")
+    if name != cell:
+        raise DesignError(f"{design_file}: top is {name}, but its defines select the module {cell}")
+    sources = [path for path in design.get("files", []) if os.path.basename(path) == "jicin_ec.sv"]
+    lines = [line for path in sources for line in open(path) if re.match(rf"module\s+{name}\b", line)]
+    if len(lines) != 1:
+        raise DesignError(f"{design_file}: {len(lines)} literal module lines of {name} in the top file, not 1")
+    return name
 
 
 def gate_names(count):
@@ -140,11 +162,14 @@ def main():
     parser.add_argument("design_file")
     parser.add_argument("--regions", help="regions file, checked against the engine count")
     parser.add_argument("--chains", help="chain plan as CLOCK:COUNT items")
-    parser.add_argument("--value", choices=["engines", "gates", "macros", "defines"],
+    parser.add_argument("--value", choices=["engines", "gates", "macros", "defines", "top"],
                         help="print one value alone, for make")
     args = parser.parse_args()
 
     count = engines(args.design_file)
+    if args.value == "top":
+        print(top(args.design_file))
+        return 0
     if args.value == "defines":
         with open(args.design_file) as handle:
             defines = json.load(handle).get("defines", {})

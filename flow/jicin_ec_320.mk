@@ -39,8 +39,10 @@ BENCH_ENGINES    := 5
 # Hand-off
 # ----------------------------------------------------------------------------
 # Not a drop-in, so the abstract is held to release 3.0's pin order instead,
-# and the generated tables and a manifest go with the views
-HANDOFF_DIR      := build/handoff_320
-HANDOFF_LEF_CHECK := pin_order
-HANDOFF_TABLES   := pins trunk pair
-HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(BLOCK).manifest
+# and the generated tables and a manifest go with the views. The manifest
+# must refuse a view of the 384-tap cell.
+HANDOFF_DIR        := build/handoff_320
+HANDOFF_LEF_CHECK  := pin_order
+HANDOFF_TABLES     := pins trunk pair
+HANDOFF_MANIFEST   := $(HANDOFF_DIR)/$(BLOCK).manifest
+HANDOFF_OTHER_CELL := jicin_ec

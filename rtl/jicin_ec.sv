@@ -7,7 +7,13 @@
 `define EC_ENGINES 6
 `endif
 
+// The derivative's cell name is written out, because mutation and the
+// netlist views find the top by its literal module line.
+`ifndef EC_CELL_320
 module jicin_ec #(
+`else
+module jicin_ec_320 #(
+`endif
   parameter int ENGINES = `EC_ENGINES
 ) (
   input  logic        core_clk,

@@ -3,6 +3,13 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// Cell name of the design, as the RTL selects it
+`ifdef EC_CELL_320
+`define EC_TOP jicin_ec_320
+`else
+`define EC_TOP jicin_ec
+`endif
+
 module jicin_ec_tb;
 
   // ==========================================================================
@@ -170,7 +177,7 @@ module jicin_ec_tb;
   logic        test_mode     = 1'b0;
   logic [7:0]  scan_out;
 
-  jicin_ec dut (
+  `EC_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .axi_clk       (axi_clk),

@@ -3,6 +3,13 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// Cell name of the design, as the RTL selects it
+`ifdef EC_CELL_320
+`define EC_TOP jicin_ec_320
+`else
+`define EC_TOP jicin_ec
+`endif
+
 module reset_x_tb;
 
   // ==========================================================================
@@ -89,7 +96,7 @@ module reset_x_tb;
   logic        s_axi_rvalid;
   logic [7:0]  scan_out;
 
-  jicin_ec dut (
+  `EC_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .axi_clk       (axi_clk),

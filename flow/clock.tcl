@@ -144,6 +144,29 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -no_gate_clones 
   -apply_ndr none -max_skew $::env(CLOCK_TREE_SKEW) -max_slew $::env(CLOCK_TREE_SLEW)
 
 # ----------------------------------------------------------------------------
+# Root of the ungated branch
+# ----------------------------------------------------------------------------
+# The tree builder may hang the ungated branch's leaf buffers on the tap net
+# itself, and a delay step there then drives every leaf, so one step moved the
+# derivative's branch by about 100 ps. Where CLOCK_FREE_ROOT names a cell, a
+# root buffer below the tap takes the leaves over, and the steps go ahead of
+# it, each driving one pin as on a gated branch.
+set free_root ""
+if {$::env(CLOCK_FREE_ROOT) ne ""} {
+  set box [[$block findInst ${trunk_prefix}tap_free] getBBox]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_FREE_ROOT) -net ${trunk_prefix}free \
+    -location [list [micron [$box xMin]] [micron [$box yMin]]] \
+    -buffer_name ${trunk_prefix}free_root -net_name ${trunk_prefix}free_root_in]
+  if {[string match *dbInst $buffer]} {
+    set free_root $buffer
+  } else {
+    set free_root [$block findInst [get_full_name $buffer]]
+  }
+  lappend trunk_buffers $free_root
+  puts "Ungated branch root [$free_root getName] ([[$free_root getMaster] getName])"
+}
+
+# ----------------------------------------------------------------------------
 # Balance the branches
 # ----------------------------------------------------------------------------
 # The trees below the gates are balanced each on its own, so the branches
@@ -187,10 +210,33 @@ proc delay_branch {name net} {
   return [[$inst findITerm Y] getNet]
 }
 
+# A step that leaves a branch further from the target than it was is taken
+# out again where CLOCK_SETTLE_NEAREST is 1, and the branch stays there.
+proc remove_delay {inst} {
+  global trunk_buffers
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set trunk_buffers [lsearch -all -inline -not -exact $trunk_buffers $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $input
+  return $output
+}
+
 set branch_roots {}
 dict for {name tap} $taps {
   dict set branch_roots $name [[ord::get_db_block] findNet ${trunk_prefix}$name]
 }
+if {$free_root ne ""} {
+  dict set branch_roots free [[$free_root findITerm A] getNet]
+}
+set settled {}
+set last_steps {}
 set axi_root [[$block findBTerm axi_clk] getNet]
 set tolerance [expr {0.5 * $::env(CLOCK_DELAY_STEP)}]
 for {set round 0} {$round < 16} {incr round} {
@@ -206,9 +252,26 @@ for {set round 0} {$round < 16} {incr round} {
   puts "Round $round: [join [lmap {name mean} $means { format {%s %.1f} $name $mean }] {, }], axi_clk [format %.1f $axi_mean]"
 
   set moved 0
+  dict for {name step} $last_steps {
+    lassign $step before inst
+    set mean [dict get $means $name]
+    if {abs($target - $mean) > abs($target - $before)} {
+      puts [format "Round %d: %s step back out, %.1f ps is further from %.1f than %.1f" $round $name $mean $target $before]
+      dict set branch_roots $name [remove_delay $inst]
+      dict set means $name $before
+      lappend settled $name
+    }
+  }
+  set last_steps {}
   dict for {name mean} $means {
-    if {$target - $mean <= $tolerance} continue
+    if {$target - $mean <= $tolerance || $name in $settled} continue
     dict set branch_roots $name [delay_branch $name [dict get $branch_roots $name]]
+    if {$::env(CLOCK_SETTLE_NEAREST)} {
+      set net [dict get $branch_roots $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set last_steps $name [list $mean [$iterm getInst]] }
+      }
+    }
     incr moved
   }
   if {[dict get $means iface] - $axi_mean > $tolerance} {

@@ -32,6 +32,15 @@ REGIONS          := flow/regions_320.cfg
 SPARE_CLUSTERS   := 19
 SPARE_CLOCK_SHARE := 0
 
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# The ungated branch's leaves hang on the tap net, so it gets a root buffer
+# below its tap and the balance steps go ahead of it. A step that overshoots
+# by more than the branch was short is taken back out.
+CLOCK_FREE_ROOT  := BUFx16f_ASAP7_75t_L
+CLOCK_SETTLE_NEAREST := 1
+
 # Bench, reset and scan simulations at five engines
 BENCH_ENGINES    := 5
 

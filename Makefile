@@ -663,6 +663,7 @@ include bench.mk
 include scan.mk
 include doc.mk
 include tools/equivalence.mk
+include formal.mk
 include ci.mk
 
 .DEFAULT_GOAL := final

@@ -431,6 +431,7 @@ endef
 
 test-checks:
 	mkdir -p $(BUILD_DIR)/tests
+	$(MAKE) --no-print-directory reset-sync-proof-test
 	$(call expect_failure,clock_skew,$(call CLOCK_CHECK,tests/cases/clock_skew/report.txt))
 	$(call expect_failure,enable_negative,$(call ENABLE_CHECK,tests/cases/enable_negative/report.txt))
 	$(call expect_failure,slvt_share,$(call SLVT_CHECK,tests/cases/slvt_share/cells.def))

@@ -414,7 +414,7 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_STAGE=7_final
 
 # Each check runs even when one before it fails, and make then fails.
-FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x \
+FINAL_CHECKS      := clock-report enable-slack slvt check-final spare-check scan-shift-final reset-x reset-sync-proof \
                      $(if $(filter 1,$(MACRO_ON_STRAPS)),macro-straps-check)
 
 checks:

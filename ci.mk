@@ -11,7 +11,8 @@ CI_JOBS         ?= 7
 # the 384-tap block and of the derivative run as two lanes side by side, each
 # lane in order; the summary counts passed and failed steps of both.
 CI_STEPS_384    := ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
-                   ci-spare-check ci-equivalence ci-early ci-reset-x ci-scan-shift ci-check-cases
+                   ci-spare-check ci-equivalence ci-early ci-reset-x ci-reset-sync-proof \
+                   ci-scan-shift ci-check-cases
 CI_STEPS_320    := ci-model ci-place-320 ci-layout-check-320 ci-spare-check-320 \
                    ci-equivalence-320 ci-early-320 ci-function-320 ci-reset-x-320 \
                    ci-scan-shift-320 ci-check-cases-320
@@ -95,10 +96,13 @@ ci-early:
 	cat $(CI_BUILD)/early.log $(CI_BUILD)/early_sg2.log; exit $$status
 
 # ----------------------------------------------------------------------------
-# Own simulations and the failing cases of the own checks
+# Own simulations, the reset proof and the failing cases of the own checks
 # ----------------------------------------------------------------------------
 ci-reset-x:
 	$(MAKE) --no-print-directory reset-x
+
+ci-reset-sync-proof:
+	$(MAKE) --no-print-directory reset-sync-proof reset-sync-proof-test BUILD_DIR=$(CI_BUILD)
 
 ci-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-test BUILD_DIR=$(CI_BUILD)

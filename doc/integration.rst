@@ -72,11 +72,15 @@ removed at grade 2.
    ================================  ===========================================  ====================================  ============================================
    From                              To                                           Reason                                Covered by
    ================================  ===========================================  ====================================  ============================================
-   ``core_rst_n``                    ``u_core_rst_sync.stage_q*``                 asserted asynchronously, released     crossing entry (reset), test=resets_ctrl
-                                                                                  by the two-stage synchronizer         (long reset, sub-cycle pulse)
-   ``axi_rst_n``                     ``u_axi_rst_sync.stage_q*``                  as core_rst_n                         crossing entry (reset), test=resets_ctrl
-   ``rx_rst_n``                      ``u_rx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), test=resets_data
-   ``tx_rst_n``                      ``u_tx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), test=resets_data
+   ``core_rst_n``                    ``u_core_rst_sync.stage_q*``                 asserted asynchronously, released     crossing entry (reset), proof
+                                                                                  by the two-stage synchronizer         reset-sync-proof, test=resets_ctrl
+                                                                                                                        (long reset, sub-cycle pulse)
+   ``axi_rst_n``                     ``u_axi_rst_sync.stage_q*``                  as core_rst_n                         crossing entry (reset), proof
+                                                                                                                        reset-sync-proof, test=resets_ctrl
+   ``rx_rst_n``                      ``u_rx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), proof
+                                                                                                                        reset-sync-proof, test=resets_data
+   ``tx_rst_n``                      ``u_tx_rst_sync.stage_q*``                   as core_rst_n                         crossing entry (reset), proof
+                                                                                                                        reset-sync-proof, test=resets_data
    ``u_rx_fifo.wgray_q*``            ``u_rx_fifo.u_wptr_sync.meta_q*``            Gray write pointer, one bit           crossing entry (synchroniser), every run
                                                                                   changes at a time
    ``u_rx_fifo.rgray_q*``            ``u_rx_fifo.u_rptr_sync.meta_q*``            Gray read pointer                     crossing entry (synchroniser), every run
@@ -103,8 +107,8 @@ qualifies. The four reset rows lie inside one clock, because each reset port
 carries an input delay of 0 on the clock of its own synchronizer. In them the
 ``set_false_path -hold`` removes the removal check at the synchronizer's
 asynchronous clear, and the ``set_max_delay`` replaces the recovery check by
-a bound on the wire. No formal proof of these four rows is kept. They rest
-on the structure of the synchronizer in the RTL: both stages are cleared
+a bound on the wire. They rest on the structure of the synchronizer in the
+RTL: both stages are cleared
 together, the first stage's D input is tied high, and the second stage's D
 input is the first stage's output, which is still low when the clear
 releases. A release at any time against the clock can therefore disturb only
@@ -114,6 +118,18 @@ test=resets_ctrl (core_rst_n held low and pulsed for less than a core_clk
 period, axi_rst_n held low) and test=resets_data (rx_rst_n and tx_rst_n,
 each alone in mid-traffic), at both grades. No run checks a release inside
 the recovery window of the first stage.
+
+The structure is also proved formally on ``ec_reset_sync``, of which the
+four synchronizers are instances, by ``make reset-sync-proof``. The proof
+holds ``test_mode`` at 0, lets the reset pin change between clock edges and
+runs by induction, so it covers every reset sequence and not a bounded
+number of cycles. It shows that both stages are cleared and ``rst_sync_n``
+is low while the pin is low, with no clock edge needed, and that
+``rst_sync_n`` stays low through the first rising clock edge after a
+release and rises at the second. The proof has no delays. A release inside
+the recovery window of the first stage is modelled as lost, and the case
+that it settles to either value is not covered. That case stays with the
+row's ``set_max_delay`` bound on the wire and with the two stages.
 
 Case analysis sets the mode, as listed below.
 

@@ -241,8 +241,10 @@ Open items and weaknesses:
   interface branch and no spare flop on it, so the 384-tap block carries a
   written waiver (HUB:iface) in the Makefile; the derivative's hub has one.
 - The four reset rows of the timing exceptions lie inside one clock and
-  rest on the synchronizers' structure and on bench runs, with no formal
-  proof (integration notes, section 4).
+  rest on the synchronizers' structure, which `make reset-sync-proof` proves
+  by induction on the RTL with no delays, and on bench runs. A release
+  inside the recovery window of the first stage is not covered by the proof
+  and rests on the bound on the wire (integration notes, section 4).
 
 ## Layout of the repository
 
@@ -252,6 +254,7 @@ Open items and weaknesses:
 | doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_step2. `make macro-straps` writes macro_straps.rst (release 3.0) and jicin_ec_320_macro_straps.rst from each floorplan DEF |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
+| formal/, formal.mk | induction proof of the reset synchronizer, and its failing cases (runs/reset_sync_proof.rst) |
 | dft/, scan.mk | scan shift simulation through every chain |
 | model/ | bit-exact reference model with each grade's timeline, echo scenario generator and vector generator |
 | tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, tests/cases/e5 those of the five-engine derivative (grade 1), and the failing cases of the project's own checks |
@@ -267,14 +270,14 @@ Open items and weaknesses:
 
 The test command is `make ci`. It needs the installed sign-off command
 (`signoff`, version 1.6d), the synthesis, layout, simulation and equivalence
-tools named in tools/README.rst, Verilator, KLayout, Python 3 with NumPy, and
+tools named in tools/README.rst, Verilator, Yosys, KLayout, Python 3 with NumPy, and
 the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `.ci/run`
 installs what is missing from the Debian and Python package registries and
 calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks (21 of 21 steps, `ci: 21 passed, 0 failed, 11 min` on a clean clone of `6608bbb` with an empty HOME, the two lanes side by side) |
+| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks (21 of 21 steps, `ci: 21 passed, 0 failed, 11 min` on a clean clone of `6608bbb` with an empty HOME, the two lanes side by side; the proof step, added since, makes 22 steps and takes about 2 s) |
 | `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |
@@ -284,7 +287,8 @@ calls it.
 | `make release` | `make signoff` (eight threads) and `make signoff-320` (four threads) side by side with `--record`, with each verdict line |
 | `make signoff-320` | the same for the derivative: a clean rebuild under build/flow_320, `signoff run signoff/jicin_ec_320.toml`, its own checks and their failing cases |
 | `make final BLOCK=jicin_ec_320` | every stage of the derivative to GDS under build/flow_320, with grade 1's constraints; `BLOCK=jicin_ec_320` serves every layout, check and document target |
-| `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2) |
+| `make checks` | the own checks of the final layout at `SPEED_GRADE` (default the layout's grade, 2), and the reset synchronizer proof |
+| `make reset-sync-proof reset-sync-proof-test` | the induction proof of the reset synchronizer on the RTL, and its three failing copies (under a second each) |
 | `make test-checks test-design-checks` | failing cases of the own checks; the second set is written from the block's final layout and reports after `make checks`, and shows that each check takes its counts from the design file (`BLOCK=jicin_ec_320` for the derivative) |
 | `make class-report` | failing setup endpoints by path class at SS in func, placed (`CLASS_STAGE=5_clock` after the tree) |
 | `make path-report` | the ten worst setup and hold paths of the final layout by class |

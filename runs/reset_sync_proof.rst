@@ -52,8 +52,8 @@ The AND gate of the test bypass is the kit's own RVT cell model, cut from
 the kit's Verilog at run time and renamed to the LVT cell. No kit file is
 kept in the repository.
 
-The proof is temporal induction with the built-in SAT solver of Yosys, up
-to 20 steps. The runner ``formal/reset_sync_proof.py`` prints the PASS line
+The proof is temporal induction with the built-in SAT solver of Yosys
+(MiniSat, in Yosys 0.69+post, git sha1 v0.69), up to 20 steps. The runner ``formal/reset_sync_proof.py`` prints the PASS line
 only when the log shows the induction step proven and all four assertions
 imported. A failed base case, an induction that reaches the step limit
 (bounded only), a missing tool or kit file, a parse error or a log it cannot

@@ -1212,6 +1212,9 @@ Release 2.1 is the first such change (section 14).
                    grades on the 2.0 floorplan
    4.0      0x05   adds the 320-tap derivative (section 15), keeps the
                    384-tap RTL, layout and ID of 3.0
+   4.1      0x05   derivative only: cell named jicin_ec_320, ungated
+                   branch balanced below a root buffer; 384-tap block
+                   as 3.0
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1263,6 +1266,12 @@ and ID[15:8] gives the engine count (0x4A45_0605 and 0x4A45_0505). The
 384-tap block of release 4.0 is release 3.0 itself, with the same RTL,
 layout, views and ID.
 
+Release 4.1 changes the derivative alone. Its cell takes its own name
+(section 15.1), and its ungated clock branch is balanced below a root
+buffer (section 15.3). The function and ID are those of release 4.0, and the
+384-tap block is still release 3.0, with a byte-identical netlist and final
+DEF.
+
 
 15 The 320-tap derivative
 =========================
@@ -1278,6 +1287,13 @@ top takes ``ENGINES`` from the define ``EC_ENGINES`` of its design file, six
 when the define is absent, so the 384-tap block and the derivative are one
 RTL. The derivative is laid out at grade 1 only and is not a drop-in for the
 384-tap block. It has its own outline and LEF, with the same pin order.
+
+From release 4.1 the derivative's cell is named jicin_ec_320 in every view,
+so that one library can hold both blocks. The top file holds both module
+lines in text, ``module jicin_ec`` and ``module jicin_ec_320``, and the
+define ``EC_CELL_320`` of the derivative's design file selects the second.
+Every instance name below the top is the same in both blocks, so the shared
+constraints, crossing entries and scan exclusions apply to both unchanged.
 
 Every cycle at the ports and registers is that of release 3.0. A sample is
 accepted every 33 cycles, because each engine still takes 32 pair slots, and
@@ -1340,6 +1356,13 @@ One trunk runs from the core_clk pin through a root buffer and a buffer in
 the neck to seven gate taps and the tap of the ungated registers. Each tap
 carries its gate, none is cloned, and the trunk to E4 crosses the neck. The
 targets of section 10.3 apply, SRAM clock pins included.
+
+The ungated registers (the sequencer, the core reset synchronizer and one
+spare flop) hang on a root buffer below their tap, and the branch's balance
+steps go ahead of that buffer, so that each step drives one pin as on a gated
+branch. A step is taken back out when it leaves the branch further from the
+latest gated branch than it was. The skew over the block must stay within
+30 ps at SS, with insertion within 350 ps.
 
 Each region has at least two spare clusters and one for each clock that the
 flops named in it use, which gives the hub five (ungated, hub, interface,

@@ -41,6 +41,9 @@ SPARE_CLOCK_SHARE := 0
 CLOCK_FREE_ROOT  := BUFx16f_ASAP7_75t_L
 CLOCK_SETTLE_NEAREST := 1
 
+# The own clock check holds the derivative to 30 ps of skew over the block
+CLOCK_SKEW       := 30
+
 # Bench, reset and scan simulations at five engines
 BENCH_ENGINES    := 5
 

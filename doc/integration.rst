@@ -686,13 +686,12 @@ On layout jicin_ec_320_step2 the core_clk models give minimum periods of
 the pin order comparison passes for 180 signal and 2 supply pins. A copy
 with ``res_ready`` moved to the notch's west edge fails it.
 
-The cell inside every view is named jicin_ec, as in the 384-tap block, so
-the two blocks cannot share one library. The name jicin_ec_320 was tried
-with the top module named by a define, and the whole sign-off of that
-layout (run cellname) failed only its mutant item, because the mutant
-simulation finds the top by its literal module line (record of step 2,
-section 2). A chip that needs both blocks must hold their views in
-separate libraries.
+The cell inside every view is named jicin_ec_320, so one library can hold
+the derivative beside the 384-tap block (jicin_ec), and an abstract loaded
+under the wrong name gives an error at the chip's netlist read. The manifest
+fails on a view that names another cell, and ``make handoff
+BLOCK=jicin_ec_320`` shows it on a copy of the LEF that names jicin_ec.
+Instance names below the top are those of the 384-tap block.
 
 13.9 Differences from the 384-tap block
 ---------------------------------------
@@ -708,7 +707,7 @@ The points below are what the chip sees differently.
   (section 13.4).
 * Less power, with a drop per rail close to that of the 384-tap block
   (section 13.5).
-* The same cell name, jicin_ec, so the two blocks need separate libraries
+* Its own cell name, jicin_ec_320, so one library can hold both blocks
   (section 13.8).
 * The hand-off adds a manifest and the generated tables, and replaces the
   drop-in comparison with the pin order comparison (section 13.8).

@@ -267,3 +267,37 @@ derivative".
                     25 to 28 minutes in series, over the 20 minutes aimed
                     at.
    =====  ========  ======================================================  ======================================================  ==========================================
+
+The eighth table lists the findings on the plan of release 4.1, which
+changes the derivative alone (specification, section 14). Its layout is
+recorded in the run record "Derivative release 4.1: cell name and ungated
+branch".
+
+.. table:: Release 4.1 review
+
+   =====  ========  ======================================================  ======================================================  ==========================================
+   Id     Severity  Failing case                                            Fix                                                     Covered by
+   =====  ========  ======================================================  ======================================================  ==========================================
+   DR-37  high      A bench check of the reset synchronizers reads each     A proof of the property on the synchronizer module      make reset-sync-proof (induction, run
+                    stage by hierarchical path. The sign-off refuses a      with test_mode at 0, as an own check in make checks     record "Reset synchronizer proof") and its
+                    bench that reaches inside the design, and its           and CI: both stages clear while the pin is low, and     failing copies reset_sync_pin_stage,
+                    gate-level runs repeat every bench run on flat          the output stays low through the first edge after a     reset_sync_const_stage and
+                    netlists, where no such path exists, so the design and  release. The recovery window stays with the row's       reset_sync_clocked_clear, in make checks
+                    gatesim items of all three configurations would fail.   bound on the wire.                                      and CI
+   DR-38  high      The ungated branch's lateness was laid on the macros    A root buffer below the ungated tap takes the leaves,   clock report of run jicin_ec_320_r41 (25.0
+                    that step 2 moved. Its tap stood where it stood at      and the balance steps go ahead of it, each driving one  ps over the block at SS, ungated branch
+                    step 1. The tree builder hung its 16 leaf buffers on    pin. A step that leaves a branch further from the       258.4 to 268.6 ps); 384-tap final DEF
+                    the tap net, so the balance step drove all sixteen and  target is taken back out. Both are derivative-only      b80419d8... in the release run of 4.1
+                    moved the branch from 205.2 to 307.6 ps in one step,    settings in the clock stage's stamp.
+                    and the loop only adds delay.
+   DR-39  medium    Placing the ungated branch within the gated branches'   The target is a skew over the block of at most 30 ps    clock report of run jicin_ec_320_r41 per
+                    spread cannot be met to the loop's precision: the       at SS, held by the derivative's own clock check. The    region (ungated branch 10.3 ps wide, 18.0
+                    gated window is 25.6 ps wide at SS and the branch's     branch's own spread came from one leaf of the far       ps at 4.0); clock check at 30 ps
+                    own spread is 18.0 ps, so its mean would have to land   enable flops, which was early, and falls once a root
+                    within about 4 ps.                                      buffer drives the leaves.
+   DR-40  medium    A wrapper for the cell name prefixes every instance     No wrapper. The top file holds both module lines in     mutant items of all three configurations
+                    name, so the shared constraint rows, the crossing and   text, and the derivative's define selects the line of   (30 of 30 and 19 of 20 each, the active
+                    allow entries and the scan exclusions would match       jicin_ec_320, so the mutant runs find it. Otherwise     module line renamed in each run's copy of
+                    nothing in the derivative, and editing them changes     the cell keeps jicin_ec.                                the top file); 384-tap netlist
+                    the 384-tap block's inputs.                                                                                     byte-identical
+   =====  ========  ======================================================  ======================================================  ==========================================

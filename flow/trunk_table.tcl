@@ -105,7 +105,8 @@ proc delay_branch {suffix} {
   return -1
 }
 
-# Root, neck, taps in branch order, then the delay buffers of each branch.
+# Root, neck, taps in branch order, the ungated branch's root where the
+# clock stage set one, then the delay buffers of each branch.
 set roles {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
@@ -117,6 +118,8 @@ foreach inst [$block getInsts] {
     dict set roles $name [list 1 neck "" $inst]
   } elseif {[regexp {^tap_(\w+)$} $suffix -> branch] && $branch in $branches} {
     dict set roles $name [list [expr {2 + [lsearch $branches $branch]}] tap $branch $inst]
+  } elseif {[regexp {^free_root\d*$} $suffix]} {
+    dict set roles $name [list 50 "branch root" free $inst]
   } elseif {[set order [delay_branch $suffix]] >= 0} {
     set branch [lindex [concat $branches axi] $order]
     dict set roles $name [list [expr {100 + $order}] delay $branch $inst]

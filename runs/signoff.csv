@@ -42,19 +42,19 @@ jicin_ec_2_1,synth_cells,32155
 jicin_ec_2_1,timed_endpoints,27370
 jicin_ec_2_1,wire_length_um,194728
 jicin_ec_320,bench_cycles_per_sample,33
-jicin_ec_320,cell_area_um2,5034.82
+jicin_ec_320,cell_area_um2,5028.61
 jicin_ec_320,core_area_um2,11783.4
 jicin_ec_320,die_area_um2,11783.4
 jicin_ec_320,excepted_endpoints,240
 jicin_ec_320,exceptions,38
-jicin_ec_320,hold_slack_ns,0.010916
+jicin_ec_320,hold_slack_ns,0.009664
 jicin_ec_320,max_delays_ns,10.9412
 jicin_ec_320,period_ns,0.94118
-jicin_ec_320,power_mw,75.2225
-jicin_ec_320,setup_slack_ns,0.051629
+jicin_ec_320,power_mw,75.1805
+jicin_ec_320,setup_slack_ns,0.038844
 jicin_ec_320,synth_cells,27899
 jicin_ec_320,timed_endpoints,22732
-jicin_ec_320,wire_length_um,173183
+jicin_ec_320,wire_length_um,174725
 jicin_ec_sg2,bench_cycles_per_sample,33
 jicin_ec_sg2,cell_area_um2,5741.71
 jicin_ec_sg2,core_area_um2,13548.9

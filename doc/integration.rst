@@ -576,9 +576,9 @@ budgets.
    ======  ==============  ===============  =============  ===============  ===================
    Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range    Source
    ======  ==============  ===============  =============  ===============  ===================
-   SS      239.5           227.0 to 275.3   246.0          244.8 to 247.3   jicin_ec_320_step2
-   TT      176.2           166.6 to 196.7   177.5          176.3 to 178.7   jicin_ec_320_step2
-   FF      140.6           132.2 to 153.3   137.4          136.4 to 138.7   jicin_ec_320_step2
+   SS      237.2           227.6 to 248.9   245.1          243.9 to 246.3   jicin_ec_320_r41
+   TT      175.1           166.9 to 184.7   176.8          175.7 to 178.0   jicin_ec_320_r41
+   FF      140.1           132.3 to 148.3   137.0          135.9 to 138.2   jicin_ec_320_r41
    ======  ==============  ===============  =============  ===============  ===================
 
 The chip's clock tree must keep the axi_clk pin within the window below of
@@ -589,14 +589,40 @@ the core_clk pin. It is set by the hold slack of the crossing paths at FF.
    ======================================  ==========  ===========  ===================
    Figure                                  Derivative  Release 3.0  Source
    ======================================  ==========  ===========  ===================
-   axi_clk later than core_clk, at most    51.2 ps     38.9 ps      jicin_ec_320_step2
-   axi_clk earlier than core_clk, at most  29.2 ps     26.8 ps      jicin_ec_320_step2
+   axi_clk later than core_clk, at most    46.2 ps     38.9 ps      jicin_ec_320_r41
+   axi_clk earlier than core_clk, at most  28.1 ps     26.8 ps      jicin_ec_320_r41
    ======================================  ==========  ===========  ===================
 
-The tree's insertion delay to the register and SRAM clock pins is 244.6 to
-298.6 ps at SS with 54.0 ps of skew over the block, 179.4 to 213.3 ps at TT
-and 142.1 to 165.5 ps at FF (jicin_ec_320_step2, record section 3.3). The
-latest pins are those of the ungated branch.
+The tree's insertion delay, taken as the late arrival at every register and
+SRAM clock pin of core_clk, is 245.2 to 270.2 ps at SS with 25.0 ps of skew
+over the block, 179.7 to 199.0 ps at TT and 142.2 to 159.5 ps at FF
+(jicin_ec_320_r41, own clock report). The earliest pins are in the hub and
+the latest in E2. The ungated branch (sequencer, core reset synchronizer
+and one spare flop) arrives at 258.4 to 268.6 ps at SS, inside the gated
+window.
+
+The two figures at SS come from the same layout and extraction and differ
+in their pins and delay model, as the table below shows. The latency table
+counts one clock pin per register and macro (4,884 pins, 11 macros) and
+takes the midpoint of the early arrival, with the 0.95 early derate, and the
+late arrival, with the 1.05 late derate. The clock report counts every tree
+sink, the second clock pins of the five coefficient macros included (4,889
+pins, 16 SRAM pins), and takes the late arrival alone.
+
+.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r41 (ps)
+
+   ==================================  ======  ================
+   Figure                              Pins    Range
+   ==================================  ======  ================
+   early arrival (0.95 derate)         4,884   209.6 to 229.1
+   midpoint, latency table             4,884   227.6 to 248.9
+   late arrival (1.05 derate)          4,884   245.2 to 270.2
+   late arrival, clock report          4,889   245.2 to 270.2
+   ==================================  ======  ================
+
+At release 4.0 the same two figures were 227.0 to 275.3 ps (midpoint) and
+244.6 to 298.6 ps (late), with the ungated branch 28 ps after the gated
+ones (run jicin_ec_320_step2).
 
 13.5 Power and drop
 -------------------
@@ -612,12 +638,12 @@ only.
    ======================  ===========  ==================  ================================
    Figure                  Derivative   Layout c4, grade 1  Source of the derivative's
    ======================  ===========  ==================  ================================
-   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_step2, sign-off
+   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_r41, sign-off
                                                             figures
-   static drop VDD         1.75%        1.81%               jicin_ec_320_step2, record
-                                                            section 1.3
-   static drop VSS         1.69%        1.56%               jicin_ec_320_step2, record
-                                                            section 1.3
+   static drop VDD         1.75%        1.81%               jicin_ec_320_r41, sign-off
+                                                            ir item
+   static drop VSS         1.69%        1.56%               jicin_ec_320_r41, sign-off
+                                                            ir item
    ======================  ===========  ==================  ================================
 
 The drop peaks at the macros of the north leg (12.3 mV on VDD at E1's
@@ -633,10 +659,11 @@ The derivative is constrained by the files of the 384-tap block with the
 figures of grade 1. The exceptions and the case analysis of section 4 apply
 unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
 sign-off counted 38 exceptions and 240 excepted endpoints, as for layout c4
-(jicin_ec_320_step2, sign-off figures). The port budgets are those of the
+(jicin_ec_320_r41, sign-off figures). The port budgets are those of the
 grade-1 column in section 12, counted from the mean arrival of section 13.4.
-Setup is met by +51.6 ps and hold by +10.9 ps over both modes and all corners
-(jicin_ec_320_step2, record section 3.2).
+Setup is met by +38.8 ps and hold by +9.7 ps over both modes and all corners
+(jicin_ec_320_r41, run record "Derivative release 4.1: cell name and ungated
+branch", section 3).
 
 13.7 Registers
 --------------

@@ -77,3 +77,7 @@ jicin_ec_320_step2,0b56919,place,-166.8,-11392.5,,,,,53.56
 jicin_ec_320_step2,0b56919,clock,35.21,0.00,10.00,,,,53.56
 jicin_ec_320_step2,0b56919,route,28.35,0.00,10.09,8,0,,53.56
 jicin_ec_320_step2,0b56919,eco,38.74,0.00,11.71,,0,,53.56
+jicin_ec_320_r41,e04946d,place,-166.77,-11392.50,22.85,,,,53.56
+jicin_ec_320_r41,e04946d,clock,37.33,0.00,10.02,,,,53.56
+jicin_ec_320_r41,e04946d,route,24.91,0.00,10.10,1,0,,53.56
+jicin_ec_320_r41,e04946d,eco,32.21,0.00,10.42,,0,,53.56

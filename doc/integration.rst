@@ -708,8 +708,8 @@ and every table names that DEF.
    Manifest    jicin_ec_320.manifest                 sha256 of the final DEF and of every file above
    ==========  ====================================  ======================================================
 
-On layout jicin_ec_320_step2 the core_clk models give minimum periods of
-902.49 ps at SS, 651.91 ps at TT and 518.22 ps at FF, against 941.18 ps, and
+On layout jicin_ec_320_r41 the core_clk models give minimum periods of
+909.07 ps at SS, 656.29 ps at TT and 520.40 ps at FF, against 941.18 ps, and
 the pin order comparison passes for 180 signal and 2 supply pins. A copy
 with ``res_ready`` moved to the notch's west edge fails it.
 

@@ -15,8 +15,8 @@ at grade 1.
 
 ![Routed layout of release 3.0 (commit ee3f685), without the supply grid: the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_3_0_layout.png)
 
-The picture is drawn from the layout of release 3.0, which release 4.0
-keeps as the 384-tap block, the one layout of both speed grades, by `make
+The picture is drawn from the layout of release 3.0, which releases 4.0
+and 4.1 keep as the 384-tap block, the one layout of both speed grades, by `make
 layout-image LAYOUT_IMAGE=doc/images/jicin_ec_3_0_layout.png` (layout c4 of
 the grade-2 closure, whose final DEF the release runs of 3.0 and 4.0 rebuilt
 byte for byte). The floorplan picture of release 2.0, with the regions,
@@ -41,21 +41,21 @@ run jicin_ec_320_step2 (sha256 0fa65755..., runs/jicin_ec_320_step2.rst).
 
 | Target | Specification | 384-tap, grade 1 | 384-tap, grade 2 | Derivative, grade 1 | Check |
 |---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +137.0 / +259.6 / +300.6 ps | +37.9 / +209.5 / +250.5 ps | +51.6 / +244.3 / +289.1 ps | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 ps | +32.5 / +18.9 / +10.0 ps | +32.5 / +18.9 / +10.0 ps | +33.1 / +19.3 / +10.9 ps | sign-off slack |
-| Setup and hold, shift | >= 0 ps | +3476 ps setup (SS), +10.0 ps hold (FF) | the same | +3345 ps setup (SS), +10.9 ps hold (FF) | sign-off slack |
-| core_clk insertion delay | <= 350 ps | 264.4 to 283.3 ps at SS | the same layout and tree | 244.6 to 298.6 ps at SS | own clock report |
-| core_clk skew | <= 80 ps | 18.9 ps over the block, 11.6 ps in a region | the same | 54.0 ps over the block, 18.0 ps in a region | own clock report |
+| Setup, func, SS / TT / FF | >= 0 ps | +137.0 / +259.6 / +300.6 ps | +37.9 / +209.5 / +250.5 ps | +38.8 / +289.3 / +399.5 ps | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 ps | +32.5 / +18.9 / +10.0 ps | +32.5 / +18.9 / +10.0 ps | +32.4 / +18.5 / +9.7 ps | sign-off slack |
+| Setup and hold, shift | >= 0 ps | +3476 ps setup (SS), +10.0 ps hold (FF) | the same | +3458 ps setup (SS), +9.7 ps hold (FF) | sign-off slack |
+| core_clk insertion delay | <= 350 ps | 264.4 to 283.3 ps at SS | the same layout and tree | 245.2 to 270.2 ps at SS | own clock report |
+| core_clk skew | <= 80 ps (384), <= 30 ps over the block (320) | 18.9 ps over the block, 11.6 ps in a region | the same | 25.0 ps over the block, 10.3 ps in a region | own clock report |
 | Gates on the trunk | all, none cloned | 8 of 8, no copies | the same | 7 of 7, no copies | own clock report |
-| Enable slack, every gate, both modes, SS and FF | >= 0 ps | setup >= +616.4 ps, hold >= +75.8 ps | setup >= +517.3 ps, hold >= +75.8 ps | setup >= +590.8 ps, hold >= +86.1 ps | own enable check |
-| SLVT share | <= 25% | 16.19% | the same | 13.55% | own SLVT check |
+| Enable slack, every gate, both modes, SS and FF | >= 0 ps | setup >= +616.4 ps, hold >= +75.8 ps | setup >= +517.3 ps, hold >= +75.8 ps | setup >= +624.6 ps, hold >= +85.2 ps | own enable check |
+| SLVT share | <= 25% | 16.19% | the same | 8.92% | own SLVT check |
 | Die area | <= 13,800 um2 (384), <= 11,900 um2 (320) | 13,549 um2 | the same | 11,783 um2 | sign-off goals |
 | Utilization of the L | 53 +- 1% at the start | 53.33% | the same | 53.56% of 10,137.0 um2 | own layout check |
 | Static IR drop | <= 3% per rail | 1.81% VDD, 1.56% VSS | 2.02% VDD, 1.74% VSS | 1.75% VDD, 1.69% VSS | sign-off ir |
 | Macros on the M8 straps | each holds a strap of each net (derivative) | not applied, 11 of 13 | the same | 11 of 11 | own strap check |
 | Throughput | <= 33 cycles per sample | 33.0 | 33.0 | 33.0 | bench, sign-off goals |
 | Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 | bench bound from the visible cycle, RTL assertion |
-| Cells | 50,000 planned, ceiling 100,000 | 32,528 synthesized, 39,444 placed | the same | 27,889 synthesized, 34,127 placed | sign-off size, placement |
+| Cells | 50,000 planned, ceiling 100,000 | 32,528 synthesized, 39,444 placed | the same | 27,889 synthesized, 33,916 placed | sign-off size, placement |
 | Macros | 9 to 13 | 13 | 13 | 11 | sign-off macros |
 | Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 24 clusters, 288 cells (HUB:iface waived) | the same | 19 clusters, 228 cells | own spare check |
 | DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
@@ -64,13 +64,13 @@ run jicin_ec_320_step2 (sha256 0fa65755..., runs/jicin_ec_320_step2.rst).
 | Planted faults | each fails the bench | 15 of 15 | 15 of 15 | 15 of 15 | sign-off faults |
 | Power (workload, TT) | | 89.0 mW, 68.9 mW in the macros | 99.3 mW, 76.9 mW in the macros | 75.2 mW, 58.0 mW in the macros | sign-off power |
 
-![Routed layout of the 320-tap derivative, run jicin_ec_320_step2 (release 4.0)](doc/images/jicin_ec_320_layout.png)
+![Routed layout of the 320-tap derivative, run jicin_ec_320_r41 (release 4.1)](doc/images/jicin_ec_320_layout.png)
 
-The derivative's picture is drawn from its release layout by `make
+The derivative's picture is drawn from run jicin_ec_320_r41 by `make
 layout-image BLOCK=jicin_ec_320`. It is not a drop-in for the 384-tap
-block: its outline is smaller, its pins keep their names, layers, edges and
-order, and its views name the cell jicin_ec as the 384-tap block's do, so
-the two blocks need separate libraries (integration notes, section 13).
+block: its outline is smaller and its pins keep their names, layers, edges
+and order. From release 4.1 its views name the cell jicin_ec_320, so one
+library can hold both blocks (integration notes, section 13).
 
 ## Status
 
@@ -227,15 +227,14 @@ Open items and weaknesses:
   around a write. The specification now says that an accepted residual
   counts as outstanding until the third core_clk edge after its transfer,
   as the RTL counts it.
-- Derivative: its cell is named jicin_ec in every view, as the 384-tap
-  block's, so a chip needs separate libraries for the two blocks (the
-  rename failed the sign-off's mutant item, see above). Its core_clk skew
-  is 54.0 ps over the block (27.5 ps at step 1), within the 80 ps target,
-  because the ungated branch arrives about 28 ps after the gated ones; the
-  cause was not traced. Its setup margin at SS (+51.6 ps) rests on logic
-  depth in the interpolator's multipliers, the engines' products and the
-  sequencer's period counter, which synthesis built for grade 1; the
-  layout holds no cheap fix for them.
+- Derivative: its setup margin at SS (+38.8 ps, +51.6 ps at 4.0) rests on
+  logic depth in the engines' products, the sequencer's period counter and
+  the timing loop, which synthesis built for grade 1. Why it moved by
+  12.8 ps with the clock tree is inferred from the SLVT share of the repair
+  (8.92% against 13.55%) and was not timed path by path. The ungated
+  branch's leaf of the far enable flops arrives 2 to 8 ps before the
+  branch's other leaves; it was measured and left, because the branch lies
+  inside the gated window (runs/jicin_ec_320_r41.rst).
 - The spare check now asks for a spare flop of every clock that serves 8 or
   more flops placed in a region. Release 3.0's hub holds 173 flops of the
   interface branch and no spare flop on it, so the 384-tap block carries a

@@ -276,7 +276,7 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks (21 of 21 steps, `ci: 21 passed, 0 failed, 11 min` on a clean clone of `6608bbb` with an empty HOME, the two lanes side by side; the proof step, added since, makes 22 steps and takes about 2 s) |
+| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks (`ci: 22 passed, 0 failed, 14 min` on a clean clone of `a23ca05` with an empty HOME, the two lanes side by side; the longest steps are the 384-tap mutant and bench items, 271 s) |
 | `make bench` | the twelve bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |

@@ -25,19 +25,21 @@ the derivative's is doc/images/jicin_ec_320_floorplan.png.
 
 ## Targets and results
 
-Release 4.0 (`c2ceb82`) is the current release. It holds two blocks: the
+Release 4.1 (`a23ca05`) is the current release. It holds two blocks: the
 384-tap block of release 3.0, unchanged at both speed grades (same RTL
-function, layout, views and ID 0x4A45_0605), and the 320-tap derivative
-jicin_ec_320 (five engines, 11 macros, seven gates, ID 0x4A45_0505) on its
-own L of 133.056 x 88.560 um at grade 1. The table holds the
-specification's targets against the release run on a clean clone of
-`c2ceb82` with an empty build folder and an empty HOME (runs/release_4_0.rst):
-`make release` rebuilt both blocks side by side and judged them with
-`--record` (runs jicin_ec, jicin_ec_sg2 and jicin_ec_320), and `--release`
-then judged each configuration (runs release_4_0, release_4_0_sg2 and
-release_4_0_320). The own checks are those of the same run. The 384-tap
-final DEF is release 3.0's (sha256 b80419d8...), the derivative's is that of
-run jicin_ec_320_step2 (sha256 0fa65755..., runs/jicin_ec_320_step2.rst).
+function, netlist, layout, views and ID 0x4A45_0605), and the 320-tap
+derivative jicin_ec_320 (five engines, 11 macros, seven gates, ID
+0x4A45_0505) on its own L of 133.056 x 88.560 um at grade 1, whose cell is
+now named jicin_ec_320 in every view and whose ungated clock branch is
+balanced below a root buffer. The table holds the specification's targets
+against the release run on a clean clone of `a23ca05` with an empty build
+folder and an empty HOME (runs/release_4_1.rst): `make release` rebuilt
+both blocks side by side and judged them with `--record` (runs jicin_ec,
+jicin_ec_sg2 and jicin_ec_320), and `--release` then judged each
+configuration (runs release_4_1, release_4_1_sg2 and release_4_1_320). The
+own checks are those of the same run. The 384-tap final DEF is release
+3.0's (sha256 b80419d8...), the derivative's is that of run
+jicin_ec_320_r41 (sha256 8f141c19..., runs/jicin_ec_320_r41.rst).
 
 | Target | Specification | 384-tap, grade 1 | 384-tap, grade 2 | Derivative, grade 1 | Check |
 |---|---|---|---|---|---|
@@ -74,19 +76,49 @@ library can hold both blocks (integration notes, section 13).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 are signed off at their release
-commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`,
-`c2ceb82`). Release 4.0 is the current release. Its 384-tap block is
+Releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 and 4.1 are signed off at their
+release commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`,
+`c2ceb82`, `a23ca05`). Release 4.1 is the current release. Its 384-tap block is
 release 3.0 (same RTL function, final DEF b80419d8..., views and ID
 0x4A45_0605), a drop-in for 2.1 at both grades. Its derivative
-jicin_ec_320 is new and not a drop-in. Their records are
-runs/release_1_0.rst to runs/release_4_0.rst. The RTL takes the engine
-count from the define `EC_ENGINES` of the design file (six without it). The
+jicin_ec_320 is not a drop-in. Their records are
+runs/release_1_0.rst to runs/release_4_1.rst. The RTL takes the engine
+count from the define `EC_ENGINES` of the design file (six without it), and
+the derivative's define `EC_CELL_320` selects its module line `module
+jicin_ec_320`. The
 lock holds the limits of every configuration (grade 1, grade 2 and the
 derivative, with its die goal of at most 11,900 um2) and the case vectors
 of both grades (tests/cases/*.hex, tests/cases/sg2/*.hex); the bench (tb/)
 left the lock after release 3.0. `signoff lock` passes.
 
+- Release 4.1 (runs/release_4_1.rst): on a clean clone of `a23ca05` with an
+  empty build folder and an empty HOME, `make release` rebuilt and judged
+  both blocks side by side with `--record` in 62 min (exit 0, `SIGNOFF
+  PASS` for jicin_ec_sg2, jicin_ec and jicin_ec_320, 29 passed each, every
+  own check passing and every failing case failing as expected, 13 and 14).
+  The `--release` runs then gave `SIGNOFF PASS jicin_ec_320: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels` (44.9 min at `-j 4`),
+  `SIGNOFF PASS jicin_ec_sg2: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels` (28.6 min) and `SIGNOFF PASS jicin_ec: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels` (25.8 min). The mutant
+  items of all three ran on the renamed top (30 of 30 and 19 of 20 each).
+  `make handoff` wrote views equal to release 3.0's (the GDS apart from its
+  date fields); `make handoff BLOCK=jicin_ec_320` wrote jicin_ec_320.*
+  views that name the cell jicin_ec_320, with a manifest that fails on a
+  LEF naming jicin_ec and a pin order comparison that passes.
+- Derivative, release 4.1 layout (runs/jicin_ec_320_r41.rst): the cell name
+  by a literal module line (`03aa193`; no wrapper, so every instance name
+  stays), and a root buffer below the ungated branch's tap with balance
+  steps that settle nearest the target (`e04946d`, derivative-only settings
+  of the clock stage). The cause of 4.0's 54.0 ps skew was the tree
+  builder's leaves on the tap net, so one balance step drove sixteen
+  buffers and overshot by about 41 ps. The skew over the block is now
+  25.0 ps at SS (at most 30, which the derivative's clock check holds) and
+  the ungated branch 258.4 to 268.6 ps, inside the gated window. The
+  384-tap clock stage with the changed script is byte-identical. The four
+  reset rows of the exceptions rest on `make reset-sync-proof`, an
+  induction proof on the synchronizer with three failing copies
+  (runs/reset_sync_proof.rst), in `make checks` and CI.
 - Release 4.0 (runs/release_4_0.rst): on a clean clone of `c2ceb82` with an
   empty build folder and an empty HOME, `make release` rebuilt and judged
   both blocks side by side with `--record` in 50 min (exit 0, `SIGNOFF
@@ -112,7 +144,8 @@ left the lock after release 3.0. `signoff lock` passes.
   name jicin_ec_320 for the derivative's cell was tried (`2b4fafc`) and
   reverted (`0b56919`), because the sign-off's mutant item could not judge a
   module named by a define (run cellname: `SIGNOFF FAIL jicin_ec_320: 29
-  passed; failed: mutants`). `make handoff BLOCK=jicin_ec_320` writes the
+  passed; failed: mutants`); release 4.1 takes the name by a literal
+  module line instead. `make handoff BLOCK=jicin_ec_320` writes the
   derivative's views with a manifest and a pin order comparison against
   release 3.0's pins, and `make release` runs both blocks.
 - 320-tap derivative, step 1 (runs/jicin_ec_320_layout.rst): the five-engine
@@ -250,7 +283,7 @@ Open items and weaknesses:
 | Path | Content |
 |---|---|
 | doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
-| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_step2. `make macro-straps` writes macro_straps.rst (release 3.0) and jicin_ec_320_macro_straps.rst from each floorplan DEF |
+| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 3.0 layout by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_r41. `make macro-straps` writes macro_straps.rst (release 3.0) and jicin_ec_320_macro_straps.rst from each floorplan DEF |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
 | tb/, bench.mk | self-checking testbench (twelve runs at either grade) and the four-state reset check |
 | formal/, formal.mk | induction proof of the reset synchronizer, and its failing cases (runs/reset_sync_proof.rst) |
@@ -308,6 +341,14 @@ threads for the stages to the tree, eight for routing and sign-off):
 
 A release is built from its release commit, on a clean clone with an empty
 build folder:
+
+    git checkout a23ca05     # release 4.1, both blocks
+    make release             # both blocks side by side, --record
+    signoff run signoff/jicin_ec_320.toml --release -j 4 --out build/signoff/release_4_1_320
+    signoff run signoff/jicin_ec_sg2.toml --release -j 8 --out build/signoff/release_4_1_sg2
+    signoff run signoff/jicin_ec.toml --release -j 8 --out build/signoff/release_4_1
+    make handoff
+    make handoff BLOCK=jicin_ec_320
 
     git checkout c2ceb82     # release 4.0, both blocks
     make release             # both blocks side by side, --record

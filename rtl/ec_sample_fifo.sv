@@ -37,6 +37,7 @@ module ec_sample_fifo #(
   logic [ADDR:0]          wbin_next;
   logic [ADDR:0]          rgray_sync;
   logic                   hold_wr;
+  logic                   reset_wait_q;
   logic                   wr_held;
   logic                   full;
   logic                   overflow_toggle_q;
@@ -57,15 +58,31 @@ module ec_sample_fifo #(
     .sync_out (rgray_sync)
   );
 
-  assign wr_held   = !wr_rst_n || hold_wr;
+  // Only the hold clears the pointers, and the core side is held whenever a
+  // hold can still arrive, so it never sees a pointer jump. After its own
+  // reset the write side waits for the next hold, which brings the cleared
+  // read pointer.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      reset_wait_q <= 1'b1;
+    end else if (hold_wr) begin
+      reset_wait_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_hold_echo <= hold_wr;
+  end
+
+  assign wr_held   = !wr_rst_n || reset_wait_q || hold_wr;
   assign full      = wgray_q == {~rgray_sync[ADDR:ADDR-1], rgray_sync[ADDR-2:0]};
   assign wbin_next = wbin_q + 1'b1;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_held) begin
+    if (hold_wr) begin
       wbin_q  <= '0;
       wgray_q <= '0;
-    end else if (wr_valid && !full) begin
+    end else if (!wr_held && wr_valid && !full) begin
       wbin_q  <= wbin_next;
       wgray_q <= wbin_next ^ (wbin_next >> 1);
     end
@@ -86,10 +103,6 @@ module ec_sample_fifo #(
     end else if (!wr_held && wr_valid && full) begin
       overflow_toggle_q <= !overflow_toggle_q;
     end
-  end
-
-  always_ff @(posedge wr_clk) begin
-    wr_hold_echo <= hold_wr;
   end
 
   // ==========================================================================

@@ -87,12 +87,14 @@ module ec_sequencer #(
   localparam logic [1:0] PAIR_IDLE    = 2'd0;
   localparam logic [1:0] PAIR_ARM     = 2'd1;
   localparam logic [1:0] PAIR_RELEASE = 2'd2;
+  localparam logic [1:0] PAIR_WAIT    = 2'd3;
 
   localparam int RX = 0;
   localparam int TX = 1;
 
   localparam logic [5:0] PERIOD_CYCLES = 6'd33;
   localparam int         STAMP_ADDR    = $clog2(RX_DEPTH);
+  localparam logic [6:0] ECHO_SETTLE   = 7'd80;
 
   logic [1:0] link_q;
   logic [1:0] link_d;
@@ -105,10 +107,16 @@ module ec_sequencer #(
   // FIFO pair resets
   // ==========================================================================
 
-  // A flush or core reset holds both sides until the write side echoes the
-  // hold. A new hold waits until the echo of the last release has fallen, so
-  // a stale echo never acknowledges it. A converter reset holds only the core
-  // side, as its own reset already holds the write side.
+  // A flush holds both sides until the write side echoes the hold. A hold is
+  // requested only once the echo has fallen, so an echo that it did not
+  // cause never acknowledges it. A core or converter reset waits in
+  // PAIR_WAIT, with the core side held, for the echo to fall, because the
+  // echo flops have no reset and a converter reset alone clears no pointer.
+  // The hold that follows may meet one that the reset cut short and left in
+  // the write side's synchronizer, so it ends only after the echo has been
+  // high for ECHO_SETTLE cycles, more than two converter periods. By then
+  // the write side has taken the request at its last two edges, and no
+  // hold can reach it after the core side leaves its own.
   logic [1:0] converter_reset;
   logic [1:0] hold_echo;
   logic [1:0] pair_q [2];
@@ -123,6 +131,10 @@ module ec_sequencer #(
   logic [1:0] pair_release;
   logic [1:0] window_q [2];
   logic [1:0] window_open;
+  logic [1:0] reset_hold_q;
+  logic [6:0] echo_count_q [2];
+  logic [1:0] echo_settled;
+  logic [1:0] arm_done;
 
   ec_sync u_rx_converter_sync (
     .clk      (clk),
@@ -151,7 +163,9 @@ module ec_sequencer #(
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       flush_request[p]     = link_q == LINK_FLUSH && !pair_flushed_q[p];
-      flush_acknowledge[p] = pair_q[p] == PAIR_ARM && (hold_echo[p] || converter_reset[p]);
+      echo_settled[p]      = echo_count_q[p] == ECHO_SETTLE;
+      arm_done[p]          = pair_q[p] == PAIR_ARM && hold_echo[p] && (!reset_hold_q[p] || echo_settled[p]);
+      flush_acknowledge[p] = arm_done[p] || converter_reset[p];
       pair_d[p]            = pair_q[p];
       case (pair_q[p])
         PAIR_IDLE: begin
@@ -160,19 +174,27 @@ module ec_sequencer #(
           end
         end
         PAIR_ARM: begin
-          if (hold_echo[p]) begin
+          if (arm_done[p]) begin
             pair_d[p] = PAIR_RELEASE;
           end
         end
-        default: begin
+        PAIR_RELEASE: begin
           if (!hold_echo[p]) begin
             pair_d[p] = PAIR_IDLE;
           end
         end
+        default: begin
+          if (!hold_echo[p]) begin
+            pair_d[p] = PAIR_ARM;
+          end
+        end
       endcase
+      if (converter_reset[p]) begin
+        pair_d[p] = PAIR_WAIT;
+      end
       // The hold follows the state register, one cycle behind the echo, so
       // the synchronized write pointer is cleared before the core side runs.
-      hold_d[p]       = pair_q[p] == PAIR_ARM || converter_reset[p];
+      hold_d[p]       = pair_q[p] == PAIR_ARM || pair_q[p] == PAIR_WAIT || converter_reset[p];
       hold_edge[p]    = hold_d[p] != hold_q[p];
       pair_release[p] = hold_q[p] && !hold_d[p];
       window_open[p]  = hold_edge[p] || window_q[p] != '0;
@@ -182,15 +204,27 @@ module ec_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
-        pair_q[p]   <= PAIR_ARM;
-        window_q[p] <= '0;
+        pair_q[p]       <= PAIR_WAIT;
+        window_q[p]     <= '0;
+        echo_count_q[p] <= '0;
       end
+      reset_hold_q   <= '1;
       hold_q         <= '1;
-      request_q      <= '1;
+      request_q      <= '0;
       pair_flushed_q <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         pair_q[p] <= pair_d[p];
+        if (pair_q[p] == PAIR_WAIT) begin
+          reset_hold_q[p] <= 1'b1;
+        end else if (pair_q[p] == PAIR_IDLE) begin
+          reset_hold_q[p] <= 1'b0;
+        end
+        if (pair_q[p] != PAIR_ARM || !hold_echo[p]) begin
+          echo_count_q[p] <= '0;
+        end else if (!echo_settled[p]) begin
+          echo_count_q[p] <= echo_count_q[p] + 7'd1;
+        end
         if (hold_edge[p]) begin
           window_q[p] <= 2'd3;
         end else if (window_q[p] != '0) begin
@@ -505,8 +539,11 @@ module ec_sequencer #(
 
   assign region_running = link_q != LINK_DOWN;
 
+  // The iface gate stays open while either pair is held, so that the write
+  // pointer synchronizers hold the cleared pointer when the core side leaves
+  // its hold.
   always_comb begin
-    gate_en_d[0] = region_running || window_open[RX] || window_open[TX];
+    gate_en_d[0] = region_running || window_open[RX] || window_open[TX] || |hold_q;
     gate_en_d[1] = region_running || window_open[TX];
     for (int e = 0; e < ENGINES; e++) begin
       gate_en_d[2 + e] = (region_running && 3'(e) < span_q) || (link_q == LINK_FLUSH && clear_needed_q);

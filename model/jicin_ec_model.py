@@ -391,15 +391,19 @@ class EchoCanceller:
     # Session
     # ------------------------------------------------------------------------
     def run_session(self, regs, rx, ref, stamps, recentre_at=(),
-                    fresh_at=(), writes=()):
+                    fresh_at=(), writes=(), measured_after=((0, 0),)):
         """Run the periods of one link session.  rx holds the receive
         samples, ref the reference samples in order of arrival, stamps the
         (count, cycles) stamp of every receive sample.  recentre_at and
         fresh_at name the periods that follow a FIFO event: a re-centre, and
         a restart of the fresh count after a reference reset.  writes holds
         (first period, address, value) or (first period, address, value,
-        strobe) for every register write while the periods run.  Returns
-        the residuals and the period records."""
+        strobe) for every register write while the periods run.
+        measured_after holds (first period, count): from that period on, a
+        stamp measures the reference stream when it counts more than count
+        reference samples, and a re-centre on a stamp that does not is
+        repeated at the next period.  Returns the residuals and the period
+        records."""
         if regs.engines != self.engines:
             raise ValueError(f"settings of a {regs.engines}-engine block given to "
                              f"a model of {self.engines} engines")
@@ -409,6 +413,7 @@ class EchoCanceller:
         fill_needed = taps + 2
         delay = regs.delay_used
         recentre_at = set(recentre_at)
+        measured_after = sorted(measured_after)
         live = dataclasses.replace(regs, ctrl=regs.ctrl | CTRL_LINK_UP)
         pending = sorted(((tuple(write) + (0xF,))[:4] for write in writes),
                          key=lambda write: write[0])
@@ -452,6 +457,9 @@ class EchoCanceller:
             mu_shift = live.mu_used
 
             count, cycles = stamps[n]
+            threshold = max((limit for first_period, limit in measured_after
+                             if first_period <= n), default=0)
+            measured = count > threshold
             while written < count:
                 self.write_reference(ref[written])
                 written += 1
@@ -466,7 +474,7 @@ class EchoCanceller:
                     b = w_a - delay
                     phase = 0
                     c0 = cycles
-                    first = False
+                    first = not measured
                 else:
                     dc = cycles - c0
                     if dc >= 0:
@@ -475,7 +483,7 @@ class EchoCanceller:
                     else:
                         b = w_a - delay - 1
                         phase = (34 + dc) * RECENTRE_K
-                self.recentres += 1
+                self.recentres += int(measured)
                 x = 0
                 fill = 0
                 slip = 0
@@ -492,7 +500,7 @@ class EchoCanceller:
                     fill = min(fill + 1, FILL_LIMIT)
                 else:
                     fill = 0
-            recentre_next = False
+            recentre_next = recentre and not measured
             history[pad + n] = x
             if fill and abs(x) > stats["x_peak"]:
                 stats["x_peak"] = abs(x)

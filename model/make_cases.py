@@ -282,17 +282,21 @@ def event_run(events, plan, rx, ref, stamps, tx_period, restarts=None, grade=GRA
         if start == 0 and not resets:
             session_stamps = [stamps[i] for i in kept]
         recentre, fresh = set(), set()
+        measured = [(0, 0)]
         for sample, count, extra in gaps:
             index = int(np.searchsorted(kept, sample + count))
             count_now, cycles = session_stamps[index]
             session_stamps[index] = (count_now, min(33, cycles + extra))
             recentre.add(index)
-        for held, release, *_ in resets:
+        for held, release, lost, _ in resets:
             fresh.add(int(np.searchsorted(kept, held)))
             recentre.add(int(np.searchsorted(kept, release)))
+            measured.append((int(np.searchsorted(kept, held)),
+                             int(np.count_nonzero(keep_ref[:lost]))))
         values, _ = canceller.run_session(plan.regs, [rx[i] for i in kept],
                                           [ref[i] for i in np.flatnonzero(keep_ref)],
-                                          session_stamps, recentre_at=recentre, fresh_at=fresh)
+                                          session_stamps, recentre_at=recentre, fresh_at=fresh,
+                                          measured_after=measured)
         for sample, count, _ in gaps:
             add_mark(len(residuals) + int(np.searchsorted(kept, sample + count)), sample + count,
                      values, kept)

@@ -12,6 +12,7 @@ module ec_ref_buffer (
   output logic        fifo_pop,
   output logic [8:0]  write_index,
   output logic [5:0]  write_age,
+  output logic        write_seen,
   input  logic        read_request,
   input  logic [8:0]  read_base,
   output logic        read_valid,
@@ -80,6 +81,15 @@ module ec_ref_buffer (
     if (fifo_pop && write_index[0]) begin
       pair_word <= write_index[8:1];
       pair_data <= {{2{fifo_data[13]}}, fifo_data, {2{even_sample[13]}}, even_sample};
+    end
+  end
+
+  // Written since the reference pair's last hold
+  always_ff @(posedge clk) begin
+    if (!rst_n || ref_in_reset) begin
+      write_seen <= 1'b0;
+    end else if (fifo_pop) begin
+      write_seen <= 1'b1;
     end
   end
 

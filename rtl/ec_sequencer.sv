@@ -49,6 +49,7 @@ module ec_sequencer #(
   // Reference write position
   input  logic [8:0]         write_index,
   input  logic [5:0]         write_age,
+  input  logic               write_seen,
 
   // Period descriptor, valid from c0
   output logic               period_start,
@@ -388,23 +389,28 @@ module ec_sequencer #(
   // A sample popped in its own arrival cycle takes the stamp of that cycle.
   // The first sample after a drop on a full FIFO carries a mark, because
   // its period must re-centre and the samples queued before the drop not.
-  logic [15:0]         stamp_queue [RX_DEPTH];
+  // A stamp taken before any reference sample was written since the
+  // reference pair's last hold measures nothing, so a re-centre on it is
+  // repeated at the next period and counted only there.
+  logic [16:0]         stamp_queue [RX_DEPTH];
   logic [STAMP_ADDR:0] stamp_write_q;
   logic [STAMP_ADDR:0] stamp_read_q;
   logic                stamp_record;
   logic                stamp_empty;
   logic                overflow_counted;
   logic                gap_mark_q;
-  logic [15:0]         stamp_now;
-  logic [15:0]         stamp_taken;
+  logic [16:0]         stamp_now;
+  logic [16:0]         stamp_taken;
   logic                gap_taken;
+  logic                stamp_measured;
 
   assign overflow_counted = rx_overflow_event && link_running;
   assign stamp_record     = rx_arrival && link_q != LINK_DOWN;
   assign stamp_empty      = stamp_write_q == stamp_read_q;
-  assign stamp_now        = {gap_mark_q, write_index, write_age};
+  assign stamp_now        = {gap_mark_q, write_seen, write_index, write_age};
   assign stamp_taken      = stamp_empty ? stamp_now : stamp_queue[stamp_read_q[STAMP_ADDR-1:0]];
-  assign gap_taken        = stamp_taken[15];
+  assign gap_taken        = stamp_taken[16];
+  assign stamp_measured   = stamp_taken[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold_q[RX]) begin
@@ -449,14 +455,14 @@ module ec_sequencer #(
       recentre_pending_q <= 1'b0;
       linkup_pending_q   <= 1'b0;
     end else begin
-      if (window_counted || |pair_release) begin
+      if (window_counted || |pair_release || (start && recentre_now && !stamp_measured)) begin
         recentre_pending_q <= 1'b1;
       end else if (start) begin
         recentre_pending_q <= 1'b0;
       end
       if (link_q == LINK_DOWN && link_d == LINK_FLUSH) begin
         linkup_pending_q <= 1'b1;
-      end else if (start) begin
+      end else if (start && stamp_measured) begin
         linkup_pending_q <= 1'b0;
       end
     end
@@ -519,7 +525,7 @@ module ec_sequencer #(
       if (start) begin
         periods <= periods + 32'd1;
       end
-      if (start && recentre_now) begin
+      if (start && recentre_now && stamp_measured) begin
         recentres <= recentres + 16'd1;
       end
     end

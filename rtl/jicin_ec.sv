@@ -165,6 +165,7 @@ module jicin_ec_320 #(
   logic        fifo_pop;
   logic [8:0]  write_index;
   logic [5:0]  write_age;
+  logic        write_seen;
   logic        period_start;
   logic        period_recentre;
   logic        period_linkup;
@@ -296,6 +297,7 @@ module jicin_ec_320 #(
     .rx_pop             (rx_pop),
     .write_index        (write_index),
     .write_age          (write_age),
+    .write_seen         (write_seen),
     .period_start       (period_start),
     .period_recentre    (period_recentre),
     .period_linkup      (period_linkup),
@@ -386,6 +388,7 @@ module jicin_ec_320 #(
     .fifo_pop       (fifo_pop),
     .write_index    (write_index),
     .write_age      (write_age),
+    .write_seen     (write_seen),
     .read_request   (ref_read_request),
     .read_base      (ref_read_base),
     .read_valid     (ref_read_valid),

@@ -262,7 +262,7 @@ module jicin_ec_320 #(
 
   ec_sequencer #(
     .ENGINES  (ENGINES),
-    .RX_DEPTH (16)
+    .RX_DEPTH (32)
   ) u_sequencer (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
@@ -327,7 +327,7 @@ module jicin_ec_320 #(
   // ==========================================================================
 
   ec_sample_fifo #(
-    .DEPTH (16)
+    .DEPTH (32)
   ) u_rx_fifo (
     .wr_clk       (rx_clk),
     .wr_rst_n     (rx_rst_sync_n),

@@ -8,6 +8,9 @@ module ec_regs #(
   input  logic        clk,
   input  logic        rst_n,
 
+  // Low from the assertion of axi_rst_n until its synchronizer releases
+  input  logic        port_open,
+
   // AXI4-Lite, byte address bits 1:0 ignored
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axi_awaddr,
@@ -101,9 +104,11 @@ module ec_regs #(
   logic [31:0] write_mask;
   logic        write_mapped;
 
-  // Readies come from a register that the reset clears, so that no port
-  // output depends on an input in the same cycle (the shift budgets leave
-  // no room for a path through the reset bypass)
+  // Readies come from a register that the reset clears and from port_open,
+  // which drops with the reset pin before the next edge. test_mode holds
+  // port_open at 1, so in shift no port output depends on an input in the
+  // same cycle (the shift budgets leave no room for a path through the
+  // reset bypass).
   logic        port_ready_q;
 
   always_ff @(posedge clk) begin
@@ -114,8 +119,8 @@ module ec_regs #(
     end
   end
 
-  assign s_axi_awready = port_ready_q && !aw_held_q && !b_valid_q;
-  assign s_axi_wready  = port_ready_q && !w_held_q && !b_valid_q;
+  assign s_axi_awready = port_open && port_ready_q && !aw_held_q && !b_valid_q;
+  assign s_axi_wready  = port_open && port_ready_q && !w_held_q && !b_valid_q;
   assign s_axi_bvalid  = b_valid_q;
   assign s_axi_bresp   = b_resp_q;
 
@@ -290,7 +295,7 @@ module ec_regs #(
   logic [9:0]  read_word;
   logic [31:0] read_value;
 
-  assign s_axi_arready = port_ready_q && !r_valid_q;
+  assign s_axi_arready = port_open && port_ready_q && !r_valid_q;
   assign s_axi_rvalid  = r_valid_q;
   assign s_axi_rdata   = r_data_q;
   assign s_axi_rresp   = r_resp_q;

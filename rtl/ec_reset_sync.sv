@@ -8,7 +8,8 @@ module ec_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic released
 );
 
   logic [1:0] stage_q;
@@ -33,5 +34,8 @@ module ec_reset_sync (
   );
 
   assign rst_sync_n = pin_bypass || (!test_mode && stage_q[1]);
+
+  // Second stage alone, which the pin clears at once
+  assign released = stage_q[1];
 
 endmodule

@@ -83,34 +83,47 @@ module jicin_ec_320 #(
   logic axi_rst_sync_n;
   logic rx_rst_sync_n;
   logic tx_rst_sync_n;
+  logic axi_rst_released;
+  logic axi_port_open;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   ec_reset_sync u_core_rst_sync (
     .clk        (core_clk),
     .rst_pin_n  (core_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_sync_n)
+    .rst_sync_n (core_rst_sync_n),
+    .released   ()
   );
 
   ec_reset_sync u_axi_rst_sync (
     .clk        (axi_clk),
     .rst_pin_n  (axi_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (axi_rst_sync_n)
+    .rst_sync_n (axi_rst_sync_n),
+    .released   (axi_rst_released)
   );
 
   ec_reset_sync u_rx_rst_sync (
     .clk        (rx_clk),
     .rst_pin_n  (rx_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rx_rst_sync_n)
+    .rst_sync_n (rx_rst_sync_n),
+    .released   ()
   );
 
   ec_reset_sync u_tx_rst_sync (
     .clk        (tx_clk),
     .rst_pin_n  (tx_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (tx_rst_sync_n)
+    .rst_sync_n (tx_rst_sync_n),
+    .released   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The AXI readies fall as soon as axi_rst_n is asserted, before any
+  // axi_clk edge. In test mode the tester owns the reset, and the ports keep
+  // their register timing.
+  assign axi_port_open = test_mode || axi_rst_released;
 
   // ==========================================================================
   // Regional clock gates
@@ -195,6 +208,7 @@ module jicin_ec_320 #(
   ) u_regs (
     .clk           (axi_clk),
     .rst_n         (axi_rst_sync_n),
+    .port_open     (axi_port_open),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

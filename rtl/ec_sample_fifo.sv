@@ -25,6 +25,37 @@ module ec_sample_fifo #(
 
   localparam int ADDR = $clog2(DEPTH);
 
+  // A pointer counts 0 to 2 * DEPTH - 1 and crosses in Gray code. For a depth
+  // that is no power of two, the upper half of the count skips the middle of
+  // the Gray sequence, which is reflected there, so every step, the skip
+  // and the wrap included, still changes one bit.
+  localparam logic [ADDR:0] LAST = (ADDR + 1)'(2 * DEPTH - 1);
+  localparam logic [ADDR:0] SKIP = (ADDR + 1)'((1 << (ADDR + 1)) - 2 * DEPTH);
+  localparam logic [ADDR:0] HALF = (ADDR + 1)'(DEPTH);
+
+  function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] count);
+    logic [ADDR:0] code;
+    code = count < HALF ? count : count + SKIP;
+    return code ^ (code >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] from_gray(input logic [ADDR:0] gray);
+    logic [ADDR:0] code;
+    code[ADDR] = gray[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) begin
+      code[i] = code[i + 1] ^ gray[i];
+    end
+    return code < HALF ? code : code - SKIP;
+  endfunction
+
+  function automatic logic [ADDR:0] step(input logic [ADDR:0] count);
+    return count == LAST ? '0 : count + 1'b1;
+  endfunction
+
+  function automatic logic [ADDR-1:0] slot(input logic [ADDR:0] count);
+    return ADDR'(count < HALF ? count : count - HALF);
+  endfunction
+
   logic [ADDR:0] rgray_q;
 
   // ==========================================================================
@@ -36,6 +67,8 @@ module ec_sample_fifo #(
   logic [ADDR:0]          wgray_q;
   logic [ADDR:0]          wbin_next;
   logic [ADDR:0]          rgray_sync;
+  logic [ADDR:0]          rbin_seen;
+  logic [ADDR:0]          fill;
   logic                   hold_wr;
   logic                   reset_wait_q;
   logic                   wr_held;
@@ -75,8 +108,10 @@ module ec_sample_fifo #(
   end
 
   assign wr_held   = !wr_rst_n || reset_wait_q || hold_wr;
-  assign full      = wgray_q == {~rgray_sync[ADDR:ADDR-1], rgray_sync[ADDR-2:0]};
-  assign wbin_next = wbin_q + 1'b1;
+  assign rbin_seen = from_gray(rgray_sync);
+  assign fill      = wbin_q >= rbin_seen ? wbin_q - rbin_seen : wbin_q + (LAST + 1'b1) - rbin_seen;
+  assign full      = fill == HALF;
+  assign wbin_next = step(wbin_q);
 
   always_ff @(posedge wr_clk) begin
     if (hold_wr) begin
@@ -84,13 +119,13 @@ module ec_sample_fifo #(
       wgray_q <= '0;
     end else if (!wr_held && wr_valid && !full) begin
       wbin_q  <= wbin_next;
-      wgray_q <= wbin_next ^ (wbin_next >> 1);
+      wgray_q <= to_gray(wbin_next);
     end
   end
 
   always_ff @(posedge wr_clk) begin
     if (!wr_held && wr_valid && !full) begin
-      mem_q[wbin_q[ADDR-1:0]] <= wr_data;
+      mem_q[slot(wbin_q)] <= wr_data;
     end
   end
 
@@ -132,17 +167,11 @@ module ec_sample_fifo #(
     .sync_out (overflow_sync)
   );
 
-  // Gray to binary
-  always_comb begin
-    wbin_sync[ADDR] = wgray_sync[ADDR];
-    for (int i = ADDR - 1; i >= 0; i--) begin
-      wbin_sync[i] = wbin_sync[i + 1] ^ wgray_sync[i];
-    end
-  end
+  assign wbin_sync = from_gray(wgray_sync);
 
   // Visibility follows the arrival count, one sample per cycle at most
-  assign seen_next = seen_q + (ADDR + 1)'(wbin_sync != seen_q);
-  assign rbin_next = rbin_q + (ADDR + 1)'(pop);
+  assign seen_next = wbin_sync != seen_q ? step(seen_q) : seen_q;
+  assign rbin_next = pop ? step(rbin_q) : rbin_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +184,7 @@ module ec_sample_fifo #(
     end else begin
       seen_q   <= seen_next;
       rbin_q   <= rbin_next;
-      rgray_q  <= rbin_next ^ (rbin_next >> 1);
+      rgray_q  <= to_gray(rbin_next);
       visible  <= seen_next != rbin_next;
       arrival  <= seen_next != seen_q;
       overflow <= overflow_sync != overflow_seen_q;
@@ -168,7 +197,7 @@ module ec_sample_fifo #(
 
   always_ff @(posedge clk) begin
     if (seen_next != rbin_next) begin
-      rdata_o <= mem_q[rbin_next[ADDR-1:0]];
+      rdata_o <= mem_q[slot(rbin_next)];
     end
   end
 

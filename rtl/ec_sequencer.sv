@@ -391,39 +391,53 @@ module ec_sequencer #(
   // its period must re-centre and the samples queued before the drop not.
   // A stamp taken before any reference sample was written since the
   // reference pair's last hold measures nothing, so a re-centre on it is
-  // repeated at the next period and counted only there.
-  logic [16:0]         stamp_queue [RX_DEPTH];
-  logic [STAMP_ADDR:0] stamp_write_q;
-  logic [STAMP_ADDR:0] stamp_read_q;
-  logic                stamp_record;
-  logic                stamp_empty;
-  logic                overflow_counted;
-  logic                gap_mark_q;
-  logic [16:0]         stamp_now;
-  logic [16:0]         stamp_taken;
-  logic                gap_taken;
-  logic                stamp_measured;
+  // repeated at the next period and counted only there. A hold of the
+  // reference pair therefore clears the measured flags of queued stamps.
+  // A stamp keeps the low 7 bits of w, and the pop restores the rest from
+  // the current w, which is at most 127 samples further while res_ready
+  // keeps its limit.
+  localparam logic [STAMP_ADDR-1:0] STAMP_LAST = STAMP_ADDR'(RX_DEPTH - 1);
+
+  logic [13:0]           stamp_queue [RX_DEPTH];
+  logic [RX_DEPTH-1:0]   stamp_seen_q;
+  logic [STAMP_ADDR-1:0] stamp_write_q;
+  logic [STAMP_ADDR-1:0] stamp_read_q;
+  logic [STAMP_ADDR:0]   stamp_count_q;
+  logic                  stamp_record;
+  logic                  stamp_empty;
+  logic                  overflow_counted;
+  logic                  gap_mark_q;
+  logic [13:0]           stamp_now;
+  logic [13:0]           stamp_taken;
+  logic [6:0]            stamp_age;
+  logic [8:0]            stamp_index;
+  logic                  gap_taken;
+  logic                  stamp_measured;
 
   assign overflow_counted = rx_overflow_event && link_running;
   assign stamp_record     = rx_arrival && link_q != LINK_DOWN;
-  assign stamp_empty      = stamp_write_q == stamp_read_q;
-  assign stamp_now        = {gap_mark_q, write_seen, write_index, write_age};
-  assign stamp_taken      = stamp_empty ? stamp_now : stamp_queue[stamp_read_q[STAMP_ADDR-1:0]];
-  assign gap_taken        = stamp_taken[16];
-  assign stamp_measured   = stamp_taken[15];
+  assign stamp_empty      = stamp_count_q == '0;
+  assign stamp_now        = {gap_mark_q, write_index[6:0], write_age};
+  assign stamp_taken      = stamp_empty ? stamp_now : stamp_queue[stamp_read_q];
+  assign stamp_measured   = stamp_empty ? write_seen : stamp_seen_q[stamp_read_q];
+  assign stamp_age        = write_index[6:0] - stamp_taken[12:6];
+  assign stamp_index      = write_index - 9'(stamp_age);
+  assign gap_taken        = stamp_taken[13];
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold_q[RX]) begin
       stamp_write_q <= '0;
       stamp_read_q  <= '0;
+      stamp_count_q <= '0;
       gap_mark_q    <= 1'b0;
     end else begin
       if (stamp_record) begin
-        stamp_write_q <= stamp_write_q + 1'b1;
+        stamp_write_q <= stamp_write_q == STAMP_LAST ? '0 : stamp_write_q + 1'b1;
       end
       if (start) begin
-        stamp_read_q <= stamp_read_q + 1'b1;
+        stamp_read_q <= stamp_read_q == STAMP_LAST ? '0 : stamp_read_q + 1'b1;
       end
+      stamp_count_q <= stamp_count_q + (STAMP_ADDR + 1)'(stamp_record) - (STAMP_ADDR + 1)'(start);
       if (overflow_counted) begin
         gap_mark_q <= 1'b1;
       end else if (stamp_record) begin
@@ -434,7 +448,15 @@ module ec_sequencer #(
 
   always_ff @(posedge clk) begin
     if (stamp_record) begin
-      stamp_queue[stamp_write_q[STAMP_ADDR-1:0]] <= stamp_now;
+      stamp_queue[stamp_write_q] <= stamp_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_q[TX]) begin
+      stamp_seen_q <= '0;
+    end else if (stamp_record) begin
+      stamp_seen_q[stamp_write_q] <= write_seen;
     end
   end
 
@@ -489,7 +511,8 @@ module ec_sequencer #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      {stamp_w, stamp_c} <= stamp_taken[14:0];
+      stamp_w            <= stamp_index;
+      stamp_c            <= stamp_taken[5:0];
       bulk_delay         <= bulk_delay_setting;
       step               <= step_setting;
       kp_shift           <= kp_setting;
@@ -581,7 +604,7 @@ module ec_sequencer #(
     start && stamp_empty |-> rx_arrival);
 
   stamp_room : assert property (@(posedge clk) disable iff (!rst_n || hold_q[RX])
-    stamp_record && !start |-> stamp_write_q - stamp_read_q != (STAMP_ADDR + 1)'(RX_DEPTH));
+    stamp_record && !start |-> stamp_count_q != (STAMP_ADDR + 1)'(RX_DEPTH));
 
   accept_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
     accept_q |-> outstanding_q != '0);

@@ -276,7 +276,7 @@ module jicin_ec_320 #(
 
   ec_sequencer #(
     .ENGINES  (ENGINES),
-    .RX_DEPTH (32)
+    .RX_DEPTH (20)
   ) u_sequencer (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
@@ -341,7 +341,7 @@ module jicin_ec_320 #(
   // ==========================================================================
 
   ec_sample_fifo #(
-    .DEPTH (32)
+    .DEPTH (20)
   ) u_rx_fifo (
     .wr_clk       (rx_clk),
     .wr_rst_n     (rx_rst_sync_n),

@@ -391,15 +391,16 @@ module ec_sequencer #(
   // its period must re-centre and the samples queued before the drop not.
   // A stamp taken before any reference sample was written since the
   // reference pair's last hold measures nothing, so a re-centre on it is
-  // repeated at the next period and counted only there. A hold of the
-  // reference pair therefore clears the measured flags of queued stamps.
+  // repeated at the next period and counted only there. Such stamps are
+  // always the oldest in the queue, so a count of them is enough, and a hold
+  // of the reference pair makes every queued stamp one of them.
   // A stamp keeps the low 7 bits of w, and the pop restores the rest from
   // the current w, which is at most 127 samples further while res_ready
   // keeps its limit.
   localparam logic [STAMP_ADDR-1:0] STAMP_LAST = STAMP_ADDR'(RX_DEPTH - 1);
 
   logic [13:0]           stamp_queue [RX_DEPTH];
-  logic [RX_DEPTH-1:0]   stamp_seen_q;
+  logic [STAMP_ADDR:0]   stamp_unmeasured_q;
   logic [STAMP_ADDR-1:0] stamp_write_q;
   logic [STAMP_ADDR-1:0] stamp_read_q;
   logic [STAMP_ADDR:0]   stamp_count_q;
@@ -419,7 +420,7 @@ module ec_sequencer #(
   assign stamp_empty      = stamp_count_q == '0;
   assign stamp_now        = {gap_mark_q, write_index[6:0], write_age};
   assign stamp_taken      = stamp_empty ? stamp_now : stamp_queue[stamp_read_q];
-  assign stamp_measured   = stamp_empty ? write_seen : stamp_seen_q[stamp_read_q];
+  assign stamp_measured   = stamp_empty ? write_seen : stamp_unmeasured_q == '0;
   assign stamp_age        = write_index[6:0] - stamp_taken[12:6];
   assign stamp_index      = write_index - 9'(stamp_age);
   assign gap_taken        = stamp_taken[13];
@@ -453,10 +454,13 @@ module ec_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (hold_q[TX]) begin
-      stamp_seen_q <= '0;
-    end else if (stamp_record) begin
-      stamp_seen_q[stamp_write_q] <= write_seen;
+    if (!rst_n || hold_q[RX]) begin
+      stamp_unmeasured_q <= '0;
+    end else if (hold_q[TX]) begin
+      stamp_unmeasured_q <= stamp_count_q + (STAMP_ADDR + 1)'(stamp_record) - (STAMP_ADDR + 1)'(start);
+    end else begin
+      stamp_unmeasured_q <= stamp_unmeasured_q + (STAMP_ADDR + 1)'(stamp_record && !write_seen && !(start && stamp_empty))
+                          - (STAMP_ADDR + 1)'(start && !stamp_empty && stamp_unmeasured_q != '0);
     end
   end
 
@@ -605,6 +609,9 @@ module ec_sequencer #(
 
   stamp_room : assert property (@(posedge clk) disable iff (!rst_n || hold_q[RX])
     stamp_record && !start |-> stamp_count_q != (STAMP_ADDR + 1)'(RX_DEPTH));
+
+  stamp_unmeasured_queued : assert property (@(posedge clk) disable iff (!rst_n)
+    stamp_unmeasured_q <= stamp_count_q);
 
   accept_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
     accept_q |-> outstanding_q != '0);

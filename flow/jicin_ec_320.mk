@@ -10,12 +10,13 @@ BLOCK_GRADES     := 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The 1.5:1 box on the macro grid (8 sites by 8 rows) nearest to 53 % of
-# the L, less the same northeast shares as the 384-tap block. The layout
+# The box on the macro grid (8 sites by 8 rows) nearest to 53 % of the L
+# within the die-area goal of 11,900 um2: 311 by 41 grid steps (aspect
+# 1.517), less the same northeast shares as the 384-tap block. The layout
 # record of the derivative derives the sizes.
-DIE_WIDTH        := 133.056
+DIE_WIDTH        := 134.352
 DIE_HEIGHT       := 88.560
-NOTCH_X          := 86.508
+NOTCH_X          := 87.372
 NOTCH_Y          := 53.190
 MACRO_COUNT      := 11
 

@@ -18,6 +18,7 @@ module ec_sample_source #(
 
   int     period_ps      = 0;
   bit     running        = 1'b0;
+  bit     halted         = 1'b0;
   longint anchor_ps      = 0;
   int     index          = 0;
   int     first          = 0;
@@ -36,14 +37,16 @@ module ec_sample_source #(
   // shift. The clock keeps running up to the first sample, because a FIFO
   // pair leaves a flush only on converter clock edges.
   initial begin : generate_edges
-    longint now_ps;
-    longint rise_ps;
+    longint  now_ps;
+    longint  rise_ps;
+    realtime now;
 
     clk   = 1'b0;
     valid = 1'b0;
     data  = '0;
     wait (running);
-    now_ps = 0;
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
 
     forever begin
       rise_ps = anchor_ps + longint'(index) * period_ps;
@@ -54,6 +57,14 @@ module ec_sample_source #(
       #((period_ps / 2) / 1000.0);
       now_ps += period_ps / 2;
       clk = 1'b0;
+
+      // A halted clock stays low until resume, which always restarts it
+      if (halted) begin
+        valid = 1'b0;
+        wait (!halted);
+        now    = $realtime;
+        now_ps = longint'(now * 1000.0);
+      end
 
       if (restart) begin
         anchor_ps = next_anchor_ps;
@@ -94,6 +105,16 @@ module ec_sample_source #(
     next_first     = from;
     next_count     = samples_count;
     restart        = 1'b1;
+  endtask
+
+  // Stops the clock low after its next falling edge
+  task automatic halt();
+    halted = 1'b1;
+  endtask
+
+  task automatic resume(input longint at_ps, input int from, input int samples_count);
+    start(at_ps, from, samples_count);
+    halted = 1'b0;
   endtask
 
   task automatic load(input string path);

@@ -67,6 +67,9 @@ module jicin_ec_tb;
   // Receive FIFO of 16 plus the output stage, less a margin of four.
   localparam int          BACKLOG_MAX     = 14;
 
+  // Receive FIFO depth, from which the overflow stalls are sized
+  localparam int          RX_FIFO_DEPTH   = 32;
+
   // A held read waits 40 axi_clk cycles, which spans two residual periods.
   localparam int          HOLD_CYCLES     = 40;
 
@@ -1997,24 +2000,28 @@ module jicin_ec_tb;
     power_reads_until(session.rx_count, "after the second link-up");
   endtask
 
-  // Two residuals fill the output stage and 16 samples the receive FIFO.
-  // res_ready rises between the edges of samples 917 and 918, and the
-  // write side learns of the first pop only two rx_clk edges later, so
-  // samples 918 and 919 are dropped. The re-centre must fall on the first
-  // sample after the gap, which keeps the alignment, so its residual is a
-  // bypass value.
+  // res_ready falls after the residual of the sample before
+  // OVERFLOW_STALL_FROM, so that two residuals fill the output stage and
+  // RX_FIFO_DEPTH samples, up to sample 917, the receive FIFO. It rises
+  // between the edges of samples 917 and 918, and the write side learns of
+  // the first pop only two rx_clk edges later, so samples 918 and 919 are
+  // dropped. The re-centre must fall on the first sample after the gap,
+  // which keeps the alignment, so its residual is a bypass value.
+  localparam int OVERFLOW_FIRST_DROP = 918;
+  localparam int OVERFLOW_STALL_FROM = OVERFLOW_FIRST_DROP - 2 - RX_FIFO_DEPTH;
+
   task automatic events_overflow();
     logic [31:0] status;
 
-    power_reads_until(890, "steady state before the overflow");
-    at_sample(900);
-    wait (got_count >= 900);
+    power_reads_until(OVERFLOW_STALL_FROM - 10, "steady state before the overflow");
+    at_sample(OVERFLOW_STALL_FROM);
+    wait (got_count >= OVERFLOW_STALL_FROM);
     disturb("res_ready low");
     set_ready(READY_LOW);
     power_reading = 1'b1;
     fork
       begin
-        wait (rx_offered >= 918);
+        wait (rx_offered >= OVERFLOW_FIRST_DROP);
         wait_core(4);
         set_ready(READY_HIGH);
         power_reading = 1'b0;
@@ -2029,7 +2036,7 @@ module jicin_ec_tb;
     write_reg(ADDR_STATUS, RX_OVERFLOW);
     read_reg(ADDR_STATUS, status);
     if (status[8] !== 1'b0) fail("RX_OVERFLOW still set after its W1C once the FIFO drained");
-    overflow_gap = 918;
+    overflow_gap = OVERFLOW_FIRST_DROP;
     power_reads_until(session.rx_count, "after the overflow");
   endtask
 

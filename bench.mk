@@ -3,7 +3,7 @@
 # ============================================================================
 
 BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
-                   overflow resets_data resets_ctrl regs
+                   overflow resets_data resets_ctrl regs phantom
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
 

@@ -88,7 +88,8 @@
       "+test=overflow",
       "+test=resets_data",
       "+test=resets_ctrl",
-      "+test=regs"
+      "+test=regs",
+      "+test=phantom"
     ]
   },
   "spec": "doc/specification.rst",

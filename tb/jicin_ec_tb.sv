@@ -279,6 +279,10 @@ module jicin_ec_tb;
   int  errors   = 0;
   bit  finished = 1'b0;
 
+  // Runs without case files clear this, and skip the summaries of the
+  // RES_POWER reads and the latency that every case run must meet.
+  bit  case_checks = 1'b1;
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20)
@@ -288,8 +292,10 @@ module jicin_ec_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    power_summary();
-    latency_summary();
+    if (case_checks) begin
+      power_summary();
+      latency_summary();
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3229,6 +3235,301 @@ module jicin_ec_tb;
   endtask
 
   // ==========================================================================
+  // Runs without case files
+  // ==========================================================================
+  // The receive stream holds a distinct 14-bit code at every position. The
+  // coefficients are cleared at link-up, and before FILLED the estimate
+  // stays zero, so every residual is the bypass value 4 r(n) and names the
+  // receive sample that it belongs to.
+  localparam int          CODES       = 16384;
+  localparam int          CODE_STEP   = 5257;
+  localparam int          CODE_OFFSET = 1234;
+  localparam logic [31:0] PHASE_K     = 32'd126322568;
+  localparam logic [31:0] CTRL_RUN    = 32'h0000_000F;
+  localparam logic [31:0] CTRL_BYPASS = CTRL_LINK_UP | CTRL_CLEAR;
+
+  int     position_of [CODES];
+  int     rx_position = -1;
+  longint rx_rise_of [CODES];
+  int     tx_offered  = 0;
+
+  function automatic logic [13:0] code_at(input int position);
+    return 14'((position * CODE_STEP + CODE_OFFSET) % CODES);
+  endfunction
+
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge rx_clk) begin
+    if (!case_checks && rx_valid === 1'b1) begin
+      rx_position = position_of[rx_data];
+      rx_rise_of[rx_position] = core_rises_by(now_ps());
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (!case_checks && tx_valid === 1'b1) tx_offered++;
+  end
+
+  function automatic int value_position(input logic [15:0] value);
+    if (value[1:0] !== 2'b00) return -1;
+    return position_of[value[15:2]];
+  endfunction
+
+  // Distance between two stream positions, modulo the code count
+  function automatic int position_step(input int from, input int to);
+    int step;
+    step = (to - from) % CODES;
+    if (step < 0) step += CODES;
+    if (step >= CODES / 2) step -= CODES;
+    return step;
+  endfunction
+
+  // Residuals from first on must be bypass values of consecutive receive
+  // samples, the first of them at a position from low to high.
+  function automatic bit check_stream(input string what, input int first, input int low, input int high);
+    int position;
+    int previous;
+    if (first >= got_count) begin
+      fail($sformatf("%s: no residual", what));
+      return 1'b0;
+    end
+    previous = 0;
+    for (int i = first; i < got_count; i++) begin
+      position = value_position(got_value[i]);
+      if (position < 0) begin
+        fail($sformatf("%s: residual %0d (%0d) is no bypass value of a receive sample",
+                       what, i - first, $signed(got_value[i])));
+        return 1'b0;
+      end
+      if (i == first && (position_step(low, position) < 0 || position_step(position, high) < 0)) begin
+        fail($sformatf("%s: the first residual belongs to receive sample %0d, expected one of samples %0d to %0d",
+                       what, position, low, high));
+        return 1'b0;
+      end
+      if (i > first && position_step(previous, position) != 1) begin
+        fail($sformatf("%s: residual %0d belongs to receive sample %0d, which follows sample %0d",
+                       what, i - first, position, previous));
+        return 1'b0;
+      end
+      previous = position;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic await_residuals(input int count, input string what);
+    int target;
+    int waited;
+    target = got_count + count;
+    waited = 0;
+    while (got_count < target && waited < 40 * RX_CYCLES * count) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (got_count < target)
+      fail($sformatf("%s: %0d of %0d residuals", what, count - (target - got_count), count));
+  endtask
+
+  task automatic port_setup(input real watchdog_us);
+    case_checks = 1'b0;
+    id_model    = ID_VALUE;
+    rx_period   = grade_rx_ps;
+    tx_period   = grade_rx_ps;
+    tx_lead     = grade_lead_ps;
+    for (int i = 0; i < CODES; i++) position_of[code_at(i)] = i;
+    for (int i = 0; i < DEPTH; i++) rx_source.put(i, code_at(i));
+    tx_source.fill_random(DEPTH);
+    session            = '{default: 0};
+    session.rx_count   = DEPTH;
+    session.tx_count   = DEPTH;
+    session.bulk_delay = 64;
+    got_count          = 0;
+    rx_offered         = 0;
+    exact_limit        = 0;
+    residual_limit     = 0;
+    latency_watch      = 1'b0;
+    latency_mapped     = 1'b0;
+    watchdog_ns        = watchdog_us * 1000.0 * time_scale;
+  endtask
+
+  // Both streams at the receive period, the reference tx_shift_ps after a
+  // core_clk rise and the receive stream the lead after it
+  task automatic port_streams(input longint tx_shift_ps);
+    longint start_ps;
+    start_ps = core_edge_ps(core_cycle + 8 * RX_CYCLES, 1'b0) + tx_shift_ps;
+    tx_source.start(start_ps,           0, DEPTH);
+    rx_source.start(start_ps + tx_lead, 0, DEPTH);
+  endtask
+
+  task automatic port_start(input logic [31:0] ctrl, input longint tx_shift_ps);
+    rx_source.configure(rx_period, grade_ps(7300));
+    tx_source.configure(tx_period, grade_ps(23300));
+    reset_all();
+    session_open = 1'b1;
+    set_ready(READY_HIGH);
+    link_up(ctrl);
+    port_streams(tx_shift_ps);
+    await_residuals(8, "first residuals after the link-up");
+  endtask
+
+  task automatic port_link_down();
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(LINK_ACTIVE, 32'h0, "LINK_ACTIVE = 0 after link-down");
+    link_down_window = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Phantom samples after a core reset or a late converter clock start
+  // --------------------------------------------------------------------------
+  localparam int PHANTOM_RESIDUALS = 24;
+
+  // After LINK_UP the residuals must be those of consecutive receive
+  // samples offered after the write, and w can count no more reference
+  // samples than were offered after it.
+  task automatic phantom_link_up(input string what);
+    int          first;
+    int          low;
+    int          tx_first;
+    int          written;
+    logic [31:0] base;
+    logic [1:0]  response;
+    longint      accepted;
+
+    first    = got_count;
+    low      = rx_position + 1;
+    tx_first = tx_offered;
+    link_down_window = 1'b0;
+    axi_write(ADDR_CTRL, CTRL_RUN, 4'hF, 0, 0, 0, response, accepted);
+    wait_status(LINK_ACTIVE, LINK_ACTIVE, {what, ": LINK_ACTIVE after LINK_UP"});
+    await_residuals(PHANTOM_RESIDUALS, what);
+    read_reg(ADDR_BASE, base);
+    written = tx_offered - tx_first;
+    if (int'(base[24:16]) > written)
+      fail($sformatf("%s: BASE[24:16] is %0d with %0d reference samples offered since LINK_UP",
+                     what, base[24:16], written));
+    void'(check_stream(what, first, low, low + 16));
+  endtask
+
+  // Link-down with both streams running, a core reset of a few cycles
+  // while the link is down, and LINK_UP written after it
+  task automatic phantom_core_reset(input int trial, input int down_cycles, input int low_cycles,
+                                    input int up_cycles);
+    string what;
+    what = $sformatf("core reset %0d (%0d cycles down, %0d low, LINK_UP %0d after)",
+                     trial, down_cycles, low_cycles, up_cycles);
+    port_link_down();
+    wait_core(down_cycles);
+    #(0.3 * core_period_ns);
+    core_rst_n = 1'b0;
+    wait_core(low_cycles);
+    #(0.3 * core_period_ns);
+    core_rst_n = 1'b1;
+    wait_core(up_cycles);
+    phantom_link_up(what);
+  endtask
+
+  // Power-up state of the flops without reset. Each is given its start
+  // value by a deposit, which models the arbitrary state of silicon at
+  // power-up. The deposits reach these names only:
+  //   u_rx_fifo.u_hold_sync.meta_q, u_rx_fifo.u_hold_sync.sync_q,
+  //   u_rx_fifo.wr_hold_echo, u_rx_fifo.wbin_q, u_rx_fifo.wgray_q,
+  //   u_sequencer.u_rx_echo_sync.meta_q, u_sequencer.u_rx_echo_sync.sync_q,
+  //   and the same names with tx.
+  task automatic power_up_state(input logic [4:0] hold, input logic [4:0] rx_pointer,
+                                input logic [3:0] tx_pointer);
+    dut.u_rx_fifo.u_hold_sync.meta_q       = hold[0];
+    dut.u_rx_fifo.u_hold_sync.sync_q       = hold[1];
+    dut.u_rx_fifo.wr_hold_echo             = hold[2];
+    dut.u_sequencer.u_rx_echo_sync.meta_q  = hold[3];
+    dut.u_sequencer.u_rx_echo_sync.sync_q  = hold[4];
+    dut.u_rx_fifo.wbin_q                   = rx_pointer;
+    dut.u_rx_fifo.wgray_q                  = rx_pointer ^ (rx_pointer >> 1);
+    dut.u_tx_fifo.u_hold_sync.meta_q       = hold[0];
+    dut.u_tx_fifo.u_hold_sync.sync_q       = hold[1];
+    dut.u_tx_fifo.wr_hold_echo             = hold[2];
+    dut.u_sequencer.u_tx_echo_sync.meta_q  = hold[3];
+    dut.u_sequencer.u_tx_echo_sync.sync_q  = hold[4];
+    dut.u_tx_fifo.wbin_q                   = tx_pointer;
+    dut.u_tx_fifo.wgray_q                  = tx_pointer ^ (tx_pointer >> 1);
+  endtask
+
+  // Every reset low from power-up with the converter clocks stopped,
+  // core_rst_n released last, the converter clocks started clock_cycles
+  // after it and LINK_UP written up_cycles after it. Power-ups after the
+  // first halt the converter clocks and assert every reset again.
+  task automatic phantom_power_up(input int trial, input logic [4:0] hold, input logic [4:0] rx_pointer,
+                                  input logic [3:0] tx_pointer, input int reset_cycles,
+                                  input int clock_cycles, input int up_cycles);
+    string  what;
+    longint start_ps;
+    int     from;
+
+    what = $sformatf("power-up %0d (state %b, pointers %0d and %0d, reset %0d, clocks %0d, LINK_UP %0d)",
+                     trial, hold, rx_pointer, tx_pointer, reset_cycles, clock_cycles, up_cycles);
+    if (trial > 0) begin
+      rx_source.halt();
+      tx_source.halt();
+      #(2 * rx_period / 1000.0);
+    end
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    rx_rst_n   = 1'b0;
+    tx_rst_n   = 1'b0;
+    link_down_window = 1'b1;
+    power_up_state(hold, rx_pointer, tx_pointer);
+    wait_core(reset_cycles);
+    rx_rst_n  = 1'b1;
+    tx_rst_n  = 1'b1;
+    @(axi_tick);
+    axi_rst_n = 1'b1;
+    wait_core(4);
+    #(0.3 * core_period_ns);
+    core_rst_n = 1'b1;
+
+    fork
+      begin
+        wait_core(clock_cycles);
+        start_ps = now_ps() + rx_period * 3 / 4;
+        from     = (rx_position + 1) % CODES;
+        if (trial == 0) begin
+          tx_source.configure(tx_period, start_ps);
+          rx_source.configure(rx_period, start_ps + tx_lead);
+          tx_source.start(start_ps + tx_period,           from, DEPTH - from);
+          rx_source.start(start_ps + tx_lead + rx_period, from, DEPTH - from);
+        end else begin
+          tx_source.resume(start_ps,           from, DEPTH - from);
+          rx_source.resume(start_ps + tx_lead, from, DEPTH - from);
+        end
+      end
+      begin
+        wait_core(up_cycles);
+        phantom_link_up(what);
+      end
+    join
+  endtask
+
+  task automatic run_phantom();
+    logic [4:0] states [8] = '{5'b11111, 5'b11100, 5'b00011, 5'b00000,
+                               5'b11000, 5'b00111, 5'b10101, 5'b01010};
+    port_setup(2000.0);
+    session_open = 1'b1;
+    set_ready(READY_HIGH);
+
+    // power-ups, the first of them that of the run
+    #(0.1 * time_scale);
+    for (int trial = 0; trial < 16; trial++)
+      phantom_power_up(trial, states[trial % 8], 5'((trial * 11 + 5) % 32), 4'((trial * 5 + 3) % 16),
+                       (trial < 8) ? 40 : 600, 20 + (trial * 37) % 200, 9 + (trial * 29) % 100);
+
+    // short core resets while the link is down
+    for (int trial = 0; trial < 180; trial++)
+      phantom_core_reset(trial, 100 + (trial * 13) % 200, 5 + (trial * 7) % 36, (trial * 17) % 111);
+  endtask
+
+  // ==========================================================================
   // First reset of the run
   // ==========================================================================
   // A short stream after the reset of the run gives its read at u(1). A
@@ -3310,9 +3611,10 @@ module jicin_ec_tb;
         reset_prelude();
         run_regs();
       end
+      "phantom":        run_phantom();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (power_reads == 0) fail("no read of RES_POWER was judged");
+    if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");
     id_check("ID at the end of the run");
     finish_run();
   end

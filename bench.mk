@@ -3,7 +3,7 @@
 # ============================================================================
 
 BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
-                   overflow resets_data resets_ctrl regs phantom
+                   overflow resets_data resets_ctrl regs phantom recentre_phase
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
 
@@ -86,7 +86,7 @@ define BENCH_SUMMARY
 	  log=$(BENCH_LOGS)/$$test.log; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
-	  printf '%-12s %6d ms  %s\n' $$test $$(cat $$log.ms) "$$last"; \
+	  printf '%-15s %6d ms  %s\n' $$test $$(cat $$log.ms) "$$last"; \
 	done; \
 	grep -h '^FIGURE' $(BENCH_LOGS)/workload.log; \
 	exit $$status
@@ -126,7 +126,7 @@ bench-sim: $(addprefix $(SIM_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 	  log=$(SIM_LOGS)/$$test.log; \
 	  last=$$(grep '^BENCH ' $$log | tail -n 1); \
 	  [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.status)" = 0 ] || status=1; \
-	  printf '%-12s %6d ms  exit %s  %s\n' $$test $$(cat $$log.ms) $$(cat $$log.status) "$$last"; \
+	  printf '%-15s %6d ms  exit %s  %s\n' $$test $$(cat $$log.ms) $$(cat $$log.status) "$$last"; \
 	done; \
 	exit $$status
 

@@ -89,7 +89,8 @@
       "+test=resets_data",
       "+test=resets_ctrl",
       "+test=regs",
-      "+test=phantom"
+      "+test=phantom",
+      "+test=recentre_phase"
     ]
   },
   "spec": "doc/specification.rst",

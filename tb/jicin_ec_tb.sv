@@ -3529,6 +3529,73 @@ module jicin_ec_tb;
       phantom_core_reset(trial, 100 + (trial * 13) % 200, 5 + (trial * 7) % 36, (trial * 17) % 111);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Phase of a re-centre at equal rates
+  // --------------------------------------------------------------------------
+  // At equal rates every stamp of the running streams has the same c_a
+  // within the synchronizers' two cycles, so a re-centre gives dc of -2
+  // to 2 and PHASE is 0, K, 2K, 32K or 33K.
+  function automatic bit phase_aligned(input logic [31:0] phase);
+    return phase == 32'd0 || phase == PHASE_K || phase == 2 * PHASE_K ||
+           phase == 32 * PHASE_K || phase == 33 * PHASE_K;
+  endfunction
+
+  function automatic string phase_name(input logic [31:0] phase);
+    for (int k = 0; k < 34; k++)
+      if (phase == k * PHASE_K) return $sformatf("%0dK", k);
+    return $sformatf("0x%08h", phase);
+  endfunction
+
+  task automatic recentre_trial(input int trial, input int shift_ps, input int bulk_delay, input int stall);
+    logic [31:0] value;
+    longint      anchor_ps;
+    string       what;
+
+    what = $sformatf("phase %0d (reference %0d ps after the receive edge, BULK_DELAY %0d)",
+                     trial, shift_ps, bulk_delay);
+    port_link_down();
+    write_reg(ADDR_BULK_DELAY, bulk_delay);
+    anchor_ps = rx_source.anchor_ps + rx_period * ((now_ps() - rx_source.anchor_ps) / rx_period + 4) + shift_ps;
+    tx_source.start(anchor_ps, 0, DEPTH);
+    #(6 * rx_period / 1000.0);
+    link_up(CTRL_BYPASS);
+    await_residuals(30, {what, ": periods before the stall"});
+
+    // overflow, then a re-centre on the first sample taken after it
+    set_ready(READY_LOW);
+    wait_core(stall * RX_CYCLES);
+    set_ready(READY_HIGH);
+    read_reg(ADDR_STATUS, value);
+    if (value[8] !== 1'b1) fail($sformatf("%s: RX_OVERFLOW not set by a stall of %0d periods", what, stall));
+    write_reg(ADDR_STATUS, RX_OVERFLOW);
+    await_residuals(RX_FIFO_DEPTH + 16, {what, ": periods after the overflow"});
+    read_reg(ADDR_PHASE, value);
+    if (!phase_aligned(value))
+      fail($sformatf("%s: PHASE is %s after the re-centre of an overflow, expected 0, K, 2K, 32K or 33K",
+                     what, phase_name(value)));
+
+    // receive release
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (3) @(negedge rx_clk);
+    @(axi_tick);
+    rx_rst_n = 1'b1;
+    await_residuals(40, {what, ": periods after the receive reset"});
+    read_reg(ADDR_PHASE, value);
+    if (!phase_aligned(value))
+      fail($sformatf("%s: PHASE is %s after the re-centre of a receive reset, expected 0, K, 2K, 32K or 33K",
+                     what, phase_name(value)));
+  endtask
+
+  task automatic run_recentre_phase();
+    int bulk [4] = '{20, 64, 150, 400};
+    port_setup(1000.0);
+    write_reg(ADDR_STEP, 32'h0);
+    port_start(CTRL_BYPASS, 0);
+    for (int trial = 0; trial < 16; trial++)
+      recentre_trial(trial, trial * rx_period / 16, bulk[trial % 4], RX_FIFO_DEPTH + 4 + (trial * 5) % 13);
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -3612,6 +3679,7 @@ module jicin_ec_tb;
         run_regs();
       end
       "phantom":        run_phantom();
+      "recentre_phase": run_recentre_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

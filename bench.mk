@@ -3,7 +3,8 @@
 # ============================================================================
 
 BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
-                   overflow resets_data resets_ctrl regs phantom recentre_phase
+                   overflow resets_data resets_ctrl regs phantom recentre_phase \
+                   stall16
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
 

@@ -90,7 +90,8 @@
       "+test=resets_ctrl",
       "+test=regs",
       "+test=phantom",
-      "+test=recentre_phase"
+      "+test=recentre_phase",
+      "+test=stall16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3596,6 +3596,74 @@ module jicin_ec_tb;
       recentre_trial(trial, trial * rx_period / 16, bulk[trial % 4], RX_FIFO_DEPTH + 4 + (trial * 5) % 13);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Stall of res_ready within 16 receive periods
+  // --------------------------------------------------------------------------
+  // The output stage has filled at edge T, at which the second residual
+  // becomes available. That is the edge at which the first one was offered,
+  // moved by the distance of the two samples' rx_clk edges. res_ready is
+  // sampled high again at edge T + 34 N - 2.
+  task automatic stall_trial(input int trial, input int periods, input int lead_cycles);
+    logic [31:0] status;
+    longint      offered;
+    longint      filled;
+    longint      release_edge;
+    int          first;
+    int          held;
+    int          waited;
+    string       what;
+
+    what  = $sformatf("stall %0d of %0d receive periods", trial, periods);
+    first = got_count;
+    wait (got_count > first);
+    wait_core(lead_cycles);
+    set_ready(READY_LOW);
+    do @(posedge core_clk); while (!(res_valid === 1'b1 && res_ready !== 1'b1));
+    offered = core_cycle;
+    first   = got_count;
+    held    = value_position(res_data);
+    if (held < 0) begin
+      fail($sformatf("%s: residual %0d held by the port is no bypass value", what, $signed(res_data)));
+      return;
+    end
+    while (position_step((held + 1) % CODES, rx_position) < 0) @(posedge rx_clk);
+    filled       = offered + rx_rise_of[(held + 1) % CODES] - rx_rise_of[held];
+    release_edge = filled + RX_CYCLES * periods - 2;
+    while (core_cycle < release_edge - 1) @(negedge core_clk);
+    #(0.25 * core_period_ns);
+    set_ready(READY_HIGH);
+
+    // the backlog drains at one sample every 34 periods
+    waited = 0;
+    while (!(got_count > first && position_step(value_position(got_value[got_count - 1]), rx_position) <= 1) &&
+           waited < (periods + 4) * 40 * RX_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    read_reg(ADDR_STATUS, status);
+    if (status[8] !== 1'b0) begin
+      fail($sformatf("%s: RX_OVERFLOW set", what));
+      write_reg(ADDR_STATUS, RX_OVERFLOW);
+    end
+    void'(check_stream(what, first, held, held));
+  endtask
+
+  task automatic run_stall16();
+    int periods [6] = '{16, 13, 15, 12, 14, 16};
+    logic [31:0] value;
+    int          first;
+    port_setup(1000.0);
+    port_start(CTRL_BYPASS, 0);
+    first = got_count - 8;
+    foreach (periods[i]) stall_trial(i, periods[i], (i * 11) % RX_CYCLES);
+    void'(check_stream("residuals of the whole run", first, value_position(got_value[first]),
+                       value_position(got_value[first])));
+    expect_reg(ADDR_RECENTRES, 32'd1, "RECENTRES after the stalls");
+    read_reg(ADDR_STATUS, value);
+    if ((value & (LINK_ACTIVE | RX_OVERFLOW | WINDOW_ERROR)) !== LINK_ACTIVE)
+      fail($sformatf("STATUS 0x%08h after the stalls", value));
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -3680,6 +3748,7 @@ module jicin_ec_tb;
       end
       "phantom":        run_phantom();
       "recentre_phase": run_recentre_phase();
+      "stall16":        run_stall16();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

@@ -91,7 +91,8 @@
       "+test=regs",
       "+test=phantom",
       "+test=recentre_phase",
-      "+test=stall16"
+      "+test=stall16",
+      "+test=ref_reset_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3664,6 +3664,46 @@ module jicin_ec_tb;
       fail($sformatf("STATUS 0x%08h after the stalls", value));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reference reset just before a tx_clk edge
+  // --------------------------------------------------------------------------
+  task automatic ref_reset_trial(input int trial, input int lead_ps);
+    logic [31:0] base;
+    longint      edge_ps;
+    int          w_start;
+    bit          changed;
+    string       what;
+
+    what = $sformatf("tx_rst_n %0d, falling %0d ps before a tx_clk edge", trial, lead_ps);
+    @(posedge tx_clk);
+    edge_ps = now_ps();
+    wait_core(8);
+    read_reg(ADDR_BASE, base);
+    w_start = base[24:16];
+    #((edge_ps + tx_period - lead_ps - now_ps()) / 1000.0);
+    tx_rst_n = 1'b0;
+    changed = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      wait_core(6 + 14 * i);
+      read_reg(ADDR_BASE, base);
+      if (int'(base[24:16]) != w_start && !changed) begin
+        fail($sformatf("%s: BASE[24:16] reads %0d in the reset, %0d before it", what, base[24:16], w_start));
+        changed = 1'b1;
+      end
+    end
+    @(negedge tx_clk);
+    @(axi_tick);
+    tx_rst_n = 1'b1;
+    repeat (8) @(negedge rx_clk);
+  endtask
+
+  task automatic run_ref_reset_edge();
+    port_setup(500.0);
+    port_start(CTRL_BYPASS, longint'(0.9 * core_period_ns * 1000.0));
+    for (int trial = 0; trial < 14; trial++)
+      ref_reset_trial(trial, int'((200 + 100 * trial) * time_scale));
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -3749,6 +3789,7 @@ module jicin_ec_tb;
       "phantom":        run_phantom();
       "recentre_phase": run_recentre_phase();
       "stall16":        run_stall16();
+      "ref_reset_edge": run_ref_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

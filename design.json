@@ -92,7 +92,8 @@
       "+test=phantom",
       "+test=recentre_phase",
       "+test=stall16",
-      "+test=ref_reset_edge"
+      "+test=ref_reset_edge",
+      "+test=rx_reset_short"
     ]
   },
   "spec": "doc/specification.rst",

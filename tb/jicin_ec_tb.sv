@@ -3704,6 +3704,61 @@ module jicin_ec_tb;
       ref_reset_trial(trial, int'((200 + 100 * trial) * time_scale));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Short receive reset between two rx_clk edges
+  // --------------------------------------------------------------------------
+  task automatic rx_pulse_trial(input int trial, input int periods, input int release_ps, input int width_ps);
+    logic [31:0] status;
+    string       what;
+
+    what = $sformatf("rx_rst_n pulse %0d of %0d ps, released %0d ps before an rx_clk edge, %0d periods after the last reset",
+                     trial, width_ps, release_ps, periods);
+    repeat (periods - 6) @(negedge rx_clk);
+    #((rx_period - rx_period / 2 - release_ps - width_ps) / 1000.0);
+    rx_rst_n = 1'b0;
+    #(width_ps / 1000.0);
+    rx_rst_n = 1'b1;
+    repeat (5) @(negedge rx_clk);
+    read_reg(ADDR_STATUS, status);
+    if (status[8] !== 1'b0) begin
+      fail($sformatf("%s: RX_OVERFLOW set with res_ready high", what));
+      write_reg(ADDR_STATUS, RX_OVERFLOW);
+    end
+  endtask
+
+  task automatic run_rx_reset_short();
+    logic [31:0] value;
+    int          first;
+    int          position;
+    int          previous;
+    int          pulses;
+    port_setup(500.0);
+    port_start(CTRL_BYPASS, 0);
+    first  = got_count - 8;
+    pulses = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      rx_pulse_trial(trial, 15 + trial % 8, int'((1000 + 500 * (trial / 8)) * time_scale),
+                     int'((200 + 200 * (trial % 3)) * time_scale));
+      pulses++;
+    end
+    await_residuals(8, "residuals after the last pulse");
+
+    // each sample once, in order
+    previous = value_position(got_value[first]);
+    for (int i = first + 1; i < got_count; i++) begin
+      position = value_position(got_value[i]);
+      if (position < 0 || position_step(previous, position) < 1) begin
+        fail($sformatf("residual %0d belongs to receive sample %0d after sample %0d", i, position, previous));
+        break;
+      end
+      previous = position;
+    end
+    expect_reg(ADDR_RECENTRES, 32'(1 + pulses), "RECENTRES after the link-up and the pulses");
+    read_reg(ADDR_STATUS, value);
+    if ((value & (LINK_ACTIVE | RX_OVERFLOW | WINDOW_ERROR)) !== LINK_ACTIVE)
+      fail($sformatf("STATUS 0x%08h after the pulses", value));
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -3790,6 +3845,7 @@ module jicin_ec_tb;
       "recentre_phase": run_recentre_phase();
       "stall16":        run_stall16();
       "ref_reset_edge": run_ref_reset_edge();
+      "rx_reset_short": run_rx_reset_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

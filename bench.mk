@@ -4,7 +4,7 @@
 
 BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
                    overflow resets_data resets_ctrl regs phantom recentre_phase \
-                   stall16 ref_reset_edge rx_reset_short
+                   stall16 ref_reset_edge rx_reset_short axi_reset
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
 

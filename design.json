@@ -93,7 +93,8 @@
       "+test=recentre_phase",
       "+test=stall16",
       "+test=ref_reset_edge",
-      "+test=rx_reset_short"
+      "+test=rx_reset_short",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3759,6 +3759,143 @@ module jicin_ec_tb;
       fail($sformatf("STATUS 0x%08h after the pulses", value));
   endtask
 
+  // --------------------------------------------------------------------------
+  // axi_rst_n alone with a request held
+  // --------------------------------------------------------------------------
+  // A request goes out just after an axi_clk edge and axi_rst_n falls before
+  // the next one. It stays low for low_cycles core cycles, or with
+  // low_cycles 0 rises again before that edge. The master holds the request
+  // until a ready takes it. No ready may come at an edge with axi_rst_n
+  // low or at the first two edges after it rises, and the request must then
+  // be taken and answered.
+  task automatic axi_reset_trial(input int trial, input int kind, input real fall_cycles, input int low_cycles);
+    logic [11:0] address;
+    logic [31:0] value;
+    bit          reading;
+    bit          aw_taken;
+    bit          w_taken;
+    bit          answered;
+    int          after;
+    int          edges;
+    bit          rose;
+    bit          ready_seen;
+    string       request;
+    string       width;
+    string       readies;
+    string       early;
+    string       what;
+
+    reading = kind == 0;
+    address = (kind == 2) ? 12'h100 : ((kind == 0) ? ADDR_STATUS : ADDR_ID);
+    request = reading ? "read of" : "write to";
+    readies = reading ? "ARREADY" : "AWREADY or WREADY";
+    width   = "rising before the next edge";
+    if (low_cycles > 0) width = $sformatf("low for %0d cycles", low_cycles);
+    what    = $sformatf("axi reset %0d, %s 0x%03h, axi_rst_n falling %0.1f cycles after the request, %s",
+                        trial, request, address, fall_cycles, width);
+
+    if (!reading) value = $urandom;
+    @(axi_tick);
+    if (reading) begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+    end else begin
+      s_axi_awaddr  = address;
+      s_axi_wdata   = value;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end
+    early      = "";
+    aw_taken   = 1'b0;
+    w_taken    = 1'b0;
+    answered   = 1'b0;
+    rose       = 1'b0;
+    ready_seen = 1'b0;
+    after      = 0;
+    fork
+      begin
+        #(fall_cycles * core_period_ns);
+        axi_rst_n = 1'b0;
+        if (low_cycles > 0) #(low_cycles * core_period_ns);
+        else #(0.25 * core_period_ns);
+        axi_rst_n = 1'b1;
+        rose = 1'b1;
+      end
+      begin
+        edges = 0;
+        while (!answered && edges < 40) begin
+          @(posedge axi_clk);
+          edges++;
+          if (rose) after++;
+          if ((axi_rst_n !== 1'b1 || (rose && after <= 2)) && !ready_seen &&
+              ((reading && s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) ||
+               (!reading && ((s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) ||
+                             (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1))))) begin
+            ready_seen = 1'b1;
+            if (axi_rst_n !== 1'b1) early = $sformatf("%s is 1 at an axi_clk edge with axi_rst_n low", readies);
+            else early = $sformatf("%s is 1 at axi_clk edge %0d after axi_rst_n rose", readies, after);
+          end
+          if (reading && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+            answered = 1'b1;
+            if (s_axi_rresp !== OKAY) fail($sformatf("%s: response %b", what, s_axi_rresp));
+          end
+          if (!reading && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+            answered = 1'b1;
+            if (s_axi_bresp !== ((kind == 2) ? SLVERR : OKAY)) fail($sformatf("%s: response %b", what, s_axi_bresp));
+          end
+          if (reading && s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+            @(axi_tick);
+            s_axi_arvalid = 1'b0;
+            s_axi_rready  = 1'b1;
+          end else if (!reading) begin
+            aw_taken = aw_taken || (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1);
+            w_taken  = w_taken || (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1);
+            if (aw_taken || w_taken) begin
+              @(axi_tick);
+              if (aw_taken) s_axi_awvalid = 1'b0;
+              if (w_taken)  s_axi_wvalid  = 1'b0;
+              if (aw_taken && w_taken) s_axi_bready = 1'b1;
+            end
+          end
+        end
+      end
+    join
+    if (!answered && (s_axi_arvalid === 1'b1 || s_axi_awvalid === 1'b1 || s_axi_wvalid === 1'b1))
+      early = {early, (early == "") ? "" : ", and ", "the request was never taken"};
+    else if (!answered)
+      early = {early, (early == "") ? "" : ", and ", "the request taken got no response"};
+    if (early != "") fail($sformatf("%s: %s", what, early));
+    @(axi_tick);
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_rready  = 1'b0;
+    s_axi_bready  = 1'b0;
+    expect_reg(ADDR_CTRL, 32'h0, {what, ": CTRL after the reset"});
+  endtask
+
+  task automatic run_axi_reset();
+    real fall [2] = '{0.2, 1.0};
+    int  low  [4] = '{2, 9, 30, 0};
+    int  trial;
+    port_setup(500.0);
+    port_start(CTRL_BYPASS, 0);
+    trial = 0;
+    foreach (low[l])
+      for (int kind = 0; kind < 3; kind++)
+        foreach (fall[f]) begin
+          if (trial > 0) begin
+            wait_status(LINK_ACTIVE, 32'h0, "the link-down that follows an axi reset");
+            link_down_window = 1'b1;
+            link_up(CTRL_BYPASS);
+          end
+          wait_core(40);
+          axi_reset_trial(trial, kind, fall[f], low[l]);
+          trial++;
+        end
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -3846,6 +3983,7 @@ module jicin_ec_tb;
       "stall16":        run_stall16();
       "ref_reset_edge": run_ref_reset_edge();
       "rx_reset_short": run_rx_reset_short();
+      "axi_reset":      run_axi_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

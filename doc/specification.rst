@@ -68,8 +68,9 @@ through a two-stage synchronizer in its own domain. Logic behind the
 synchronizers uses synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The synchronizers are kept out of the scan chains.
 
-The outcome of a reset of one domain alone is given below. No port accepts a
-transfer while the logic behind it is in reset.
+The outcome of a reset of one domain alone is given below. A reset pulse of
+any width, with or without an edge of its clock inside, has this outcome. No
+port accepts a transfer while the logic behind it is in reset.
 
 .. table:: Reset of one domain alone
 
@@ -78,51 +79,99 @@ transfer while the logic behind it is in reset.
    ============  ========================================================================================
    core_rst_n    Clears the sequencer, the data path state, the sticky status bits and the counters, and
                  marks the coefficients invalid. Residuals in flight are lost and ``res_valid`` is low.
-                 Both FIFO pairs are held in reset. If CTRL.LINK_UP is still 1 after the release, the
-                 sequencer performs a full link-up (flush, coefficient clear, re-centre).
-   axi_rst_n     Returns every register to its default, which takes the link down (section 8.3). The
-                 AXI channels accept nothing while the reset is asserted.
-   rx_rst_n      Holds the receive FIFO pair in reset on both sides. Queued and arriving receive samples
-                 are lost. When the pair leaves reset, the next period is a re-centre (section 6.4).
-   tx_rst_n      Holds the reference FIFO pair in reset on both sides. The reference stream stops, the
-                 fresh count returns to zero, and periods go on in bypass (section 6.6). When the pair
-                 leaves reset, the next period is a re-centre.
+                 Both FIFO pairs are held (section 2.3). With the converter clocks running, the first
+                 sample that each write side keeps is the one offered at the eighth or ninth edge of its
+                 clock after the release, by the phase of the release against that clock. A converter
+                 clock that starts after the release gives its first kept sample at its tenth or eleventh
+                 edge, by the power-up state of the hold and echo flops. If CTRL.LINK_UP is still 1 after
+                 the release, the sequencer performs a full link-up (flush, coefficient clear,
+                 re-centre).
+   axi_rst_n     Returns every register to its default, which takes the link down (section 8.3). The AXI
+                 channels accept nothing while the reset is asserted and at the first three ``axi_clk``
+                 edges after its release (the interface document, section 4).
+   rx_rst_n      Holds the receive FIFO pair on both sides. Queued and arriving receive samples are lost.
+                 The write side takes samples again from the tenth ``rx_clk`` edge after the release, and
+                 the period of the first of them is a re-centre (section 6.4).
+   tx_rst_n      Holds the reference FIFO pair on both sides. The reference stream stops, the fresh count
+                 returns to zero, and periods go on in bypass (section 6.6). The write side takes samples
+                 again from the tenth ``tx_clk`` edge after the release. The first period that pops after
+                 the pair leaves its hold is a re-centre, repeated until a period whose stamp has
+                 measured the new stream (section 6.3).
    ============  ========================================================================================
+
+Converter clock edges are counted from the release, the first edge after it
+being the first, at the nominal rates. After a converter reset the pair's
+core side leaves its hold at the 84th ``core_clk`` edge after the fifth
+converter clock edge, which lies between the seventh and the eighth, and the
+first period that pops at or after that edge is the re-centre of the table.
+A release inside the recovery window of the first synchronizer stage moves
+each of these figures by one converter clock edge, and an echo that falls in
+its synchronizer's window moves the end of the hold by one ``core_clk`` edge.
 
 2.3 Asynchronous FIFO pairs
 ---------------------------
 
-Each sample FIFO is reset as a pair. Either side's reset, or a flush from the
-sequencer, holds both sides in reset through a synchronizer into the other
-domain. The write side drops samples until both sides are out of reset. A
-flush is a request and acknowledge handshake with the write domain, so it
-completes only while the converter clock runs. It takes about four converter
-clock periods. A flush or a core reset holds both sides until the write side
-has echoed the hold, and a new flush waits until the echo of the last release
-has fallen, so an old echo never acknowledges it. A converter reset holds the
-core side through its synchronizer and the write side by its own reset.
+Each sample FIFO is reset as a pair through a hold, a request and
+acknowledge handshake between the sequencer and the write domain. The
+request reaches the write side through a two-flop synchronizer. At each
+converter clock edge at which the write side sees it, the write side clears
+its pointers and its overflow toggle and takes no sample, and its echo of the
+hold follows one edge later. The core side is held from the cycle after the
+request rises until the cycle after the sequencer sees the echo. The request
+then falls, the write side takes samples again once it sees the fall, and
+the pair is idle when the echo has fallen. A new hold is requested only
+after that, so an old echo never acknowledges it. A hold completes only
+while the converter clock runs.
 
-After a converter reset rises, the write side takes samples again once its
-own reset synchronizer and the core side have released, which is on the third
-converter clock edge after the release at the earliest. A sample offered on
-an earlier edge is dropped without a flag.
+The link-up flush is such a hold of each pair. With both converter clocks
+running, each pair's flush is acknowledged by the third or fourth converter
+clock edge after LINK_UP is accepted, and the first sample of the pair taken
+after it is the one offered at the sixth or seventh edge. It is the fourth
+and the seventh when the first edge comes before the request leaves the
+sequencer, three ``core_clk`` edges after the acceptance, or when an edge
+falls in the synchronizer's window. Until the write side sees a flush's
+hold, it takes samples. A reference sample that reaches the core side before
+the hold begins there is written to the buffer but is never fresh, and the
+hold discards the others.
 
-The receive FIFO is 16 samples deep and the reference FIFO 8 samples deep. A
-receive sample becomes visible at the core side in the ``core_clk`` cycle
-that begins at the third rising edge of ``core_clk`` after the ``rx_clk``
-edge that writes it. The first of these edges takes the new write pointer
-into its two-flop synchronizer, the second takes it out, and the third sets
-the FIFO's visible flag. This cycle is the visible cycle of the sample, from
-which latency is counted (section 5.2). An ``rx_clk`` edge at the same
-instant as a rising ``core_clk`` edge counts as after it, so the visible
-cycle then begins at the fourth rising edge counted from that one. When the
-``rx_clk`` edge falls inside the setup and hold window of the first
-synchronizer flop, the sample can be taken one ``core_clk`` edge later, and
-its visible cycle moves with it. A receive sample that arrives while the
-receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while the link
-is active (UP or DRAIN). The reference FIFO is emptied by the core as samples
-arrive. A reference sample that arrives while the reference FIFO is full is
-dropped without a flag, which happens only while the link is down.
+A core reset or a converter reset holds the pair's core side at once, and
+keeps the request low until the echo has fallen and, for a converter reset,
+until the sequencer sees the converter reset released. The hold that follows
+ends only when the echo has been high for 80 consecutive ``core_clk``
+cycles, more than two converter clock periods, so that a hold that the reset
+cut short cannot reach the write side after the core side runs. A converter
+reset alone clears no pointer, and after its own reset the write side takes
+no sample until the next hold has reached it. A converter reset acknowledges
+the flush of its pair at once, also while its clock is stopped, so FLUSH
+does not wait for its release. That pair goes through the hold above after
+the release, and its first period re-centres. Section 2.2 gives the edges at
+which each write side takes samples again.
+
+The receive FIFO is 20 samples deep and the reference FIFO 8 samples deep.
+Each pointer counts 0 to twice the depth less one and crosses in Gray code. In
+the receive FIFO the upper half of the count skips the middle of the Gray
+sequence, so every step and the wrap change one bit. A stall of ``res_ready``
+for N receive periods after the output stage has filled needs N + 2 entries of
+the receive FIFO, so the limit of 16 periods in the interface document
+(section 2) leaves two entries spare.
+
+A receive sample becomes visible at the core side in the ``core_clk`` cycle
+that begins at the third rising edge of ``core_clk`` after the ``rx_clk`` edge
+that writes it. The first of these edges takes the new write pointer into its
+two-flop synchronizer, the second takes it out, and the third sets the FIFO's
+visible flag. This cycle is the visible cycle of the sample, from which
+latency is counted (section 5.2). An ``rx_clk`` edge at the same instant as a
+rising ``core_clk`` edge counts as after it, so the visible cycle then begins
+at the fourth rising edge counted from that one. When the ``rx_clk`` edge
+falls inside the setup and hold window of the first synchronizer flop, the
+sample can be taken one ``core_clk`` edge later, and its visible cycle moves
+with it. A pop frees its entry for a sample offered at the third ``rx_clk``
+edge after the ``core_clk`` edge that ends the pop cycle, or the fourth when
+the first falls in the synchronizer's window. A receive sample that arrives
+while the receive FIFO is full is dropped, and sets STATUS.RX_OVERFLOW while
+the link is active (UP or DRAIN). The reference FIFO is emptied by the core as
+samples arrive. A reference sample that arrives while the reference FIFO is
+full is dropped without a flag, which happens only while the link is down.
 
 2.4 Modes
 ---------
@@ -219,7 +268,7 @@ cells for five engines, which was the starting point of section 12.
    jicin_ec        top level, the regional clock gates                                 all               200
    ec_regs         AXI4-Lite slave and register file                                   axi_clk           2,500
    ec_sequencer    link state, period schedule, clear pass, flushes, gate enables      core_clk ungated  700
-   ec_sample_fifo  asynchronous FIFO of 14-bit samples (receive 16, reference 8 deep)  write, core_clk   2 x 700
+   ec_sample_fifo  asynchronous FIFO of 14-bit samples (receive 20, reference 8 deep)  write, core_clk   2 x 700
    ec_ref_buffer   reference writes into the 256x32 macro, four-sample reads           core_clk          900
    ec_farrow       cubic Farrow interpolator scaled by 3/4                             core_clk          3,000
    ec_timing_loop  phase accumulator, slip, re-centre, fill count, loop filter         core_clk          2,500

@@ -319,11 +319,16 @@ core reset. Sample ``i`` lies in word ``i[8:1]``, in the low half when
 ``i[0]`` is 0. An even sample is held in a register until its odd partner
 arrives, and the pair is then written in one access.
 
+The core writes each reference sample as it reaches the core side, in FLUSH,
+UP and DRAIN, except while the reference pair's core side is held. A sample
+that reached the core side as the link went down is written as the next
+link-up begins, before the flush holds the pair. While the link is DOWN the
+reference FIFO is not read, and ``w`` holds.
+
 The fresh count (10 bits, saturating at 512) counts the reference samples
-written since the reference FIFO pair last left reset or since the last
-link-up flush, whichever is later. Sample ``i`` is fresh when
-``(w - i) mod 512`` lies between 1 and the fresh count, or when the fresh
-count is 512.
+written since the reference pair last left a hold or since the link last left
+FLUSH, whichever is later. Sample ``i`` is fresh when ``(w - i) mod 512`` lies
+between 1 and the fresh count, or when the fresh count is 512.
 
 4.3 Interpolator
 ----------------
@@ -593,13 +598,14 @@ arriving every 34 cycles.
 ------------------------
 
 Every period takes STEP, LOOP_GAIN (KP_SHIFT and KI_SHIFT), MU_SHIFT,
-CTRL.ADAPT and CTRL.LOOP as the registers hold them in the cycle in which
-it pops its sample. The sequencer loads them at the ``core_clk`` edge that
-begins c0 and keeps them for the whole period, so a write never reaches a
-period that has started. With ``res_ready`` high and no sample queued, the
-pop cycle of period ``n`` is the visible cycle ``V(n)`` of its sample
-(section 2.3), and c0 is ``V(n) + 1``. With a backlog the pop comes later
-and the same rule holds for the later cycle.
+CTRL.ADAPT and CTRL.LOOP as the registers hold them in the cycle in which it
+pops its sample. The sequencer loads them at the ``core_clk`` edge that begins
+c0 and keeps them for the whole period, so a write never reaches a period that
+has started. A re-centre period takes BULK_DELAY as held in its pop cycle,
+like the settings above. With ``res_ready`` high and no sample queued, the pop
+cycle of period ``n`` is the visible cycle ``V(n)`` of its sample (section
+2.3), and c0 is ``V(n) + 1``. With a backlog the pop comes later and the same
+rule holds for the later cycle.
 
 The registers reach the sequencer without synchronizers (section 2.1). A
 register write holds from the ``core_clk`` cycle that begins at the
@@ -659,28 +665,49 @@ interpolated sample.
 
 When ``b(n+1)`` is computed, the window check requires
 ``(w - b(n+1)) mod 512`` to lie between 4 and 508, with ``w`` the write index
-at that moment. If it does not, STATUS.WINDOW_ERROR is set and period ``n+1``
-is a re-centre. BULK_DELAY is limited by its register to 8 to 488, which
-leaves margin at both ends with a full receive FIFO.
+in cycle c5 of period ``n``. If it does not, STATUS.WINDOW_ERROR is set and
+period ``n+1`` is a re-centre. BULK_DELAY is limited by its register to 8 to
+488. At equal rates and with the backlog of a stall within the limit of the
+interface document (section 2), ``(w - b(n+1)) mod 512`` stays between
+BULK_DELAY - 1 and BULK_DELAY + 15, which leaves margin at both ends. A
+longer stall can fill the receive FIFO, and with BULK_DELAY near 488 the
+check can then fail as well.
 
 6.3 Receive stamp
 -----------------
 
 When a receive sample becomes visible at the core side, the core records a
 stamp with it: the write index ``w_a`` and the number ``c_a`` of core cycles
-since ``w`` last changed, saturated at 33. A stamp is the reference time of
-the sample's arrival in units of 1/34 of a reference sample, which is the
-nominal ratio of the two clocks. A reference sample counts in the stamp of a
-receive sample when its ``tx_clk`` edge comes at least 8.5 core_clk cycles
-before the receive sample's ``rx_clk`` edge (8 ns at grade 1), and does not
-count when it comes 4.25 cycles or more after it (4 ns at grade 1).
+since ``w`` last changed, saturated at 33. ``w`` counts a reference sample at
+the fourth ``core_clk`` edge after its ``tx_clk`` edge, counted as in section
+2.3. ``c_a`` counts the ``core_clk`` edges from the edge at which ``w`` took
+its value to the edge that begins the receive sample's visible cycle. A stamp
+is the reference time of the sample's arrival in units of 1/34 of a reference
+sample, which is the nominal ratio of the two clocks. A reference sample
+counts in the stamp of a receive sample when its ``tx_clk`` edge comes at
+least 8.5 core_clk cycles before the receive sample's ``rx_clk`` edge (8 ns at
+grade 1), and does not count when it comes 4.25 cycles or more after it (4 ns
+at grade 1).
+
+A stamp has measured the reference stream when ``w`` took its value after
+the reference pair last left a hold (a link-up flush, a core reset or a
+reference reset), that is when a reference sample has been written since
+then by the edge that begins the visible cycle. Any other stamp measures
+nothing, because its ``w_a`` and ``c_a`` date from before the hold. A hold
+of the reference pair marks the stamps of queued receive samples as not
+measured. The stamp queue has an entry for each of the 20 entries of the
+receive FIFO and keeps the low seven bits of ``w_a``, which the pop
+completes from the current ``w``. This is exact while the pop comes at most
+127 reference samples after the sample's arrival, which the limit on
+``res_ready`` keeps.
 
 6.4 Re-centre
 -------------
 
 A re-centre sets the base and phase of a period from the stamp of its
 receive sample, so that queued samples keep their alignment, whatever the
-time of the pop. At the first period after link-up:
+time of the pop. At the first period after link-up whose stamp has measured
+the reference stream (section 6.3):
 
 ::
 
@@ -694,13 +721,19 @@ At a later re-centre, with ``dc = c_a - c0``:
    dc <  0 :  b(n) = w_a - BULK_DELAY - 1,   phase(n) = (34 + dc) * K
    K = 126322568  (2^32 / 34, rounded)
 
-The loop integrator is cleared at link-up only. A re-centre happens at:
+A re-centre on a stamp that has not measured the reference stream is still
+a re-centre period, but it sets nothing that later periods use, and the next
+period re-centres in its place. RECENTRES counts a re-centre only at the
+period whose stamp has measured. The loop integrator is cleared at link-up
+only. A re-centre happens at:
 
 * the first period after link-up,
 * the period of the first receive sample taken after samples were dropped on
-  a full receive FIFO (STATUS.RX_OVERFLOW is set), so that the samples queued
-  before the drop keep the base that they had,
-* the first period after either FIFO pair leaves reset,
+  a full receive FIFO while the link is active (STATUS.RX_OVERFLOW is set),
+  so that the samples queued before the drop keep the base that they had.
+  Drops while the link is not active set no flag and cause no re-centre,
+* the first period that pops after either FIFO pair leaves a hold (section
+  2.3),
 * a period whose base fails the window check (STATUS.WINDOW_ERROR is set).
 
 In a re-centre period no interpolated sample is computed, ``x(n)`` is taken

@@ -844,17 +844,20 @@ capture registers run on the ungated clock.
    FLUSH without a clear pass                open    open    open if e < SPAN
    UP, DRAIN                                 open    open    open if e < SPAN
    DOWN                                      closed  closed  closed
-   4 cycles at each edge of rx pair reset    open    state   state
-   4 cycles at each edge of tx pair reset    open    open    state
+   either FIFO pair's core side held         open    state   state
+   4 cycles at each edge of an rx pair hold  open    state   state
+   4 cycles at each edge of a tx pair hold   open    open    state
    shift mode (scan_en = 1)                  open    open    open
    ========================================  ======  ======  =============================
 
-An entry "state" keeps the enable that the link state gives. A converter
-reset opens only the gates behind that FIFO's core side, for a
-few cycles at each edge, so a converter held in reset while the link is down
-keeps the engines stopped. While the reset is asserted the core side stays
-in its reset state, because a synchronous reset needs no further edges to
-hold it.
+An entry "state" keeps the enable that the link state gives. The iface gate
+stays open while either pair's core side is held (section 2.3), so that the
+write-pointer synchronizer of the core side holds the cleared pointer when
+the hold ends. A pair hold opens the hub only for a few cycles at each edge
+of the reference pair's hold, so a converter held in reset while the link
+is down keeps the engines and the hub stopped. The hub keeps the reset state
+that those cycles gave it, because a synchronous reset needs no further
+edges to hold it.
 
 8.3 Link-down and link-up
 -------------------------

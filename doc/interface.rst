@@ -55,16 +55,17 @@ A sample is taken on every ``rx_clk`` (``tx_clk``) edge at which ``rx_valid``
 (``tx_valid``) is 1 and the FIFO pair is out of reset. The ports have no
 ready. A receive sample that finds the receive FIFO full is dropped and sets
 STATUS.RX_OVERFLOW. Samples that arrive while a FIFO pair is in reset, or
-during a flush, are dropped without a flag. While the link is down the
-receive FIFO is not read, so it fills, and the samples that find it full are
-dropped without a flag as well.
+during a flush, are dropped without a flag. Section 2.2 of the specification
+gives the converter clock edge from which each write side takes samples again
+after a reset. While the link is down the receive FIFO is not read, so it
+fills, and the samples that find it full are dropped without a flag as well.
 
 Receive samples arrive every 34 core_clk cycles at the nominal rates, and a
 period takes 33 cycles, so the block keeps up with the receive rate with one
 cycle in 34 to spare. ``res_ready`` may stay low for at most 16 receive
 sample periods (512 ns at grade 1, 458 ns at grade 2) after the output
-stage has filled before the receive FIFO overflows. The output stage holds two residuals, and the receive FIFO
-holds 16 samples.
+stage has filled before the receive FIFO overflows. The output stage holds
+two residuals, and the receive FIFO holds 20 samples.
 
 3 Residual port
 ===============
@@ -97,12 +98,17 @@ accepts one write and one read at a time: ``s_axi_awready`` and
 is taken, and ``s_axi_arready`` stays low from the acceptance of a read
 until its data is taken. The response is OKAY for a mapped address and
 SLVERR for an unmapped one (0x034 and above), which reads as 0 and ignores
-writes. Address bits [1:0] are ignored. Byte strobes apply to every writable register. No channel
-accepts a transfer while axi_rst_n is asserted, and a transfer in progress
-when axi_rst_n asserts is lost. After axi_rst_n rises, the readies stay low
-until the reset synchronizer releases, two to three axi_clk edges later. A
-request presented in the first cycle after the release is held by the master
-until it is accepted, as AXI requires.
+writes. Address bits [1:0] are ignored. Byte strobes apply to every writable
+register. A write merges its strobed bytes into the held value, and the
+clamp of SPAN or BULK_DELAY applies to the merged field.
+
+Every ready falls when axi_rst_n is asserted, before the next ``axi_clk``
+edge, so no channel accepts a transfer while axi_rst_n is low, and a
+transfer in progress when it asserts is lost. After axi_rst_n rises, no
+ready is 1 at the first three ``axi_clk`` edges. A request that the master
+holds across the reset, as AXI requires, is accepted at the fourth edge
+after the release at the earliest, and answered. A release inside the
+recovery window of the reset synchronizer moves this by one edge.
 
 A write is accepted at the ``axi_clk`` edge that completes the later of its
 address and data handshakes. The register takes the new value at that edge
@@ -166,10 +172,33 @@ STATUS
    LINK_ACTIVE is 1 in the states UP and DRAIN. COEF_VALID is 1 once a clear
    pass has finished, and returns to 0 at a core reset. FILLED is 1 when the
    fill count of the latest period reached ``64 * SPAN + 2``. FRESH is 1 when
-   the latest period's four interpolator samples were fresh. RX_OVERFLOW and
-   WINDOW_ERROR are sticky. Writing 1 clears them. When the hardware sets a
-   sticky bit in the same cycle as a write of 1 clears it, the bit stays 1.
-   Both are cleared by a core reset.
+   the latest period's four interpolator samples were fresh, and is 0 for a
+   re-centre period. RX_OVERFLOW and WINDOW_ERROR are sticky. Writing 1
+   clears them. A write of 1 accepted at an ``axi_clk`` edge clears a sticky
+   bit that the hardware set at that ``core_clk`` edge or earlier. A bit set
+   at the next ``core_clk`` edge or later stays 1. Both are cleared by a
+   core reset.
+
+STATUS, RECENTRES, PERIODS
+   A read accepted at an ``axi_clk`` edge returns the values held before
+   that edge. Each of the following changes at a ``core_clk`` edge, with
+   c0 to c7 the cycles of a period as in section 5.2 of the specification:
+
+   * PERIODS counts a period, and RECENTRES a re-centre whose stamp has
+     measured the reference stream, at the edge that begins its c0.
+   * FILLED and FRESH take the values of period n at the edge that begins
+     its c1.
+   * WINDOW_ERROR is set at the edge that begins c7 of the period whose
+     window check fails.
+   * RX_OVERFLOW is set at the fourth ``core_clk`` edge after the ``rx_clk``
+     edge that drops the sample, or the fifth when that ``rx_clk`` edge falls
+     in the synchronizer's window.
+   * COEF_VALID is set at the 34th ``core_clk`` edge after the ``axi_clk``
+     edge that accepts LINK_UP, when a clear pass runs.
+   * LINK_ACTIVE rises at the edge at which FLUSH ends. It falls at the
+     second edge after the RES_POWER update of the last residual transferred
+     in DRAIN, or at the first edge after DRAIN begins when no residual is
+     outstanding then.
 
 ID
    ID[7:0] gives the release: 0x01 for release 1.0, 0x02 for release 1.1,
@@ -181,10 +210,11 @@ PHASE, BASE, RECENTRES, PERIODS, RES_POWER
    taken in the cycle of the read.
 
 PHASE, BASE
-   Take the phase and base of period n at the ``core_clk`` edge that begins
-   its cycle c5, five cycles after its c0. A read accepted at a later edge,
-   up to and including the edge that begins c5 of period n + 1, returns
-   them.
+   PHASE and BASE[8:0] take the phase and base of period n at the
+   ``core_clk`` edge that begins its cycle c5, five cycles after its c0. A
+   read accepted at a later edge, up to and including the edge that begins
+   c5 of period n + 1, returns them. BASE[24:16] gives ``w`` as it is in the
+   cycle of the read.
 
 RES_POWER
    A running mean of the squared residual, updated once for each residual
@@ -274,12 +304,13 @@ engine count differ, as the table shows.
    Case                                                            Outcome
    ==============================================================  =====================================================
    AXI read and write of one register accepted in the same cycle   the read returns the value before the write
-   hardware set and software clear of a sticky bit, same cycle     the bit stays 1
+   write of 1 to a sticky bit accepted at axi_clk edge k           cleared if set at edge k or earlier, else stays 1
    write of STEP, gains, MU_SHIFT, ADAPT or LOOP while running     used from the first period that pops while it holds
    write of SPAN while the link is up                              used from the next link-up
    write of BULK_DELAY while the link is up                        used at the next re-centre
    CLEAR written while the link is up                              a clear pass runs at the next link-up
    LINK_UP written 0 during FLUSH                                  FLUSH finishes, then DRAIN and DOWN
+   LINK_UP written 0 and then 1 during FLUSH                       FLUSH ends in UP, the 0 is not kept
    LINK_UP written 1 during DRAIN                                  DRAIN finishes, then DOWN and a new link-up
    core_rst_n alone, link up                                       core state, RES_POWER and VALID cleared; a new link-up follows
    axi_rst_n alone, link up                                        registers to defaults; the link goes down; RES_POWER and VALID hold
@@ -289,7 +320,8 @@ engine count differ, as the table shows.
    residuals transferred in consecutive cycles                     RES_POWER takes each in order, 17 edges apart
    link-down while an update of RES_POWER is due                   the link goes down after the update
    rx_rst_n alone in mid-traffic                                   receive samples lost; next period is a re-centre
-   tx_rst_n alone in mid-traffic                                   bypass until fresh samples fill; re-centre
+   tx_rst_n alone in mid-traffic                                   bypass until fresh samples fill; re-centre on the
+                                                                   first stamp that measured the new stream
    receive FIFO overflow                                           sample dropped; RX_OVERFLOW; next sample taken re-centres
    base outside the window                                         WINDOW_ERROR; that period re-centres
    ==============================================================  =====================================================

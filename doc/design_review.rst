@@ -83,9 +83,15 @@ plan as it then stood.
    SR-2   high      The clear pass at link-up misses engines that the       Every engine gate is open for the whole clear pass,     test=span (session 2 clears with SPAN 2,
                     span gates, and their old coefficients return when      and the span applies to the gates after it.             session 3 reads engines 2 to 4)
                     the span is raised.
-   SR-3   high      A re-centre whose pop lags the sample's arrival uses    Each receive sample carries a stamp of the reference    test=overflow (reconvergence without
-                    a later write index, so retained coefficients are one   time at its arrival, and the re-centre sets base and    relearning)
-                    sample off.                                             phase from it, relative to the link-up stamp.
+   SR-3   high      A re-centre whose pop lags the sample's arrival uses a  Each receive sample carries a stamp of the reference    test=recentre_phase (PHASE after an
+                    later write index, so retained coefficients are one     time at its arrival, and the re-centre sets base and    overflow re-centre, link-up phases swept),
+                    sample off. Release 4.1 left the case open where the    phase from it, relative to the link-up stamp. A stamp   test=overflow (reconvergence without
+                    link-up stamp measured no reference sample (a first     counts only when a reference sample has been written    relearning)
+                    receive sample visible before the first reference       since the reference pair's last hold. A re-centre on
+                    sample after the flush): c0 then measures nothing, and  any other stamp is repeated at the next period, and c0
+                    every later re-centre, after an overflow or a receive   comes from the first stamp that measured the stream.
+                    or reference release, moves the point by (33 - x)/34
+                    of a sample against the coefficients.
    SR-4   high      Residuals still in the pipeline are ignored when the    Count outstanding residuals from period start to        test=linkdown, test=workload (backlog),
                     gates close and when a period starts, so one is lost    acceptance. Start a period only below two, and close    bench check of one residual per sample
                     or appears in the next session.                         the gates only at zero.

@@ -189,9 +189,10 @@ without losing its coefficients, and software clears them by writing 1.
 
 The equalizer takes residuals on a valid/ready handshake. ``res_ready`` may
 stay low for at most 16 receive sample periods (512 ns at grade 1, 458 ns
-at grade 2) after the block's output stage has filled. Beyond that the receive FIFO overflows, samples are
-lost, and the canceller re-centres. A link-down completes only when every
-started residual has been taken.
+at grade 2) after the block's output stage has filled, which the 20-sample
+receive FIFO meets with two entries to spare. Beyond that the receive FIFO
+can overflow, samples are then lost, and the canceller re-centres. A
+link-down completes only when every started residual has been taken.
 
 7 Hand-off views
 ================

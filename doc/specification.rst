@@ -111,17 +111,17 @@ its synchronizer's window moves the end of the hold by one ``core_clk`` edge.
 2.3 Asynchronous FIFO pairs
 ---------------------------
 
-Each sample FIFO is reset as a pair through a hold, a request and
-acknowledge handshake between the sequencer and the write domain. The
-request reaches the write side through a two-flop synchronizer. At each
-converter clock edge at which the write side sees it, the write side clears
-its pointers and its overflow toggle and takes no sample, and its echo of the
-hold follows one edge later. The core side is held from the cycle after the
-request rises until the cycle after the sequencer sees the echo. The request
-then falls, the write side takes samples again once it sees the fall, and
-the pair is idle when the echo has fallen. A new hold is requested only
-after that, so an old echo never acknowledges it. A hold completes only
-while the converter clock runs.
+Each sample FIFO is reset as a pair through a hold, a request and acknowledge
+handshake between the sequencer and the write domain. The request reaches the
+write side through a two-flop synchronizer. At each converter clock edge at
+which the write side sees it, the write side clears its pointers and its
+overflow toggle and takes no sample, and it raises its echo of the hold at the
+first such edge. The core side is held from the cycle in which the request
+rises through the cycle after the sequencer sees the echo. The request then
+falls, the write side takes samples again once it sees the fall, and the pair
+is idle when the echo has fallen. A new hold is requested only after that, so
+an old echo never acknowledges it. A hold completes only while the converter
+clock runs.
 
 The link-up flush is such a hold of each pair. With both converter clocks
 running, each pair's flush is acknowledged by the third or fourth converter

@@ -134,18 +134,19 @@ hold, it takes samples. A reference sample that reaches the core side before
 the hold begins there is written to the buffer but is never fresh, and the
 hold discards the others.
 
-A core reset or a converter reset holds the pair's core side at once, and
-keeps the request low until the echo has fallen and, for a converter reset,
-until the sequencer sees the converter reset released. The hold that follows
-ends only when the echo has been high for 80 consecutive ``core_clk``
-cycles, more than two converter clock periods, so that a hold that the reset
-cut short cannot reach the write side after the core side runs. A converter
-reset alone clears no pointer, and after its own reset the write side takes
-no sample until the next hold has reached it. A converter reset acknowledges
-the flush of its pair at once, also while its clock is stopped, so FLUSH
-does not wait for its release. That pair goes through the hold above after
-the release, and its first period re-centres. Section 2.2 gives the edges at
-which each write side takes samples again.
+A core reset holds the pair's core side at once, and a converter reset as soon
+as the sequencer sees it through its synchronizer. Either keeps the request
+low until the echo has fallen and, for a converter reset, until the sequencer
+sees the converter reset released. The hold that follows ends only when the
+echo has been high for 80 consecutive ``core_clk`` cycles, more than two
+converter clock periods, so that a hold that the reset cut short cannot reach
+the write side after the core side runs. A converter reset alone clears no
+pointer, and after its own reset the write side takes no sample until the next
+hold has reached it. A converter reset acknowledges the flush of its pair as
+soon as the sequencer sees it, also while its clock is stopped, so FLUSH does
+not wait for its release. That pair goes through the hold above after the
+release, and its first period re-centres. Section 2.2 gives the edges at which
+each write side takes samples again.
 
 The receive FIFO is 20 samples deep and the reference FIFO 8 samples deep.
 Each pointer counts 0 to twice the depth less one and crosses in Gray code. In

@@ -2,9 +2,13 @@
 # bench.mk : testbench runs in Verilator and in the simulator
 # ============================================================================
 
-BENCH_TESTS     := workload backlog lag10 span bulk slip fullscale linkdown \
-                   overflow resets_data resets_ctrl regs phantom recentre_phase \
-                   stall16 ref_reset_edge rx_reset_short axi_reset
+# The sign-off's bench takes twelve runs at most, so the design files list
+# the first twelve. The runs of the FIFO pair, re-centre and AXI reset
+# faults run here and in CI only.
+BENCH_SIGNOFF   := workload backlog lag10 span bulk slip fullscale linkdown \
+                   overflow resets_data resets_ctrl regs
+BENCH_FAULT_RUNS := phantom recentre_phase stall16 ref_reset_edge rx_reset_short axi_reset
+BENCH_TESTS     := $(BENCH_SIGNOFF) $(BENCH_FAULT_RUNS)
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench
 
@@ -42,7 +46,9 @@ endif
 
 KIT_CELLS       := build/kit/kit_cells.v
 BENCH_RTL        = $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard rtl/*.sv))
-BENCH_TB        := tb/ec_sample_source.sv tb/jicin_ec_tb.sv
+# power_up_state.sv reaches inside the design, so the sign-off's bench,
+# which design.json lists, builds without it.
+BENCH_TB        := tb/ec_sample_source.sv tb/jicin_ec_tb.sv tb/power_up_state.sv
 BENCH_FILES      = $(KIT_CELLS) $(BENCH_RTL) $(BENCH_TB)
 
 VERILATOR       ?= verilator
@@ -52,7 +58,7 @@ BENCH_LOGS      := $(BENCH_DIR)/verilator$(BENCH_TAG)$(BENCH_SUFFIX)
 SIM_DIR         := $(BENCH_DIR)/sim$(BENCH_TAG)
 SIM_LOGS        := $(SIM_DIR)$(BENCH_SUFFIX)
 
-.PHONY: bench bench-short bench-sim reset-x bench-always
+.PHONY: bench bench-short bench-faults bench-sim reset-x bench-always
 
 bench-always:
 
@@ -89,7 +95,7 @@ define BENCH_SUMMARY
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	  printf '%-15s %6d ms  %s\n' $$test $$(cat $$log.ms) "$$last"; \
 	done; \
-	grep -h '^FIGURE' $(BENCH_LOGS)/workload.log; \
+	grep -hs '^FIGURE' $(BENCH_LOGS)/workload.log; \
 	exit $$status
 endef
 
@@ -101,6 +107,9 @@ bench: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_TESTS)))
 # with the link-up flush, and the register test
 bench-short: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_SHORT)))
 	$(call BENCH_SUMMARY,$(BENCH_SHORT))
+
+bench-faults: $(addprefix $(BENCH_LOGS)/,$(addsuffix .log,$(BENCH_FAULT_RUNS)))
+	$(call BENCH_SUMMARY,$(BENCH_FAULT_RUNS))
 
 # ----------------------------------------------------------------------------
 # Simulator

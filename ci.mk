@@ -10,10 +10,10 @@ CI_JOBS         ?= 7
 # Each step is a make target of its own, and passes on exit 0. The steps of
 # the 384-tap block and of the derivative run as two lanes side by side, each
 # lane in order; the summary counts passed and failed steps of both.
-CI_STEPS_384    := ci-function ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
+CI_STEPS_384    := ci-function ci-bench-faults ci-bench-sg2 ci-function-sg2 ci-place ci-layout-check \
                    ci-spare-check ci-equivalence ci-early ci-reset-x ci-reset-sync-proof \
                    ci-scan-shift ci-check-cases
-CI_STEPS_320    := ci-model ci-place-320 ci-layout-check-320 ci-spare-check-320 \
+CI_STEPS_320    := ci-model ci-bench-faults-320 ci-place-320 ci-layout-check-320 ci-spare-check-320 \
                    ci-equivalence-320 ci-early-320 ci-function-320 ci-reset-x-320 \
                    ci-scan-shift-320 ci-check-cases-320
 CI_STEPS        := $(CI_STEPS_384) $(CI_STEPS_320)
@@ -57,6 +57,15 @@ ci-model:
 ci-function:
 	signoff run signoff/jicin_ec.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function
+
+# The runs of the FIFO pair, re-centre and AXI reset faults, which the
+# sign-off's bench leaves out, at both grades and at five engines
+ci-bench-faults:
+	$(MAKE) --no-print-directory bench-faults
+	$(MAKE) --no-print-directory bench-faults BENCH_GRADE=2
+
+ci-bench-faults-320:
+	$(MAKE) --no-print-directory bench-faults BENCH_ENGINES=5
 
 # Grade 2: a short bench run in Verilator, then lock, design and the twelve
 # runs of the bench by the sign-off command with the grade-2 design file

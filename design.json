@@ -88,13 +88,7 @@
       "+test=overflow",
       "+test=resets_data",
       "+test=resets_ctrl",
-      "+test=regs",
-      "+test=phantom",
-      "+test=recentre_phase",
-      "+test=stall16",
-      "+test=ref_reset_edge",
-      "+test=rx_reset_short",
-      "+test=axi_reset"
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

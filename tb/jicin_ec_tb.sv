@@ -3431,29 +3431,24 @@ module jicin_ec_tb;
     phantom_link_up(what);
   endtask
 
-  // Power-up state of the flops without reset. Each is given its start
-  // value by a deposit, which models the arbitrary state of silicon at
-  // power-up. The deposits reach these names only:
-  //   u_rx_fifo.u_hold_sync.meta_q, u_rx_fifo.u_hold_sync.sync_q,
-  //   u_rx_fifo.wr_hold_echo, u_rx_fifo.wbin_q, u_rx_fifo.wgray_q,
-  //   u_sequencer.u_rx_echo_sync.meta_q, u_sequencer.u_rx_echo_sync.sync_q,
-  //   and the same names with tx.
+  // Power-up state of the flops without reset, which models the arbitrary
+  // state of silicon at power-up. The deposits are made by
+  // tb/power_up_state.sv, which the project's own bench builds bind in at
+  // power_up_event. The sign-off's bench may not reach inside the design,
+  // so it builds without that file and runs from the simulator's start
+  // state.
+  logic [4:0] power_up_hold;
+  logic [4:0] power_up_rx_pointer;
+  logic [3:0] power_up_tx_pointer;
+  event       power_up_event;
+
   task automatic power_up_state(input logic [4:0] hold, input logic [4:0] rx_pointer,
                                 input logic [3:0] tx_pointer);
-    dut.u_rx_fifo.u_hold_sync.meta_q       = hold[0];
-    dut.u_rx_fifo.u_hold_sync.sync_q       = hold[1];
-    dut.u_rx_fifo.wr_hold_echo             = hold[2];
-    dut.u_sequencer.u_rx_echo_sync.meta_q  = hold[3];
-    dut.u_sequencer.u_rx_echo_sync.sync_q  = hold[4];
-    dut.u_rx_fifo.wbin_q                   = rx_pointer;
-    dut.u_rx_fifo.wgray_q                  = rx_pointer ^ (rx_pointer >> 1);
-    dut.u_tx_fifo.u_hold_sync.meta_q       = hold[0];
-    dut.u_tx_fifo.u_hold_sync.sync_q       = hold[1];
-    dut.u_tx_fifo.wr_hold_echo             = hold[2];
-    dut.u_sequencer.u_tx_echo_sync.meta_q  = hold[3];
-    dut.u_sequencer.u_tx_echo_sync.sync_q  = hold[4];
-    dut.u_tx_fifo.wbin_q                   = tx_pointer;
-    dut.u_tx_fifo.wgray_q                  = tx_pointer ^ (tx_pointer >> 1);
+    power_up_hold       = hold;
+    power_up_rx_pointer = rx_pointer;
+    power_up_tx_pointer = tx_pointer;
+    -> power_up_event;
+    #0;
   endtask
 
   // Every reset low from power-up with the converter clocks stopped,

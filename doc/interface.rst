@@ -362,8 +362,8 @@ figure of sections 3 to 6 holds at both.
 8 Release history
 =================
 
-The ports and the timing at the ports are the same in every release. The
-table gives what changed at the registers.
+The ports and the port budgets are the same in every release. The table
+gives what changed at the registers and at the ports.
 
 .. table:: Register changes by release
 
@@ -377,4 +377,7 @@ table gives what changed at the registers.
    2.1      0x04          RES_POWER[31] VALID (section 5); ID 0x4A45_0604             metal-only change on 2.0: M1 to M7
                                                                                       and their vias, with spare cells
    3.0      0x05          ID 0x4A45_0605                                              new layout of both speed grades
+   4.2      0x05          none; readies low in axi_rst_n (section 4), receive FIFO    new layouts of both blocks
+                          of 20 (section 2), re-centres and resets as in the
+                          specification, sections 2.2, 2.3 and 6.4
    =======  ============  ==========================================================  =====================================

@@ -1301,6 +1301,10 @@ Release 2.1 is the first such change (section 14).
    4.1      0x05   derivative only: cell named jicin_ec_320, ungated
                    branch balanced below a root buffer; 384-tap block
                    as 3.0
+   4.2      0x05   both blocks: FIFO pair holds after every reset,
+                   re-centres on measured stamps, 20-deep receive FIFO,
+                   AXI readies low from the assertion of axi_rst_n; new
+                   layouts, the derivative's box three grid steps wider
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1357,6 +1361,18 @@ Release 4.1 changes the derivative alone. Its cell takes its own name
 buffer (section 15.3). The function and ID are those of release 4.0, and the
 384-tap block is still release 3.0, with a byte-identical netlist and final
 DEF.
+
+Release 4.2 changes both blocks. Each FIFO pair is held after a core or
+converter reset as after a flush (section 2.3), a re-centre rests on a
+stamp that measured the reference stream (section 6.4), the receive FIFO
+holds 20 samples, so that a stall of ``res_ready`` at its limit loses no
+sample, and the AXI readies are low from the assertion of ``axi_rst_n``.
+The registers, their fields and the cycles of a running link are those of
+release 4.1, so ID[7:0] stays 0x05; the edges at which the write sides take
+samples again after a reset are those of section 2.2. Both blocks are laid
+out again: the 384-tap block on the outline, pins and macro places of
+release 3.0 (a drop-in), the derivative on a box three grid steps wider than
+release 4.1's (section 15.2).
 
 
 15 The 320-tap derivative

@@ -1,7 +1,7 @@
 M8 straps over the macros
 =========================
 
-Written by flow/macro_straps.py from the floorplan DEF of the release 3.0 layout (layout c4 of release commit ee3f685) (sha256 6a131492c460d96d...). A strap is held when its whole width lies within the macro, so that the macro's own M7 straps drop full via arrays on it. Strap positions are the centre lines in um.
+Written by flow/macro_straps.py from the floorplan DEF of the release 4.2 layout (run r42) (sha256 4eec4813281ca4e0...). A strap is held when its whole width lies within the macro, so that the macro's own M7 straps drop full via arrays on it. A strap that is not held but lies in the macro grid's 1 um halo is listed with the full via arrays that tie it to the macro. Strap positions are the centre lines in um.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Written by flow/macro_straps.py from the floorplan DEF of the release 3.0 layout
      - fakeram7_64x28
      - 58.32 to 64.32
      - 60.82
-     - none held (nearest 58.22, 66.22)
+     - none held, halo 58.22 (6 full via arrays)
    * - ``g_engine[3].u_engine.u_coef.u_macro``
      - fakeregfile_32x46
      - 0.00 to 16.80
@@ -69,7 +69,7 @@ Written by flow/macro_straps.py from the floorplan DEF of the release 3.0 layout
    * - ``g_engine[5].u_engine.u_hist.u_macro``
      - fakeram7_64x28
      - 30.24 to 36.24
-     - none held (nearest 28.82, 36.82)
+     - none held, halo 28.82 (0 full via arrays), 36.82 (3 full via arrays)
      - 34.22
    * - ``u_ref_buffer.u_ram.u_macro``
      - fakeram7_256x32

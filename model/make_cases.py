@@ -55,7 +55,7 @@ FAR_RMS      = 60.0
 NOISE_RMS    = 3.0
 RMS_WINDOW   = 256
 MARGIN       = 2
-FIFO_BACKLOG = 17             # full receive FIFO and the period in flight
+FIFO_BACKLOG = 21             # full receive FIFO and the period in flight
 EXACT_SLACK  = 1.25           # RMS bound over the model's own final RMS
 
 ADAPT_LOOP = CTRL_ADAPT | CTRL_LOOP

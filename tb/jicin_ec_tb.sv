@@ -64,11 +64,11 @@ module jicin_ec_tb;
   // res_valid up to 48.
   localparam int          LATENCY_MAX     = 52;
 
-  // Receive FIFO of 16 plus the output stage, less a margin of four.
-  localparam int          BACKLOG_MAX     = 14;
-
   // Receive FIFO depth, from which the overflow stalls are sized
-  localparam int          RX_FIFO_DEPTH   = 32;
+  localparam int          RX_FIFO_DEPTH   = 20;
+
+  // Receive FIFO of 20 plus the output stage, less a margin of four.
+  localparam int          BACKLOG_MAX     = RX_FIFO_DEPTH + 2 - 4;
 
   // A held read waits 40 axi_clk cycles, which spans two residual periods.
   localparam int          HOLD_CYCLES     = 40;
@@ -2009,10 +2009,10 @@ module jicin_ec_tb;
   // res_ready falls after the residual of the sample before
   // OVERFLOW_STALL_FROM, so that two residuals fill the output stage and
   // RX_FIFO_DEPTH samples, up to sample 917, the receive FIFO. It rises
-  // between the edges of samples 917 and 918, and the write side learns of
-  // the first pop only two rx_clk edges later, so samples 918 and 919 are
-  // dropped. The re-centre must fall on the first sample after the gap,
-  // which keeps the alignment, so its residual is a bypass value.
+  // between the edges of samples 917 and 918, and the first pop frees its
+  // entry for the sample of the third rx_clk edge after it, so samples 918
+  // and 919 are dropped. The re-centre must fall on the first sample after
+  // the gap, which keeps the alignment, so its residual is a bypass value.
   localparam int OVERFLOW_FIRST_DROP = 918;
   localparam int OVERFLOW_STALL_FROM = OVERFLOW_FIRST_DROP - 2 - RX_FIFO_DEPTH;
 

@@ -2046,9 +2046,17 @@ module jicin_ec_tb;
     power_reads_until(session.rx_count, "after the overflow");
   endtask
 
-  // The receive reset covers the edges of samples 500 to 503. The write
-  // side may take a sample on the third edge after the release at the
-  // earliest, and the first period after it is a bypassed re-centre.
+  // The receive reset covers the edges of samples 500 to 503. The release
+  // comes shortly after a falling rx_clk edge, clear of the synchronizer's
+  // window, so the write side takes samples again from the tenth rising
+  // edge after it, and the first period after it is a bypassed re-centre.
+  localparam int RX_RESET_FIRST_EDGE = 10;
+
+  // The reference stream resumes at the tenth tx_clk edge after its
+  // release, and no period is fresh until about BULK_DELAY periods after
+  // the re-centre on it, so half of that after the tenth edge is bypass.
+  localparam int TX_RESET_FIRST_EDGE = 10;
+
   task automatic events_resets_data();
     int released;
     int residual;
@@ -2080,13 +2088,14 @@ module jicin_ec_tb;
     recentres_expected++;
 
     wait (got_count > residual);
-    k = find_bypass_run(residual, released, released + 8, 1);
+    k = find_bypass_run(residual, released, released + 2 * RX_RESET_FIRST_EDGE, 1);
     if (k < 0) begin
       fail($sformatf("first residual after the rx reset (%0d) is no bypass of samples %0d to %0d",
-                     $signed(got_value[residual]), released, released + 8));
+                     $signed(got_value[residual]), released, released + 2 * RX_RESET_FIRST_EDGE));
     end else begin
-      if (k < released + 2)
-        fail($sformatf("sample %0d on edge %0d after the rx reset release was taken", k, k - released + 1));
+      if (k != released + RX_RESET_FIRST_EDGE - 1)
+        fail($sformatf("sample %0d on edge %0d after the rx reset release was the first taken, expected edge %0d",
+                       k, k - released + 1, RX_RESET_FIRST_EDGE));
       note_relink(residual, k, k, 1);
       sample_offset = k - residual;
     end
@@ -2109,7 +2118,7 @@ module jicin_ec_tb;
         @(negedge tx_clk);
         @(axi_tick);
         tx_rst_n    = 1'b1;
-        bypass_to   = rx_offered + session.bulk_delay / 2;
+        bypass_to   = rx_offered + TX_RESET_FIRST_EDGE + session.bulk_delay / 2;
         power_released = 1'b1;
       end
       power_reads_in_reset("tx_rst_n");

@@ -249,7 +249,7 @@ EXACT_EVENTS = {
     "linkdown": [("down", 500), ("up", 545), ("down", 2200), ("up", 2245)],
     "overflow": [("gap", 918, 2, 0)],
     "resets_data": [("gap", 500, 13, 0), ("ref", 2202, 2210, 2201, 11)],
-    "resets_ctrl": [("gap", 416, 3, 0), ("core", 437, 455), ("core", 498, 548),
+    "resets_ctrl": [("gap", 420, 3, 0), ("core", 427, 452), ("core", 498, 547),
                     ("down", 900), ("up", 945)],
 }
 

@@ -521,11 +521,11 @@ def test_flush_lead_decides_the_residuals_of_resets_ctrl():
 
 
 def test_grade_2_recentre_stamps_count_core_edges():
-    # The re-centres after the receive gaps of resets_ctrl (419) and
+    # The re-centres after the receive gaps of resets_ctrl (423) and
     # resets_data (513) count 21 and 11 cycles at grade 1. At grade 2 their
     # edges fall otherwise between the core_clk edges and count 20 and 10,
     # where the ceil of elapsed time over the period still gives 21 and 11.
-    for name, sample, counts in (("resets_ctrl", 419, (21, 20)), ("resets_data", 513, (11, 10))):
+    for name, sample, counts in (("resets_ctrl", 423, (21, 20)), ("resets_data", 513, (11, 10))):
         for grade, cycles in zip((GRADE_1, GRADE_2), counts):
             case = case_named(name, grade)
             _, _, _, ref, stamps = next(make_cases.session_inputs(case, grade))

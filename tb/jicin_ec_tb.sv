@@ -2127,6 +2127,11 @@ module jicin_ec_tb;
     power_reads_until(session.rx_count, "after the tx reset");
   endtask
 
+  // After a core reset each write side takes samples again from the eighth
+  // or ninth edge of its clock after the release.
+  localparam int CORE_RESET_FIRST_EDGE = 8;
+  localparam int CORE_RESET_LAST_EDGE  = 9;
+
   // A core_rst_n pulse shorter than a core_clk period, between two rising
   // edges, must still reset the core domain through the synchronizer. It
   // is preceded by an overflow, so that it has a sticky bit to clear.
@@ -2150,8 +2155,12 @@ module jicin_ec_tb;
 
     // The pulse follows a transfer, so that no residual is due on the
     // two edges that the synchronizer holds in reset, and it comes between
-    // that transfer and its update, which it must drop.
-    at_sample(450);
+    // that transfer and its update, which it must drop. While the backlog
+    // drains, the transfer after the rx_clk edge of sample 444 comes within
+    // a cycle of that edge, so the pulse ends about 32 cycles before the
+    // next rx_clk edge and 10 before the next tx_clk edge, and the model
+    // takes the eighth edge of both clocks.
+    at_sample(444);
     residual = got_count;
     wait (got_count > residual);
     dropped = power_due;
@@ -2190,7 +2199,7 @@ module jicin_ec_tb;
     if (got_count != residual)
       fail($sformatf("%0d residuals left between a short core reset pulse and the new link-up",
                      got_count - residual));
-    note_relink(residual, low, rx_offered + 4, bypass_length());
+    note_relink(residual, low + CORE_RESET_FIRST_EDGE - 1, low + CORE_RESET_LAST_EDGE - 1, bypass_length());
     power_first_read(1'b0, "first update after a short core_rst_n pulse", 1'b1);
   endtask
 
@@ -2209,7 +2218,10 @@ module jicin_ec_tb;
     // core reset over samples 500 to 540, then the link comes up by itself
     // Asserted half an axi_clk cycle after a drive point, so that the first
     // read, accepted at the second core_clk edge after the assertion plus
-    // one, is the first that must see RES_POWER cleared.
+    // one, is the first that must see RES_POWER cleared. Released at the
+    // first drive point after the rx_clk edge of sample 539, about 32 cycles
+    // before the next rx_clk edge and 10 before the next tx_clk edge, so
+    // the model takes the eighth edge of both clocks.
     power_reads_until(490, "after the core_rst_n pulse");
     at_sample(500);
     disturb("core_rst_n");
@@ -2246,7 +2258,7 @@ module jicin_ec_tb;
     wait_status(LINK_ACTIVE | COEF_VALID, LINK_ACTIVE | COEF_VALID, "the link-up that follows a core reset");
     if (got_count != residual)
       fail($sformatf("%0d residuals left between the core reset and the new link-up", got_count - residual));
-    note_relink(residual, low, rx_offered + 4, bypass_length());
+    note_relink(residual, low + CORE_RESET_FIRST_EDGE - 1, low + CORE_RESET_LAST_EDGE - 1, bypass_length());
     power_first_read(1'b1, "first update after core_rst_n", 1'b1);
     recentres_expected = 1;
     periods_base       = residual;

@@ -605,14 +605,15 @@ def generate(case, grade=GRADE_1, engines=ENGINES):
 # Register test
 # ----------------------------------------------------------------------------
 # The register test runs with ADAPT off after a clear pass, so every residual
-# is the bypass value 4 r(n). A first stream of 42 samples leaves whole, and a
+# is the bypass value 4 r(n). A first stream of 46 samples leaves whole (24
+# residuals, then two in the output stage and 20 in the receive FIFO), and a
 # second one from sample 0 meets a full receive FIFO, so the port takes it
 # up again at REGS_RESUME and carries REGS_SECOND residuals before link-down.
 REGS_SEED    = 112
 REGS_SAMPLES = 4096
-REGS_FIRST   = 42
+REGS_FIRST   = 46
 REGS_RESUME  = 23
-REGS_SECOND  = 17
+REGS_SECOND  = 13
 
 
 def generate_regs(grade=GRADE_1, engines=ENGINES):

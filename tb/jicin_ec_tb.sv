@@ -2977,13 +2977,18 @@ module jicin_ec_tb;
     check_power_words(prefix);
   endtask
 
+  // The first stream of the register test leaves 24 residuals with
+  // res_ready high, and then fills the output stage and the receive FIFO.
+  localparam int REGS_READY_RESIDUALS = 24;
+  localparam int REGS_FIRST_STREAM    = REGS_READY_RESIDUALS + 2 + RX_FIFO_DEPTH;
+
   // The second stream meets a full receive FIFO, and the port must take it
   // up again at the sample that the model's vectors assume.
   task automatic regs_check_resume();
     int first;
     int seen;
     int model;
-    first = 42;
+    first = REGS_FIRST_STREAM;
     seen  = find_bypass_run(first, 0, 200, 8);
     model = -1;
     for (int k = 0; k <= 200 && model < 0; k++) begin
@@ -3036,16 +3041,17 @@ module jicin_ec_tb;
     expect_reg(ADDR_STATUS, LINK_ACTIVE | COEF_VALID, "STATUS after the first link-up");
 
     // Until the reference samples are fresh every residual is a bypass
-    // value. The last 18 samples of the stream fill the output stage and
+    // value. The last 22 samples of the stream fill the output stage and
     // the receive FIFO without a drop, which must set no flag.
-    session.rx_count = 42;
+    session.rx_count = REGS_FIRST_STREAM;
     start_streams();
     power_first_read(1'b1, "register test, first full-scale residual", 1'b1);
     held_reads_all(HOLD_CYCLES, "register test, first stream", ~(FILLED | FRESH), LINK_ACTIVE | COEF_VALID);
-    if (got_count >= 24) fail($sformatf("held reads of the register test ran on to residual %0d", got_count));
-    wait (got_count >= 24);
+    if (got_count >= REGS_READY_RESIDUALS)
+      fail($sformatf("held reads of the register test ran on to residual %0d", got_count));
+    wait (got_count >= REGS_READY_RESIDUALS);
     set_ready(READY_LOW);
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < REGS_READY_RESIDUALS; i++)
       if (got_value[i] !== bypass_value(i))
         fail($sformatf("residual %0d before the reference is fresh: expected %0d, seen %0d",
                        i, $signed(bypass_value(i)), $signed(got_value[i])));
@@ -3083,7 +3089,7 @@ module jicin_ec_tb;
     if (kept == 0) fail("no W1C of RX_OVERFLOW met its hardware set: the clear must lose");
     if (cleared == 0) fail("W1C never cleared RX_OVERFLOW");
 
-    // The sample after the gap is re-centred once the 16 queued ahead of
+    // The sample after the gap is re-centred once the 20 queued ahead of
     // it have left.
     set_ready(READY_HIGH);
     wait_core(34 * 24);

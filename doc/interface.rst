@@ -62,10 +62,11 @@ fills, and the samples that find it full are dropped without a flag as well.
 
 Receive samples arrive every 34 core_clk cycles at the nominal rates, and a
 period takes 33 cycles, so the block keeps up with the receive rate with one
-cycle in 34 to spare. ``res_ready`` may stay low for at most 16 receive
+cycle in 34 to spare. ``res_ready`` may stay low for up to 16 receive
 sample periods (512 ns at grade 1, 458 ns at grade 2) after the output
-stage has filled before the receive FIFO overflows. The output stage holds
-two residuals, and the receive FIFO holds 20 samples.
+stage has filled, and no sample is lost. The output stage holds two
+residuals, and the receive FIFO holds 20 samples, two more than such a
+stall needs (specification, section 2.3).
 
 3 Residual port
 ===============

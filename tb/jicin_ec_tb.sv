@@ -3612,7 +3612,6 @@ module jicin_ec_tb;
   task automatic run_recentre_phase();
     int bulk [4] = '{20, 64, 150, 400};
     port_setup(1000.0);
-    write_reg(ADDR_STEP, 32'h0);
     port_start(CTRL_BYPASS, 0);
     for (int trial = 0; trial < 16; trial++)
       recentre_trial(trial, trial * rx_period / 16, bulk[trial % 4], RX_FIFO_DEPTH + 4 + (trial * 5) % 13);

@@ -218,9 +218,13 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
 
+# A layout that the router leaves with violations stops here.
 $(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/eco.stamp
 	$(STAGE_ENV) $(LAYOUT_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	@if grep -q 'violation type' $(BUILD_DIR)/7_eco.drc.rpt; then \
+	  echo "router violations left in $(BUILD_DIR)/7_eco.drc.rpt:"; grep 'violation type' $(BUILD_DIR)/7_eco.drc.rpt | sort | uniq -c; \
+	  rm -f $@; exit 1; fi
 
 # Macros have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes.

@@ -518,10 +518,10 @@ calibration block, as in the 384-tap block. The figures are compared below.
    Figure              Derivative             384-tap block
    ==================  =====================  =====================
    box and die         134.352 x 88.560 um    142.560 x 95.040 um
-   notch start         (87.372, 53.190) um    (92.664, 56.970) um
-   notch               46.980 x 35.370 um     49.896 x 38.070 um
-   area of the L       10,236.5 um2           11,649.4 um2
-   start utilization   53.90%                 53.80%
+   notch start         (87.804, 53.190) um    (92.664, 56.970) um
+   notch               46.548 x 35.370 um     49.896 x 38.070 um
+   area of the L       10,251.8 um2           11,649.4 um2
+   start utilization   53.82%                 53.80%
    of the L
    ==================  =====================  =====================
 
@@ -557,7 +557,7 @@ edge (centres of the first and last pin).
    tx_data
    ===========================  ===========  ===================  ===================  ===================
 
-The notch edges start at the notch's corner, (87.372, 53.190) um in the
+The notch edges start at the notch's corner, (87.804, 53.190) um in the
 derivative. Signal pins are on M5 along the south edges and on M4 along the
 west edges, as in release 3.0. core_clk stands under the centroid of the L
 at 0.447 of the south edge.

@@ -1420,10 +1420,14 @@ The outline is a 1.5:1 box less its northeast corner (35% of the width and
 (section 12) for a start of 53 +- 1% of the L with its spare cells, within
 the die-area goal of 11,900 um2. On the grid of 8 rows and 8 sites the box
 is 311 by 41 grid steps, 134.352 x 88.560 um (11,898.2 um2, aspect 1.517),
-the notch starts at (87.372, 53.190) and measures 46.980 x 35.370 um, and
-the L covers 10,236.5 um2. The cells, spares and macros start it at 53.90%
+the notch starts at (87.804, 53.190) and measures 46.548 x 35.370 um (0.346
+of the width and 0.40 of the height, the size of release 4.1's notch), and
+the L covers 10,251.8 um2. The cells, spares and macros start it at 53.82%
 (5,517.6 um2). A box nearer to 1.5:1 or to 53% would exceed the die-area
-goal, and one grid step narrower would start the L above 54%.
+goal, and one grid step narrower would start the L above 54%. A notch of
+0.350 of the width would put its west edge 0.67 um east of an M5 strap
+pair, whose via pads beside the pins of that edge the router could not
+clear.
 
 The regions follow section 10.1 with one engine fewer: E0 on the north leg
 next to the hub, E1 at the north-west, E2 down the west side, E3 along the

@@ -81,3 +81,17 @@ jicin_ec_320_r41,e04946d,place,-166.77,-11392.50,22.85,,,,53.56
 jicin_ec_320_r41,e04946d,clock,37.33,0.00,10.02,,,,53.56
 jicin_ec_320_r41,e04946d,route,24.91,0.00,10.10,1,0,,53.56
 jicin_ec_320_r41,e04946d,eco,32.21,0.00,10.42,,0,,53.56
+r42_fifo32,a217494,floorplan,,,,,,,55.73
+r42,1637f80,place,-189.98,-9374.29,21.76,,,,53.80
+r42,1637f80,clock,27.18,0.00,9.73,,,,53.80
+r42,1637f80,route,24.94,0.00,10.30,1,0,,53.80
+r42,1637f80,eco,29.15,0.00,10.78,,0,,53.80
+jicin_ec_320_r42_narrow,f820157,floorplan,,,,,,,54.43
+jicin_ec_320_r42_regs,1637f80,scan,,,,,,,53.90
+jicin_ec_320_r42_notch35,95d1336,route,24.85,0.00,10.04,12,2,,53.90
+jicin_ec_320_r42_notch35,95d1336,eco,33.20,0.00,11.33,,2,,53.90
+jicin_ec_320_r42_via_clearance,95d1336,floorplan,,,,,,,53.90
+jicin_ec_320_r42,f688c13,place,-203.13,-8408.80,21.28,,,,53.82
+jicin_ec_320_r42,f688c13,clock,28.71,0.00,10.06,,,,53.82
+jicin_ec_320_r42,f688c13,route,30.87,0.00,10.03,1,0,,53.82
+jicin_ec_320_r42,f688c13,eco,36.21,0.00,11.37,,0,,53.82

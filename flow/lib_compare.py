@@ -53,7 +53,9 @@ def main():
                     break
                 if kind_a == "n":
                     worst = max(worst, abs(a - b))
-            if worst > args.tolerance:
+            # The models print their numbers rounded, so one step of the last
+            # digit must pass although its float difference is a hair above.
+            if worst > args.tolerance * (1 + 1e-6):
                 faults.append(f"a number differs by {worst:g}, more than {args.tolerance:g}")
             print(f"largest difference of a number: {worst:g}")
 

@@ -26,9 +26,10 @@ converter interfaces stay short. The residual port faces west, towards the
 equalizer, and the AXI, clock, reset and scan ports face south. The pin order
 is fixed in the committed pin file (flow/pin_order.cfg), which the floorplan
 reads, and must not be changed without a new layout of the block. The pin
-order as built is listed below, read from the final layout of release 3.0
-by ``make doc-pins``. It is unchanged from releases 2.0 and 2.1, pin for
-pin and shape for shape, as the drop-in comparison of the hand-off shows.
+order as built is listed below, read from the final layout of release 4.2
+(run r42) by ``make doc-pins``. The drop-in comparison of the hand-off of
+run r42 finds the abstract equal in size and pins, shape for shape, to that
+of release 2.1, so the block replaces every earlier release in place.
 
 .. include:: generated/pins.rst
 

@@ -152,23 +152,21 @@ The paths that the two scan_en rows remove run through gates of the netlist
 (specification, section 2.4), not through an exception. Each core_clk scan
 input reaches its chain through an AND with ``scan_en``, and ``res_ready``
 reaches its register through an AND with the inverse of ``scan_en``. The
-gates are inserted with the chains, so no RTL simulation sees them. They are
-covered on layout c4 at both grades by the equivalence of the final netlist
-with the RTL (scan_en and test_mode held at 0), which passes ``res_ready``
-through its gate, by the scan shift simulation of all eight chains, and by
-the layout check, which follows each core_clk chain through its gate.
+gates are inserted with the chains, so no RTL simulation sees them. On
+run r42 they are covered at both grades by the sign-off's equivalence of
+the final netlist with the RTL (scan_en and test_mode held at 0), which
+passes ``res_ready`` through its gate, by the scan shift simulation of all
+eight chains and by the layout check, which follows each core_clk chain
+through its gate.
 
 In ``func`` the scan inputs of chains 5 to 7 carry half a cycle of their
 clock and are timed into their scan flops, although ``scan_en`` at 0
 deselects them there. The core_clk scan inputs carry 471 ps at both grades,
 and no path starts at them. These budgets are the block's own conservative
-choice, not a requirement on the chip. In releases 1.0 to 2.1 the core_clk
-scan inputs were timed into their scan flops as well. In releases 1.0 and
-1.1 the ten worst functional setup paths at SS all started at input ports,
-at scan inputs and at ``res_ready``. Without the ports, the worst functional setup path of
-release 1.0 is +28.7 ps, inside engine E2. In release 1.1 it is +23.0 ps,
-from ``res_data`` into the new square register of the residual power unit,
-and the engine E2 path stays at +28.7 ps.
+choice, not a requirement on the chip. In the sign-off of run r42 the worst
+functional setup path at SS lies inside the timing loop at both grades
+(+136.2 ps at grade 1, +37.2 ps at grade 2), and the worst one at a port
+ends at ``res_data`` (+194.7 ps and +144.6 ps).
 
 5 Software sequence
 ===================

@@ -254,28 +254,8 @@ stage and the register file.
 The views of release 1.1 are written by ``make eco-handoff`` at the
 release 1.1 commit (6db514f) under build/eco/handoff, with the same names
 and the same content as the views of section 7; that rule is not in the
-release 2.0 sources. The LEF's size and pins equal release 1.0's, and its obstructions
-differ where the ECO routed. The handed-over SDC names other reference pins
-for the port budgets, because the mean clock arrival at the registers moved
-by 0.2 ps. The table lists the figures that moved.
-
-.. table:: Figures of release 1.0 and release 1.1
-
-   ===================================  ==================  ==================
-   Figure                               Release 1.0         Release 1.1
-   ===================================  ==================  ==================
-   setup slack, func, SS / TT / FF      +13.1 / +131.6 /    +12.7 / +131.0 /
-                                        +196.0 ps           +195.3 ps
-   hold slack, func and shift           unchanged           unchanged
-   core_clk latency at SS, block        256.5 to 282.3 ps   256.5 to 282.2 ps
-   core_clk skew at SS, iface region    4.0 ps              13.7 ps
-   mean arrival at core_clk registers   244.7 ps            244.9 ps
-   at SS (the port budgets' reference)
-   placed cells                         39,773              40,655
-   cell area                            5,793.5 um2         5,892.6 um2
-   power, workload at TT                90.00 mW            90.13 mW
-   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.57%
-   ===================================  ==================  ==================
+release 2.0 sources. The LEF's size and pins equal release 1.0's, and its
+obstructions differ where the ECO routed.
 
 10 Release 2.0
 ==============
@@ -300,40 +280,9 @@ for the chip is listed below.
   their vias change, while cells, their places, M8 and M9 stay. The chip's
   own layers above the block are not touched by such a fix, and the LEF's
   pins do not change. The spare flops are clock sinks and are on no scan
-  chain. The chains hold 6,496 flops, as the specification gives by chain
-  (section 2.4).
+  chain.
 * The netlist holds the spare cells. An equivalence check at the chip level
   must leave out the ``spare_*`` instances, which have no function.
-
-The table lists the figures that moved, from the closing runs of each
-release.
-
-.. table:: Figures of release 1.1 and release 2.0
-
-   ===================================  ==================  ==================
-   Figure                               Release 1.1         Release 2.0
-   ===================================  ==================  ==================
-   setup slack, func, SS / TT / FF      +12.7 / +131.0 /    +9.6 / +131.4 /
-                                        +195.3 ps           +196.1 ps
-   hold slack, func, SS / TT / FF       +33.4 / +19.4 /     +32.0 / +18.5 /
-                                        +11.2 ps            +9.7 ps
-   hold slack, shift, FF                +10.2 ps            +4.7 ps
-   core_clk latency at SS, block        256.5 to 282.2 ps   256.1 to 288.7 ps
-   core_clk skew at SS, block           25.8 ps             32.6 ps
-   mean arrival at core_clk registers   244.9 ps            251.8 ps
-   at SS (the port budgets' reference)
-   placed cells                         40,655              38,741
-   cell area                            5,892.6 um2         5,809.2 um2
-   power, workload at TT                90.13 mW            90.21 mW
-   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.57%
-   ===================================  ==================  ==================
-
-The mean clock arrival at the registers moved by 6.9 ps, so the port budgets
-of the handed-over SDC count from a later reference than in release 1.1. The
-narrowest margins are on the scan inputs, timed in both modes: +9.6 ps of
-setup at SS on ``scan_in[1]`` and +4.7 ps of hold at FF in shift mode on
-``scan_in[0]``. A chip that times the block flat should allow for that hold
-figure on the scan inputs.
 
 11 Release 2.1
 ==============
@@ -366,30 +315,6 @@ The abstract of release 2.1 has the same size and the same 182 pins, shape
 for shape, as that of release 2.0 (flow/lef_compare.py in ``make
 metal-handoff``). Its obstructions differ on M3 to M7 only, where the change
 routed, and are the same on M1, M2, M8 and M9.
-
-The timing views of release 2.1 give the same port timing as those of 2.0,
-because the clock tree and every path at the ports are unchanged. The table
-lists the figures of both layouts from the closing run of release 2.1.
-
-.. table:: Figures of release 2.0 and release 2.1
-
-   ===================================  ==================  ==================
-   Figure                               Release 2.0         Release 2.1
-   ===================================  ==================  ==================
-   setup slack, func, SS / TT / FF      +9.6 / +131.4 /     +9.6 / +131.4 /
-                                        +196.1 ps           +196.1 ps
-   hold slack, func, SS / TT / FF       +32.0 / +18.5 /     +32.0 / +18.5 /
-                                        +9.7 ps             +9.7 ps
-   hold slack, shift, FF                +4.7 ps             +4.7 ps
-   core_clk latency at SS, block        256.1 to 288.7 ps   256.1 to 288.7 ps
-   placed cells, cell area              38,741, 5,809.2     38,741, 5,809.2
-                                        um2                 um2
-   power, workload at TT                90.21 mW            89.91 mW
-   static drop VDD / VSS                1.81% / 1.57%       1.81% / 1.56%
-   ===================================  ==================  ==================
-
-The power of 2.1 was taken on the workload run of its own bench, whose
-reads and resets differ from those of 2.0.
 
 12 Speed grade 2
 ================

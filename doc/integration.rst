@@ -321,13 +321,14 @@ routed, and are the same on M1, M2, M8 and M9.
 
 The chip's faster product runs every link 19/17 times faster, with core_clk
 at 1.1875 GHz (842.11 ps), axi_clk at 1684.22 ps and rx_clk and tx_clk at
-28.632 ns (specification, section 2.5). Release 3.0 is one layout signed off
-at both grades. Its outline, pins, pin order, pin shapes, supply pins, macro
-places and trunk plan are kept as handed off for release 2.1, so it replaces
-release 2.1 at either grade. Its RTL is pipelined for grade 2 with every
-cycle at the ports and registers of release 2.1, and ID reads 0x4A45_0605.
-The views of release 3.0, with timing views for each grade, are written at
-its release commit.
+28.632 ns (specification, section 2.5). The 384-tap block of release 4.2 is
+one layout, run r42 (final DEF sha256 4b23f9ef...), built with the grade-2
+constraints and signed off at both grades. Its outline, pins, pin order, pin
+shapes, supply pins, macro places and trunk plan are those handed off since
+release 2.1 (section 2), so it replaces any earlier release at either grade.
+Its RTL is pipelined for grade 2 with every cycle of a running link at the
+ports and registers of release 2.1, and ID reads 0x4A45_0605. The views carry a timing model and
+constraints for each grade (section 7).
 
 At grade 2 the chip's constraints take every maximum budget 17/19 times
 grade 1's, rounded up to the picosecond, except the scan inputs of the
@@ -357,10 +358,10 @@ and ``res_ready`` reaches its register through an AND with the inverse of
 ``scan_en`` (section 4). No path starts at ``scan_in[0]`` to ``scan_in[4]``
 in ``func`` or at ``res_ready`` in ``shift``, so a tester may skew the scan
 inputs in ``func`` and ``res_ready`` in ``shift`` without effect on the
-block. ``scan_en`` must be static in each mode, as before. The core_clk
-chains of layout c4 hold 1,077 flops each, against 1,193 and 1,194 in
-release 2.0, and chains 5 to 7 keep 151, 248 and 131 flops, so test
-patterns of release 2.0 or 2.1 do not apply.
+block. ``scan_en`` must be static in each mode. The core_clk chains of run
+r42 hold 1,088 or 1,089 flops each and chains 5 to 7 hold 151, 309 and 132
+flops (layout check of run r42), so test patterns of an earlier layout do
+not apply.
 
 The drop analysis of the block adds the macro powers below to the clock
 power that the macro views carry. At grade 2 they are grade 1's times 19/17,
@@ -379,34 +380,32 @@ should take the same figures at the grade it runs.
 
 The skew that the block allows between the core_clk and axi_clk pins
 (specification, section 10.5) follows the slack of the crossing paths and
-is given for each grade. Hold limits it at both grades: the axi_clk pin may
-arrive up to 38.9 ps after or 26.8 ps before the core_clk pin in release
-3.0.
+is given for each grade. Hold at FF limits it at both grades: the axi_clk
+pin may arrive up to 37.2 ps after or 36.5 ps before the core_clk pin
+(run r42).
 
-The table lists the figures of layout c4 at both grades beside those of
-release 2.1. They come from the sign-off runs of that layout (run record
-"Speed grade 2 closure", sections 4 and 5).
+The table lists the figures of run r42 at both grades, from its sign-off
+at each grade and its own clock report. Power and drop rest on the
+typical-only SRAM views and are estimates.
 
-.. table:: Figures of release 2.1 and layout c4
+.. table:: Figures of run r42
 
-   ===================================  ==================  ==================  ==================
-   Figure                               Release 2.1         Layout c4, grade 1  Layout c4, grade 2
-   ===================================  ==================  ==================  ==================
-   setup slack, func, SS / TT / FF      +9.6 / +131.4 /     +137.0 / +259.6 /   +37.9 / +209.5 /
-                                        +196.1 ps           +300.6 ps           +250.5 ps
-   hold slack, func, SS / TT / FF       +32.0 / +18.5 /     +32.5 / +18.9 /     +32.5 / +18.9 /
-                                        +9.7 ps             +10.0 ps            +10.0 ps
-   hold slack, shift, FF                +4.7 ps             +10.0 ps            +10.0 ps
-   core_clk latency at SS, block        256.1 to 288.7 ps   264.4 to 283.3 ps   the same tree
-   placed cells, cell area              38,741, 5,809.2     39,444, 5,741.7     the same
-                                        um2                 um2
-   power, workload at TT                89.91 mW            89.0 mW             99.3 mW
-   static drop VDD / VSS                1.81% / 1.56%       1.81% / 1.56%       2.02% / 1.74%
-   ===================================  ==================  ==================  ==================
+   ===================================  ===================  ===================
+   Figure                               Grade 1              Grade 2
+   ===================================  ===================  ===================
+   setup slack, func, SS / TT / FF      +136.2 / +267.6 /    +37.2 / +217.5 /
+                                        +309.6 ps            +259.5 ps
+   hold slack, func, SS / TT / FF       +32.8 / +19.0 /      +32.8 / +19.0 /
+                                        +9.9 ps              +9.9 ps
+   hold slack, shift, FF                +9.9 ps              +9.9 ps
+   core_clk insertion at SS, block      247.2 to 280.7 ps    the same tree
+   placed cells, cell area              39,600, 5,805.9 um2  the same
+   power, workload at TT                89.0 mW              99.3 mW
+   static drop VDD / VSS                1.81% / 1.56%        2.02% / 1.74%
+   ===================================  ===================  ===================
 
-The sources after release 2.1 hold its function in the RTL itself. VALID is
-then an ordinary register of the RES_POWER unit, which scan reaches. Layouts
-built from these sources before layout c4 are not releases.
+From release 3.0 on, VALID is an ordinary register of the RES_POWER unit,
+which scan reaches. Every spare cell of run r42 is unused (spare map).
 
 13 The 320-tap derivative
 =========================

@@ -413,19 +413,20 @@ which scan reaches. Every spare cell of run r42 is unused (spare map).
 13.1 Block
 ----------
 
-The chip's short-reach product places jicin_ec_320, the release 3.0 RTL
+The chip's short-reach product places jicin_ec_320, the release 4.2 RTL
 with five engines (specification, section 15). It is offered at speed
 grade 1 only, with core_clk at 941.18 ps, and it is not a drop-in for the
 384-tap block: the outline is smaller, while the pins keep their names,
 edges and order. Its views are written by ``make handoff BLOCK=jicin_ec_320``
 (section 13.8).
 
-The figures are those of the release 4.0 layout of the derivative, run
-jicin_ec_320_step2 (final DEF sha256 0fa65755...), from its run record
-("Derivative step 2: macros on the straps and closure"), its sign-off and
-the pin, trunk and clock pair tables that ``make docs-generated
-BLOCK=jicin_ec_320`` writes from it. The cell inside its views is named
-jicin_ec, as in the 384-tap block (section 13.8).
+The figures are those of the release 4.2 layout of the derivative, run
+jicin_ec_320_r42 (final DEF sha256 fc2a2dec...), from its sign-off, the own
+checks and hand-off of its release run, and the pin, trunk and clock pair
+tables that ``make docs-generated BLOCK=jicin_ec_320`` writes from it. The
+figures of the 384-tap block beside them are those of run r42 at grade 1.
+The cell inside the derivative's views is named jicin_ec_320
+(section 13.8).
 
 13.2 Outline and notch
 ----------------------
@@ -433,7 +434,9 @@ jicin_ec, as in the 384-tap block (section 13.8).
 The outline is the L of section 2, a 1.5:1 box less its northeast corner,
 with the same notch shares (35% of the width and 40% of the height). The
 notch is free of cells and wires on every layer and is meant for the AFE
-calibration block, as in the 384-tap block. The figures are compared below.
+calibration block, as in the 384-tap block. The figures of runs
+jicin_ec_320_r42 and r42 are compared below, with the start utilization
+from the layout check of each run.
 
 .. table:: Outline of the derivative
 

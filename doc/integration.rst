@@ -456,37 +456,39 @@ The die of 11,898 um2 meets the derivative's goal of at most 11,900 um2.
 13.3 Pin places
 ---------------
 
-Every pin of release 3.0 is kept with its name, direction, use and layer,
-on the same edge of the L and in the same order along it, the two notch
-edges included. The pin order comparison of the hand-off checks this
-against the pins of release 3.0: 128 pins on the south edge, 18 on the west edge and 17 on each notch edge, with the supply
-pins on the same edges (jicin_ec_320_step2). The positions follow the
-shorter edges, so the chip's routes to the block must be drawn again. The
-groups are placed as below, each measured from the west or south end of its
-edge (centres of the first and last pin).
+Every pin of the 384-tap block is kept with its name, direction, use and
+layer, on the same edge of the L and in the same order along it, the two
+notch edges included. The pin order comparison of the hand-off of run
+jicin_ec_320_r42 checks this against the abstract of the 384-tap block:
+128 pins on the south edge, 18 on the west edge and 17 on each notch edge,
+with the supply pins on the same edges. The positions follow the shorter
+edges, so the chip's routes to the block must be drawn again. The groups
+are placed as below, each measured from the west or south end of its edge
+(centres of the first and last pin), from the pin tables of runs
+jicin_ec_320_r42 and r42.
 
 .. table:: Pin groups of the derivative
 
-   ===========================  ===========  ===================  ===================  ===================
-   Group                        Edge         Derivative (um)      384-tap block (um)   Source
-   ===========================  ===========  ===================  ===================  ===================
-   axi_rst_n and s_axi_*        south        7.980 to 47.916      8.556 to 51.324      jicin_ec_320_step2
-   axi_clk                      south        57.228               61.308               jicin_ec_320_step2
-   core_clk                     south        59.484               63.708               jicin_ec_320_step2
-   core_rst_n                   south        61.212               65.580               jicin_ec_320_step2
-   test_mode, scan_en, scan_*   south        101.100 to 114.444   108.348 to 122.604   jicin_ec_320_step2
-   res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604      jicin_ec_320_step2
+   ===========================  ===========  ===================  ===================
+   Group                        Edge         Derivative (um)      384-tap block (um)
+   ===========================  ===========  ===================  ===================
+   axi_rst_n and s_axi_*        south        8.076 to 48.348      8.556 to 51.324
+   axi_clk                      south        57.756               61.308
+   core_clk                     south        60.060               63.708
+   core_rst_n                   south        61.788               65.580
+   test_mode, scan_en, scan_*   south        102.108 to 115.548   108.348 to 122.604
+   res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604
    res_data
-   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948      jicin_ec_320_step2
+   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948
    rx_data
-   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866      jicin_ec_320_step2
+   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866
    tx_data
-   ===========================  ===========  ===================  ===================  ===================
+   ===========================  ===========  ===================  ===================
 
 The notch edges start at the notch's corner, (87.804, 53.190) um in the
 derivative. Signal pins are on M5 along the south edges and on M4 along the
-west edges, as in release 3.0. core_clk stands under the centroid of the L
-at 0.447 of the south edge.
+west edges, as in the 384-tap block. core_clk stands under the centroid of
+the L at 0.447 of the south edge.
 
 13.4 Clocks
 -----------

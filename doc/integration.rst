@@ -497,61 +497,56 @@ The rules of section 3 hold. ``core_clk`` and ``axi_clk`` must come from one
 source with their edges aligned at the pins, within the skew that the
 crossing paths allow. The latency that the block presents at each corner,
 midway between the early and the late arrival at the register clock pins,
-is given below. The core_clk mean at SS is also the reference of the port
-budgets.
+is given below from the clock pair table of run jicin_ec_320_r42. The
+core_clk mean at SS is also the reference of the port budgets.
 
-.. table:: Clock latency at the derivative's registers (ps)
+.. table:: Clock latency at the derivative's registers, run jicin_ec_320_r42 (ps)
 
-   ======  ==============  ===============  =============  ===============  ===================
-   Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range    Source
-   ======  ==============  ===============  =============  ===============  ===================
-   SS      237.2           227.6 to 248.9   245.1          243.9 to 246.3   jicin_ec_320_r41
-   TT      175.1           166.9 to 184.7   176.8          175.7 to 178.0   jicin_ec_320_r41
-   FF      140.1           132.3 to 148.3   137.0          135.9 to 138.2   jicin_ec_320_r41
-   ======  ==============  ===============  =============  ===============  ===================
+   ======  ==============  ===============  =============  ===============
+   Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range
+   ======  ==============  ===============  =============  ===============
+   SS      246.7           237.5 to 256.5   254.0          252.5 to 255.5
+   TT      182.0           174.6 to 190.7   183.1          181.7 to 184.2
+   FF      145.6           138.7 to 153.5   141.5          140.2 to 142.6
+   ======  ==============  ===============  =============  ===============
 
 The chip's clock tree must keep the axi_clk pin within the window below of
-the core_clk pin. It is set by the hold slack of the crossing paths at FF.
+the core_clk pin. Hold slack of the crossing paths at FF sets it in both
+blocks.
 
 .. table:: Skew allowed between the clock pins, grade 1
 
-   ======================================  ==========  ===========  ===================
-   Figure                                  Derivative  Release 3.0  Source
-   ======================================  ==========  ===========  ===================
-   axi_clk later than core_clk, at most    46.2 ps     38.9 ps      jicin_ec_320_r41
-   axi_clk earlier than core_clk, at most  28.1 ps     26.8 ps      jicin_ec_320_r41
-   ======================================  ==========  ===========  ===================
+   ======================================  ================  =============
+   Figure                                  jicin_ec_320_r42  r42
+   ======================================  ================  =============
+   axi_clk later than core_clk, at most    48.9 ps           37.2 ps
+   axi_clk earlier than core_clk, at most  35.4 ps           36.5 ps
+   ======================================  ================  =============
 
-The tree's insertion delay, taken as the late arrival at every register and
-SRAM clock pin of core_clk, is 245.2 to 270.2 ps at SS with 25.0 ps of skew
-over the block, 179.7 to 199.0 ps at TT and 142.2 to 159.5 ps at FF
-(jicin_ec_320_r41, own clock report). The earliest pins are in the hub and
-the latest in E2. The ungated branch (sequencer, core reset synchronizer
-and one spare flop) arrives at 258.4 to 268.6 ps at SS, inside the gated
-window.
+The own clock report of run jicin_ec_320_r42 gives the tree's insertion
+delay, taken as the late arrival at every register and SRAM clock pin of
+core_clk, as 256.2 to 279.2 ps at SS with 22.9 ps of skew over the block,
+188.0 to 206.6 ps at TT and 149.3 to 165.8 ps at FF. At SS the earliest
+pins are on the interface branch and the latest in E4. The ungated branch
+(sequencer, core reset synchronizer and one spare flop) arrives at 263.2
+to 271.8 ps at SS, inside the gated window.
 
 The two figures at SS come from the same layout and extraction and differ
 in their pins and delay model, as the table below shows. The latency table
-counts one clock pin per register and macro (4,884 pins, 11 macros) and
-takes the midpoint of the early arrival, with the 0.95 early derate, and the
-late arrival, with the 1.05 late derate. The clock report counts every tree
-sink, the second clock pins of the five coefficient macros included (4,889
+counts one clock pin per register and macro (4,943 pins) and takes the
+midpoint of the early arrival, with the 0.95 early derate, and the late
+arrival, with the 1.05 late derate. The clock report counts every tree
+sink, the second clock pins of the five coefficient macros included (4,948
 pins, 16 SRAM pins), and takes the late arrival alone.
 
-.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r41 (ps)
+.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r42 (ps)
 
    ==================================  ======  ================
    Figure                              Pins    Range
    ==================================  ======  ================
-   early arrival (0.95 derate)         4,884   209.6 to 229.1
-   midpoint, latency table             4,884   227.6 to 248.9
-   late arrival (1.05 derate)          4,884   245.2 to 270.2
-   late arrival, clock report          4,889   245.2 to 270.2
+   midpoint, latency table             4,943   237.5 to 256.5
+   late arrival, clock report          4,948   256.2 to 279.2
    ==================================  ======  ================
-
-At release 4.0 the same two figures were 227.0 to 275.3 ps (midpoint) and
-244.6 to 298.6 ps (late), with the ungated branch 28 ps after the gated
-ones (run jicin_ec_320_step2).
 
 13.5 Power and drop
 -------------------

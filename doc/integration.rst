@@ -559,22 +559,19 @@ only.
 
 .. table:: Power and drop of the derivative
 
-   ======================  ===========  ==================  ================================
-   Figure                  Derivative   Layout c4, grade 1  Source of the derivative's
-   ======================  ===========  ==================  ================================
-   power, workload at TT   75.2 mW      89.0 mW             jicin_ec_320_r41, sign-off
-                                                            figures
-   static drop VDD         1.75%        1.81%               jicin_ec_320_r41, sign-off
-                                                            ir item
-   static drop VSS         1.69%        1.56%               jicin_ec_320_r41, sign-off
-                                                            ir item
-   ======================  ===========  ==================  ================================
+   ======================  ================  ===================
+   Figure                  jicin_ec_320_r42  r42, grade 1
+   ======================  ================  ===================
+   power, workload at TT   75.3 mW           89.0 mW
+   static drop VDD         1.80%             1.81%
+   static drop VSS         1.68%             1.56%
+   ======================  ================  ===================
 
-The drop peaks at the macros of the north leg (12.3 mV on VDD at E1's
-coefficient macro, 11.8 mV on VSS at E1's history macro), as in the 384-tap
-block. Every macro holds an M8 strap of each net (specification, section
-15.3), so the history macro of E4, which reached 20.8 mV on VSS at step 1,
-now takes 5.3 mV.
+The figures come from the sign-off of each run (power and ir items). In the
+derivative the drop peaks at the macros of the north leg, 12.6 mV on VDD at
+E0's coefficient macro and 11.7 mV on VSS at E0's history macro. Every
+macro holds an M8 strap of each net (specification, section 15.3, and the
+strap check of run jicin_ec_320_r42).
 
 13.6 Constraints and exceptions
 -------------------------------

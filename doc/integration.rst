@@ -579,12 +579,11 @@ strap check of run jicin_ec_320_r42).
 The derivative is constrained by the files of the 384-tap block with the
 figures of grade 1. The exceptions and the case analysis of section 4 apply
 unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
-sign-off counted 38 exceptions and 240 excepted endpoints, as for layout c4
-(jicin_ec_320_r41, sign-off figures). The port budgets are those of the
+sign-off of run jicin_ec_320_r42 counts 38 exceptions and 248 excepted
+endpoints, as that of run r42 does. The port budgets are those of the
 grade-1 column in section 12, counted from the mean arrival of section 13.4.
-Setup is met by +38.8 ps and hold by +9.7 ps over both modes and all corners
-(jicin_ec_320_r41, run record "Derivative release 4.1: cell name and ungated
-branch", section 3).
+Over both modes and all corners the same sign-off meets setup by +48.3 ps
+(func, SS) and hold by +11.1 ps (FF).
 
 13.7 Registers
 --------------
@@ -629,10 +628,10 @@ and every table names that DEF.
    Manifest    jicin_ec_320.manifest                 sha256 of the final DEF and of every file above
    ==========  ====================================  ======================================================
 
-On layout jicin_ec_320_r41 the core_clk models give minimum periods of
-909.07 ps at SS, 656.29 ps at TT and 520.40 ps at FF, against 941.18 ps, and
-the pin order comparison passes for 180 signal and 2 supply pins. A copy
-with ``res_ready`` moved to the notch's west edge fails it.
+In the hand-off of run jicin_ec_320_r42 the core_clk models give minimum
+periods of 905.24 ps at SS, 648.97 ps at TT and 514.08 ps at FF, against
+941.18 ps, and the pin order comparison passes for 180 signal and 2 supply
+pins. A copy with ``res_ready`` moved to the notch's west edge fails it.
 
 The cell inside every view is named jicin_ec_320, so one library can hold
 the derivative beside the 384-tap block (jicin_ec), and an abstract loaded

@@ -588,7 +588,7 @@ Over both modes and all corners the same sign-off meets setup by +48.3 ps
 13.7 Registers
 --------------
 
-The registers, offsets and access are those of release 3.0, and the
+The registers, offsets and access are those of the 384-tap block, and the
 software sequence of section 5 holds. Only the fields that follow the
 engine count differ ("Jicin-EC ports and registers", section 5).
 
@@ -611,7 +611,7 @@ and every table names that DEF.
    ==========  ====================================  ======================================================
    GDS         jicin_ec_320.gds                      as in section 7
    LEF         jicin_ec_320.lef                      abstract of the final layout, notch free, compared
-                                                     with release 3.0's pins (section 13.3)
+                                                     with the 384-tap block's pins (section 13.3)
    Liberty     jicin_ec_320_{ss,tt,ff}.lib           timing model of one corner each, from the functional
                                                      constraints of grade 1 without driving cells; each
                                                      minimum period must lie within grade 1's, because no
@@ -650,8 +650,8 @@ The points below are what the chip sees differently.
 * A smaller outline with the same notch shares (section 13.2). Pins keep
   their names, layers, edges and order, but not their positions.
 * ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
-* Lower clock latency and a wider skew window between the clock pins
-  (section 13.4).
+* A core_clk latency 7.3 ps higher at SS, and a skew window that lets the
+  axi_clk pin arrive up to 48.9 ps late or 35.4 ps early (section 13.4).
 * Less power, with a drop per rail close to that of the 384-tap block
   (section 13.5).
 * Its own cell name, jicin_ec_320, so one library can hold both blocks

@@ -994,29 +994,22 @@ cells.
 
 The tables of this section are read from the final database and its clock
 reports by ``make docs-generated`` and are not edited by hand. Positions are
-in um from the die's south-west corner. They are those of the release 3.0
-layout (layout c4 of the release commit ee3f685), and each table names the
-layout and the first digits of its final DEF's sha256.
+in um from the die's south-west corner. They are those of the release 4.2
+layout (run r42), and each table names the layout and the first digits of
+its final DEF's sha256.
 
-The trunk plan is that of release 2.0: the root at the core_clk port, one
-buffer in the neck, a tap buffer beside each of the eight gates and one for
-the ungated registers, with delay buffers at the early branches. The pin
-places are unchanged. The places of the buffers are not, because the tree
-was built again on the 3.0 placement. The root moved from (62.964, 0.540)
-to (63.126, 0.270), the tap buffers by at most 2.3 um (iface), except the ungated
-branch's tap, which moved 8.1 um north to (82.620, 37.800) with the
-sequencer's flops. The delay buffers differ in number by branch (E0 now has
-one, E1 one instead of two, E3 two instead of one). Each engine branch
-drives about 100 fewer sinks than in release 2.0 (526 to 529 against 628 to
-630), because the coefficient delay registers left the RTL. The eight gates
-are on the trunk, none copied, and the SRAM clock pins are counted in every
-branch.
+The trunk follows the plan of section 10.3: the root at the core_clk port,
+one buffer in the neck, and a tap buffer beside each of the eight gates and
+one for the ungated registers. One delay buffer stands behind the taps of
+E0 to E4 and of the ungated branch, none behind those of iface, hub and E5,
+and a chain of nine delay buffers brings ``axi_clk`` to its registers. Each
+engine branch drives 526 to 529 sinks. The eight gates are on the trunk, none copied, and the SRAM
+clock pins are counted in every branch.
 
-At SS the core_clk insertion delay is 264.4 to 283.3 ps and the skew 18.9 ps
-over the block, against 256.1 to 288.7 ps and 32.6 ps in release 2.0. The
-largest skew within a region is 11.6 ps, at the ungated branch (8.3 ps at E0
-in release 2.0), and 6.5 ps within a gated region. The tree is the same at
-both grades, because one layout serves both.
+At SS the core_clk insertion delay is 247.2 to 280.7 ps and the skew
+33.5 ps over the block. The largest skew within a region is 7.1 ps, at the
+ungated branch, and 6.7 ps within a gated region (E1). The tree is the same
+at both grades, because one layout serves both.
 
 .. include:: generated/trunk.rst
 

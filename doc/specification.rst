@@ -1025,12 +1025,12 @@ own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
 pins must fit inside the figure. The latency that the block presents to the
 chip's balancing is the mean latency of each clock at its registers. The
 slack follows the period, so the figures are given at each grade. The first
-pair of tables is that of release 3.0 at grade 1, the second at grade 2.
+pair of tables is that of run r42 at grade 1, the second at grade 2.
 Hold sets the allowed skew at both grades, because the setup slack of the
-crossing paths is at least 345.3 ps at grade 2. The axi_clk pin may arrive
-up to 38.9 ps after or 26.8 ps before the core_clk pin (41.3 ps and 25.5 ps
-in release 2.0), and the latency that the block presents at SS is 250.5 ps
-on core_clk and 266.5 ps on axi_clk (254.1 ps and 264.7 ps in release 2.0).
+crossing paths is at least 322.0 ps at grade 2. The axi_clk pin may arrive
+up to 37.2 ps after or 36.5 ps before the core_clk pin, and the latency
+that the block presents at SS is 239.4 ps on core_clk and 241.0 ps on
+axi_clk.
 
 .. include:: generated/pair.rst
 

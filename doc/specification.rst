@@ -1070,16 +1070,16 @@ loop's phase add and slip decision are the longest intended single-cycle
 path.
 
 At grade 2 a stage has 842 ps, about 600 ps after the same allowances, or
-about 570 ps of logic and wire after the derate. Release 3.0 pipelines the
-RTL to that figure without moving a cycle at a port or register. The
+about 570 ps of logic and wire after the derate. The RTL is pipelined to
+that figure without moving a cycle at a port or register. The
 coefficient update runs from the read register to the write register
 (section 4.5), the tap mask sits ahead of the history read register with the
 product flags decoded a cycle ahead (section 4.4), ``mu`` is recoded once a
 sample (section 4.3), the span select is held per group and ``res_ready`` is
 registered at the pin (section 4.6). No third multiply-accumulate stage was
-needed, so the residual keeps its 47 cycles. Layout c4 keeps +137.0 ps of
-setup at SS in func at grade 1 and +37.9 ps at grade 2 (run record "Speed
-grade 2 closure", section 5).
+needed, so the residual keeps its 47 cycles. Run r42 keeps +136.2 ps of
+setup at SS in func at grade 1 and +37.2 ps at grade 2 (its sign-off at each
+grade).
 
 The table gives the budgets outside the block at both grades, as the
 functional constraints hold them, with the time that each leaves inside the
@@ -1104,20 +1104,20 @@ the registers. Every minimum budget is 0, except 1 ns at the sample ports.
 In ``shift`` every port has 5 ns outside the block against its clock pin, at
 both grades.
 
-Up to release 2.1, ``res_ready`` and the core_clk scan inputs were timed in
-both modes and had the narrowest window. In the functional mode
-``res_ready`` could arrive 420 ps and a scan input 471 ps after the tree's
-mean arrival, which left about 420 ps at SS from the pin to the first
-register. In the shift mode the same pin is timed against the clock at the
-pin with a minimum delay of 0, so at FF the path must be longer than the
-tree's latency there, about 155 ps, plus the hold time and 8 ps of
-uncertainty. A chain of delay cells right behind each such pin gives that
-delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay at SS (late) is
-about 1.9 times its delay at FF (early), against 2.2 for the LVT cell, so a
-chain that met hold at FF left about 100 ps of the 420 ps at SS for the
-logic behind it. At grade 2 that window leaves a few ps at most ("Jicin-EC
-design review", DR-24 and DR-29). Since release 3.0 the gates
-of section 2.4 time each of these pins in one mode only. The scan inputs
+Without the gates of section 2.4, ``res_ready`` and the core_clk scan
+inputs would be timed in both modes and have the narrowest window. In the
+functional mode ``res_ready`` may arrive 420 ps and a scan input 471 ps
+after the tree's mean arrival, which leaves about 420 ps at SS from the pin
+to the first register. In the shift mode the same pin is timed against the
+clock at the pin with a minimum delay of 0, so at FF the path must be longer
+than the tree's latency there (a mean of 141.4 ps in run r42), plus the
+hold time and 8 ps of uncertainty. A chain of delay cells right behind each
+such pin gives that delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay
+at SS (late) is about 1.9 times its delay at FF (early), against 2.2 for
+the LVT cell, so a chain that meets hold at FF leaves about 100 ps of the
+420 ps at SS for the logic behind it. At grade 2 that window leaves a few
+ps at most ("Jicin-EC design review", DR-24 and DR-29). The gates therefore
+time each of these pins in one mode only. The scan inputs
 keep their chains for shift hold at FF, and no functional path starts at
 them, so their 471 ps budget bounds no path. ``res_ready`` has no shift
 path, so its register needs no chain for shift hold and takes the pin's

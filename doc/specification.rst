@@ -1147,24 +1147,24 @@ planned 50,000, and six engines come nearest, so ``ENGINES`` is 6. The tap
 span is then 384 taps at the same rate of one receive sample every 33
 cycles, with 13 macros and eight regional gates.
 
-The 320-tap derivative (section 15) takes the release 3.0 RTL with five
-engines. Its first synthesis at grade 1 is given below beside that of the
-384-tap block from the same RTL, at grade 1 and at grade 2 (the netlist of
-the release 3.0 layout). The cell area holds the macros at their Liberty
-area, which is smaller than their footprint in the floorplan.
+The 320-tap derivative (section 15) takes the release 4.2 RTL with five
+engines. The synthesis of both blocks in release 4.2 is given below, the
+384-tap block at grade 2 (run r42) and the derivative at grade 1 (run
+jicin_ec_320_r42), from the area report of each run. The cell area holds
+the macros at their Liberty area, which is smaller than their footprint in
+the floorplan.
 
-.. table:: Synthesis of the release 3.0 RTL
+.. table:: Synthesis of the release 4.2 RTL
 
    ===========  =====  =======  =================  ===============  ================  ==================
    Block        Grade  Engines  Synthesized cells  Cell area (um2)  Logic area (um2)  Macros, area (um2)
    ===========  =====  =======  =================  ===============  ================  ==================
-   jicin_ec     2      6        32,541             5,976.2          4,686.3           13, 1,289.9
-   jicin_ec     1      6        31,062             5,856.5          4,566.6           13, 1,289.9
-   derivative   1      5        27,910             5,232.2          4,099.9           11, 1,132.3
+   jicin_ec     2      6        32,741             6,030.2          4,740.3           13, 1,289.9
+   derivative   1      5        28,606             5,320.6          4,188.3           11, 1,132.3
    ===========  =====  =======  =================  ===============  ================  ==================
 
-One engine takes about 3,150 cells and 467 um2 of logic at grade 1, with
-157.7 um2 of macros at their Liberty area.
+The cell counts include the macros. One engine takes 157.7 um2 of macros at
+their Liberty area.
 
 The planned size of the block is 50,000 cells, and the ceiling is 100,000
 cells, twice the plan. The ceiling is that wide because synthesis settings

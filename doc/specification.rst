@@ -1377,26 +1377,26 @@ release 4.1's (section 15.2).
 -----------
 
 The chip's short-reach product takes a smaller block, jicin_ec_320, whose
-hybrid echo ends within 320 taps. It is the release 3.0 RTL with five
-engines: 320 taps, 11 macros (one fakeram7_256x32 and five each of
+hybrid echo ends within 320 taps. It is the RTL of the 384-tap block with
+five engines: 320 taps, 11 macros (one fakeram7_256x32 and five each of
 fakeram7_64x28 and fakeregfile_32x46) and seven regional clock gates. The
 top takes ``ENGINES`` from the define ``EC_ENGINES`` of its design file, six
 when the define is absent, so the 384-tap block and the derivative are one
 RTL. The derivative is laid out at grade 1 only and is not a drop-in for the
 384-tap block. It has its own outline and LEF, with the same pin order.
 
-From release 4.1 the derivative's cell is named jicin_ec_320 in every view,
-so that one library can hold both blocks. The top file holds both module
-lines in text, ``module jicin_ec`` and ``module jicin_ec_320``, and the
-define ``EC_CELL_320`` of the derivative's design file selects the second.
-Every instance name below the top is the same in both blocks, so the shared
+The derivative's cell is named jicin_ec_320 in every view, so that one
+library can hold both blocks. The top file holds both module lines in text,
+``module jicin_ec`` and ``module jicin_ec_320``, and the define
+``EC_CELL_320`` of the derivative's design file selects the second. Every
+instance name below the top is the same in both blocks, so the shared
 constraints, crossing entries and scan exclusions apply to both unchanged.
 
-Every cycle at the ports and registers is that of release 3.0. A sample is
-accepted every 33 cycles, because each engine still takes 32 pair slots, and
-a residual leaves 47 cycles after its visible cycle, because the adder tree
-keeps three levels. The registers differ only where they follow the engine
-count.
+Every cycle at the ports and registers is that of the 384-tap block. A
+sample is accepted every 33 cycles, because each engine still takes 32 pair
+slots, and a residual leaves 47 cycles after its visible cycle, because the
+adder tree keeps three levels. The registers differ only where they follow
+the engine count.
 
 .. table:: Registers of the derivative
 
@@ -1416,12 +1416,12 @@ The outline is a 1.5:1 box less its northeast corner (35% of the width and
 the die-area goal of 11,900 um2. On the grid of 8 rows and 8 sites the box
 is 311 by 41 grid steps, 134.352 x 88.560 um (11,898.2 um2, aspect 1.517),
 the notch starts at (87.804, 53.190) and measures 46.548 x 35.370 um (0.346
-of the width and 0.40 of the height, the size of release 4.1's notch), and
-the L covers 10,251.8 um2. The cells, spares and macros start it at 53.82%
-(5,517.6 um2). A box nearer to 1.5:1 or to 53% would exceed the die-area
-goal, and one grid step narrower would start the L above 54%. A notch of
-0.350 of the width would put its west edge 0.67 um east of an M5 strap
-pair, whose via pads beside the pins of that edge the router could not
+of the width and 0.40 of the height), and the L covers 10,251.8 um2. The
+cells, spares and macros of run jicin_ec_320_r42 start it at 53.82%
+(5,517.6 um2, layout check). A box nearer to 1.5:1 or to 53% would exceed the
+die-area goal, and one grid step narrower would start the L above 54%. A
+notch of 0.350 of the width would put its west edge 0.67 um east of an M5
+strap pair, whose via pads beside the pins of that edge the router could not
 clear.
 
 The regions follow section 10.1 with one engine fewer: E0 on the north leg
@@ -1464,16 +1464,22 @@ spare flop) hang on a root buffer below their tap, and the branch's balance
 steps go ahead of that buffer, so that each step drives one pin as on a gated
 branch. A step is taken back out when it leaves the branch further from the
 latest gated branch than it was. The skew over the block must stay within
-30 ps at SS, with insertion within 350 ps.
+30 ps at SS, with insertion within 350 ps. The own clock report of run
+jicin_ec_320_r42 gives 22.9 ps of skew and an insertion of 256.2 to
+279.2 ps at SS, with the ungated branch at 263.2 to 271.8 ps.
 
 Each region has at least two spare clusters and one for each clock that the
 flops named in it use, which gives the hub five (ungated, hub, interface,
 rx_clk and tx_clk). E1 to E4 take their engine's clock and the interface
-branch, E0 its engine's clock, OUT the interface branch and REGS axi_clk.
+branch, E0 its engine's clock, OUT the interface branch and REGS axi_clk
+and the interface branch (19 clusters in run jicin_ec_320_r42, own spare
+check).
 The map is doc/generated/jicin_ec_320_spare_map.csv.
 
-The eight scan chains are those of release 3.0, one family per clock, with
-scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by its inverse.
+The eight scan chains follow the plan of the 384-tap block, one family per
+clock, with scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by
+its inverse. In run jicin_ec_320_r42 the core_clk chains hold 982 or 983
+flops each and chains 5 to 7 hold 151, 309 and 132 flops (layout check).
 
 The grid is that of section 11.1, checked at 3% per rail with the macro
 powers of the eleven macros. Each macro must hold the whole width of one M8
@@ -1484,7 +1490,10 @@ strap by whole row groups (2.16 um) to the nearest place that holds both,
 and the coefficient macro of a stacked engine moves with its history macro.
 In the derivative the history macros of E2 (4.32 um down, with its
 coefficient macro), E3 (2.16 um up, off the south edge) and E4 (2.16 um
-down) are moved. The 384-tap block keeps the macro places of release 2.0.
-Two of its history macros (E2 on VSS, E5 on VDD) hold no whole strap, but
-each ties to one in its grid's 1 um halo with full via arrays, and their
-drop stays among the lowest of the block.
+down) are moved, and all eleven hold an M8 strap of each net (strap check
+of run jicin_ec_320_r42). The 384-tap block keeps the macro places of
+release 2.0. Two of its history macros (E2 on VSS, E5 on VDD) hold no whole
+strap, but each ties to one in its grid's 1 um halo with full via arrays,
+and their drop stays among the lowest of the block (5.5 mV on VSS at E2 and
+5.6 mV on VDD at E5 against a peak of 12.7 mV, sign-off of run r42 at
+grade 1).

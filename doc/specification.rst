@@ -192,10 +192,9 @@ all eight regional clock gates are open through their test enable
 (``scan_en``), and each reset synchronizer output is replaced by its reset pin
 (``test_mode``). Scan chains never mix clocks, so no lockup latch is needed.
 There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
-6 on rx_clk and chain 7 on tx_clk. In release 2.0 they hold 1,193, 1,193,
-1,193, 1,193, 1,194, 151, 248 and 131 flops. In layout c4 of release 3.0 the
-core_clk chains hold 1,077 flops each and chains 5 to 7 are unchanged. Spare
-flops are on no chain.
+6 on rx_clk and chain 7 on tx_clk. In the release 4.2 layout (run r42) they
+hold 1,088 or 1,089 flops each on core_clk, and 151, 309 and 132 flops.
+Spare flops are on no chain.
 
 In release 3.0 the scan stage gates six pins with ``scan_en``. Each of
 ``scan_in[0]`` to ``scan_in[4]`` reaches the first flop of its chain through
@@ -250,9 +249,10 @@ times 19/17, rounded up to the microwatt (1.342, 1.006 and 0.671 mW).
 The constraints of both grades come from one file per mode, whose periods
 and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
 signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
-own locked limits and design file. Release 3.0 is one layout, built with the
-grade-2 constraints and judged by both configurations. Layout c4 of the run
-record "Speed grade 2 closure" passes both (section 5 of that record).
+own locked limits and design file. Each release from 3.0 on has one layout
+of the 384-tap block, built with the grade-2 constraints and judged by both
+configurations; in release 4.2 it is run r42 (run record "Release 4.2:
+layouts of both blocks").
 
 3 Units
 =======
@@ -915,11 +915,11 @@ macros (6,246 um2), which started the L at 53.6%. The start utilization,
 spare cells included, must stay within 53 +- 1%, because a larger area would
 step the box up by one grid group (146.0 x 97.2 um) and move every pin.
 
-Release 3.0 keeps the floorplan of release 2.0: the outline, die and notch,
-the pins and their order, the macro places, the regions, the eight gates and
-the trunk plan of section 10.3 are unchanged, as handed off for release 2.1.
-Its layout (c4) was placed on that floorplan with the netlist synthesized
-for grade 2, which starts the L at 53.33%.
+Releases 3.0 to 4.2 keep the floorplan of release 2.0: the outline, die and
+notch, the pins and their order, the macro places, the regions, the eight
+gates and the trunk plan of section 10.3 are unchanged, as handed off for
+release 2.1. RES_POWER's unit joins REGS in release 4.2. The release 4.2
+netlist, synthesized for grade 2, starts the L at 53.80% (run r42).
 
 ::
 

@@ -104,10 +104,11 @@ module ec_regs #(
   logic [31:0] write_mask;
   logic        write_mapped;
 
-  // Readies come from a register that the reset clears and from port_open,
-  // which drops with the reset pin before the next edge. test_mode holds
-  // port_open at 1, so in shift no port output depends on an input in the
-  // same cycle (the shift budgets leave no room for a path through the
+  // Readies and valids come from registers that the reset clears and from
+  // port_open, which drops with the reset pin before the next edge, so no
+  // channel shows a ready or a response while axi_rst_n is low. test_mode
+  // holds port_open at 1, so in shift no port output depends on an input in
+  // the same cycle (the shift budgets leave no room for a path through the
   // reset bypass).
   logic        port_ready_q;
 
@@ -121,7 +122,7 @@ module ec_regs #(
 
   assign s_axi_awready = port_open && port_ready_q && !aw_held_q && !b_valid_q;
   assign s_axi_wready  = port_open && port_ready_q && !w_held_q && !b_valid_q;
-  assign s_axi_bvalid  = b_valid_q;
+  assign s_axi_bvalid  = port_open && b_valid_q;
   assign s_axi_bresp   = b_resp_q;
 
   assign aw_fire    = s_axi_awvalid && s_axi_awready;
@@ -296,7 +297,7 @@ module ec_regs #(
   logic [31:0] read_value;
 
   assign s_axi_arready = port_open && port_ready_q && !r_valid_q;
-  assign s_axi_rvalid  = r_valid_q;
+  assign s_axi_rvalid  = port_open && r_valid_q;
   assign s_axi_rdata   = r_data_q;
   assign s_axi_rresp   = r_resp_q;
 

@@ -16,6 +16,9 @@ module ec_residual (
   output logic [15:0] res_data,
   output logic        res_valid,
   input  logic        res_ready,
+  // Low from the assertion of core_rst_n until its synchronizer releases
+  input  logic        port_open,
+  output logic        offer,
   output logic        taken,
   output logic [27:0] estimate,
   output logic [15:0] error,
@@ -140,7 +143,10 @@ module ec_residual (
     ready_q <= res_ready;
   end
 
-  assign res_valid     = ready_q ? spare_valid_q : output_valid_q;
+  // The port's valid drops with the reset pin. port_open gates each entry
+  // ahead of the choice, which keeps ready_q one cell from the pin.
+  assign offer         = ready_q ? spare_valid_q : output_valid_q;
+  assign res_valid     = ready_q ? spare_valid_q && port_open : output_valid_q && port_open;
   assign res_data      = ready_q ? spare_data_q : output_data_q;
   assign taken         = ready_q && offered_q;
   assign spare_waiting = spare_valid_q && offered_q && !ready_q;
@@ -153,10 +159,10 @@ module ec_residual (
       output_data_q  <= '0;
       spare_data_q   <= '0;
     end else begin
-      offered_q      <= res_valid;
-      output_valid_q <= res_valid || error_due;
+      offered_q      <= offer;
+      output_valid_q <= offer || error_due;
       spare_valid_q  <= spare_waiting || error_due;
-      output_data_q  <= error_due && !res_valid ? error_next : res_data;
+      output_data_q  <= error_due && !offer ? error_next : res_data;
       if (!spare_waiting) begin
         spare_data_q <= error_due ? error_next : res_data;
       end

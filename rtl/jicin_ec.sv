@@ -83,7 +83,9 @@ module jicin_ec_320 #(
   logic axi_rst_sync_n;
   logic rx_rst_sync_n;
   logic tx_rst_sync_n;
+  logic core_rst_released;
   logic axi_rst_released;
+  logic core_port_open;
   logic axi_port_open;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -92,7 +94,7 @@ module jicin_ec_320 #(
     .rst_pin_n  (core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_sync_n),
-    .released   ()
+    .released   (core_rst_released)
   );
 
   ec_reset_sync u_axi_rst_sync (
@@ -120,10 +122,11 @@ module jicin_ec_320 #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The AXI readies fall as soon as axi_rst_n is asserted, before any
-  // axi_clk edge. In test mode the tester owns the reset, and the ports keep
-  // their register timing.
-  assign axi_port_open = test_mode || axi_rst_released;
+  // The AXI readies and valids and res_valid fall as soon as their domain's
+  // reset pin is asserted, before any clock edge. In test mode the tester
+  // owns the resets, and the ports keep their register timing.
+  assign core_port_open = test_mode || core_rst_released;
+  assign axi_port_open  = test_mode || axi_rst_released;
 
   // ==========================================================================
   // Regional clock gates
@@ -613,6 +616,7 @@ module jicin_ec_320 #(
   logic [27:0] residual_estimate;
   logic [15:0] residual_error;
   logic        residual_result_valid;
+  logic        res_offer;
 
   ec_adder_tree #(
     .ENGINES (ENGINES)
@@ -637,6 +641,8 @@ module jicin_ec_320 #(
     .res_data     (res_data),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
+    .port_open    (core_port_open),
+    .offer        (res_offer),
     .taken        (residual_taken),
     .estimate     (residual_estimate),
     .error        (residual_error),
@@ -688,7 +694,7 @@ module jicin_ec_320 #(
   logic       track_slot;
 
   assign fresh_start = rx_pop && rx_arrival && queued_q == '0;
-  assign presented   = res_valid && (!res_valid_q || residual_taken);
+  assign presented   = res_offer && (!res_valid_q || residual_taken);
   assign track_slot  = track_count_q[0] ^ presented;
 
   always_ff @(posedge core_clk) begin
@@ -704,7 +710,7 @@ module jicin_ec_320 #(
       res_valid_q   <= 1'b0;
       track_count_q <= '0;
     end else begin
-      res_valid_q <= res_valid;
+      res_valid_q <= res_offer;
       for (int i = 0; i < 2; i++) begin
         track_age_q[i]    <= track_age_q[i] + 6'(track_age_q[i] != '1);
         track_judged_q[i] <= track_judged_q[i] && res_ready;

@@ -394,12 +394,12 @@ module ec_sequencer #(
   // repeated at the next period and counted only there. Such stamps are
   // always the oldest in the queue, so a count of them is enough, and a hold
   // of the reference pair makes every queued stamp one of them.
-  // A stamp keeps the low 7 bits of w, and the pop restores the rest from
-  // the current w, which is at most 127 samples further while res_ready
-  // keeps its limit.
+  // A stamp keeps all nine bits of w, the index space of the reference
+  // buffer, so a pop takes its own stamp's index however long the sample
+  // waited.
   localparam logic [STAMP_ADDR-1:0] STAMP_LAST = STAMP_ADDR'(RX_DEPTH - 1);
 
-  logic [13:0]           stamp_queue [RX_DEPTH];
+  logic [15:0]           stamp_queue [RX_DEPTH];
   logic [STAMP_ADDR:0]   stamp_unmeasured_q;
   logic [STAMP_ADDR-1:0] stamp_write_q;
   logic [STAMP_ADDR-1:0] stamp_read_q;
@@ -408,9 +408,8 @@ module ec_sequencer #(
   logic                  stamp_empty;
   logic                  overflow_counted;
   logic                  gap_mark_q;
-  logic [13:0]           stamp_now;
-  logic [13:0]           stamp_taken;
-  logic [6:0]            stamp_age;
+  logic [15:0]           stamp_now;
+  logic [15:0]           stamp_taken;
   logic [8:0]            stamp_index;
   logic                  gap_taken;
   logic                  stamp_measured;
@@ -418,12 +417,11 @@ module ec_sequencer #(
   assign overflow_counted = rx_overflow_event && link_running;
   assign stamp_record     = rx_arrival && link_q != LINK_DOWN;
   assign stamp_empty      = stamp_count_q == '0;
-  assign stamp_now        = {gap_mark_q, write_index[6:0], write_age};
+  assign stamp_now        = {gap_mark_q, write_index, write_age};
   assign stamp_taken      = stamp_empty ? stamp_now : stamp_queue[stamp_read_q];
   assign stamp_measured   = stamp_empty ? write_seen : stamp_unmeasured_q == '0;
-  assign stamp_age        = write_index[6:0] - stamp_taken[12:6];
-  assign stamp_index      = write_index - 9'(stamp_age);
-  assign gap_taken        = stamp_taken[13];
+  assign stamp_index      = stamp_taken[14:6];
+  assign gap_taken        = stamp_taken[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold_q[RX]) begin

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # The sign-off's bench takes twelve runs at most, so the design files list
-# the first twelve. The runs of the FIFO pair, re-centre and AXI reset
-# faults run here and in CI only.
+# the first twelve. The runs of the FIFO pair, re-centre and reset faults
+# run here and in CI only.
 BENCH_SIGNOFF   := workload backlog lag10 span bulk slip fullscale linkdown \
                    overflow resets_data resets_ctrl regs
-BENCH_FAULT_RUNS := phantom recentre_phase stall16 ref_reset_edge rx_reset_short axi_reset
+BENCH_FAULT_RUNS := phantom recentre_phase stall16 ref_reset_edge rx_reset_short axi_reset \
+                    axi_resp_reset res_reset_offer recentre_long
 BENCH_TESTS     := $(BENCH_SIGNOFF) $(BENCH_FAULT_RUNS)
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench

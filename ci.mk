@@ -58,7 +58,7 @@ ci-function:
 	signoff run signoff/jicin_ec.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_SIGNOFF)/ci_function
 
-# The runs of the FIFO pair, re-centre and AXI reset faults, which the
+# The runs of the FIFO pair, re-centre and reset faults, which the
 # sign-off's bench leaves out, at both grades and at five engines
 ci-bench-faults:
 	$(MAKE) --no-print-directory bench-faults

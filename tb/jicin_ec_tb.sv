@@ -45,6 +45,7 @@ module jicin_ec_tb;
 
   localparam logic [31:0] CTRL_LINK_UP    = 32'h0000_0001;
   localparam logic [31:0] CTRL_CLEAR      = 32'h0000_0002;
+  localparam logic [31:0] CTRL_ADAPT      = 32'h0000_0004;
   localparam logic [31:0] CTRL_LOOP       = 32'h0000_0008;
 
   localparam logic [31:0] LINK_ACTIVE     = 32'h0000_0001;
@@ -1081,6 +1082,14 @@ module jicin_ec_tb;
         held_rresp = s_axi_rresp;
       end
     end
+  end
+
+  // A transfer in progress when axi_rst_n asserts is lost, also when the
+  // pin rises again before the next axi_clk edge.
+  always @(negedge axi_rst_n) begin
+    {aw_done, w_done, write_busy, read_busy, b_hold, r_hold} = '0;
+    power_read_pending = 1'b0;
+    status_edge        = -1;
   end
 
   // ==========================================================================
@@ -3297,8 +3306,14 @@ module jicin_ec_tb;
     end
   end
 
+  // Core rise at or before each reference edge, by the count of edges
+  longint tx_rise_at [DEPTH];
+
   always @(posedge tx_clk) begin
-    if (!case_checks && tx_valid === 1'b1) tx_offered++;
+    if (!case_checks && tx_valid === 1'b1) begin
+      tx_rise_at[tx_offered % DEPTH] = core_rises_by(now_ps());
+      tx_offered++;
+    end
   end
 
   function automatic int value_position(input logic [15:0] value);
@@ -3917,6 +3932,581 @@ module jicin_ec_tb;
         end
   endtask
 
+  // --------------------------------------------------------------------------
+  // axi_rst_n with a response waiting for its ready
+  // --------------------------------------------------------------------------
+  // The slave has accepted a read or a write and shows RVALID (BVALID) while
+  // the master holds the ready low. axi_rst_n falls just after an axi_clk
+  // edge, and the master raises the ready at the same instant. The transfer
+  // is lost, so the valid must be 0 from the fall on, at every edge in the
+  // reset and at the edges after it, and the master never takes a response.
+  localparam int RESPONSE_EDGES_AFTER = 6;
+
+  task automatic axi_response_trial(input int trial, input int kind, input int low_cycles, input real width);
+    logic [11:0] address;
+    logic [31:0] pattern;
+    logic        valid;
+    bit          reading;
+    bit          rose;
+    bit          seen;
+    int          edges;
+    int          after;
+    real         low_ns;
+    string       request;
+    string       valid_name;
+    string       pulse;
+    string       found;
+    string       what;
+
+    reading = kind < 3;
+    address = (kind == 0) ? ADDR_STATUS : ((kind == 2) ? ADDR_BULK_DELAY : ADDR_ID);
+    if (reading) begin
+      request    = "read of";
+      valid_name = "RVALID";
+    end else begin
+      request    = "write to";
+      valid_name = "BVALID";
+    end
+    if (low_cycles > 0) pulse = $sformatf("low for %0d cycles", low_cycles);
+    else pulse = $sformatf("low for %0.1f cycles, before the next axi_clk edge", width);
+    low_ns = ((low_cycles > 0) ? real'(low_cycles) : width) * core_period_ns;
+    what   = $sformatf("axi response %0d, %s 0x%03h waiting, axi_rst_n %s", trial, request, address, pulse);
+
+    // request taken, response shown with its ready low
+    @(axi_tick);
+    if (reading) begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+      do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
+      @(axi_tick);
+      s_axi_arvalid = 1'b0;
+      s_axi_araddr  = 12'($urandom);
+    end else begin
+      axi_write_request(address, $urandom);
+    end
+    do @(posedge axi_clk); while ((reading ? s_axi_rvalid : s_axi_bvalid) !== 1'b1);
+    repeat (trial % 3) @(posedge axi_clk);
+
+    // fall just after an edge, ready raised with it
+    @(posedge axi_clk);
+    #(0.1 * core_period_ns);
+    if ((reading ? s_axi_rvalid : s_axi_bvalid) !== 1'b1) begin
+      fail($sformatf("%s: no response waiting when axi_rst_n falls", what));
+      return;
+    end
+    axi_rst_n = 1'b0;
+    if (reading) s_axi_rready = 1'b1;
+    else s_axi_bready = 1'b1;
+    #(0.05 * core_period_ns);
+    found = "";
+    valid = reading ? s_axi_rvalid : s_axi_bvalid;
+    if (valid !== 1'b0) found = $sformatf("%s is %b just after axi_rst_n fell, before any axi_clk edge", valid_name, valid);
+
+    rose = 1'b0;
+    seen = 1'b0;
+    fork
+      begin
+        #(low_ns - 0.05 * core_period_ns);
+        axi_rst_n = 1'b1;
+        rose      = 1'b1;
+      end
+      begin
+        edges = 0;
+        after = 0;
+        while (after < RESPONSE_EDGES_AFTER) begin
+          @(posedge axi_clk);
+          edges++;
+          if (rose) after++;
+          valid = reading ? s_axi_rvalid : s_axi_bvalid;
+          if (!seen && valid !== 1'b0) begin
+            seen = 1'b1;
+            if (found != "") found = {found, ", and "};
+            if (rose) found = {found, $sformatf("%s is %b with its ready high at axi_clk edge %0d after axi_rst_n rose", valid_name, valid, after)};
+            else found = {found, $sformatf("%s is %b with its ready high at axi_clk edge %0d with axi_rst_n low", valid_name, valid, edges)};
+            found = {found, ", so the lost response is taken"};
+          end
+        end
+      end
+    join
+    if (found != "") fail($sformatf("%s: %s", what, found));
+    @(axi_tick);
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+
+    // the port works again from its defaults
+    expect_reg(ADDR_CTRL, 32'h0, {what, ": CTRL after the reset"});
+    pattern = 32'(trial % 16);
+    write_reg(ADDR_MU_SHIFT, pattern);
+    expect_reg(ADDR_MU_SHIFT, pattern, {what, ": MU_SHIFT written after the reset"});
+  endtask
+
+  task automatic run_axi_resp_reset();
+    int  low   [8] = '{2, 0, 30, 0, 9, 0, 3, 17};
+    real width [8] = '{0.0, 0.3, 0.0, 1.0, 0.0, 1.7, 0.0, 0.0};
+    int  trial;
+    port_setup(500.0);
+    port_start(CTRL_BYPASS, 0);
+    trial = 0;
+    foreach (low[l])
+      for (int kind = 0; kind < 4; kind++) begin
+        if (trial > 0) begin
+          wait_status(LINK_ACTIVE, 32'h0, "the link-down that follows an axi reset");
+          link_down_window = 1'b1;
+          link_up(CTRL_BYPASS);
+        end
+        wait_core(40 + (trial * 5) % 23);
+        axi_response_trial(trial, kind, low[l], width[l]);
+        trial++;
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_rst_n with a residual on offer
+  // --------------------------------------------------------------------------
+  // A residual is on offer when core_rst_n falls just after a core_clk edge:
+  // held, with res_ready low and the output stage full, or with res_ready
+  // high throughout. res_ready rises (stays high) with the fall. The
+  // residuals of the output stage are lost, so res_valid must be 0 from the
+  // fall on, at every core_clk edge until the first residual of the link-up
+  // that follows, which takes the sample of the eighth or ninth rx_clk edge
+  // after the release.
+  task automatic res_reset_trial(input int trial, input bit held, input int low_cycles,
+                                 input real fall_offset, input real release_point);
+    int    residual;
+    int    position;
+    int    edges;
+    int    waited;
+    bit    released;
+    bit    seen;
+    bit    offered;
+    real   low_ns;
+    string offer;
+    string pulse;
+    string found;
+    string what;
+
+    if (held) offer = "residual held with res_ready low";
+    else offer = "res_ready high";
+    if (low_cycles > 0) pulse = $sformatf("low for %0d cycles", low_cycles);
+    else pulse = $sformatf("rising %0.2f cycles after the edge", release_point);
+    low_ns = ((low_cycles > 0) ? real'(low_cycles) : release_point - fall_offset) * core_period_ns;
+    what   = $sformatf("core reset %0d, %s, core_rst_n falling %0.2f cycles after an edge and %s",
+                       trial, offer, fall_offset, pulse);
+
+    // a residual on offer, the output stage full when held
+    if (held) begin
+      set_ready(READY_LOW);
+      do @(posedge core_clk); while (!(res_valid === 1'b1 && res_ready !== 1'b1));
+      wait_core(RX_CYCLES + 4 + (trial * 7) % RX_CYCLES);
+    end else begin
+      wait_core((trial * 5) % RX_CYCLES);
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(fall_offset * core_period_ns);
+      offered = res_valid === 1'b1;
+      waited++;
+    end while (!offered && waited < 4 * RX_CYCLES);
+    if (!offered) begin
+      fail($sformatf("%s: no residual on offer", what));
+      return;
+    end
+
+    residual   = got_count;
+    core_rst_n = 1'b0;
+    set_ready(READY_HIGH);
+    res_ready  = 1'b1;
+    #(0.05 * core_period_ns);
+    found = "";
+    if (res_valid !== 1'b0)
+      found = $sformatf("res_valid is %b just after core_rst_n fell, before any core_clk edge", res_valid);
+
+    released = 1'b0;
+    seen     = 1'b0;
+    position = -1;
+    fork
+      begin
+        #(low_ns - 0.05 * core_period_ns);
+        core_rst_n = 1'b1;
+        position   = rx_position;
+        released   = 1'b1;
+      end
+      begin
+        // Edges until the first residual of the new link-up, which belongs
+        // to a sample offered after the release. Any other res_valid is one
+        // of the lost residuals.
+        edges = 0;
+        forever begin
+          @(posedge core_clk);
+          edges++;
+          if (released && res_valid === 1'b1 && position_step(position, value_position(res_data)) > 0) break;
+          if (!seen && res_valid !== 1'b0) begin
+            seen = 1'b1;
+            if (found != "") found = {found, ", and "};
+            if (released) found = {found, $sformatf("res_valid is %b at core_clk edge %0d after core_rst_n fell, after the release", res_valid, edges)};
+            else found = {found, $sformatf("res_valid is %b at core_clk edge %0d after core_rst_n fell, in the reset", res_valid, edges)};
+            found = {found, ", with res_ready high"};
+          end
+          if (edges > 40 * RX_CYCLES) begin
+            if (found != "") found = {found, ", and "};
+            found = {found, $sformatf("no residual within %0d edges of the fall", edges)};
+            break;
+          end
+        end
+      end
+    join
+    if (found != "") fail($sformatf("%s: %s", what, found));
+
+    // the link comes up again, and the stream goes on from its first sample
+    await_residuals(8, {what, ": residuals of the new link-up"});
+    if (position >= 0)
+      void'(check_stream({what, ": residuals of the new link-up"}, residual,
+                         (position + CORE_RESET_FIRST_EDGE) % CODES, (position + CORE_RESET_LAST_EDGE) % CODES));
+  endtask
+
+  task automatic run_res_reset_offer();
+    int  low    [9] = '{2, 0, 30, 0, 5, 0, 3, 16, 9};
+    real point  [9] = '{0.0, 0.45, 0.0, 0.7, 0.0, 0.95, 0.0, 0.0, 0.0};
+    real offset [4] = '{0.1, 0.2, 0.3, 0.15};
+    int  trial;
+    logic [31:0] value;
+    port_setup(500.0);
+    port_start(CTRL_BYPASS, 0);
+    trial = 0;
+    foreach (low[l])
+      for (int held = 1; held >= 0; held--) begin
+        res_reset_trial(trial, held[0], low[l], offset[trial % 4], point[l]);
+        trial++;
+      end
+    read_reg(ADDR_STATUS, value);
+    if ((value & (LINK_ACTIVE | COEF_VALID | RX_OVERFLOW | WINDOW_ERROR)) !== (LINK_ACTIVE | COEF_VALID))
+      fail($sformatf("STATUS 0x%08h after the core resets", value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Re-centre of samples that waited more than 127 reference samples
+  // --------------------------------------------------------------------------
+  // Both streams run at the receive period and are restarted for each
+  // trial, the reference edges half a core_clk cycle after a rise and the
+  // receive edges the lead after them. No converter edge then comes near a
+  // core_clk edge within a trial, and every stamp has the same c_a.
+  //
+  // res_ready is held low for L receive periods after the output stage has
+  // filled, with BULK_DELAY 513 - L. The 20 samples queued in the receive
+  // FIFO have waited about L reference samples when they are popped, so the
+  // window check of each queued period finds w - b(n+1) near 512. Every
+  // queued period after the first must then re-centre on its own stamp, keep
+  // the base that it had before the stall and leave a bypass residual, and
+  // so must the first sample taken after the drop.
+  //
+  // The expected periods follow the specification from what the ports show:
+  // w counts a reference sample from the fourth rise after its tx_clk edge,
+  // a period starts in c0, 46 cycles before the first res_valid cycle of
+  // its residual, its window check takes w in c5, and BASE and FRESH change
+  // at c5 and c1. One offset between the bench's count and w comes from the
+  // BASE reads before the stall, which must also follow the stamp rule.
+  localparam int PROBES_MAX       = 1024;
+  localparam int RESIDUAL_START   = 46;
+  localparam int STAMP_RISES      = 4;
+  localparam int WINDOW_LOW       = 4;
+  localparam int WINDOW_HIGH      = 508;
+  localparam int INDEX_SPACE      = 512;
+  localparam int MODEL_MAX        = 64;
+
+  int          probes         = 0;
+  longint      probe_cycle   [PROBES_MAX];
+  logic [11:0] probe_address [PROBES_MAX];
+  logic [31:0] probe_value   [PROBES_MAX];
+  int          tx_trial_first = 0;
+
+  // The read returns the values of the cycle that its accepting edge ends.
+  task automatic probe_read(input logic [11:0] address);
+    logic [31:0] value;
+    logic [1:0]  response;
+    longint      accepted;
+    axi_read(address, 0, 0, 1'b0, value, response, accepted);
+    if (response !== OKAY) fail($sformatf("read of 0x%03h: response %b", address, response));
+    if (probes < PROBES_MAX) begin
+      probe_cycle[probes]   = 2 * accepted + 1;
+      probe_address[probes] = address;
+      probe_value[probes]   = value;
+      probes++;
+    end
+  endtask
+
+  // Reference samples that w counts in the given cycle, from the trial's
+  // first edge on
+  function automatic int counted_by(input longint cycle);
+    int count;
+    count = 0;
+    for (int j = tx_trial_first; j < tx_offered; j++)
+      if (tx_rise_at[j % DEPTH] + STAMP_RISES <= cycle) count++;
+    return count;
+  endfunction
+
+  // c_a of a receive sample visible in the given cycle
+  function automatic int stamp_cycles(input longint visible);
+    longint last;
+    last = -1;
+    for (int j = tx_trial_first; j < tx_offered; j++)
+      if (tx_rise_at[j % DEPTH] + STAMP_RISES <= visible) last = tx_rise_at[j % DEPTH] + STAMP_RISES;
+    if (last < 0 || visible - last > 33) return 33;
+    return int'(visible - last);
+  endfunction
+
+  function automatic int index_of(input int value);
+    int index;
+    index = value % INDEX_SPACE;
+    return (index < 0) ? index + INDEX_SPACE : index;
+  endfunction
+
+  task automatic recentre_long_trial(input int trial, input int periods, input int link_periods);
+    int          bulk;
+    int          first;
+    int          first_position;
+    int          held;
+    int          held_position;
+    int          queued;
+    int          queued_position;
+    int          gap_residual;
+    int          gap_position;
+    int          modelled;
+    int          offset;
+    int          edge_offset;
+    int          calibrated;
+    int          position;
+    int          link_cycles;
+    int          expected_recentres;
+    int          errors_base;
+    int          errors_fresh;
+    int          errors_residual;
+    int          checked_base;
+    int          checked_fresh;
+    int          stall_probes;
+    int          r;
+    longint      start_ps;
+    longint      offered;
+    longint      filled;
+    longint      release_edge;
+    longint      cycle;
+    longint      recentres_cycle;
+    logic [31:0] value;
+    logic [31:0] recentres_before;
+    logic [31:0] recentres_after;
+    bit          probing;
+    bit          previous_fails;
+    int          model_position  [MODEL_MAX];
+    longint      model_start     [MODEL_MAX];
+    int          model_base      [MODEL_MAX];
+    bit          model_recentre  [MODEL_MAX];
+    int          model_distance  [MODEL_MAX];
+    int          model_age       [MODEL_MAX];
+    string       period;
+    string       what;
+
+    bulk = 513 - periods;
+    what = $sformatf("re-centre %0d, res_ready low for %0d receive periods, BULK_DELAY %0d", trial, periods, bulk);
+
+    // link-up on restarted streams, coefficients cleared, ADAPT set
+    port_link_down();
+    write_reg(ADDR_BULK_DELAY, bulk);
+    start_ps = core_edge_ps(core_cycle + 16 * RX_CYCLES, 1'b0) + longint'(0.5 * core_period_ns * 1000.0);
+    tx_source.start(start_ps, 0, DEPTH);
+    rx_source.start(start_ps + tx_lead, 0, DEPTH);
+    link_up(CTRL_CLEAR | CTRL_ADAPT);
+    tx_trial_first = tx_offered;
+    first = got_count;
+    await_residuals(bulk + link_periods, {what, ": periods before the stall"});
+
+    // Until the reference samples are fresh the residuals are bypass
+    // values, which give the sample of every residual.
+    first_position = value_position(got_value[first]);
+    for (int i = 0; i < 64; i++)
+      if (first_position < 0 || value_position(got_value[first + i]) != first_position + i) begin
+        fail($sformatf("%s: residual %0d after the link-up is no bypass value of sample %0d",
+                       what, i, first_position + i));
+        return;
+      end
+
+    read_reg(ADDR_RECENTRES, recentres_before);
+    probes = 0;
+    for (int i = 0; i < 8; i++) begin
+      probe_read(ADDR_BASE);
+      wait_core(5 + 7 * i);
+    end
+
+    // stall, counted from the edge at which the output stage has filled
+    set_ready(READY_LOW);
+    do @(posedge core_clk); while (!(res_valid === 1'b1 && res_ready !== 1'b1));
+    offered       = core_cycle;
+    held          = got_count;
+    held_position = first_position + (held - first);
+    filled        = offered + rx_rise_of[held_position + 1] - rx_rise_of[held_position];
+    release_edge  = filled + RX_CYCLES * periods - 2 - 3 * (trial % 2);
+    while (core_cycle < release_edge - 1) @(negedge core_clk);
+    #(0.25 * core_period_ns);
+    set_ready(READY_HIGH);
+
+    // reads of BASE and STATUS while the queue drains
+    stall_probes    = probes;
+    queued          = held + 2;
+    queued_position = held_position + 2;
+    gap_residual    = queued + RX_FIFO_DEPTH;
+    probing         = 1'b1;
+    fork
+      begin
+        wait (got_count >= gap_residual + 6);
+        probing = 1'b0;
+      end
+      for (int k = 0; probing; k++) begin
+        probe_read((k % 2 == 0) ? ADDR_BASE : ADDR_STATUS);
+        repeat (k % 3) @(axi_tick);
+      end
+    join
+    wait_core(2 * RX_CYCLES);
+    probe_read(ADDR_RECENTRES);
+    recentres_cycle = probe_cycle[probes - 1];
+    recentres_after = probe_value[probes - 1];
+    wait_core(RESIDUAL_START + 14);
+    read_reg(ADDR_STATUS, value);
+    if ((value & (RX_OVERFLOW | WINDOW_ERROR)) !== (RX_OVERFLOW | WINDOW_ERROR))
+      fail($sformatf("%s: STATUS 0x%08h after the stall, RX_OVERFLOW and WINDOW_ERROR must be set", what, value));
+    write_reg(ADDR_STATUS, RX_OVERFLOW | WINDOW_ERROR);
+
+    // offset of w from the BASE reads before the stall, each of which must
+    // show b = w_a - BULK_DELAY for its period
+    calibrated = 0;
+    offset     = 0;
+    for (int p = 0; p < stall_probes; p++) begin
+      cycle = probe_cycle[p];
+      r = -1;
+      for (int i = first; i + 1 < held; i++)
+        if (got_cycle[i] - RESIDUAL_START + 5 + 1 <= cycle && cycle <= got_cycle[i + 1] - RESIDUAL_START + 5 - 2) r = i;
+      if (r < 0 || counted_by(cycle - 1) != counted_by(cycle + 1)) continue;
+      if (calibrated == 0) offset = int'(probe_value[p][24:16]) - counted_by(cycle);
+      if (index_of(counted_by(cycle) + offset) != int'(probe_value[p][24:16]) ||
+          index_of(counted_by(rx_rise_of[first_position + r - first] + VISIBLE_RISES) + offset - bulk) != int'(probe_value[p][8:0])) begin
+        fail($sformatf("%s: BASE 0x%08h before the stall, in the period of sample %0d, is not b = w_a - BULK_DELAY with w counted by the bench",
+                       what, probe_value[p], first_position + r - first));
+        return;
+      end
+      calibrated++;
+    end
+    if (calibrated == 0) begin
+      fail($sformatf("%s: no BASE read before the stall fell clear of the period and w edges", what));
+      return;
+    end
+
+    // the gap: a pop frees its entry for the sample of the third rx_clk edge
+    // after the edge that ends the pop cycle, which begins c0
+    if (got_count <= gap_residual + 1) begin
+      fail($sformatf("%s: %0d residuals after the stall", what, got_count - held));
+      return;
+    end
+    cycle        = got_cycle[queued] - RESIDUAL_START;
+    gap_position = queued_position;
+    while (rx_rise_of[gap_position] < cycle && gap_position < rx_position) gap_position++;
+    gap_position += 2;
+
+    // periods from the last one before the stall on
+    modelled = got_count - queued + 1;
+    if (modelled > MODEL_MAX) modelled = MODEL_MAX;
+    link_cycles    = stamp_cycles(rx_rise_of[first_position] + VISIBLE_RISES);
+    previous_fails = 1'b0;
+    for (int m = 0; m < modelled; m++) begin
+      r = queued - 1 + m;
+      position = (r < gap_residual) ? held_position + (r - held) : gap_position + (r - gap_residual);
+      model_position[m] = position;
+      // the last period before the stall started in its visible cycle
+      model_start[m] = (m == 0) ? rx_rise_of[position] + VISIBLE_RISES + 1 : got_cycle[r] - RESIDUAL_START;
+      model_recentre[m] = m > 0 && (previous_fails || r == gap_residual);
+      model_age[m] = counted_by(model_start[m] - 1) - counted_by(rx_rise_of[position] + VISIBLE_RISES);
+      if (m == 0 || model_recentre[m])
+        model_base[m] = index_of(counted_by(rx_rise_of[position] + VISIBLE_RISES) + offset - bulk -
+                                 ((stamp_cycles(rx_rise_of[position] + VISIBLE_RISES) < link_cycles) ? 1 : 0));
+      else
+        model_base[m] = index_of(model_base[m - 1] + 1);
+      model_distance[m] = index_of(counted_by(model_start[m] + 5) + offset - (model_base[m] + 1));
+      previous_fails = model_distance[m] < WINDOW_LOW || model_distance[m] > WINDOW_HIGH;
+    end
+    if (model_recentre[2] !== 1'b1 || model_recentre[1] !== 1'b0) begin
+      fail($sformatf("%s: w - b(n+1) is %0d at the window check of the first queued sample %0d, the stall is placed for one that fails",
+                     what, model_distance[1], queued_position));
+      return;
+    end
+    expected_recentres = 0;
+    for (int m = 1; m < modelled; m++) begin
+      if (!model_recentre[m]) continue;
+      if (model_start[m] >= recentres_cycle - 1 && model_start[m] <= recentres_cycle + 1)
+        fail($sformatf("%s: the RECENTRES read falls on the start of a re-centre", what));
+      if (model_start[m] <= recentres_cycle) expected_recentres++;
+    end
+    $display("%0.3f ns  %s: sample %0d queued first, w - b(n+1) %0d, stamp age %0d at the first re-centre, %0d re-centres, sample %0d first after the drop",
+             $realtime, what, queued_position, model_distance[1], model_age[2], expected_recentres, gap_position);
+
+    // residuals: a bypass value in every re-centre
+    errors_residual = 0;
+    for (int m = 1; m < modelled; m++) begin
+      r = queued - 1 + m;
+      if (!model_recentre[m] || value_position(got_value[r]) == model_position[m]) continue;
+      if (errors_residual == 0)
+        fail($sformatf("%s: residual of sample %0d (queued period %0d): expected the bypass %0d of a re-centre, seen %0d",
+                       what, model_position[m], m, $signed({code_at(model_position[m]), 2'b00}), $signed(got_value[r])));
+      errors_residual++;
+    end
+
+    // BASE and FRESH of the period that each read falls in
+    errors_base   = 0;
+    errors_fresh  = 0;
+    checked_base  = 0;
+    checked_fresh = 0;
+    for (int p = stall_probes; p < probes - 1; p++) begin
+      cycle = probe_cycle[p];
+      edge_offset = (probe_address[p] == ADDR_BASE) ? 5 : 1;
+      r = -1;
+      for (int m = 1; m + 1 < modelled; m++)
+        if (model_start[m] + edge_offset + 1 <= cycle && cycle <= model_start[m + 1] + edge_offset - 2) r = m;
+      if (r < 0) continue;
+      if (model_recentre[r]) period = "a re-centre on its own stamp";
+      else period = "a step from the period before";
+      if (probe_address[p] == ADDR_BASE) begin
+        checked_base++;
+        if (int'(probe_value[p][8:0]) != model_base[r]) begin
+          if (errors_base == 0)
+            fail($sformatf("%s: BASE 0x%08h in the period of sample %0d, expected b = %0d for %s",
+                           what, probe_value[p], model_position[r], model_base[r], period));
+          errors_base++;
+        end
+      end else begin
+        checked_fresh++;
+        if (probe_value[p][3] !== !model_recentre[r]) begin
+          if (errors_fresh == 0)
+            fail($sformatf("%s: FRESH is %b in the period of sample %0d, expected %b for %s", what,
+                           probe_value[p][3], model_position[r], !model_recentre[r], period));
+          errors_fresh++;
+        end
+      end
+    end
+    if (checked_base < RX_FIFO_DEPTH || checked_fresh < RX_FIFO_DEPTH)
+      fail($sformatf("%s: %0d BASE and %0d STATUS reads fell clear of the period edges, at least %0d each needed",
+                     what, checked_base, checked_fresh, RX_FIFO_DEPTH));
+    if (recentres_after - recentres_before != expected_recentres)
+      fail($sformatf("%s: RECENTRES counts %0d re-centres after the stall, expected %0d",
+                     what, recentres_after - recentres_before, expected_recentres));
+    if (errors_residual + errors_base + errors_fresh > 0)
+      $display("%0.3f ns  %s: %0d residuals, %0d of %0d BASE and %0d of %0d FRESH reads differ", $realtime, what,
+               errors_residual, errors_base, checked_base, errors_fresh, checked_fresh);
+  endtask
+
+  task automatic run_recentre_long();
+    int stall [5] = '{128, 132, 100, 136, 140};
+    port_setup(1500.0);
+    port_start(CTRL_BYPASS, 0);
+    write_reg(ADDR_SPAN, 32'd1);
+    foreach (stall[i]) recentre_long_trial(i, stall[i], 90 + 10 * i);
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -4005,6 +4595,9 @@ module jicin_ec_tb;
       "ref_reset_edge": run_ref_reset_edge();
       "rx_reset_short": run_rx_reset_short();
       "axi_reset":      run_axi_reset();
+      "axi_resp_reset": run_axi_resp_reset();
+      "res_reset_offer": run_res_reset_offer();
+      "recentre_long":  run_recentre_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

@@ -12,14 +12,16 @@ BLOCK_GRADES     := 1
 # ----------------------------------------------------------------------------
 # The box on the macro grid (8 sites by 8 rows) nearest to 53 % of the L
 # within the die-area goal of 11,900 um2: 311 by 41 grid steps (aspect
-# 1.517). The notch keeps release 4.1's size (0.346 of the width, 0.40 of
-# the height): at 0.350 its west edge would lie 0.67 um east of an M5 strap
-# pair, whose via pads stood beside the tx_clk pin and left two router
-# violations. The layout record of the derivative derives the sizes.
+# 1.517). The notch keeps release 4.1's width (0.346 of the die): at 0.350
+# its west edge would lie 0.67 um east of an M5 strap pair, whose via pads
+# stood beside the tx_clk pin and left two router violations. Its south
+# edge lies three rows above release 4.2's (0.390 of the height), which
+# gives the L 37.7 um2 for the full stamps of release 4.3. The layout
+# records of the derivative derive the sizes.
 DIE_WIDTH        := 134.352
 DIE_HEIGHT       := 88.560
 NOTCH_X          := 87.804
-NOTCH_Y          := 53.190
+NOTCH_Y          := 54.000
 MACRO_COUNT      := 11
 
 # Every macro holds the whole width of an M8 strap of each net. At step 1

@@ -80,14 +80,12 @@ receive samples, one per receive sample popped, each exactly once. With
 sample became visible at the core side of the receive FIFO. ``res_valid`` is
 0 while the link is down.
 
-A core reset clears the output stage at the first rising edge of
-``core_clk`` after ``core_rst_n`` falls. ``res_valid`` is 0 from the cycle
-that this edge begins until residuals of a new link-up leave, and the
-residuals held in the output stage are lost. A residual offered in the cycle
-in which ``core_rst_n`` falls is not transferred, even with ``res_ready``
-high. At power-up the clock gate in front of the output stage opens only
-after that first edge, so ``res_valid`` is 0 from the cycle that begins at
-the second rising edge.
+``res_valid`` falls when ``core_rst_n`` is asserted, before the next
+``core_clk`` edge, and stays 0 until residuals of a new link-up leave. The
+residuals held in the output stage are lost, so a residual offered in the
+cycle in which ``core_rst_n`` falls is not transferred, even with
+``res_ready`` high. At power-up ``res_valid`` is 0 while ``core_rst_n`` is
+low.
 
 4 Register access
 =================
@@ -103,9 +101,11 @@ writes. Address bits [1:0] are ignored. Byte strobes apply to every writable
 register. A write merges its strobed bytes into the held value, and the
 clamp of SPAN or BULK_DELAY applies to the merged field.
 
-Every ready falls when axi_rst_n is asserted, before the next ``axi_clk``
-edge, so no channel accepts a transfer while axi_rst_n is low, and a
-transfer in progress when it asserts is lost. After axi_rst_n rises, no
+Every ready and both response valids (``s_axi_bvalid`` and
+``s_axi_rvalid``) fall when axi_rst_n is asserted, before the next
+``axi_clk`` edge, so no channel accepts a transfer or offers a response while
+axi_rst_n is low. A transfer in progress when it asserts is lost, and a
+response not yet taken is never given. After axi_rst_n rises, no
 ready is 1 at the first three ``axi_clk`` edges. A request that the master
 holds across the reset, as AXI requires, is accepted at the fourth edge
 after the release at the earliest, and answered. A release inside the
@@ -381,4 +381,7 @@ gives what changed at the registers and at the ports.
    4.2      0x05          none; readies low in axi_rst_n (section 4), receive FIFO    new layouts of both blocks
                           of 20 (section 2), re-centres and resets as in the
                           specification, sections 2.2, 2.3 and 6.4
+   4.3      0x05          none; response valids low in axi_rst_n (section 4),         new layouts of both blocks
+                          res_valid low in core_rst_n (section 3), re-centres as
+                          in the specification, section 6.3
    =======  ============  ==========================================================  =====================================

@@ -78,7 +78,8 @@ port accepts a transfer while the logic behind it is in reset.
    Reset         Outcome
    ============  ========================================================================================
    core_rst_n    Clears the sequencer, the data path state, the sticky status bits and the counters, and
-                 marks the coefficients invalid. Residuals in flight are lost and ``res_valid`` is low.
+                 marks the coefficients invalid. Residuals in flight are lost, and ``res_valid`` is low from
+                 the assertion.
                  Both FIFO pairs are held (section 2.3). With the converter clocks running, the first
                  sample that each write side keeps is the one offered at the eighth or ninth edge of its
                  clock after the release, by the phase of the release against that clock. A converter
@@ -88,7 +89,8 @@ port accepts a transfer while the logic behind it is in reset.
                  re-centre).
    axi_rst_n     Returns every register to its default, which takes the link down (section 8.3). The AXI
                  channels accept nothing while the reset is asserted and at the first three ``axi_clk``
-                 edges after its release (the interface document, section 4).
+                 edges after its release, and a pending response is withdrawn at the assertion (the
+                 interface document, section 4).
    rx_rst_n      Holds the receive FIFO pair on both sides. Queued and arriving receive samples are lost.
                  The write side takes samples again from the tenth ``rx_clk`` edge after the release, and
                  the period of the first of them is a re-centre (section 6.4).
@@ -697,10 +699,9 @@ then by the edge that begins the visible cycle. Any other stamp measures
 nothing, because its ``w_a`` and ``c_a`` date from before the hold. A hold
 of the reference pair marks the stamps of queued receive samples as not
 measured. The stamp queue has an entry for each of the 20 entries of the
-receive FIFO and keeps the low seven bits of ``w_a``, which the pop
-completes from the current ``w``. This is exact while the pop comes at most
-127 reference samples after the sample's arrival, which the limit on
-``res_ready`` keeps.
+receive FIFO and keeps all nine bits of ``w_a``, the index space of the
+reference buffer, so a period takes the index of its own stamp however long
+its sample waited in the FIFO.
 
 6.4 Re-centre
 -------------
@@ -1300,6 +1301,10 @@ Release 2.1 is the first such change (section 14).
                    re-centres on measured stamps, 20-deep receive FIFO,
                    AXI readies low from the assertion of axi_rst_n; new
                    layouts, the derivative's box three grid steps wider
+   4.3      0x05   both blocks: AXI response valids and res_valid low
+                   from the assertion of their reset pin, stamps keep all
+                   nine bits of w; new layouts, the derivative's notch
+                   three rows shorter
    =======  =====  ==========================================================
 
 Release 1.1 was made as a functional ECO on the routed release 1.0 layout.
@@ -1369,6 +1374,16 @@ out again: the 384-tap block on the outline, pins and macro places of
 release 3.0 (a drop-in), the derivative on a box three grid steps wider than
 release 4.1's (section 15.2).
 
+Release 4.3 changes both blocks. ``s_axi_bvalid``, ``s_axi_rvalid`` and
+``res_valid`` fall with their domain's reset pin, as the readies do (section
+2.2), and a receive stamp keeps all nine bits of ``w_a``, so a re-centre
+takes its own stamp's index however long its sample waited (section 6.3).
+The registers, their fields and every cycle figure of release 4.2 stay, so
+ID[7:0] stays 0x05. Both blocks are laid out again: the 384-tap block on
+the outline, pins and macro places of release 3.0 (a drop-in), the
+derivative on release 4.2's box with the notch's south edge three rows
+higher (section 15.2).
+
 
 15 The 320-tap derivative
 =========================
@@ -1411,18 +1426,18 @@ the engine count.
 --------------------------
 
 The outline is a 1.5:1 box less its northeast corner (35% of the width and
-40% of the height), sized from the derivative's synthesis at grade 1
+39% of the height), sized from the derivative's synthesis at grade 1
 (section 12) for a start of 53 +- 1% of the L with its spare cells, within
 the die-area goal of 11,900 um2. On the grid of 8 rows and 8 sites the box
 is 311 by 41 grid steps, 134.352 x 88.560 um (11,898.2 um2, aspect 1.517),
-the notch starts at (87.804, 53.190) and measures 46.548 x 35.370 um (0.346
-of the width and 0.40 of the height), and the L covers 10,251.8 um2. The
-cells, spares and macros of run jicin_ec_320_r42 start it at 53.82%
-(5,517.6 um2, layout check). A box nearer to 1.5:1 or to 53% would exceed the
-die-area goal, and one grid step narrower would start the L above 54%. A
-notch of 0.350 of the width would put its west edge 0.67 um east of an M5
-strap pair, whose via pads beside the pins of that edge the router could not
-clear.
+the notch starts at (87.804, 54.000) and measures 46.548 x 34.560 um (0.346
+of the width and 0.390 of the height), and the L covers 10,289.5 um2. The
+cells, spares and macros of run jicin_ec_320_r43 start it at 53.85%
+(5,540.9 um2, layout check). A box nearer to 1.5:1 or to 53% would exceed the
+die-area goal, and with the notch three rows taller, as in release 4.2, the
+L would start at 54.05%. A notch of 0.350 of the width would put its west
+edge 0.67 um east of an M5 strap pair, whose via pads beside the pins of that
+edge the router could not clear.
 
 The regions follow section 10.1 with one engine fewer: E0 on the north leg
 next to the hub, E1 at the north-west, E2 down the west side, E3 along the

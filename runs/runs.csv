@@ -95,3 +95,15 @@ jicin_ec_320_r42,f688c13,place,-203.13,-8408.80,21.28,,,,53.82
 jicin_ec_320_r42,f688c13,clock,28.71,0.00,10.06,,,,53.82
 jicin_ec_320_r42,f688c13,route,30.87,0.00,10.03,1,0,,53.82
 jicin_ec_320_r42,f688c13,eco,36.21,0.00,11.37,,0,,53.82
+r43_and,,floorplan,,,,,,,54.55
+jicin_ec_320_r43_and,,floorplan,,,,,,,54.07
+jicin_ec_320_r43_notch,1b3cf4e,floorplan,,,,,,,54.05
+jicin_ec_320_r43_regions,,eco,27.35,0.00,11.90,,0,,53.85
+r43,1b3cf4e,place,-152.33,-5366.91,21.85,,,,53.87
+r43,1b3cf4e,clock,14.00,0.00,10.28,,,,53.87
+r43,1b3cf4e,route,23.05,0.00,10.05,7,0,,53.87
+r43,1b3cf4e,eco,33.47,0.00,11.20,,0,,53.87
+jicin_ec_320_r43,e074809,place,-185.82,-12500.52,22.13,,,,53.85
+jicin_ec_320_r43,e074809,clock,42.63,0.00,10.01,,,,53.85
+jicin_ec_320_r43,e074809,route,29.46,0.00,10.02,11,0,,53.85
+jicin_ec_320_r43,e074809,eco,35.02,0.00,10.80,,0,,53.85

@@ -86,9 +86,9 @@ plan as it then stood.
    SR-3   high      A re-centre whose pop lags the sample's arrival uses a  Each receive sample carries a stamp of the reference    test=recentre_phase (PHASE after an
                     later write index, so retained coefficients are one     time at its arrival, and the re-centre sets base and    overflow re-centre, link-up phases swept),
                     sample off. Release 4.1 left the case open where the    phase from it, relative to the link-up stamp. A stamp   test=overflow (reconvergence without
-                    link-up stamp measured no reference sample (a first     counts only when a reference sample has been written    relearning)
-                    receive sample visible before the first reference       since the reference pair's last hold. A re-centre on
-                    sample after the flush): c0 then measures nothing, and  any other stamp is repeated at the next period, and c0
+                    link-up stamp measured no reference sample (a first     counts only when a reference sample has been written    relearning), test=recentre_long (queued
+                    receive sample visible before the first reference       since the reference pair's last hold. A re-centre on    samples that waited 128 to 140 reference
+                    sample after the flush): c0 then measures nothing, and  any other stamp is repeated at the next period, and c0  samples, at both grades and five engines)
                     every later re-centre, after an overflow or a receive   comes from the first stamp that measured the stream.
                     or reference release, moves the point by (33 - x)/34
                     of a sample against the coefficients.

@@ -194,8 +194,8 @@ all eight regional clock gates are open through their test enable
 (``scan_en``), and each reset synchronizer output is replaced by its reset pin
 (``test_mode``). Scan chains never mix clocks, so no lockup latch is needed.
 There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
-6 on rx_clk and chain 7 on tx_clk. In the release 4.2 layout (run r42) they
-hold 1,088 or 1,089 flops each on core_clk, and 151, 309 and 132 flops.
+6 on rx_clk and chain 7 on tx_clk. In the release 4.3 layout (run r43) they
+hold 1,096 or 1,097 flops each on core_clk, and 151, 309 and 132 flops.
 Spare flops are on no chain.
 
 In release 3.0 the scan stage gates six pins with ``scan_en``. Each of
@@ -253,7 +253,7 @@ and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
 signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
 own locked limits and design file. Each release from 3.0 on has one layout
 of the 384-tap block, built with the grade-2 constraints and judged by both
-configurations; in release 4.2 it is run r42 (run record "Release 4.2:
+configurations; in release 4.3 it is run r43 (run record "Release 4.3:
 layouts of both blocks").
 
 3 Units
@@ -916,11 +916,12 @@ macros (6,246 um2), which started the L at 53.6%. The start utilization,
 spare cells included, must stay within 53 +- 1%, because a larger area would
 step the box up by one grid group (146.0 x 97.2 um) and move every pin.
 
-Releases 3.0 to 4.2 keep the floorplan of release 2.0: the outline, die and
+Releases 3.0 to 4.3 keep the floorplan of release 2.0: the outline, die and
 notch, the pins and their order, the macro places, the regions, the eight
 gates and the trunk plan of section 10.3 are unchanged, as handed off for
-release 2.1. RES_POWER's unit joins REGS in release 4.2. The release 4.2
-netlist, synthesized for grade 2, starts the L at 53.80% (run r42).
+release 2.1, except that RES_POWER's unit stands in REGS from release 4.2
+on. The release 4.3 netlist, synthesized for grade 2, starts the L at
+53.87% (run r43, layout check).
 
 ::
 

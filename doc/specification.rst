@@ -996,22 +996,23 @@ cells.
 
 The tables of this section are read from the final database and its clock
 reports by ``make docs-generated`` and are not edited by hand. Positions are
-in um from the die's south-west corner. They are those of the release 4.2
-layout (run r42), and each table names the layout and the first digits of
+in um from the die's south-west corner. They are those of the release 4.3
+layout (run r43), and each table names the layout and the first digits of
 its final DEF's sha256.
 
 The trunk follows the plan of section 10.3: the root at the core_clk port,
 one buffer in the neck, and a tap buffer beside each of the eight gates and
 one for the ungated registers. One delay buffer stands behind the taps of
-E0 to E4 and of the ungated branch, none behind those of iface, hub and E5,
-and a chain of nine delay buffers brings ``axi_clk`` to its registers. Each
-engine branch drives 526 to 529 sinks. The eight gates are on the trunk, none copied, and the SRAM
+iface and hub, two behind those of E1 to E5, three behind that of the
+ungated branch and none behind that of E0, and a chain of ten delay buffers
+brings ``axi_clk`` to its registers. Each engine branch drives 526 to 529
+sinks. The eight gates are on the trunk, none copied, and the SRAM
 clock pins are counted in every branch.
 
-At SS the core_clk insertion delay is 247.2 to 280.7 ps and the skew
-33.5 ps over the block. The largest skew within a region is 7.1 ps, at the
-ungated branch, and 6.7 ps within a gated region (E1). The tree is the same
-at both grades, because one layout serves both.
+At SS the core_clk insertion delay is 270.1 to 290.6 ps and the skew
+20.5 ps over the block. The largest skew within a region is 10.2 ps, in E0,
+and 7.7 ps at the ungated branch. The tree is the same at both grades,
+because one layout serves both.
 
 .. include:: generated/trunk.rst
 
@@ -1027,11 +1028,11 @@ own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
 pins must fit inside the figure. The latency that the block presents to the
 chip's balancing is the mean latency of each clock at its registers. The
 slack follows the period, so the figures are given at each grade. The first
-pair of tables is that of run r42 at grade 1, the second at grade 2.
+pair of tables is that of run r43 at grade 1, the second at grade 2.
 Hold sets the allowed skew at both grades, because the setup slack of the
-crossing paths is at least 322.0 ps at grade 2. The axi_clk pin may arrive
-up to 37.2 ps after or 36.5 ps before the core_clk pin, and the latency
-that the block presents at SS is 239.4 ps on core_clk and 241.0 ps on
+crossing paths is at least 323.3 ps at grade 2. The axi_clk pin may arrive
+up to 44.9 ps after or 26.4 ps before the core_clk pin, and the latency
+that the block presents at SS is 257.9 ps on core_clk and 263.1 ps on
 axi_clk.
 
 .. include:: generated/pair.rst

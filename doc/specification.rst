@@ -1210,14 +1210,14 @@ named ``spare_<region>_<cluster>_<role>`` and the tie net
 13.2 Count and placement
 ------------------------
 
-The block holds 24 clusters (288 cells, 36.0 um2, 0.7% of the 39,600 cells
-placed in run r42). Each of the nine placement regions gets at least two,
+The block holds 24 clusters (288 cells, 36.0 um2, 0.7% of the 39,573 cells
+placed in run r43). Each of the nine placement regions gets at least two,
 and one for each clock that its flops must serve; the rest follow the regions' cell
 area, by the largest remainder. The clusters of a region sit on a square
 lattice over its boxes, at the points where a whole cluster fits in one row
 clear of the macros (2 um), the taps, the gates and the trunk's root rows at
 the ``core_clk`` pin, and the points are spread evenly over the lattice.
-The clusters of run r42 are listed below (own spare check).
+The clusters of run r43 are listed below (own spare check).
 
 .. table:: Spare clusters by region
 
@@ -1258,7 +1258,7 @@ chain. It also places every design flop in the region that holds its centre
 and traces its clock in the DEF. A region fails when a clock serves eight or
 more of its flops and none of its spare flops is on that clock. Fewer flops
 of a clock are the enable flop beside each engine gate, a reset synchronizer
-or a few flops at a region's edge. Run r42 has 99 flops on the interface
+or a few flops at a region's edge. Run r43 has 98 flops on the interface
 branch in the hub and no spare flop on that branch there, which the check
 reports as waived for this block. The regions and the clock labels of the
 gates follow the design file, so the same check serves the five-engine

@@ -26,10 +26,11 @@ converter interfaces stay short. The residual port faces west, towards the
 equalizer, and the AXI, clock, reset and scan ports face south. The pin order
 is fixed in the committed pin file (flow/pin_order.cfg), which the floorplan
 reads, and must not be changed without a new layout of the block. The pin
-order as built is listed below, read from the final layout of release 4.2
-(run r42) by ``make doc-pins``. The drop-in comparison of the hand-off of
-run r42 finds the abstract equal in size and pins, shape for shape, to that
-of release 2.1, so the block replaces every earlier release in place.
+order as built is listed below, read from the final layout of release 4.3
+(run r43) by ``make doc-pins``. Run r43 keeps the outline, the pins and
+their places of release 4.2, so the block replaces every earlier release in
+place. The drop-in comparison of the abstract, shape for shape, against
+that of release 2.1 was last run on the hand-off of release 4.2 (run r42).
 
 .. include:: generated/pins.rst
 

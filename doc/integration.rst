@@ -414,30 +414,30 @@ which scan reaches. Every spare cell of run r42 is unused (spare map).
 13.1 Block
 ----------
 
-The chip's short-reach product places jicin_ec_320, the release 4.2 RTL
+The chip's short-reach product places jicin_ec_320, the release 4.3 RTL
 with five engines (specification, section 15). It is offered at speed
 grade 1 only, with core_clk at 941.18 ps, and it is not a drop-in for the
 384-tap block: the outline is smaller, while the pins keep their names,
 edges and order. Its views are written by ``make handoff BLOCK=jicin_ec_320``
 (section 13.8).
 
-The figures are those of the release 4.2 layout of the derivative, run
-jicin_ec_320_r42 (final DEF sha256 fc2a2dec...), from its sign-off, the own
-checks and hand-off of its release run, and the pin, trunk and clock pair
-tables that ``make docs-generated BLOCK=jicin_ec_320`` writes from it. The
-figures of the 384-tap block beside them are those of run r42 at grade 1.
+The figures are those of the release 4.3 layout of the derivative, run
+jicin_ec_320_r43 (final DEF sha256 a379f010...), from its sign-off and own
+checks in the release run, and the pin, trunk and clock pair tables that
+``make docs-generated BLOCK=jicin_ec_320`` writes from it. The figures of
+the 384-tap block beside them are those of run r43 at grade 1.
 The cell inside the derivative's views is named jicin_ec_320
 (section 13.8).
 
 13.2 Outline and notch
 ----------------------
 
-The outline is the L of section 2, a 1.5:1 box less its northeast corner,
-with the same notch shares (35% of the width and 40% of the height). The
-notch is free of cells and wires on every layer and is meant for the AFE
-calibration block, as in the 384-tap block. The figures of runs
-jicin_ec_320_r42 and r42 are compared below, with the start utilization
-from the layout check of each run.
+The outline is the L of section 2, a 1.5:1 box less its northeast corner.
+The notch takes 35% of the width, as in the 384-tap block, and 39% of the
+height against 40%. It is free of cells and wires on every layer and is
+meant for the AFE calibration block. The figures of runs jicin_ec_320_r43
+and r43 are compared below, with the start utilization from the layout
+check of each run.
 
 .. table:: Outline of the derivative
 
@@ -445,10 +445,10 @@ from the layout check of each run.
    Figure              Derivative             384-tap block
    ==================  =====================  =====================
    box and die         134.352 x 88.560 um    142.560 x 95.040 um
-   notch start         (87.804, 53.190) um    (92.664, 56.970) um
-   notch               46.548 x 35.370 um     49.896 x 38.070 um
-   area of the L       10,251.8 um2           11,649.4 um2
-   start utilization   53.82%                 53.80%
+   notch start         (87.804, 54.000) um    (92.664, 56.970) um
+   notch               46.548 x 34.560 um     49.896 x 38.070 um
+   area of the L       10,289.5 um2           11,649.4 um2
+   start utilization   53.85%                 53.87%
    of the L
    ==================  =====================  =====================
 

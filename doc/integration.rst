@@ -459,14 +459,17 @@ The die of 11,898 um2 meets the derivative's goal of at most 11,900 um2.
 
 Every pin of the 384-tap block is kept with its name, direction, use and
 layer, on the same edge of the L and in the same order along it, the two
-notch edges included. The pin order comparison of the hand-off of run
-jicin_ec_320_r42 checks this against the abstract of the 384-tap block:
-128 pins on the south edge, 18 on the west edge and 17 on each notch edge,
-with the supply pins on the same edges. The positions follow the shorter
-edges, so the chip's routes to the block must be drawn again. The groups
-are placed as below, each measured from the west or south end of its edge
-(centres of the first and last pin), from the pin tables of runs
-jicin_ec_320_r42 and r42.
+notch edges included: 128 pins on the south edge, 18 on the west edge and
+17 on each notch edge, with the supply pins on the same edges. The pin
+order comparison of the hand-off (section 13.8) checks this against the
+abstract of the 384-tap block. The positions follow the shorter edges, so
+the chip's routes to the block must be drawn again. The derivative of
+release 4.3 is not a drop-in for that of release 4.2 either: the notch's
+south edge, and the receive pins on it, stand 0.81 um higher, and the
+reference pins on the shorter west edge of the notch are spread again. The
+groups are placed as below, each measured from the west or south end of its
+edge (centres of the first and last pin), from the pin tables of runs
+jicin_ec_320_r43 and r43.
 
 .. table:: Pin groups of the derivative
 
@@ -482,11 +485,11 @@ jicin_ec_320_r42 and r42.
    res_data
    rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948
    rx_data
-   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866
+   tx_clk, tx_rst_n, tx_valid,  notch_west   3.468 to 20.748      3.810 to 22.866
    tx_data
    ===========================  ===========  ===================  ===================
 
-The notch edges start at the notch's corner, (87.804, 53.190) um in the
+The notch edges start at the notch's corner, (87.804, 54.000) um in the
 derivative. Signal pins are on M5 along the south edges and on M4 along the
 west edges, as in the 384-tap block. core_clk stands under the centroid of
 the L at 0.447 of the south edge.

@@ -501,17 +501,17 @@ The rules of section 3 hold. ``core_clk`` and ``axi_clk`` must come from one
 source with their edges aligned at the pins, within the skew that the
 crossing paths allow. The latency that the block presents at each corner,
 midway between the early and the late arrival at the register clock pins,
-is given below from the clock pair table of run jicin_ec_320_r42. The
+is given below from the clock pair table of run jicin_ec_320_r43. The
 core_clk mean at SS is also the reference of the port budgets.
 
-.. table:: Clock latency at the derivative's registers, run jicin_ec_320_r42 (ps)
+.. table:: Clock latency at the derivative's registers, run jicin_ec_320_r43 (ps)
 
    ======  ==============  ===============  =============  ===============
    Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range
    ======  ==============  ===============  =============  ===============
-   SS      246.7           237.5 to 256.5   254.0          252.5 to 255.5
-   TT      182.0           174.6 to 190.7   183.1          181.7 to 184.2
-   FF      145.6           138.7 to 153.5   141.5          140.2 to 142.6
+   SS      241.0           232.1 to 252.0   254.9          253.6 to 256.6
+   TT      177.6           170.3 to 186.6   183.3          182.2 to 184.8
+   FF      141.9           135.1 to 149.7   141.6          140.5 to 143.0
    ======  ==============  ===============  =============  ===============
 
 The chip's clock tree must keep the axi_clk pin within the window below of
@@ -521,35 +521,35 @@ blocks.
 .. table:: Skew allowed between the clock pins, grade 1
 
    ======================================  ================  =============
-   Figure                                  jicin_ec_320_r42  r42
+   Figure                                  jicin_ec_320_r43  r43
    ======================================  ================  =============
-   axi_clk later than core_clk, at most    48.9 ps           37.2 ps
-   axi_clk earlier than core_clk, at most  35.4 ps           36.5 ps
+   axi_clk later than core_clk, at most    38.3 ps           44.9 ps
+   axi_clk earlier than core_clk, at most  24.7 ps           26.4 ps
    ======================================  ================  =============
 
-The own clock report of run jicin_ec_320_r42 gives the tree's insertion
+The own clock report of run jicin_ec_320_r43 gives the tree's insertion
 delay, taken as the late arrival at every register and SRAM clock pin of
-core_clk, as 256.2 to 279.2 ps at SS with 22.9 ps of skew over the block,
-188.0 to 206.6 ps at TT and 149.3 to 165.8 ps at FF. At SS the earliest
-pins are on the interface branch and the latest in E4. The ungated branch
-(sequencer, core reset synchronizer and one spare flop) arrives at 263.2
-to 271.8 ps at SS, inside the gated window.
+core_clk, as 252.3 to 274.5 ps at SS with 22.3 ps of skew over the block,
+184.7 to 202.3 ps at TT and 145.9 to 161.8 ps at FF. At SS the earliest
+pins are in E4 and the latest in E0. The ungated branch (sequencer, core
+reset synchronizer and one spare flop) arrives at 260.6 to 267.2 ps at SS,
+inside the gated window.
 
 The two figures at SS come from the same layout and extraction and differ
 in their pins and delay model, as the table below shows. The latency table
-counts one clock pin per register and macro (4,943 pins) and takes the
+counts one clock pin per register and macro (4,983 pins) and takes the
 midpoint of the early arrival, with the 0.95 early derate, and the late
 arrival, with the 1.05 late derate. The clock report counts every tree
-sink, the second clock pins of the five coefficient macros included (4,948
+sink, the second clock pins of the five coefficient macros included (4,988
 pins, 16 SRAM pins), and takes the late arrival alone.
 
-.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r42 (ps)
+.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r43 (ps)
 
    ==================================  ======  ================
    Figure                              Pins    Range
    ==================================  ======  ================
-   midpoint, latency table             4,943   237.5 to 256.5
-   late arrival, clock report          4,948   256.2 to 279.2
+   midpoint, latency table             4,983   232.1 to 252.0
+   late arrival, clock report          4,988   252.3 to 274.5
    ==================================  ======  ================
 
 13.5 Power and drop

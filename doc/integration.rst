@@ -212,10 +212,10 @@ those views have typical timing and power only.
                                                         on M9, signal pins on M4 and M5
    Liberty     build/handoff/jicin_ec_{ss,tt,ff}.lib    timing model of one corner each, written in a session of
                                                         its own from the functional constraints without driving
-                                                        cells, once with each grade's; on run r42 the two agree
-                                                        within 0.01 ps and every minimum period lies within
-                                                        grade 2's (core_clk 813.65 ps at SS), so one model
-                                                        serves both grades; arcs through the SRAMs are estimates
+                                                        cells, once with each grade's; the hand-off stops
+                                                        unless the two agree within 0.01 ps and every minimum
+                                                        period lies within grade 2's, so one model serves both
+                                                        grades; arcs through the SRAMs are estimates
    Netlist     build/handoff/jicin_ec.v                 final netlist with the scan chains, the trunk and the
                                                         hold chains
    SPEF        build/handoff/jicin_ec.spef              extracted from the final layout; the kit has one set of

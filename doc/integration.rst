@@ -632,10 +632,11 @@ and every table names that DEF.
    Manifest    jicin_ec_320.manifest                 sha256 of the final DEF and of every file above
    ==========  ====================================  ======================================================
 
-In the hand-off of run jicin_ec_320_r42 the core_clk models give minimum
-periods of 905.24 ps at SS, 648.97 ps at TT and 514.08 ps at FF, against
-941.18 ps, and the pin order comparison passes for 180 signal and 2 supply
-pins. A copy with ``res_ready`` moved to the notch's west edge fails it.
+The hand-off stops unless every minimum period of the core_clk models lies
+within 941.18 ps and the pin order comparison passes, and it checks that a
+copy with ``res_ready`` moved to the notch's west edge fails that
+comparison. No hand-off of run jicin_ec_320_r43 has been written yet, so
+its minimum periods are not given here.
 
 The cell inside every view is named jicin_ec_320, so one library can hold
 the derivative beside the 384-tap block (jicin_ec), and an abstract loaded

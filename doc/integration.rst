@@ -652,11 +652,12 @@ The points below are what the chip sees differently.
 
 * Five engines and 320 taps, 11 macros, seven regional clock gates.
 * Speed grade 1 only. No timing view or constraint of grade 2 is written.
-* A smaller outline with the same notch shares (section 13.2). Pins keep
-  their names, layers, edges and order, but not their positions.
+* A smaller outline, whose notch takes 35% of the width and 39% of the
+  height (section 13.2). Pins keep their names, layers, edges and order,
+  but not their positions.
 * ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
-* A core_clk latency 7.3 ps higher at SS, and a skew window that lets the
-  axi_clk pin arrive up to 48.9 ps late or 35.4 ps early (section 13.4).
+* A core_clk latency 16.9 ps lower at SS, and a skew window that lets the
+  axi_clk pin arrive up to 38.3 ps late or 24.7 ps early (section 13.4).
 * Less power, with a drop per rail close to that of the 384-tap block
   (section 13.5).
 * Its own cell name, jicin_ec_320, so one library can hold both blocks

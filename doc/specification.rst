@@ -1482,20 +1482,20 @@ steps go ahead of that buffer, so that each step drives one pin as on a gated
 branch. A step is taken back out when it leaves the branch further from the
 latest gated branch than it was. The skew over the block must stay within
 30 ps at SS, with insertion within 350 ps. The own clock report of run
-jicin_ec_320_r42 gives 22.9 ps of skew and an insertion of 256.2 to
-279.2 ps at SS, with the ungated branch at 263.2 to 271.8 ps.
+jicin_ec_320_r43 gives 22.3 ps of skew and an insertion of 252.3 to
+274.5 ps at SS, with the ungated branch at 260.6 to 267.2 ps.
 
 Each region has at least two spare clusters and one for each clock that the
 flops named in it use, which gives the hub five (ungated, hub, interface,
 rx_clk and tx_clk). E1 to E4 take their engine's clock and the interface
 branch, E0 its engine's clock, OUT the interface branch and REGS axi_clk
-and the interface branch (19 clusters in run jicin_ec_320_r42, own spare
+and the interface branch (19 clusters in run jicin_ec_320_r43, own spare
 check).
 The map is doc/generated/jicin_ec_320_spare_map.csv.
 
 The eight scan chains follow the plan of the 384-tap block, one family per
 clock, with scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by
-its inverse. In run jicin_ec_320_r42 the core_clk chains hold 982 or 983
+its inverse. In run jicin_ec_320_r43 the core_clk chains hold 990 or 991
 flops each and chains 5 to 7 hold 151, 309 and 132 flops (layout check).
 
 The grid is that of section 11.1, checked at 3% per rail with the macro
@@ -1508,7 +1508,7 @@ and the coefficient macro of a stacked engine moves with its history macro.
 In the derivative the history macros of E2 (4.32 um down, with its
 coefficient macro), E3 (2.16 um up, off the south edge) and E4 (2.16 um
 down) are moved, and all eleven hold an M8 strap of each net (strap check
-of run jicin_ec_320_r42). The 384-tap block keeps the macro places of
+of run jicin_ec_320_r43). The 384-tap block keeps the macro places of
 release 2.0. Two of its history macros (E2 on VSS, E5 on VDD) hold no whole
 strap, but each ties to one in its grid's 1 um halo with full via arrays,
 and their drop stays among the lowest of the block (5.5 mV on VSS at E2 and

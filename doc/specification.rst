@@ -482,10 +482,14 @@ pin (``ready_q``) and read nowhere else. At every edge both entries are
 loaded for either outcome of the residual on offer: the output register with
 the port as it stays if the residual waits, and the spare entry with the
 port as it moves on after a transfer. ``ready_q`` then selects one of them,
-so ``res_data`` and ``res_valid`` are one 2:1 multiplexer behind flops, and
-the port shows the same cycles as a stage that reads ``res_ready``
-directly. Inside the block a transfer is seen one edge after it takes place,
-as the AND of ``ready_q`` and a registered copy of ``res_valid``. The
+so ``res_data`` is one 2:1 multiplexer behind flops, and the port shows the
+same cycles as a stage that reads ``res_ready`` directly. ``res_valid`` is
+the same multiplexer with each entry's valid ANDed ahead of it with the
+second stage of the core reset synchronizer, which ``core_rst_n`` clears at
+once, so the valid falls with the pin (section 2.2) and ``ready_q`` stays one
+cell from the port. Inside the block a transfer is seen one edge after it
+takes place, as the AND of ``ready_q`` and a registered copy of the ungated
+offer. The
 residual power unit (section 4.7) and the count of outstanding residuals
 (section 5.1) take it from there.
 
@@ -512,7 +516,7 @@ bit an edge, into a 32-bit product register, and updates P at the 17th edge
 after the transfer, as the interface document gives. Because ``res_ready``
 arrives late, it is registered at the pin, and the unit sees a transfer one
 edge later, through the output stage's transfer flag (the registered ready
-and a registered copy of ``res_valid``), with ``res_data`` as it was at the
+and a registered copy of the offer), with ``res_data`` as it was at the
 transfer in a register of its own. An idle unit does the first step as it
 loads, so a single transfer still updates P at edge k + 17. A residual
 transferred while the unit is busy waits in one holding register and is

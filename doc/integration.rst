@@ -154,7 +154,7 @@ The paths that the two scan_en rows remove run through gates of the netlist
 input reaches its chain through an AND with ``scan_en``, and ``res_ready``
 reaches its register through an AND with the inverse of ``scan_en``. The
 gates are inserted with the chains, so no RTL simulation sees them. On
-run r42 they are covered at both grades by the sign-off's equivalence of
+run r43 they are covered at both grades by the sign-off's equivalence of
 the final netlist with the RTL (scan_en and test_mode held at 0), which
 passes ``res_ready`` through its gate, by the scan shift simulation of all
 eight chains and by the layout check, which follows each core_clk chain
@@ -164,10 +164,13 @@ In ``func`` the scan inputs of chains 5 to 7 carry half a cycle of their
 clock and are timed into their scan flops, although ``scan_en`` at 0
 deselects them there. The core_clk scan inputs carry 471 ps at both grades,
 and no path starts at them. These budgets are the block's own conservative
-choice, not a requirement on the chip. In the sign-off of run r42 the worst
-functional setup path at SS lies inside the timing loop at both grades
-(+136.2 ps at grade 1, +37.2 ps at grade 2), and the worst one at a port
-ends at ``res_data`` (+194.7 ps and +144.6 ps).
+choice, not a requirement on the chip. In the sign-off of run r43
+(sign-off runs jicin_ec and jicin_ec_sg2 of the release run) the worst
+functional setup path at SS lies in the multiply-accumulate of engine E5 at
+both grades (+151.1 ps at grade 1, +52.0 ps at grade 2). The worst path
+from an input port starts at ``s_axi_awvalid`` (+240.5 ps and +120.4 ps),
+and the worst into an output port ends at ``scan_out[3]`` (+206.4 ps and
++156.9 ps), with ``res_data`` at +216.6 ps and +166.5 ps.
 
 5 Software sequence
 ===================

@@ -325,8 +325,8 @@ routed, and are the same on M1, M2, M8 and M9.
 
 The chip's faster product runs every link 19/17 times faster, with core_clk
 at 1.1875 GHz (842.11 ps), axi_clk at 1684.22 ps and rx_clk and tx_clk at
-28.632 ns (specification, section 2.5). The 384-tap block of release 4.2 is
-one layout, run r42 (final DEF sha256 4b23f9ef...), built with the grade-2
+28.632 ns (specification, section 2.5). The 384-tap block of release 4.3 is
+one layout, run r43 (final DEF sha256 c63516cd...), built with the grade-2
 constraints and signed off at both grades. Its outline, pins, pin order, pin
 shapes, supply pins, macro places and trunk plan are those handed off since
 release 2.1 (section 2), so it replaces any earlier release at either grade.
@@ -363,8 +363,8 @@ and ``res_ready`` reaches its register through an AND with the inverse of
 in ``func`` or at ``res_ready`` in ``shift``, so a tester may skew the scan
 inputs in ``func`` and ``res_ready`` in ``shift`` without effect on the
 block. ``scan_en`` must be static in each mode. The core_clk chains of run
-r42 hold 1,088 or 1,089 flops each and chains 5 to 7 hold 151, 309 and 132
-flops (layout check of run r42), so test patterns of an earlier layout do
+r43 hold 1,096 or 1,097 flops each and chains 5 to 7 hold 151, 309 and 132
+flops (layout check of run r43), so test patterns of an earlier layout do
 not apply.
 
 The drop analysis of the block adds the macro powers below to the clock
@@ -385,31 +385,33 @@ should take the same figures at the grade it runs.
 The skew that the block allows between the core_clk and axi_clk pins
 (specification, section 10.5) follows the slack of the crossing paths and
 is given for each grade. Hold at FF limits it at both grades: the axi_clk
-pin may arrive up to 37.2 ps after or 36.5 ps before the core_clk pin
-(run r42).
+pin may arrive up to 44.9 ps after or 26.4 ps before the core_clk pin
+(run r43).
 
-The table lists the figures of run r42 at both grades, from its sign-off
-at each grade and its own clock report. Power and drop rest on the
-typical-only SRAM views and are estimates.
+The table lists the figures of run r43 at both grades, from its sign-off
+at each grade (sign-off runs jicin_ec and jicin_ec_sg2 of the release run)
+and its own clock report. Power and drop rest on the typical-only SRAM
+views and are estimates.
 
-.. table:: Figures of run r42
+.. table:: Figures of run r43
 
    ===================================  ===================  ===================
    Figure                               Grade 1              Grade 2
    ===================================  ===================  ===================
-   setup slack, func, SS / TT / FF      +136.2 / +267.6 /    +37.2 / +217.5 /
-                                        +309.6 ps            +259.5 ps
-   hold slack, func, SS / TT / FF       +32.8 / +19.0 /      +32.8 / +19.0 /
-                                        +9.9 ps              +9.9 ps
-   hold slack, shift, FF                +9.9 ps              +9.9 ps
-   core_clk insertion at SS, block      247.2 to 280.7 ps    the same tree
-   placed cells, cell area              39,600, 5,805.9 um2  the same
-   power, workload at TT                89.0 mW              99.3 mW
+   setup slack, func, SS / TT / FF      +151.1 / +280.3 /    +52.0 / +230.8 /
+                                        +319.8 ps            +270.2 ps
+   hold slack, func, SS / TT / FF       +32.8 / +18.9 /      +32.8 / +18.9 /
+                                        +10.9 ps             +10.9 ps
+   hold slack, shift, FF                +10.9 ps             +10.9 ps
+   core_clk insertion at SS, block      270.1 to 290.6 ps    the same tree
+   placed cells, cell area              39,573, 5,803.2 um2  the same
+   power, workload at TT                89.1 mW              99.4 mW
    static drop VDD / VSS                1.81% / 1.56%        2.02% / 1.74%
    ===================================  ===================  ===================
 
 From release 3.0 on, VALID is an ordinary register of the RES_POWER unit,
-which scan reaches. Every spare cell of run r42 is unused (spare map).
+which scan reaches. Every spare cell of run r43 is unused (spare map and
+own spare check).
 
 13 The 320-tap derivative
 =========================

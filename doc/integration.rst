@@ -569,18 +569,19 @@ only.
 .. table:: Power and drop of the derivative
 
    ======================  ================  ===================
-   Figure                  jicin_ec_320_r42  r42, grade 1
+   Figure                  jicin_ec_320_r43  r43, grade 1
    ======================  ================  ===================
-   power, workload at TT   75.3 mW           89.0 mW
+   power, workload at TT   75.3 mW           89.1 mW
    static drop VDD         1.80%             1.81%
    static drop VSS         1.68%             1.56%
    ======================  ================  ===================
 
-The figures come from the sign-off of each run (power and ir items). In the
+The figures come from the sign-off of each run (power and ir items of the
+sign-off runs jicin_ec_320 and jicin_ec of the release run). In the
 derivative the drop peaks at the macros of the north leg, 12.6 mV on VDD at
 E0's coefficient macro and 11.7 mV on VSS at E0's history macro. Every
 macro holds an M8 strap of each net (specification, section 15.3, and the
-strap check of run jicin_ec_320_r42).
+strap check of run jicin_ec_320_r43).
 
 13.6 Constraints and exceptions
 -------------------------------
@@ -588,11 +589,12 @@ strap check of run jicin_ec_320_r42).
 The derivative is constrained by the files of the 384-tap block with the
 figures of grade 1. The exceptions and the case analysis of section 4 apply
 unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
-sign-off of run jicin_ec_320_r42 counts 38 exceptions and 248 excepted
-endpoints, as that of run r42 does. The port budgets are those of the
-grade-1 column in section 12, counted from the mean arrival of section 13.4.
-Over both modes and all corners the same sign-off meets setup by +48.3 ps
-(func, SS) and hold by +11.1 ps (FF).
+sign-off of run jicin_ec_320_r43 (sign-off run jicin_ec_320 of the release
+run) counts 38 exceptions and 248 excepted endpoints, as that of run r43
+does. The port budgets are those of the grade-1 column in section 12,
+counted from the mean arrival of section 13.4. Over both modes and all
+corners the same sign-off meets setup by +44.7 ps (func, SS) and hold by
++10.1 ps (FF).
 
 13.7 Registers
 --------------

@@ -1084,9 +1084,9 @@ coefficient update runs from the read register to the write register
 product flags decoded a cycle ahead (section 4.4), ``mu`` is recoded once a
 sample (section 4.3), the span select is held per group and ``res_ready`` is
 registered at the pin (section 4.6). No third multiply-accumulate stage was
-needed, so the residual keeps its 47 cycles. Run r42 keeps +136.2 ps of
-setup at SS in func at grade 1 and +37.2 ps at grade 2 (its sign-off at each
-grade).
+needed, so the residual keeps its 47 cycles. Run r43 keeps +151.1 ps of
+setup at SS in func at grade 1 and +52.0 ps at grade 2 (sign-off runs
+jicin_ec and jicin_ec_sg2 of the release run).
 
 The table gives the budgets outside the block at both grades, as the
 functional constraints hold them, with the time that each leaves inside the
@@ -1117,7 +1117,7 @@ functional mode ``res_ready`` may arrive 420 ps and a scan input 471 ps
 after the tree's mean arrival, which leaves about 420 ps at SS from the pin
 to the first register. In the shift mode the same pin is timed against the
 clock at the pin with a minimum delay of 0, so at FF the path must be longer
-than the tree's latency there (a mean of 141.4 ps in run r42), plus the
+than the tree's latency there (a mean of 151.2 ps in run r43), plus the
 hold time and 8 ps of uncertainty. A chain of delay cells right behind each
 such pin gives that delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay
 at SS (late) is about 1.9 times its delay at FF (early), against 2.2 for

@@ -1516,5 +1516,5 @@ of run jicin_ec_320_r43). The 384-tap block keeps the macro places of
 release 2.0. Two of its history macros (E2 on VSS, E5 on VDD) hold no whole
 strap, but each ties to one in its grid's 1 um halo with full via arrays,
 and their drop stays among the lowest of the block (5.5 mV on VSS at E2 and
-5.6 mV on VDD at E5 against a peak of 12.7 mV, sign-off of run r42 at
-grade 1).
+5.6 mV on VDD at E5 against a peak of 12.7 mV, sign-off of run r43 at
+grade 1, sign-off run jicin_ec of the release run).

@@ -642,8 +642,8 @@ and every table names that DEF.
 The hand-off stops unless every minimum period of the core_clk models lies
 within 941.18 ps and the pin order comparison passes, and it checks that a
 copy with ``res_ready`` moved to the notch's west edge fails that
-comparison. No hand-off of run jicin_ec_320_r43 has been written yet, so
-its minimum periods are not given here.
+comparison. No hand-off of run jicin_ec_320_r43 has been written, so its
+minimum periods are not given.
 
 The cell inside every view is named jicin_ec_320, so one library can hold
 the derivative beside the 384-tap block (jicin_ec), and an abstract loaded

@@ -13,108 +13,109 @@ gate per region. A second speed grade runs every clock 19/17 times faster
 derivative, jicin_ec_320, is the same RTL with five engines on a smaller L
 at grade 1.
 
-![Routed layout of release 4.2, run r42 (commit 10a12d3): the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_4_2_layout.png)
+![Routed layout of release 4.3, run r43 (commit 4b70e4b): the L with its notch, the SRAM macros and the cells of each region](doc/images/jicin_ec_4_3_layout.png)
 
-The picture is drawn from the 384-tap layout of release 4.2, the one layout
+The picture is drawn from the 384-tap layout of release 4.3, the one layout
 of both speed grades, by `make layout-image
-LAYOUT_IMAGE=doc/images/jicin_ec_4_2_layout.png`. The floorplan pictures
+LAYOUT_IMAGE=doc/images/jicin_ec_4_3_layout.png`. The floorplan pictures
 with the regions, gates, trunk and spare clusters are
 doc/images/jicin_ec_floorplan.png and doc/images/jicin_ec_320_floorplan.png.
 
 ## Targets and results
 
-Release 4.2 (`10a12d3`) is the current release. It mends six faults that
-release 4.1 showed at its ports: phantom receive samples after a core reset
-or a late converter clock, re-centres on stamps that had measured no
-reference sample, a stall limit of 13 instead of 16 receive periods, a stale
-reference entry and a false RX_OVERFLOW around short converter resets, and
-AXI readies that took a request in reset. Both blocks are laid out again:
-the 384-tap block on release 3.0's outline, pins and macro places (a
-drop-in), and the derivative on a box three grid steps wider than release
-4.1's (134.352 x 88.560 um, with release 4.1's notch). The ID words stay 0x4A45_0605 and 0x4A45_0505.
-The table holds the specification's targets against the release run on a
-clean clone with an empty build folder and an empty HOME
-(runs/release_4_2.rst): `make release` rebuilt both blocks side by side and
+Release 4.3 (`4b70e4b`) is the current release. It mends two faults that
+release 4.2 showed at its ports: AXI responses (and residuals) that stayed
+on offer after their reset pin fell and were taken in the reset, and
+re-centres of receive samples that had waited 128 reference samples or more,
+which took an index 128 samples off their stamp. Both blocks are laid out
+again: the 384-tap block on release 3.0's outline, pins and macro places (a
+drop-in), and the derivative on release 4.2's box (134.352 x 88.560 um) with
+its notch's south edge three rows higher. The ID words stay 0x4A45_0605 and
+0x4A45_0505. The table holds the specification's targets against the
+release run on a clean clone with an empty build folder and an empty HOME
+(runs/release_4_3.rst): `make release` rebuilt both blocks side by side and
 judged them with `--record` (runs jicin_ec, jicin_ec_sg2 and jicin_ec_320)
-at `0e106a1`, the release commit less the sign-off figures that these runs
-wrote, and `--release` then judged each configuration at `10a12d3`. The own checks are those of
-the same run, and the layouts are runs r42 and jicin_ec_320_r42
-(runs/layout_4_2.rst).
+at `a84b3f0`, whose build inputs are those of the release commit, and
+`--release` then judged each configuration at `4b70e4b`. The own checks are
+those of the same run, and the layouts are runs r43 and jicin_ec_320_r43
+(runs/layout_4_3.rst).
 
 | Target | Specification | 384-tap, grade 1 | 384-tap, grade 2 | Derivative, grade 1 | Check |
 |---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +136.2 / +267.6 / +309.6 ps | +37.2 / +217.5 / +259.5 ps | +48.3 / +242.8 / +284.5 ps | sign-off slack |
-| Hold, func, SS / TT / FF | >= 0 ps | +32.8 / +19.0 / +9.9 ps | +32.8 / +19.0 / +9.9 ps | +33.1 / +19.2 / +11.1 ps | sign-off slack |
-| Setup and hold, shift | >= 0 ps | +3564 ps setup (SS), +9.9 ps hold (FF) | the same | +3485 ps setup (SS), +11.1 ps hold (FF) | sign-off slack |
-| Stall of res_ready without a lost sample | 16 receive periods | 18 (receive FIFO of 20) | 18 | 18 | bench stall16, overflow |
-| core_clk insertion delay | <= 350 ps | 247.2 to 280.7 ps at SS | the same layout and tree | 256.2 to 279.2 ps at SS | own clock report |
-| core_clk skew | <= 80 ps (384), <= 30 ps over the block (320) | 33.5 ps over the block, 7.1 ps in a region | the same | 22.9 ps over the block, 9.1 ps in a region | own clock report |
+| Setup, func, SS / TT / FF | >= 0 ps | +151.1 / +280.3 / +319.8 ps | +52.0 / +230.8 / +270.2 ps | +44.7 / +247.0 / +291.7 ps | sign-off slack |
+| Hold, func, SS / TT / FF | >= 0 ps | +32.8 / +18.9 / +10.9 ps | +32.8 / +18.9 / +10.9 ps | +32.4 / +18.8 / +10.1 ps | sign-off slack |
+| Setup and hold, shift | >= 0 ps | +3479 ps setup (SS), +10.9 ps hold (FF) | the same | +3425 ps setup (SS), +10.1 ps hold (FF) | sign-off slack |
+| Stall of res_ready without a lost sample | 16 receive periods | 16 met (bench stall16); 18 measured on the same FIFO in release 4.2 | the same | the same | bench stall16, overflow |
+| core_clk insertion delay | <= 350 ps | 270.1 to 290.6 ps at SS | the same layout and tree | 252.3 to 274.5 ps at SS | own clock report |
+| core_clk skew | <= 80 ps (384), <= 30 ps over the block (320) | 20.5 ps over the block, 10.2 ps in a region | the same | 22.3 ps over the block, 10.3 ps in a region | own clock report |
 | Gates on the trunk | all, none cloned | 8 of 8, no copies | the same | 7 of 7, no copies | own clock report |
-| Enable slack, every gate, both modes, SS and FF | >= 0 ps | setup >= +608.6 ps, hold >= +89.2 ps | setup >= +509.5 ps, hold >= +89.2 ps | setup >= +605.8 ps, hold >= +84.3 ps | own enable check |
-| SLVT share | <= 25% | 15.70% | the same | 11.10% | own SLVT check |
+| Enable slack, every gate, both modes, SS and FF | >= 0 ps | setup >= +612.6 ps, hold >= +81.0 ps | setup >= +513.5 ps, hold >= +81.0 ps | setup >= +622.1 ps, hold >= +83.0 ps | own enable check |
+| SLVT share | <= 25% | 19.52% | the same | 12.13% | own SLVT check |
 | Die area | <= 13,800 um2 (384), <= 11,900 um2 (320) | 13,549 um2 | the same | 11,898 um2 | sign-off goals |
-| Utilization of the L | 53 +- 1% at the start | 53.80% of 11,649.4 um2 | the same | 53.82% of 10,251.8 um2 | own layout check |
+| Utilization of the L | 53 +- 1% at the start | 53.87% of 11,649.4 um2 | the same | 53.85% of 10,289.5 um2 | own layout check |
 | Static IR drop | <= 3% per rail | 1.81% (worst rail) | 2.02% | 1.80% | sign-off ir |
 | Macros on the M8 straps | each holds a strap of each net (derivative) | not applied, 11 of 13 | the same | 11 of 11 | own strap check |
 | Throughput | <= 33 cycles per sample | 33.0 | 33.0 | 33.0 | bench, sign-off goals |
 | Latency, sample visible to res_valid | <= 48 cycles | 47 | 47 | 47 | bench bound from the visible cycle, RTL assertion |
-| Cells | 50,000 planned, ceiling 100,000 | 32,728 synthesized, 39,600 placed | the same | 28,595 synthesized, 34,657 placed | sign-off size, placement |
+| Cells | 50,000 planned, ceiling 100,000 | 32,736 synthesized, 39,573 placed | the same | 28,859 synthesized, 34,974 placed | sign-off size, placement |
 | Macros | 9 to 13 | 13 | 13 | 11 | sign-off macros |
 | Spare cells | 0.5 to 1% of the cells, >= 2 clusters a region | 24 clusters, 288 cells (HUB:iface waived) | the same | 19 clusters, 228 cells | own spare check |
 | DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | 99.4%, 99.2% | 99.2%, 99.0% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | Planted faults | each fails the bench | 15 of 15 | 15 of 15 | 15 of 15 | sign-off faults |
-| Power (workload, TT) | | 89.0 mW, 68.9 mW in the macros | 99.3 mW, 76.9 mW in the macros | 75.3 mW, 58.0 mW in the macros | sign-off power |
+| Power (workload, TT) | | 89.1 mW, 68.9 mW in the macros | 99.4 mW, 76.9 mW in the macros | 75.3 mW, 58.0 mW in the macros | sign-off power |
 
-![Routed layout of the 320-tap derivative, run jicin_ec_320_r42 (release 4.2)](doc/images/jicin_ec_320_layout.png)
+![Routed layout of the 320-tap derivative, run jicin_ec_320_r43 (release 4.3)](doc/images/jicin_ec_320_layout.png)
 
-The derivative's picture is drawn from run jicin_ec_320_r42 by `make
+The derivative's picture is drawn from run jicin_ec_320_r43 by `make
 layout-image BLOCK=jicin_ec_320`. It is not a drop-in for the 384-tap
-block, and from release 4.2 not for release 4.1's derivative either: its box
-is 1.296 um wider, and its pins keep their names, layers, edges and order.
-Its views name the cell jicin_ec_320, so one library can hold both blocks
-(integration notes, section 13).
+block, and not for release 4.2's derivative either: its notch's south edge
+is 0.81 um higher, with the pins of that edge, while its box, pin names,
+layers, edges and order are those of release 4.2. Its views name the cell
+jicin_ec_320, so one library can hold both blocks (integration notes,
+section 13).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1 and 4.2 are signed off at their
-release commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`, `ee3f685`,
-`c2ceb82`, `a23ca05`, `10a12d3`). Release 4.2 is the current release. Its
-384-tap block is a drop-in for releases 2.1 to 4.1 at both grades (same
-outline, pins, pin order and LEF size). Their records are
-runs/release_1_0.rst to runs/release_4_2.rst. The lock holds the limits of
+Releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1, 4.2 and 4.3 are signed off at
+their release commits (`7f4a14d`, `6db514f`, `2f74cab`, `3c54af4`,
+`ee3f685`, `c2ceb82`, `a23ca05`, `10a12d3`, `4b70e4b`). Release 4.3 is the
+current release. Its 384-tap block is a drop-in for releases 2.1 to 4.2 at
+both grades (same outline, pins, pin order and LEF size). Their records are
+runs/release_1_0.rst to runs/release_4_3.rst. The lock holds the limits of
 every configuration (grade 1, grade 2 and the derivative, with its die goal
-of at most 11,900 um2); the case vectors left it with this release, because
-the mends changed their expected outputs, and are generated by
-model/make_cases.py. `signoff lock` passes.
+of at most 11,900 um2) and the case vectors of release 4.2, which the
+mends of 4.3 leave as they are. `signoff lock` passes.
 
-- Release 4.2 (runs/release_4_2.rst): on a clean clone with an empty build folder and an empty HOME, `make release` rebuilt and judged both blocks side by side with `--record` in 31 min (exit 0, `SIGNOFF PASS` for jicin_ec_sg2, jicin_ec and jicin_ec_320, 29 passed each, every own check passing and every failing case failing as expected, 13 and 14), and rebuilt the work tree's final DEFs byte for byte (4b23f9ef..., fc2a2dec...). The `--release` runs on `10a12d3` then gave `SIGNOFF PASS jicin_ec_320: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (26 min at `-j 4`), `SIGNOFF PASS jicin_ec_sg2: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (16 min) and `SIGNOFF PASS jicin_ec: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (13 min). `make handoff` wrote the 384-tap views, with the drop-in comparison against release 2.1 passing and the manifest of 11 files; `make handoff BLOCK=jicin_ec_320` wrote the derivative's 13 views with the pin order comparison and the manifest passing.
-- The six mends, each with the bench run that failed on `a23ca05` and
-  passes now at both grades and at five engines (make bench-faults):
+- Release 4.3 (runs/release_4_3.rst): on a clean clone with an empty build folder and an empty HOME, `make release` rebuilt and judged both blocks side by side with `--record` in 35 min (exit 0, `SIGNOFF PASS` for jicin_ec_sg2, jicin_ec and jicin_ec_320, 29 passed each, every own check passing and every failing case failing as expected, 13 and 14), and rebuilt the work tree's final DEFs byte for byte (c63516cd..., a379f010...). The `--release` runs on `4b70e4b` then gave `SIGNOFF PASS jicin_ec_320: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (26 min at `-j 4`), `SIGNOFF PASS jicin_ec_sg2: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (16 min) and `SIGNOFF PASS jicin_ec: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (15 min). `make handoff` wrote the 384-tap views, with the drop-in comparison against release 2.1 passing and the manifest of 11 files; `make handoff BLOCK=jicin_ec_320` wrote the derivative's 13 views with the pin order comparison and the manifest passing.
+- The two mends, each with the bench run that fails on `10a12d3` and passes now at both grades and at five engines (make bench-faults):
 
   | Fault | Mend | Run that showed it |
   |---|---|---|
-  | 1 phantom samples after a core reset or a late converter clock | `e9f069f` (pair holds after every reset, iface gate open while a pair is held) | phantom (stamp_room, receive samples out of order, w counted ahead) |
-  | 2 re-centre against the trained coefficients | `14940ed`, `f820157` (measured stamps) | recentre_phase (PHASE 15K to 30K at 8 of 16 phases) |
-  | 3 overflow after 13 periods of stall | `a217494`, `4fc7637` (receive FIFO and stamp queue of 20) | stall16 (RX_OVERFLOW at N = 14 to 16) |
-  | 4 stale reference entry in reset | `e9f069f` (only the hold clears the pointers) | ref_reset_edge (BASE[24:16] one higher in the reset) |
-  | 5 RX_OVERFLOW after a short receive reset | `e9f069f` (the write side waits for the hold after its reset) | rx_reset_short (RX_OVERFLOW with res_ready high) |
-  | 6 AXI request taken in axi_rst_n and never answered | `9d151cf` (readies gated by the synchronizer's second stage) | axi_reset (ARREADY at an edge in reset, no response) |
+  | 1 AXI response (and residual) still on offer after the reset pin fell, and taken | `35f9882` (s_axi_bvalid, s_axi_rvalid and res_valid gated by their reset synchronizer's second stage, or test_mode) | axi_resp_reset (RVALID with RREADY at an axi_clk edge with axi_rst_n low), res_reset_offer (res_valid at the first core_clk edge after core_rst_n fell) |
+  | 2 re-centre of a sample that waited 128 or more reference samples, 128 samples off | `1b3cf4e` (each stamp keeps all nine bits of w) | recentre_long (bypass residual, BASE and RECENTRES of the queued periods after a stall of 128 to 140 periods) |
 
-  The six runs stand outside the sign-off's bench, which takes twelve runs
-  at most and may not reach inside the design; they run in `make bench`
-  and `make bench-faults` and in CI at both grades and at five engines.
-  Every earlier run, the four-state reset check and the scan shift check
-  pass. The vectors were generated again with the repaired model, and
-  overflow, resets_data, resets_ctrl and regs take the repaired figures of
-  the specification (sections 2.2, 2.3). Cycle figures that moved: after
-  rx_rst_n or tx_rst_n the write side takes samples again from the tenth
-  converter edge (third in 4.1), after core_rst_n from the eighth or ninth,
-  and a held AXI request is taken at the fourth axi_clk edge after the
-  release of axi_rst_n. One sample every 33 cycles, the latency of 47 of
-  48 cycles, the visible cycle, the settings timing, the RES_POWER update
-  at u(n) and the port budgets are unchanged at both grades.
+  The residual port had the cause of fault 1 as well (res_valid from
+  registers that the synchronized reset clears only at an edge), so its
+  mend covers both ports. The three runs join the six of release 4.2
+  outside the sign-off's bench, which takes twelve runs at most. Every
+  earlier run, the four-state reset check and the scan shift check pass,
+  and the case vectors are unchanged. Cycle figures that moved: s_axi_bvalid
+  and s_axi_rvalid fall when axi_rst_n is asserted and res_valid when
+  core_rst_n is asserted, before any clock edge (before: at the first edge
+  of the reset), and at power-up res_valid is 0 while core_rst_n is low
+  (before: from the second core_clk edge). One sample every 33 cycles, the
+  latency of 47 of 48 cycles, the visible cycle, the settings timing, the
+  RES_POWER update at u(n), the status and counter edges, the restart edges
+  after a reset, the AXI ready timing and the port budgets are unchanged at
+  both grades. Five planted faults of the residual port were written again
+  on the gated output stage (15 of 15 caught in each configuration).
+- Release 4.2 (runs/release_4_2.rst, runs/layout_4_2.rst): six faults of
+  release 4.1 mended (phantom samples after a core reset, re-centres on
+  unmeasured stamps, the stall limit, a stale reference entry, a false
+  RX_OVERFLOW, AXI readies in reset; runs phantom, recentre_phase, stall16,
+  ref_reset_edge, rx_reset_short, axi_reset), both blocks laid out again.
 - Release 4.1 (runs/release_4_1.rst): the derivative's cell named
   jicin_ec_320 and its ungated branch balanced below a root buffer; the
   384-tap block as release 3.0.
@@ -132,14 +133,23 @@ Open items and weaknesses:
   moves only a macro's address and data pins while its write enable is low,
   so no port or register shows it. It is listed in signoff/pending with the
   reason. The mutant bars are met with it.
-- The six fault runs are not in the sign-off's bench (twelve runs at most),
-  so its mutant, coverage and gate-level items do not run them. phantom's
-  power-up deposits (tb/power_up_state.sv) reach inside the design and are
-  bound in by the project's own bench builds only.
-- A stamp keeps 7 bits of w. A re-centre is exact while its sample popped at
-  most 127 reference samples after its arrival, which holds whenever
-  res_ready keeps its limit; a longer stall combined with a reset or window
-  error could re-centre on a wrong base.
+- The nine fault runs of releases 4.2 and 4.3 are not in the sign-off's
+  bench (twelve runs at most), so its mutant, coverage and gate-level items
+  do not run them. phantom's power-up deposits (tb/power_up_state.sv) reach
+  inside the design and are bound in by the project's own bench builds only.
+- recentre_long derives the expected re-centres and bases from the timing
+  rules of the specification (a period's start 46 cycles before its
+  residual, w counted at the fourth core_clk edge after a tx_clk edge, the
+  update cycles of BASE and FRESH) and skips reads within one cycle of a
+  period edge. It counts the stall from the cycle in which the output stage
+  has filled, so the first re-centre's stamp is exactly L reference samples
+  old.
+- A stamp is exact modulo 512, the index space of the reference buffer. A
+  sample that waits 512 reference samples or more finds its entries written
+  over, as every reference sample of that age is; no run stalls that long.
+- The AXI monitor of the bench forgets a transfer in progress when axi_rst_n
+  asserts, also for a pulse that ends before the next axi_clk edge, since
+  the mended design withdraws the response there.
 - In 2 of 32 reference phases a reference sample that reached the core side
   as the link went down is written to the buffer when the next link-up
   starts, before the flush holds the pair (specification 4.2). It is never
@@ -147,9 +157,9 @@ Open items and weaknesses:
 - The RTL commits of the stall mend say that a stall of N periods needs N + 4
   entries (the arithmetic of the fault's analysis); the measurement on the
   repaired RTL gives N + 2 (specification 2.3), which the documents state.
-- The GDS merge of the 384-tap block failed once in the work tree with no
-  message in its log and passed when run again on the same DEF
-  (runs/layout_4_2.rst).
+- The GDS merge of the 384-tap block failed once in the work tree of
+  release 4.2 with no message in its log and passed when run again on the
+  same DEF (runs/layout_4_2.rst); it was not seen in release 4.3.
 
 - The SRAM macros are fakeram views with typical timing and power only and no
   layout, so every figure that rests on them (macro paths, macro power and
@@ -190,14 +200,15 @@ Open items and weaknesses:
 | Path | Content |
 |---|---|
 | doc/ | specification (speed grades, trunk as built), interface (port budgets of both grades), integration notes, design review |
-| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 4.2 layout (run r42) by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_r42. `make macro-straps` writes macro_straps.rst and jicin_ec_320_macro_straps.rst from each floorplan DEF |
+| doc/generated/ | trunk, pin and clock pair tables (pair at each grade), floorplan picture and spare map, written from the release 4.3 layout (run r43) by `make docs-generated` and `make spare-map`; each names the layout and its final DEF's sha256. The derivative's are written by the same targets with `BLOCK=jicin_ec_320` (pins_320.rst, trunk_320.rst, pair_320.rst, jicin_ec_320_spare_map.csv), from its release layout jicin_ec_320_r43. `make macro-straps` writes macro_straps.rst and jicin_ec_320_macro_straps.rst from each floorplan DEF |
 | rtl/ | RTL, one module per file, and the macro simulation models in rtl/models/ |
-| tb/, bench.mk | self-checking testbench (eighteen runs at either grade: the twelve of the sign-off's bench and the six fault runs) and the four-state reset check |
+| tb/, bench.mk | self-checking testbench (twenty-one runs at either grade: the twelve of the sign-off's bench and the nine fault runs) and the four-state reset check |
 | formal/, formal.mk | induction proof of the reset synchronizer, and its failing cases (runs/reset_sync_proof.rst) |
 | dft/, scan.mk | scan shift simulation through every chain |
 | model/ | bit-exact reference model with each grade's timeline, echo scenario generator and vector generator |
 | tests/cases/ | vectors of grade 1, tests/cases/sg2 those of grade 2, tests/cases/e5 those of the five-engine derivative (grade 1), and the failing cases of the project's own checks |
 | tests/faults/ | planted RTL faults that the bench must catch, and the script that runs them |
+| eco/ | the functional ECO of release 1.1 and the metal-only change of release 2.1, kept as they stood at their commits; no build step reads them |
 | constraints/ | SDC by mode (func, shift), with the grade's periods and budgets |
 | flow/, Makefile, doc.mk | floorplan, spare clusters, grid, scan, placement, clock, routing, timing ECO, GDS, own checks and reports; flow/jicin_ec_320.mk and flow/regions_320.cfg hold the derivative's settings and regions |
 | tools/ | tool commands, the synthesis script and notes on the tools and their versions |
@@ -216,12 +227,12 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks and the six fault runs at both grades and at five engines (`ci: 24 passed, 0 failed, 8 min` on a clean clone of `696a380` with an empty HOME, the two lanes side by side) |
-| `make bench` | the eighteen bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
-| `make bench-faults` | the six runs of the faults mended in release 4.2 |
+| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks and the nine fault runs at both grades and at five engines (`ci: 24 passed, 0 failed, 8 min` on a clean clone of `696a380` with an empty HOME, the two lanes side by side) |
+| `make bench` | the twenty-one bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
+| `make bench-faults` | the nine runs of the faults mended in releases 4.2 and 4.3 |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
 | `python3 model/make_cases.py` | the cases of both grades (`--grade N` for one) |
-| `tests/faults/run_faults.sh` | each planted fault through the eighteen bench runs at both grades, with its failing runs and first message (about 30 min; `ENGINES=5` for the derivative at grade 1) |
+| `tests/faults/run_faults.sh` | each planted fault through the twenty-one bench runs at both grades, with its failing runs and first message (about 30 min; `ENGINES=5` for the derivative at grade 1) |
 | `make final` | every stage to GDS under build/flow, with the grade-2 constraints (`LAYOUT_GRADE=1` for grade 1's) |
 | `make signoff` | a clean rebuild of the 384-tap block to GDS, the whole sign-off of both configurations on that layout (each with the planted faults), the own checks at both grades and their failing cases |
 | `make release` | `make signoff` (eight threads) and `make signoff-320` (four threads) side by side with `--record`, with each verdict line |
@@ -239,6 +250,14 @@ calls it.
 
 A release is built from its release commit, on a clean clone with an empty
 build folder:
+
+    git checkout 4b70e4b     # release 4.3, both blocks
+    make release             # both blocks side by side, --record
+    signoff run signoff/jicin_ec_320.toml --release -j 4 --out build/signoff/release_4_3_320
+    signoff run signoff/jicin_ec_sg2.toml --release -j 8 --out build/signoff/release_4_3_sg2
+    signoff run signoff/jicin_ec.toml --release -j 8 --out build/signoff/release_4_3
+    make handoff
+    make handoff BLOCK=jicin_ec_320
 
     git checkout 10a12d3     # release 4.2, both blocks
     make release             # both blocks side by side, --record
@@ -275,12 +294,13 @@ build folder:
     make metal-handoff
 
 The same holds for 2.0 (`2f74cab`), 1.1 (`6db514f`, then `make eco-handoff`)
-and 1.0 (`7f4a14d`). The functional ECO scripts of release 1.1 (cone copy,
-netlist change and frozen list) are kept in its commit `6db514f` and were
-removed from the head, because later releases carry spare cells for
-metal-only changes. The 4.x layouts were laid out from their sources, and no
-ECO or metal-only script or patch serves them (flow/eco.tcl is the timing
-ECO stage of every layout). The sign-off of an older commit compares the project
+and 1.0 (`7f4a14d`). The functional ECO of release 1.1 (cone copy, netlist
+change, frozen list, patch and sign-off configuration) and the metal-only
+change of release 2.1 are kept under eco/release_1_1 and eco/release_2_1,
+outside the build and CI; they run from checkouts of `6db514f` and
+`3c54af4` (eco/README.rst). The 4.x layouts were laid out from their
+sources, and no ECO or metal-only script or patch serves them (flow/eco.tcl
+is the timing ECO stage of every layout). The sign-off of an older commit compares the project
 with the locked files of its own time. The lock now also holds the limits of
 grade 2 and of the derivative, which no older commit has, so the lock item
 of such a run fails unless it is given the lock of that release's time. The

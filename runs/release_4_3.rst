@@ -70,5 +70,6 @@ Both ran in the release clone at ``4b70e4b`` after the ``--release`` runs,
 and gave the same results in the work tree on the same DEFs.
 
 Not run: the simulator runs of the bench at grade 2 and at five engines (the
-simulator ran the three new runs at grade 1; Verilator ran all twenty-one at
+simulator ran all twenty-one runs at grade 1 in the work tree at
+``7cdd9b6``, each with BENCH PASS and exit 0; Verilator ran all twenty-one at
 both grades and five engines).

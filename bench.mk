@@ -8,7 +8,7 @@
 BENCH_SIGNOFF   := workload backlog lag10 span bulk slip fullscale linkdown \
                    overflow resets_data resets_ctrl regs
 BENCH_FAULT_RUNS := phantom recentre_phase stall16 ref_reset_edge rx_reset_short axi_reset \
-                    axi_resp_reset res_reset_offer recentre_long
+                    axi_resp_reset res_reset_offer recentre_long window_stall window_drop
 BENCH_TESTS     := $(BENCH_SIGNOFF) $(BENCH_FAULT_RUNS)
 BENCH_SHORT     := workload resets_data resets_ctrl regs
 BENCH_DIR       := build/bench

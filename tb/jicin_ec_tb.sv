@@ -4507,6 +4507,493 @@ module jicin_ec_tb;
     foreach (stall[i]) recentre_long_trial(i, stall[i], 90 + 10 * i);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Window check on the real distance after a stall
+  // --------------------------------------------------------------------------
+  // The window check takes w - b(n+1) as a real distance, not modulo 512, so
+  // a base that a stall left more than 508 reference samples behind w fails
+  // it however far behind it lies. The same holds for the base of a
+  // re-centre, whose distance from w is the wait of its sample plus
+  // BULK_DELAY. Each trial links up on restarted streams placed as in
+  // recentre_long, reads BASE once a period, then holds res_ready low for a
+  // number of receive periods counted from the edge at which the output
+  // stage has filled.
+  //
+  // The bench keeps w and every base as whole counts of reference samples.
+  // It reads the base and phase of the last period before the stall during
+  // the stall, steps each later period by STEP (the loop is off, so corr is
+  // zero), and re-centres a period after a failed check, or on the first
+  // sample after a drop, on b = w_a - BULK_DELAY (- 1) of its own stamp.
+  // Each check takes w in c5 of its period. The rules place w and a stamp
+  // to within one reference sample only, so a check within one sample of a
+  // window edge may go either way. The model tries both outcomes of such a
+  // check and keeps the one that the reads and residuals match.
+  localparam logic [31:0] STEP_EIGHTH_BACK = 32'hE000_0000;
+  localparam int          TRIGGER_PERIODS  = 1200;
+  localparam int          EDGES_MAX        = 6;
+  localparam int          STALL_PERIODS    = 16;
+  localparam int          PERIODS_AFTER    = 36;
+
+  int          window_periods  = 0;
+  int          window_gap      = -1;
+  int          window_residual [MODEL_MAX];
+  int          window_position [MODEL_MAX];
+  longint      window_start    [MODEL_MAX];
+  int          window_w5       [MODEL_MAX];
+  int          window_stamp    [MODEL_MAX];
+  int          window_dc       [MODEL_MAX];
+  int          window_age      [MODEL_MAX];
+  int          window_base     [MODEL_MAX];
+  logic [31:0] window_phase    [MODEL_MAX];
+  bit          window_recentre [MODEL_MAX];
+  bit          window_fails    [MODEL_MAX];
+  int          window_distance [MODEL_MAX];
+  int          window_edges    = 0;
+  int          window_edge_at  [EDGES_MAX];
+  int          checked_base    = 0;
+  int          checked_phase   = 0;
+  int          checked_fresh   = 0;
+
+  function automatic bit near_edge(input int distance);
+    return distance == WINDOW_LOW - 1 || distance == WINDOW_LOW ||
+           distance == WINDOW_HIGH || distance == WINDOW_HIGH + 1;
+  endfunction
+
+  // Bit k of mask flips the outcome of the k-th check met near an edge.
+  function automatic void window_model(input int mask, input int bulk, input logic [31:0] step,
+                                       input int base_first, input logic [31:0] phase_first);
+    longint      sum;
+    int          stepped;
+    logic [31:0] phase_next;
+    bit          fails;
+
+    stepped      = 0;
+    phase_next   = '0;
+    window_edges = 0;
+    for (int m = 0; m < window_periods; m++) begin
+      if (m == 0) begin
+        window_recentre[m] = 1'b0;
+        window_base[m]     = base_first;
+        window_phase[m]    = phase_first;
+      end else if (window_recentre[m]) begin
+        window_base[m]  = window_stamp[m] - bulk - ((window_dc[m] < 0) ? 1 : 0);
+        window_phase[m] = 32'((window_dc[m] < 0) ? 34 + window_dc[m] : window_dc[m]) * PHASE_K;
+      end else begin
+        window_base[m]  = stepped;
+        window_phase[m] = phase_next;
+      end
+
+      // step and slip
+      sum = longint'(window_phase[m]) + longint'($signed(step));
+      if (sum >= 64'sh1_0000_0000) begin
+        stepped    = window_base[m] + 2;
+        phase_next = 32'(sum - 64'sh1_0000_0000);
+      end else if (sum < 0) begin
+        stepped    = window_base[m];
+        phase_next = 32'(sum + 64'sh1_0000_0000);
+      end else begin
+        stepped    = window_base[m] + 1;
+        phase_next = 32'(sum);
+      end
+
+      // window check
+      window_distance[m] = window_w5[m] - stepped;
+      fails = window_distance[m] < WINDOW_LOW || window_distance[m] > WINDOW_HIGH;
+      if (near_edge(window_distance[m])) begin
+        if (window_edges < EDGES_MAX) begin
+          window_edge_at[window_edges] = m;
+          if (mask[window_edges]) fails = !fails;
+        end
+        window_edges++;
+      end
+      window_fails[m] = fails;
+      if (m + 1 < window_periods)
+        window_recentre[m + 1] = fails || window_residual[m + 1] == window_gap;
+    end
+  endfunction
+
+  // Compares the residuals and the reads from probe_first on with the
+  // model. Returns the count of misses, and with report set names the first
+  // miss of each kind.
+  function automatic int window_compare(input bit report, input string what, input int probe_first,
+                                        input logic [31:0] status, input longint status_cycle,
+                                        input bit dropped, input int recentres_seen,
+                                        input longint recentres_cycle);
+    int          misses;
+    int          misses_residual;
+    int          misses_base;
+    int          misses_phase;
+    int          misses_fresh;
+    int          expected_recentres;
+    int          first_fail;
+    int          r;
+    int          edge_offset;
+    longint      cycle;
+    logic [31:0] expected;
+    logic [15:0] bypass;
+    string       period;
+
+    misses        = 0;
+    checked_base  = 0;
+    checked_phase = 0;
+    checked_fresh = 0;
+
+    // sticky flags after the stall
+    expected   = dropped ? RX_OVERFLOW : 32'h0;
+    first_fail = -1;
+    for (int m = 1; m < window_periods; m++)
+      if (window_fails[m] && window_start[m] + 7 <= status_cycle) begin
+        expected |= WINDOW_ERROR;
+        if (first_fail < 0) first_fail = m;
+      end
+    if ((status & (RX_OVERFLOW | WINDOW_ERROR)) !== expected) begin
+      misses++;
+      if (report)
+        fail($sformatf("%s: STATUS 0x%08h after the stall, expected RX_OVERFLOW %b and WINDOW_ERROR %b; w - b(n+1) is %0d at the check of the first period after the stall (sample %0d)%s",
+                       what, status, expected[8], expected[9], window_distance[1], window_position[1],
+                       (first_fail > 1) ? $sformatf(", the first to fail is that of sample %0d", window_position[first_fail]) : ""));
+    end
+
+    // a bypass residual in every re-centre
+    misses_residual = 0;
+    for (int m = 1; m < window_periods; m++) begin
+      bypass = {code_at(window_position[m]), 2'b00};
+      if (!window_recentre[m] || got_value[window_residual[m]] === bypass) continue;
+      if (report && misses_residual == 0)
+        fail($sformatf("%s: residual of sample %0d (period %0d after the stall): expected the bypass %0d of a re-centre after w - b(n+1) %0d, seen %0d",
+                       what, window_position[m], m, $signed(bypass), window_distance[m - 1],
+                       $signed(got_value[window_residual[m]])));
+      misses_residual++;
+    end
+
+    // BASE, PHASE and FRESH of the period that each read falls in
+    misses_base  = 0;
+    misses_phase = 0;
+    misses_fresh = 0;
+    for (int p = probe_first; p < probes; p++) begin
+      if (probe_address[p] == ADDR_RECENTRES) continue;
+      cycle       = probe_cycle[p];
+      edge_offset = (probe_address[p] == ADDR_STATUS) ? 1 : 5;
+      r = -1;
+      for (int m = 1; m + 1 < window_periods; m++)
+        if (window_start[m] + edge_offset + 1 <= cycle && cycle <= window_start[m + 1] + edge_offset - 2) r = m;
+      if (r < 0) continue;
+      period = window_recentre[r] ? "a re-centre on its own stamp" : "a step from the period before";
+      case (probe_address[p])
+        ADDR_BASE: begin
+          checked_base++;
+          if (int'(probe_value[p][8:0]) != index_of(window_base[r])) begin
+            if (report && misses_base == 0)
+              fail($sformatf("%s: BASE 0x%08h in the period of sample %0d, expected b = %0d for %s, %0d behind w in c5",
+                             what, probe_value[p], window_position[r], index_of(window_base[r]), period,
+                             window_w5[r] - window_base[r]));
+            misses_base++;
+          end
+        end
+        ADDR_PHASE: begin
+          checked_phase++;
+          if (probe_value[p] !== window_phase[r]) begin
+            if (report && misses_phase == 0)
+              fail($sformatf("%s: PHASE 0x%08h in the period of sample %0d, expected 0x%08h for %s",
+                             what, probe_value[p], window_position[r], window_phase[r], period));
+            misses_phase++;
+          end
+        end
+        default: begin
+          checked_fresh++;
+          if (probe_value[p][3] !== !window_recentre[r]) begin
+            if (report && misses_fresh == 0)
+              fail($sformatf("%s: FRESH is %b in the period of sample %0d, expected %b for %s",
+                             what, probe_value[p][3], window_position[r], !window_recentre[r], period));
+            misses_fresh++;
+          end
+        end
+      endcase
+    end
+    misses += misses_residual + misses_base + misses_phase + misses_fresh;
+
+    // re-centres counted by the read
+    expected_recentres = 0;
+    for (int m = 1; m < window_periods; m++)
+      if (window_recentre[m] && window_start[m] <= recentres_cycle) expected_recentres++;
+    if (recentres_seen != expected_recentres) begin
+      misses++;
+      if (report)
+        fail($sformatf("%s: RECENTRES counts %0d re-centres after the stall, expected %0d",
+                       what, recentres_seen, expected_recentres));
+    end
+    if (report && misses > 0)
+      $display("%0.3f ns  %s: %0d residuals, %0d of %0d BASE, %0d of %0d PHASE and %0d of %0d FRESH reads differ",
+               $realtime, what, misses_residual, misses_base, checked_base, misses_phase, checked_phase,
+               misses_fresh, checked_fresh);
+    return misses;
+  endfunction
+
+  // target: w - b modulo 512 that BASE must read before the stall, or -1
+  // for none. control: the queued periods must all stay inside the window.
+  task automatic window_trial(input string what, input int bulk, input logic [31:0] step, input int periods,
+                              input int link_periods, input int target, input bit control);
+    int          first;
+    int          first_position;
+    int          held;
+    int          held_position;
+    int          queued;
+    int          queued_position;
+    int          gap_residual;
+    int          gap_position;
+    int          end_residual;
+    int          offset;
+    int          calibrated;
+    int          distance_read;
+    int          link_cycles;
+    int          base_first;
+    int          w_read;
+    int          position;
+    int          recentres;
+    int          failures;
+    int          chosen;
+    int          status_probe;
+    int          recentres_probe;
+    int          r;
+    bit          dropped;
+    bit          found;
+    bit          probing;
+    longint      start_ps;
+    longint      period_cycle;
+    longint      cycle;
+    longint      accepted;
+    longint      offered;
+    longint      filled;
+    longint      release_edge;
+    longint      last_start;
+    logic [31:0] value;
+    logic [31:0] recentres_before;
+    logic [1:0]  response;
+
+    // link-up on restarted streams, coefficients cleared, ADAPT set
+    port_link_down();
+    write_reg(ADDR_BULK_DELAY, bulk);
+    write_reg(ADDR_STEP, step);
+    start_ps = core_edge_ps(core_cycle + 16 * RX_CYCLES, 1'b0) + longint'(0.5 * core_period_ns * 1000.0);
+    tx_source.start(start_ps, 0, DEPTH);
+    rx_source.start(start_ps + tx_lead, 0, DEPTH);
+    link_up(CTRL_CLEAR | CTRL_ADAPT);
+    tx_trial_first = tx_offered;
+    first = got_count;
+    await_residuals(bulk + link_periods, {what, ": periods before the stall"});
+
+    first_position = value_position(got_value[first]);
+    for (int i = 0; i < 64; i++)
+      if (first_position < 0 || value_position(got_value[first + i]) != first_position + i) begin
+        fail($sformatf("%s: residual %0d after the link-up is no bypass value of sample %0d",
+                       what, i, first_position + i));
+        return;
+      end
+    link_cycles = stamp_cycles(rx_rise_of[first_position] + VISIBLE_RISES);
+
+    // BASE about once a period: the offset of w from the bench's count, and
+    // the distance at which the stall starts. The loop starts on a residual,
+    // which keeps a fixed place against the reference edges, so the reads
+    // are 37 cycles apart to move off the edges of w.
+    calibrated    = 0;
+    offset        = 0;
+    found         = 1'b0;
+    distance_read = -1;
+    for (int i = 0; i < TRIGGER_PERIODS && !found; i++) begin
+      period_cycle = core_cycle;
+      axi_read(ADDR_BASE, 0, 0, 1'b0, value, response, accepted);
+      if (response !== OKAY) fail($sformatf("%s: read of BASE, response %b", what, response));
+      cycle = 2 * accepted + 1;
+      if (counted_by(cycle - 1) == counted_by(cycle + 1)) begin
+        if (calibrated == 0) offset = index_of(int'(value[24:16]) - counted_by(cycle));
+        if (index_of(counted_by(cycle) + offset) != int'(value[24:16])) begin
+          fail($sformatf("%s: BASE 0x%08h, w does not follow the bench's count of reference samples", what, value));
+          return;
+        end
+        calibrated++;
+      end
+      distance_read = index_of(int'(value[24:16]) - int'(value[8:0]));
+      found = calibrated >= 8 && (target < 0 || distance_read == target);
+      if (!found) while (core_cycle < period_cycle + RX_CYCLES + 3) @(negedge core_clk);
+    end
+    if (!found) begin
+      fail($sformatf("%s: w - b never read %0d in %0d periods", what, target, TRIGGER_PERIODS));
+      return;
+    end
+
+    // stall, counted from the edge at which the output stage has filled
+    write_reg(ADDR_STATUS, RX_OVERFLOW | WINDOW_ERROR);
+    set_ready(READY_LOW);
+    do @(posedge core_clk); while (!(res_valid === 1'b1 && res_ready !== 1'b1));
+    offered         = core_cycle;
+    held            = got_count;
+    held_position   = first_position + (held - first);
+    queued          = held + 2;
+    queued_position = held_position + 2;
+    filled          = offered + rx_rise_of[held_position + 1] - rx_rise_of[held_position];
+    release_edge    = filled + RX_CYCLES * periods - 2;
+    dropped         = periods + 2 > RX_FIFO_DEPTH;
+
+    // Base and phase of the last period before the stall, read after its
+    // c7. The flags are then cleared again, so that only the checks after
+    // the stall can set them.
+    window_start[0] = rx_rise_of[held_position + 1] + VISIBLE_RISES + 1;
+    while (core_cycle < window_start[0] + 8) @(negedge core_clk);
+    probes = 0;
+    probe_read(ADDR_BASE);
+    probe_read(ADDR_PHASE);
+    probe_read(ADDR_RECENTRES);
+    recentres_before = probe_value[2];
+    w_read     = counted_by(probe_cycle[0]) + offset;
+    base_first = w_read - index_of(w_read - int'(probe_value[0][8:0]));
+    write_reg(ADDR_STATUS, RX_OVERFLOW | WINDOW_ERROR);
+    if (core_cycle >= release_edge - 1) begin
+      fail($sformatf("%s: the reads of the stall end after its release", what));
+      return;
+    end
+    while (core_cycle < release_edge - 1) @(negedge core_clk);
+    #(0.25 * core_period_ns);
+    set_ready(READY_HIGH);
+
+    // reads of BASE, STATUS and PHASE while the queue drains
+    gap_residual = dropped ? queued + RX_FIFO_DEPTH : -1;
+    end_residual = dropped ? gap_residual + 6 : queued + PERIODS_AFTER;
+    probing      = 1'b1;
+    fork
+      begin
+        wait (got_count >= end_residual);
+        probing = 1'b0;
+      end
+      for (int k = 0; probing; k++) begin
+        probe_read((k % 3 == 0) ? ADDR_BASE : (k % 3 == 1) ? ADDR_STATUS : ADDR_PHASE);
+        repeat (k % 2) @(axi_tick);
+      end
+    join
+    probe_read(ADDR_RECENTRES);
+    recentres_probe = probes - 1;
+    probe_read(ADDR_STATUS);
+    status_probe = probes - 1;
+    wait_core(RESIDUAL_START + 8);
+    write_reg(ADDR_STATUS, RX_OVERFLOW | WINDOW_ERROR);
+
+    // the gap: a pop frees its entry for the sample of the third rx_clk edge
+    // after the edge that ends the pop cycle, which begins c0
+    gap_position = -1;
+    if (dropped) begin
+      cycle        = got_cycle[queued] - RESIDUAL_START;
+      gap_position = queued_position;
+      while (rx_rise_of[gap_position] < cycle && gap_position < rx_position) gap_position++;
+      gap_position += 2;
+    end
+
+    // periods from the last one before the stall on
+    window_periods = got_count - queued + 1;
+    if (window_periods > MODEL_MAX) window_periods = MODEL_MAX;
+    window_gap = gap_residual;
+    for (int m = 0; m < window_periods; m++) begin
+      r = queued - 1 + m;
+      position = (dropped && r >= gap_residual) ? gap_position + (r - gap_residual) : held_position + (r - held);
+      window_residual[m] = r;
+      window_position[m] = position;
+      if (m > 0) window_start[m] = got_cycle[r] - RESIDUAL_START;
+      cycle = rx_rise_of[position] + VISIBLE_RISES;
+      window_w5[m]    = counted_by(window_start[m] + 5) + offset;
+      window_stamp[m] = counted_by(cycle) + offset;
+      window_dc[m]    = stamp_cycles(cycle) - link_cycles;
+      window_age[m]   = counted_by(window_start[m]) - counted_by(cycle);
+    end
+    last_start = window_start[window_periods - 1];
+    if (last_start + 7 <= probe_cycle[status_probe] || last_start <= probe_cycle[recentres_probe] + 1) begin
+      fail($sformatf("%s: %0d periods modelled, which end before the last reads", what, window_periods));
+      return;
+    end
+    for (int m = 1; m < window_periods; m++)
+      if (window_recentre[m] && window_start[m] >= probe_cycle[recentres_probe] - 1 &&
+          window_start[m] <= probe_cycle[recentres_probe] + 1)
+        fail($sformatf("%s: the RECENTRES read falls on the start of a period", what));
+
+    // the stall must place the trial where it is meant to be
+    window_model(0, bulk, step, base_first, probe_value[1]);
+    failures = 0;
+    for (int m = 0; m < window_periods; m++) if (window_fails[m]) failures++;
+    if (!control && window_distance[1] <= WINDOW_HIGH + 1) begin
+      fail($sformatf("%s: w - b(n+1) is %0d at the check of the first period after the stall, the stall is placed for one that fails",
+                     what, window_distance[1]));
+      return;
+    end
+    if (control && failures > 0) begin
+      fail($sformatf("%s: a check of the control fails in the model, w - b(n+1) %0d after the stall",
+                     what, window_distance[1]));
+      return;
+    end
+
+    // every outcome of the checks near an edge, until one matches
+    chosen = -1;
+    for (int mask = 0; mask < (1 << EDGES_MAX) && chosen < 0; mask++) begin
+      window_model(mask, bulk, step, base_first, probe_value[1]);
+      if ((mask >> window_edges) != 0) continue;
+      if (window_compare(1'b0, what, 3, probe_value[status_probe], probe_cycle[status_probe], dropped,
+                         int'(probe_value[recentres_probe] - recentres_before), probe_cycle[recentres_probe]) == 0)
+        chosen = mask;
+    end
+    window_model((chosen < 0) ? 0 : chosen, bulk, step, base_first, probe_value[1]);
+
+    recentres = 0;
+    failures  = 0;
+    r         = -1;
+    for (int m = 1; m < window_periods; m++) begin
+      if (window_recentre[m]) recentres++;
+      if (window_recentre[m] && r < 0) r = m;
+      if (window_fails[m]) failures++;
+    end
+    $display("%0.3f ns  %s: w - b read %0d before the stall, sample %0d queued first, w - b(n+1) %0d at its check, %0d of %0d checks fail, %0d re-centres%s%s",
+             $realtime, what, distance_read, queued_position, window_distance[1], failures, window_periods - 1, recentres,
+             (r > 0) ? $sformatf(", the first on a stamp %0d reference samples old", window_age[r]) : "",
+             dropped ? $sformatf(", sample %0d first after the drop", gap_position) : "");
+    for (int k = 0; k < window_edges && k < EDGES_MAX; k++)
+      $display("%0.3f ns  %s: the check of sample %0d at w - b(n+1) %0d is taken as %s", $realtime, what,
+               window_position[window_edge_at[k]], window_distance[window_edge_at[k]],
+               window_fails[window_edge_at[k]] ? "failed" : "passed");
+
+    if (chosen < 0)
+      void'(window_compare(1'b1, what, 3, probe_value[status_probe], probe_cycle[status_probe], dropped,
+                           int'(probe_value[recentres_probe] - recentres_before), probe_cycle[recentres_probe]));
+    if (checked_base < RX_FIFO_DEPTH || checked_phase < RX_FIFO_DEPTH || checked_fresh < RX_FIFO_DEPTH)
+      fail($sformatf("%s: %0d BASE, %0d PHASE and %0d STATUS reads fell clear of the period edges, at least %0d each needed",
+                     what, checked_base, checked_phase, checked_fresh, RX_FIFO_DEPTH));
+  endtask
+
+  // STEP moves the base one sample further behind w every eight periods,
+  // and the check re-centres it when the distance reaches 509. A stall of
+  // 16 receive periods where BASE reads 504 to 507 must make the first
+  // check after it fail. The control, first, stalls at 480 with BULK_DELAY
+  // 460.
+  task automatic run_window_stall();
+    int target [5] = '{480, 504, 505, 506, 507};
+    int bulk   [5] = '{460, 486, 486, 486, 486};
+    port_setup(1500.0);
+    port_start(CTRL_BYPASS, 0);
+    write_reg(ADDR_SPAN, 32'd1);
+    foreach (target[i])
+      window_trial($sformatf("window stall %0d, BULK_DELAY %0d, stall at w - b %0d", i, bulk[i], target[i]),
+                   bulk[i], STEP_EIGHTH_BACK, STALL_PERIODS, 86 + 5 * i, target[i], target[i] < 504);
+  endtask
+
+  // Stalls that fill the receive FIFO, so that the queued samples wait
+  // 520 - BULK_DELAY receive periods or more, up to more than 1,024. The
+  // queued periods of the control, first, stay inside the window.
+  task automatic run_window_drop();
+    int bulk    [8] = '{300, 486, 488, 400, 300, 300, 300, 300};
+    int periods [8] = '{40, 41, 52, 160, 220, 530, 700, 1100};
+    port_setup(2500.0);
+    port_start(CTRL_BYPASS, 0);
+    write_reg(ADDR_SPAN, 32'd1);
+    foreach (bulk[i])
+      window_trial($sformatf("window drop %0d, res_ready low for %0d receive periods, BULK_DELAY %0d",
+                             i, periods[i], bulk[i]),
+                   bulk[i], 32'h0, periods[i], 90 + 5 * i, -1, periods[i] + bulk[i] <= WINDOW_HIGH);
+  endtask
+
   // ==========================================================================
   // First reset of the run
   // ==========================================================================
@@ -4598,6 +5085,8 @@ module jicin_ec_tb;
       "axi_resp_reset": run_axi_resp_reset();
       "res_reset_offer": run_res_reset_offer();
       "recentre_long":  run_recentre_long();
+      "window_stall":   run_window_stall();
+      "window_drop":    run_window_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_checks && power_reads == 0) fail("no read of RES_POWER was judged");

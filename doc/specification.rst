@@ -670,15 +670,22 @@ interpolated sample.
 6.2 Window
 ----------
 
-When ``b(n+1)`` is computed, the window check requires
-``(w - b(n+1)) mod 512`` to lie between 4 and 508, with ``w`` the write index
-in cycle c5 of period ``n``. If it does not, STATUS.WINDOW_ERROR is set and
-period ``n+1`` is a re-centre. BULK_DELAY is limited by its register to 8 to
-488. At equal rates and with the backlog of a stall within the limit of the
-interface document (section 2), ``(w - b(n+1)) mod 512`` stays between
-BULK_DELAY - 1 and BULK_DELAY + 15, which leaves margin at both ends. A
-longer stall can fill the receive FIFO, and with BULK_DELAY near 488 the
-check can then fail as well.
+When ``b(n+1)`` is computed, the window check requires the distance
+``w - b(n+1)`` to lie between 4 and 508, with ``w`` the write index in cycle
+c5 of period ``n``. The distance is the number of reference samples by which
+the base lies behind ``w``, not its value modulo 512, so a base that a stall
+carried 509 or more samples behind ``w`` fails the check however far behind
+it lies. The core keeps the distance modulo 512 with a flag for a base 511
+or more samples behind ``w``, which a reference write sets and a re-centre
+takes from the stamp's wait (section 6.3) and BULK_DELAY. If the check
+fails, STATUS.WINDOW_ERROR is set and period ``n+1`` is a re-centre.
+BULK_DELAY is limited by its register to 8 to 488. At equal rates and with
+the backlog of a stall within the limit of the interface document (section
+2), the distance stays between BULK_DELAY - 1 and BULK_DELAY + 15, which
+leaves margin at both ends. A longer stall, or a stall while the base has
+drifted near the end of the window, can carry the distance past 508. Every
+queued period whose base then lies more than 508 samples behind ``w`` fails
+the check, and the next period re-centres.
 
 6.3 Receive stamp
 -----------------
@@ -703,9 +710,12 @@ then by the edge that begins the visible cycle. Any other stamp measures
 nothing, because its ``w_a`` and ``c_a`` date from before the hold. A hold
 of the reference pair marks the stamps of queued receive samples as not
 measured. The stamp queue has an entry for each of the 20 entries of the
-receive FIFO and keeps all nine bits of ``w_a``, the index space of the
-reference buffer, so a period takes the index of its own stamp however long
-its sample waited in the FIFO.
+receive FIFO and keeps all nine bits of ``w_a``. It also counts, from the
+oldest entry, the queued stamps that ``w`` has passed once and twice since
+they were taken (a step of ``w`` from 511 to 0). The wait ``w - w_a`` of a
+popped stamp is therefore known exactly below 512 reference samples and
+marked as 512 or more beyond that, however long its sample waited, and a
+period takes the index of its own stamp.
 
 6.4 Re-centre
 -------------

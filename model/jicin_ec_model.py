@@ -568,7 +568,7 @@ class EchoCanceller:
             else:
                 b, phase, slip = b + 1, total_phase, 0
             self.next_base = b - self.w_first
-            if not WINDOW_LOW <= (w_a - b) % BUFFER_SIZE <= WINDOW_HIGH:
+            if not WINDOW_LOW <= w_a - b <= WINDOW_HIGH:
                 self.window_error = True
                 recentre_next = True
             self.periods += 1

@@ -56,6 +56,7 @@ module ec_sequencer #(
   output logic               period_recentre,
   output logic               period_linkup,
   output logic [8:0]         stamp_w,
+  output logic [1:0]         stamp_wraps,
   output logic [5:0]         stamp_c,
   output logic [8:0]         bulk_delay,
   output logic [31:0]        step,
@@ -394,9 +395,9 @@ module ec_sequencer #(
   // repeated at the next period and counted only there. Such stamps are
   // always the oldest in the queue, so a count of them is enough, and a hold
   // of the reference pair makes every queued stamp one of them.
-  // A stamp keeps all nine bits of w, the index space of the reference
-  // buffer, so a pop takes its own stamp's index however long the sample
-  // waited.
+  // A stamp keeps all nine bits of w. The queue also counts the stamps that
+  // w has passed once and twice since they were taken, from the head, so the
+  // real wait of a popped stamp is known however long its sample waited.
   localparam logic [STAMP_ADDR-1:0] STAMP_LAST = STAMP_ADDR'(RX_DEPTH - 1);
 
   logic [15:0]           stamp_queue [RX_DEPTH];
@@ -413,6 +414,15 @@ module ec_sequencer #(
   logic [8:0]            stamp_index;
   logic                  gap_taken;
   logic                  stamp_measured;
+  logic                  write_msb_q;
+  logic                  write_wrapped;
+  logic [STAMP_ADDR:0]   stamp_once_q;
+  logic [STAMP_ADDR:0]   stamp_twice_q;
+  logic [STAMP_ADDR:0]   stamp_once;
+  logic [STAMP_ADDR:0]   stamp_twice;
+  logic                  stamp_popped;
+  logic [1:0]            head_wraps;
+  logic [1:0]            stamp_wraps_q;
 
   assign overflow_counted = rx_overflow_event && link_running;
   assign stamp_record     = rx_arrival && link_q != LINK_DOWN;
@@ -450,6 +460,55 @@ module ec_sequencer #(
       stamp_queue[stamp_write_q] <= stamp_now;
     end
   end
+
+  // Wraps of w since each queued stamp
+  assign write_wrapped = write_msb_q && !write_index[8];
+  assign stamp_once    = write_wrapped ? stamp_count_q : stamp_once_q;
+  assign stamp_twice   = write_wrapped ? stamp_once_q : stamp_twice_q;
+  assign stamp_popped  = start && !stamp_empty;
+
+  always_comb begin
+    if (stamp_empty) begin
+      head_wraps = 2'd0;
+    end else if (stamp_twice != '0) begin
+      head_wraps = 2'd2;
+    end else if (stamp_once != '0) begin
+      head_wraps = 2'd1;
+    end else begin
+      head_wraps = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_msb_q <= 1'b0;
+    end else begin
+      write_msb_q <= write_index[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold_q[RX]) begin
+      stamp_once_q  <= '0;
+      stamp_twice_q <= '0;
+    end else begin
+      stamp_once_q  <= stamp_once - (STAMP_ADDR + 1)'(stamp_popped && stamp_once != '0);
+      stamp_twice_q <= stamp_twice - (STAMP_ADDR + 1)'(stamp_popped && stamp_twice != '0);
+    end
+  end
+
+  // Wraps of the period's stamp, kept current after the pop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_wraps_q <= '0;
+    end else if (start) begin
+      stamp_wraps_q <= head_wraps;
+    end else if (write_wrapped && stamp_wraps_q != 2'd2) begin
+      stamp_wraps_q <= stamp_wraps_q + 2'd1;
+    end
+  end
+
+  assign stamp_wraps = write_wrapped && stamp_wraps_q != 2'd2 ? stamp_wraps_q + 2'd1 : stamp_wraps_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold_q[RX]) begin
@@ -610,6 +669,9 @@ module ec_sequencer #(
 
   stamp_unmeasured_queued : assert property (@(posedge clk) disable iff (!rst_n)
     stamp_unmeasured_q <= stamp_count_q);
+
+  stamp_wraps_queued : assert property (@(posedge clk) disable iff (!rst_n)
+    stamp_twice_q <= stamp_once_q && stamp_once_q <= stamp_count_q);
 
   accept_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
     accept_q |-> outstanding_q != '0);

@@ -12,6 +12,7 @@ module ec_timing_loop #(
   input  logic        period_recentre,
   input  logic        period_linkup,
   input  logic [8:0]  stamp_w,
+  input  logic [1:0]  stamp_wraps,
   input  logic [5:0]  stamp_c,
   input  logic [8:0]  bulk_delay,
   input  logic [31:0] step,
@@ -20,6 +21,7 @@ module ec_timing_loop #(
   input  logic        loop_enable,
   input  logic [2:0]  span,
   input  logic [8:0]  write_index,
+  input  logic        write_step,
   output logic        read_request,
   output logic [8:0]  read_base,
   input  logic        read_valid,
@@ -146,6 +148,11 @@ module ec_timing_loop #(
   logic [8:0]  base_plus_two;
   logic [8:0]  window_distance;
   logic        window_good;
+  logic [9:0]  stamp_wait;
+  logic        stamp_expired;
+  logic [10:0] recentre_distance;
+  logic        recentre_lost;
+  logic        window_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,9 +248,29 @@ module ec_timing_loop #(
     end
   end
 
+  // Real distance of the base behind w
+  // A write that carries the distance past 511 sets window_lost. A re-centre
+  // takes the flag from the stamp's wait and sets it from 511 on, because a
+  // carry in c4, before base_next follows the new base, is not seen, and a
+  // base 511 behind fails the check whatever its step.
+  assign stamp_wait        = {1'b0, write_index} - {1'b0, stamp_index};
+  assign stamp_expired     = stamp_wraps[1] || (stamp_wraps[0] && !stamp_wait[9]);
+  assign recentre_distance = 11'(stamp_wait[8:0]) + 11'(bulk_delay) + 11'(behind) + 11'(write_step);
+  assign recentre_lost     = stamp_expired || recentre_distance >= 11'd511;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_lost <= 1'b0;
+    end else if (schedule[3] && recentre) begin
+      window_lost <= recentre_lost;
+    end else if (write_step && window_distance == 9'd511 && !(schedule[4] && recentre)) begin
+      window_lost <= 1'b1;
+    end
+  end
+
   // Window check and read of the next sample
   assign window_distance = write_index - base_next;
-  assign window_good     = window_distance >= WINDOW_LOW && window_distance <= WINDOW_HIGH;
+  assign window_good     = !window_lost && window_distance >= WINDOW_LOW && window_distance <= WINDOW_HIGH;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

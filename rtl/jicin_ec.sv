@@ -186,6 +186,7 @@ module jicin_ec_320 #(
   logic        period_recentre;
   logic        period_linkup;
   logic [8:0]  stamp_w;
+  logic [1:0]  stamp_wraps;
   logic [5:0]  stamp_c;
   logic [8:0]  bulk_delay;
   logic [31:0] step;
@@ -319,6 +320,7 @@ module jicin_ec_320 #(
     .period_recentre    (period_recentre),
     .period_linkup      (period_linkup),
     .stamp_w            (stamp_w),
+    .stamp_wraps        (stamp_wraps),
     .stamp_c            (stamp_c),
     .bulk_delay         (bulk_delay),
     .step               (step),
@@ -433,6 +435,7 @@ module jicin_ec_320 #(
     .period_recentre    (period_recentre),
     .period_linkup      (period_linkup),
     .stamp_w            (stamp_w),
+    .stamp_wraps        (stamp_wraps),
     .stamp_c            (stamp_c),
     .bulk_delay         (bulk_delay),
     .step               (step),
@@ -441,6 +444,7 @@ module jicin_ec_320 #(
     .loop_enable        (loop_enable),
     .span               (span),
     .write_index        (write_index),
+    .write_step         (fifo_pop),
     .read_request       (ref_read_request),
     .read_base          (ref_read_base),
     .read_valid         (ref_read_valid),

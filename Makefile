@@ -39,7 +39,9 @@ DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* \
                     ICG*_SL DFF*_SL *_ASAP7_75t_R
 
 # Die and notch of release 1.0, kept by value. The layout check holds the
-# start utilization of the L at 53 +- 1 % and the shape at these shares.
+# start utilization of the L at 53 +- 1 %, the box within 0.03 of its
+# aspect, the notch within 0.01 of its share of the width and at the row
+# count nearest its share of the height.
 DIE_WIDTH        := 142.560
 DIE_HEIGHT       := 95.040
 NOTCH_X          := 92.664
@@ -468,6 +470,8 @@ test-design-checks: $(BUILD_DIR)/7_final.odb
 	python3 tests/cases/layout_macro_moved/move_macro.py $(BUILD_DIR)/7_final.def \
 	  $(DESIGN_CASES)/layout_macro_moved.def $(DESIGN_FILE)
 	$(call expect_failure,layout_macro_moved,$(LAYOUT_CHECK) --placed $(DESIGN_CASES)/layout_macro_moved.def)
+	python3 tests/cases/layout_notch_rows/shorten_notch.py $(BUILD_DIR)/7_final.def $(DESIGN_CASES)/layout_notch_rows.def
+	$(call expect_failure,layout_notch_rows,$(LAYOUT_CHECK) --placed $(DESIGN_CASES)/layout_notch_rows.def)
 	python3 tests/cases/spare_clock_short/move_clock.py $(BUILD_DIR)/7_final.def \
 	  $(DESIGN_CASES)/spare_clock_short.def $(SPARE_MAP) $(DESIGN_FILE)
 	python3 flow/spare_map.py $(DESIGN_CASES)/spare_clock_short.def --platform $(PLATFORM_DIR) \

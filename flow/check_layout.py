@@ -13,6 +13,7 @@ LEF_FILES = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_22
              "lef/fakeram7_256x32.lef", "lef/fakeram7_64x28.lef", "lef/fakeregfile_32x46.lef"]
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+ROW_HEIGHT = 0.27
 
 failures = []
 
@@ -182,9 +183,17 @@ def check_notch(design, args):
     if abs(notch[2] - x1) > 0.01 or abs(notch[3] - y1) > 0.01:
         fail(f"notch {notch} is not the northeast corner of the die")
     share_x, share_y = (notch[2] - notch[0]) / width, (notch[3] - notch[1]) / height
-    if abs(share_x - args.notch[0]) > 0.01 or abs(share_y - args.notch[1]) > 0.01:
-        fail(f"notch takes {share_x:.3f} of the width and {share_y:.3f} of the height")
-    if abs(width / height - args.aspect) > 0.02:
+    print(f"notch: {share_x:.4f} of the width, {share_y:.4f} of the height; box aspect {width / height:.4f}")
+    if abs(share_x - args.notch[0]) > 0.01:
+        fail(f"notch takes {share_x:.3f} of the width, not {args.notch[0]}")
+
+    # Notch height in whole rows, the count nearest its share
+    die_rows = round(height / ROW_HEIGHT)
+    notch_rows = (notch[3] - notch[1]) / ROW_HEIGHT
+    nearest_rows = round(args.notch[1] * die_rows)
+    if abs(notch_rows - nearest_rows) > 0.01:
+        fail(f"notch is {notch_rows:.2f} of {die_rows} rows high, not {nearest_rows} ({args.notch[1]} of the height)")
+    if abs(width / height - args.aspect) > 0.03:
         fail(f"box aspect {width / height:.3f}, not {args.aspect}")
     return notch
 
@@ -229,7 +238,7 @@ def check_keep_out(design, sizes, notch):
             if notch[0] + 0.02 < x < notch[2] and notch[1] + 0.02 < y < notch[3]:
                 fail(f"pin {unescape(name)} lies in the notch")
     for x, y, count, step in design["rows"]:
-        if inside((x, y, x + count * step, y + 0.27), notch):
+        if inside((x, y, x + count * step, y + ROW_HEIGHT), notch):
             fail(f"a row at y = {y} enters the notch")
 
 

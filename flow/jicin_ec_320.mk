@@ -11,17 +11,16 @@ BLOCK_GRADES     := 1
 # Floorplan
 # ----------------------------------------------------------------------------
 # The box on the macro grid (8 sites by 8 rows) nearest to 53 % of the L
-# within the die-area goal of 11,900 um2: 311 by 41 grid steps (aspect
-# 1.517). The notch keeps release 4.1's width (0.346 of the die): at 0.350
-# its west edge would lie 0.67 um east of an M5 strap pair, whose via pads
-# stood beside the tx_clk pin and left two router violations. Its south
-# edge lies three rows above release 4.2's (0.390 of the height), which
-# gives the L 37.7 um2 for the full stamps of release 4.3. The layout
+# within the die-area goal of 12,000 um2: 313 by 41 grid steps (aspect
+# 1.527). The notch takes the 131 rows nearest to 0.40 of the height, and
+# its west edge stays clear of an M5 strap pair, whose via pads beside the
+# tx_clk pin left two router violations when the edge lay 0.67 um east of
+# it. With 311 steps, as before, the L would start at 54.2 %. The layout
 # records of the derivative derive the sizes.
-DIE_WIDTH        := 134.352
+DIE_WIDTH        := 135.216
 DIE_HEIGHT       := 88.560
 NOTCH_X          := 87.804
-NOTCH_Y          := 54.000
+NOTCH_Y          := 53.190
 MACRO_COUNT      := 11
 
 # Every macro holds the whole width of an M8 strap of each net. At step 1

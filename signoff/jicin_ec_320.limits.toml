@@ -123,11 +123,12 @@ top_supply_layer = "M9"
 figure = "bench_cycles_per_sample"
 max = 33
 
-# Outline from 53% starting utilization of the L. The five-engine netlist
-# with its spare cells holds about 5,430 um2 of cells and macros, which gives
-# an L of about 10,140 um2 and a box of about 11,780 um2 on the grid of whole
-# row and site groups. The bound allows a few site groups more, not a row
-# group (that would start the L below 52%).
+# Outline from 53% starting utilization of the L, with the notch at 35% of
+# the width and 40% of the height. The five-engine netlist with its spare
+# cells held about 5,430 um2 of cells and macros in release 4.0 and about
+# 5,540 um2 in release 4.3, which gives an L of about 10,250 um2 and a box of
+# about 11,900 um2 on the grid of whole row and site groups. The bound allows
+# a few site groups more, not a row group (that would start the L below 52%).
 [[goal]]
 figure = "die_area_um2"
-max = 11900
+max = 12000

@@ -1,7 +1,7 @@
 M8 straps over the macros
 =========================
 
-Written by flow/macro_straps.py from the floorplan DEF of run jicin_ec_320_r43 (release 4.3) (sha256 85b955eafe01b32b...). A strap is held when its whole width lies within the macro, so that the macro's own M7 straps drop full via arrays on it. A strap that is not held but lies in the macro grid's 1 um halo is listed with the full via arrays that tie it to the macro. Strap positions are the centre lines in um.
+Written by flow/macro_straps.py from the floorplan DEF of run jicin_ec_320_r44 (release 4.4) (sha256 827ca0d36c423ce1...). A strap is held when its whole width lies within the macro, so that the macro's own M7 straps drop full via arrays on it. A strap that is not held but lies in the macro grid's 1 um halo is listed with the full via arrays that tie it to the macro. Strap positions are the centre lines in um.
 
 .. list-table::
    :header-rows: 1

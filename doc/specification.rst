@@ -1400,6 +1400,16 @@ the outline, pins and macro places of release 3.0 (a drop-in), the
 derivative on release 4.2's box with the notch's south edge three rows
 higher (section 15.2).
 
+Release 4.4 changes both blocks. The window check takes the real distance
+of the base behind ``w``, and a popped stamp its real wait, so a base or a
+re-centre that a stall carried 509 or more samples behind ``w`` fails the
+check however far behind it lies (sections 6.2 and 6.3). The registers,
+their fields and every cycle figure of release 4.3 stay, so ID[7:0] stays
+0x05. Both blocks are laid out again: the 384-tap block on the outline,
+pins and macro places of release 3.0 (a drop-in), the derivative on a box
+two grid steps wider than release 4.3's, with the notch at 40% of the height
+again (section 15.2).
+
 
 15 The 320-tap derivative
 =========================
@@ -1442,18 +1452,20 @@ the engine count.
 --------------------------
 
 The outline is a 1.5:1 box less its northeast corner (35% of the width and
-39% of the height), sized from the derivative's synthesis at grade 1
+40% of the height), sized from the derivative's synthesis at grade 1
 (section 12) for a start of 53 +- 1% of the L with its spare cells, within
-the die-area goal of 11,900 um2. On the grid of 8 rows and 8 sites the box
-is 311 by 41 grid steps, 134.352 x 88.560 um (11,898.2 um2, aspect 1.517),
-the notch starts at (87.804, 54.000) and measures 46.548 x 34.560 um (0.346
-of the width and 0.390 of the height), and the L covers 10,289.5 um2. The
-cells, spares and macros of run jicin_ec_320_r43 start it at 53.85%
-(5,540.9 um2, layout check). A box nearer to 1.5:1 or to 53% would exceed the
-die-area goal, and with the notch three rows taller, as in release 4.2, the
-L would start at 54.05%. A notch of 0.350 of the width would put its west
-edge 0.67 um east of an M5 strap pair, whose via pads beside the pins of that
-edge the router could not clear.
+the die-area goal of 12,000 um2. On the grid of 8 rows and 8 sites the box
+is 313 by 41 grid steps, 135.216 x 88.560 um (11,974.7 um2, aspect 1.527).
+The notch starts at (87.804, 53.190) and measures 47.412 x 35.370 um (0.351
+of the width, and 131 of the 328 rows, the count nearest to 0.40 of the
+height), and the L covers 10,297.8 um2. The cells, spares and macros of run
+jicin_ec_320_r44 start it at 53.94% (5,554.7 um2, layout check). With this
+notch a box of 311 steps (aspect 1.517) would start the L at 54.18% and one
+of 312 steps (aspect 1.522) at 54.06%, and a box one group of 8 rows taller
+would exceed the die-area goal. The layout check holds the aspect within
+0.03 of 1.5. The notch's west edge stays where it was since release 4.1: at
+0.350 of release 4.1's width it would lie 0.67 um east of an M5 strap pair,
+whose via pads beside the pins of that edge the router could not clear.
 
 The regions follow section 10.1 with one engine fewer: E0 on the north leg
 next to the hub, E1 at the north-west, E2 down the west side, E3 along the

@@ -4261,6 +4261,36 @@ module jicin_ec_tb;
     return (index < 0) ? index + INDEX_SPACE : index;
   endfunction
 
+  // Link-up on restarted streams for a stall trial, coefficients cleared and
+  // ADAPT set. Until the reference samples are fresh the residuals are
+  // bypass values, which give the sample of every residual.
+  task automatic stall_trial_link_up(input string what, input int bulk, input logic [31:0] step,
+                                     input int link_periods, output int first,
+                                     output int first_position, output bit linked);
+    longint start_ps;
+
+    linked = 1'b0;
+    port_link_down();
+    write_reg(ADDR_BULK_DELAY, bulk);
+    write_reg(ADDR_STEP, step);
+    start_ps = core_edge_ps(core_cycle + 16 * RX_CYCLES, 1'b0) + longint'(0.5 * core_period_ns * 1000.0);
+    tx_source.start(start_ps, 0, DEPTH);
+    rx_source.start(start_ps + tx_lead, 0, DEPTH);
+    link_up(CTRL_CLEAR | CTRL_ADAPT);
+    tx_trial_first = tx_offered;
+    first = got_count;
+    await_residuals(bulk + link_periods, {what, ": periods before the stall"});
+
+    first_position = value_position(got_value[first]);
+    for (int i = 0; i < 64; i++)
+      if (first_position < 0 || value_position(got_value[first + i]) != first_position + i) begin
+        fail($sformatf("%s: residual %0d after the link-up is no bypass value of sample %0d",
+                       what, i, first_position + i));
+        return;
+      end
+    linked = 1'b1;
+  endtask
+
   task automatic recentre_long_trial(input int trial, input int periods, input int link_periods);
     int          bulk;
     int          first;
@@ -4285,7 +4315,7 @@ module jicin_ec_tb;
     int          checked_fresh;
     int          stall_probes;
     int          r;
-    longint      start_ps;
+    bit          linked;
     longint      offered;
     longint      filled;
     longint      release_edge;
@@ -4308,26 +4338,8 @@ module jicin_ec_tb;
     bulk = 513 - periods;
     what = $sformatf("re-centre %0d, res_ready low for %0d receive periods, BULK_DELAY %0d", trial, periods, bulk);
 
-    // link-up on restarted streams, coefficients cleared, ADAPT set
-    port_link_down();
-    write_reg(ADDR_BULK_DELAY, bulk);
-    start_ps = core_edge_ps(core_cycle + 16 * RX_CYCLES, 1'b0) + longint'(0.5 * core_period_ns * 1000.0);
-    tx_source.start(start_ps, 0, DEPTH);
-    rx_source.start(start_ps + tx_lead, 0, DEPTH);
-    link_up(CTRL_CLEAR | CTRL_ADAPT);
-    tx_trial_first = tx_offered;
-    first = got_count;
-    await_residuals(bulk + link_periods, {what, ": periods before the stall"});
-
-    // Until the reference samples are fresh the residuals are bypass
-    // values, which give the sample of every residual.
-    first_position = value_position(got_value[first]);
-    for (int i = 0; i < 64; i++)
-      if (first_position < 0 || value_position(got_value[first + i]) != first_position + i) begin
-        fail($sformatf("%s: residual %0d after the link-up is no bypass value of sample %0d",
-                       what, i, first_position + i));
-        return;
-      end
+    stall_trial_link_up(what, bulk, 32'd0, link_periods, first, first_position, linked);
+    if (!linked) return;
 
     read_reg(ADDR_RECENTRES, recentres_before);
     probes = 0;
@@ -4758,7 +4770,7 @@ module jicin_ec_tb;
     bit          dropped;
     bit          found;
     bit          probing;
-    longint      start_ps;
+    bit          linked;
     longint      period_cycle;
     longint      cycle;
     longint      accepted;
@@ -4770,25 +4782,8 @@ module jicin_ec_tb;
     logic [31:0] recentres_before;
     logic [1:0]  response;
 
-    // link-up on restarted streams, coefficients cleared, ADAPT set
-    port_link_down();
-    write_reg(ADDR_BULK_DELAY, bulk);
-    write_reg(ADDR_STEP, step);
-    start_ps = core_edge_ps(core_cycle + 16 * RX_CYCLES, 1'b0) + longint'(0.5 * core_period_ns * 1000.0);
-    tx_source.start(start_ps, 0, DEPTH);
-    rx_source.start(start_ps + tx_lead, 0, DEPTH);
-    link_up(CTRL_CLEAR | CTRL_ADAPT);
-    tx_trial_first = tx_offered;
-    first = got_count;
-    await_residuals(bulk + link_periods, {what, ": periods before the stall"});
-
-    first_position = value_position(got_value[first]);
-    for (int i = 0; i < 64; i++)
-      if (first_position < 0 || value_position(got_value[first + i]) != first_position + i) begin
-        fail($sformatf("%s: residual %0d after the link-up is no bypass value of sample %0d",
-                       what, i, first_position + i));
-        return;
-      end
+    stall_trial_link_up(what, bulk, step, link_periods, first, first_position, linked);
+    if (!linked) return;
     link_cycles = stamp_cycles(rx_rise_of[first_position] + VISIBLE_RISES);
 
     // BASE about once a period: the offset of w from the bench's count, and

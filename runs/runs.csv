@@ -107,3 +107,11 @@ jicin_ec_320_r43,e074809,place,-185.82,-12500.52,22.13,,,,53.85
 jicin_ec_320_r43,e074809,clock,42.63,0.00,10.01,,,,53.85
 jicin_ec_320_r43,e074809,route,29.46,0.00,10.02,11,0,,53.85
 jicin_ec_320_r43,e074809,eco,35.02,0.00,10.80,,0,,53.85
+r44,928d0d9,place,-140.50,-7639.97,21.41,,,,53.96
+r44,928d0d9,clock,27.54,0.00,0.90,,,,53.96
+r44,928d0d9,route,21.41,0.00,10.04,0,0,,53.96
+r44,928d0d9,eco,31.75,0.00,10.66,,0,,53.96
+jicin_ec_320_r44,928d0d9,place,-225.05,-12709.92,21.21,,,,53.94
+jicin_ec_320_r44,928d0d9,clock,30.84,0.00,10.09,,,,53.94
+jicin_ec_320_r44,928d0d9,route,30.12,0.00,10.00,0,0,,53.94
+jicin_ec_320_r44,928d0d9,eco,46.71,0.00,10.04,,0,,53.94

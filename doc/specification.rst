@@ -194,8 +194,8 @@ all eight regional clock gates are open through their test enable
 (``scan_en``), and each reset synchronizer output is replaced by its reset pin
 (``test_mode``). Scan chains never mix clocks, so no lockup latch is needed.
 There are eight chains: chains 0 to 4 on core_clk, chain 5 on axi_clk, chain
-6 on rx_clk and chain 7 on tx_clk. In the release 4.3 layout (run r43) they
-hold 1,096 or 1,097 flops each on core_clk, and 151, 309 and 132 flops.
+6 on rx_clk and chain 7 on tx_clk. In the release 4.4 layout (run r44) they
+hold 1,099 or 1,100 flops each on core_clk, and 151, 309 and 132 flops.
 Spare flops are on no chain.
 
 In release 3.0 the scan stage gates six pins with ``scan_en``. Each of
@@ -253,8 +253,7 @@ and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
 signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
 own locked limits and design file. Each release from 3.0 on has one layout
 of the 384-tap block, built with the grade-2 constraints and judged by both
-configurations; in release 4.3 it is run r43 (run record "Release 4.3:
-layouts of both blocks").
+configurations; in release 4.4 it is run r44.
 
 3 Units
 =======
@@ -930,12 +929,12 @@ macros (6,246 um2), which started the L at 53.6%. The start utilization,
 spare cells included, must stay within 53 +- 1%, because a larger area would
 step the box up by one grid group (146.0 x 97.2 um) and move every pin.
 
-Releases 3.0 to 4.3 keep the floorplan of release 2.0: the outline, die and
+Releases 3.0 to 4.4 keep the floorplan of release 2.0: the outline, die and
 notch, the pins and their order, the macro places, the regions, the eight
 gates and the trunk plan of section 10.3 are unchanged, as handed off for
 release 2.1, except that RES_POWER's unit stands in REGS from release 4.2
-on. The release 4.3 netlist, synthesized for grade 2, starts the L at
-53.87% (run r43, layout check).
+on. The release 4.4 netlist, synthesized for grade 2, starts the L at
+53.96% (6,286.2 um2, run r44, layout check).
 
 ::
 
@@ -1010,22 +1009,22 @@ cells.
 
 The tables of this section are read from the final database and its clock
 reports by ``make docs-generated`` and are not edited by hand. Positions are
-in um from the die's south-west corner. They are those of the release 4.3
-layout (run r43), and each table names the layout and the first digits of
+in um from the die's south-west corner. They are those of the release 4.4
+layout (run r44), and each table names the layout and the first digits of
 its final DEF's sha256.
 
 The trunk follows the plan of section 10.3: the root at the core_clk port,
 one buffer in the neck, and a tap buffer beside each of the eight gates and
 one for the ungated registers. One delay buffer stands behind the taps of
-iface and hub, two behind those of E1 to E5, three behind that of the
-ungated branch and none behind that of E0, and a chain of ten delay buffers
-brings ``axi_clk`` to its registers. Each engine branch drives 526 to 529
+hub, E3, E5 and the ungated branch, two behind those of E1, E2 and E4 and
+none behind those of iface and E0, and a chain of ten delay buffers brings
+``axi_clk`` to its registers. Each engine branch drives 526 to 529
 sinks. The eight gates are on the trunk, none copied, and the SRAM
 clock pins are counted in every branch.
 
-At SS the core_clk insertion delay is 270.1 to 290.6 ps and the skew
-20.5 ps over the block. The largest skew within a region is 10.2 ps, in E0,
-and 7.7 ps at the ungated branch. The tree is the same at both grades,
+At SS the core_clk insertion delay is 261.9 to 282.0 ps and the skew
+20.2 ps over the block. The largest skew within a region is 8.6 ps, in E0,
+and the ungated branch spans 4.9 ps. The tree is the same at both grades,
 because one layout serves both.
 
 .. include:: generated/trunk.rst
@@ -1042,12 +1041,12 @@ own hold uncertainty of 8 ps, so the chip's own uncertainty between the two
 pins must fit inside the figure. The latency that the block presents to the
 chip's balancing is the mean latency of each clock at its registers. The
 slack follows the period, so the figures are given at each grade. The first
-pair of tables is that of run r43 at grade 1, the second at grade 2.
-Hold sets the allowed skew at both grades, because the setup slack of the
-crossing paths is at least 323.3 ps at grade 2. The axi_clk pin may arrive
-up to 44.9 ps after or 26.4 ps before the core_clk pin, and the latency
-that the block presents at SS is 257.9 ps on core_clk and 263.1 ps on
-axi_clk.
+pair of tables is that of run r44 at grade 1, the second at grade 2.
+Hold at FF sets the allowed skew at both grades, because the setup slack of
+the crossing paths is at least 349.7 ps at grade 2. The axi_clk pin may
+arrive up to 30.6 ps after or 29.3 ps before the core_clk pin, and the
+latency that the block presents at SS is 251.9 ps on core_clk and 267.8 ps
+on axi_clk.
 
 .. include:: generated/pair.rst
 
@@ -1127,7 +1126,7 @@ functional mode ``res_ready`` may arrive 420 ps and a scan input 471 ps
 after the tree's mean arrival, which leaves about 420 ps at SS from the pin
 to the first register. In the shift mode the same pin is timed against the
 clock at the pin with a minimum delay of 0, so at FF the path must be longer
-than the tree's latency there (a mean of 151.2 ps in run r43), plus the
+than the tree's latency there (a mean of 147.6 ps in run r44), plus the
 hold time and 8 ps of uncertainty. A chain of delay cells right behind each
 such pin gives that delay. Its cell is ``BUFx2_ASAP7_75t_SL``, whose delay
 at SS (late) is about 1.9 times its delay at FF (early), against 2.2 for
@@ -1231,7 +1230,7 @@ area, by the largest remainder. The clusters of a region sit on a square
 lattice over its boxes, at the points where a whole cluster fits in one row
 clear of the macros (2 um), the taps, the gates and the trunk's root rows at
 the ``core_clk`` pin, and the points are spread evenly over the lattice.
-The clusters of run r43 are listed below (own spare check).
+The clusters of run r44 are listed below (own spare check).
 
 .. table:: Spare clusters by region
 
@@ -1239,12 +1238,12 @@ The clusters of run r43 are listed below (own spare check).
    Region  Clusters  Flop clocks
    ======  ========  ==================================================
    E0      2         engine 0 gate
-   E1      3         engine 1 gate, ``iface`` branch
+   E1      2         engine 1 gate, ``iface`` branch
    E2      2         engine 2 gate, ``iface`` branch
    E3      2         engine 3 gate, ``iface`` branch
    E4      2         engine 4 gate, ``iface`` branch
    E5      2         engine 5 gate
-   HUB     7         ungated branch, ``hub`` gate, rx_clk, tx_clk
+   HUB     8         ungated branch, ``hub`` gate, rx_clk, tx_clk
    OUT     2         ``iface`` branch
    REGS    2         axi_clk, ``iface`` branch
    ======  ========  ==================================================
@@ -1272,7 +1271,7 @@ chain. It also places every design flop in the region that holds its centre
 and traces its clock in the DEF. A region fails when a clock serves eight or
 more of its flops and none of its spare flops is on that clock. Fewer flops
 of a clock are the enable flop beside each engine gate, a reset synchronizer
-or a few flops at a region's edge. Run r43 has 98 flops on the interface
+or a few flops at a region's edge. Run r44 has 99 flops on the interface
 branch in the hub and no spare flop on that branch there, which the check
 reports as waived for this block. The regions and the clock labels of the
 gates follow the design file, so the same check serves the five-engine
@@ -1508,21 +1507,21 @@ steps go ahead of that buffer, so that each step drives one pin as on a gated
 branch. A step is taken back out when it leaves the branch further from the
 latest gated branch than it was. The skew over the block must stay within
 30 ps at SS, with insertion within 350 ps. The own clock report of run
-jicin_ec_320_r43 gives 22.3 ps of skew and an insertion of 252.3 to
-274.5 ps at SS, with the ungated branch at 260.6 to 267.2 ps.
+jicin_ec_320_r44 gives 28.7 ps of skew and an insertion of 241.2 to
+269.9 ps at SS, with the ungated branch at 257.2 to 262.4 ps.
 
 Each region has at least two spare clusters and one for each clock that the
 flops named in it use, which gives the hub five (ungated, hub, interface,
 rx_clk and tx_clk). E1 to E4 take their engine's clock and the interface
 branch, E0 its engine's clock, OUT the interface branch and REGS axi_clk
-and the interface branch (19 clusters in run jicin_ec_320_r43, own spare
+and the interface branch (19 clusters in run jicin_ec_320_r44, own spare
 check).
 The map is doc/generated/jicin_ec_320_spare_map.csv.
 
 The eight scan chains follow the plan of the 384-tap block, one family per
 clock, with scan_in[0] to scan_in[4] gated by scan_en and ``res_ready`` by
-its inverse. In run jicin_ec_320_r43 the core_clk chains hold 990 or 991
-flops each and chains 5 to 7 hold 151, 309 and 132 flops (layout check).
+its inverse. In run jicin_ec_320_r44 the core_clk chains hold 994 flops
+each and chains 5 to 7 hold 151, 309 and 132 flops (layout check).
 
 The grid is that of section 11.1, checked at 3% per rail with the macro
 powers of the eleven macros. Each macro must hold the whole width of one M8
@@ -1534,7 +1533,7 @@ and the coefficient macro of a stacked engine moves with its history macro.
 In the derivative the history macros of E2 (4.32 um down, with its
 coefficient macro), E3 (2.16 um up, off the south edge) and E4 (2.16 um
 down) are moved, and all eleven hold an M8 strap of each net (strap check
-of run jicin_ec_320_r43). The 384-tap block keeps the macro places of
+of run jicin_ec_320_r44). The 384-tap block keeps the macro places of
 release 2.0. Two of its history macros (E2 on VSS, E5 on VDD) hold no whole
 strap, but each ties to one in its grid's 1 um halo with full via arrays,
 and their drop stays among the lowest of the block (5.5 mV on VSS at E2 and

@@ -1163,20 +1163,20 @@ planned 50,000, and six engines come nearest, so ``ENGINES`` is 6. The tap
 span is then 384 taps at the same rate of one receive sample every 33
 cycles, with 13 macros and eight regional gates.
 
-The 320-tap derivative (section 15) takes the release 4.3 RTL with five
-engines. The synthesis of both blocks in release 4.3 is given below, the
-384-tap block at grade 2 (run r43) and the derivative at grade 1 (run
-jicin_ec_320_r43), from the area report of each run. The cell area holds
+The 320-tap derivative (section 15) takes the release 4.4 RTL with five
+engines. The synthesis of both blocks in release 4.4 is given below, the
+384-tap block at grade 2 (run r44) and the derivative at grade 1 (run
+jicin_ec_320_r44), from the area report of each run. The cell area holds
 the macros at their Liberty area, which is smaller than their footprint in
 the floorplan.
 
-.. table:: Synthesis of the release 4.3 RTL
+.. table:: Synthesis of the release 4.4 RTL
 
    ===========  =====  =======  =================  ===============  ================  ==================
    Block        Grade  Engines  Synthesized cells  Cell area (um2)  Logic area (um2)  Macros, area (um2)
    ===========  =====  =======  =================  ===============  ================  ==================
-   jicin_ec     2      6        32,749             6,038.2          4,748.3           13, 1,289.9
-   derivative   1      5        28,870             5,344.0          4,211.7           11, 1,132.3
+   jicin_ec     2      6        33,038             6,049.5          4,759.5           13, 1,289.9
+   derivative   1      5        28,878             5,357.7          4,225.4           11, 1,132.3
    ===========  =====  =======  =================  ===============  ================  ==================
 
 The cell counts include the macros. One engine takes 157.7 um2 of macros at

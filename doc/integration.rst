@@ -26,12 +26,12 @@ converter interfaces stay short. The residual port faces west, towards the
 equalizer, and the AXI, clock, reset and scan ports face south. The pin order
 is fixed in the committed pin file (flow/pin_order.cfg), which the floorplan
 reads, and must not be changed without a new layout of the block. The pin
-order as built is listed below, read from the final layout of release 4.3
-(run r43) by ``make doc-pins``. Run r43 keeps the outline, the pins and
-their places of release 4.2, so the block replaces every earlier release in
-place. The hand-off of run r43 compares its abstract with that of release
-2.1 shape for shape and passes (``LEF COMPARE PASSED: same size and pins,
-shape for shape``).
+order as built is listed below, read from the final layout of release 4.4
+(run r44) by ``make doc-pins``. Run r44 keeps the outline, the pins and
+their places of releases 3.0 to 4.3, so the block replaces every earlier
+release in place. The hand-off of run r43 compares its abstract with that
+of release 2.1 shape for shape and passes (``LEF COMPARE PASSED: same size
+and pins, shape for shape``).
 
 .. include:: generated/pins.rst
 
@@ -330,8 +330,8 @@ routed, and are the same on M1, M2, M8 and M9.
 
 The chip's faster product runs every link 19/17 times faster, with core_clk
 at 1.1875 GHz (842.11 ps), axi_clk at 1684.22 ps and rx_clk and tx_clk at
-28.632 ns (specification, section 2.5). The 384-tap block of release 4.3 is
-one layout, run r43 (final DEF sha256 c63516cd...), built with the grade-2
+28.632 ns (specification, section 2.5). The 384-tap block of release 4.4 is
+one layout, run r44 (final DEF sha256 19106dc0...), built with the grade-2
 constraints and signed off at both grades. Its outline, pins, pin order, pin
 shapes, supply pins, macro places and trunk plan are those handed off since
 release 2.1 (section 2), so it replaces any earlier release at either grade.
@@ -368,8 +368,8 @@ and ``res_ready`` reaches its register through an AND with the inverse of
 in ``func`` or at ``res_ready`` in ``shift``, so a tester may skew the scan
 inputs in ``func`` and ``res_ready`` in ``shift`` without effect on the
 block. ``scan_en`` must be static in each mode. The core_clk chains of run
-r43 hold 1,096 or 1,097 flops each and chains 5 to 7 hold 151, 309 and 132
-flops (layout check of run r43), so test patterns of an earlier layout do
+r44 hold 1,099 or 1,100 flops each and chains 5 to 7 hold 151, 309 and 132
+flops (layout check of run r44), so test patterns of an earlier layout do
 not apply.
 
 The drop analysis of the block adds the macro powers below to the clock
@@ -390,8 +390,8 @@ should take the same figures at the grade it runs.
 The skew that the block allows between the core_clk and axi_clk pins
 (specification, section 10.5) follows the slack of the crossing paths and
 is given for each grade. Hold at FF limits it at both grades: the axi_clk
-pin may arrive up to 44.9 ps after or 26.4 ps before the core_clk pin
-(run r43).
+pin may arrive up to 30.6 ps after or 29.3 ps before the core_clk pin
+(run r44).
 
 The table lists the figures of run r43 at both grades, from its sign-off
 at each grade (sign-off runs jicin_ec and jicin_ec_sg2 of the release run)
@@ -408,14 +408,14 @@ views and are estimates.
    hold slack, func, SS / TT / FF       +32.8 / +18.9 /      +32.8 / +18.9 /
                                         +10.9 ps             +10.9 ps
    hold slack, shift, FF                +10.9 ps             +10.9 ps
-   core_clk insertion at SS, block      270.1 to 290.6 ps    the same tree
+   core_clk insertion at SS, block      261.9 to 282.0 ps    the same tree
    placed cells, cell area              39,573, 5,803.2 um2  the same
    power, workload at TT                89.1 mW              99.4 mW
    static drop VDD / VSS                1.81% / 1.56%        2.02% / 1.74%
    ===================================  ===================  ===================
 
 From release 3.0 on, VALID is an ordinary register of the RES_POWER unit,
-which scan reaches. Every spare cell of run r43 is unused (spare map and
+which scan reaches. Every spare cell of run r44 is unused (spare map and
 own spare check).
 
 13 The 320-tap derivative
@@ -424,29 +424,30 @@ own spare check).
 13.1 Block
 ----------
 
-The chip's short-reach product places jicin_ec_320, the release 4.3 RTL
+The chip's short-reach product places jicin_ec_320, the release 4.4 RTL
 with five engines (specification, section 15). It is offered at speed
 grade 1 only, with core_clk at 941.18 ps, and it is not a drop-in for the
 384-tap block: the outline is smaller, while the pins keep their names,
 edges and order. Its views are written by ``make handoff BLOCK=jicin_ec_320``
 (section 13.8).
 
-The figures are those of the release 4.3 layout of the derivative, run
-jicin_ec_320_r43 (final DEF sha256 a379f010...), from its sign-off and own
+The figures are those of the release 4.4 layout of the derivative, run
+jicin_ec_320_r44 (final DEF sha256 5eb04257...), from its sign-off and own
 checks in the release run, and the pin, trunk and clock pair tables that
 ``make docs-generated BLOCK=jicin_ec_320`` writes from it. The figures of
-the 384-tap block beside them are those of run r43 at grade 1.
+the 384-tap block beside them are those of run r44 at grade 1.
 The cell inside the derivative's views is named jicin_ec_320
 (section 13.8).
 
 13.2 Outline and notch
 ----------------------
 
-The outline is the L of section 2, a 1.5:1 box less its northeast corner.
-The notch takes 35% of the width, as in the 384-tap block, and 39% of the
-height against 40%. It is free of cells and wires on every layer and is
-meant for the AFE calibration block. The figures of runs jicin_ec_320_r43
-and r43 are compared below, with the start utilization from the layout
+The outline is the L of section 2, a box less its northeast corner. The
+box is 313 by 41 grid steps of 8 sites and 8 rows (aspect 1.527), and the
+notch takes 35% of the width and 40% of the height (131 of 328 rows), as in
+the 384-tap block. It is free of cells and wires on every layer and is
+meant for the AFE calibration block. The figures of runs jicin_ec_320_r44
+and r44 are compared below, with the start utilization from the layout
 check of each run.
 
 .. table:: Outline of the derivative
@@ -454,15 +455,15 @@ check of each run.
    ==================  =====================  =====================
    Figure              Derivative             384-tap block
    ==================  =====================  =====================
-   box and die         134.352 x 88.560 um    142.560 x 95.040 um
-   notch start         (87.804, 54.000) um    (92.664, 56.970) um
-   notch               46.548 x 34.560 um     49.896 x 38.070 um
-   area of the L       10,289.5 um2           11,649.4 um2
-   start utilization   53.85%                 53.87%
+   box and die         135.216 x 88.560 um    142.560 x 95.040 um
+   notch start         (87.804, 53.190) um    (92.664, 56.970) um
+   notch               47.412 x 35.370 um     49.896 x 38.070 um
+   area of the L       10,297.8 um2           11,649.4 um2
+   start utilization   53.94%                 53.96%
    of the L
    ==================  =====================  =====================
 
-The die of 11,898 um2 meets the derivative's goal of at most 11,900 um2.
+The die of 11,974.7 um2 meets the derivative's goal of at most 12,000 um2.
 
 13.3 Pin places
 ---------------
@@ -474,32 +475,33 @@ notch edges included: 128 pins on the south edge, 18 on the west edge and
 order comparison of the hand-off (section 13.8) checks this against the
 abstract of the 384-tap block. The positions follow the shorter edges, so
 the chip's routes to the block must be drawn again. The derivative of
-release 4.3 is not a drop-in for that of release 4.2 either: the notch's
-south edge, and the receive pins on it, stand 0.81 um higher, and the
-reference pins on the shorter west edge of the notch are spread again. The
-groups are placed as below, each measured from the west or south end of its
-edge (centres of the first and last pin), from the pin tables of runs
-jicin_ec_320_r43 and r43.
+release 4.4 is not a drop-in for that of release 4.3 either: its south edge
+is 0.864 um longer (135.216 um), so the pins on it move east, and the
+notch's south edge, with the receive pins on it, stands 0.81 um lower, at
+y = 53.190 um. The notch's edges are 47.412 um (south) and 35.370 um (west)
+long, and the pins on both are spread again. The groups are placed as below,
+each measured from the west or south end of its edge (centres of the first
+and last pin), from the pin tables of runs jicin_ec_320_r44 and r44.
 
 .. table:: Pin groups of the derivative
 
    ===========================  ===========  ===================  ===================
    Group                        Edge         Derivative (um)      384-tap block (um)
    ===========================  ===========  ===================  ===================
-   axi_rst_n and s_axi_*        south        8.076 to 48.348      8.556 to 51.324
-   axi_clk                      south        57.756               61.308
-   core_clk                     south        60.060               63.708
-   core_rst_n                   south        61.788               65.580
-   test_mode, scan_en, scan_*   south        102.108 to 115.548   108.348 to 122.604
+   axi_rst_n and s_axi_*        south        8.124 to 48.684      8.556 to 51.324
+   axi_clk                      south        58.140               61.308
+   core_clk                     south        60.444               63.708
+   core_rst_n                   south        62.220               65.580
+   test_mode, scan_en, scan_*   south        102.780 to 116.268   108.348 to 122.604
    res_ready, res_valid,        west         7.068 to 24.780      7.596 to 26.604
    res_data
-   rx_clk, rx_rst_n, rx_valid,  notch_south  4.656 to 23.280      4.980 to 24.948
+   rx_clk, rx_rst_n, rx_valid,  notch_south  4.752 to 23.712      4.980 to 24.948
    rx_data
-   tx_clk, tx_rst_n, tx_valid,  notch_west   3.468 to 20.748      3.810 to 22.866
+   tx_clk, tx_rst_n, tx_valid,  notch_west   3.558 to 21.222      3.810 to 22.866
    tx_data
    ===========================  ===========  ===================  ===================
 
-The notch edges start at the notch's corner, (87.804, 54.000) um in the
+The notch edges start at the notch's corner, (87.804, 53.190) um in the
 derivative. Signal pins are on M5 along the south edges and on M4 along the
 west edges, as in the 384-tap block. core_clk stands under the centroid of
 the L at 0.447 of the south edge.
@@ -511,17 +513,17 @@ The rules of section 3 hold. ``core_clk`` and ``axi_clk`` must come from one
 source with their edges aligned at the pins, within the skew that the
 crossing paths allow. The latency that the block presents at each corner,
 midway between the early and the late arrival at the register clock pins,
-is given below from the clock pair table of run jicin_ec_320_r43. The
+is given below from the clock pair table of run jicin_ec_320_r44. The
 core_clk mean at SS is also the reference of the port budgets.
 
-.. table:: Clock latency at the derivative's registers, run jicin_ec_320_r43 (ps)
+.. table:: Clock latency at the derivative's registers, run jicin_ec_320_r44 (ps)
 
    ======  ==============  ===============  =============  ===============
    Corner  core_clk mean   core_clk range   axi_clk mean   axi_clk range
    ======  ==============  ===============  =============  ===============
-   SS      241.0           232.1 to 252.0   254.9          253.6 to 256.6
-   TT      177.6           170.3 to 186.6   183.3          182.2 to 184.8
-   FF      141.9           135.1 to 149.7   141.6          140.5 to 143.0
+   SS      234.2           222.6 to 247.6   253.3          251.6 to 254.6
+   TT      173.4           164.2 to 182.8   182.0          180.4 to 183.4
+   FF      139.2           131.0 to 147.5   140.5          138.9 to 141.9
    ======  ==============  ===============  =============  ===============
 
 The chip's clock tree must keep the axi_clk pin within the window below of
@@ -531,35 +533,35 @@ blocks.
 .. table:: Skew allowed between the clock pins, grade 1
 
    ======================================  ================  =============
-   Figure                                  jicin_ec_320_r43  r43
+   Figure                                  jicin_ec_320_r44  r44
    ======================================  ================  =============
-   axi_clk later than core_clk, at most    38.3 ps           44.9 ps
-   axi_clk earlier than core_clk, at most  24.7 ps           26.4 ps
+   axi_clk later than core_clk, at most    38.6 ps           30.6 ps
+   axi_clk earlier than core_clk, at most  24.8 ps           29.3 ps
    ======================================  ================  =============
 
-The own clock report of run jicin_ec_320_r43 gives the tree's insertion
+The own clock report of run jicin_ec_320_r44 gives the tree's insertion
 delay, taken as the late arrival at every register and SRAM clock pin of
-core_clk, as 252.3 to 274.5 ps at SS with 22.3 ps of skew over the block,
-184.7 to 202.3 ps at TT and 145.9 to 161.8 ps at FF. At SS the earliest
-pins are in E4 and the latest in E0. The ungated branch (sequencer, core
-reset synchronizer and one spare flop) arrives at 260.6 to 267.2 ps at SS,
-inside the gated window.
+core_clk, as 241.2 to 269.9 ps at SS with 28.7 ps of skew over the block,
+177.5 to 198.3 ps at TT and 141.1 to 158.6 ps at FF. At SS the earliest
+pins are in the hub and the latest in E2. The ungated branch (sequencer,
+core reset synchronizer and one spare flop) arrives at 257.2 to 262.4 ps at
+SS, inside the gated window.
 
 The two figures at SS come from the same layout and extraction and differ
 in their pins and delay model, as the table below shows. The latency table
-counts one clock pin per register and macro (4,983 pins) and takes the
+counts one clock pin per register and macro (4,999 pins) and takes the
 midpoint of the early arrival, with the 0.95 early derate, and the late
 arrival, with the 1.05 late derate. The clock report counts every tree
-sink, the second clock pins of the five coefficient macros included (4,988
+sink, the second clock pins of the five coefficient macros included (5,004
 pins, 16 SRAM pins), and takes the late arrival alone.
 
-.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r43 (ps)
+.. table:: core_clk arrival at SS by delay model, run jicin_ec_320_r44 (ps)
 
    ==================================  ======  ================
    Figure                              Pins    Range
    ==================================  ======  ================
-   midpoint, latency table             4,983   232.1 to 252.0
-   late arrival, clock report          4,988   252.3 to 274.5
+   midpoint, latency table             4,999   222.6 to 247.6
+   late arrival, clock report          5,004   241.2 to 269.9
    ==================================  ======  ================
 
 13.5 Power and drop
@@ -586,7 +588,7 @@ sign-off runs jicin_ec_320 and jicin_ec of the release run). In the
 derivative the drop peaks at the macros of the north leg, 12.6 mV on VDD at
 E0's coefficient macro and 11.7 mV on VSS at E0's history macro. Every
 macro holds an M8 strap of each net (specification, section 15.3, and the
-strap check of run jicin_ec_320_r43).
+strap check of run jicin_ec_320_r44).
 
 13.6 Constraints and exceptions
 -------------------------------
@@ -665,12 +667,12 @@ The points below are what the chip sees differently.
 
 * Five engines and 320 taps, 11 macros, seven regional clock gates.
 * Speed grade 1 only. No timing view or constraint of grade 2 is written.
-* A smaller outline, whose notch takes 35% of the width and 39% of the
+* A smaller outline, whose notch takes 35% of the width and 40% of the
   height (section 13.2). Pins keep their names, layers, edges and order,
   but not their positions.
 * ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
-* A core_clk latency 16.9 ps lower at SS, and a skew window that lets the
-  axi_clk pin arrive up to 38.3 ps late or 24.7 ps early (section 13.4).
+* A core_clk latency 17.7 ps lower at SS, and a skew window that lets the
+  axi_clk pin arrive up to 38.6 ps late or 24.8 ps early (section 13.4).
 * Less power, with a drop per rail close to that of the 384-tap block
   (section 13.5).
 * Its own cell name, jicin_ec_320, so one library can hold both blocks

@@ -89,9 +89,10 @@ plan as it then stood.
                     link-up stamp measured no reference sample (a first     counts only when a reference sample has been written    relearning), test=recentre_long (queued
                     receive sample visible before the first reference       since the reference pair's last hold. A re-centre on    samples that waited 128 to 140 reference
                     sample after the flush): c0 then measures nothing, and  any other stamp is repeated at the next period, and c0  samples, at both grades and five engines)
-                    every later re-centre, after an overflow or a receive   comes from the first stamp that measured the stream.
-                    or reference release, moves the point by (33 - x)/34
-                    of a sample against the coefficients.
+                    every later re-centre, after an overflow or a receive   comes from the first stamp that measured the stream.    test=window_stall, test=window_drop
+                    or reference release, moves the point by (33 - x)/34                                                            (re-centres after stalls that left the
+                    of a sample against the coefficients.                                                                           base 520 to 1,400 samples behind w, at
+                                                                                                                                    both grades and five engines)
    SR-4   high      Residuals still in the pipeline are ignored when the    Count outstanding residuals from period start to        test=linkdown, test=workload (backlog),
                     gates close and when a period starts, so one is lost    acceptance. Start a period only below two, and close    bench check of one residual per sample
                     or appears in the next session.                         the gates only at zero.

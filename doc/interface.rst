@@ -384,4 +384,6 @@ gives what changed at the registers and at the ports.
    4.3      0x05          none; response valids low in axi_rst_n (section 4),         new layouts of both blocks
                           res_valid low in core_rst_n (section 3), re-centres as
                           in the specification, section 6.3
+   4.4      0x05          none; WINDOW_ERROR and re-centres after a long stall as     new layouts of both blocks
+                          in the specification, sections 6.2 and 6.3
    =======  ============  ==========================================================  =====================================

@@ -155,7 +155,7 @@ The paths that the two scan_en rows remove run through gates of the netlist
 input reaches its chain through an AND with ``scan_en``, and ``res_ready``
 reaches its register through an AND with the inverse of ``scan_en``. The
 gates are inserted with the chains, so no RTL simulation sees them. On
-run r43 they are covered at both grades by the sign-off's equivalence of
+run r44 they are covered at both grades by the sign-off's equivalence of
 the final netlist with the RTL (scan_en and test_mode held at 0), which
 passes ``res_ready`` through its gate, by the scan shift simulation of all
 eight chains and by the layout check, which follows each core_clk chain
@@ -165,13 +165,14 @@ In ``func`` the scan inputs of chains 5 to 7 carry half a cycle of their
 clock and are timed into their scan flops, although ``scan_en`` at 0
 deselects them there. The core_clk scan inputs carry 471 ps at both grades,
 and no path starts at them. These budgets are the block's own conservative
-choice, not a requirement on the chip. In the sign-off of run r43
+choice, not a requirement on the chip. In the sign-off of run r44
 (sign-off runs jicin_ec and jicin_ec_sg2 of the release run) the worst
-functional setup path at SS lies in the multiply-accumulate of engine E5 at
-both grades (+151.1 ps at grade 1, +52.0 ps at grade 2). The worst path
-from an input port starts at ``s_axi_awvalid`` (+240.5 ps and +120.4 ps),
-and the worst into an output port ends at ``scan_out[3]`` (+206.4 ps and
-+156.9 ps), with ``res_data`` at +216.6 ps and +166.5 ps.
+functional setup path at SS lies in the timing loop, from
+``u_timing_loop.result_estimate`` to ``u_timing_loop.slope``, at both
+grades (+139.3 ps at grade 1, +40.2 ps at grade 2). The worst path from an
+input port starts at ``s_axi_araddr[8]`` (+282.1 ps and +162.0 ps), and the
+worst into an output port ends at ``res_data[0]`` (+202.6 ps and
++152.5 ps), with ``scan_out[0]`` at +215.9 ps and +166.4 ps.
 
 5 Software sequence
 ===================
@@ -393,23 +394,23 @@ is given for each grade. Hold at FF limits it at both grades: the axi_clk
 pin may arrive up to 30.6 ps after or 29.3 ps before the core_clk pin
 (run r44).
 
-The table lists the figures of run r43 at both grades, from its sign-off
+The table lists the figures of run r44 at both grades, from its sign-off
 at each grade (sign-off runs jicin_ec and jicin_ec_sg2 of the release run)
 and its own clock report. Power and drop rest on the typical-only SRAM
 views and are estimates.
 
-.. table:: Figures of run r43
+.. table:: Figures of run r44
 
    ===================================  ===================  ===================
    Figure                               Grade 1              Grade 2
    ===================================  ===================  ===================
-   setup slack, func, SS / TT / FF      +151.1 / +280.3 /    +52.0 / +230.8 /
-                                        +319.8 ps            +270.2 ps
-   hold slack, func, SS / TT / FF       +32.8 / +18.9 /      +32.8 / +18.9 /
-                                        +10.9 ps             +10.9 ps
-   hold slack, shift, FF                +10.9 ps             +10.9 ps
+   setup slack, func, SS / TT / FF      +139.3 / +275.8 /    +40.2 / +225.7 /
+                                        +316.9 ps            +266.8 ps
+   hold slack, func, SS / TT / FF       +31.0 / +18.7 /      +31.0 / +18.7 /
+                                        +9.7 ps              +9.7 ps
+   hold slack, shift, FF                +9.7 ps              +9.7 ps
    core_clk insertion at SS, block      261.9 to 282.0 ps    the same tree
-   placed cells, cell area              39,573, 5,803.2 um2  the same
+   placed cells, cell area              40,025, 5,828.9 um2  the same
    power, workload at TT                89.1 mW              99.4 mW
    static drop VDD / VSS                1.81% / 1.56%        2.02% / 1.74%
    ===================================  ===================  ===================
@@ -576,17 +577,18 @@ only.
 .. table:: Power and drop of the derivative
 
    ======================  ================  ===================
-   Figure                  jicin_ec_320_r43  r43, grade 1
+   Figure                  jicin_ec_320_r44  r44, grade 1
    ======================  ================  ===================
-   power, workload at TT   75.3 mW           89.1 mW
-   static drop VDD         1.80%             1.81%
-   static drop VSS         1.68%             1.56%
+   power, workload at TT   75.5 mW           89.1 mW
+   static drop VDD         1.71%             1.81%
+   static drop VSS         1.83%             1.56%
    ======================  ================  ===================
 
 The figures come from the sign-off of each run (power and ir items of the
 sign-off runs jicin_ec_320 and jicin_ec of the release run). In the
-derivative the drop peaks at the macros of the north leg, 12.6 mV on VDD at
-E0's coefficient macro and 11.7 mV on VSS at E0's history macro. Every
+derivative the drop on VDD peaks at 12.0 mV at E1's coefficient macro on
+the north leg, and on VSS at 12.8 mV at a register of E3 on the south edge
+(``g_engine[3].u_engine.history_address[1]``, at x = 36.9 um). Every
 macro holds an M8 strap of each net (specification, section 15.3, and the
 strap check of run jicin_ec_320_r44).
 
@@ -596,12 +598,12 @@ strap check of run jicin_ec_320_r44).
 The derivative is constrained by the files of the 384-tap block with the
 figures of grade 1. The exceptions and the case analysis of section 4 apply
 unchanged, with a bound of 941.18 ps in ``func`` and 10 ns in ``shift``. The
-sign-off of run jicin_ec_320_r43 (sign-off run jicin_ec_320 of the release
-run) counts 38 exceptions and 248 excepted endpoints, as that of run r43
+sign-off of run jicin_ec_320_r44 (sign-off run jicin_ec_320 of the release
+run) counts 38 exceptions and 248 excepted endpoints, as that of run r44
 does. The port budgets are those of the grade-1 column in section 12,
 counted from the mean arrival of section 13.4. Over both modes and all
-corners the same sign-off meets setup by +44.7 ps (func, SS) and hold by
-+10.1 ps (FF).
+corners the same sign-off meets setup by +56.7 ps (func, SS) and hold by
++9.3 ps (FF).
 
 13.7 Registers
 --------------

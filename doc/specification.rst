@@ -1093,8 +1093,8 @@ coefficient update runs from the read register to the write register
 product flags decoded a cycle ahead (section 4.4), ``mu`` is recoded once a
 sample (section 4.3), the span select is held per group and ``res_ready`` is
 registered at the pin (section 4.6). No third multiply-accumulate stage was
-needed, so the residual keeps its 47 cycles. Run r43 keeps +151.1 ps of
-setup at SS in func at grade 1 and +52.0 ps at grade 2 (sign-off runs
+needed, so the residual keeps its 47 cycles. Run r44 keeps +139.3 ps of
+setup at SS in func at grade 1 and +40.2 ps at grade 2 (sign-off runs
 jicin_ec and jicin_ec_sg2 of the release run).
 
 The table gives the budgets outside the block at both grades, as the
@@ -1223,8 +1223,8 @@ named ``spare_<region>_<cluster>_<role>`` and the tie net
 13.2 Count and placement
 ------------------------
 
-The block holds 24 clusters (288 cells, 36.0 um2, 0.7% of the 39,573 cells
-placed in run r43). Each of the nine placement regions gets at least two,
+The block holds 24 clusters (288 cells, 36.0 um2, 0.7% of the 40,025 cells
+placed in run r44). Each of the nine placement regions gets at least two,
 and one for each clock that its flops must serve; the rest follow the regions' cell
 area, by the largest remainder. The clusters of a region sit on a square
 lattice over its boxes, at the points where a whole cluster fits in one row
@@ -1537,5 +1537,5 @@ of run jicin_ec_320_r44). The 384-tap block keeps the macro places of
 release 2.0. Two of its history macros (E2 on VSS, E5 on VDD) hold no whole
 strap, but each ties to one in its grid's 1 um halo with full via arrays,
 and their drop stays among the lowest of the block (5.5 mV on VSS at E2 and
-5.6 mV on VDD at E5 against a peak of 12.7 mV, sign-off of run r43 at
+5.6 mV on VDD at E5 against a peak of 12.7 mV, sign-off of run r44 at
 grade 1, sign-off run jicin_ec of the release run).

@@ -444,10 +444,10 @@ The cell inside the derivative's views is named jicin_ec_320
 ----------------------
 
 The outline is the L of section 2, a box less its northeast corner. The
-box is 313 by 41 grid steps of 8 sites and 8 rows (aspect 1.527), and the
-notch takes 35% of the width and 40% of the height (131 of 328 rows), as in
-the 384-tap block. It is free of cells and wires on every layer and is
-meant for the AFE calibration block. The figures of runs jicin_ec_320_r44
+box is 313 by 41 grid steps of 8 sites and 8 rows (aspect 1.527). As in the
+384-tap block, the notch takes 35% of the width and 40% of the height (131
+of 328 rows). It is free of cells and wires on every layer and is meant for
+the AFE calibration block. The figures of runs jicin_ec_320_r44
 and r44 are compared below, with the start utilization from the layout
 check of each run.
 

@@ -675,8 +675,8 @@ The points below are what the chip sees differently.
 * ID 0x4A45_0505 and SPAN from 1 to 5 (section 13.7).
 * A core_clk latency 17.7 ps lower at SS, and a skew window that lets the
   axi_clk pin arrive up to 38.6 ps late or 24.8 ps early (section 13.4).
-* Less power, with a drop per rail close to that of the 384-tap block
-  (section 13.5).
+* Less power, with a worst drop close to that of the 384-tap block (1.83%
+  against 1.81%, section 13.5).
 * Its own cell name, jicin_ec_320, so one library can hold both blocks
   (section 13.8).
 * The hand-off adds a manifest and the generated tables, and replaces the

@@ -253,7 +253,8 @@ and budgets follow the grade (``SPEED_GRADE`` 1 or 2). Grade 1 is judged by
 signoff/jicin_ec.toml and grade 2 by signoff/jicin_ec_sg2.toml, each with its
 own locked limits and design file. Each release from 3.0 on has one layout
 of the 384-tap block, built with the grade-2 constraints and judged by both
-configurations; in release 4.4 it is run r44.
+configurations; in release 4.4 it is run r44 (run record "Release 4.4:
+layouts of both blocks").
 
 3 Units
 =======

@@ -29,7 +29,7 @@ reads, and must not be changed without a new layout of the block. The pin
 order as built is listed below, read from the final layout of release 4.4
 (run r44) by ``make doc-pins``. Run r44 keeps the outline, the pins and
 their places of releases 3.0 to 4.3, so the block replaces every earlier
-release in place. The hand-off of run r43 compares its abstract with that
+release in place. The hand-off of run r44 compares its abstract with that
 of release 2.1 shape for shape and passes (``LEF COMPARE PASSED: same size
 and pins, shape for shape``).
 
@@ -236,8 +236,8 @@ those views have typical timing and power only.
                                                         and corner, and the skew and latency at the clock pins
    ==========  =======================================  =========================================================
 
-In the hand-off of run r43 the two grades' models agree, and the minimum
-core_clk periods are 808.63 ps (SS), 585.85 ps (TT) and 467.36 ps (FF),
+In the hand-off of run r44 the two grades' models agree, and the minimum
+core_clk periods are 811.14 ps (SS), 582.30 ps (TT) and 472.41 ps (FF),
 within grade 2's 842.11 ps.
 
 The constraints under constraints/ are the source of the handed-over SDC.
@@ -651,8 +651,8 @@ and every table names that DEF.
 The hand-off stops unless every minimum period of the core_clk models lies
 within 941.18 ps and the pin order comparison passes, and it checks that a
 copy with ``res_ready`` moved to the notch's west edge fails that
-comparison. In the hand-off of run jicin_ec_320_r43 the minimum core_clk
-periods are 906.17 ps (SS), 650.35 ps (TT) and 516.42 ps (FF), and the
+comparison. In the hand-off of run jicin_ec_320_r44 the minimum core_clk
+periods are 894.81 ps (SS), 643.17 ps (TT) and 512.38 ps (FF), and the
 comparison passes for 180 signal and 2 supply pins.
 
 The cell inside every view is named jicin_ec_320, so one library can hold

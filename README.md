@@ -243,7 +243,7 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks and the eleven fault runs at both grades and at five engines (`ci: 24 passed, 0 failed, 10 min` on a clean clone of `7cdd9b6` with an empty HOME, the two lanes side by side) |
+| `make ci` | two lanes side by side. The 384-tap block: lock, design, bench, coverage and mutants at grade 1, a short bench run and lock, design and bench at grade 2, the flow through placement with the layout and spare checks, equivalence, early sign-off at both grades side by side, reset and scan simulations, the reset synchronizer proof, failing cases of the own checks. The derivative: model tests, the flow through placement with the layout and spare checks, equivalence, early sign-off, lock, design, bench, coverage and mutants, reset and scan simulations, failing cases of the own checks and the eleven fault runs at both grades and at five engines (`ci: 24 passed, 0 failed, 10 min` on a clean clone of `b74a8cb` with an empty HOME, the two lanes side by side) |
 | `make bench` | the twenty-three bench runs in Verilator at grade 1 (`BENCH_GRADE=2` for grade 2, `BENCH_ENGINES=5` for the derivative; `make bench-sim` in the simulator) |
 | `make bench-faults` | the eleven runs of the faults mended in releases 4.2, 4.3 and 4.4 |
 | `make bench-short BENCH_GRADE=2` | four bench runs at grade 2 |
